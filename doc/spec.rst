@@ -1,0 +1,370 @@
+Lomera-EQ slice specification
+=============================
+
+The slice is one receive equalizer of a dual-rate 50G-PON ONU. It takes every
+fourth window of the downstream, equalizes it with an overlap-save
+frequency-domain FFE, detects it with a two-state soft-output MLSE, and adapts
+the FFE by block LMS. The design is one flat level, ``eq_slice``, on ASAP7, with
+32 kit macros. This document is the reference for the RTL, the reference model
+(``model/``) and the testbench. Port-level behaviour, the packet format and the
+ordering rules are in the interface document; this one gives the arithmetic,
+the schedule and the structure.
+
+Where a value is given for two transform parallelisms, the first is ``PAR = 8``
+and the second ``PAR = 4``. The chosen value and the reason for it are in the
+section on sizing.
+
+Notation
+--------
+
+All arithmetic is on two's-complement integers. Values are exact unless one of
+the three operators below is applied.
+
+========================= ==========================================================
+``rnd(v, s)``             ``floor((v + 2^(s-1)) / 2^s)``, round half up, for ``s >= 1``
+``sat(v, w)``             ``v`` clamped to ``[-2^(w-1), 2^(w-1) - 1]``
+``cmul(x, w)``            ``(rnd(xr*wr - xi*wi, 12), rnd(xr*wi + xi*wr, 12))``
+========================= ==========================================================
+
+A complex value is written ``(re, im)``. ``W_N = exp(-j 2 pi / N)``. Quantized
+constants use ``q(v) = floor(4096 v + 0.5)``:
+
+* ``TW(p) = (q(cos(2 pi p / 64)), q(-sin(2 pi p / 64)))`` is ``W_64^p``, for
+  ``p`` modulo 64, and ``TWC(p)`` is its conjugate ``(q(cos), q(+sin))``.
+* ``R = q(1/sqrt(2)) = 2896``.
+* ``GF(k) = (q(-sin(2 pi k / 128)), q(-cos(2 pi k / 128)))`` is ``-j W_128^k``.
+* ``GI(k) = (q(-sin(2 pi k / 128)), q(cos(2 pi k / 128)))`` is ``j W_128^-k``.
+
+``model/tables.py`` writes these tables into ``rtl/eq_tables_pkg.sv``, so the
+RTL and the model share one set of integers.
+
+Trivial rotations ``rot(v, p)`` multiply by ``W_8^p`` for even ``p`` and are
+exact: ``rot(v,0) = v``, ``rot(v,2) = (vi, -vr)``, ``rot(v,4) = -v``,
+``rot(v,6) = (-vi, vr)``.
+
+An eight-term rotated sum ``rsum(v[0..7], s)`` forms
+``sum_i v[i] W_8^(i s mod 8)`` with one rounding. Terms with ``i s`` even go
+into ``E = sum rot(v[i], i s mod 8)``; terms with ``i s`` odd go into
+``O = sum rot(v[i], (i s - 1) mod 8)``. Then ``W_8 O`` is rounded once with a
+scale shift ``h``:
+
+* ``rsum(v, s; h).re = rnd(4096 Er + R (Or + Oi), 12 + h)``
+* ``rsum(v, s; h).im = rnd(4096 Ei + R (Oi - Or), 12 + h)``
+
+The inverse form ``isum(v, s; h)`` uses ``W_8^-(i s)``: ``E`` takes
+``rot(v[i], -(i s) mod 8)`` for even products, ``O`` takes
+``rot(v[i], (-(i s) + 1) mod 8)`` for odd ones, and
+
+* ``isum(v, s; h).re = rnd(4096 Er + R (Or - Oi), 12 + h)``
+* ``isum(v, s; h).im = rnd(4096 Ei + R (Oi + Or), 12 + h)``
+
+An implementation may add the terms in any order and may share adders, because
+only the final rounding is observable. A radix-2 DIT form of an eight-point
+DFT meets this definition only if it rounds once per output, after the odd
+terms are summed.
+
+Window cadence
+--------------
+
+A window is 128 six-bit samples, 40 of them shared with the previous window.
+It arrives as eight west beats of 16 samples. Beat ``b`` holds window samples
+``16 b .. 16 b + 15``, sample ``s`` of the beat in ``w_data[6 s + 5 : 6 s]``.
+The period is ``P = 10 S`` core cycles, where ``S = 8 / PAR`` is the number of
+cycles that one spectral column takes (1 or 2). The eight beats of a window
+come on consecutive cycles; the rest of the period is idle and may carry
+packets.
+
+Cycle ``t`` of a window is the cycle in which the ingress register holds its
+first beat. All schedule offsets below count from ``t``.
+
+Spectral order
+--------------
+
+Every spectral stream (forward spectrum, product, error spectrum, gradient and
+coefficient writes) moves one column of eight words per column step, in the
+column order ``D = [0, 4, 1, 7, 2, 6, 3, 5]``. Column ``c`` holds bins
+``k = c + 8 r`` for ``r = 0..7``; ``r`` is the lane, and lane ``r`` is served by
+coefficient bank ``r`` and spectrum lane ``r``. Column step ``j`` (0 to 7)
+carries column ``D[j]``. At ``PAR = 4`` a column step takes two cycles: sub-step
+``u = 0`` carries lanes 0 to 3 and ``u = 1`` lanes 4 to 7.
+
+This order pairs bin ``k`` with bin ``64 - k`` within two steps: columns 0 and
+4 pair within themselves, and the pairs (1, 7), (2, 6) and (3, 5) are adjacent.
+
+Word 0 (column 0, lane 0) holds the two real bins: bin 0 in the I component and
+bin 64 in the Q component. Every stage treats word 0 component by component.
+
+Forward transform
+-----------------
+
+``eq_fft`` computes the 128-point real DFT of ``x[0..127]`` (width ``WI``: 6
+for ``u_fft_in``, 8 for ``u_fft_err``). Let ``z[n] = (x[2n], x[2n+1])``,
+``n = 0..63``, written ``n = m + 8 a`` with ``m`` the lane of the beat and ``a``
+the beat.
+
+1. Beat accumulation: ``U[m][c] = rsum(z[m + 8 a] over a, c; 0)`` for all
+   ``m, c``. The even and odd sums are accumulated as the beats arrive and
+   rounded when the column is drained.
+2. Twiddle: ``T[m][c] = cmul(U[m][c], TW(m c))``.
+3. Column DFT: ``Z[c + 8 r] = rsum(T[m][c] over m, r; 0)``.
+4. Real split, for ``k = 1..63``: ``A = Z[k]``, ``B = conj(Z[64 - k])``,
+   ``F = A + B``, ``G = A - B``, ``g = GF(k)``:
+
+   * ``X[k].re = rnd(4096 Fr + Gr gr - Gi gi, 13)``
+   * ``X[k].im = rnd(4096 Fi + Gr gi + Gi gr, 13)``
+
+   Word 0 is ``(Z[0].re + Z[0].im, Z[0].re - Z[0].im)``, that is ``X[0]`` and
+   ``X[64]``.
+
+The output is exact to these roundings and needs ``WI + 8`` bits a component
+(14 for the forward spectrum, 16 for the error spectrum). Intermediate values
+never wrap: ``|U|, |T| <= 8 sqrt(2) 2^(WI-1)``, ``|Z| <= 64 sqrt(2) 2^(WI-1)``.
+
+Bin multiply
+------------
+
+A coefficient ``c[k]`` is 23-bit I and Q. The multiply uses
+``H = sat(rnd(c, 5), 18)`` per component, so unity gain is ``c = 2^19``
+(``H = 2^14``). For ``k = 1..63``:
+``Y[k] = (sat(rnd(Hr Xr - Hi Xi, 14), 16), sat(rnd(Hr Xi + Hi Xr, 14), 16))``.
+Word 0 uses ``Y0.re = sat(rnd(H[0].re X[0], 14), 16)`` and
+``Y0.im = sat(rnd(H[64].re X[64], 14), 16)``. The Q components of bins 0 and
+64 are stored, preloaded and read back, but no stage uses them.
+
+Inverse transform
+-----------------
+
+``eq_ifft`` turns the 65 product bins into 96 real outputs at four times the
+input scale (two fractional bits).
+
+1. Inverse split, for ``k = 1..63``: ``A = Y[k]``, ``B = conj(Y[64 - k])``,
+   ``F = A + B``, ``G = A - B``, ``g = GI(k)``, and
+   ``V[k] = (rnd(4096 Fr + Gr gr - Gi gi, 13), rnd(4096 Fi + Gr gi + Gi gr, 13))``.
+   For word 0, ``V[0] = (rnd(Y0.re + Y0.im, 1), rnd(Y0.re - Y0.im, 1))``.
+2. Lane DFT, per column ``c``: ``Q[q][c] = isum(V[c + 8 r] over r, q; 2)``.
+3. Twiddle: ``T[q][c] = cmul(Q[q][c], TWC(q c))``.
+4. Column accumulation: ``zy[q + 8 s] = isum(T[q][c] over c, s; 2)``.
+5. Output: ``y[2 n - 32] = sat(zy[n].re, 12)`` and ``y[2 n - 31] = sat(zy[n].im, 12)``
+   for ``n = 16..63``, which keeps window positions 32 to 127 as ``y[0..95]``.
+
+Only ``s = 2..7`` need accumulators. With unity coefficients and a filter
+delay ``d``, ``y[i] = 4 x[i + 32 - d]``.
+
+MLSE
+----
+
+The channel after the FFE is taken as ``A d[n] + p d[n-1]`` with ``A = 64`` and
+symbols ``d = +1`` or ``-1``. ``p`` is the postcursor in use (8-bit signed, see
+the correlator). For position ``n = 0..95``:
+
+``BM_n(d, s) = 64 d y[n] + s p y[n] - 64 d s p``
+
+``alpha_-1(s) = 0``; ``alpha_n(d) = max_s (alpha_(n-1)(s) + BM_n(d, s))``.
+``beta_95(d) = 0``; ``beta_n(d) = max_d' (BM_(n+1)(d', d) + beta_(n+1)(d'))``.
+
+``LLR_n = alpha_n(+1) + beta_n(+1) - alpha_n(-1) - beta_n(-1)``, exact.
+
+The decision is ``dh_n = +1`` when ``LLR_n >= 0`` and ``-1`` otherwise, and its
+reliability is ``min(floor(|LLR_n| / 1024), 7)``. Decisions are formed for
+``n = 3..91``; ``n = 4..91`` (88) are released, and ``dh_3`` serves only the
+error of position 4. The four positions at each end are warm-up and tail.
+
+Metrics may be normalized in any way that does not change ``LLR`` (adding one
+value to both states of ``alpha_n`` or of ``beta_n``), provided nothing wraps.
+
+Error correlator
+----------------
+
+For ``n = 4..91``: ``e[n] = y[n] - 64 dh_n - p dh_(n-1)``.
+
+Postcursor estimate: ``C = sum_(n=4..91) e[n] dh_(n-1)`` and
+``p_est <- sat(p_est + rnd(C, 8), 8)`` once per window. The postcursor in use is
+``p = ovr_value`` while the override is on, and ``p_est`` otherwise. The
+estimate keeps running while the override is on. ``p_est`` is 0 after reset.
+
+Error input to the error transform: sample ``i`` of the 128 is
+``sat(rnd(e[i - 32], 2), 8)`` for ``i - 32`` in ``4..91`` and 0 elsewhere.
+
+Updater
+-------
+
+The updater forms the gradient of each window from its error spectrum ``Ee``
+(``u_fft_err``) and its stored spectrum ``X``, both in column order. For
+``k = 1..63``: ``Gd = Ee[k] conj(X[k])``, that is
+``(Er Xr + Ei Xi, Ei Xr - Er Xi)``. Word 0 gives ``Gd0 = Er Xr`` for bin 0 and
+``Gd64 = Ei Xi`` for bin 64 (the I of bin 64's coefficient).
+
+With ``h = 2 + step`` (``step`` 0 to 15):
+``c[k] <- sat(c[k] - rnd(Gd, h), 23)`` per component, written to both copies in
+the same cycle. The I of bins 0 and 64 are updated from ``Gd0`` and ``Gd64``, and
+their Q components are written back unchanged. No gradient constraint is
+applied, so the adapted response is circular over 128 taps and may grow outside
+the 33-symbol span. The testbench reports the resulting steady-state error.
+
+Freeze is a write mask. A frozen window's update is computed and discarded as a
+whole, so freeze and release take effect at an updater window boundary, and the
+updater keeps running while frozen.
+
+Schedule
+--------
+
+Offsets from ``t``, in core cycles. Column step ``j``, sub-step ``u`` is at
+``base + S j + u``. Every unit is padded to these numbers, so the latency is the
+same number of core cycles in both rate modes.
+
+=============================================== ============= =============
+event                                           PAR = 8       PAR = 4
+=============================================== ============= =============
+west beats ``b = 0..7``                         ``b``         ``b``
+window kept or dropped                          8             8
+forward spectrum ``X`` step ``j``               19 + j        20 + 2j + u
+spectrum store write                            19 + j        20 + 2j + u
+copy A read address                             21 + j        22 + 2j + u
+product ``Y`` step ``j``                        24 + j        25 + 2j + u
+``y[0..95]`` valid, MLSE start, ``p`` sampled   42            52
+first east beat (beat ``i`` at +i)              66            96
+error input beats ``b = 0..7``                  66 + b        96 + b
+``p_est`` update                                67            97
+error spectrum ``Ee`` step ``j``                85 + j        116 + 2j + u
+spectrum store read address                     85 + j        116 + 2j + u
+updater samples ``step`` and freeze             85            116
+copy B read address                             88 + j        120 + 2j + u
+coefficient write, both copies                  92 + j        124 + 2j + u
+bin 64 write, both copies                       100           140
+busy window ``T_BUSY``                          100           140
+=============================================== ============= =============
+
+Output latency is 66 (96) cycles against a bound of 80 (160). Update latency,
+to the last coefficient write, is 100 (140) against 112 (224).
+
+The phase ``phi`` counts core cycles modulo ``P``. At ``PAR = 8`` the copy-A read
+port serves the multiply at ``phi = 1..8`` and read-back at ``phi = 0``; the
+write ports take column writes at ``phi = 2..9``, the bin 64 write at
+``phi = 0`` and a preload at ``phi = 1``. At ``PAR = 4`` the multiply reads at
+``phi = 2..17``, column writes fall at ``phi = 4..19``, bin 64 at 0, preload at
+1 and read-back at 0. The multiply and the updater never touch one address in
+one cycle.
+
+LMS loop delay: the multiply of window ``w`` uses the update of window ``v``
+when ``t_w - t_v > 71`` (``> 102``), that is eight (six) periods later with
+windows back to back. The postcursor update of window ``v`` is used from window
+``v + 3`` on.
+
+Framing and phase
+-----------------
+
+A candidate window starts at a valid beat whose previous cycle had no valid
+beat (the first cycle after reset counts as idle). While any kept window is
+within ``T_BUSY`` cycles of its start, a candidate is accepted only at
+``phi = 0``. With nothing in flight any candidate is accepted and ``phi`` is
+set to 0 at its first beat. An accepted candidate is kept if beats 0 to 7 are
+valid and the beat at offset 8 is not; otherwise it is dropped with no east
+beats, no spectrum and no update. A candidate that is not accepted is ignored.
+
+Coefficient and spectrum stores
+-------------------------------
+
+=========== ========================= ==================================================== ====================
+store       macros                    organisation                                         word
+=========== ========================= ==================================================== ====================
+coefficient 16 x ``fakeregfile_32x46`` copy A (banks 0 to 7) and copy B (banks 8 to 15).   I in [22:0],
+                                      Bin ``k < 64`` in bank ``k div 8`` at address        Q in [45:23]
+                                      ``k mod 8``; bin 64 in bank 0 at address 8.
+spectrum    16 x ``fakeregfile_64x64`` two macros a lane; slot ``s`` in macro ``s div 8``     X I [15:0],
+                                      of lane ``r``, at address ``8 (s mod 8) + (k mod 8)``  X Q [31:16],
+                                                                                           [63:32] zero
+=========== ========================= ==================================================== ====================
+
+Bin 64 of each copy also has a register copy, loaded on every write, which the
+multiply and the updater use, so the macro word of bin 64 serves only
+completeness. Read-back reads copy A in the ``phi = 0`` slot, where no column
+write falls, and takes bin 64 from the register after any write in that cycle.
+
+Each kept window takes the next spectrum slot, its count modulo 16. The write
+side and the updater count kept windows in the same order, and every kept
+window reaches the updater, so the updater's own count gives the slot that it
+reads. Reset clears both counts.
+
+The macro wrappers ``eq_sram_2p_32x46`` and ``eq_sram_2p_64x64`` have the kit
+macro's pins. The project's own behavioural model writes masked bits only (no
+ORed writes), returns the addressed word one cycle after a read, and returns
+the old word when one address is read and written in the same cycle. The
+schedule never does the latter.
+
+Clocks, modes and resets
+------------------------
+
+============ =========== ========== =========================== ===================
+clock        port        period     setup uncertainty (3%)      hold uncertainty
+============ =========== ========== =========================== ===================
+``clk_a``    ``clk_a``   707.31 ps  21.2 ps                     8 ps
+``clk_b``    ``clk_b``   1365.33 ps 41.0 ps                     8 ps
+``scan_clk`` ``scan_clk`` 5000 ps   150 ps                      8 ps
+============ =========== ========== =========================== ===================
+
+The core clock is the output of ``eq_clk_mux``. ``test_mode`` high selects
+``scan_clk``; otherwise ``rate_sel`` high selects ``clk_a`` and low ``clk_b``.
+Both are asynchronous.
+
+The mux has one integrated clock gate a source, and the three gated clocks are
+ORed. Exactly one source domain owns the output at a time. The owner watches
+the synchronized target; when it differs, the owner closes its gate, waits two
+of its own cycles, and raises a grant to the target's domain. That domain
+synchronizes the grant, takes ownership, acknowledges, and reads the target
+again: if it is still the target it opens its gate on its next cycle, and if
+not it starts a new hand-over without opening. A select that changes in
+mid-switch therefore becomes another hand-over, and no two gates are ever open
+together. After a select change the old source must keep running for 8 of its
+own cycles; the new clock reaches the core within 12 cycles of the new source
+after that. ``rst_n`` resets every mux flip-flop asynchronously, so a mux whose
+old source stopped is recovered by a reset.
+
+``rate_sel`` and ``test_mode`` must be stable from 16 cycles of the selected
+source before ``rst_n`` rises until the slice is ready. After reset the
+selected domain takes ownership without a grant.
+
+============== ============= ====================================================
+mode           core clock    case analysis
+============== ============= ====================================================
+``func_50g``   ``clk_a``     ``test_mode = 0``, ``rate_sel = 1``, ``scan_en = 0``
+``func_25g``   ``clk_b``     ``test_mode = 0``, ``rate_sel = 0``, ``scan_en = 0``
+``scan_shift`` ``scan_clk``  ``test_mode = 1``, ``scan_en = 1``
+============== ============= ====================================================
+
+``rst_n`` is asynchronous and active low, with one synchronizer a clock domain.
+A reset closes every mux gate, so the core clock stops until ``rst_n`` rises.
+The core reset then stays asserted for a stretch of core cycles, so synchronous
+resets act with the clock running. The slice accepts its first west beat at the
+32nd rising edge of the selected source after ``rst_n`` rises, and ignores
+beats before it. The minimum reset pulse is 4 cycles of the slowest running
+source clock.
+
+Datapath registers have no reset. Control registers use the synchronous core
+reset. ``e_valid`` and the read-back marker ``e_data[43]`` are gated by the first
+stage of the core reset synchronizer, which is cleared asynchronously, so they
+fall within one gate delay of ``rst_n`` falling although the clock has stopped.
+While the core is in reset, units behind a clock gate get the clock, so their
+synchronous resets act.
+
+A reset clears the pipelines, pending packets, the configuration (step 15,
+frozen, override off) and ``p_est``. It does not clear the macros, so a reset in
+mid-traffic can leave an update partly written; preload the coefficients again
+after such a reset.
+
+Clock gating
+------------
+
+The datapath units behind coarse clock gates are ``u_fft_in``, ``u_binmul``,
+``u_ifft``, ``u_mlse``, ``u_corr``, ``u_fft_err`` and ``u_lms``. Each gate opens
+while a travelling window token shows the unit busy, from two cycles before its
+first scheduled cycle to two after its last, and during core reset. The idle
+beats of a period are never gated while a window is in flight.
+
+Sizing
+------
+
+The transform parallelism ``PAR`` is a parameter of ``eq_pkg``. The
+spectral-rate logic (twiddles, splits, multiplies, updater, the MLSE's group
+width) scales with it; the beat-rate accumulators and the stores do not.
+The value chosen, with the cell counts by unit that decided it, is recorded in
+the runs table.
