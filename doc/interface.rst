@@ -98,7 +98,8 @@ A preload is held pending and written to both copies in the first cycle at
 least two after its beat with ``phi = 1``. A read-back is held pending and read
 from copy A in the first cycle at least two after its beat with ``phi = 0``.
 Only one packet of each of these two kinds can be pending; another of the same
-kind that arrives while one is pending is dropped. The coefficient memories are
+kind that arrives while one is pending is dropped, including one whose beat
+falls in the cycle in which the pending one is served. The coefficient memories are
 undefined after power-up and are not cleared by reset, and the slice comes out
 of reset frozen, so preload all 65 bins before traffic.
 
@@ -126,10 +127,13 @@ case                                             outcome
 read-back during an update in flight             Read-back returns copy A as it stands after every write made up to
                                                  and including its read cycle. Column writes never fall in the
                                                  read-back slot; bin 64 comes from its register after the write.
-preload and an update of the same bin            The later write wins. The updater reads copy B four cycles before
-                                                 it writes, so a preload that lands between that read and the write
-                                                 is overwritten by the old value plus the gradient. Freeze first to
-                                                 make a preload stick.
+preload and an update of the same bin            The later write wins. The updater reads copy B four cycles (five
+                                                 at ``PAR = 4``) before it writes a column bin and one cycle before
+                                                 it writes bin 64, so a preload that lands between that read and
+                                                 the write is overwritten by the old value plus the gradient.
+                                                 Freeze first to make a preload stick.
+a read in the cycle of a preload of the same     The read returns the preloaded value: every coefficient read sees
+word                                             the writes of its own cycle.
 preload while frozen                             Written to both copies; no frozen window writes over it.
 freeze against windows in flight                 Each window's update is written or discarded as a whole, according
                                                  to the freeze value that the updater samples for that window.

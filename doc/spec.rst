@@ -224,7 +224,7 @@ product ``Y`` step ``j``                        24 + j        25 + 2j + u
 ``y[0..95]`` valid, MLSE start, ``p`` sampled   42            52
 first east beat (beat ``i`` at +i)              66            96
 error input beats ``b = 0..7``                  66 + b        96 + b
-``p_est`` update                                67            97
+``p_est`` update                                69            99
 error spectrum ``Ee`` step ``j``                85 + j        116 + 2j + u
 spectrum store read address                     85 + j        116 + 2j + u
 updater samples ``step`` and freeze             85            116
@@ -242,8 +242,8 @@ port serves the multiply at ``phi = 1..8`` and read-back at ``phi = 0``; the
 write ports take column writes at ``phi = 2..9``, the bin 64 write at
 ``phi = 0`` and a preload at ``phi = 1``. At ``PAR = 4`` the multiply reads at
 ``phi = 2..17``, column writes fall at ``phi = 4..19``, bin 64 at 0, preload at
-1 and read-back at 0. The multiply and the updater never touch one address in
-one cycle.
+1 and read-back at 0. The multiply and the updater never touch one word in one
+cycle.
 
 LMS loop delay: the multiply of window ``w`` uses the update of window ``v``
 when ``t_w - t_v > 71`` (``> 102``), that is eight (six) periods later with
@@ -259,7 +259,9 @@ within ``T_BUSY`` cycles of its start, a candidate is accepted only at
 ``phi = 0``. With nothing in flight any candidate is accepted and ``phi`` is
 set to 0 at its first beat. An accepted candidate is kept if beats 0 to 7 are
 valid and the beat at offset 8 is not; otherwise it is dropped with no east
-beats, no spectrum and no update. A candidate that is not accepted is ignored.
+beats, no spectrum and no update. The decision falls at offset 8 in both
+cases. A candidate that is not accepted is ignored, and so is a candidate
+start that falls at offsets 1 to 8 of an accepted candidate.
 
 Coefficient and spectrum stores
 -------------------------------
@@ -277,7 +279,17 @@ spectrum    16 x ``fakeregfile_64x64`` two macros a lane; slot ``s`` in macro ``
 
 Bin 64 of each copy also has a register copy, loaded on every write, which the
 multiply and the updater use, so the macro word of bin 64 serves only
-completeness. Read-back reads copy A in the ``phi = 0`` slot, where no column
+completeness. The multiply samples the copy-A register in the cycle in which it
+sends the read address of column step 0 (``T_CA_READ``). The updater samples
+the copy-B register one cycle before it writes bin 64 (``T_W64 - 1``), after the
+previous window's bin 64 write, and holds the bin 64 gradient until then.
+
+Every coefficient read, of a macro word or of a bin 64 register, returns the
+value after all writes made up to and including its own cycle. The column
+writes and the bin 64 write never meet a read of the same word in one cycle,
+but a preload can (a preload of a bin at address 0 meets the multiply's read of
+column 0 at ``phi = 1``), so the store forwards the written word to such a read
+rather than rely on the macro's read-during-write behaviour. Read-back reads copy A in the ``phi = 0`` slot, where no column
 write falls, and takes bin 64 from the register after any write in that cycle.
 
 Each kept window takes the next spectrum slot, its count modulo 16. The write

@@ -23,7 +23,7 @@ package eq_pkg;
   localparam int T_Y = T_X + 5;
   localparam int T_YOUT = (PAR == 8) ? 42 : 52;
   localparam int T_EAST = (PAR == 8) ? 66 : 96;
-  localparam int T_PUPD = T_EAST + 1;
+  localparam int T_PUPD = T_EAST + 3;
   localparam int T_EE = T_EAST + T_X;
   localparam int T_CB_READ = T_EE + 2 + S;
   localparam int T_CWRITE = T_EE + 6 + S;

@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, by readers who had
+only the requirements and the plan and who worked concrete cases through it.
+Each row gives the failing case, its severity, the fix, and the test or run
+that covers it. The runs named here are the testbench runs of the
+verification plan and the flow runs of the runs table. A row whose test is
+not yet in place says so.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - O1
+     - Gating the datapath clocks in the idle beats moves a window 8 cycles
+       in 10, so the first east beat lands at cycle 81 and the last
+       coefficient write at 124.
+     - Serious
+     - No gating on idle beats. A unit's gate opens from a travelling window
+       token, two cycles before its first scheduled cycle until two after
+       its last.
+     - Bench ``workload`` measures both latencies with the gates in;
+       ``framing`` sends sparse windows.
+   * - O2
+     - Freeze by clock gating leaves windows in the LMS path; after 16
+       periods their spectrum slots hold other windows, and a preload made
+       while frozen is overwritten by a stale write.
+     - Serious
+     - Freeze is a write mask sampled once per window by the updater, the
+       updater keeps running, and each window's spectrum slot follows it.
+     - Bench ``freeze``: freeze at every phase, preloads of bins in flight,
+       release after more than 16 periods, read-back against the model.
+   * - O3
+     - Word 0 carries the real bins 0 and 64. Through a complex product a DC
+       input of 1 returns 2, 0, 2, 0.
+     - Serious
+     - Word 0 is handled component by component in the multiply, the
+       gradient and the update; bin 64 has its own coefficient word.
+     - Bench ``passthru`` (DC, Nyquist and impulse with unity coefficients),
+       and model comparison on random data in every run.
+   * - O4
+     - The update has no gradient constraint, so lags 33 to 127 grow and the
+       96 kept outputs are no longer a 33-tap filter.
+     - Serious, no datapath fix
+     - A constraint needs two more transforms and puts the last write near
+       cycle 140, past the bound of 112. The specification states the
+       circular response and the model implements it.
+     - Bench ``adapt`` reports the steady-state error against a constrained
+       variant computed beside the model. Listed as a known weakness.
+   * - O5
+     - The free read cycles of copy A fall inside the updater's write sweep,
+       so a read-back can read a word while it is written.
+     - Moderate
+     - Read-back uses the slot at ``phi = 0``, where no column write falls;
+       bin 64 comes from its register. The outcome is stated in the interface
+       document.
+     - Bench ``packets``: read-back of every bin while adapting.
+   * - L1
+     - The core clock stops in reset, so a synchronously cleared ``e_valid``
+       stays high and repeats one beat about 1,400 times in 1 us.
+     - Serious
+     - ``e_valid`` and the read-back marker are gated by the first stage of
+       the core reset synchronizer, which is cleared asynchronously.
+     - Bench ``reset``: reset in each cycle of a period at both rates.
+   * - L2
+     - See O2: freeze by gating pairs a resumed gradient with the wrong
+       spectrum.
+     - Serious
+     - As O2.
+     - As O2.
+   * - L3
+     - Two select changes 13 ns apart open the clk_a and clk_b gates
+       together; a source that stops at the select change hangs the mux.
+     - Serious
+     - Ownership hand-over with a grant; only the owner acts; a select that
+       changes in mid-switch becomes another hand-over; ``rst_n`` recovers a
+       stopped source.
+     - Clock mux unit test (pulse widths, two changes in one switch, stopped
+       source). The mux check on the final netlist is not built yet.
+   * - L4
+     - Framing from the first valid beat keeps any offset for good after a
+       reset in mid-window or a lost beat.
+     - Serious
+     - A window starts only after an idle beat, has exactly eight valid
+       beats, and is dropped otherwise.
+     - Bench ``reset`` (release at each beat) and ``switch`` (a beat dropped
+       or repeated).
+   * - L5
+     - The top 18 bits of ``2^22 - 1`` round to ``2^17``, which wraps to
+       ``-2^17``, and the 23-bit add wraps.
+     - Serious
+     - Saturating add to 23 bits and saturating rounding to 18 bits in the
+       multiply and in read-back.
+     - Bench ``saturate``.
+   * - B1
+     - An LVT clock path cannot reach 380 ps of insertion.
+     - Serious
+     - The whole clock path is SLVT, clock wires on M5 to M7, the tree is
+       built below 380 ps and brought to it at the root.
+     - Not built yet: insertion and skew script at the first tree build.
+   * - B2
+     - ``PAR = 8`` may not fit the sign-off machine (about 110,000 cells).
+     - Serious
+     - Synthesize at full size first and choose ``PAR`` from the counts by
+       unit.
+     - First synthesis, recorded in the runs table.
+   * - B3
+     - The south edge cannot hold sixteen spectrum macros and copy B in one
+       row.
+     - Serious
+     - Each spectrum lane's two macros are stacked; four pair-columns stand
+       in the south-west; copy B's pairs sit under the updater.
+     - Floorplan check in CI and the congestion map at global route.
+   * - B4
+     - The scan swap raises utilization from 63% to 66 to 70%.
+     - Moderate
+     - The core is sized as an area from the swapped cell area.
+     - Utilization check on the placed design in CI.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Framing accepts a window at any spacing. After a missed idle beat a
+       window starts 9 cycles after the last, or a later one at 77 instead of
+       80, and its multiply reads copy A in the cycles in which an earlier
+       window's update writes the same rows.
+     - Serious
+     - While a kept window is within 100 cycles (140 at ``PAR = 4``) of its
+       start, a new window is taken only at a whole number of periods after
+       the last; with nothing in flight the phase follows the new window.
+     - Bench ``framing``: starts at a wrong phase while busy.
+   * - R2
+     - Case analysis on the mux gate enables leaves their setup and hold
+       untimed in every mode, so an enable that changes at the gate's
+       closing edge goes unseen.
+     - Serious
+     - Each gate enable comes straight from a flip-flop of the gate's own
+       source domain, clocked ahead of the mux and outside the core tree.
+     - Not built yet: a timing check without constants on the gate enables,
+       at both corners, on the final layout.
+   * - R3
+     - With the bin 64 read in one free cycle, read-back of one bank 0
+       coefficient always meets the updater's write.
+     - Moderate
+     - Bin 64 has a register copy in each coefficient copy, so it needs no
+       read cycle, and read-back reads in the one slot where no column write
+       falls.
+     - Bench ``packets``: read-back of every bin while adapting.
+
+Changes to the plan
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Change
+     - Reason
+     - Test or run
+   * - Coefficient bin ``k`` is in bank ``k div 8`` at address ``k mod 8``,
+       not the reverse.
+     - The forward transform is decimated in frequency on natural-order
+       input, so each column step yields the eight bins of one residue
+       ``k mod 8``. Banking by ``k div 8`` lets one column step read one word
+       from each bank, with no transpose buffer and no added latency.
+     - Every bench run compares with the model, which uses the same order.
