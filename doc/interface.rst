@@ -4,8 +4,11 @@ Lomera-EQ slice interface
 This document gives what you see at the ports of ``eq_slice``: the port list,
 the window framing, the packets and their responses, and the outcome wherever
 two requests meet on one resource. Arithmetic and the internal schedule are in
-the slice specification. Times are in core cycles, and ``t`` is the cycle in
-which the slice registers the first beat of a window. ``P`` is the period, 10
+the slice specification. Times are in core cycles. A beat on ``w_*`` is sampled at a rising edge of the
+core clock, and the cycle that follows that edge is the beat's cycle; ``t`` is
+the cycle of the first beat of a window. East beat ``i`` of that window is
+launched by the edge that starts cycle ``t + 66 + i``, so it leaves 66 edges
+after the first west beat was sampled. ``P`` is the period, 10
 cycles at ``PAR = 8`` and 20 at ``PAR = 4``.
 
 Ports
@@ -49,8 +52,12 @@ new window only at a whole number of periods after the last one; a window that
 starts at another phase is ignored. With nothing in flight a window may start
 in any cycle, and the period phase follows it. A window with fewer or more
 than eight consecutive valid beats is dropped: it gives no east beats and no
-coefficient update. The framing therefore recovers by itself after a reset in
-mid-traffic or a beat lost at a clock switch.
+coefficient update. A window that starts within eight cycles of the start of
+one that the slice took is ignored, even if that one is then dropped. The
+framing therefore recovers by itself after a reset in mid-traffic or a beat
+lost at a clock switch: windows at the old phase keep being taken, and after a
+change of phase windows are ignored until the windows in flight have drained,
+at most 110 cycles (160 at ``PAR = 4``).
 
 Decision beats
 --------------
@@ -69,7 +76,8 @@ bit      meaning
 4j + 2:0 reliability, 0 (least) to 7
 ======== ===============================================
 
-Outside decision and response beats ``e_valid`` and ``e_data`` are 0.
+Outside decision and response beats ``e_valid`` and ``e_data`` are 0. While
+``rst_n`` is low both are held at 0, although the clock has stopped.
 
 Packets
 -------
@@ -127,11 +135,14 @@ case                                             outcome
 read-back during an update in flight             Read-back returns copy A as it stands after every write made up to
                                                  and including its read cycle. Column writes never fall in the
                                                  read-back slot; bin 64 comes from its register after the write.
-preload and an update of the same bin            The later write wins. The updater reads copy B four cycles (five
-                                                 at ``PAR = 4``) before it writes a column bin and one cycle before
-                                                 it writes bin 64, so a preload that lands between that read and
+preload and an update of the same bin            The later write wins. The updater reads copy B four cycles before
+                                                 it writes a column bin and one cycle before it
+                                                 writes bin 64, so a preload that lands between that read and
                                                  the write is overwritten by the old value plus the gradient.
-                                                 Freeze first to make a preload stick.
+                                                 To make a preload stick, freeze first and send the
+                                                 preload so that it is served 17 cycles (26 at
+                                                 ``PAR = 4``) or more after the freeze beat, when
+                                                 every unfrozen update in flight has been written.
 a read in the cycle of a preload of the same     The read returns the preloaded value: every coefficient read sees
 word                                             the writes of its own cycle.
 preload while frozen                             Written to both copies; no frozen window writes over it.
@@ -147,8 +158,9 @@ reset in mid-traffic                             ``e_valid`` falls at once; wind
                                                  Coefficients keep what was written.
 rate change                                      The latency in core cycles is the same at both rates. Beats that
                                                  arrive while the clock switches can be lost; the windows that
-                                                 they belong to are dropped, and framing recovers at the next
-                                                 window.
+                                                 they belong to are dropped. If the windows after the switch keep
+                                                 the old phase they are taken at once; otherwise framing recovers
+                                                 within 110 cycles (160 at ``PAR = 4``).
 ================================================ ================================================================
 
 Reset and clocks

@@ -123,7 +123,10 @@ never wrap: ``|U|, |T| <= 8 sqrt(2) 2^(WI-1)``, ``|Z| <= 64 sqrt(2) 2^(WI-1)``.
 Bin multiply
 ------------
 
-A coefficient ``c[k]`` is 23-bit I and Q. The multiply uses
+A coefficient ``c[k]`` is 23-bit I and Q. The 18-bit I and Q of the
+requirements are the values that the multiply and read-back use; the store
+keeps five more fraction bits, which fill the 46-bit macro word, so that updates
+at large step shifts still accumulate. The multiply uses
 ``H = sat(rnd(c, 5), 18)`` per component, so unity gain is ``c = 2^19``
 (``H = 2^14``). For ``k = 1..63``:
 ``Y[k] = (sat(rnd(Hr Xr - Hi Xi, 14), 16), sat(rnd(Hr Xi + Hi Xr, 14), 16))``.
@@ -148,7 +151,8 @@ input scale (two fractional bits).
    for ``n = 16..63``, which keeps window positions 32 to 127 as ``y[0..95]``.
 
 Only ``s = 2..7`` need accumulators. With unity coefficients and a filter
-delay ``d``, ``y[i] = 4 x[i + 32 - d]``.
+delay ``d``, ``y[i]`` is ``4 x[i + 32 - d]`` within 3 LSB, the error of the
+transform roundings.
 
 MLSE
 ----
@@ -177,10 +181,15 @@ Error correlator
 
 For ``n = 4..91``: ``e[n] = y[n] - 64 dh_n - p dh_(n-1)``.
 
+The correlator uses the ``p`` that the MLSE sampled for the same window.
+
 Postcursor estimate: ``C = sum_(n=4..91) e[n] dh_(n-1)`` and
-``p_est <- sat(p_est + rnd(C, 8), 8)`` once per window. The postcursor in use is
-``p = ovr_value`` while the override is on, and ``p_est`` otherwise. The
-estimate keeps running while the override is on. ``p_est`` is 0 after reset.
+``p_est <- sat(p_est + rnd(C, 8), 8)`` once per window, at ``T_PUPD``. The
+postcursor in use is ``p = ovr_value`` while the override is on, and ``p_est``
+otherwise. While the override is on at ``T_PUPD`` the estimate holds its value,
+because ``C`` then measures the error of the override and would drive the
+estimate to its limit; after release the estimate resumes from where it stood.
+``p_est`` is 0 after reset.
 
 Error input to the error transform: sample ``i`` of the 128 is
 ``sat(rnd(e[i - 32], 2), 8)`` for ``i - 32`` in ``4..91`` and 0 elsewhere.
@@ -245,18 +254,21 @@ write ports take column writes at ``phi = 2..9``, the bin 64 write at
 1 and read-back at 0. The multiply and the updater never touch one word in one
 cycle.
 
-LMS loop delay: the multiply of window ``w`` uses the update of window ``v``
-when ``t_w - t_v > 71`` (``> 102``), that is eight (six) periods later with
-windows back to back. The postcursor update of window ``v`` is used from window
+LMS loop delay: the multiply of window ``w`` uses the whole update of window
+``v`` when ``t_w - t_v >= 79`` (``>= 118``), the bin 64 write being the last,
+that is eight (six) periods later with windows back to back. Starts closer
+than that only come a whole number of periods apart, so no multiply sees part
+of an update. The postcursor update of window ``v`` is used from window
 ``v + 3`` on.
 
 Framing and phase
 -----------------
 
 A candidate window starts at a valid beat whose previous cycle had no valid
-beat (the first cycle after reset counts as idle). While any kept window is
-within ``T_BUSY`` cycles of its start, a candidate is accepted only at
-``phi = 0``. With nothing in flight any candidate is accepted and ``phi`` is
+beat. The cycle before the first cycle after reset counts as idle, so a valid
+beat in that first cycle can start a window. While any kept window is within
+``T_BUSY`` cycles of its start (offsets 0 to ``T_BUSY - 1``), a candidate is
+accepted only at ``phi = 0``. With nothing in flight any candidate is accepted and ``phi`` is
 set to 0 at its first beat. An accepted candidate is kept if beats 0 to 7 are
 valid and the beat at offset 8 is not; otherwise it is dropped with no east
 beats, no spectrum and no update. The decision falls at offset 8 in both
@@ -301,7 +313,9 @@ The macro wrappers ``eq_sram_2p_32x46`` and ``eq_sram_2p_64x64`` have the kit
 macro's pins. The project's own behavioural model writes masked bits only (no
 ORed writes), returns the addressed word one cycle after a read, and returns
 the old word when one address is read and written in the same cycle. The
-schedule never does the latter.
+coefficient store never relies on that last case, because it forwards a word
+written in the cycle of its read. The bin 64 registers have no reset, like the
+macros.
 
 Clocks, modes and resets
 ------------------------
@@ -347,8 +361,11 @@ mode           core clock    case analysis
 A reset closes every mux gate, so the core clock stops until ``rst_n`` rises.
 The core reset then stays asserted for a stretch of core cycles, so synchronous
 resets act with the clock running. The slice accepts its first west beat at the
-32nd rising edge of the selected source after ``rst_n`` rises, and ignores
-beats before it. The minimum reset pulse is 4 cycles of the slowest running
+32nd rising edge of the selected source after ``rst_n`` rises, counting the
+first edge at which ``rst_n`` is sampled high as the first, and ignores beats
+before it. (An ``rst_n`` edge inside the synchronizer's setup window can move
+this by one edge in silicon.) ``phi`` is 0 in the cycle that follows that edge.
+There is one reset input, so no clock domain is ever reset alone. The minimum reset pulse is 4 cycles of the slowest running
 source clock.
 
 Datapath registers have no reset. Control registers use the synchronous core
@@ -369,8 +386,12 @@ Clock gating
 The datapath units behind coarse clock gates are ``u_fft_in``, ``u_binmul``,
 ``u_ifft``, ``u_mlse``, ``u_corr``, ``u_fft_err`` and ``u_lms``. Each gate opens
 while a travelling window token shows the unit busy, from two cycles before its
-first scheduled cycle to two after its last, and during core reset. The idle
-beats of a period are never gated while a window is in flight.
+first scheduled cycle to two after its last, and during core reset. The gate of
+``u_fft_in`` cannot know a window two cycles early, so it opens in every cycle
+in which the ingress register holds a valid beat and while the token shows a
+window in its drain. The idle beats of a period are never gated while a window
+is in flight. The test enable of every coarse gate is ``scan_en``, so all
+gated flip-flops shift in scan mode whatever the tokens hold.
 
 Sizing
 ------

@@ -196,7 +196,7 @@ class EqSliceModel:
         for window in self.windows:
             for kind, argument in self.actions.get(now - window.start, []):
                 if kind == "postcursor":
-                    self.update_postcursor(window)
+                    self.update_postcursor(window, effective)
         self.service_readback(now, phase)
 
         # Take this cycle's packet
@@ -288,7 +288,11 @@ class EqSliceModel:
         window.entry["mse"] = sum(value * value for value in released) / len(released)
         window.entry["C"] = window.correlation
 
-    def update_postcursor(self, window):
+    def update_postcursor(self, window, effective):
+        # Hold the estimate while the override is on
+        if effective["override"]:
+            window.entry["p_est_after"] = self.p_estimate
+            return
         if window.correlation is None or self.p_estimate is None:
             self.p_estimate = None
         else:

@@ -305,7 +305,7 @@ def check_reset(par):
     pkg = bench.model.package
     bench.config(2, 0)
     bench.config(1, 0)
-    bench.config(3, (1 << 8) | 5)
+    bench.config(3, 5)
     bench.idle(3)
     _, stream = channel_stream(2000, 1.0, 6)
     for w in range(3):
@@ -415,6 +415,27 @@ def check_unknown_coefficients(par):
     assert all(result[k] == (None, None) for k in range(1, 64))
 
 
+def check_override_holds(par):
+    bench = Bench(par)
+    bench.preload_all(unity_delay(FILTER_DELAY))
+    bench.config(2, 1)
+    bench.config(3, (1 << 8) | 0)
+    bench.idle(3)
+    _, stream = channel_stream(STREAM_BASE + WINDOW_ADVANCE * 16 + 200, 1.0, 9)
+    for w in range(6):
+        bench.window(window_samples(stream, w))
+    bench.idle(bench.model.package["T_W64"] + 4)
+    assert bench.model.p_est == 0, bench.model.p_est
+
+    # Release the override and expect the estimate to move again
+    bench.config(3, 0)
+    bench.idle(3)
+    for w in range(6, 12):
+        bench.window(window_samples(stream, w))
+    bench.idle(bench.model.package["T_W64"] + 4)
+    assert bench.model.p_est not in (0, None), bench.model.p_est
+
+
 def check_loop_delays(par):
     bench = Bench(par)
     bench.preload_all(unity_delay(FILTER_DELAY))
@@ -458,7 +479,7 @@ def check_lms_converges(par):
 
 
 CHECKS = [check_package_table, check_preload_and_readback, check_preload_slot, check_frozen_datapath,
-          check_framing, check_config_delay, check_reset, check_readback_after_bin64_write,
+          check_framing, check_config_delay, check_reset, check_override_holds, check_readback_after_bin64_write,
           check_preload_against_update, check_unknown_coefficients, check_loop_delays, check_scenario,
           check_lms_converges]
 
