@@ -183,3 +183,95 @@ Changes to the plan
        ``k mod 8``. Banking by ``k div 8`` lets one column step read one word
        from each bank, with no transpose buffer and no added latency.
      - Every bench run compares with the model, which uses the same order.
+
+Review of the revised plan
+--------------------------
+
+The specification was reviewed again after the coefficient layout changed,
+and writing the reference model found two more faults (M1, M2). The layout
+change itself was found correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - The updater sampled bin 64's copy-B register at ``t + 88``, before the
+       previous window's bin 64 write at ``t + 90``, so every second bin 64
+       update was lost.
+     - Serious
+     - The register is sampled at ``T_W64 - 1``, after that write.
+     - Model check of the loop delays; bench ``workload`` and ``freeze``.
+   * - M2
+     - A preload at ``phi = 1`` can write the word that the multiply (column
+       0) or the updater (column 7, or column 0 at ``PAR = 4``) reads in the
+       same cycle; the macro's read-during-write result is then undefined.
+     - Serious
+     - Every coefficient read sees the writes of its own cycle: the store
+       forwards a word written in the cycle of its read, on both copies and
+       into both bin 64 registers.
+     - Bench ``packets`` (preloads while adapting).
+   * - V1
+     - In scan shift with no window in flight every coarse clock gate is
+       closed, so the chains through the datapath get no clock.
+     - Serious
+     - The test enable of every coarse gate is ``scan_en``; the mux and
+       reset synchronizer flip-flops stay out of the chains.
+     - Not built yet: the scan shift simulation through every chain.
+   * - V2
+     - A beat lost at a clock switch can shift the window phase, and the
+       busy rule then ignores the intact windows that follow for up to 110
+       cycles.
+     - Moderate
+     - Kept as the price of R1, and stated in the interface document with
+       its bound.
+     - Bench ``switch`` and ``framing``.
+   * - V3
+     - With the override on, the estimator integrates the override's error
+       and reaches its limit (127) in about 18 windows.
+     - Moderate
+     - The estimate holds while the override is on.
+     - Model check of the override; bench ``packets``.
+   * - V4
+     - The interface gave the copy-B read-to-write distance as five cycles
+       at ``PAR = 4``; it is four at both values.
+     - Moderate
+     - Corrected.
+     - Bench ``freeze``.
+   * - V5
+     - The requirements give 18-bit I and Q; the plan stores 23 bits.
+     - Moderate
+     - Recorded: the multiply and read-back use 18 bits; five guard bits
+       let small updates accumulate and fill the 46-bit macro word.
+     - Bench ``saturate``.
+   * - V6
+     - With a freeze beat at ``c`` and a preload right after it, an update
+       that sampled freeze before ``c`` can still overwrite the preload.
+     - Minor
+     - The interface states the wait after a freeze.
+     - Bench ``freeze``.
+   * - V7
+     - ``e_data`` kept its last decisions through a reset.
+     - Minor
+     - All of ``e_data`` is gated with ``e_valid`` by the asynchronous reset
+       stage.
+     - Bench ``reset``.
+   * - V8
+     - The two select inputs are synchronized apart, so a simultaneous change
+       can pass the grant to an unintended, stopped source and hang the mux
+       until reset.
+     - Minor
+     - The owner hands over only after the target has been stable for
+       several of its cycles.
+     - Clock mux unit test with both selects changing together.
+   * - V9
+     - Reset exit, the cycle of a window's start and the phase after reset
+       were open to two readings.
+     - Minor
+     - Stated in the specification and the interface document.
+     - Bench ``reset`` (an access in the first cycle after reset).
