@@ -1,0 +1,243 @@
+// MLSE metric engine
+module eq_mlse_engine #(
+  parameter int G = 10,
+  parameter int P = 10,
+  parameter bit REVERSE = 1'b0,
+  localparam int L = $clog2(G),
+  localparam int PAIRS = (G + 1) / 2,
+  localparam int OW = REVERSE ? 15 : 20
+) (
+  input  logic clk,
+  input  logic [P-1:0] slot,
+  input  logic mult_odd,
+  input  logic cross_first,
+  input  logic [96*12-1:0] in_y,
+  input  logic signed [8:0] p_plus,
+  input  logic signed [8:0] p_minus,
+  input  logic p_pos,
+  input  logic [14:0] w_clamp,
+  input  logic [14:0] w_pair,
+  input  logic [14:0] w_cross,
+  input  logic [14:0] w_step,
+  input  logic [14:0] w_out,
+  output logic [G*OW-1:0] out_data
+);
+
+  // The state is the difference of the two state metrics, after every branch
+  // metric is shifted by 64 y + p y + 64 p and halved, offset by W / 2 and
+  // negated on alternate positions when p > 0. One position then maps the
+  // state x to clamp(x + E, 0, W), which is exact for either metric.
+  // Step function x -> clamp(x + c, lo, hi) on the state range 0..W; a step
+  // of metric difference e is (e, max(e, 0), W + min(e, 0)).
+  // Bounds: W = 128 |p| <= 16384, so c in [-W, W] needs 16 bits and lo, hi
+  // in [0, W] need 15 bits.
+  typedef struct packed {
+    logic signed [15:0] c;
+    logic [14:0] lo;
+    logic [14:0] hi;
+  } step_t;
+
+  function automatic logic signed [16:0] clamp17(input logic signed [16:0] v,
+                                                 input logic signed [16:0] low,
+                                                 input logic signed [16:0] high);
+    if (v < low) begin
+      return low;
+    end
+    if (v > high) begin
+      return high;
+    end
+    return v;
+  endfunction
+
+  function automatic step_t single(input logic signed [15:0] e, input logic [14:0] w);
+    step_t s;
+    s.c = e;
+    s.lo = (e > 0) ? e[14:0] : 15'd0;
+    s.hi = (e < 0) ? 15'(17'(w) + 17'(e)) : w;
+    return s;
+  endfunction
+
+  // Compose b then a. Leave c unlimited: while a step is not constant
+  // (lo < hi) its |c| is below W, and once it is constant c no longer counts.
+  function automatic step_t compose(input step_t a, input step_t b);
+    step_t s;
+    s.c = a.c + b.c;
+    s.lo = 15'(clamp17(17'($signed({2'b00, b.lo})) + 17'($signed(a.c)), 17'($signed({2'b00, a.lo})), 17'($signed({2'b00, a.hi}))));
+    s.hi = 15'(clamp17(17'($signed({2'b00, b.hi})) + 17'($signed(a.c)), 17'($signed({2'b00, a.lo})), 17'($signed({2'b00, a.hi}))));
+    return s;
+  endfunction
+
+  function automatic logic [14:0] apply(input step_t s, input logic [14:0] x);
+    return 15'(clamp17(17'($signed({2'b00, x})) + 17'($signed(s.c)), 17'($signed({2'b00, s.lo})), 17'($signed({2'b00, s.hi}))));
+  endfunction
+
+  // Window index of read slot s, input i; the backward engine walks down
+  function automatic int read_index(input int s, input int i);
+    if (REVERSE) begin
+      return (P - 1 - s) * G - 1 + i;
+    end
+    return s * G + i;
+  endfunction
+
+  // Parity of the position of lane j in a slot of parity 0
+  function automatic int lane_parity(input int j);
+    if (REVERSE) begin
+      return ((P - 1) * G + G - 1 - j) % 2;
+    end
+    return j % 2;
+  endfunction
+
+  logic signed [11:0] read_y [G];
+  logic signed [11:0] new_y [G];
+  logic signed [11:0] carry_y;
+  logic signed [19:0] metric [G];
+  logic signed [15:0] diff [G];
+  step_t tree [L][PAIRS];
+  logic signed [15:0] first [L+1][PAIRS];
+  logic signed [19:0] metric_pipe [L+3][G];
+  logic [14:0] state;
+  logic [14:0] start;
+  logic [14:0] even_state [PAIRS];
+  logic [14:0] lane_state [G];
+
+  // Read G samples of the slot
+  always_comb begin
+    for (int i = 0; i < G; i++) begin
+      read_y[i] = '0;
+      for (int s = 0; s < P; s++) begin
+        if (slot[s] && read_index(s, i) >= 0 && read_index(s, i) < 96) begin
+          read_y[i] = read_y[i] | in_y[12 * read_index(s, i) +: 12];
+        end
+      end
+    end
+  end
+
+  // Keep the sample shared with the previous slot
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < G; i++) begin
+      new_y[i] <= read_y[i];
+    end
+    if (slot[0]) begin
+      carry_y <= '0;
+    end else if (REVERSE) begin
+      carry_y <= new_y[0];
+    end else begin
+      carry_y <= new_y[G-1];
+    end
+  end
+
+  // Form E = +-(64 y[m-1] + p y[m]), negated on even positions when p > 0.
+  // Bounds: |p y| <= 128 * 2048 and |64 y| <= 131072, so |E| <= 393216.
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < G; j++) begin
+      logic signed [11:0] y_now;
+      logic signed [11:0] y_before;
+      logic negate;
+      if (REVERSE) begin
+        y_now = (j == 0) ? carry_y : new_y[(G - j) % G];
+        y_before = new_y[G-1-j];
+      end else begin
+        y_now = new_y[j];
+        y_before = (j == 0) ? carry_y : new_y[(j + G - 1) % G];
+      end
+      negate = p_pos && !(lane_parity(j) != 0 ^ (G % 2 == 1 && mult_odd));
+      if (negate) begin
+        metric[j] <= 20'(p_minus) * 20'(y_now) - (20'(y_before) <<< 6);
+      end else begin
+        metric[j] <= 20'(p_plus) * 20'(y_now) + (20'(y_before) <<< 6);
+      end
+    end
+  end
+
+  // Limit E to [-W, W]: the state lies in 0..W, so the step is unchanged
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < G; j++) begin
+      logic signed [19:0] w20;
+      w20 = 20'($signed({5'b0, w_clamp}));
+      if (metric[j] > w20) begin
+        diff[j] <= 16'(w20);
+      end else if (metric[j] < -w20) begin
+        diff[j] <= 16'(-w20);
+      end else begin
+        diff[j] <= 16'(metric[j]);
+      end
+    end
+  end
+
+  // Join lane pairs, keeping the first step of each for the odd lanes
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < PAIRS; q++) begin
+      if (2 * q + 1 < G) begin
+        tree[0][q] <= compose(single(diff[(2*q+1) % G], w_pair), single(diff[2*q], w_pair));
+      end else begin
+        tree[0][q] <= single(diff[2*q], w_pair);
+      end
+      first[0][q] <= diff[2*q];
+    end
+  end
+
+  // Form prefix steps over the pairs, one level a cycle
+  for (genvar l = 0; l < L - 1; l++) begin : g_level
+    always_ff @(posedge clk) begin
+      for (int q = 0; q < PAIRS; q++) begin
+        if (((q >> l) & 1) != 0) begin
+          tree[l+1][q] <= compose(tree[l][q], tree[l][((q >> l) << l) - 1]);
+        end else begin
+          tree[l+1][q] <= tree[l][q];
+        end
+        first[l+1][q] <= first[l][q];
+      end
+    end
+  end
+
+  // Carry E to the output stage
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < G; j++) begin
+      metric_pipe[0][j] <= metric[j];
+    end
+  end
+
+  for (genvar l = 0; l < L + 2; l++) begin : g_metric
+    always_ff @(posedge clk) begin
+      for (int j = 0; j < G; j++) begin
+        metric_pipe[l+1][j] <= metric_pipe[l][j];
+      end
+    end
+  end
+
+  // Cross to the next slot and fill the even lanes from its boundary state
+  assign start = cross_first ? (w_cross >> 1) : state;
+
+  always_ff @(posedge clk) begin
+    state <= apply(tree[L-1][PAIRS-1], start);
+    even_state[0] <= start;
+    for (int q = 1; q < PAIRS; q++) begin
+      even_state[q] <= apply(tree[L-1][q-1], start);
+    end
+    for (int q = 0; q < PAIRS; q++) begin
+      first[L][q] <= first[L-1][q];
+    end
+  end
+
+  // Step the odd lanes from their even neighbours
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < PAIRS; q++) begin
+      lane_state[2*q] <= even_state[q];
+      if (2 * q + 1 < G) begin
+        lane_state[(2*q+1) % G] <= apply(single(first[L][q], w_step), even_state[q]);
+      end
+    end
+  end
+
+  // Forward: E[n+1] + state[n] - W; backward: state in position order
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < G; k++) begin
+      if (REVERSE) begin
+        out_data[OW*k +: OW] <= OW'(lane_state[G-1-k]);
+      end else begin
+        out_data[OW*k +: OW] <= OW'(metric_pipe[L+2][k] + 20'($signed({5'b0, lane_state[k]})) - 20'($signed({5'b0, w_out})));
+      end
+    end
+  end
+
+endmodule
