@@ -1,0 +1,223 @@
+Verification plan
+=================
+
+The testbench ``eq_slice_tb`` drives the slice at its ports only and compares
+the east port with the bit-exact reference model. It has ten runs, each
+selected with ``+test=NAME``. The reference model writes the stimulus and the
+expected east output of every run into case files; the bench reads them with
+``$readmemh`` and plays them out.
+
+Running it
+----------
+
+Regenerate the cases after any change to the model, the schedule package or
+the generator. The generator reads ``PAR`` from the schedule package, uses
+fixed seeds, and prints one summary a run::
+
+    python3 tests/gen_cases.py            # all runs into tests/cases/
+    python3 tests/gen_cases.py reset      # one run
+    python3 tests/gen_cases.py --par 4 --out /tmp/cases4
+
+Build and run the bench in Verilator from the project's root, with the design
+files of ``design.json`` and the macro and cell models under ``tb/``::
+
+    verilator --binary --timing -j 2 --top-module eq_slice_tb -Mdir build/tb_obj \
+        $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+        tb/macros/*.sv tb/cells/*.sv tb/eq_slice_tb.sv
+    build/tb_obj/Veq_slice_tb +test=workload +period_ns=0.70731
+
+The bench also runs in the four-state simulator of the unit tests, ``$(SIM)``
+in ``tools/tools.mk``, with the same files in a list file::
+
+    $(SIM) sim -f FILES.f --top eq_slice_tb --seed 1 +test=workload +period_ns=0.70731
+
+The sign-off command runs every entry of ``bench.plusargs`` in ``design.json``
+in Verilator.
+
+A run prints its progress, ``FIGURE`` lines, and last ``BENCH PASS`` only when
+every check of the run passed. Any failed check prints a line starting with
+``bench: error``, and the run ends with ``BENCH FAIL`` and ``$error``. A
+watchdog ends a run that takes more than one and a half times its planned
+simulated time.
+
+How the bench checks
+--------------------
+
+Each case step is one rising edge of a source clock: the bench drives the west
+port and ``rst_n``, ``rate_sel`` and ``test_mode`` at the falling edge before
+it, and samples the east port at the falling edge after it. ``clk_a`` runs at
+``+period_ns`` (0.70731 ns), ``clk_b`` at 1.36533 ns and ``scan_clk`` at 5 ns in
+every run, with edge times accumulated so that the mean period is exact.
+``scan_en`` and ``scan_in`` stay 0.
+
+Every run starts with ``rst_n`` low. Model cycle 0 is the 32nd rising edge of
+the selected source after ``rst_n`` rises (interface document, section Reset
+and clocks). A step is checked in one of three ways:
+
+* While ``rst_n`` is low and until model cycle 0, ``e_valid`` and all of
+  ``e_data`` must be 0 (interface document, section Decision beats). The bench
+  also checks them 1 ps after ``rst_n`` falls, while the clock is stopped.
+* From model cycle 0, ``e_valid`` and all of ``e_data`` must equal the model's
+  value of that cycle (0 outside beats). This is the check of every run except
+  the rate switches.
+* Across rate switches the core clock stops for a number of cycles that the
+  interface document bounds but does not fix, so the bench compares the
+  sequence of east beats instead of their cycles. It samples the east port at
+  every falling edge of ``clk_a``, merges repeated samples, and matches each
+  group of eight beats against the expected windows in order. A window that
+  straddles a switch may be missing, and may come out with samples that the
+  switch mixed; every other window must come out, bit-exact, in order.
+  ``e_data`` must be 0 whenever ``e_valid`` is low.
+
+When rate, mode or reset change, no step is compared across the change of
+source clock.
+
+A reset in mid-traffic is placed in the model after the last rising edge before
+``rst_n`` falls: the model runs that cycle completely, writes included, and is
+then reset.
+
+The bench checks itself against a stand-in for the slice that replays the
+expected stream. A flipped bit in one beat, in one idle cycle or in one
+read-back response, a stream one cycle late, a missing or late window across
+a switch, and an east port that is not cleared in reset each end the run with
+``BENCH FAIL``; so do a missing case file and an expired watchdog.
+
+All ten runs together take about 0.2 s of simulation in Verilator on the RTL
+at ``PAR = 8``; building takes about 50 s.
+
+Figures
+-------
+
+Each run prints ``FIGURE parallelism`` from the schedule package. The other
+figures are measured at the ports:
+
+``output_latency_cycles``
+    For every answered window whose whole life lies in one clock domain, the
+    bench counts source edges from the edge that samples its first west beat
+    to the edge that launches its first east beat. The window is identified by
+    the content of its eight beats. All such windows in a run must give one
+    value, and the bench prints it. Every run prints it, at both rates and on
+    ``scan_clk``.
+
+``cycles_per_window``
+    The smallest spacing, in edges, of the first east beats of two windows
+    that were sent back to back and both answered. Printed by the runs with
+    back-to-back traffic.
+
+``update_latency_cycles``
+    Printed by ``workload``. After the sustained traffic drains, the bench
+    sends one window at step 0 with full-scale random samples, so that its
+    bin 64 update is large enough to show in the 18-bit read-back. It reads
+    bin 64 back once a period, at ``phi = 0``, from the cycle of the window's
+    first beat (``t``) on. A read returns copy A after every write up to and
+    including its own cycle, so the first read that differs from the read at
+    ``t`` bounds the cycle of the bin 64 write: the bench prints the offset of
+    that read from ``t`` and also reports the offset of the last read that
+    still showed the old value. With the write at ``t + 100`` and reads at
+    ``t + 10 k``, the observation gives 100 at ``PAR = 8`` and 140 at
+    ``PAR = 4``. The read cycle is taken as four cycles before its response.
+
+Runs
+----
+
+All runs compare every east beat and every read-back response bit-exactly
+with the model, cycle by cycle, except ``switch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 68 20
+
+   * - Run
+     - What it checks
+     - Figures
+   * - workload
+     - 50G on ``clk_a``: preload of all 65 bins (a delay-16 unity response),
+       postcursor override, step 2, release of freeze, 64 back-to-back windows
+       of a channel with pre- and postcursors and noise, cut from one stream as
+       the specification frames them; the override is switched off half-way so
+       ``p_est`` takes over. Then the update latency probe. Gives the activity
+       for power.
+     - all four
+   * - rate25
+     - The same traffic at 25G on ``clk_b``, with a read-back while adapting.
+     - latency, spacing
+   * - switch
+     - 50G, 25G, 50G, ``scan_clk`` through ``test_mode``, 50G, each change in
+       mid-traffic while ``clk_a`` and ``clk_b`` keep running. The bench moves
+       its west traffic to the new clock at once, so beats are repeated (50G to
+       25G) or dropped (25G to 50G) at the switch. Coefficients are frozen and
+       the postcursor overridden, so each window's decisions depend only on its
+       samples. Sequence comparison; latency must return to the same value in
+       every leg.
+     - latency, spacing
+   * - packets
+     - Every opcode; read-back of all 65 bins while adapting; a read-back and a
+       preload of one bin in one period; a second read-back and a second
+       preload while one pends; bins above 64 (and that an ignored read-back
+       does not block the next one); unknown opcodes 0, 6, 9 and 15; override
+       values 127, -128 and off; freeze with other bits set; two sample beats
+       with ``w_pkt`` high whose data decode as a preload and a read-back; a
+       packet in place of a sample beat, which breaks its window.
+     - latency, spacing
+   * - freeze
+     - Windows every three periods; freeze and release packets at each phase of
+       the period (the updater's sampling cycle moves across them), each with a
+       preload pending of a bin that the update is about to write; read-back of
+       the preloaded bin and of bin 64 after each. Then a freeze held over 20
+       back-to-back windows (more than 16 periods and more than 16 spectrum
+       slots), a preload while frozen, release, and 16 more windows with
+       read-back.
+     - latency
+   * - saturate
+     - Preload of +max, +max - 15, +max - 16, +max - 17, -max, -max - 1 and
+       values around the rounding steps of read-back; read-back of all 65 bins;
+       windows on the saturated products. Then step 0 with a full-scale DC and
+       Nyquist input until bins 0 and 64 reach both updater limits, with
+       read-back of both bins each period.
+     - latency
+   * - passthru
+     - Unity coefficients at delay 0 and delay 16, override 0; DC at four
+       levels, two Nyquist patterns, two impulses and a ramp. With ``p = 0``
+       each decision shows the sign and ``|y| / 8`` of its output, so the
+       decisions show ``y``. The generator also checks ``y`` against 
+       ``4 x[i + 32 - d]``: DC and Nyquist are exact, the others within the specified 3
+       LSB (1 LSB seen).
+     - latency
+   * - adapt
+     - 120 windows of a channel with one precursor and one postcursor, step 0.
+       Prints the squared error per released sample from the model at the start
+       and over the last 40 windows, beside a variant with the gradient
+       constrained to 33 taps computed in the generator with the same loop
+       delays. For information only; the RTL has no constraint.
+     - latency, spacing
+   * - reset
+     - Continuous traffic through 20 resets, one in each phase of the period at
+       each rate (``clk_a`` for the first ten, ``clk_b`` for the rest, switched
+       in reset), with updates in flight, so some are left partly written. Each
+       release is placed so that the first accepted edge falls on each beat of
+       a window and on the idle beats; on the idle beats a packet arrives in
+       the first accepted cycle. After each release the bench sends release of
+       freeze, step and override again and reads back bin 64 and one other bin.
+       Ends with plain traffic and read-back of eight bins.
+     - latency
+   * - framing
+     - Back-to-back windows, a start at a wrong phase while busy, short (7, 6
+       and 4 beats) and long (9) windows, a window straight after each dropped
+       one, a start at offset 8 of an accepted candidate, a start 9 cycles
+       after a window and one 77 instead of 80 cycles after, a start at any
+       phase when nothing is in flight, sparse windows, and random data on idle
+       beats.
+     - latency
+
+Known limits
+------------
+
+* The rate switches run with frozen coefficients. They show that windows and
+  latency survive a switch, not that an update in flight does.
+* The run ``reset`` takes the model's reading that an update write in the last
+  cycle before ``rst_n`` falls is made. The interface document does not say
+  whether that write lands.
+* ``passthru`` cannot show ``y`` beyond ``|y| = 56``, where the reliability
+  saturates, nor a 1-LSB error that does not cross a multiple of 8.
+* No run uses ``test_mode`` with ``scan_en`` high; scan shift is not part of
+  this bench.
