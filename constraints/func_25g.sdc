@@ -1,0 +1,71 @@
+# Constraints of the 25G mode
+
+# Source clocks
+create_clock -name clk_a -period 707.31 [get_ports clk_a]
+set_clock_uncertainty -setup 21.2 [get_clocks clk_a]
+set_clock_uncertainty -hold 8.0 [get_clocks clk_a]
+
+create_clock -name clk_b -period 1365.33 [get_ports clk_b]
+set_clock_uncertainty -setup 41.0 [get_clocks clk_b]
+set_clock_uncertainty -hold 8.0 [get_clocks clk_b]
+
+create_clock -name scan_clk -period 5000.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 150.0 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8.0 [get_clocks scan_clk]
+
+# Core clock from clk_b
+# Sources 0, 1 and 2 of the clock mux are clk_a, clk_b and scan_clk. Hold the gated clocks of sources 0 and 2 at 0,
+# as their closed gates do once rate_sel = 0 and test_mode = 0 have passed the mux's synchronizers. The constant
+# sits on the gate outputs because the selects reach the gates only through flip-flops, and synthesis carries no
+# constant through the latch of a clock gate.
+set_case_analysis 0 [get_pins {u_clk_mux.g_source*0*.u_owner.u_gate.u_icg/GCLK u_clk_mux.g_source*2*.u_owner.u_gate.u_icg/GCLK}]
+
+# Scan enable off
+# Functional operation holds scan_en low, which leaves the coarse clock gates to their functional enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Derate the macros by 10%, since their Liberty is typical only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_64x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_64x64}]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3.0 [all_outputs]
+
+# Budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_b]
+
+# West data in
+set_input_delay {*}$outside -max 546.14 [get_ports {w_data[*] w_valid w_pkt}]
+set_input_delay {*}$outside -min 0.0 [get_ports {w_data[*] w_valid w_pkt}]
+
+# East data out
+set_output_delay {*}$outside -max 614.40 [get_ports {e_data[*] e_valid}]
+set_output_delay {*}$outside -min 0.0 [get_ports {e_data[*] e_valid}]
+
+# Asynchronous selects and reset
+# rate_sel, test_mode and rst_n enter through synchronizers and clear pins at any time. Bound them to one clk_a
+# period, so that all three sources of the mux and the core see a change in the same cycle, and drop their hold
+# checks, which have no clock to refer to.
+set_max_delay -ignore_clock_latency 707.31 -from [get_ports {rate_sel test_mode rst_n}]
+set_false_path -hold -from [get_ports {rate_sel test_mode rst_n}]
+
+# Asynchronous clear of the east port
+# Time the clear arcs, so that the path from rst_n through the first stage of the core reset synchronizer to
+# e_valid and every e_data bit is bounded while the core clock is stopped. One clk_a period limits what the
+# next block can sample after rst_n falls.
+set sta_preset_clear_arcs_enabled 1
+set_max_delay -ignore_clock_latency 707.31 -from [get_ports rst_n] -to [get_ports {e_valid e_data[*]}]
+
+# Clock mux hand-over
+# Grants and acknowledges pass between the source domains of the mux into two-flop synchronizers. Bound each
+# crossing to one clk_a period and drop its hold check, since the two ends have no common clock.
+set_max_delay -ignore_clock_latency 707.31 -to [get_pins u_clk_mux.*.meta*/D]
+set_false_path -hold -to [get_pins u_clk_mux.*.meta*/D]

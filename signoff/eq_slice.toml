@@ -1,0 +1,71 @@
+# eq_slice sign-off configuration
+
+include = "signoff/eq_slice.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/eq_slice.v"
+def = "build/place/eq_slice.def"
+
+# Modes, the main one first
+[[mode]]
+name = "func_50g"
+sdc = ["constraints/func_50g.sdc"]
+
+[[mode]]
+name = "func_25g"
+sdc = ["constraints/func_25g.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+# Port drivers and loads
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+# Port budgets in scan shift, the shares of the rate modes
+[[timing.port]]
+name = ["w_*", "scan_in*"]
+modes = ["scan_shift"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["e_*", "scan_out*"]
+modes = ["scan_shift"]
+output_pct = [0.0, 45.0]
+
+# Macros with the project's own models
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_sel", "test_mode"]
+reason = "the rate manager and the test controller change the selects at any time; each source domain of the clock mux synchronizes them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asynchronous reset, asserted at once and released through one synchronizer in each clock domain"
+
+# Clock mux hand-over between source domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_mux.g_source*.u_owner.req_out*", "u_clk_mux.g_source*.u_owner.ack_out*"]
+reason = "grant and acknowledge flags of the mux hand-over, each held until the other domain has synchronized it"
+
+# Scan, stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional comparison holds scan_en low"
