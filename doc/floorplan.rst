@@ -72,11 +72,13 @@ The scripts find the macros by query: the ``fakeregfile_32x46`` instances under
 sorted by their generate indices, so banks 0 to 7 are copy A and lanes come in
 order.
 
-With the 63% plan the core is about 230 to 290 um wide, so the spectrum store
-(97 um) and copy B (79 um) fit side by side on the south edge with a shared
-channel between them. The floorplan step stops with an error if copy B would
-come closer than one channel to the east edge, or if the spectrum stacks
-would reach copy A.
+The south edge holds one channel, the spectrum store (97 um), a shared channel,
+copy B (79 um) and a last channel, 206 um in all, and the west edge holds the
+spectrum stacks (56 um), a channel and copy A (16.8 um), 83 um in all. Any
+2:1 core of 206 um by 103 um or more takes both; the 63% plan gives that for
+13,400 um2 of cells, taps and macros. The floorplan step stops with an error if
+copy B would come closer than one channel to the east edge, or if the
+spectrum stacks would reach copy A.
 
 Channels, keep-outs and taps
 ----------------------------
@@ -131,7 +133,9 @@ M7    vertical   0.544   17.28   18 of 270 tracks, 7%
 
 Each pitch is a whole number of tracks, and 8.64 um is also 32 rows. The
 patterns are centred on the core, so no strap lies on a core edge. M6 to M7
-vias use a cut pitch of 0.078 um, which keeps the V6 cuts 0.046 um apart.
+vias use a cut pitch of 0.078 um, which keeps the V6 cuts 0.046 um apart; the
+via arrays drawn by default stand 0.034 um apart, closer than the rule deck
+allows.
 
 Over each macro a macro grid adds VDD and VSS straps on M5 every 2.4 um from
 1.5 um, joined to the macro's M4 supply pins and to the M6 straps that cross

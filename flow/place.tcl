@@ -1,0 +1,54 @@
+# Slice placement
+
+set flow $::env(FLOW_DIR)
+source $flow/read_design.tcl
+source $flow/settings.tcl
+
+read_db $::env(IN_DIR)/eq_slice.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+
+# Bar the narrow cells, as synthesis does
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# Keep the flops on LVT
+set_dont_use {SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Aim the placer ten points above the cells' share of the free rows
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set density [expr {min(0.95, $cell_area / $row_area + 0.10)}]
+puts [format "place: cells %.1f um2 on %.1f um2 of rows (%.1f%%), target density %.2f" \
+  $cell_area $row_area [expr {100 * $cell_area / $row_area}] $density]
+
+global_placement -timing_driven -density $density
+
+# Repair slew, load and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Connect the supplies of the cells that repair added
+global_connect
+
+# Save the placed design
+set out $::env(OUT_DIR)
+write_db $out/eq_slice.odb
+write_def $out/eq_slice.def
+puts "place: wrote $out/eq_slice.def"
