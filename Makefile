@@ -1,0 +1,75 @@
+# eq_slice build
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+CONFIG := signoff/eq_slice.toml
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+SYNTH_DIR := build/synth
+NETLIST := $(SYNTH_DIR)/eq_slice.v
+PLACED_DEF := build/place/eq_slice.def
+
+.PHONY: synth bench early ci ci-layout-checks ci-check-floorplan ci-check-floorplan-selftest
+
+# Synthesis
+synth: $(NETLIST)
+
+$(NETLIST): design.json $(RTL_FILES) constraints/func_50g.sdc $(SYNTH_SCRIPT) tools/tools.mk
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR),constraints/func_50g.sdc,$(RTL_FILES)) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Testbench, every run
+bench:
+	mkdir -p build
+	signoff run $(CONFIG) --only lock,design,bench
+
+# Constraints on the placed design, else on the netlist
+early:
+	mkdir -p build
+	if [ -f $(PLACED_DEF) ] && [ $(PLACED_DEF) -nt $(NETLIST) ]; then \
+	  signoff run $(CONFIG) --early $(PLACED_DEF); \
+	else \
+	  signoff run $(CONFIG) --early $(NETLIST); \
+	fi
+
+# Layout flow
+-include flow/flow.mk
+
+# Macros and supplies of the placed design
+ci-layout-checks:
+	test -f $(PLACED_DEF) && [ $(PLACED_DEF) -nt $(NETLIST) ]
+	signoff run $(CONFIG) --only macros,grid
+
+# Floorplan rules, without placing again after a failed placement
+ci-check-floorplan:
+	test -f $(PLACED_DEF) && [ $(PLACED_DEF) -nt $(NETLIST) ]
+	$(MAKE) --no-print-directory check-floorplan
+
+# Floorplan rules on broken copies of the placed design, each of which must fail
+ci-check-floorplan-selftest:
+	test -f $(PLACED_DEF) && [ $(PLACED_DEF) -nt $(NETLIST) ]
+	$(MAKE) --no-print-directory check-floorplan-selftest
+
+# Continuous integration
+# Run every step, even after a failure, so that one run shows all that fails.
+CI_STEPS := bench synth place early ci-layout-checks ci-check-floorplan ci-check-floorplan-selftest
+
+ci:
+	mkdir -p build
+	passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "ci: step $$step passed"; passed=$$((passed + 1)); \
+	  else \
+	    echo "ci: step $$step FAILED"; failed=$$((failed + 1)); missed="$$missed $$step"; \
+	  fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "ci: failed steps:$$missed"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
