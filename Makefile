@@ -14,7 +14,7 @@ SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/eq_slice.v
 PLACED_DEF := build/place/eq_slice.def
 
-.PHONY: synth bench early ci ci-layout-checks ci-check-floorplan ci-check-floorplan-selftest
+.PHONY: synth model-tests bench early ci ci-layout-checks ci-check-floorplan ci-check-floorplan-selftest
 
 # Synthesis
 synth: $(NETLIST)
@@ -22,6 +22,11 @@ synth: $(NETLIST)
 $(NETLIST): design.json $(RTL_FILES) constraints/func_50g.sdc $(SYNTH_SCRIPT) tools/tools.mk
 	mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(SYNTH_DIR),constraints/func_50g.sdc,$(RTL_FILES)) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Reference model self-tests
+model-tests:
+	python3 model/test_model.py
+	python3 model/test_slice_model.py
 
 # Testbench, every run
 bench:
@@ -57,7 +62,7 @@ ci-check-floorplan-selftest:
 
 # Continuous integration
 # Run every step, even after a failure, so that one run shows all that fails.
-CI_STEPS := bench synth place early ci-layout-checks ci-check-floorplan ci-check-floorplan-selftest
+CI_STEPS := model-tests bench synth place early ci-layout-checks ci-check-floorplan ci-check-floorplan-selftest
 
 ci:
 	mkdir -p build
