@@ -345,6 +345,15 @@ own cycles; the new clock reaches the core within 12 cycles of the new source
 after that. ``rst_n`` resets every mux flip-flop asynchronously, so a mux whose
 old source stopped is recovered by a reset.
 
+Each gate's enable comes from a flip-flop of the gate's own source domain,
+clocked by that source ahead of the mux and not by the core tree, and the
+clock tree must not balance these flip-flops with the core registers. The
+mode constraints hold the unused gates closed, which leaves the enables
+untimed in every mode, so a timing check of its own covers them on the final
+layout: at the slow and the fast corner, with no constant on any gate enable,
+it checks setup and hold of each enable at its gate against the gate's own
+source clock, and fails on any violation.
+
 ``rate_sel`` and ``test_mode`` must be stable from 16 cycles of the selected
 source before ``rst_n`` rises until the slice is ready. After reset the
 selected domain takes ownership without a grant.
@@ -369,9 +378,9 @@ There is one reset input, so no clock domain is ever reset alone. The minimum re
 source clock.
 
 Datapath registers have no reset. Control registers use the synchronous core
-reset. ``e_valid`` and the read-back marker ``e_data[43]`` are gated by the first
-stage of the core reset synchronizer, which is cleared asynchronously, so they
-fall within one gate delay of ``rst_n`` falling although the clock has stopped.
+reset. ``e_valid`` and every bit of ``e_data`` are gated by the first stage of
+the core reset synchronizer, which is cleared asynchronously, so they fall
+within one gate delay of ``rst_n`` falling although the clock has stopped.
 While the core is in reset, units behind a clock gate get the clock, so their
 synchronous resets act.
 

@@ -209,6 +209,18 @@ with the model, cycle by cycle, except ``switch``.
        beats.
      - latency
 
+Checks on the layout
+--------------------
+
+These checks belong to the routed design and are not built yet:
+
+* The mux gate enables: setup and hold of each gate's enable against its own
+  source clock, at the slow and the fast corner, with no constant on the gate
+  enables (the mode constraints hold the unused gates closed, so no mode times
+  them).
+* The mux check on the final netlist with its extracted delays, insertion
+  delay and skew from each source port, and the scan shift through every chain.
+
 Known limits
 ------------
 
