@@ -408,5 +408,13 @@ Sizing
 The transform parallelism ``PAR`` is a parameter of ``eq_pkg``. The
 spectral-rate logic (twiddles, splits, multiplies, updater, the MLSE's group
 width) scales with it; the beat-rate accumulators and the stores do not.
-The value chosen, with the cell counts by unit that decided it, is recorded in
-the runs table.
+``PAR`` is 4. The first synthesis gave 291,780 cells at ``PAR = 8`` and
+212,956 at ``PAR = 4`` (runs R1 and R2 in the runs table). Neither fits the
+sign-off machine's one-level limit of about 110,000 cells, and ``PAR = 4``
+comes nearer the planned 85,000, so the units are reworked for ``PAR = 4``
+and ``PAR = 8`` is kept only as a parameter value that still builds.
+
+At ``PAR = 4`` a window takes 20 cycles (``P = 20``), the output latency is 96
+cycles against a bound of 160, and the update latency is 140 against 224. The
+core outline follows the synthesized area at 63%, as the floorplan document
+describes, and is fixed at RTL freeze.

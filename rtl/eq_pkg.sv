@@ -2,7 +2,7 @@
 package eq_pkg;
 
   // transform parallelism and period
-  localparam int PAR = 8;
+  localparam int PAR = 4;
   localparam int S = 8 / PAR;
   localparam int P = 10 * S;
   localparam int PHIW = 5;
