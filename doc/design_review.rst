@@ -266,9 +266,13 @@ change itself was found correct.
        can pass the grant to an unintended, stopped source and hang the mux
        until reset.
      - Minor
-     - The owner hands over only after the target has been stable for
-       several of its cycles.
-     - Clock mux unit test with both selects changing together.
+     - The owner raises its grant only once the synchronized target has held
+       for three of its cycles (the grant comes by the old source's sixth edge
+       after a change, within the eight that the specification asks).
+     - Clock mux unit test: single and double changes, both selects changing
+       together. In zero-delay simulation both synchronizers see a change in
+       the same edge, so this test passes with and without the filter; it
+       shows only that the filter costs no hand-over.
    * - V9
      - Reset exit, the cycle of a window's start and the phase after reset
        were open to two readings.

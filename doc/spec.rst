@@ -335,7 +335,11 @@ Both are asynchronous.
 The mux has one integrated clock gate a source, and the three gated clocks are
 ORed. Exactly one source domain owns the output at a time. The owner watches
 the synchronized target; when it differs, the owner closes its gate, waits two
-of its own cycles, and raises a grant to the target's domain. That domain
+of its own cycles and until the target has held for three cycles, and raises a
+grant to the target's domain. The two selects are synchronized apart, so a
+change of both can show a third target for one cycle, and the grant must never
+go to a source that was only selected in passing, since that source may be
+stopped. That domain
 synchronizes the grant, takes ownership, acknowledges, and reads the target
 again: if it is still the target it opens its gate on its next cycle, and if
 not it starts a new hand-over without opening. A select that changes in

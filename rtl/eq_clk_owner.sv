@@ -37,6 +37,9 @@ module eq_clk_owner #(
   state_t state;
   logic [1:0] count;
   logic gate_en;
+  logic [1:0] target_last;
+  logic [1:0] steady;
+  logic target_stable;
 
   // Synchronize reset, select, grants and acknowledges
   eq_sync u_rst_sync (
@@ -80,6 +83,26 @@ module eq_clk_owner #(
   assign target = test_mode_sync ? 2'd2 : (rate_sel_sync ? 2'd0 : 2'd1);
   assign selected = (target == SOURCE);
 
+  // Count the cycles that the target has held
+  // The two selects are synchronized apart, so a change of both can show a
+  // third target for a cycle. The grant waits for a steady target, so it never
+  // goes to a source that was selected only in passing and may be stopped.
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      target_last <= 2'd0;
+      steady <= 2'd0;
+    end else begin
+      target_last <= target;
+      if (target != target_last) begin
+        steady <= 2'd0;
+      end else if (steady != 2'd2) begin
+        steady <= steady + 2'd1;
+      end
+    end
+  end
+
+  assign target_stable = (steady == 2'd2) && (target == target_last);
+
   // Detect grants and acknowledges
   assign acked = |(ack_sync & req_out);
   assign hand_over = (state == IDLE) && ((req_out == 2'b00) || acked);
@@ -112,8 +135,10 @@ module eq_clk_owner #(
           end
         end
         CLOSE: begin
-          count <= count + 2'd1;
-          if (count == 2'd1) begin
+          if (count != 2'd1) begin
+            count <= count + 2'd1;
+          end
+          if ((count == 2'd1) && target_stable) begin
             state <= selected ? OWN : IDLE;
           end
         end
@@ -125,7 +150,7 @@ module eq_clk_owner #(
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       req_out <= 2'b00;
-    end else if ((state == CLOSE) && (count == 2'd1) && !selected) begin
+    end else if ((state == CLOSE) && (count == 2'd1) && target_stable && !selected) begin
       req_out <= {target == PEER1, target == PEER0};
     end else if (acked) begin
       req_out <= 2'b00;

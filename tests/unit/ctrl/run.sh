@@ -53,10 +53,12 @@ run_bench() {
   record "$name four-state" $? "$dir/four_state.log"
 }
 
-# Package copy at PAR = 4
-mkdir -p "$OUT/par4"
-sed 's/localparam int PAR = 8;/localparam int PAR = 4;/' "$RTL/eq_pkg.sv" > "$OUT/par4/eq_pkg.sv"
-grep -q "localparam int PAR = 4;" "$OUT/par4/eq_pkg.sv" || { echo "cannot set PAR = 4"; exit 1; }
+# Package copies at PAR = 8 and PAR = 4
+for par in 8 4; do
+  mkdir -p "$OUT/par$par"
+  sed -E "s/localparam int PAR = [0-9]+;/localparam int PAR = $par;/" "$RTL/eq_pkg.sv" > "$OUT/par$par/eq_pkg.sv"
+  grep -q "localparam int PAR = $par;" "$OUT/par$par/eq_pkg.sv" || { echo "cannot set PAR = $par"; exit 1; }
+done
 
 echo "vectors: PAR 8 and PAR 4"
 (cd "$ROOT" && python3 "$TESTS/gen_ctrl_vectors.py" --par 8 --seed 1 --out "$OUT/ctrl_p8.hex") > "$OUT/gen_p8.log" 2>&1
@@ -70,7 +72,7 @@ run_bench clk_mux tb_clk_mux 1ps/100fs "+seed=1" $MUX "$TESTS/tb_clock_source.sv
 run_bench reset tb_reset 1ps/100fs "+seed=1" "$RTL/eq_pkg.sv" $MUX "$RTL/eq_rst_sync.sv" $PORTS \
   "$TESTS/tb_clock_source.sv" "$TESTS/tb_reset.sv"
 if [ $gen8 -eq 0 ]; then
-  run_bench ctrl_p8 tb_ctrl 1ps/1ps "+vectors=$OUT/ctrl_p8.hex" "$RTL/eq_pkg.sv" $PORTS "$TESTS/tb_ctrl.sv"
+  run_bench ctrl_p8 tb_ctrl 1ps/1ps "+vectors=$OUT/ctrl_p8.hex" "$OUT/par8/eq_pkg.sv" $PORTS "$TESTS/tb_ctrl.sv"
 else
   record "ctrl_p8 vectors" 1 "$OUT/gen_p8.log"
 fi

@@ -147,12 +147,13 @@ module tb_slice_ports;
       gated_edges = 0;
 
       // Preload every bin, edge values first
+      // Space the packets by more than a period, since a second preload in one period is dropped
       for (int k = 0; k < 65; k++) begin
         i_value = (k == 0) ? 23'(C_MAX) : ((k == 1) ? 23'(C_MIN) : 23'($urandom()));
         q_value = (k == 0) ? 23'(C_MAX - 15) : 23'($urandom());
         coef[k] = {q_value, i_value};
         packet({4'd4, 21'd0, q_value, 9'd0, i_value, 9'd0, 7'(k)});
-        repeat (11) @(negedge dut.clk_core);
+        repeat (eq_pkg::P + 1) @(negedge dut.clk_core);
       end
       $display("slice ports: 65 bins preloaded, reading back");
       for (int k = 0; k < 65; k++) begin
