@@ -21,7 +21,8 @@ CHECK_ARGS := --settings flow/settings.tcl --tech-lef $(KIT_LEF)/asap7_tech_1x_2
 
 floorplan: $(FLOORPLAN_DIR)/eq_slice.def
 scan_swap: $(SCAN_SWAP_DIR)/eq_slice.def
-place: $(PLACE_DIR)/eq_slice.def $(PLACE_DIR)/reports/summary.rpt $(PLACE_DIR)/eq_slice.png
+place: $(PLACE_DIR)/eq_slice.def $(PLACE_DIR)/reports/summary.rpt $(PLACE_DIR)/reports_func_25g/slack.rpt \
+  $(PLACE_DIR)/eq_slice.png
 
 # Floorplan, macros, pins, taps and power grid
 $(FLOORPLAN_DIR)/eq_slice.def: $(NETLIST) $(FLOORPLAN_SCRIPTS)
@@ -46,6 +47,13 @@ $(PLACE_DIR)/reports/summary.rpt: $(PLACE_DIR)/eq_slice.def flow/reports.tcl flo
 	mkdir -p $(@D)
 	rm -f $@
 	$(LAYOUT_ENV) IN_DIR=$(PLACE_DIR) OUT_DIR=$(@D) SDC=$(LAYOUT_SDC) $(PNR_RUN) flow/reports.tcl 2>&1 | tee $(PLACE_DIR)/reports.log
+
+# Placed timing of the 25G mode
+$(PLACE_DIR)/reports_func_25g/slack.rpt: $(PLACE_DIR)/eq_slice.def constraints/func_25g.sdc flow/mode_timing.tcl flow/read_design.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	$(LAYOUT_ENV) IN_DIR=$(PLACE_DIR) OUT_DIR=$(@D) SDC=constraints/func_25g.sdc $(PNR_RUN) flow/mode_timing.tcl 2>&1 | tee $(@D)/mode_timing.log
+	test -s $@
 
 # Picture of the placed layout
 $(PLACE_DIR)/eq_slice.png: $(PLACE_DIR)/eq_slice.def flow/picture.tcl flow/read_design.tcl
