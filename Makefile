@@ -28,10 +28,10 @@ model-tests:
 	python3 model/test_model.py
 	python3 model/test_slice_model.py
 
-# Testbench, every run
+# Testbench, every run, and the mutants that it must catch
 bench:
 	mkdir -p build
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants
 
 # Constraints on the placed design, else on the netlist
 early:
