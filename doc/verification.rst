@@ -170,7 +170,8 @@ with the model, cycle by cycle, except ``switch``.
      - latency
    * - saturate
      - Preload of +max, +max - 15, +max - 16, +max - 17, -max, -max - 1 and
-       values around the rounding steps of read-back; read-back of all 65 bins;
+       values around the rounding steps of read-back, each in I and in Q;
+       read-back of all 65 bins;
        windows on the saturated products. Then step 0 with a full-scale DC and
        Nyquist input until bins 0 and 64 reach both updater limits, with
        read-back of both bins each period.
@@ -205,7 +206,8 @@ with the model, cycle by cycle, except ``switch``.
        and 4 beats) and long (9) windows, a window straight after each dropped
        one, a start at offset 8 of an accepted candidate, a start 9 cycles
        after a window and one 77 instead of 80 cycles after, a start at any
-       phase when nothing is in flight, sparse windows, and random data on idle
+       phase when nothing is in flight, a start inside a short candidate with
+       nothing in flight (ignored), sparse windows, and random data on idle
        beats.
      - latency
 

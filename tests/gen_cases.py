@@ -661,7 +661,8 @@ def case_saturate(par, directory):
                 15, 16, 17, -15, -16, -17, -48, 47, 48, 0, UNITY, -UNITY]
     coef = []
     for k in range(65):
-        coef.append((extremes[k % len(extremes)], extremes[(3 * k + 5) % len(extremes)]))
+        # Step Q through the list with a stride prime to its length, so both parts meet every value
+        coef.append((extremes[k % len(extremes)], extremes[(2 * k + 5) % len(extremes)]))
     case.preload_all(coef)
     case.readback_all()
     case.configure([pkt_override(1, 0)])
@@ -982,6 +983,12 @@ def case_framing(par, directory):
     beats(6); gap(7)
     beats(8); gap(P - 8)
     beats(8); gap(3 * P - 8)
+
+    # A start inside a candidate is ignored, also with nothing in flight
+    gap(case.t_busy + 3)
+    beats(3); gap(1)
+    beats(8); gap(P - 8)
+    beats(8); gap(P - 8)
 
     # Sparse windows
     for _ in range(4):
