@@ -41,6 +41,16 @@ global_placement -timing_driven -density $density
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Report setup before repair
+estimate_parasitics -placement
+puts "place: before setup repair"
+report_wns -digits 1
+report_tns -digits 1
+
+# Repair setup by sizing, buffering and pin swaps on the placed wires, then legalize
+repair_timing -setup -setup_margin 0 -max_passes 200
+detailed_placement
 improve_placement
 check_placement -verbose
 
