@@ -19,6 +19,8 @@
     "rtl/eq_fft.sv",
     "rtl/eq_fft_cmul.sv",
     "rtl/eq_fft_split.sv",
+    "rtl/eq_ifft_lane.sv",
+    "rtl/eq_ifft_twiddle.sv",
     "rtl/eq_ifft.sv",
     "rtl/eq_ingress.sv",
     "rtl/eq_lms.sv",

@@ -15,19 +15,23 @@ module eq_ifft (
 
   // The whole datapath works on swapped words (im, re): isum(v) = swap(rsum(swap(v)))
   // and cmul(x, TWC(p)) = swap(cmul(swap(x), TW(p))), so the forward sum and
-  // twiddle serve unchanged. Widths by |Y| <= 2^15: |V| < 2^17, |Q| < 2^18,
-  // |T| < 2^19, the eight-term sums < 2^22 and 256 E + 181 W + 512 < 2^30.
-  localparam int WV = 18;
-  localparam int WQ = 19;
-  localparam int WT = 20;
-  localparam int WE = 23;
-  localparam int WW = 31;
+  // twiddle serve unchanged. Each width holds the largest value over all inputs
+  // |Y| <= 2^15, found from the sum of the absolute weights of Y and met exactly
+  // by the sign pattern of those weights: |V| <= 65496, |Q|, |T| <= 107475,
+  // |E + 2| <= 667394 for even s and |256 E + 181 W + 512| <= 170843618 for odd s.
+  localparam int WV = 17;
+  localparam int WQ = 18;
+  localparam int WT = 18;
+  localparam int WE = 21;
+  localparam int WW = 29;
+  localparam int WZ = WE - 2;
   localparam int UNITS = 4;
   localparam int NSLOT = (S == 1) ? 3 : 2;
+  localparam logic [2:0] Q_ORDER [8] = '{3'd0, 3'd4, 3'd1, 3'd5, 3'd2, 3'd6, 3'd3, 3'd7};
 
   // Schedule, in cycles after step 0 of Y (window offset T_Y)
   localparam int SPLIT_TAP = S;
-  localparam int WORD0_TAP = S + 1;
+  localparam int WORD0_TAP = 2;
   localparam int SUM_TAP = (S == 1) ? 4 : 6;
   localparam int TWIDDLE_TAP = SUM_TAP + 1;
   localparam int SPLIT_SLOTS = (S == 1) ? 8 : 14;
@@ -36,9 +40,9 @@ module eq_ifft (
   localparam int LINE = TWIDDLE_TAP;
 
   // Saturate a rounded output to 12 bits
-  function automatic logic [11:0] sat12(input logic signed [WW-1:0] value);
-    if (value[WW-1:11] != {(WW-11){value[WW-1]}}) begin
-      return value[WW-1] ? 12'h800 : 12'h7ff;
+  function automatic logic [11:0] sat12(input logic signed [WZ-1:0] value);
+    if (value[WZ-1:11] != {(WZ-11){value[WZ-1]}}) begin
+      return value[WZ-1] ? 12'h800 : 12'h7ff;
     end
     return value[11:0];
   endfunction
@@ -69,7 +73,7 @@ module eq_ifft (
     return (slot_kind(index) == 3) ? 4 + i : i;
   endfunction
 
-  // Operand A source as register * 8 + lane: 0 YA, 1 YB, 2 in_data
+  // Operand A source as register * 8 + lane: 0 YA, 1 YB (YA at PAR = 4), 2 in_data
   function automatic int a_source(input int index, input int i);
     int n;
     n = slot_pair(index, i);
@@ -156,8 +160,12 @@ module eq_ifft (
 
   logic split_run;
   logic [3:0] split_index;
+  logic [LINE:0] tap;
+  logic split_valid_early;
+  logic [3:0] split_early;
   logic split_valid;
   logic [3:0] split_slot;
+  logic [SPLIT_SLOTS-1:0] split_hot [UNITS];
   logic [3:0] result_slot;
   logic [3:0] product_slot;
   logic product_valid;
@@ -182,11 +190,13 @@ module eq_ifft (
   logic sum_valid;
   logic [3:0] sum_cur;
   logic sum_en;
-  logic [1:0] sum_slot;
+  logic [$clog2(NSLOT)-1:0] sum_slot [8];
+  logic sum_en_early;
+  logic [$clog2(NSLOT)-1:0] sum_slot_early;
   logic [8*2*WV-1:0] sum_in;
-  logic [8*2*WQ-1:0] sum_out;
-  logic signed [WQ-1:0] q_re [8];
-  logic signed [WQ-1:0] q_im [8];
+  logic [PAR*2*WQ-1:0] sum_out;
+  logic signed [WQ-1:0] q_re [PAR];
+  logic signed [WQ-1:0] q_im [PAR];
 
   logic twiddle_run;
   logic [4:0] twiddle_index;
@@ -198,14 +208,18 @@ module eq_ifft (
   logic active [4];
   logic signed [13:0] coef_re [PAR];
   logic signed [13:0] coef_im [PAR];
+  logic signed [13:0] cross_re [PAR];
+  logic signed [13:0] cross_im [PAR];
   logic signed [WQ-1:0] x_re [PAR];
   logic signed [WQ-1:0] x_im [PAR];
   logic signed [WT-1:0] t_re [PAR];
   logic signed [WT-1:0] t_im [PAR];
-  logic signed [WT-1:0] term_re [8];
-  logic signed [WT-1:0] term_im [8];
-  logic signed [WW-1:0] term_p [8];
-  logic signed [WW-1:0] term_q [8];
+  logic signed [WT-1:0] term_re [PAR];
+  logic signed [WT-1:0] term_im [PAR];
+  logic [2:0] even_step;
+  logic [2:0] even_column;
+  logic signed [WW-1:0] term_p [PAR];
+  logic signed [WW-1:0] term_q [PAR];
   logic [2:0] term_step;
   logic [2:0] term_column;
   logic even_swap [3];
@@ -214,27 +228,30 @@ module eq_ifft (
   logic odd_swap [3];
   logic odd_neg_re [3];
   logic odd_neg_im [3];
-  logic first [S];
+  logic even_load [PAR];
+  logic odd_load [PAR];
   logic acc_last;
-  logic signed [WE-1:0] even_re [8][3];
-  logic signed [WE-1:0] even_im [8][3];
-  logic signed [WW-1:0] odd_re [8][3];
-  logic signed [WW-1:0] odd_im [8][3];
-  logic signed [WE-1:0] even_next_re [8][3];
-  logic signed [WE-1:0] even_next_im [8][3];
-  logic signed [WW-1:0] odd_next_re [8][3];
-  logic signed [WW-1:0] odd_next_im [8][3];
+  logic signed [WE-1:0] even_re [PAR][3][S];
+  logic signed [WE-1:0] even_im [PAR][3][S];
+  logic signed [WW-1:0] odd_re [PAR][3][S];
+  logic signed [WW-1:0] odd_im [PAR][3][S];
+  logic signed [WE-1:0] even_next_re [PAR][3];
+  logic signed [WE-1:0] even_next_im [PAR][3];
+  logic signed [WW-1:0] odd_next_re [PAR][3];
+  logic signed [WW-1:0] odd_next_im [PAR][3];
 
-  // Hold the current column pair of Y by step parity
+  // Hold the current column pair of Y by step parity. At PAR = 4 the second column
+  // of a pair is split as it arrives and column 4 after column 0 is done, so one
+  // register holds columns 0, 4 and the first of each pair.
   always_ff @(posedge clk) begin
     if (in_valid) begin
       for (int l = 0; l < PAR; l++) begin
         logic [2:0] row;
         row = 3'(int'(in_sub) * PAR + l);
-        if (in_step[0]) begin
+        if (S == 1 && in_step[0]) begin
           yb_re[row] <= in_data[l*32 +: 16];
           yb_im[row] <= in_data[l*32+16 +: 16];
-        end else begin
+        end else if (S == 1 || !in_step[0] || in_step == 3'd1) begin
           ya_re[row] <= in_data[l*32 +: 16];
           ya_im[row] <= in_data[l*32+16 +: 16];
         end
@@ -245,8 +262,8 @@ module eq_ifft (
   always_comb begin
     yr[0] = ya_re;
     yi[0] = ya_im;
-    yr[1] = yb_re;
-    yi[1] = yb_im;
+    yr[1] = (S == 1) ? yb_re : ya_re;
+    yi[1] = (S == 1) ? yb_im : ya_im;
     for (int l = 0; l < 8; l++) begin
       yr[2][l] = (l < PAR) ? in_data[l*32 +: 16] : 16'sd0;
       yi[2][l] = (l < PAR) ? in_data[l*32+16 +: 16] : 16'sd0;
@@ -264,28 +281,38 @@ module eq_ifft (
     end
   end
 
-  // Count split slots
+  assign tap = {line, start};
+
+  // Count split slots one cycle early and register the slot, one-hot for each unit
   always_ff @(posedge clk) begin
     if (rst) begin
       split_run <= 1'b0;
+      split_valid <= 1'b0;
       product_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      if (split_valid) begin
-        split_run <= (split_slot != 4'(SPLIT_SLOTS - 1));
+      if (split_valid_early) begin
+        split_run <= (split_early != 4'(SPLIT_SLOTS - 1));
       end
+      split_valid <= split_valid_early;
       product_valid <= split_valid;
       result_valid <= product_valid;
     end
-    split_index <= split_slot + 4'd1;
+    split_index <= split_early + 4'd1;
+    split_slot <= split_early;
+    for (int i = 0; i < UNITS; i++) begin
+      for (int q = 0; q < SPLIT_SLOTS; q++) begin
+        split_hot[i][q] <= (split_early == 4'(q));
+      end
+    end
     product_slot <= split_slot;
     result_slot <= product_slot;
   end
 
-  assign split_valid = line[SPLIT_TAP] || split_run;
-  assign split_slot = line[SPLIT_TAP] ? 4'd0 : split_index;
+  assign split_valid_early = tap[SPLIT_TAP-1] || split_run;
+  assign split_early = tap[SPLIT_TAP-1] ? 4'd0 : split_index;
 
-  // Select the operands and the constant GI(k) of each split unit; the slots are one-hot
+  // Select the operands and the constant GI(k) of each split unit
   always_comb begin
     for (int i = 0; i < UNITS; i++) begin
       a_re[i] = '0;
@@ -296,12 +323,12 @@ module eq_ifft (
       g_im[i] = '0;
       for (int q = 0; q < SPLIT_SLOTS; q++) begin
         if (slot_kind(q) >= 0) begin
-          a_re[i] |= (split_slot == 4'(q)) ? yr[a_source(q, i) / 8][a_source(q, i) % 8] : '0;
-          a_im[i] |= (split_slot == 4'(q)) ? yi[a_source(q, i) / 8][a_source(q, i) % 8] : '0;
-          b_re[i] |= (split_slot == 4'(q)) ? yr[b_source(q, i) / 8][b_source(q, i) % 8] : '0;
-          b_im[i] |= (split_slot == 4'(q)) ? yi[b_source(q, i) / 8][b_source(q, i) % 8] : '0;
-          g_re[i] |= (split_slot == 4'(q)) ? GI_RE[bin_of(q, i)] : '0;
-          g_im[i] |= (split_slot == 4'(q)) ? GI_IM[bin_of(q, i)] : '0;
+          a_re[i] |= split_hot[i][q] ? yr[a_source(q, i) / 8][a_source(q, i) % 8] : '0;
+          a_im[i] |= split_hot[i][q] ? yi[a_source(q, i) / 8][a_source(q, i) % 8] : '0;
+          b_re[i] |= split_hot[i][q] ? yr[b_source(q, i) / 8][b_source(q, i) % 8] : '0;
+          b_im[i] |= split_hot[i][q] ? yi[b_source(q, i) / 8][b_source(q, i) % 8] : '0;
+          g_re[i] |= split_hot[i][q] ? GI_RE[bin_of(q, i)] : '0;
+          g_im[i] |= split_hot[i][q] ? GI_IM[bin_of(q, i)] : '0;
         end
       end
     end
@@ -350,7 +377,8 @@ module eq_ifft (
     end
   end
 
-  // Count lane sums
+  // Count lane sums one cycle early and register the enable and the slot select,
+  // one copy of the select a lane
   always_ff @(posedge clk) begin
     if (rst) begin
       sum_run <= 1'b0;
@@ -360,30 +388,41 @@ module eq_ifft (
     sum_index <= sum_cur + 4'd1;
   end
 
-  assign sum_valid = line[SUM_TAP] || sum_run;
-  assign sum_cur = line[SUM_TAP] ? 4'd0 : sum_index;
+  assign sum_valid = line[SUM_TAP-1] || sum_run;
+  assign sum_cur = line[SUM_TAP-1] ? 4'd0 : sum_index;
 
   always_comb begin
-    sum_en = (S == 1);
-    sum_slot = '0;
+    sum_en_early = 1'b0;
+    sum_slot_early = '0;
     for (int q = 0; q < SUM_SLOTS; q++) begin
       if (sum_cur == 4'(q) && sum_step(q) >= 0) begin
-        sum_en = sum_en || sum_valid;
-        sum_slot = 2'(sum_step(q) % NSLOT);
+        sum_en_early = sum_valid;
+        sum_slot_early = $bits(sum_slot_early)'(sum_step(q) % NSLOT);
       end
-    end
-    for (int r = 0; r < 8; r++) begin
-      sum_in[r*2*WV +: WV] = v_re[sum_slot][r];
-      sum_in[r*2*WV+WV +: WV] = v_im[sum_slot][r];
     end
   end
 
-  // Lane DFT, Q = isum(V, q; 2)
-  eq_rsum #(
+  always_ff @(posedge clk) begin
+    sum_en <= (S == 1) || sum_en_early;
+    for (int r = 0; r < 8; r++) begin
+      sum_slot[r] <= sum_slot_early;
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      sum_in[r*2*WV +: WV] = v_re[sum_slot[r]][r];
+      sum_in[r*2*WV+WV +: WV] = v_im[sum_slot[r]][r];
+    end
+  end
+
+  // Lane DFT, Q = isum(V, q; 2), PAR outputs a cycle in the order Q_ORDER
+  eq_ifft_lane #(
     .WI(WV),
     .WO(WQ),
-    .H(2)
-  ) u_rsum (
+    .H(2),
+    .PAR(PAR)
+  ) u_lane (
     .clk(clk),
     .en(sum_en),
     .v(sum_in),
@@ -391,9 +430,9 @@ module eq_ifft (
   );
 
   always_comb begin
-    for (int r = 0; r < 8; r++) begin
-      q_re[r] = sum_out[r*2*WQ +: WQ];
-      q_im[r] = sum_out[r*2*WQ+WQ +: WQ];
+    for (int l = 0; l < PAR; l++) begin
+      q_re[l] = sum_out[l*2*WQ +: WQ];
+      q_im[l] = sum_out[l*2*WQ+WQ +: WQ];
     end
   end
 
@@ -421,17 +460,22 @@ module eq_ifft (
     end
   end
 
-  // Look up TW(q c) and follow the item down the twiddle, J and sum stages
+  // Look up TW(q c) and follow the item down the twiddle and sum stages. The twiddle
+  // is held twice, one copy for each dot product, to halve the fan-out of its bits.
   always_ff @(posedge clk) begin
     for (int l = 0; l < PAR; l++) begin
-      int lane;
+      logic [2:0] position;
+      int q;
       int c;
       logic [5:0] power;
-      lane = (int'(twiddle_item) % S) * PAR + l;
+      position = 3'((int'(twiddle_item) % S) * PAR + l);
+      q = int'(Q_ORDER[position]);
       c = int'(COL_ORDER[3'(twiddle_item / 4'(S))]);
-      power = 6'(lane * c);
+      power = 6'(q * c);
       coef_re[l] <= TW_RE[power];
       coef_im[l] <= TW_IM[power];
+      cross_re[l] <= TW_RE[power];
+      cross_im[l] <= TW_IM[power];
     end
     if (rst) begin
       active <= '{default: 1'b0};
@@ -447,13 +491,9 @@ module eq_ifft (
     end
   end
 
-  // Twiddle the half of Q in turn; lane 0 at PAR 8 is q = 0 and only delayed
-  always_comb begin
-    for (int l = 0; l < PAR; l++) begin
-      x_re[l] = q_re[(int'(item[0]) % S) * PAR + l];
-      x_im[l] = q_im[(int'(item[0]) % S) * PAR + l];
-    end
-  end
+  // Twiddle the lanes of Q; lane 0 at PAR 8 is q = 0 and only delayed
+  assign x_re = q_re;
+  assign x_im = q_im;
 
   for (genvar l = 0; l < PAR; l++) begin : g_twiddle
     if (PAR == 8 && l == 0) begin : g_trivial
@@ -466,7 +506,7 @@ module eq_ifft (
         t_im[l] <= WT'(hold_im);
       end
     end else begin : g_multiply
-      eq_fft_cmul #(
+      eq_ifft_twiddle #(
         .WX(WQ),
         .WY(WT)
       ) u_cmul (
@@ -475,37 +515,41 @@ module eq_ifft (
         .x_im(x_im[l]),
         .w_re(coef_re[l]),
         .w_im(coef_im[l]),
+        .cross_re(cross_re[l]),
+        .cross_im(cross_im[l]),
         .y_re(t_re[l]),
         .y_im(t_im[l])
       );
     end
   end
 
-  // Form the terms of each output lane q: T for even s, and for odd s either
-  // 256 T (even column) or 181 (re + im), 181 (re - im) (odd column), as a pair
-  // P, Q. Lanes without a term this cycle get zero, so the sums need no gating.
+  // Form the terms of each twiddle lane. Even s take T as it leaves the multiply.
+  // Odd s take, a cycle later, 256 T (even column) or 181 (re + im), 181 (re - im)
+  // (odd column) as a pair P, Q. At PAR = 8 the items have a gap, in which the
+  // terms are zero so the sums hold.
+  assign even_step = 3'(item[1] / 4'(S));
+  assign even_column = COL_ORDER[even_step];
   assign term_step = 3'(item[2] / 4'(S));
   assign term_column = COL_ORDER[term_step];
 
+  always_comb begin
+    for (int l = 0; l < PAR; l++) begin
+      term_re[l] = (S == 1 && !active[2]) ? '0 : t_re[l];
+      term_im[l] = (S == 1 && !active[2]) ? '0 : t_im[l];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    for (int q = 0; q < 8; q++) begin
-      int l;
-      l = q % PAR;
-      if (active[2] && (q / PAR) == (int'(item[2]) % S)) begin
-        term_re[q] <= t_re[l];
-        term_im[q] <= t_im[l];
-        if (term_column[0]) begin
-          term_p[q] <= (WW'(t_re[l]) + WW'(t_im[l])) * WW'(181);
-          term_q[q] <= (WW'(t_re[l]) - WW'(t_im[l])) * WW'(181);
-        end else begin
-          term_p[q] <= WW'(t_re[l]) <<< 8;
-          term_q[q] <= WW'(t_im[l]) <<< 8;
-        end
+    for (int l = 0; l < PAR; l++) begin
+      if (S == 1 && !active[2]) begin
+        term_p[l] <= '0;
+        term_q[l] <= '0;
+      end else if (term_column[0]) begin
+        term_p[l] <= (WW'(t_re[l]) + WW'(t_im[l])) * WW'(181);
+        term_q[l] <= (WW'(t_re[l]) - WW'(t_im[l])) * WW'(181);
       end else begin
-        term_re[q] <= '0;
-        term_im[q] <= '0;
-        term_p[q] <= '0;
-        term_q[q] <= '0;
+        term_p[l] <= WW'(t_re[l]) <<< 8;
+        term_q[l] <= WW'(t_im[l]) <<< 8;
       end
     end
   end
@@ -515,7 +559,7 @@ module eq_ifft (
   always_ff @(posedge clk) begin
     for (int e = 0; e < 3; e++) begin
       logic [1:0] code;
-      code = 2'(((2 + 2 * e) * int'(term_column)) % 8 / 2);
+      code = 2'(((2 + 2 * e) * int'(even_column)) % 8 / 2);
       even_swap[e] <= code[0];
       even_neg_re[e] <= code[1];
       even_neg_im[e] <= code[0] ^ code[1];
@@ -531,8 +575,13 @@ module eq_ifft (
         odd_neg_im[e] <= code[0] ^ code[1];
       end
     end
-    for (int h = 0; h < S; h++) begin
-      first[h] <= active[2] && (term_step == 3'd0) && ((int'(item[2]) % S) == h);
+  end
+
+  // Load the sums with the first column; one copy a lane to split the fan-out
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < PAR; l++) begin
+      even_load[l] <= active[1] && (even_step == 3'd0);
+      odd_load[l] <= active[2] && (term_step == 3'd0);
     end
   end
 
@@ -545,48 +594,74 @@ module eq_ifft (
   end
 
   // Sum over columns for s = 2..7; even s from E alone, odd s as 256 E + 181 W + 512.
-  // Inverting a zero term and adding the carry leaves zero, so idle lanes hold.
+  // Lane l serves q = Q_ORDER[PAR u + l], and its S sums rotate by one place a cycle,
+  // so the head always holds the q of the term that arrives.
   always_comb begin
-    for (int q = 0; q < 8; q++) begin
+    for (int l = 0; l < PAR; l++) begin
       for (int e = 0; e < 3; e++) begin
-        logic load;
         logic signed [WE-1:0] even_x_re;
         logic signed [WE-1:0] even_x_im;
         logic signed [WW-1:0] odd_x_re;
         logic signed [WW-1:0] odd_x_im;
-        load = first[q / PAR];
-        even_x_re = WE'(even_swap[e] ? term_im[q] : term_re[q]);
-        even_x_im = WE'(even_swap[e] ? term_re[q] : term_im[q]);
-        odd_x_re = odd_swap[e] ? term_q[q] : term_p[q];
-        odd_x_im = odd_swap[e] ? term_p[q] : term_q[q];
-        even_next_re[q][e] = (load ? WE'(2) : even_re[q][e]) + (even_neg_re[e] ? ~even_x_re : even_x_re) + WE'(even_neg_re[e]);
-        even_next_im[q][e] = (load ? WE'(2) : even_im[q][e]) + (even_neg_im[e] ? ~even_x_im : even_x_im) + WE'(even_neg_im[e]);
-        odd_next_re[q][e] = (load ? WW'(512) : odd_re[q][e]) + (odd_neg_re[e] ? ~odd_x_re : odd_x_re) + WW'(odd_neg_re[e]);
-        odd_next_im[q][e] = (load ? WW'(512) : odd_im[q][e]) + (odd_neg_im[e] ? ~odd_x_im : odd_x_im) + WW'(odd_neg_im[e]);
+        even_x_re = WE'(even_swap[e] ? term_im[l] : term_re[l]);
+        even_x_im = WE'(even_swap[e] ? term_re[l] : term_im[l]);
+        odd_x_re = odd_swap[e] ? term_q[l] : term_p[l];
+        odd_x_im = odd_swap[e] ? term_p[l] : term_q[l];
+        even_next_re[l][e] = (even_load[l] ? WE'(2) : even_re[l][e][0]) + (even_neg_re[e] ? ~even_x_re : even_x_re) + WE'(even_neg_re[e]);
+        even_next_im[l][e] = (even_load[l] ? WE'(2) : even_im[l][e][0]) + (even_neg_im[e] ? ~even_x_im : even_x_im) + WE'(even_neg_im[e]);
+        odd_next_re[l][e] = (odd_load[l] ? WW'(512) : odd_re[l][e][0]) + (odd_neg_re[e] ? ~odd_x_re : odd_x_re) + WW'(odd_neg_re[e]);
+        odd_next_im[l][e] = (odd_load[l] ? WW'(512) : odd_im[l][e][0]) + (odd_neg_im[e] ? ~odd_x_im : odd_x_im) + WW'(odd_neg_im[e]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    even_re <= even_next_re;
-    even_im <= even_next_im;
-    odd_re <= odd_next_re;
-    odd_im <= odd_next_im;
+    for (int l = 0; l < PAR; l++) begin
+      for (int e = 0; e < 3; e++) begin
+        for (int k = 0; k < S - 1; k++) begin
+          even_re[l][e][k] <= even_re[l][e][k+1];
+          even_im[l][e][k] <= even_im[l][e][k+1];
+          odd_re[l][e][k] <= odd_re[l][e][k+1];
+          odd_im[l][e][k] <= odd_im[l][e][k+1];
+        end
+        even_re[l][e][S-1] <= even_next_re[l][e];
+        even_im[l][e][S-1] <= even_next_im[l][e];
+        odd_re[l][e][S-1] <= odd_next_re[l][e];
+        odd_im[l][e][S-1] <= odd_next_im[l][e];
+      end
+    end
   end
 
-  // Round and saturate all 96 outputs with the last column; y[2n-32] = zy[n].re is the swapped im
+  // Round and saturate all 96 outputs with the last column; y[2n-32] = zy[n].re is the swapped im.
+  // The even sums are complete, and of the odd sums of lane l the one of the last
+  // half is still in the adder.
   always_ff @(posedge clk) begin
     if (acc_last) begin
-      for (int q = 0; q < 8; q++) begin
-        for (int e = 0; e < 3; e++) begin
-          int n_even;
-          int n_odd;
-          n_even = q + 8 * (2 + 2 * e);
-          n_odd = q + 8 * (3 + 2 * e);
-          out_y[12*(2*n_even-32) +: 12] <= sat12(WW'(even_next_im[q][e] >>> 2));
-          out_y[12*(2*n_even-31) +: 12] <= sat12(WW'(even_next_re[q][e] >>> 2));
-          out_y[12*(2*n_odd-32) +: 12] <= sat12(odd_next_im[q][e] >>> 10);
-          out_y[12*(2*n_odd-31) +: 12] <= sat12(odd_next_re[q][e] >>> 10);
+      for (int l = 0; l < PAR; l++) begin
+        for (int u = 0; u < S; u++) begin
+          for (int e = 0; e < 3; e++) begin
+            int n_even;
+            int n_odd;
+            logic signed [WE-1:0] even_final_re;
+            logic signed [WE-1:0] even_final_im;
+            logic signed [WW-1:0] odd_final_re;
+            logic signed [WW-1:0] odd_final_im;
+            n_even = int'(Q_ORDER[PAR*u+l]) + 8 * (2 + 2 * e);
+            n_odd = int'(Q_ORDER[PAR*u+l]) + 8 * (3 + 2 * e);
+            even_final_re = even_re[l][e][u];
+            even_final_im = even_im[l][e][u];
+            if (u == S - 1) begin
+              odd_final_re = odd_next_re[l][e];
+              odd_final_im = odd_next_im[l][e];
+            end else begin
+              odd_final_re = odd_re[l][e][u+1];
+              odd_final_im = odd_im[l][e][u+1];
+            end
+            out_y[12*(2*n_even-32) +: 12] <= sat12(WZ'(even_final_im >>> 2));
+            out_y[12*(2*n_even-31) +: 12] <= sat12(WZ'(even_final_re >>> 2));
+            out_y[12*(2*n_odd-32) +: 12] <= sat12(WZ'(odd_final_im >>> 10));
+            out_y[12*(2*n_odd-31) +: 12] <= sat12(WZ'(odd_final_re >>> 10));
+          end
         end
       end
     end

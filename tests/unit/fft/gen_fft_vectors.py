@@ -163,6 +163,29 @@ def inverse_patterns(rng):
     for _ in range(3):
         x = [rng.randint(-32, 31) for _ in range(128)]
         patterns.append(("unity filter", eq_model.binmul(eq_model.fft_fwd(x), unity)))
+    patterns += bound_patterns()
+    return patterns
+
+
+def bound_patterns():
+    """Drive single outputs to the largest sums that the inverse transform can hold."""
+    responses = []
+    for index in range(128):
+        word = [0, 0]
+        word[index % 2] = 4096
+        y = [(0, 0)] * 64
+        y[index // 2] = tuple(word)
+        trace = {}
+        eq_model.ifft(y, trace)
+        responses.append(trace["zy"])
+    patterns = []
+    for n, part in ((32, 1), (40, 1), (16, 0), (63, 0)):
+        for sign in (1, -1):
+            y = []
+            for k in range(64):
+                signs = [sign * responses[2 * k + c][n][part] for c in range(2)]
+                y.append(tuple(32767 if value >= 0 else -32768 for value in signs))
+            patterns.append((f"largest zy[{n}] {'re' if part == 0 else 'im'} {'+' if sign > 0 else '-'}", y))
     return patterns
 
 
