@@ -20,7 +20,7 @@ module eq_binmul
 );
 
   localparam int W = 33;
-  localparam int SPLIT = 4;
+  localparam int SPLIT = 3;
   localparam logic [W-1:0] HALF = W'(1) << 13;
   localparam logic [W-1:0] ROW_TOP = W'(1) << 13;
   localparam logic [17:0] GAIN_MAX = 18'h1ffff;
@@ -40,6 +40,7 @@ module eq_binmul
   logic [PAR*28-1:0] x_1;
   logic [PAR*28-1:0] x_2;
   logic [17:0] gain64;
+  logic round64;
 
   // Step tags
   always_ff @(posedge clk) begin
@@ -81,10 +82,11 @@ module eq_binmul
     x_2 <= x_1;
   end
 
-  // Sample bin 64 with the step-0 read address
+  // Sample bin 64 with the step-0 read address, its rounding bit apart like that of every other gain
   always_ff @(posedge clk) begin
     if (ca_ren && word0_2) begin
-      gain64 <= h64a[22:5] + {17'd0, h64a[4] && h64a[22:5] != GAIN_MAX};
+      gain64 <= h64a[22:5];
+      round64 <= h64a[4] && h64a[22:5] != GAIN_MAX;
     end
   end
 
@@ -108,8 +110,6 @@ module eq_binmul
     logic [1:0][6:0] im_neg;
     logic [1:0][W-1:0] re_extra;
     logic [1:0][W-1:0] im_extra;
-    logic [SPLIT-1:0][W-1:0] re_part;
-    logic [SPLIT-1:0][W-1:0] im_part;
     logic [SPLIT-1:0][W-1:0] re_part_q;
     logic [SPLIT-1:0][W-1:0] im_part_q;
     logic [1:0][W-1:0] re_pair;
@@ -144,7 +144,7 @@ module eq_binmul
     assign gain_re = coef[22:5];
     assign round_re = coef[4] && coef[22:5] != GAIN_MAX;
     assign gain_im = word0 ? gain64 : coef[45:28];
-    assign round_im = !word0 && coef[27] && coef[45:28] != GAIN_MAX;
+    assign round_im = word0 ? round64 : coef[27] && coef[45:28] != GAIN_MAX;
 
     assign mult[0] = gain_re;
     assign mult[1] = gain_im;
@@ -177,14 +177,18 @@ module eq_binmul
       .W(W),
       .EXTRA(2),
       .OUT(SPLIT),
+      .LATE(2),
+      .EXTRA_WIDTH(14),
+      .REGISTER(1'b1),
       .OFFSET(HALF - 2 * ROW_TOP + W'(1))
     ) u_re (
+      .clk(clk),
       .m(mult),
       .one(re_one),
       .two(re_two),
       .neg(re_neg),
       .extra(re_extra),
-      .reduced(re_part)
+      .reduced(re_part_q)
     );
 
     // Imaginary part: Hr Xi + Hi Xr
@@ -205,7 +209,7 @@ module eq_binmul
     );
 
     assign im_extra[0] = W'({!(x_im_masked[13] && round_re), x_im_masked[12:0] & {13{round_re}}});
-    assign im_extra[1] = W'({!(x_re[13] && round_im), x_re[12:0] & {13{round_im}}});
+    assign im_extra[1] = W'({!(x_cross[13] && round_im), x_cross[12:0] & {13{round_im}}});
 
     eq_cmul_dot #(
       .WM(18),
@@ -213,20 +217,19 @@ module eq_binmul
       .W(W),
       .EXTRA(2),
       .OUT(SPLIT),
+      .LATE(2),
+      .EXTRA_WIDTH(14),
+      .REGISTER(1'b1),
       .OFFSET(HALF - 2 * ROW_TOP)
     ) u_im (
+      .clk(clk),
       .m(mult),
       .one(im_one),
       .two(im_two),
       .neg(im_neg),
       .extra(im_extra),
-      .reduced(im_part)
+      .reduced(im_part_q)
     );
-
-    always_ff @(posedge clk) begin
-      re_part_q <= re_part;
-      im_part_q <= im_part;
-    end
 
     // Finish the sums, round and saturate
     eq_cmul_csa #(
@@ -234,6 +237,7 @@ module eq_binmul
       .OUT(2),
       .W(W)
     ) u_re_final (
+      .clk(clk),
       .rows(re_part_q),
       .reduced(re_pair)
     );
@@ -243,6 +247,7 @@ module eq_binmul
       .OUT(2),
       .W(W)
     ) u_im_final (
+      .clk(clk),
       .rows(im_part_q),
       .reduced(im_pair)
     );

@@ -28,7 +28,6 @@ module eq_lms
 );
 
   localparam int W = 31;
-  localparam int SPLIT = 4;
   localparam int LAST = 6 + S;
   localparam int READ = 2 + S;
   localparam int SUBTRACT = 4 + S;
@@ -141,12 +140,10 @@ module eq_lms
     logic [1:0][6:0] im_two;
     logic [1:0][6:0] im_neg;
     logic [0:0][W-1:0] half;
-    logic [SPLIT-1:0][W-1:0] re_part;
-    logic [SPLIT-1:0][W-1:0] im_part;
-    logic [SPLIT-1:0][W-1:0] re_part_q;
-    logic [SPLIT-1:0][W-1:0] im_part_q;
     logic [1:0][W-1:0] re_pair;
     logic [1:0][W-1:0] im_pair;
+    logic [2:0][W-1:0] re_part_q;
+    logic [2:0][W-1:0] im_part_q;
     logic [W-1:0] re_total;
     logic [W-1:0] im_total;
     logic signed [28:0] re_quarter;
@@ -248,14 +245,17 @@ module eq_lms
       .WX(14),
       .W(W),
       .EXTRA(1),
-      .OUT(SPLIT)
+      .OUT(3),
+      .EXTRA_WIDTH(17),
+      .REGISTER(1'b1)
     ) u_re (
+      .clk(clk),
       .m(re_mult),
       .one(re_one),
       .two(re_two),
       .neg(re_neg),
       .extra(half),
-      .reduced(re_part)
+      .reduced(re_part_q)
     );
 
     eq_cmul_dot #(
@@ -263,40 +263,40 @@ module eq_lms
       .WX(14),
       .W(W),
       .EXTRA(1),
-      .OUT(SPLIT)
+      .OUT(3),
+      .EXTRA_WIDTH(17),
+      .REGISTER(1'b1)
     ) u_im (
+      .clk(clk),
       .m(im_mult),
       .one(im_one),
       .two(im_two),
       .neg(im_neg),
       .extra(half),
-      .reduced(im_part)
+      .reduced(im_part_q)
     );
 
-    always_ff @(posedge clk) begin
-      re_part_q <= re_part;
-      im_part_q <= im_part;
-    end
-
-    // Resolve the gradient and drop the fixed two bits of the shift
     eq_cmul_csa #(
-      .ROWS(SPLIT),
+      .ROWS(3),
       .OUT(2),
       .W(W)
     ) u_re_final (
+      .clk(clk),
       .rows(re_part_q),
       .reduced(re_pair)
     );
 
     eq_cmul_csa #(
-      .ROWS(SPLIT),
+      .ROWS(3),
       .OUT(2),
       .W(W)
     ) u_im_final (
+      .clk(clk),
       .rows(im_part_q),
       .reduced(im_pair)
     );
 
+    // Resolve the gradient and drop the fixed two bits of the shift
     assign re_total = re_pair[0] + re_pair[1];
     assign im_total = im_pair[0] + im_pair[1];
 

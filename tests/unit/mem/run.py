@@ -31,11 +31,9 @@ CONFLICTS = [
 
 def package_for(par, work, rtl):
     source = os.path.join(rtl, "eq_pkg.sv")
-    if par == 8:
-        return source
     with open(source) as text:
         package = text.read()
-    changed, count = re.subn(r"localparam int PAR = 8;", f"localparam int PAR = {par};", package)
+    changed, count = re.subn(r"localparam int PAR = [0-9]+;", f"localparam int PAR = {par};", package)
     if count != 1:
         raise SystemExit("run: cannot set PAR in a copy of eq_pkg.sv")
     path = os.path.join(work, f"par{par}", "eq_pkg.sv")
