@@ -16,6 +16,8 @@
     "rtl/eq_coef_store.sv",
     "rtl/eq_corr.sv",
     "rtl/eq_egress.sv",
+    "rtl/eq_fft_beats.sv",
+    "rtl/eq_fft_colsum.sv",
     "rtl/eq_fft.sv",
     "rtl/eq_fft_cmul.sv",
     "rtl/eq_fft_split.sv",

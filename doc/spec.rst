@@ -102,9 +102,10 @@ for ``u_fft_in``, 8 for ``u_fft_err``). Let ``z[n] = (x[2n], x[2n+1])``,
 ``n = 0..63``, written ``n = m + 8 a`` with ``m`` the lane of the beat and ``a``
 the beat.
 
-1. Beat accumulation: ``U[m][c] = rsum(z[m + 8 a] over a, c; 0)`` for all
-   ``m, c``. The even and odd sums are accumulated as the beats arrive and
-   rounded when the column is drained.
+1. Beat transform: ``U[m][c] = rsum(z[m + 8 a] over a, c; 0)`` for all
+   ``m, c``. Each lane keeps the sum and the difference of beats ``a`` and
+   ``a + 4`` (``WI + 1`` bits), and the even and odd sums of a column are
+   formed from them and rounded when the column is drained.
 2. Twiddle: ``T[m][c] = cmul(U[m][c], TW(m c))``.
 3. Column DFT: ``Z[c + 8 r] = rsum(T[m][c] over m, r; 0)``.
 4. Real split, for ``k = 1..63``: ``A = Z[k]``, ``B = conj(Z[64 - k])``,
@@ -193,6 +194,8 @@ estimate to its limit; after release the estimate resumes from where it stood.
 
 Error input to the error transform: sample ``i`` of the 128 is
 ``sat(rnd(e[i - 32], 2), 8)`` for ``i - 32`` in ``4..91`` and 0 elsewhere.
+The error transform relies on beats 0 and 1 being zero, so it keeps no beat
+differences for them.
 
 Updater
 -------
@@ -411,7 +414,7 @@ Sizing
 
 The transform parallelism ``PAR`` is a parameter of ``eq_pkg``. The
 spectral-rate logic (twiddles, splits, multiplies, updater, the MLSE's group
-width) scales with it; the beat-rate accumulators and the stores do not.
+width) scales with it; the beat-rate sums and differences and the stores do not.
 ``PAR`` is 4. The first synthesis gave 291,780 cells at ``PAR = 8`` and
 212,956 at ``PAR = 4`` (runs R1 and R2 in the runs table). Neither fits the
 sign-off machine's one-level limit of about 110,000 cells, and ``PAR = 4``

@@ -1,6 +1,8 @@
 // Forward 128-point real transform
 module eq_fft #(
-  parameter int WI = 6
+  parameter int WI = 6,
+  // Leading beats of every window that are known to be zero: 0, or 2 for the error input
+  parameter int ZERO_BEATS = 0
 ) (
   input  logic clk,
   input  logic rst,
@@ -18,21 +20,19 @@ module eq_fft #(
   import eq_pkg::*;
   import eq_tables_pkg::*;
 
-  // Widths: beat sums of four terms fit WI + 2 bits, of eight terms and of
-  // the W = (Or + Oi, Oi - Or) form WI + 3; |U|, |T| <= 8 sqrt(2) 2^(WI-1)
+  // Widths: column 0 sums fit WI + 3 bits; |U|, |T| <= 8 sqrt(2) 2^(WI-1)
   // and |Z| <= 64 sqrt(2) 2^(WI-1) by the forward transform bounds.
   localparam int WO = WI + 8;
   localparam int WA = WI + 3;
-  localparam int WB = WI + 2;
   localparam int WU = WI + 4;
   localparam int WZ = WI + 7;
-  localparam int WR = WA + 9;
   localparam int UNITS = PAR / 2;
   localparam int STEPS = 8 * S;
 
   // Schedule. Z of step 0 leaves the column sums SPLIT_DELAY cycles before its
-  // output; U of step j sub-step u is written U_START + S j + u after beat 0. The
-  // taps count cycles after the one following beat 7 (window offset T_KEEP).
+  // output; the beat transform reads step j sub-step u U_START + S j + u after
+  // beat 0. The taps count cycles after the one following beat 7 (window offset
+  // T_KEEP).
   localparam int SPLIT_DELAY = 2 * S + 3;
   localparam int Z_START = T_X - SPLIT_DELAY;
   localparam int U_START = Z_START - 5 - S;
@@ -43,36 +43,6 @@ module eq_fft #(
   localparam int WORD0_SOURCE = (WORD0_TAP + T_KEEP - Z_START) / S;
   localparam int OUT_TAP = T_X - 1 - T_KEEP;
   localparam int LINE = OUT_TAP;
-
-  // At PAR 8 the next window's beat 0 lands before steps 4 to 7 are read
-  localparam bit LATE_COPY = (S == 1);
-
-  // Terms of a rotation by W8^(2 code), each +-(one value): give the
-  // inverted value here and add the sign as carry, so no term needs a negator
-  function automatic logic signed [WA-1:0] rot_re(input logic [1:0] code, input logic signed [WA-1:0] re, input logic signed [WA-1:0] im);
-    logic signed [WA-1:0] value;
-    value = code[0] ? im : re;
-    return code[1] ? ~value : value;
-  endfunction
-
-  function automatic logic signed [WA-1:0] rot_im(input logic [1:0] code, input logic signed [WA-1:0] re, input logic signed [WA-1:0] im);
-    logic signed [WA-1:0] value;
-    value = code[0] ? re : im;
-    return (code[0] ^ code[1]) ? ~value : value;
-  endfunction
-
-  // Terms of W8 times a rotated value, from sp = re + im and sm = re - im
-  function automatic logic signed [WA-1:0] wrot_re(input logic [1:0] code, input logic signed [WA-1:0] sp, input logic signed [WA-1:0] sm);
-    logic signed [WA-1:0] value;
-    value = code[0] ? sm : sp;
-    return (code[0] ^ code[1]) ? ~value : value;
-  endfunction
-
-  function automatic logic signed [WA-1:0] wrot_im(input logic [1:0] code, input logic signed [WA-1:0] sp, input logic signed [WA-1:0] sm);
-    logic signed [WA-1:0] value;
-    value = code[0] ? sp : sm;
-    return code[1] ? value : ~value;
-  endfunction
 
   // Name the bin pair that split unit i takes in slot sigma
   function automatic int pair_of(input int sigma, input int i);
@@ -167,81 +137,27 @@ module eq_fft #(
     return !(kind_of(sigma) == 0 && pair_of(sigma, i) == 0);
   endfunction
 
-  logic signed [WI-1:0] z_re [8];
-  logic signed [WI-1:0] z_im [8];
-  logic signed [WA-1:0] sample_re [8];
-  logic signed [WA-1:0] sample_im [8];
-  logic signed [WA-1:0] sum_plus [8];
-  logic signed [WA-1:0] sum_minus [8];
-  logic first;
-  logic [2:0] beat;
-  logic [1:0] code_e4;
-  logic [1:0] code_e2;
-  logic [1:0] code_e6;
-  logic [1:0] code_e1;
-  logic [1:0] code_e3;
-  logic [1:0] code_w1;
-  logic [1:0] code_w3;
-
-  logic signed [WA-1:0] e0_re [8];
-  logic signed [WA-1:0] e0_im [8];
-  logic signed [WA-1:0] e4_re [8];
-  logic signed [WA-1:0] e4_im [8];
-  logic signed [WA-1:0] e2_re [8];
-  logic signed [WA-1:0] e2_im [8];
-  logic signed [WA-1:0] e6_re [8];
-  logic signed [WA-1:0] e6_im [8];
-  logic signed [WB-1:0] e1_re [8];
-  logic signed [WB-1:0] e1_im [8];
-  logic signed [WB-1:0] e3_re [8];
-  logic signed [WB-1:0] e3_im [8];
-  logic signed [WA-1:0] w1_re [8];
-  logic signed [WA-1:0] w1_im [8];
-  logic signed [WA-1:0] w3_re [8];
-  logic signed [WA-1:0] w3_im [8];
-
-  logic signed [WA-1:0] late_e2_re [8];
-  logic signed [WA-1:0] late_e2_im [8];
-  logic signed [WA-1:0] late_e6_re [8];
-  logic signed [WA-1:0] late_e6_im [8];
-  logic signed [WB-1:0] late_e1_re [8];
-  logic signed [WB-1:0] late_e1_im [8];
-  logic signed [WB-1:0] late_e3_re [8];
-  logic signed [WB-1:0] late_e3_im [8];
-  logic signed [WA-1:0] late_w1_re [8];
-  logic signed [WA-1:0] late_w1_im [8];
-  logic signed [WA-1:0] late_w3_re [8];
-  logic signed [WA-1:0] late_w3_im [8];
-
   logic go;
   logic [LINE:1] go_line;
   logic drain_run;
   logic [3:0] drain_index;
   logic drain_valid;
   logic [3:0] drain_item;
-  logic [3:0] odd_item;
   logic [2:0] drain_step;
-  logic [2:0] odd_step;
   logic [3:0] held_item;
   logic [3:0] twiddle_item [4];
   logic twiddle_valid [4];
 
-  logic signed [WB-1:0] odd_e_re [PAR];
-  logic signed [WB-1:0] odd_e_im [PAR];
-  logic signed [WR-1:0] odd_w_re [PAR];
-  logic signed [WR-1:0] odd_w_im [PAR];
-  logic odd_negate;
   logic signed [WU-1:0] u_re [PAR];
   logic signed [WU-1:0] u_im [PAR];
-  logic signed [WU-1:0] u2_re [PAR];
-  logic signed [WU-1:0] u2_im [PAR];
+  logic signed [WA-1:0] col0_re [8];
+  logic signed [WA-1:0] col0_im [8];
   logic signed [13:0] coef_re [PAR];
   logic signed [13:0] coef_im [PAR];
   logic signed [WU-1:0] t_re [PAR];
   logic signed [WU-1:0] t_im [PAR];
 
   logic rsum_en;
-  logic [8*2*WU-1:0] rsum_in;
   logic [8*2*WZ-1:0] rsum_out;
   logic z_load_sum;
   logic z_load;
@@ -280,62 +196,6 @@ module eq_fft #(
   logic [2:0] out_column;
   logic out_half;
 
-  // Unpack the beat: lane m carries z = (x[2m], x[2m+1])
-  always_comb begin
-    for (int m = 0; m < 8; m++) begin
-      z_re[m] = in_data[(2*m)*WI +: WI];
-      z_im[m] = in_data[(2*m+1)*WI +: WI];
-      sample_re[m] = WA'(z_re[m]);
-      sample_im[m] = WA'(z_im[m]);
-      sum_plus[m] = WA'(z_re[m]) + WA'(z_im[m]);
-      sum_minus[m] = WA'(z_re[m]) - WA'(z_im[m]);
-    end
-  end
-
-  // Select rotations of this beat
-  assign beat = in_beat;
-  assign first = in_valid && (in_beat == 3'd0);
-  assign code_e4 = {beat[0], 1'b0};
-  assign code_e2 = beat[1:0];
-  assign code_e6 = 2'(3 * beat);
-  assign code_e1 = beat[2:1];
-  assign code_e3 = 2'(3 * beat[2:1]);
-  assign code_w1 = beat[2:1];
-  assign code_w3 = 2'(3 * beat[2:1] + 1);
-
-  // Accumulate the beats; beat 0 loads, odd beats feed W and even beats E of odd columns
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 8; m++) begin
-      if (in_valid) begin
-        e0_re[m] <= (first ? WA'(0) : e0_re[m]) + sample_re[m];
-        e0_im[m] <= (first ? WA'(0) : e0_im[m]) + sample_im[m];
-        e4_re[m] <= (first ? WA'(0) : e4_re[m]) + rot_re(code_e4, sample_re[m], sample_im[m]) + WA'(code_e4[1]);
-        e4_im[m] <= (first ? WA'(0) : e4_im[m]) + rot_im(code_e4, sample_re[m], sample_im[m]) + WA'(code_e4[1]);
-        e2_re[m] <= (first ? WA'(0) : e2_re[m]) + rot_re(code_e2, sample_re[m], sample_im[m]) + WA'(code_e2[1]);
-        e2_im[m] <= (first ? WA'(0) : e2_im[m]) + rot_im(code_e2, sample_re[m], sample_im[m]) + WA'(code_e2[0] ^ code_e2[1]);
-        e6_re[m] <= (first ? WA'(0) : e6_re[m]) + rot_re(code_e6, sample_re[m], sample_im[m]) + WA'(code_e6[1]);
-        e6_im[m] <= (first ? WA'(0) : e6_im[m]) + rot_im(code_e6, sample_re[m], sample_im[m]) + WA'(code_e6[0] ^ code_e6[1]);
-        if (!beat[0]) begin
-          e1_re[m] <= (first ? WB'(0) : e1_re[m]) + WB'(rot_re(code_e1, sample_re[m], sample_im[m])) + WB'(code_e1[1]);
-          e1_im[m] <= (first ? WB'(0) : e1_im[m]) + WB'(rot_im(code_e1, sample_re[m], sample_im[m])) + WB'(code_e1[0] ^ code_e1[1]);
-          e3_re[m] <= (first ? WB'(0) : e3_re[m]) + WB'(rot_re(code_e3, sample_re[m], sample_im[m])) + WB'(code_e3[1]);
-          e3_im[m] <= (first ? WB'(0) : e3_im[m]) + WB'(rot_im(code_e3, sample_re[m], sample_im[m])) + WB'(code_e3[0] ^ code_e3[1]);
-        end
-        if (first) begin
-          w1_re[m] <= WA'(0);
-          w1_im[m] <= WA'(0);
-          w3_re[m] <= WA'(0);
-          w3_im[m] <= WA'(0);
-        end else if (beat[0]) begin
-          w1_re[m] <= w1_re[m] + wrot_re(code_w1, sum_plus[m], sum_minus[m]) + WA'(code_w1[0] ^ code_w1[1]);
-          w1_im[m] <= w1_im[m] + wrot_im(code_w1, sum_plus[m], sum_minus[m]) + WA'(!code_w1[1]);
-          w3_re[m] <= w3_re[m] + wrot_re(code_w3, sum_plus[m], sum_minus[m]) + WA'(code_w3[0] ^ code_w3[1]);
-          w3_im[m] <= w3_im[m] + wrot_im(code_w3, sum_plus[m], sum_minus[m]) + WA'(!code_w3[1]);
-        end
-      end
-    end
-  end
-
   // Start the drain in the cycle after beat 7, and the later stages only for a kept window
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -355,42 +215,7 @@ module eq_fft #(
     end
   end
 
-  // Keep the columns read after the next window's beat 0 (PAR 8 only)
-  if (LATE_COPY) begin : g_copy
-    always_ff @(posedge clk) begin
-      if (go) begin
-        late_e2_re <= e2_re;
-        late_e2_im <= e2_im;
-        late_e6_re <= e6_re;
-        late_e6_im <= e6_im;
-        late_e1_re <= e1_re;
-        late_e1_im <= e1_im;
-        late_e3_re <= e3_re;
-        late_e3_im <= e3_im;
-        late_w1_re <= w1_re;
-        late_w1_im <= w1_im;
-        late_w3_re <= w3_re;
-        late_w3_im <= w3_im;
-      end
-    end
-  end else begin : g_no_copy
-    always_comb begin
-      late_e2_re = e2_re;
-      late_e2_im = e2_im;
-      late_e6_re = e6_re;
-      late_e6_im = e6_im;
-      late_e1_re = e1_re;
-      late_e1_im = e1_im;
-      late_e3_re = e3_re;
-      late_e3_im = e3_im;
-      late_w1_re = w1_re;
-      late_w1_im = w1_im;
-      late_w3_re = w3_re;
-      late_w3_im = w3_im;
-    end
-  end
-
-  // Count the drain: index S j + u is written into U in this cycle
+  // Count the drain: index S j + u is read from the beat transform in this cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_run <= 1'b0;
@@ -403,73 +228,24 @@ module eq_fft #(
   assign drain_valid = go || drain_run;
   assign drain_item = go ? 4'(U_FIRST) : drain_index;
   assign drain_step = 3'(drain_item / 4'(S));
-  assign odd_item = drain_item + 4'd1;
-  assign odd_step = 3'(odd_item / 4'(S));
 
-  // Read odd columns one cycle early and form 181 W
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < PAR; l++) begin
-      int m;
-      m = (int'(odd_item) % S) * PAR + l;
-      case (odd_step)
-        3'd2: begin
-          odd_e_re[l] <= e1_re[m];
-          odd_e_im[l] <= e1_im[m];
-          odd_w_re[l] <= WR'(w1_re[m]) * WR'(181);
-          odd_w_im[l] <= WR'(w1_im[m]) * WR'(181);
-        end
-        3'd3: begin
-          odd_e_re[l] <= e3_re[m];
-          odd_e_im[l] <= e3_im[m];
-          odd_w_re[l] <= WR'(w3_re[m]) * WR'(181);
-          odd_w_im[l] <= WR'(w3_im[m]) * WR'(181);
-        end
-        3'd6: begin
-          odd_e_re[l] <= late_e3_re[m];
-          odd_e_im[l] <= late_e3_im[m];
-          odd_w_re[l] <= WR'(late_w3_re[m]) * WR'(181);
-          odd_w_im[l] <= WR'(late_w3_im[m]) * WR'(181);
-        end
-        default: begin
-          odd_e_re[l] <= late_e1_re[m];
-          odd_e_im[l] <= late_e1_im[m];
-          odd_w_re[l] <= WR'(late_w1_re[m]) * WR'(181);
-          odd_w_im[l] <= WR'(late_w1_im[m]) * WR'(181);
-        end
-      endcase
-    end
-    odd_negate <= (odd_step == 3'd3) || (odd_step == 3'd7);
-  end
-
-  // Write U: even columns are exact, odd ones add rnd(2896 W, 12) = (181 W + 128) >> 8
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < PAR; l++) begin
-      int m;
-      m = (int'(drain_item) % S) * PAR + l;
-      case (drain_step)
-        3'd0: begin
-          u_re[l] <= WU'(e0_re[m]);
-          u_im[l] <= WU'(e0_im[m]);
-        end
-        3'd1: begin
-          u_re[l] <= WU'(e4_re[m]);
-          u_im[l] <= WU'(e4_im[m]);
-        end
-        3'd4: begin
-          u_re[l] <= WU'(late_e2_re[m]);
-          u_im[l] <= WU'(late_e2_im[m]);
-        end
-        3'd5: begin
-          u_re[l] <= WU'(late_e6_re[m]);
-          u_im[l] <= WU'(late_e6_im[m]);
-        end
-        default: begin
-          u_re[l] <= WU'(odd_e_re[l]) + WU'(((odd_negate ? -odd_w_re[l] : odd_w_re[l]) + WR'(128)) >>> 8);
-          u_im[l] <= WU'(odd_e_im[l]) + WU'(((odd_negate ? -odd_w_im[l] : odd_w_im[l]) + WR'(128)) >>> 8);
-        end
-      endcase
-    end
-  end
+  // Form U of the drain index, which leaves two cycles later
+  eq_fft_beats #(
+    .WI(WI),
+    .PAR(PAR),
+    .ZERO_BEATS(ZERO_BEATS)
+  ) u_beats (
+    .clk(clk),
+    .in_valid(in_valid),
+    .in_beat(in_beat),
+    .in_data(in_data),
+    .read_column(COL_ORDER[drain_step]),
+    .read_half((S == 2) && drain_item[0]),
+    .u_re(u_re),
+    .u_im(u_im),
+    .sum_re(col0_re),
+    .sum_im(col0_im)
+  );
 
   // Follow the drain index down the twiddle pipeline
   always_ff @(posedge clk) begin
@@ -489,15 +265,13 @@ module eq_fft #(
 
   assign held_item = twiddle_item[0];
 
-  // Delay U one cycle and look up TW(m c) for the twiddle
+  // Look up TW(m c) for the twiddle
   always_ff @(posedge clk) begin
-    u2_re <= u_re;
-    u2_im <= u_im;
     for (int l = 0; l < PAR; l++) begin
       int m;
       int c;
       logic [5:0] power;
-      m = (int'(held_item) % S) * PAR + l;
+      m = l * S + int'(held_item) % S;
       c = int'(COL_ORDER[3'(held_item / 4'(S))]);
       power = 6'(m * c);
       coef_re[l] <= TW_RE[power];
@@ -511,8 +285,8 @@ module eq_fft #(
       logic signed [WU-1:0] hold_re;
       logic signed [WU-1:0] hold_im;
       always_ff @(posedge clk) begin
-        hold_re <= u2_re[l];
-        hold_im <= u2_im[l];
+        hold_re <= u_re[l];
+        hold_im <= u_im[l];
         t_re[l] <= hold_re;
         t_im[l] <= hold_im;
       end
@@ -522,8 +296,8 @@ module eq_fft #(
         .WY(WU)
       ) u_cmul (
         .clk(clk),
-        .x_re(u2_re[l]),
-        .x_im(u2_im[l]),
+        .x_re(u_re[l]),
+        .x_im(u_im[l]),
         .w_re(coef_re[l]),
         .w_im(coef_im[l]),
         .y_re(t_re[l]),
@@ -532,8 +306,13 @@ module eq_fft #(
     end
   end
 
-  // Feed the column sums; at PAR 4 column 0 skips the twiddle, whose TW is 1
-  if (S == 1) begin : g_feed_full
+  // Column DFT. At PAR 8 it takes a whole column a cycle. At PAR 4 sub-step 0
+  // carries the even lanes m and sub-step 1 the odd ones, and column 0, whose
+  // TW is 1, skips the twiddle: its even and odd lanes come from the beat
+  // transform in the two cycles before column 4.
+  if (S == 1) begin : g_sum_full
+    logic [8*2*WU-1:0] rsum_in;
+
     assign rsum_en = 1'b1;
     always_comb begin
       for (int m = 0; m < 8; m++) begin
@@ -541,45 +320,59 @@ module eq_fft #(
         rsum_in[m*2*WU+WU +: WU] = t_im[m];
       end
     end
-  end else begin : g_feed_half
-    logic rsum_bypass;
-    logic signed [WU-1:0] t_held_re [PAR];
-    logic signed [WU-1:0] t_held_im [PAR];
 
+    eq_rsum #(
+      .WI(WU),
+      .WO(WZ),
+      .H(0)
+    ) u_rsum (
+      .clk(clk),
+      .en(rsum_en),
+      .v(rsum_in),
+      .z(rsum_out)
+    );
+  end else begin : g_sum_half
+    logic bypass;
+    logic half_en;
+    logic half_odd;
+    logic [4*2*WU-1:0] half_in;
+
+    // Register the feed controls a cycle ahead, so that they drive the wide input select from flops
     always_ff @(posedge clk) begin
-      t_held_re <= t_re;
-      t_held_im <= t_im;
+      if (rst) begin
+        bypass <= 1'b0;
+        half_en <= 1'b0;
+      end else begin
+        bypass <= go_line[SUM_TAP-2] || go_line[SUM_TAP-1];
+        half_en <= go_line[SUM_TAP-2] || go_line[SUM_TAP-1] || twiddle_valid[2];
+      end
+      half_odd <= go_line[SUM_TAP-1] || (!go_line[SUM_TAP-2] && twiddle_item[2][0]);
     end
 
-    assign rsum_bypass = go_line[SUM_TAP];
-    assign rsum_en = rsum_bypass || (twiddle_valid[3] && twiddle_item[3][0]);
+    assign rsum_en = half_en && half_odd;
     always_comb begin
-      for (int m = 0; m < 8; m++) begin
-        if (rsum_bypass) begin
-          rsum_in[m*2*WU +: WU] = WU'(e0_re[m]);
-          rsum_in[m*2*WU+WU +: WU] = WU'(e0_im[m]);
-        end else if (m < PAR) begin
-          rsum_in[m*2*WU +: WU] = t_held_re[m];
-          rsum_in[m*2*WU+WU +: WU] = t_held_im[m];
+      for (int l = 0; l < 4; l++) begin
+        if (bypass) begin
+          half_in[l*2*WU +: WU] = WU'(col0_re[2*l+int'(half_odd)]);
+          half_in[l*2*WU+WU +: WU] = WU'(col0_im[2*l+int'(half_odd)]);
         end else begin
-          rsum_in[m*2*WU +: WU] = t_re[m-PAR];
-          rsum_in[m*2*WU+WU +: WU] = t_im[m-PAR];
+          half_in[l*2*WU +: WU] = t_re[l];
+          half_in[l*2*WU+WU +: WU] = t_im[l];
         end
       end
     end
-  end
 
-  // Column DFT
-  eq_rsum #(
-    .WI(WU),
-    .WO(WZ),
-    .H(0)
-  ) u_rsum (
-    .clk(clk),
-    .en(rsum_en),
-    .v(rsum_in),
-    .z(rsum_out)
-  );
+    eq_fft_colsum #(
+      .WI(WU),
+      .WO(WZ)
+    ) u_colsum (
+      .clk(clk),
+      .en(half_en),
+      .odd(half_odd),
+      .v(half_in),
+      .z(rsum_out)
+    );
+  end
 
   // Keep the last two columns of Z. At PAR 4 no column follows step 7, so
   // shift once more before the last group's second half reads ZP and ZPP.

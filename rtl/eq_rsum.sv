@@ -45,11 +45,16 @@ module eq_rsum #(
     return WO'(biased >>> H);
   endfunction
 
-  // Round an odd output: rnd(4096 E + 2896 W, 12 + H) = (256 E + 181 W + 2^(7+H)) >> (8 + H)
-  function automatic logic signed [WO-1:0] round_odd(input logic signed [WE-1:0] even, input logic signed [WW:0] odd);
+  // Round an odd output from 181 W: rnd(4096 E + 2896 W, 12) = (256 E + 181 W + 2^(7+H)) >> (8 + H)
+  function automatic logic signed [WO-1:0] round_odd(input logic signed [WE-1:0] even, input logic signed [WM-1:0] odd);
     logic signed [WM-1:0] total;
-    total = (WM'(even) <<< 8) + WM'(odd) * WM'(181) + WM'(1 <<< (7 + H));
+    total = (WM'(even) <<< 8) + odd + WM'(1 <<< (7 + H));
     return WO'(total >>> (8 + H));
+  endfunction
+
+  // Scale W by 181 once for both signs
+  function automatic logic signed [WM-1:0] times181(input logic signed [WW-1:0] odd);
+    return (WM'(odd) <<< 7) + (WM'(odd) <<< 5) + (WM'(odd) <<< 4) + (WM'(odd) <<< 2) + WM'(odd);
   endfunction
 
   // Unpack lanes
@@ -107,14 +112,14 @@ module eq_rsum #(
       z_im[2] <= round_even((WE+1)'(sum_im[1]) - (WE+1)'(sum_re[3]));
       z_re[6] <= round_even((WE+1)'(sum_re[1]) - (WE+1)'(sum_im[3]));
       z_im[6] <= round_even((WE+1)'(sum_im[1]) + (WE+1)'(sum_re[3]));
-      z_re[1] <= round_odd(e1_re, (WW+1)'(w1_re));
-      z_im[1] <= round_odd(e1_im, (WW+1)'(w1_im));
-      z_re[5] <= round_odd(e1_re, -(WW+1)'(w1_re));
-      z_im[5] <= round_odd(e1_im, -(WW+1)'(w1_im));
-      z_re[3] <= round_odd(e3_re, (WW+1)'(w3_re));
-      z_im[3] <= round_odd(e3_im, (WW+1)'(w3_im));
-      z_re[7] <= round_odd(e3_re, -(WW+1)'(w3_re));
-      z_im[7] <= round_odd(e3_im, -(WW+1)'(w3_im));
+      z_re[1] <= round_odd(e1_re, times181(w1_re));
+      z_im[1] <= round_odd(e1_im, times181(w1_im));
+      z_re[5] <= round_odd(e1_re, -times181(w1_re));
+      z_im[5] <= round_odd(e1_im, -times181(w1_im));
+      z_re[3] <= round_odd(e3_re, times181(w3_re));
+      z_im[3] <= round_odd(e3_im, times181(w3_im));
+      z_re[7] <= round_odd(e3_re, -times181(w3_re));
+      z_im[7] <= round_odd(e3_im, -times181(w3_im));
     end
   end
 

@@ -413,7 +413,8 @@ module eq_slice
   );
 
   eq_fft #(
-    .WI(8)
+    .WI(8),
+    .ZERO_BEATS(2)
   ) u_fft_err (
     .clk(gclk_fft_err),
     .rst(rst),

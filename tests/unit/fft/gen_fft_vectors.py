@@ -15,6 +15,10 @@ T_BUSY = {8: 100, 4: 140}
 T_X = {8: 19, 4: 20}
 T_YOUT = {8: 42, 4: 52}
 
+# The error transform (WI 8) sees the error input, which is zero outside positions 36 to 123
+ERROR_WIDTH = 8
+ERROR_SUPPORT = range(36, 124)
+
 
 def to_bits(value, width):
     return value & ((1 << width) - 1)
@@ -102,6 +106,8 @@ def forward_vectors(par, wi, rng, corrupt):
         kinds.append((spacing, kept, beats))
         names.append(name)
         data.append([rng.randint(low, high) for _ in range(128)])
+    if wi == ERROR_WIDTH:
+        data = [[v if i in ERROR_SUPPORT else 0 for i, v in enumerate(x)] for x in data]
     starts = schedule(par, kinds)
     cycles = starts[-1] + T_X[par] + 8 * sub_steps + 20
     stim = [0] * cycles

@@ -4,6 +4,7 @@ module tb_eq_fft;
   import eq_pkg::*;
 
   parameter int WI = 6;
+  parameter int ZERO_BEATS = 0;
 
   localparam int WO = WI + 8;
   localparam int WS = 6 + 16 * WI;
@@ -39,7 +40,8 @@ module tb_eq_fft;
   int failed;
 
   eq_fft #(
-    .WI(WI)
+    .WI(WI),
+    .ZERO_BEATS(ZERO_BEATS)
   ) dut (
     .clk(clk),
     .rst(rst),
@@ -94,7 +96,8 @@ module tb_eq_fft;
     cycles = int'(size[0]);
     windows = int'(size[1]);
     kept = int'(size[2]);
-    $display("tb_eq_fft: WI=%0d PAR=%0d, %0d windows (%0d kept), %0d cycles from %s", WI, PAR, windows, kept, cycles, folder);
+    $display("tb_eq_fft: WI=%0d ZERO_BEATS=%0d PAR=%0d, %0d windows (%0d kept), %0d cycles from %s",
+             WI, ZERO_BEATS, PAR, windows, kept, cycles, folder);
     for (int w = 0; w < MAX_WINDOWS; w++) begin
       window_errors[w] = 0;
       window_steps[w] = 0;
