@@ -57,3 +57,39 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - not routed
      - 53,024
      - :doc:`r3_first_placement`
+   * - R4
+     - aebd2bd
+     - 4
+     - placement
+     - 212,665 synthesized
+     - -135.3
+     - -1.91e5
+     - -6.8
+     - not routed
+     - not routed
+     - 39,690
+     - :doc:`r4_par4_placement`
+   * - R5
+     - 1505c1f
+     - 4
+     - placement, setup repair
+     - 212,665 synthesized
+     - -44.1 (25G met)
+     - -3.50e4
+     - -6.7
+     - not routed
+     - not routed
+     - 40,173
+     - :doc:`r4_par4_placement`
+   * - R6
+     - b440408
+     - 4
+     - placement, setup repair
+     - 174,855 synthesized
+     - -99.6 (25G met)
+     - -6.66e4
+     - -6.8
+     - not routed
+     - not routed
+     - 35,160
+     - :doc:`r6_reworked_units`
