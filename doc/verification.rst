@@ -211,6 +211,26 @@ with the model, cycle by cycle, except ``switch``.
        beats.
      - latency
 
+Mutants
+-------
+
+``make bench`` also runs the sign-off mutant check, which draws 30 mutants
+over all modules and 20 in control logic and needs 26 and 14 of them caught.
+On the RTL of commit b440408 it passed, with two survivors that still need a
+better test:
+
+* ``eq_cmul_sat``, ``!value[WI-1]`` stuck at 1 in lane 2 of the updater's
+  saturation. The saturation run drives only bins 0 and 64 (lane 0) into the
+  limits, so no run saturates a bin of lane 2 downward. A run that drives one
+  bin of every lane into both limits would catch it.
+* ``eq_fft``, ``drain_run`` stuck at 1 in the forward transform. The drain
+  keeps running after the last window, and no run shows a difference at the
+  ports; this has not been proved harmless.
+
+The earlier survivors in the framing logic (a start inside a candidate) and
+in the Q read-back saturation were answered by the framing and saturation
+runs as they now stand.
+
 Checks on the layout
 --------------------
 
