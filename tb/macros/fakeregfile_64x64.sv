@@ -13,9 +13,12 @@ module fakeregfile_64x64 (
 
   logic [63:0] mem [64];
 
-  // A read of the address written in the same cycle returns the old word
+  // A read of the address written in the same cycle returns an unknown word,
+  // as the real macro's output is then undefined
   always_ff @(posedge rclk) begin
-    if (ren_in) begin
+    if (ren_in && wen_in && (raddr_in == waddr_in)) begin
+      rdata_out <= 'x;
+    end else if (ren_in) begin
       rdata_out <= mem[raddr_in];
     end
   end

@@ -98,7 +98,7 @@ module macro_model_tb;
             unknown_checks[m]++;
             if (rdata[b] !== 1'bx) begin
               errors[m]++;
-              $display("macro_model_tb: ERROR %0dx%0d cycle %0d bit %0d: %b before any write, expected x", WORDS, BITS,
+              $display("macro_model_tb: ERROR %0dx%0d cycle %0d bit %0d: %b from a word never written or written in the read cycle, expected x", WORDS, BITS,
                        cycle, b, rdata[b]);
             end
           end
@@ -108,9 +108,9 @@ module macro_model_tb;
       pending <= ren;
       if (ren) begin
         want <= image[raddr];
-        want_known <= known[raddr];
+        want_known <= (wen && raddr == waddr) ? '0 : known[raddr];
       end
-      if (ren && wen && raddr == waddr && wmask != '0) begin
+      if (ren && wen && raddr == waddr) begin
         same_cycle++;
       end
       if (wen && wmask != '0 && wmask != '1) begin
