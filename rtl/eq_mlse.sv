@@ -11,9 +11,8 @@ module eq_mlse
   output logic [2:0] dec_beat,
   output logic [43:0] dec_data,
   output logic cor_valid,
-  output logic [88:0] cor_dh,
-  output logic [88*12-1:0] cor_y,
-  output logic [7:0] cor_p
+  output logic [88*8-1:0] cor_err,
+  output logic [18:0] cor_sum
 );
 
   // Groups of G positions, one a cycle; an engine output is ready DOUT
@@ -24,36 +23,75 @@ module eq_mlse
   localparam int DOUT = 6 + L;
   localparam int T_COR = T_EAST - 2 - T_YOUT;
   localparam int AGES = T_COR + 8;
+
+  // Decisions of read slots HALF + i and HALF - 1 - i leave the engines at
+  // T_DECIDE + i; their errors are formed one cycle later, and the last
+  // record is complete at T_TAKE, where the window is taken
+  localparam int T_DECIDE = DOUT + HALF;
   localparam int T_TAKE = DOUT + P;
+  localparam int T_SUM = T_TAKE + 2;
+  localparam bit P_FROM_NOW = T_DECIDE <= P;
+
+  // Record of one group: per lane a 4-bit code and an 8-bit error
+  localparam int REC = 12 * G;
 
   logic [AGES-1:1] age_q;
   logic [AGES-1:0] age;
   logic signed [7:0] p_now;
-  logic signed [8:0] p_minus;
+  logic [3:0] booth_one;
+  logic [3:0] booth_two;
+  logic [3:0] booth_neg;
   logic p_pos;
-  logic [14:0] w_now;
+  logic [7:0] w_now;
   logic [7:0] p_size;
-  logic [14:0] w_at [1:DOUT-1];
-  logic [14:0] w_reg [2:DOUT-1];
+  logic [7:0] w_at [1:DOUT-1];
+  logic [7:0] w_reg [2:DOUT-1];
   logic pos_at [1:DOUT];
+  logic [L*15-1:0] w_level;
   logic pos_reg [2:DOUT];
   logic mult_odd;
   logic llr_odd;
   logic lifo_push;
-  logic [G*20-1:0] fwd_out;
+  logic [G*16-1:0] fwd_out;
   logic [G*15-1:0] bwd_out;
-  logic [G*20-1:0] fwd_saved;
+  logic [G*12-1:0] fwd_y;
+  logic [G*12-1:0] bwd_y;
+  logic [G*16-1:0] fwd_saved;
   logic [G*15-1:0] bwd_saved;
+  logic [HALF*G*16-1:0] fwd_all;
+  logic [HALF*G*15-1:0] bwd_all;
   logic [G-1:0] flip_fwd;
   logic [G-1:0] flip_bwd;
   logic [G*4-1:0] code_fwd;
   logic [G*4-1:0] code_bwd;
-  logic [3:0] decided [4:91];
-  logic minus_3;
+  logic signed [7:0] p_held;
+  logic signed [9:0] offset [4];
+  logic [3:0] code_up [G];
+  logic [3:0] code_lo [G];
+  logic signed [11:0] y_up [G];
+  logic signed [11:0] y_lo [G];
+  logic up_last_neg;
+  logic prior_up [G];
+  logic pend_neg;
+  logic signed [11:0] pend_y;
+  logic [7:0] err_up [G];
+  logic [7:0] err_lo [G];
+  logic [G*16-1:0] fill_up;
+  logic [G*15-1:0] fill_lo;
+  logic [REC-1:0] rec_up [HALF];
+  logic [REC-1:0] rec_lo [HALF];
+  logic first_record;
+  logic keep_up [G];
+  logic keep_lo [G];
+  logic signed [16:0] part_up;
+  logic signed [16:0] part_lo;
+  logic [5:0] part_m;
+  logic [5:0] part_a;
+  logic [5:0] part_n;
+  logic signed [18:0] part;
+  logic signed [14:0] p_count;
+  logic signed [18:0] total;
   logic [88*4-1:0] beats;
-  logic beats_minus_3;
-  logic [88*12-1:0] y_held;
-  logic [7:0] p_held;
 
   // Age of the window in cycles since in_valid
   always_ff @(posedge clk) begin
@@ -66,19 +104,26 @@ module eq_mlse
 
   assign age = {age_q, in_valid};
 
-  // Sample p and its step bound W = 128 |p| <= 16384
+  // Sample p, its radix-4 Booth digits and |p|, which gives the step bound
+  // W = 128 |p| <= 16384
   assign p_size = in_p[7] ? 8'(-in_p) : in_p;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
       p_now <= $signed(in_p);
-      p_minus <= -9'($signed(in_p));
       p_pos <= $signed(in_p) > 0;
-      w_now <= {p_size, 7'd0};
+      w_now <= p_size;
+      for (int k = 0; k < 4; k++) begin
+        logic [2:0] bits;
+        bits = {in_p[2*k+1], in_p[2*k], (k == 0) ? 1'b0 : in_p[2*k-1]};
+        booth_one[k] <= bits[1] ^ bits[0];
+        booth_two[k] <= bits == 3'b100 || bits == 3'b011;
+        booth_neg[k] <= bits[2];
+      end
     end
   end
 
-  // Carry W and the sign of p with each group through the stages
+  // Carry |p| and the sign of p with each group through the stages
   always_ff @(posedge clk) begin
     w_reg[2] <= w_now;
     pos_reg[2] <= p_pos;
@@ -99,6 +144,13 @@ module eq_mlse
 
   for (genvar k = 2; k <= DOUT; k++) begin : g_pos_at
     assign pos_at[k] = pos_reg[k];
+  end
+
+  // Give the engines W at each level of their prefix steps
+  always_comb begin
+    for (int l = 0; l < L; l++) begin
+      w_level[15*l +: 15] = {w_at[4+l], 7'd0};
+    end
   end
 
   // Decode slot parities and the first half of the outputs
@@ -129,15 +181,18 @@ module eq_mlse
     .mult_odd(mult_odd),
     .cross_first(age[3+L]),
     .in_y(in_y),
-    .p_plus(9'(p_now)),
-    .p_minus(p_minus),
+    .booth_one(booth_one),
+    .booth_two(booth_two),
+    .booth_neg(booth_neg),
     .p_pos(p_pos),
-    .w_clamp(w_at[2]),
-    .w_pair(w_at[3]),
-    .w_cross(w_at[3+L]),
-    .w_step(w_at[4+L]),
-    .w_out(w_at[5+L]),
-    .out_data(fwd_out)
+    .w_clamp({w_at[2], 7'd0}),
+    .w_pair({w_at[3], 7'd0}),
+    .w_level(w_level),
+    .w_cross({w_at[3+L], 7'd0}),
+    .w_step({w_at[4+L], 7'd0}),
+    .w_out({w_at[5+L], 7'd0}),
+    .out_data(fwd_out),
+    .out_y(fwd_y)
   );
 
   eq_mlse_engine #(
@@ -150,26 +205,32 @@ module eq_mlse
     .mult_odd(mult_odd),
     .cross_first(age[3+L]),
     .in_y(in_y),
-    .p_plus(9'(p_now)),
-    .p_minus(p_minus),
+    .booth_one(booth_one),
+    .booth_two(booth_two),
+    .booth_neg(booth_neg),
     .p_pos(p_pos),
-    .w_clamp(w_at[2]),
-    .w_pair(w_at[3]),
-    .w_cross(w_at[3+L]),
-    .w_step(w_at[4+L]),
-    .w_out(w_at[5+L]),
-    .out_data(bwd_out)
+    .w_clamp({w_at[2], 7'd0}),
+    .w_pair({w_at[3], 7'd0}),
+    .w_level(w_level),
+    .w_cross({w_at[3+L], 7'd0}),
+    .w_step({w_at[4+L], 7'd0}),
+    .w_out({w_at[5+L], 7'd0}),
+    .out_data(bwd_out),
+    .out_y(bwd_y)
   );
 
-  // Hold the first half of each engine for the other one
+  // Hold the first half of each engine for the other one; the entries that
+  // the pops free collect the records of the window
   eq_mlse_lifo #(
-    .WIDTH(G * 20),
+    .WIDTH(G * 16),
     .DEPTH(HALF)
   ) u_fwd_lifo (
     .clk(clk),
     .push(lifo_push),
     .in_data(fwd_out),
-    .out_data(fwd_saved)
+    .fill_data(fill_up),
+    .out_data(fwd_saved),
+    .all_data(fwd_all)
   );
 
   eq_mlse_lifo #(
@@ -179,7 +240,9 @@ module eq_mlse
     .clk(clk),
     .push(lifo_push),
     .in_data(bwd_out),
-    .out_data(bwd_saved)
+    .fill_data(fill_lo),
+    .out_data(bwd_saved),
+    .all_data(bwd_all)
   );
 
   // Flip the sign on odd positions when p > 0
@@ -198,7 +261,8 @@ module eq_mlse
     end
   end
 
-  // Decide the late groups of both engines in the second half
+  // Decide the upper group from the forward engine and the lower group from
+  // the backward engine
   eq_mlse_llr #(
     .G(G)
   ) u_llr_fwd (
@@ -217,49 +281,209 @@ module eq_mlse
     .code(code_bwd)
   );
 
-  // Collect decisions by position
+  // Register the decisions with their samples
   always_ff @(posedge clk) begin
-    for (int g = 0; g < P; g++) begin
-      for (int k = 0; k < G; k++) begin
-        if (g * G - 1 + k == 3) begin
-          if (g >= HALF && age[DOUT+g]) begin
-            minus_3 <= code_fwd[4*k + 3];
-          end
-          if (g < HALF && age[DOUT+P-1-g]) begin
-            minus_3 <= code_bwd[4*k + 3];
-          end
-        end else if (g * G - 1 + k >= 4 && g * G - 1 + k <= 91) begin
-          if (g >= HALF && age[DOUT+g]) begin
-            decided[g*G-1+k] <= code_fwd[4*k +: 4];
-          end
-          if (g < HALF && age[DOUT+P-1-g]) begin
-            decided[g*G-1+k] <= code_bwd[4*k +: 4];
+    for (int k = 0; k < G; k++) begin
+      code_up[k] <= code_fwd[4*k +: 4];
+      code_lo[k] <= code_bwd[4*k +: 4];
+      y_up[k] <= $signed(fwd_y[12*k +: 12]);
+      y_lo[k] <= $signed(bwd_y[12*k +: 12]);
+    end
+  end
+
+  // Take p for the errors while the window still holds it
+  always_ff @(posedge clk) begin
+    if (age[P-1]) begin
+      p_held <= p_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (age[T_DECIDE]) begin
+      logic signed [7:0] p_source;
+      p_source = P_FROM_NOW ? p_now : p_held;
+      p_count <= 15'(p_source) * 15'sd88;
+      for (int i = 0; i < 4; i++) begin
+        logic signed [9:0] symbol;
+        logic signed [9:0] post;
+        symbol = i[1] ? 10'sd64 : -10'sd64;
+        post = i[0] ? 10'(p_source) : -10'(p_source);
+        offset[i] <= 10'sd2 + symbol + post;
+      end
+    end
+  end
+
+  // Form e = y - 64 dh - p dh[n-1] and its error sample sat(rnd(e, 2), 8)
+  // from the offsets 2 - 64 dh - p dh[n-1], indexed by the signs of dh and
+  // dh[n-1]. Bounds: |y + offset| <= 2048 + 194, 13 bits.
+  function automatic logic [7:0] error_sample(input logic signed [11:0] y, input logic neg,
+                                              input logic neg_before);
+    logic signed [12:0] rounded;
+    logic signed [10:0] quarter;
+    rounded = 13'(y) + 13'(offset[{neg, neg_before}]);
+    quarter = 11'(rounded >>> 2);
+    if (quarter > 11'sd127) begin
+      return 8'h7f;
+    end
+    if (quarter < -11'sd128) begin
+      return 8'h80;
+    end
+    return 8'(quarter);
+  endfunction
+
+  function automatic bit released(input int n);
+    return n >= 4 && n <= 91;
+  endfunction
+
+  // Errors of record r: upper lanes, lower lanes 1 to G - 1, and lane 0 of
+  // the lower group of record r - 1, which waited for its neighbour
+  always_comb begin
+    for (int k = 0; k < G; k++) begin
+      if (k > 0) begin
+        prior_up[k] = code_up[k-1][3];
+      end else if (first_record) begin
+        prior_up[k] = code_lo[G-1][3];
+      end else begin
+        prior_up[k] = up_last_neg;
+      end
+      err_up[k] = error_sample(y_up[k], code_up[k][3], prior_up[k]);
+      if (k == 0) begin
+        err_lo[k] = error_sample(pend_y, pend_neg, code_lo[G-1][3]);
+      end else begin
+        err_lo[k] = error_sample(y_lo[k], code_lo[k][3], code_lo[k-1][3]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    up_last_neg <= code_up[G-1][3];
+    pend_neg <= code_lo[0][3];
+    pend_y <= y_lo[0];
+  end
+
+  always_comb begin
+    fill_up = '0;
+    fill_lo = '0;
+    for (int k = 0; k < G; k++) begin
+      fill_up[12*k +: 12] = {err_up[k], code_up[k]};
+      fill_lo[12*k +: 12] = {err_lo[k], code_lo[k]};
+    end
+  end
+
+  // Mark the released positions of the next record: upper lanes, lower
+  // lanes 1 to G - 1, and in lower lane 0 the waiting position
+  always_ff @(posedge clk) begin
+    first_record <= age[T_DECIDE];
+    for (int k = 0; k < G; k++) begin
+      keep_up[k] <= 1'b0;
+      keep_lo[k] <= 1'b0;
+    end
+    for (int r = 0; r < HALF; r++) begin
+      if (age[T_DECIDE+r]) begin
+        for (int k = 0; k < G; k++) begin
+          keep_up[k] <= released((HALF + r) * G - 1 + k);
+          if (k > 0) begin
+            keep_lo[k] <= released((HALF - 1 - r) * G - 1 + k);
+          end else begin
+            keep_lo[k] <= r > 0 && released((HALF - r) * G - 1);
           end
         end
       end
     end
   end
 
-  // Take the decisions as soon as all are in; at PAR = 4 the next window
-  // writes them again before the correlator is due, and it takes its own in
-  // the cycle that loads the last east beat, which still reads these
+  // Sum the terms dh[n-1] (y - 64 dh) of the released positions as
+  // sum of (y xor m) + count(m) + 128 count(dh[n-1] != dh) - 64 count,
+  // where m marks dh[n-1] = -1. Bounds: |sum of y| <= 2 G * 2048, 17 bits.
+  always_ff @(posedge clk) begin
+    logic signed [16:0] sum_up;
+    logic signed [16:0] sum_lo;
+    logic [5:0] count_m;
+    logic [5:0] count_a;
+    logic [5:0] count_n;
+    sum_up = '0;
+    sum_lo = '0;
+    count_m = '0;
+    count_a = '0;
+    count_n = '0;
+    for (int k = 0; k < G; k++) begin
+      logic signed [11:0] y;
+      logic neg;
+      logic prior;
+      if (keep_up[k]) begin
+        sum_up = sum_up + 17'($signed(y_up[k] ^ {12{prior_up[k]}}));
+        count_m = count_m + 6'(prior_up[k]);
+        count_a = count_a + 6'(prior_up[k] ^ code_up[k][3]);
+        count_n = count_n + 6'd1;
+      end
+      y = (k == 0) ? pend_y : y_lo[k];
+      neg = (k == 0) ? pend_neg : code_lo[k][3];
+      prior = (k == 0) ? code_lo[G-1][3] : code_lo[k-1][3];
+      if (keep_lo[k]) begin
+        sum_lo = sum_lo + 17'($signed(y ^ {12{prior}}));
+        count_m = count_m + 6'(prior);
+        count_a = count_a + 6'(prior ^ neg);
+        count_n = count_n + 6'd1;
+      end
+    end
+    part_up <= sum_up;
+    part_lo <= sum_lo;
+    part_m <= count_m;
+    part_a <= count_a;
+    part_n <= count_n;
+  end
+
+  // Accumulate C = sum e[n] dh[n-1] = sum of terms - 88 p.
+  // Bounds: |C| <= 88 * 2112 + 88 * 128, 19 bits.
+  always_ff @(posedge clk) begin
+    part <= 19'(part_up) + 19'(part_lo) + 19'(part_m) + 19'({part_a, 7'd0}) - 19'({part_n, 6'd0});
+    if (age[T_DECIDE+3]) begin
+      total <= part - 19'(p_count);
+    end else begin
+      total <= total + part;
+    end
+    if (age[T_SUM]) begin
+      cor_sum <= total + part;
+    end
+  end
+
+  // Gather the records: record r is in entry r + 1 of the stores, and the
+  // last one is still being formed at T_TAKE
+  always_comb begin
+    for (int r = 0; r < HALF - 1; r++) begin
+      rec_up[r] = fwd_all[G*16*(r+1) +: REC];
+      rec_lo[r] = bwd_all[G*15*(r+1) +: REC];
+    end
+    rec_up[HALF-1] = fill_up[REC-1:0];
+    rec_lo[HALF-1] = fill_lo[REC-1:0];
+  end
+
+  // Take the codes and errors of the window by position. At PAR = 4 the next
+  // window takes its own in the cycle that loads the last east beat and the
+  // error tail, which still read these.
   always_ff @(posedge clk) begin
     if (age[T_TAKE]) begin
       for (int n = 4; n <= 91; n++) begin
-        beats[4*(n-4) +: 4] <= decided[n];
+        int group;
+        int lane;
+        group = (n + 1) / G;
+        lane = (n + 1) % G;
+        if (group >= HALF) begin
+          beats[4*(n-4) +: 4] <= rec_up[group-HALF][12*lane +: 4];
+          cor_err[8*(n-4) +: 8] <= rec_up[group-HALF][12*lane+4 +: 8];
+        end else begin
+          beats[4*(n-4) +: 4] <= rec_lo[HALF-1-group][12*lane +: 4];
+          if (lane == 0) begin
+            cor_err[8*(n-4) +: 8] <= rec_lo[HALF-group][4 +: 8];
+          end else begin
+            cor_err[8*(n-4) +: 8] <= rec_lo[HALF-1-group][12*lane+4 +: 8];
+          end
+        end
       end
-      beats_minus_3 <= minus_3;
     end
   end
 
-  // Send the correlator its window
-  always_comb begin
-    cor_dh[0] = !beats_minus_3;
-    for (int i = 1; i < 89; i++) begin
-      cor_dh[i] = !beats[4*(i-1) + 3];
-    end
-  end
-
+  // Send the east beats and start the correlator
   assign cor_valid = age[T_COR];
 
   always_ff @(posedge clk) begin
@@ -278,18 +502,6 @@ module eq_mlse
         dec_beat <= 3'(i);
         dec_data <= beats[44*i +: 44];
       end
-    end
-  end
-
-  // Hold y and p until the correlator takes them
-  always_ff @(posedge clk) begin
-    if (age[P-1]) begin
-      y_held <= in_y[48 +: 88*12];
-      p_held <= p_now;
-    end
-    if (age[2*P-1]) begin
-      cor_y <= y_held;
-      cor_p <= p_held;
     end
   end
 

@@ -5,22 +5,28 @@ module eq_mlse_engine #(
   parameter bit REVERSE = 1'b0,
   localparam int L = $clog2(G),
   localparam int PAIRS = (G + 1) / 2,
-  localparam int OW = REVERSE ? 15 : 20
+  localparam int OW = REVERSE ? 15 : 16,
+  localparam int LONE = PAIRS - 1,
+  localparam int JOIN = (LONE & 1) != 0 ? 0 : ((LONE & 2) != 0 ? 1 : ((LONE & 4) != 0 ? 2 : 3)),
+  localparam bit SHORT = G % 2 == 1 && LONE > 0 && JOIN < L - 1
 ) (
   input  logic clk,
   input  logic [P-1:0] slot,
   input  logic mult_odd,
   input  logic cross_first,
   input  logic [96*12-1:0] in_y,
-  input  logic signed [8:0] p_plus,
-  input  logic signed [8:0] p_minus,
+  input  logic [3:0] booth_one,
+  input  logic [3:0] booth_two,
+  input  logic [3:0] booth_neg,
   input  logic p_pos,
   input  logic [14:0] w_clamp,
   input  logic [14:0] w_pair,
+  input  logic [L*15-1:0] w_level,
   input  logic [14:0] w_cross,
   input  logic [14:0] w_step,
   input  logic [14:0] w_out,
-  output logic [G*OW-1:0] out_data
+  output logic [G*OW-1:0] out_data,
+  output logic [G*12-1:0] out_y
 );
 
   // The state is the difference of the two state metrics, after every branch
@@ -67,6 +73,31 @@ module eq_mlse_engine #(
     return s;
   endfunction
 
+  // Sum the radix-4 Booth partial products of +-p y; a negative digit adds
+  // the complement and a one at its weight
+  function automatic logic signed [19:0] booth_product(input logic signed [11:0] y, input logic negate);
+    logic signed [19:0] total;
+    total = '0;
+    for (int k = 0; k < 4; k++) begin
+      logic signed [12:0] magnitude;
+      logic minus;
+      magnitude = booth_one[k] ? 13'(y) : (booth_two[k] ? 13'(y) <<< 1 : 13'sd0);
+      minus = booth_neg[k] ^ negate;
+      total = total + ((minus ? 20'(~magnitude) : 20'(magnitude)) <<< (2 * k)) + (20'(minus) <<< (2 * k));
+    end
+    return total;
+  endfunction
+
+  function automatic logic signed [15:0] saturate16(input logic signed [20:0] v);
+    if (v > 21'sd32767) begin
+      return 16'sd32767;
+    end
+    if (v < -21'sd32768) begin
+      return -16'sd32768;
+    end
+    return 16'(v);
+  endfunction
+
   function automatic logic [14:0] apply(input step_t s, input logic [14:0] x);
     return 15'(clamp17(17'($signed({2'b00, x})) + 17'($signed(s.c)), 17'($signed({2'b00, s.lo})), 17'($signed({2'b00, s.hi}))));
   endfunction
@@ -93,8 +124,10 @@ module eq_mlse_engine #(
   logic signed [19:0] metric [G];
   logic signed [15:0] diff [G];
   step_t tree [L][PAIRS];
+  logic signed [15:0] lone [JOIN+1];
   logic signed [15:0] first [L+1][PAIRS];
-  logic signed [19:0] metric_pipe [L+3][G];
+  logic signed [15:0] metric_pipe [L+3][G];
+  logic [11:0] y_pipe [L+5][G];
   logic [14:0] state;
   logic [14:0] start;
   logic [14:0] even_state [PAIRS];
@@ -141,11 +174,9 @@ module eq_mlse_engine #(
         y_before = (j == 0) ? carry_y : new_y[(j + G - 1) % G];
       end
       negate = p_pos && !(lane_parity(j) != 0 ^ (G % 2 == 1 && mult_odd));
-      if (negate) begin
-        metric[j] <= 20'(p_minus) * 20'(y_now) - (20'(y_before) <<< 6);
-      end else begin
-        metric[j] <= 20'(p_plus) * 20'(y_now) + (20'(y_before) <<< 6);
-      end
+      y_pipe[0][REVERSE ? G - 1 - j : j] <= y_before;
+      metric[j] <= booth_product(y_now, negate) + (negate ? ~(20'(y_before) <<< 6) : 20'(y_before) <<< 6)
+                   + 20'(negate);
     end
   end
 
@@ -164,15 +195,20 @@ module eq_mlse_engine #(
     end
   end
 
-  // Join lane pairs, keeping the first step of each for the odd lanes
+  // Join lane pairs, keeping the first step of each for the odd lanes. With
+  // G odd the last lane has no partner: carry its E alone until its level
+  // joins it, which saves the bounds of a single step.
   always_ff @(posedge clk) begin
     for (int q = 0; q < PAIRS; q++) begin
       if (2 * q + 1 < G) begin
         tree[0][q] <= compose(single(diff[(2*q+1) % G], w_pair), single(diff[2*q], w_pair));
-      end else begin
+      end else if (!SHORT) begin
         tree[0][q] <= single(diff[2*q], w_pair);
       end
       first[0][q] <= diff[2*q];
+    end
+    if (SHORT) begin
+      lone[0] <= diff[G-1];
     end
   end
 
@@ -181,19 +217,27 @@ module eq_mlse_engine #(
     always_ff @(posedge clk) begin
       for (int q = 0; q < PAIRS; q++) begin
         if (((q >> l) & 1) != 0) begin
-          tree[l+1][q] <= compose(tree[l][q], tree[l][((q >> l) << l) - 1]);
-        end else begin
+          if (SHORT && q == LONE && l == JOIN) begin
+            tree[l+1][q] <= compose(single(lone[JOIN], w_level[15*l +: 15]), tree[l][((q >> l) << l) - 1]);
+          end else begin
+            tree[l+1][q] <= compose(tree[l][q], tree[l][((q >> l) << l) - 1]);
+          end
+        end else if (!(SHORT && q == LONE && l < JOIN)) begin
           tree[l+1][q] <= tree[l][q];
         end
         first[l+1][q] <= first[l][q];
       end
+      if (SHORT && l < JOIN) begin
+        lone[l+1] <= lone[l];
+      end
     end
   end
 
-  // Carry E to the output stage
+  // Carry E to the output stage, saturated to 16 bits: an E beyond the
+  // limits leaves |LLR / 2| >= 16383 either way
   always_ff @(posedge clk) begin
     for (int j = 0; j < G; j++) begin
-      metric_pipe[0][j] <= metric[j];
+      metric_pipe[0][j] <= saturate16(21'(metric[j]));
     end
   end
 
@@ -202,6 +246,21 @@ module eq_mlse_engine #(
       for (int j = 0; j < G; j++) begin
         metric_pipe[l+1][j] <= metric_pipe[l][j];
       end
+    end
+  end
+
+  // Carry the sample of each output position for the error
+  for (genvar l = 0; l < L + 4; l++) begin : g_sample
+    always_ff @(posedge clk) begin
+      for (int j = 0; j < G; j++) begin
+        y_pipe[l+1][j] <= y_pipe[l][j];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < G; k++) begin
+      out_y[12*k +: 12] = y_pipe[L+4][k];
     end
   end
 
@@ -219,12 +278,22 @@ module eq_mlse_engine #(
     end
   end
 
-  // Step the odd lanes from their even neighbours
+  // Step the odd lanes from their even neighbours: x -> clamp(x + E, 0, W),
+  // which holds for the limited and the saturated E alike. The forward
+  // engine takes E from its output pipe.
   always_ff @(posedge clk) begin
     for (int q = 0; q < PAIRS; q++) begin
       lane_state[2*q] <= even_state[q];
       if (2 * q + 1 < G) begin
-        lane_state[(2*q+1) % G] <= apply(single(first[L][q], w_step), even_state[q]);
+        logic signed [17:0] moved;
+        moved = 18'(even_state[q]) + (REVERSE ? 18'(first[L][q]) : 18'(metric_pipe[L+1][2*q]));
+        if (moved < 0) begin
+          lane_state[(2*q+1) % G] <= '0;
+        end else if (moved > $signed({3'b0, w_step})) begin
+          lane_state[(2*q+1) % G] <= w_step;
+        end else begin
+          lane_state[(2*q+1) % G] <= 15'(moved);
+        end
       end
     end
   end
@@ -235,7 +304,7 @@ module eq_mlse_engine #(
       if (REVERSE) begin
         out_data[OW*k +: OW] <= OW'(lane_state[G-1-k]);
       end else begin
-        out_data[OW*k +: OW] <= OW'(metric_pipe[L+2][k] + 20'($signed({5'b0, lane_state[k]})) - 20'($signed({5'b0, w_out})));
+        out_data[OW*k +: OW] <= OW'(saturate16(21'(metric_pipe[L+2][k]) + 21'($signed({6'b0, lane_state[k]})) - 21'($signed({6'b0, w_out}))));
       end
     end
   end

@@ -2,27 +2,28 @@
 module eq_mlse_llr #(
   parameter int G = 10
 ) (
-  input  logic [G*20-1:0] fwd,
+  input  logic [G*16-1:0] fwd,
   input  logic [G*15-1:0] bwd,
   input  logic [G-1:0] flip,
   output logic [G*4-1:0] code
 );
 
-  // LLR / 2 = +-(fwd + bwd), |fwd + bwd| <= 409600 in 20 bits
+  // LLR / 2 = +-(fwd + bwd) with fwd saturated to 16 bits, so 17 bits hold
+  // the sum; the reliability saturates at |LLR / 2| = 3584
   always_comb begin
     for (int k = 0; k < G; k++) begin
-      logic signed [19:0] half;
-      logic [19:0] mag;
+      logic signed [16:0] half;
+      logic [16:0] mag;
       logic minus;
-      half = $signed(fwd[20*k +: 20]) + $signed({5'b0, bwd[15*k +: 15]});
-      mag = half[19] ? 20'(-half) : 20'(half);
+      half = 17'($signed(fwd[16*k +: 16])) + $signed({2'b0, bwd[15*k +: 15]});
+      mag = half[16] ? 17'(-half) : 17'(half);
       if (flip[k]) begin
         minus = half > 0;
       end else begin
         minus = half < 0;
       end
       code[4*k + 3] = minus;
-      code[4*k +: 3] = (mag >= 20'd3584) ? 3'd7 : mag[11:9];
+      code[4*k +: 3] = (mag >= 17'd3584) ? 3'd7 : mag[11:9];
     end
   end
 

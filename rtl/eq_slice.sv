@@ -88,9 +88,8 @@ module eq_slice
 
   // Error and update path
   logic cor_valid;
-  logic [88:0] cor_dh;
-  logic [88*12-1:0] cor_y;
-  logic [7:0] cor_p;
+  logic [88*8-1:0] cor_err;
+  logic [18:0] cor_sum;
   logic err_valid;
   logic [2:0] err_beat;
   logic [16*8-1:0] err_data;
@@ -391,9 +390,8 @@ module eq_slice
     .dec_beat(dec_beat),
     .dec_data(dec_data),
     .cor_valid(cor_valid),
-    .cor_dh(cor_dh),
-    .cor_y(cor_y),
-    .cor_p(cor_p)
+    .cor_err(cor_err),
+    .cor_sum(cor_sum)
   );
 
   // Error, error transform and update
@@ -401,9 +399,8 @@ module eq_slice
     .clk(gclk_corr),
     .rst(rst),
     .cor_valid(cor_valid),
-    .cor_dh(cor_dh),
-    .cor_y(cor_y),
-    .cor_p(cor_p),
+    .cor_err(cor_err),
+    .cor_sum(cor_sum),
     .p_hold(ovr_en),
     .err_valid(err_valid),
     .err_beat(err_beat),

@@ -83,14 +83,15 @@ run_case() {
   record "$name four-state" $? "$OUT/$name.four_state.log"
 }
 
-# Package copy at PAR = 4
-mkdir -p "$OUT/par4"
-sed 's/localparam int PAR = 8;/localparam int PAR = 4;/' "$RTL/eq_pkg.sv" > "$OUT/par4/eq_pkg.sv"
-grep -q "localparam int PAR = 4;" "$OUT/par4/eq_pkg.sv" || { echo "cannot set PAR = 4"; exit 1; }
+# Package copies at PAR = 8 and PAR = 4
+for par in 8 4; do
+  mkdir -p "$OUT/par$par"
+  sed -E "s/localparam int PAR = [0-9]+;/localparam int PAR = $par;/" "$RTL/eq_pkg.sv" > "$OUT/par$par/eq_pkg.sv"
+  grep -q "localparam int PAR = $par;" "$OUT/par$par/eq_pkg.sv" || { echo "cannot set PAR = $par"; exit 1; }
+done
 
 for par in 8 4; do
-  package=$RTL/eq_pkg.sv
-  [ $par -eq 4 ] && package=$OUT/par4/eq_pkg.sv
+  package=$OUT/par$par/eq_pkg.sv
   build $par "$package"
   built=$?
   for seed in 1 2; do

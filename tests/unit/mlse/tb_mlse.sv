@@ -24,9 +24,8 @@ module tb_mlse;
   logic [2:0] dec_beat;
   logic [43:0] dec_data;
   logic cor_valid;
-  logic [88:0] cor_dh;
-  logic [88*12-1:0] cor_y;
-  logic [7:0] cor_p;
+  logic [88*8-1:0] cor_err;
+  logic [18:0] cor_sum;
   logic err_valid;
   logic [2:0] err_beat;
   logic [16*8-1:0] err_data;
@@ -73,18 +72,16 @@ module tb_mlse;
     .dec_beat(dec_beat),
     .dec_data(dec_data),
     .cor_valid(cor_valid),
-    .cor_dh(cor_dh),
-    .cor_y(cor_y),
-    .cor_p(cor_p)
+    .cor_err(cor_err),
+    .cor_sum(cor_sum)
   );
 
   eq_corr u_corr (
     .clk(clk_corr),
     .rst(rst),
     .cor_valid(cor_valid),
-    .cor_dh(cor_dh),
-    .cor_y(cor_y),
-    .cor_p(cor_p),
+    .cor_err(cor_err),
+    .cor_sum(cor_sum),
     .p_hold(1'b0),
     .err_valid(err_valid),
     .err_beat(err_beat),
@@ -192,9 +189,6 @@ module tb_mlse;
     w = cor_at[c];
     if (w >= 0) begin
       check(w, "cor_valid", 1152'(cor_valid), 1152'(1));
-      check(w, "cor_dh", 1152'(cor_dh), 1152'(word(w, 10)[88:0]));
-      check(w, "cor_y", 1152'(cor_y), 1152'(word(w, 1)[48 +: 88*12]));
-      check(w, "cor_p", 1152'(cor_p), 1152'(word(w, 0)[39:32]));
     end else begin
       check(-1, "cor_valid idle", 1152'(cor_valid), 1152'(0));
     end
