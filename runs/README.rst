@@ -93,3 +93,15 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - not routed
      - 35,160
      - :doc:`r6_reworked_units`
+   * - R7
+     - d78069c
+     - 4
+     - placement, setup repair
+     - 156,582 synthesized
+     - -93.6 (25G met)
+     - -1.22e5
+     - -6.8
+     - not routed
+     - not routed
+     - 31,907
+     - :doc:`r6_reworked_units`

@@ -1,5 +1,5 @@
-R6: reworked transforms, bin multiply and updater
-=================================================
+R6 and R7: reworked units
+=========================
 
 ``make place`` at commit b440408, after the forward and inverse transforms,
 the bin multiply and the updater were reworked for area at ``PAR = 4``. The
@@ -41,3 +41,31 @@ updated multiply now puts in that cycle::
 
 The fix is a register on the macro read data ahead of the Booth selection,
 which needs one more cycle between the copy A read and ``T_Y``.
+
+R7 at commit d78069c adds the reworked MLSE and correlator, which form the
+errors inside the MLSE and stream them out, so the window is no longer held
+twice in flops.
+
+========================= ========== ==========
+unit                      R6         R7
+========================= ========== ==========
+``u_mlse``                31,207     23,751
+``u_corr``                13,305     886
+total                     174,855    156,582
+registers                 26,983     24,771
+========================= ========== ==========
+
+Other units moved by a few hundred cells, which is the synthesis noise
+between runs. The slice is now under the ceiling of 170,000 but still over
+the machine's fit of about 110,000. Placed WNS after repair is -93.6 ps
+(-238.7 ps before repair, TNS -1.22e5 ps), ``func_25g`` is met (worst
++107.3 ps), utilization is 67%, SLVT 16.0% of instances, and the global
+route estimate gives 1.0% of the die above 100%. The worst paths are now
+spread over the multiplies of every unit, each a product and its adds in one
+cycle::
+
+    -93.6 u_ifft.g_split[2].u_split.g_held_im[2] -> u_ifft.g_split[2].u_split.re_lo[23]
+    -92.2 u_mlse.up_last_neg -> u_mlse.part_up[13]
+    -91.0 u_lms.e_2[2] -> u_lms.lane[0].u_re.u_csa.reduced[11]
+    -90.9 u_fft_err.coef_im[1][8] -> u_fft_err.g_twiddle[1].g_multiply.u_cmul.re_hi[15]
+    -89.7 u_coef_store.bank[5].u_sram.u_macro -> u_binmul.lane[1].u_re.u_csa.reduced[18]
