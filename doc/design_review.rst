@@ -63,7 +63,10 @@ First round
      - Read-back uses the slot at ``phi = 0``, where no column write falls;
        bin 64 comes from its register. The outcome is stated in the interface
        document.
-     - Bench ``packets``: read-back of every bin while adapting.
+     - Bench ``packets``: read-back of every bin while adapting. The
+       register-file models return an unknown word for a read of the word
+       written in the same cycle, so a read that the forwarding did not cover
+       would fail the bench.
    * - L1
      - The core clock stops in reset, so a synchronously cleared ``e_valid``
        stays high and repeats one beat about 1,400 times in 1 us.
@@ -164,7 +167,10 @@ Second round
      - Bin 64 has a register copy in each coefficient copy, so it needs no
        read cycle, and read-back reads in the one slot where no column write
        falls.
-     - Bench ``packets``: read-back of every bin while adapting.
+     - Bench ``packets``: read-back of every bin while adapting. The
+       register-file models return an unknown word for a read of the word
+       written in the same cycle, so a read that the forwarding did not cover
+       would fail the bench.
 
 Changes to the plan
 -------------------
