@@ -15,6 +15,7 @@
     "rtl/eq_cmul_sat.sv",
     "rtl/eq_coef_store.sv",
     "rtl/eq_corr.sv",
+    "rtl/eq_delay.sv",
     "rtl/eq_egress.sv",
     "rtl/eq_fft_beats.sv",
     "rtl/eq_fft_colsum.sv",

@@ -232,22 +232,29 @@ window kept or dropped                          8             8
 forward spectrum ``X`` step ``j``               19 + j        20 + 2j + u
 spectrum store write                            19 + j        20 + 2j + u
 copy A read address                             21 + j        22 + 2j + u
-product ``Y`` step ``j``                        24 + j        25 + 2j + u
-``y[0..95]`` valid, MLSE start, ``p`` sampled   42            52
-first east beat (beat ``i`` at +i)              66            96
-error input beats ``b = 0..7``                  66 + b        96 + b
-``p_est`` update                                69            99
-error spectrum ``Ee`` step ``j``                85 + j        116 + 2j + u
-spectrum store read address                     85 + j        116 + 2j + u
-updater samples ``step`` and freeze             85            116
-copy B read address                             88 + j        120 + 2j + u
-coefficient write, both copies                  92 + j        124 + 2j + u
-bin 64 write, both copies                       100           140
-busy window ``T_BUSY``                          100           140
+product ``Y`` step ``j``                        24 + j        41 + 2j + u
+``y[0..95]`` valid, MLSE start, ``p`` sampled   42            68
+first east beat (beat ``i`` at +i)              66            112
+error input beats ``b = 0..7``                  66 + b        112 + b
+``p_est`` update                                69            115
+error spectrum ``Ee`` step ``j``                85 + j        136 + 2j + u
+spectrum store read address                     85 + j        136 + 2j + u
+updater samples ``step`` and freeze             85            136
+copy B read address                             88 + j        140 + 2j + u
+coefficient write, both copies                  92 + j        144 + 2j + u
+bin 64 write, both copies                       100           160
+busy window ``T_BUSY``                          100           160
 =============================================== ============= =============
 
-Output latency is 66 (96) cycles against a bound of 80 (160). Update latency,
-to the last coefficient write, is 100 (140) against 112 (224).
+Output latency is 66 (112) cycles against a bound of 80 (160). Update latency,
+to the last coefficient write, is 100 (160) against 112 (224).
+
+At ``PAR = 4`` the schedule holds 16 spare cycles between the multiply and the
+inverse transform and 4 between the error beats and the error transform. The
+spare cycles are reserved for pipeline stages of the multiply, the inverse
+transform, the MLSE and the updater, and a delay line fills whatever is not
+used. The coefficient writes stay at ``phi = 4..19`` because the spares add up
+to whole periods.
 
 The phase ``phi`` counts core cycles modulo ``P``. At ``PAR = 8`` the copy-A read
 port serves the multiply at ``phi = 1..8`` and read-back at ``phi = 0``; the
@@ -258,8 +265,8 @@ write ports take column writes at ``phi = 2..9``, the bin 64 write at
 cycle.
 
 LMS loop delay: the multiply of window ``w`` uses the whole update of window
-``v`` when ``t_w - t_v >= 79`` (``>= 118``), the bin 64 write being the last,
-that is eight (six) periods later with windows back to back. Starts closer
+``v`` when ``t_w - t_v >= 79`` (``>= 138``), the bin 64 write being the last,
+that is eight (seven) periods later with windows back to back. Starts closer
 than that only come a whole number of periods apart, so no multiply sees part
 of an update. The postcursor update of window ``v`` is used from window
 ``v + 3`` on.
@@ -421,7 +428,7 @@ sign-off machine's one-level limit of about 110,000 cells, and ``PAR = 4``
 comes nearer the planned 85,000, so the units are reworked for ``PAR = 4``
 and ``PAR = 8`` is kept only as a parameter value that still builds.
 
-At ``PAR = 4`` a window takes 20 cycles (``P = 20``), the output latency is 96
-cycles against a bound of 160, and the update latency is 140 against 224. The
+At ``PAR = 4`` a window takes 20 cycles (``P = 20``), the output latency is 112
+cycles against a bound of 160, and the update latency is 160 against 224. The
 core outline follows the synthesized area at 63%, as the floorplan document
 describes, and is fixed at RTL freeze.

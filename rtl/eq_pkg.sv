@@ -20,14 +20,33 @@ package eq_pkg;
   localparam int T_KEEP = 8;
   localparam int T_X = (PAR == 8) ? 19 : 20;
   localparam int T_CA_READ = T_X + 2;
-  localparam int T_Y = T_X + 5;
-  localparam int T_YOUT = (PAR == 8) ? 42 : 52;
-  localparam int T_EAST = (PAR == 8) ? 66 : 96;
+
+  // pipeline depth of the multiply, from the copy-A read address to Y
+  localparam int D_BINMUL = 3;
+
+  // pipeline depth of the inverse transform, from Y step 0 to y[0..95]
+  localparam int D_IFFT = (PAR == 8) ? 18 : 27;
+
+  // pipeline depth of the MLSE, from y[0..95] to the first east beat
+  localparam int D_MLSE = (PAR == 8) ? 24 : 44;
+
+  // pipeline depth of the updater, from Ee step 0 to the copy-B read and the write
+  localparam int D_CB_READ = 2 + S;
+  localparam int D_CWRITE = 6 + S;
+
+  // Padding that keeps the write phases of the coefficient store, so the
+  // depths above and these pads add up to whole periods
+  localparam int PAD_Y = (PAR == 8) ? 0 : 16;
+  localparam int PAD_E = (PAR == 8) ? 0 : 4;
+
+  localparam int T_Y = T_CA_READ + D_BINMUL + PAD_Y;
+  localparam int T_YOUT = T_Y + D_IFFT;
+  localparam int T_EAST = T_YOUT + D_MLSE;
   localparam int T_PUPD = T_EAST + 3;
-  localparam int T_EE = T_EAST + T_X;
-  localparam int T_CB_READ = T_EE + 2 + S;
-  localparam int T_CWRITE = T_EE + 6 + S;
-  localparam int T_W64 = (PAR == 8) ? 100 : 140;
+  localparam int T_EE = T_EAST + T_X + PAD_E;
+  localparam int T_CB_READ = T_EE + D_CB_READ;
+  localparam int T_CWRITE = T_EE + D_CWRITE;
+  localparam int T_W64 = T_CWRITE + 8 * S;
   localparam int T_BUSY = T_W64;
 
   // packet slots in the period

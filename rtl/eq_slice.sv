@@ -24,7 +24,7 @@ module eq_slice
   localparam int KEEP_MASK = T_KEEP + 1;
   localparam int FFT_IN_LAST = T_X + 8 * S - 1;
   localparam int BINMUL_FIRST = T_X - 4;
-  localparam int BINMUL_LAST = T_Y + 8 * S - 1;
+  localparam int BINMUL_LAST = T_Y + 8 * S;
   localparam int IFFT_FIRST = T_Y - 4;
   localparam int IFFT_LAST = T_YOUT;
   localparam int MLSE_FIRST = T_YOUT - 4;
@@ -79,6 +79,10 @@ module eq_slice
   logic [2:0] y_step;
   logic y_sub;
   logic [PAR*32-1:0] y_data;
+  logic yd_valid;
+  logic [2:0] yd_step;
+  logic yd_sub;
+  logic [PAR*32-1:0] yd_data;
   logic yo_valid;
   logic [96*12-1:0] yo_data;
   logic [7:0] p_use;
@@ -94,6 +98,11 @@ module eq_slice
   logic [2:0] err_beat;
   logic [16*8-1:0] err_data;
   logic err_keep;
+  logic ed_valid;
+  logic [2:0] ed_beat;
+  logic [16*8-1:0] ed_data;
+  logic ed_keep;
+  logic ed_keep_data;
   logic [7:0] p_est;
   logic ee_valid;
   logic [2:0] ee_step;
@@ -366,14 +375,27 @@ module eq_slice
     .h64b(h64b)
   );
 
+  // Pad the product stream to the schedule
+  eq_delay #(
+    .WIDTH(4 + PAR * 32),
+    .DEPTH(PAD_Y)
+  ) u_pad_y (
+    .clk(gclk_binmul),
+    .rst(rst),
+    .in_valid(y_valid),
+    .in_data({y_step, y_sub, y_data}),
+    .out_valid(yd_valid),
+    .out_data({yd_step, yd_sub, yd_data})
+  );
+
   // Inverse transform and detection
   eq_ifft u_ifft (
     .clk(gclk_ifft),
     .rst(rst),
-    .in_valid(y_valid),
-    .in_step(y_step),
-    .in_sub(y_sub),
-    .in_data(y_data),
+    .in_valid(yd_valid),
+    .in_step(yd_step),
+    .in_sub(yd_sub),
+    .in_data(yd_data),
     .out_valid(yo_valid),
     .out_y(yo_data)
   );
@@ -409,16 +431,41 @@ module eq_slice
     .p_est(p_est)
   );
 
+  // Pad the error beats to the schedule; the keep pulse travels as a valid of its own
+  eq_delay #(
+    .WIDTH(3 + 16 * 8),
+    .DEPTH(PAD_E)
+  ) u_pad_err (
+    .clk(gclk_fft_err),
+    .rst(rst),
+    .in_valid(err_valid),
+    .in_data({err_beat, err_data}),
+    .out_valid(ed_valid),
+    .out_data({ed_beat, ed_data})
+  );
+
+  eq_delay #(
+    .WIDTH(1),
+    .DEPTH(PAD_E)
+  ) u_pad_keep (
+    .clk(gclk_fft_err),
+    .rst(rst),
+    .in_valid(err_keep),
+    .in_data(1'b0),
+    .out_valid(ed_keep),
+    .out_data(ed_keep_data)
+  );
+
   eq_fft #(
     .WI(8),
     .ZERO_BEATS(2)
   ) u_fft_err (
     .clk(gclk_fft_err),
     .rst(rst),
-    .in_valid(err_valid),
-    .in_beat(err_beat),
-    .in_data(err_data),
-    .in_keep(err_keep),
+    .in_valid(ed_valid),
+    .in_beat(ed_beat),
+    .in_data(ed_data),
+    .in_keep(ed_keep),
     .in_drop(1'b0),
     .out_valid(ee_valid),
     .out_step(ee_step),
@@ -456,15 +503,15 @@ module eq_slice
   a_gate_fft_in: assert property (@(posedge clk_core)
     beat_valid || win_keep || win_drop || x_valid |-> gate_fft_in);
   a_gate_binmul: assert property (@(posedge clk_core)
-    x_valid || ca_ren || y_valid |-> gate_binmul);
+    x_valid || ca_ren || y_valid || yd_valid |-> gate_binmul);
   a_gate_ifft: assert property (@(posedge clk_core)
-    y_valid || yo_valid |-> gate_ifft);
+    yd_valid || yo_valid |-> gate_ifft);
   a_gate_mlse: assert property (@(posedge clk_core)
     yo_valid || dec_valid || cor_valid |-> gate_mlse);
   a_gate_corr: assert property (@(posedge clk_core)
     cor_valid || err_valid || err_keep |-> gate_corr);
   a_gate_fft_err: assert property (@(posedge clk_core)
-    err_valid || err_keep || ee_valid |-> gate_fft_err);
+    err_valid || err_keep || ed_valid || ed_keep || ee_valid |-> gate_fft_err);
   a_gate_lms: assert property (@(posedge clk_core)
     ee_valid || sr_en || cb_ren || cw_en || w64_en |-> gate_lms);
 

@@ -584,15 +584,18 @@ def case_freeze(par, directory):
     taps = {0: 1.0, 1: 0.45, -1: 0.15, -2: -0.1}
     P = case.P
     sample_period = case.pkg["T_EE"] // P
-    if sample_period % 3 == 0:
+
+    # Space the windows so that no window's beats fall in the period of the updater sample
+    spacing = 3 * P if sample_period % 3 else 4 * P
+    if sample_period % (spacing // P) == 0:
         raise SystemExit("gen: freeze: the updater sample falls in a window period")
     events = 2 * P
-    block = 6 * P
+    block = 2 * spacing
     length = events * block + 6 * P * 2
-    stream = channel_stream(case.rng, length // (3 * P) + 40, taps, 1.2)
+    stream = channel_stream(case.rng, length // spacing + 40, taps, 1.2)
     agenda = {}
     w = 0
-    for start in range(0, length, 3 * P):
+    for start in range(0, length, spacing):
         agenda[start] = ("window", stream_window(stream, w))
         w += 1
     preload_bins = [0, 64, 8, 33, 63, 1, 12, 56, 7, 20]
