@@ -18,3 +18,6 @@ SIM = poppy
 
 # Equivalence
 EQUIV = eqcheck
+
+# Cell models without delays, for netlist simulation: output file, Liberty files
+cell_models = $(SYNTH) models $(foreach lib,$(2),--lib $(lib)) -o $(1)
