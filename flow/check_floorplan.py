@@ -252,11 +252,14 @@ def main():
     for component in design["components"]:
         component["box"] = box_of(component, macros, scale)
 
-    # Utilization against the plan
-    used = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in design["components"])
+    # Utilization against the plan. The ties on SI that the scan swap adds are left out, because stitching
+    # replaces them by the chain wires.
+    counted = [c for c in design["components"] if not c["name"].startswith("scan_tie_")]
+    used = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in counted)
     utilization = used / core_area
     plan = settings["utilization"]
-    print(f"check_floorplan: utilization {100 * utilization:.1f}% of {core_area / scale / scale:.1f} um2, "
+    print(f"check_floorplan: utilization {100 * utilization:.1f}% of {core_area / scale / scale:.1f} um2 "
+          f"({len(design['components']) - len(counted)} SI ties not counted), "
           f"plan {100 * plan:.0f}%"
           f" +- {100 * settings['utilization_margin']:.0f}")
     problems = []

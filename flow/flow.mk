@@ -8,6 +8,14 @@ LAYOUT_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR)
 FLOORPLAN_DIR := build/floorplan
 SCAN_SWAP_DIR := build/scan_swap
 PLACE_DIR := build/place
+STITCH_DIR := build/stitch
+CTS_DIR := build/cts
+HOLD_SCAN_DIR := build/hold_scan
+HOLD_25G_DIR := build/hold_25g
+GRT_DIR := build/grt
+ROUTE_DIR := build/route
+FINAL_DIR := build/final
+TWO_CORNERS = CORNERS="slow fast"
 
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/read_design.tcl flow/settings.tcl flow/scan_flops.tcl \
   flow/macros.tcl flow/pins.tcl flow/channels.tcl flow/power_grid.tcl
@@ -17,7 +25,8 @@ CHECK_ARGS := --settings flow/settings.tcl --tech-lef $(KIT_LEF)/asap7_tech_1x_2
   $(foreach flavor,L R SL,--lef $(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
   --lef $(KIT_LEF)/fakeregfile_32x46.lef --lef $(KIT_LEF)/fakeregfile_64x64.lef
 
-.PHONY: floorplan scan_swap place check-floorplan check-floorplan-selftest
+.PHONY: floorplan scan_swap place stitch cts global_route route gds check-scan check-scan-selftest check-clocks check-clocks-selftest \
+  check-mux-enables check-mux-enables-selftest check-floorplan check-floorplan-selftest
 
 floorplan: $(FLOORPLAN_DIR)/eq_slice.def
 scan_swap: $(SCAN_SWAP_DIR)/eq_slice.def
@@ -61,6 +70,128 @@ $(PLACE_DIR)/eq_slice.png: $(PLACE_DIR)/eq_slice.def flow/picture.tcl flow/read_
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) DEF=$< PNG=$(abspath $@) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(PLACE_DIR)/picture.log
 	test -s $@
+
+# Scan chains by location and the scan enable tree
+stitch: $(STITCH_DIR)/eq_slice.def
+
+$(STITCH_DIR)/eq_slice.def: $(PLACE_DIR)/eq_slice.def flow/stitch.tcl flow/read_design.tcl flow/settings.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	$(LAYOUT_ENV) IN_DIR=$(PLACE_DIR) OUT_DIR=$(@D) $(PNR_RUN) flow/stitch.tcl 2>&1 | tee $(@D)/stitch.log
+
+# Clock tree, setup and hold repair in the main mode
+cts: $(CTS_DIR)/eq_slice.def
+
+$(CTS_DIR)/eq_slice.def: $(STITCH_DIR)/eq_slice.def $(LAYOUT_SDC) flow/cts.tcl flow/read_design.tcl flow/settings.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	$(TWO_CORNERS) $(LAYOUT_ENV) IN_DIR=$(STITCH_DIR) OUT_DIR=$(@D) SDC=$(LAYOUT_SDC) $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
+
+# Hold repair in scan shift, then in the 25G mode
+$(HOLD_SCAN_DIR)/eq_slice.def: $(CTS_DIR)/eq_slice.def constraints/scan_shift.sdc flow/hold_mode.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	$(TWO_CORNERS) $(LAYOUT_ENV) IN_DIR=$(CTS_DIR) OUT_DIR=$(@D) SDC=constraints/scan_shift.sdc $(PNR_RUN) flow/hold_mode.tcl 2>&1 | tee $(@D)/hold.log
+
+$(HOLD_25G_DIR)/eq_slice.def: $(HOLD_SCAN_DIR)/eq_slice.def constraints/func_25g.sdc flow/hold_mode.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	$(TWO_CORNERS) $(LAYOUT_ENV) IN_DIR=$(HOLD_SCAN_DIR) OUT_DIR=$(@D) SDC=constraints/func_25g.sdc $(PNR_RUN) flow/hold_mode.tcl 2>&1 | tee $(@D)/hold.log
+
+# Global routing
+global_route: $(GRT_DIR)/eq_slice.def
+
+$(GRT_DIR)/eq_slice.def: $(HOLD_25G_DIR)/eq_slice.def flow/global_route.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	$(TWO_CORNERS) $(LAYOUT_ENV) IN_DIR=$(HOLD_25G_DIR) OUT_DIR=$(@D) SDC=$(LAYOUT_SDC) $(PNR_RUN) flow/global_route.tcl 2>&1 | tee $(@D)/global_route.log
+
+# Detailed routing and fill
+route: $(ROUTE_DIR)/eq_slice.def
+
+$(ROUTE_DIR)/eq_slice.def: $(GRT_DIR)/eq_slice.def flow/detailed_route.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	$(TWO_CORNERS) $(LAYOUT_ENV) IN_DIR=$(GRT_DIR) OUT_DIR=$(@D) SDC=$(LAYOUT_SDC) $(PNR_RUN) flow/detailed_route.tcl 2>&1 | tee $(@D)/route.log
+
+# GDS of the routed design with the kit's cell layouts
+gds: $(FINAL_DIR)/eq_slice.gds $(FINAL_DIR)/eq_slice.png
+
+$(FINAL_DIR)/eq_slice.gds: $(ROUTE_DIR)/eq_slice.def flow/gds.py
+	mkdir -p $(@D)
+	rm -f $@
+	cp $(ROUTE_DIR)/eq_slice.def $(FINAL_DIR)/eq_slice.def
+	python3 flow/gds.py $(FINAL_DIR)/eq_slice.def --top eq_slice --out $@ \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
+	  $(foreach flavor,L R SL,--lef $(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef \
+	    --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
+	  --lef $(KIT_LEF)/fakeregfile_32x46.lef --lef $(KIT_LEF)/fakeregfile_64x64.lef \
+	  --empty fakeregfile_32x46 --empty fakeregfile_64x64 2>&1 | tee $(FINAL_DIR)/gds.log
+	test -s $@
+
+# Picture of the routed layout
+$(FINAL_DIR)/eq_slice.png: $(ROUTE_DIR)/eq_slice.def flow/picture.tcl flow/read_design.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) DEF=$< PNG=$(abspath $@) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(FINAL_DIR)/picture.log
+	test -s $@
+
+# Cell models for netlist simulation, from the slow corner's Liberty of every flavour
+CHECKS_DIR := build/checks
+MODEL_LIBS := $(foreach flavor,LVT RVT SLVT,$(foreach file,AO_$(flavor)_SS_nldm_211120.lib.gz \
+  INVBUF_$(flavor)_SS_nldm_220122.lib.gz OA_$(flavor)_SS_nldm_211120.lib.gz \
+  SIMPLE_$(flavor)_SS_nldm_211120.lib.gz SEQ_$(flavor)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(file)))
+
+$(CHECKS_DIR)/cell_models.v: tools/tools.mk
+	mkdir -p $(@D)
+	$(call cell_models,$@,$(MODEL_LIBS))
+
+# Scan shift through every chain of the routed netlist
+check-scan: $(ROUTE_DIR)/eq_slice.def $(CHECKS_DIR)/cell_models.v tests/scan/run.sh tests/scan/tb_scan_shift.sv
+	tests/scan/run.sh $(CHECKS_DIR)/scan $(ROUTE_DIR)/eq_slice.v $(STITCH_DIR)/chains.txt $(CHECKS_DIR)/cell_models.v
+
+# The same with chain 0 claimed one flop longer than stitched, which must fail
+check-scan-selftest: $(ROUTE_DIR)/eq_slice.def $(CHECKS_DIR)/cell_models.v tests/scan/run.sh tests/scan/tb_scan_shift.sv
+	mkdir -p $(CHECKS_DIR)/scan_selftest
+	awk '$$2 == 0 { $$4 = $$4 + 1 } { print }' $(STITCH_DIR)/chains.txt > $(CHECKS_DIR)/scan_selftest/chains.txt
+	if tests/scan/run.sh $(CHECKS_DIR)/scan_selftest $(ROUTE_DIR)/eq_slice.v $(CHECKS_DIR)/scan_selftest/chains.txt \
+	  $(CHECKS_DIR)/cell_models.v; then echo "check-scan-selftest: FAIL a wrong chain length passed"; exit 1; fi
+	echo "check-scan-selftest: PASS the wrong chain length failed the check"
+
+# Clock insertion delay and skew at the slow corner in each mode
+CLOCK_CHECK = $(LAYOUT_ENV) IN_DIR=$(ROUTE_DIR) $(PNR_RUN) flow/check_clocks.tcl
+
+check-clocks: $(ROUTE_DIR)/eq_slice.def flow/check_clocks.tcl
+	mkdir -p $(CHECKS_DIR)
+	SDC=constraints/func_50g.sdc CLOCK=clk_a $(CLOCK_CHECK) 2>&1 | tee $(CHECKS_DIR)/clocks_func_50g.log | grep check_clocks
+	SDC=constraints/func_25g.sdc CLOCK=clk_b $(CLOCK_CHECK) 2>&1 | tee $(CHECKS_DIR)/clocks_func_25g.log | grep check_clocks
+	SDC=constraints/scan_shift.sdc CLOCK=scan_clk $(CLOCK_CHECK) 2>&1 | tee $(CHECKS_DIR)/clocks_scan_shift.log | grep check_clocks
+
+# The same with one leaf buffer of the tree slowed, which must fail
+check-clocks-selftest: $(ROUTE_DIR)/eq_slice.def flow/check_clocks.tcl
+	mkdir -p $(CHECKS_DIR)
+	if BREAK_TREE=1 SDC=constraints/func_50g.sdc CLOCK=clk_a $(CLOCK_CHECK) > $(CHECKS_DIR)/clocks_selftest.log 2>&1; then \
+	  echo "check-clocks-selftest: FAIL a slowed tree buffer passed"; exit 1; fi
+	grep "check_clocks" $(CHECKS_DIR)/clocks_selftest.log
+	grep -q "check_clocks: FAIL" $(CHECKS_DIR)/clocks_selftest.log
+	echo "check-clocks-selftest: PASS the slowed tree buffer failed the check"
+
+# Setup and hold of the clock mux's gate enables at both corners
+MUX_CHECK = $(LAYOUT_ENV) IN_DIR=$(ROUTE_DIR) $(PNR_RUN) flow/check_mux_enables.tcl
+
+check-mux-enables: $(ROUTE_DIR)/eq_slice.def flow/check_mux_enables.tcl
+	mkdir -p $(CHECKS_DIR)
+	CORNERS=slow $(MUX_CHECK) 2>&1 | tee $(CHECKS_DIR)/mux_enables_slow.log | grep check_mux_enables
+	CORNERS=fast $(MUX_CHECK) 2>&1 | tee $(CHECKS_DIR)/mux_enables_fast.log | grep check_mux_enables
+
+# The same with the source periods cut to a tenth, which must fail
+check-mux-enables-selftest: $(ROUTE_DIR)/eq_slice.def flow/check_mux_enables.tcl
+	mkdir -p $(CHECKS_DIR)
+	if PERIOD_SCALE=0.1 CORNERS=slow $(MUX_CHECK) > $(CHECKS_DIR)/mux_enables_selftest.log 2>&1; then \
+	  echo "check-mux-enables-selftest: FAIL periods cut to a tenth passed"; exit 1; fi
+	grep -q "check_mux_enables: FAIL" $(CHECKS_DIR)/mux_enables_selftest.log
+	echo "check-mux-enables-selftest: PASS periods cut to a tenth failed the check"
 
 # Floorplan rules on the placed layout
 check-floorplan: $(PLACE_DIR)/eq_slice.def

@@ -59,9 +59,11 @@ set spec_width [expr {double([$spec_master getWidth]) / $dbu}]
 set spec_height [expr {double([$spec_master getHeight]) / $dbu}]
 set pairs_width [expr {8 * $coef_width + 3 * $channel_width}]
 
-# Stack each lane of the spectrum store, the upper macro on the next M4 track
+# Stack each lane of the spectrum store, the upper macro on the first M4 track
+# that leaves the wide-metal spacing of 0.072 um between the macros' M4 blockages
 set track 0.048
-set upper [expr {$track * ceil($spec_height / $track)}]
+set wide_spacing 0.072
+set upper [expr {$track * ceil(($spec_height + $wide_spacing) / $track)}]
 set stacks {}
 foreach {lower top} $spec {
   lappend stacks [list $lower $top]

@@ -28,3 +28,35 @@ set pins_south {rst_n scan_en scan_in* scan_out*}
 # Routing layers
 set bottom_layer M2
 set top_layer M7
+
+# Scan chains and the scan enable tree
+set scan_chains 16
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+
+# Clock tree: SLVT buffers, wires on M5 to M7
+set clock_bottom_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_max_skew 40
+
+# Hold margin at the fast corner, in ps
+set hold_margin 5
+
+# Share of each routing layer's tracks held back in global routing
+set routing_adjustment 0.25
+
+# Fill cells of every flavour, decaps first
+set fill_cells {}
+foreach flavor {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+
+# Buffer of each source's clock to the mux's own flip-flops
+set mux_clock_buffer BUFx4_ASAP7_75t_SL
+
+# Clock tree targets at the slow corner on the routed layout, in ps
+set clock_insertion_limit 380
+set clock_skew_limit 60
