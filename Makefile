@@ -14,7 +14,7 @@ SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/eq_slice.v
 PLACED_DEF := build/place/eq_slice.def
 
-.PHONY: synth model-tests bench early ci ci-layout-checks ci-check-floorplan ci-check-floorplan-selftest
+.PHONY: synth model-tests bench early ci signoff ci-layout-checks ci-check-floorplan ci-check-floorplan-selftest
 
 # Synthesis
 synth: $(NETLIST)
@@ -45,10 +45,12 @@ early:
 # Layout flow
 -include flow/flow.mk
 
-# Macros and supplies of the placed design
+# Macros, supplies and routing of the final layout
+FINAL_DEF := build/final/eq_slice.def
+
 ci-layout-checks:
-	test -f $(PLACED_DEF) && [ $(PLACED_DEF) -nt $(NETLIST) ]
-	signoff run $(CONFIG) --only macros,grid
+	test -f $(FINAL_DEF) && [ $(FINAL_DEF) -nt $(NETLIST) ]
+	signoff run $(CONFIG) --only macros,grid,routing --out build/signoff/layout
 
 # Floorplan rules, without placing again after a failed placement
 ci-check-floorplan:
@@ -60,9 +62,24 @@ ci-check-floorplan-selftest:
 	test -f $(PLACED_DEF) && [ $(PLACED_DEF) -nt $(NETLIST) ]
 	$(MAKE) --no-print-directory check-floorplan-selftest
 
+# The whole sign-off on the final layout, then the project's own checks
+OWN_CHECKS := check-floorplan check-floorplan-selftest check-scan check-scan-selftest check-clocks \
+  check-clocks-selftest check-mux-enables check-mux-enables-selftest
+
+signoff: gds
+	signoff run $(CONFIG) -j 4 | tee build/signoff.log
+	passed=0; failed=0; missed=""; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$check"; fi; \
+	done; \
+	echo "signoff: own checks $$passed passed, $$failed failed:$$missed"; \
+	[ $$failed -eq 0 ]
+
 # Continuous integration
 # Run every step, even after a failure, so that one run shows all that fails.
-CI_STEPS := model-tests bench synth place early ci-layout-checks ci-check-floorplan ci-check-floorplan-selftest
+CI_STEPS := model-tests bench synth place early gds ci-layout-checks ci-check-floorplan ci-check-floorplan-selftest \
+  check-scan check-scan-selftest check-clocks check-clocks-selftest check-mux-enables check-mux-enables-selftest
 
 ci:
 	mkdir -p build

@@ -5,7 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/eq_slice.v"
-def = "build/place/eq_slice.def"
+def = "build/final/eq_slice.def"
+gds = "build/final/eq_slice.gds"
 
 # Modes, the main one first
 [[mode]]
@@ -68,4 +69,4 @@ reason = "grant and acknowledge flags of the mux hand-over, each held until the 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; functional comparison holds scan_en low"
+reason = "scan chains are stitched after placement into 16 chains from scan_in to scan_out; functional comparison holds scan_en low"
