@@ -82,8 +82,8 @@ read-back response, a stream one cycle late, a missing or late window across
 a switch, and an east port that is not cleared in reset each end the run with
 ``BENCH FAIL``; so do a missing case file and an expired watchdog.
 
-All ten runs together take about 0.2 s of simulation in Verilator on the RTL
-at ``PAR = 8``; building takes about 50 s.
+All ten runs together take about 29 s in the sign-off bench check on the RTL
+at ``PAR = 4``, building included.
 
 Figures
 -------
@@ -174,7 +174,9 @@ with the model, cycle by cycle, except ``switch``.
        read-back of all 65 bins;
        windows on the saturated products. Then step 0 with a full-scale DC and
        Nyquist input until bins 0 and 64 reach both updater limits, with
-       read-back of both bins each period.
+       read-back of both bins each period. Then one bin of every lane is driven
+       into both limits of I and Q by a full-scale tone, and full-scale DC and
+       Nyquist take bins 0 and 64 past the gradient limit.
      - latency
    * - passthru
      - Unity coefficients at delay 0 and delay 16, override 0; DC at four
@@ -208,7 +210,9 @@ with the model, cycle by cycle, except ``switch``.
        after a window and one 77 instead of 80 cycles after, a start at any
        phase when nothing is in flight, a start inside a short candidate with
        nothing in flight (ignored), sparse windows, and random data on idle
-       beats.
+       beats. Long windows of 9, 10 and 12 beats one period after a kept window,
+       a long window before a wrong-phase candidate, and a window at every start
+       10 to 25 cycles after a long one.
      - latency
 
 Mutants
@@ -216,16 +220,66 @@ Mutants
 
 ``make bench`` also runs the sign-off mutant check, which draws 30 mutants
 over all modules and 20 in control logic and needs 26 and 14 of them caught.
-On the RTL of commit b440408 it passed, with two survivors that still need a
-better test:
+On the RTL of commit 9fdd184 it passes with 30 of 30 and 19 of 20 caught
+(three more mutants of the first draw are proved equivalent). One survivor is
+left open.
 
-* ``eq_cmul_sat``, ``!value[WI-1]`` stuck at 1 in lane 2 of the updater's
-  saturation. The saturation run drives only bins 0 and 64 (lane 0) into the
-  limits, so no run saturates a bin of lane 2 downward. A run that drives one
-  bin of every lane into both limits would catch it.
-* ``eq_fft``, ``drain_run`` stuck at 1 in the forward transform. The drain
-  keeps running after the last window, and no run shows a difference at the
-  ports; this has not been proved harmless.
+A wrong upper clamp in the updater's final limit of lane 2 (``!value[WI-1]``
+stuck at 1, which writes 0 instead of +max) survived while the saturation run
+drove only bins 0 and 64 into the limits. That run now also preloads one bin of
+every lane (bins 3, 12, 17, 31, 34, 46, 53 and 56, one in each column) at a
+corner made of +max, +max - 15, -max and -max - 1, and sends 24 windows of a
+full-scale tone at each of these bins with step 0. The updates of one tone pile
+up past zero during the loop delay, so each bin runs into the opposite limits
+and back, and it is read back every period. Full-scale DC and Nyquist windows
+then take the updates of bins 0 and 64 past the 24-bit limit that the updater
+puts on the scaled gradient before it subtracts. The generator stops with an
+error unless each of these bins is clamped at both limits in I and in Q (in I
+only for bins 0 and 64), a later read-back shows each limit, and bins 0 and 64
+reach the gradient limit in both directions. On copies of the RTL with a wrong
+clamp in the final limit of any of the four datapath lanes of the updater
+(lane ``l`` serves lanes ``l`` and ``l + 4``), in I or in Q, in the bin 64
+limit, or in the gradient limit of lane 0, the saturation run fails. The
+earlier run, with bins 0 and 64 alone, failed only for lane 0 and bin 64.
+
+Note that the gradient limit of datapath lanes 1 to 3 never acts. A full-scale
+tone at any bin other than 0 and 64, with the error at its limit in every
+position, gives at most about two thirds of it, so no run can catch a fault
+there. This is a bound from a search over tones, not a proof.
+
+The open survivor is ``drain_run`` stuck at 1 in ``drain_run || in_keep`` in
+the forward transform of the samples. At ``PAR = 4`` the drain passes the beat
+sums of a kept window to the column DFT for 14 cycles from offset 8. With the
+fault it also runs after a dropped window. Nothing is emitted for that window,
+because the split and the output start only for a kept window, so the fault
+can only change the valid flags of the twiddle stage, the column sums and the
+two registers that hold the last columns. No run shows a difference at the
+ports, and the following argument says that none can on this RTL:
+
+* A dropped window has a drain only if beats 0 to 7 are valid and so is the
+  beat at offset 8 (a long window). A short or broken window never delivers
+  beat 7 to the transform.
+* While a kept window is in flight, a long window is accepted only a whole
+  number of periods after it, so its drain starts 20 cycles after that of the
+  kept window at the earliest. Its first column sum reaches the column
+  registers five cycles after the split of the kept window has read them for
+  the last time.
+* The next kept window restarts the drain at its own offset 8 and writes the
+  column sums and both column registers before its split reads them. The
+  clock gate of the transform can stop a drain after a dropped window and
+  resume it at the next valid beat, which only moves the same writes later,
+  ahead of that restart.
+
+The argument has not been proved, so the item stays open. The framing run
+covers these cases at the ports: long windows of 9, 10 and 12 beats one period
+after a kept window, a long window followed by a candidate at a wrong phase,
+and, with nothing in flight, a window at every start from 10 to 25 cycles
+after a long one. On a copy of the RTL with the fault, the forward spectrum
+stayed identical in every valid cycle over the framing run and over random and
+directed framing sequences with about 550 drains after dropped windows, and
+every run passed. If you rework the forward transform, check the second point
+again, because a longer pipeline between the drain and the split removes its
+margin, and the framing run is where a fault would show.
 
 The earlier survivors in the framing logic (a start inside a candidate) and
 in the Q read-back saturation were answered by the framing and saturation

@@ -11,8 +11,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from eq_model import apply_gradient, binmul, corr, fft_fwd, gradient, ifft, mlse  # noqa: E402
-from eq_slice_model import EqSliceModel  # noqa: E402
+from eq_model import apply_gradient, binmul, corr, fft_fwd, gradient, ifft, mlse, rnd, sat  # noqa: E402
+from eq_slice_model import READBACK_DELAY, EqSliceModel  # noqa: E402
 
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
 PACKAGE = os.path.join(ROOT, "rtl", "eq_pkg.sv")
@@ -656,9 +656,43 @@ def emit_agenda(case, agenda, length):
             case.send(item[1])
 
 
+# Slice model that also records every update the updater clamps. The updater
+# limits the scaled gradient to 24 bits before it subtracts, which gives the
+# specified result, so that limit is recorded apart.
+class ClampWatch(EqSliceModel):
+    def __init__(self, par):
+        super().__init__(par)
+        self.clamps = []
+        self.gradient_clamps = []
+
+    def updated(self, value, grad, k, shift):
+        if grad is not None and None not in value:
+            for part in (0, 1):
+                if grad[part] is None:
+                    continue
+                delta = rnd(grad[part], shift)
+                raw = value[part] - delta
+                if raw > CMAX or raw < CMIN:
+                    self.clamps.append((self.cycle, k, part, CMAX if raw > CMAX else CMIN))
+                if sat(delta, 24) != delta:
+                    self.gradient_clamps.append((self.cycle, k, part, 1 if delta > 0 else -1))
+        return super().updated(value, grad, k, shift)
+
+
+# Read-back field of a coefficient limit
+READBACK_LIMIT = {CMAX: (1 << 17) - 1, CMIN: 1 << 17}
+
+# One bin of every lane, in every column
+LIMIT_BINS = [3, 12, 17, 31, 34, 46, 53, 56]
+LIMIT_CORNERS = [(CMAX, CMAX - 15), (CMAX - 15, -CMAX), (-CMAX, CMAX), (CMIN, CMIN),
+                 (CMAX, CMIN), (CMAX - 15, CMAX - 15), (-CMAX, -CMAX), (CMIN, CMAX)]
+LIMIT_WINDOWS = 24
+
+
 # Extreme coefficients, read-back rounding and updater saturation
 def case_saturate(par, directory):
     case = Case("saturate", par, 106)
+    case.model = ClampWatch(par)
     case.reset_and_wait()
     extremes = [CMAX, CMAX - 15, CMAX - 16, CMAX - 17, -CMAX, CMIN, CMIN + 15, CMIN + 16, CMIN + 17,
                 15, 16, 17, -15, -16, -17, -48, 47, 48, 0, UNITY, -UNITY]
@@ -692,6 +726,52 @@ def case_saturate(par, directory):
     shown = {(data >> 18) & 0x3FFFF for _, data in case.responses}
     case.notes.append(f"limits reached (bin, value): window {sorted((w, k, v) for (k, v), w in reached.items())}")
     case.notes.append(f"read-back shows +max {0x1FFFF in shown}, -max - 1 {0x20000 in shown}")
+
+    # Swing one bin of every lane between the limits with a full-scale tone at
+    # step 0. The loop delay lets the updates of one tone pile up past zero, so
+    # each bin runs from its preloaded corner into the opposite limits and back.
+    first_clamp = len(case.model.clamps)
+    for k, corner in zip(LIMIT_BINS, LIMIT_CORNERS):
+        case.send(pkt_preload(k, corner))
+        case.idle(case.P + 1)
+    case.configure([pkt_step(0), pkt_override(1, 0), pkt_freeze(0)])
+    for k in LIMIT_BINS:
+        phase = case.rng.uniform(0, 2 * math.pi)
+        tone = [clip6(31 * math.cos(2 * math.pi * k * n / 128 + phase)) for n in range(128)]
+        case.traffic([tone] * LIMIT_WINDOWS, packets={(n, 8): pkt_readback(k) for n in range(LIMIT_WINDOWS)})
+
+    # Full-scale DC and Nyquist take the updates of bins 0 and 64 past the
+    # 24-bit gradient limit. A full-scale tone at any other bin stays below it.
+    dc = [31] * 128
+    nyquist = [31 if n % 2 == 0 else -31 for n in range(128)]
+    for k, samples in ((0, dc), (64, nyquist)):
+        case.traffic([samples] * LIMIT_WINDOWS, packets={(n, 8): pkt_readback(k) for n in range(LIMIT_WINDOWS)})
+    case.send(pkt_freeze(1))
+    case.drain()
+
+    # Every bin must be clamped at each limit, and read back there afterwards
+    clamps = case.model.clamps[first_clamp:]
+    watched = [(k, part) for k in LIMIT_BINS for part in (0, 1)] + [(0, 0), (64, 0)]
+    missing = []
+    for k, part in watched:
+        for limit in (CMAX, CMIN):
+            times = [cycle for cycle, bin_, p, value in clamps if (bin_, p, value) == (k, part, limit)]
+            shift = 18 if part == 0 else 0
+            seen = [cycle for cycle, data in case.responses
+                    if times and (data >> 36) & 0x7F == k and (data >> shift) & 0x3FFFF == READBACK_LIMIT[limit]
+                    and cycle - READBACK_DELAY >= times[0]]
+            if not seen:
+                missing.append(f"bin {k} {'IQ'[part]} {'+max' if limit == CMAX else '-max - 1'}")
+    steps = {(k, sign) for _, k, _, sign in case.model.gradient_clamps}
+    missing += [f"bin {k} gradient {'+' if sign > 0 else '-'}limit" for k in (0, 64) for sign in (1, -1)
+                if (k, sign) not in steps]
+    if missing:
+        raise SystemExit(f"gen: saturate: limits not reached or not read back: {', '.join(missing)}")
+    lanes = sorted({k // 8 for k in LIMIT_BINS})
+    case.notes.append(f"bins {LIMIT_BINS} (lanes {lanes}) and the I of bins 0 and 64 clamped {len(clamps)} times "
+                      f"at both limits, each read back at the limit")
+    case.notes.append(f"gradient limit reached {len(case.model.gradient_clamps)} times, by bins "
+                      f"{sorted({k for k, _ in steps})} in both directions")
     case.write(directory)
 
 
@@ -992,6 +1072,28 @@ def case_framing(par, directory):
     beats(3); gap(1)
     beats(8); gap(P - 8)
     beats(8); gap(P - 8)
+
+    # Long windows one period after a kept window, while its transform is
+    # still busy, and kept windows after them
+    for extra in (9, 10, 12):
+        gap(case.t_busy + 3)
+        beats(8); gap(P - 8)
+        beats(extra); gap(P - extra)
+        beats(8); gap(P - 8)
+        beats(8); gap(P - 8)
+
+    # A long window, then a candidate at a wrong phase before the next kept window
+    gap(case.t_busy + 3)
+    beats(8); gap(P - 8)
+    beats(9); gap(P + 5 - 9)
+    beats(3); gap(P - 5 - 3)
+    beats(8); gap(P - 8)
+
+    # With nothing in flight, a window at every start from 10 to 25 cycles after a long one
+    for start in range(10, 26):
+        gap(case.t_busy + 3)
+        beats(9); gap(start - 9)
+        beats(8); gap(P - 8)
 
     # Sparse windows
     for _ in range(4):
