@@ -16,7 +16,8 @@ module eq_corr (
   localparam int T_UPDATE = 5;
 
   logic [10:1] age;
-  logic [12*8-1:0] tail;
+  logic [16*8-1:0] beat;
+  logic [16*8-1:0] data_n;
   logic signed [10:0] step;
 
   // Count cycles from cor_valid
@@ -52,14 +53,6 @@ module eq_corr (
     return 8'(v);
   endfunction
 
-  // Keep the samples of the last beat, positions 80 to 91, because the next
-  // window may replace the errors in the cycle that loads it
-  always_ff @(posedge clk) begin
-    if (age[7]) begin
-      tail <= cor_err[8*76 +: 12*8];
-    end
-  end
-
   // Send beat b of the error input, sample i = e[i - 32], two cycles after
   // cor_valid
   always_ff @(posedge clk) begin
@@ -72,23 +65,20 @@ module eq_corr (
     end
   end
 
+  // Pass the beat that the MLSE presents in cycle b after cor_valid on as
+  // beat b. The output stage holds the complement, so that both stages and
+  // the reader of err_data take flip-flop outputs without an inverter.
   always_ff @(posedge clk) begin
+    beat <= cor_err[16*8-1:0];
+    data_n <= ~beat;
     err_beat <= '0;
-    err_data <= '0;
-    for (int b = 0; b < 7; b++) begin
+    for (int b = 0; b < 8; b++) begin
       if (age[1+b]) begin
         err_beat <= 3'(b);
-        for (int s = 0; s < 16; s++) begin
-          if (16 * b + s - 32 >= 4 && 16 * b + s - 32 <= 91) begin
-            err_data[8*s +: 8] <= cor_err[8*(16*b+s-36) +: 8];
-          end
-        end
       end
     end
-    if (age[8]) begin
-      err_beat <= 3'd7;
-      err_data[12*8-1:0] <= tail;
-    end
   end
+
+  assign err_data = ~data_n;
 
 endmodule

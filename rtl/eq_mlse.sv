@@ -32,6 +32,9 @@ module eq_mlse
   localparam int T_SUM = T_TAKE + 2;
   localparam bit P_FROM_NOW = T_DECIDE <= P;
 
+  // Rotations of the beat rings between T_TAKE and the first read
+  localparam int TURNS = T_COR - T_TAKE - 1;
+
   // Record of one group: per lane a 4-bit code and an 8-bit error
   localparam int REC = 12 * G;
 
@@ -91,7 +94,15 @@ module eq_mlse
   logic signed [18:0] part;
   logic signed [14:0] p_count;
   logic signed [18:0] total;
-  logic [88*4-1:0] beats;
+  logic [3:0] take_code [4:91];
+  logic [7:0] take_error [4:91];
+  logic [43:0] east_beat [8];
+  logic [127:0] error_beat [2:7];
+  logic [43:0] east_ring [8];
+  logic [127:0] error_ring [6];
+  logic load_east;
+  logic [43:0] dec_data_n;
+  logic [1:0] load_error;
 
   // Age of the window in cycles since in_valid
   always_ff @(posedge clk) begin
@@ -458,30 +469,80 @@ module eq_mlse
     rec_lo[HALF-1] = fill_lo[REC-1:0];
   end
 
-  // Take the codes and errors of the window by position. At PAR = 4 the next
-  // window takes its own in the cycle that loads the last east beat and the
-  // error tail, which still read these.
-  always_ff @(posedge clk) begin
-    if (age[T_TAKE]) begin
-      for (int n = 4; n <= 91; n++) begin
-        int group;
-        int lane;
-        group = (n + 1) / G;
-        lane = (n + 1) % G;
-        if (group >= HALF) begin
-          beats[4*(n-4) +: 4] <= rec_up[group-HALF][12*lane +: 4];
-          cor_err[8*(n-4) +: 8] <= rec_up[group-HALF][12*lane+4 +: 8];
+  // Take the codes and errors of the window by position
+  always_comb begin
+    for (int n = 4; n <= 91; n++) begin
+      int group;
+      int lane;
+      group = (n + 1) / G;
+      lane = (n + 1) % G;
+      if (group >= HALF) begin
+        take_code[n] = rec_up[group-HALF][12*lane +: 4];
+        take_error[n] = rec_up[group-HALF][12*lane+4 +: 8];
+      end else begin
+        take_code[n] = rec_lo[HALF-1-group][12*lane +: 4];
+        if (lane == 0) begin
+          take_error[n] = rec_lo[HALF-group][4 +: 8];
         end else begin
-          beats[4*(n-4) +: 4] <= rec_lo[HALF-1-group][12*lane +: 4];
-          if (lane == 0) begin
-            cor_err[8*(n-4) +: 8] <= rec_lo[HALF-group][4 +: 8];
-          end else begin
-            cor_err[8*(n-4) +: 8] <= rec_lo[HALF-1-group][12*lane+4 +: 8];
-          end
+          take_error[n] = rec_lo[HALF-1-group][12*lane+4 +: 8];
+        end
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 11; j++) begin
+        east_beat[i][4*j +: 4] = take_code[4+11*i+j];
+      end
+    end
+    for (int b = 2; b < 8; b++) begin
+      error_beat[b] = '0;
+      for (int k = 0; k < 16; k++) begin
+        if (16 * b + k - 32 >= 4 && 16 * b + k - 32 <= 91) begin
+          error_beat[b][8*k +: 8] = take_error[16*b+k-32];
         end
       end
     end
   end
+
+  // Copy the load strobe for each ring and each half of the error ring,
+  // because one strobe would drive over a thousand multiplexers
+  always_ff @(posedge clk) begin
+    load_east <= age[T_TAKE-1];
+    load_error <= {2{age[T_TAKE-1]}};
+  end
+
+  // Rotate the beats of the window past a fixed tap, which shows beat i in
+  // cycle T_COR + i, so no counter selects them. The unit clock runs without
+  // a break from T_TAKE to the last beat, which fixes the rotation count. The
+  // next window loads in the cycle after the last read.
+  always_ff @(posedge clk) begin
+    if (load_east) begin
+      for (int i = 0; i < 8; i++) begin
+        east_ring[(i+TURNS)%8] <= east_beat[i];
+      end
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        east_ring[k] <= east_ring[(k+1)%8];
+      end
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_error_half
+    always_ff @(posedge clk) begin
+      if (load_error[h]) begin
+        for (int b = 2; b < 8; b++) begin
+          error_ring[(b+TURNS)%6][64*h +: 64] <= error_beat[b][64*h +: 64];
+        end
+      end else begin
+        for (int k = 0; k < 6; k++) begin
+          error_ring[k][64*h +: 64] <= error_ring[(k+1)%6][64*h +: 64];
+        end
+      end
+    end
+  end
+
+  // Present error beat b in cycle T_COR + b in the low 128 bits of cor_err;
+  // beats 0 and 1 are zero, and the upper bits are unused
+  assign cor_err = {576'd0, (|age[T_COR+7:T_COR+2]) ? error_ring[0] : 128'd0};
 
   // Send the east beats and start the correlator
   assign cor_valid = age[T_COR];
@@ -494,15 +555,19 @@ module eq_mlse
     end
   end
 
+  // The beat register holds the complement for its reader, as in the
+  // correlator
   always_ff @(posedge clk) begin
     dec_beat <= '0;
-    dec_data <= '0;
+    dec_data_n <= '1;
     for (int i = 0; i < 8; i++) begin
       if (age[T_COR+i]) begin
         dec_beat <= 3'(i);
-        dec_data <= beats[44*i +: 44];
+        dec_data_n <= ~east_ring[0];
       end
     end
   end
+
+  assign dec_data = ~dec_data_n;
 
 endmodule

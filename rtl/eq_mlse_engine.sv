@@ -132,6 +132,12 @@ module eq_mlse_engine #(
   logic [14:0] start;
   logic [14:0] even_state [PAIRS];
   logic [14:0] lane_state [G];
+  step_t tree_at [L][PAIRS];
+  logic signed [15:0] lone_at;
+  logic signed [15:0] first_at [PAIRS];
+  logic signed [15:0] metric_step [G];
+  logic signed [15:0] metric_out [G];
+  logic [14:0] lane_at [G];
 
   // Read G samples of the slot
   always_comb begin
@@ -195,6 +201,34 @@ module eq_mlse_engine #(
     end
   end
 
+  // Registers that only pass a value on hold its complement, so that each
+  // loads the inverted output of the one before and needs no inverter. A
+  // pass of tree[l][q] flips its polarity and a join clears it.
+  function automatic bit tree_inverted(input int l, input int q);
+    bit inverted;
+    inverted = 1'b0;
+    for (int k = 0; k < l; k++) begin
+      inverted = ((q >> k) & 1) == 0 && !inverted;
+    end
+    return inverted;
+  endfunction
+
+  always_comb begin
+    for (int l = 0; l < L; l++) begin
+      for (int q = 0; q < PAIRS; q++) begin
+        tree_at[l][q] = tree_inverted(l, q) ? ~tree[l][q] : tree[l][q];
+      end
+    end
+    lone_at = (JOIN % 2 == 1) ? ~lone[JOIN] : lone[JOIN];
+    for (int q = 0; q < PAIRS; q++) begin
+      first_at[q] = (L % 2 == 1) ? ~first[L][q] : first[L][q];
+    end
+    for (int j = 0; j < G; j++) begin
+      metric_step[j] = ((L + 1) % 2 == 1) ? ~metric_pipe[L+1][j] : metric_pipe[L+1][j];
+      metric_out[j] = ((L + 2) % 2 == 1) ? ~metric_pipe[L+2][j] : metric_pipe[L+2][j];
+    end
+  end
+
   // Join lane pairs, keeping the first step of each for the odd lanes. With
   // G odd the last lane has no partner: carry its E alone until its level
   // joins it, which saves the bounds of a single step.
@@ -218,17 +252,17 @@ module eq_mlse_engine #(
       for (int q = 0; q < PAIRS; q++) begin
         if (((q >> l) & 1) != 0) begin
           if (SHORT && q == LONE && l == JOIN) begin
-            tree[l+1][q] <= compose(single(lone[JOIN], w_level[15*l +: 15]), tree[l][((q >> l) << l) - 1]);
+            tree[l+1][q] <= compose(single(lone_at, w_level[15*l +: 15]), tree_at[l][((q >> l) << l) - 1]);
           end else begin
-            tree[l+1][q] <= compose(tree[l][q], tree[l][((q >> l) << l) - 1]);
+            tree[l+1][q] <= compose(tree_at[l][q], tree_at[l][((q >> l) << l) - 1]);
           end
         end else if (!(SHORT && q == LONE && l < JOIN)) begin
-          tree[l+1][q] <= tree[l][q];
+          tree[l+1][q] <= ~tree[l][q];
         end
-        first[l+1][q] <= first[l][q];
+        first[l+1][q] <= ~first[l][q];
       end
       if (SHORT && l < JOIN) begin
-        lone[l+1] <= lone[l];
+        lone[l+1] <= ~lone[l];
       end
     end
   end
@@ -244,7 +278,7 @@ module eq_mlse_engine #(
   for (genvar l = 0; l < L + 2; l++) begin : g_metric
     always_ff @(posedge clk) begin
       for (int j = 0; j < G; j++) begin
-        metric_pipe[l+1][j] <= metric_pipe[l][j];
+        metric_pipe[l+1][j] <= ~metric_pipe[l][j];
       end
     end
   end
@@ -253,14 +287,14 @@ module eq_mlse_engine #(
   for (genvar l = 0; l < L + 4; l++) begin : g_sample
     always_ff @(posedge clk) begin
       for (int j = 0; j < G; j++) begin
-        y_pipe[l+1][j] <= y_pipe[l][j];
+        y_pipe[l+1][j] <= ~y_pipe[l][j];
       end
     end
   end
 
   always_comb begin
     for (int k = 0; k < G; k++) begin
-      out_y[12*k +: 12] = y_pipe[L+4][k];
+      out_y[12*k +: 12] = ((L + 4) % 2 == 1) ? ~y_pipe[L+4][k] : y_pipe[L+4][k];
     end
   end
 
@@ -268,13 +302,13 @@ module eq_mlse_engine #(
   assign start = cross_first ? (w_cross >> 1) : state;
 
   always_ff @(posedge clk) begin
-    state <= apply(tree[L-1][PAIRS-1], start);
+    state <= apply(tree_at[L-1][PAIRS-1], start);
     even_state[0] <= start;
     for (int q = 1; q < PAIRS; q++) begin
-      even_state[q] <= apply(tree[L-1][q-1], start);
+      even_state[q] <= apply(tree_at[L-1][q-1], start);
     end
     for (int q = 0; q < PAIRS; q++) begin
-      first[L][q] <= first[L-1][q];
+      first[L][q] <= ~first[L-1][q];
     end
   end
 
@@ -283,10 +317,10 @@ module eq_mlse_engine #(
   // engine takes E from its output pipe.
   always_ff @(posedge clk) begin
     for (int q = 0; q < PAIRS; q++) begin
-      lane_state[2*q] <= even_state[q];
+      lane_state[2*q] <= ~even_state[q];
       if (2 * q + 1 < G) begin
         logic signed [17:0] moved;
-        moved = 18'(even_state[q]) + (REVERSE ? 18'(first[L][q]) : 18'(metric_pipe[L+1][2*q]));
+        moved = 18'(even_state[q]) + (REVERSE ? 18'(first_at[q]) : 18'(metric_step[2*q]));
         if (moved < 0) begin
           lane_state[(2*q+1) % G] <= '0;
         end else if (moved > $signed({3'b0, w_step})) begin
@@ -298,13 +332,20 @@ module eq_mlse_engine #(
     end
   end
 
+  // Even lanes hold the complement of their state
+  always_comb begin
+    for (int k = 0; k < G; k++) begin
+      lane_at[k] = (k % 2 == 0) ? ~lane_state[k] : lane_state[k];
+    end
+  end
+
   // Forward: E[n+1] + state[n] - W; backward: state in position order
   always_ff @(posedge clk) begin
     for (int k = 0; k < G; k++) begin
       if (REVERSE) begin
-        out_data[OW*k +: OW] <= OW'(lane_state[G-1-k]);
+        out_data[OW*k +: OW] <= OW'(lane_at[G-1-k]);
       end else begin
-        out_data[OW*k +: OW] <= OW'(saturate16(21'(metric_pipe[L+2][k]) + 21'($signed({6'b0, lane_state[k]})) - 21'($signed({6'b0, w_out}))));
+        out_data[OW*k +: OW] <= OW'(saturate16(21'(metric_out[k]) + 21'($signed({6'b0, lane_at[k]})) - 21'($signed({6'b0, w_out}))));
       end
     end
   end
