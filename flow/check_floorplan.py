@@ -279,6 +279,8 @@ def main():
     edge_of = {c["name"]: "north" for c in coef[:8]}
     edge_of.update({c["name"]: "south" for c in coef[8:]})
     edge_of.update({c["name"]: "south" for c in spec})
+    # A stacked macro keeps the wide-metal spacing of M4 (0.072 um) from the one below, rounded up to a track
+    stack_gap = track + dbu(0.072)
     for component in blocks:
         edge = edge_of.get(component["name"])
         box = component["box"]
@@ -295,8 +297,8 @@ def main():
             if edge == "south" and abs(chain_box[1] - core[1]) <= tolerance:
                 break
             below = [b for b in blocks if b is not chain and abs(b["box"][0] - chain_box[0]) <= tolerance
-                     and (0 <= chain_box[1] - b["box"][3] <= track if edge == "south"
-                          else 0 <= b["box"][1] - chain_box[3] <= track)]
+                     and (0 <= chain_box[1] - b["box"][3] <= stack_gap if edge == "south"
+                          else 0 <= b["box"][1] - chain_box[3] <= stack_gap)]
             if not below:
                 problems.append(f"{component['name']} at {microns(box[:2])} is not flush with the {edge} core edge"
                                 " nor stacked on a macro that is")
