@@ -64,7 +64,7 @@ ci-check-floorplan-selftest:
 
 # The whole sign-off on the final layout, then the project's own checks
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-scan check-scan-selftest check-clocks \
-  check-clocks-selftest check-mux-enables check-mux-enables-selftest
+  check-clocks-selftest check-mux-enables check-mux-enables-selftest check-slvt check-slvt-selftest
 
 signoff: gds
 	signoff run $(CONFIG) -j 4 | tee build/signoff.log
@@ -79,7 +79,8 @@ signoff: gds
 # Continuous integration
 # Run every step, even after a failure, so that one run shows all that fails.
 CI_STEPS := model-tests bench synth place early gds ci-layout-checks ci-check-floorplan ci-check-floorplan-selftest \
-  check-scan check-scan-selftest check-clocks check-clocks-selftest check-mux-enables check-mux-enables-selftest
+  check-scan check-scan-selftest check-clocks check-clocks-selftest check-mux-enables check-mux-enables-selftest \
+  check-slvt check-slvt-selftest
 
 ci:
 	mkdir -p build

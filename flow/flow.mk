@@ -26,7 +26,7 @@ CHECK_ARGS := --settings flow/settings.tcl --tech-lef $(KIT_LEF)/asap7_tech_1x_2
   --lef $(KIT_LEF)/fakeregfile_32x46.lef --lef $(KIT_LEF)/fakeregfile_64x64.lef
 
 .PHONY: floorplan scan_swap place stitch cts global_route route gds check-scan check-scan-selftest check-clocks check-clocks-selftest \
-  check-mux-enables check-mux-enables-selftest check-floorplan check-floorplan-selftest
+  check-mux-enables check-mux-enables-selftest check-slvt check-slvt-selftest check-floorplan check-floorplan-selftest
 
 floorplan: $(FLOORPLAN_DIR)/eq_slice.def
 scan_swap: $(SCAN_SWAP_DIR)/eq_slice.def
@@ -192,6 +192,19 @@ check-mux-enables-selftest: $(ROUTE_DIR)/eq_slice.def flow/check_mux_enables.tcl
 	  echo "check-mux-enables-selftest: FAIL periods cut to a tenth passed"; exit 1; fi
 	grep -q "check_mux_enables: FAIL" $(CHECKS_DIR)/mux_enables_selftest.log
 	echo "check-mux-enables-selftest: PASS periods cut to a tenth failed the check"
+
+# SLVT share of the final layout's instances
+check-slvt: $(FINAL_DIR)/eq_slice.gds flow/check_slvt.py
+	python3 flow/check_slvt.py $(FINAL_DIR)/eq_slice.def
+
+# The same on a copy with every LVT cell made SLVT, which must fail
+check-slvt-selftest: $(FINAL_DIR)/eq_slice.gds flow/check_slvt.py
+	mkdir -p $(CHECKS_DIR)
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(FINAL_DIR)/eq_slice.def > $(CHECKS_DIR)/slvt_selftest.def
+	if python3 flow/check_slvt.py $(CHECKS_DIR)/slvt_selftest.def; then \
+	  echo "check-slvt-selftest: FAIL an all-SLVT copy passed"; exit 1; fi
+	rm -f $(CHECKS_DIR)/slvt_selftest.def
+	echo "check-slvt-selftest: PASS the all-SLVT copy failed the check"
 
 # Floorplan rules on the placed layout
 check-floorplan: $(PLACE_DIR)/eq_slice.def
