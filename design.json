@@ -22,6 +22,8 @@
     "rtl/eq_fft.sv",
     "rtl/eq_fft_cmul.sv",
     "rtl/eq_fft_split.sv",
+    "rtl/eq_ifft_product.sv",
+    "rtl/eq_ifft_split.sv",
     "rtl/eq_ifft_lane.sv",
     "rtl/eq_ifft_twiddle.sv",
     "rtl/eq_ifft.sv",

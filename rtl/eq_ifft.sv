@@ -19,25 +19,101 @@ module eq_ifft (
   // |Y| <= 2^15, found from the sum of the absolute weights of Y and met exactly
   // by the sign pattern of those weights: |V| <= 65496, |Q|, |T| <= 107475,
   // |E + 2| <= 667394 for even s and |256 E + 181 W + 512| <= 170843618 for odd s.
+  // A term of the odd sums, 181 (T.re +- T.im) or 256 T, stays below 2^26.
   localparam int WV = 17;
   localparam int WQ = 18;
   localparam int WT = 18;
   localparam int WE = 21;
   localparam int WW = 29;
+  localparam int WTERM = WT + 9;
   localparam int WZ = WE - 2;
-  localparam int UNITS = 4;
-  localparam int NSLOT = (S == 1) ? 3 : 2;
+  localparam int UNITS = 2;
+  localparam int SLOTS = 16;
   localparam logic [2:0] Q_ORDER [8] = '{3'd0, 3'd4, 3'd1, 3'd5, 3'd2, 3'd6, 3'd3, 3'd7};
 
-  // Schedule, in cycles after step 0 of Y (window offset T_Y)
-  localparam int SPLIT_TAP = S;
-  localparam int WORD0_TAP = 2;
-  localparam int SUM_TAP = (S == 1) ? 4 : 6;
-  localparam int TWIDDLE_TAP = SUM_TAP + 1;
-  localparam int SPLIT_SLOTS = (S == 1) ? 8 : 14;
-  localparam int SUM_SLOTS = (S == 1) ? 9 : 15;
-  localparam int TWIDDLE_SLOTS = (S == 1) ? 9 : 16;
-  localparam int LINE = TWIDDLE_TAP;
+  // Schedule, in cycles after step 0 of Y: split slots from SLOT_TAP, one column
+  // read of the lane DFT every second cycle from READ_TAP
+  localparam int SLOT_TAP = 3;
+  localparam int SPLIT_DEPTH = 3;
+  localparam int READ_TAP = SLOT_TAP + 4 + SPLIT_DEPTH;
+  localparam int TWIDDLE_TAP = READ_TAP + 1;
+  localparam int TWIDDLE_SLOTS = 16;
+  localparam int LINE = READ_TAP + 13;
+
+  // Operand taps of the split units as word * 8 + delay, SELF for the A operand.
+  // Slot 4 g + k pairs column D[2 g] with D[2 g + 1]: the A operand of each unit
+  // is a word three cycles old and the B operand a word 2 k cycles old, so the
+  // pairs (r, 7 - r) meet. Group 0 pairs columns 0 and 4 each with itself.
+  localparam int SELF = 63;
+  localparam int B_SOURCES = 6;
+  localparam int B_SOURCE [UNITS][B_SOURCES] = '{'{24, 26, 28, 30, 18, SELF}, '{16, 18, 20, 22, 26, 28}};
+
+  function automatic int b_tap(input int unit, input int slot);
+    if (slot >= 4) begin
+      return (unit == 0) ? 24 + 2 * (slot % 4) : 16 + 2 * (slot % 4);
+    end
+    if (unit == 0) begin
+      case (slot)
+        0: return 18;
+        1: return SELF;
+        2: return 26;
+        default: return 28;
+      endcase
+    end
+    case (slot)
+      0: return 26;
+      1: return 28;
+      2: return 18;
+      default: return 20;
+    endcase
+  endfunction
+
+  // Bin of the A operand, which names the split constant GI
+  function automatic int a_bin(input int unit, input int slot);
+    int column;
+    if (unit == 0 && slot == 0) begin
+      return 16;
+    end
+    column = int'(COL_ORDER[2 * (slot / 4) + (slot % 4) / 2]);
+    return column + 8 * unit + 32 * (slot % 2);
+  endfunction
+
+  // Radix-4 Booth digits {neg, two, one} of a constant, digit k in bits [3 k + 2 : 3 k]
+  function automatic logic [20:0] booth(input logic signed [13:0] value);
+    logic [14:0] bits;
+    logic [20:0] digits;
+    bits = {value, 1'b0};
+    for (int k = 0; k < 7; k++) begin
+      digits[3*k] = bits[2*k+1] ^ bits[2*k];
+      digits[3*k+1] = (bits[2*k+2] & ~bits[2*k+1] & ~bits[2*k]) | (~bits[2*k+2] & bits[2*k+1] & bits[2*k]);
+      digits[3*k+2] = bits[2*k+2];
+    end
+    return digits;
+  endfunction
+
+  // Form 181 x as rows of x (181 = 128 + 32 + 16 + 4 + 1), reduced by carry-save
+  // adders before the one carry-propagate add
+  function automatic logic signed [WTERM-1:0] scale181(input logic signed [WT:0] x);
+    logic [WTERM-1:0] rows [5];
+    logic [WTERM-1:0] sum_a;
+    logic [WTERM-1:0] carry_a;
+    logic [WTERM-1:0] sum_b;
+    logic [WTERM-1:0] carry_b;
+    logic [WTERM-1:0] sum_c;
+    logic [WTERM-1:0] carry_c;
+    rows[0] = WTERM'(x) << 7;
+    rows[1] = WTERM'(x) << 5;
+    rows[2] = WTERM'(x) << 4;
+    rows[3] = WTERM'(x) << 2;
+    rows[4] = WTERM'(x);
+    sum_a = rows[0] ^ rows[1] ^ rows[2];
+    carry_a = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+    sum_b = sum_a ^ carry_a ^ rows[3];
+    carry_b = ((sum_a & carry_a) | (sum_a & rows[3]) | (carry_a & rows[3])) << 1;
+    sum_c = sum_b ^ carry_b ^ rows[4];
+    carry_c = ((sum_b & carry_b) | (sum_b & rows[4]) | (carry_b & rows[4])) << 1;
+    return sum_c + carry_c;
+  endfunction
 
   // Saturate a rounded output to 12 bits
   function automatic logic [11:0] sat12(input logic signed [WZ-1:0] value);
@@ -47,185 +123,79 @@ module eq_ifft (
     return value[11:0];
   endfunction
 
-  // Decode a split slot: kind 0 column 0, 1 column 4, 2 group half A, 3 group half B, -1 idle
-  function automatic int slot_kind(input int index);
-    if (S == 1) begin
-      if (index < 2) begin
-        return index;
-      end
-      return 2 + index % 2;
-    end
-    case (index)
-      0: return 0;
-      2: return 1;
-      4, 8, 12: return 2;
-      5, 9, 13: return 3;
-      default: return -1;
-    endcase
-  endfunction
-
-  function automatic int slot_group(input int index);
-    return (S == 1) ? index / 2 : index / 4;
-  endfunction
-
-  // Pair n of unit i
-  function automatic int slot_pair(input int index, input int i);
-    return (slot_kind(index) == 3) ? 4 + i : i;
-  endfunction
-
-  // Operand A source as register * 8 + lane: 0 YA, 1 YB (YA at PAR = 4), 2 in_data
-  function automatic int a_source(input int index, input int i);
-    int n;
-    n = slot_pair(index, i);
-    case (slot_kind(index))
-      0: return (n == 0) ? 4 : n;
-      1: return 8 + n;
-      default: return 7 - n;
-    endcase
-  endfunction
-
-  function automatic int b_source(input int index, input int i);
-    int n;
-    n = slot_pair(index, i);
-    case (slot_kind(index))
-      0: return (n == 0) ? 4 : 8 - n;
-      1: return 8 + 7 - n;
-      2: return 16 + i;
-      default: return (S == 1) ? 8 + n : 16 + i;
-    endcase
-  endfunction
-
-  function automatic int bin_of(input int index, input int i);
-    int n;
-    n = slot_pair(index, i);
-    case (slot_kind(index))
-      0: return (n == 0) ? 32 : 8 * n;
-      1: return 4 + 8 * n;
-      default: return int'(COL_ORDER[2 * slot_group(index)]) + 8 * (7 - n);
-    endcase
-  endfunction
-
-  // Buffer word of the low and high result as slot * 8 + lane; slots by step modulo NSLOT
-  function automatic int lo_dest(input int index, input int i);
-    int n;
-    n = slot_pair(index, i);
-    case (slot_kind(index))
-      0: return (n == 0) ? 4 : n;
-      1: return 8 * (1 % NSLOT) + n;
-      default: return 8 * ((2 * slot_group(index)) % NSLOT) + 7 - n;
-    endcase
-  endfunction
-
-  function automatic int hi_dest(input int index, input int i);
-    int n;
-    n = slot_pair(index, i);
-    case (slot_kind(index))
-      0: return 8 - n;
-      1: return 8 * (1 % NSLOT) + 7 - n;
-      default: return 8 * ((2 * slot_group(index) + 1) % NSLOT) + n;
-    endcase
-  endfunction
-
-  function automatic bit hi_used(input int index, input int i);
-    return !(slot_kind(index) == 0 && slot_pair(index, i) == 0);
-  endfunction
-
-  // Step of the column sum slot, -1 for none
-  function automatic int sum_step(input int index);
-    if (S == 1) begin
-      if (index == 2) begin
-        return -1;
-      end
-      return (index < 2) ? index : index - 1;
-    end
-    return (index % 2 == 0) ? index / 2 : -1;
-  endfunction
-
-  // Step and half of the twiddle slot, as S j + u, -1 for none
-  function automatic int item_of_slot(input int index);
-    if (S == 1) begin
-      return sum_step(index);
-    end
-    return index;
-  endfunction
-
-  logic signed [15:0] ya_re [8];
-  logic signed [15:0] ya_im [8];
-  logic signed [15:0] yb_re [8];
-  logic signed [15:0] yb_im [8];
-  logic signed [15:0] yr [3][8];
-  logic signed [15:0] yi [3][8];
   logic start;
   logic [LINE:1] line;
-
-  logic split_run;
-  logic [3:0] split_index;
   logic [LINE:0] tap;
-  logic split_valid_early;
-  logic [3:0] split_early;
-  logic split_valid;
-  logic [3:0] split_slot;
-  logic [SPLIT_SLOTS-1:0] split_hot [UNITS];
-  logic [3:0] result_slot;
-  logic [3:0] product_slot;
-  logic product_valid;
-  logic result_valid;
+  logic signed [15:0] near_re [2][3];
+  logic signed [15:0] near_im [2][3];
+  logic signed [15:0] far_re [2][6];
+  logic signed [15:0] far_im [2][6];
+  logic signed [15:0] y_re [4][7];
+  logic signed [15:0] y_im [4][7];
+  logic a_other;
+  logic b_select [UNITS][B_SOURCES];
   logic signed [15:0] a_re [UNITS];
   logic signed [15:0] a_im [UNITS];
   logic signed [15:0] b_re [UNITS];
   logic signed [15:0] b_im [UNITS];
-  logic signed [13:0] g_re [UNITS];
-  logic signed [13:0] g_im [UNITS];
+  logic [20:0] g_re [UNITS];
+  logic [20:0] g_im [UNITS];
+  logic [20:0] cross_re [UNITS];
+  logic [20:0] cross_im [UNITS];
   logic signed [WV-1:0] lo_re [UNITS];
   logic signed [WV-1:0] lo_im [UNITS];
   logic signed [WV-1:0] hi_re [UNITS];
   logic signed [WV-1:0] hi_im [UNITS];
-  logic signed [WV-1:0] v_re [NSLOT][8];
-  logic signed [WV-1:0] v_im [NSLOT][8];
+  logic signed [WV-1:0] vlo_re [UNITS][4];
+  logic signed [WV-1:0] vlo_im [UNITS][4];
+  logic signed [WV-1:0] vhi_re [UNITS][6];
+  logic signed [WV-1:0] vhi_im [UNITS][6];
+  logic signed [WV-1:0] v0_re;
+  logic signed [WV-1:0] v0_im;
   logic signed [17:0] word0_sum;
   logic signed [17:0] word0_diff;
 
-  logic sum_run;
-  logic [3:0] sum_index;
-  logic sum_valid;
-  logic [3:0] sum_cur;
   logic sum_en;
-  logic [$clog2(NSLOT)-1:0] sum_slot [8];
-  logic sum_en_early;
-  logic [$clog2(NSLOT)-1:0] sum_slot_early;
-  logic [8*2*WV-1:0] sum_in;
+  logic pick_zero_first [8];
+  logic pick_zero_second [8];
+  logic pick_first [8];
+  logic pick_second [8];
+  logic signed [WV-1:0] pick_re [8];
+  logic signed [WV-1:0] pick_im [8];
+  logic signed [WV:0] fly_add_re [4];
+  logic signed [WV:0] fly_add_im [4];
+  logic signed [WV:0] fly_sub_re [4];
+  logic signed [WV:0] fly_sub_im [4];
+  logic [4*4*(WV+1)-1:0] sum_in;
   logic [PAR*2*WQ-1:0] sum_out;
   logic signed [WQ-1:0] q_re [PAR];
   logic signed [WQ-1:0] q_im [PAR];
 
   logic twiddle_run;
-  logic [4:0] twiddle_index;
+  logic [3:0] twiddle_index;
   logic twiddle_valid;
-  logic [4:0] twiddle_slot;
-  logic twiddle_active;
   logic [3:0] twiddle_item;
   logic [3:0] item [4];
   logic active [4];
-  logic signed [13:0] coef_re [PAR];
-  logic signed [13:0] coef_im [PAR];
-  logic signed [13:0] cross_re [PAR];
-  logic signed [13:0] cross_im [PAR];
-  logic signed [WQ-1:0] x_re [PAR];
-  logic signed [WQ-1:0] x_im [PAR];
+  logic [20:0] coef_re [PAR];
+  logic [20:0] coef_im [PAR];
+  logic [20:0] coef_cross_re [PAR];
+  logic [20:0] coef_cross_im [PAR];
   logic signed [WT-1:0] t_re [PAR];
   logic signed [WT-1:0] t_im [PAR];
-  logic signed [WT-1:0] term_re [PAR];
-  logic signed [WT-1:0] term_im [PAR];
   logic [2:0] even_step;
   logic [2:0] even_column;
-  logic signed [WW-1:0] term_p [PAR];
-  logic signed [WW-1:0] term_q [PAR];
+  logic signed [WTERM-1:0] term_p [PAR];
+  logic signed [WTERM-1:0] term_q [PAR];
+  logic [2:0] pair_column;
+  logic signed [WT:0] pair_p [PAR];
+  logic signed [WT:0] pair_q [PAR];
   logic [2:0] term_step;
   logic [2:0] term_column;
-  logic even_swap [3];
+  logic even_swap;
   logic even_neg_re [3];
   logic even_neg_im [3];
-  logic odd_swap [3];
+  logic odd_swap [2];
   logic odd_neg_re [3];
   logic odd_neg_im [3];
   logic even_load [PAR];
@@ -240,34 +210,8 @@ module eq_ifft (
   logic signed [WW-1:0] odd_next_re [PAR][3];
   logic signed [WW-1:0] odd_next_im [PAR][3];
 
-  // Hold the current column pair of Y by step parity. At PAR = 4 the second column
-  // of a pair is split as it arrives and column 4 after column 0 is done, so one
-  // register holds columns 0, 4 and the first of each pair.
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      for (int l = 0; l < PAR; l++) begin
-        logic [2:0] row;
-        row = 3'(int'(in_sub) * PAR + l);
-        if (S == 1 && in_step[0]) begin
-          yb_re[row] <= in_data[l*32 +: 16];
-          yb_im[row] <= in_data[l*32+16 +: 16];
-        end else if (S == 1 || !in_step[0] || in_step == 3'd1) begin
-          ya_re[row] <= in_data[l*32 +: 16];
-          ya_im[row] <= in_data[l*32+16 +: 16];
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    yr[0] = ya_re;
-    yi[0] = ya_im;
-    yr[1] = (S == 1) ? yb_re : ya_re;
-    yi[1] = (S == 1) ? yb_im : ya_im;
-    for (int l = 0; l < 8; l++) begin
-      yr[2][l] = (l < PAR) ? in_data[l*32 +: 16] : 16'sd0;
-      yi[2][l] = (l < PAR) ? in_data[l*32+16 +: 16] : 16'sd0;
-    end
+  if (PAR != 4) begin : g_par_check
+    $error("eq_ifft supports PAR = 4 only");
   end
 
   // Start the window at step 0 of Y
@@ -283,136 +227,223 @@ module eq_ifft (
 
   assign tap = {line, start};
 
-  // Count split slots one cycle early and register the slot, one-hot for each unit
+  // Delay the words of Y: words 0 and 1 feed the A operands, words 2 and 3 the B operands
   always_ff @(posedge clk) begin
-    if (rst) begin
-      split_run <= 1'b0;
-      split_valid <= 1'b0;
-      product_valid <= 1'b0;
-      result_valid <= 1'b0;
-    end else begin
-      if (split_valid_early) begin
-        split_run <= (split_early != 4'(SPLIT_SLOTS - 1));
+    for (int w = 0; w < 2; w++) begin
+      near_re[w][0] <= in_data[w*32 +: 16];
+      near_im[w][0] <= in_data[w*32+16 +: 16];
+      far_re[w][0] <= in_data[(w+2)*32 +: 16];
+      far_im[w][0] <= in_data[(w+2)*32+16 +: 16];
+      for (int d = 1; d < 3; d++) begin
+        near_re[w][d] <= near_re[w][d-1];
+        near_im[w][d] <= near_im[w][d-1];
       end
-      split_valid <= split_valid_early;
-      product_valid <= split_valid;
-      result_valid <= product_valid;
-    end
-    split_index <= split_early + 4'd1;
-    split_slot <= split_early;
-    for (int i = 0; i < UNITS; i++) begin
-      for (int q = 0; q < SPLIT_SLOTS; q++) begin
-        split_hot[i][q] <= (split_early == 4'(q));
+      for (int d = 1; d < 6; d++) begin
+        far_re[w][d] <= far_re[w][d-1];
+        far_im[w][d] <= far_im[w][d-1];
       end
     end
-    product_slot <= split_slot;
-    result_slot <= product_slot;
   end
 
-  assign split_valid_early = tap[SPLIT_TAP-1] || split_run;
-  assign split_early = tap[SPLIT_TAP-1] ? 4'd0 : split_index;
-
-  // Select the operands and the constant GI(k) of each split unit
   always_comb begin
-    for (int i = 0; i < UNITS; i++) begin
-      a_re[i] = '0;
-      a_im[i] = '0;
-      b_re[i] = '0;
-      b_im[i] = '0;
-      g_re[i] = '0;
-      g_im[i] = '0;
-      for (int q = 0; q < SPLIT_SLOTS; q++) begin
-        if (slot_kind(q) >= 0) begin
-          a_re[i] |= split_hot[i][q] ? yr[a_source(q, i) / 8][a_source(q, i) % 8] : '0;
-          a_im[i] |= split_hot[i][q] ? yi[a_source(q, i) / 8][a_source(q, i) % 8] : '0;
-          b_re[i] |= split_hot[i][q] ? yr[b_source(q, i) / 8][b_source(q, i) % 8] : '0;
-          b_im[i] |= split_hot[i][q] ? yi[b_source(q, i) / 8][b_source(q, i) % 8] : '0;
-          g_re[i] |= split_hot[i][q] ? GI_RE[bin_of(q, i)] : '0;
-          g_im[i] |= split_hot[i][q] ? GI_IM[bin_of(q, i)] : '0;
+    for (int w = 0; w < 4; w++) begin
+      for (int d = 1; d < 7; d++) begin
+        y_re[w][d] = '0;
+        y_im[w][d] = '0;
+      end
+      y_re[w][0] = in_data[w*32 +: 16];
+      y_im[w][0] = in_data[w*32+16 +: 16];
+    end
+    for (int w = 0; w < 2; w++) begin
+      for (int d = 1; d <= 3; d++) begin
+        y_re[w][d] = near_re[w][d-1];
+        y_im[w][d] = near_im[w][d-1];
+      end
+      for (int d = 1; d <= 6; d++) begin
+        y_re[w+2][d] = far_re[w][d-1];
+        y_im[w+2][d] = far_im[w][d-1];
+      end
+    end
+  end
+
+  // Register the operand selects of each slot one cycle ahead
+  always_ff @(posedge clk) begin
+    a_other <= tap[SLOT_TAP-1];
+    for (int u = 0; u < UNITS; u++) begin
+      for (int i = 0; i < B_SOURCES; i++) begin
+        logic hit;
+        hit = 1'b0;
+        for (int n = 0; n < SLOTS; n++) begin
+          if (b_tap(u, n) == B_SOURCE[u][i]) begin
+            hit |= tap[SLOT_TAP-1+n];
+          end
+        end
+        b_select[u][i] <= hit;
+      end
+    end
+  end
+
+  // Select the operands
+  always_comb begin
+    a_re[0] = a_other ? y_re[2][3] : y_re[0][3];
+    a_im[0] = a_other ? y_im[2][3] : y_im[0][3];
+    a_re[1] = y_re[1][3];
+    a_im[1] = y_im[1][3];
+    for (int u = 0; u < UNITS; u++) begin
+      b_re[u] = '0;
+      b_im[u] = '0;
+      for (int i = 0; i < B_SOURCES; i++) begin
+        if (B_SOURCE[u][i] == SELF) begin
+          b_re[u] |= b_select[u][i] ? a_re[u] : '0;
+          b_im[u] |= b_select[u][i] ? a_im[u] : '0;
+        end else begin
+          b_re[u] |= b_select[u][i] ? y_re[B_SOURCE[u][i] / 8][B_SOURCE[u][i] % 8] : '0;
+          b_im[u] |= b_select[u][i] ? y_im[B_SOURCE[u][i] / 8][B_SOURCE[u][i] % 8] : '0;
         end
       end
+    end
+  end
+
+  // Look up the digits of GI of the A bin, for the multiply one cycle after the slot,
+  // one copy for each dot product
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < UNITS; u++) begin
+      logic [20:0] value_re;
+      logic [20:0] value_im;
+      value_re = '0;
+      value_im = '0;
+      for (int n = 0; n < SLOTS; n++) begin
+        value_re |= tap[SLOT_TAP+n] ? booth(GI_RE[a_bin(u, n)]) : '0;
+        value_im |= tap[SLOT_TAP+n] ? booth(GI_IM[a_bin(u, n)]) : '0;
+      end
+      g_re[u] <= value_re;
+      g_im[u] <= value_im;
+      cross_re[u] <= value_re;
+      cross_im[u] <= value_im;
     end
   end
 
   // Inverse split
-  for (genvar i = 0; i < UNITS; i++) begin : g_split
-    eq_fft_split #(
-      .WA(16),
-      .WX(WV)
-    ) u_split (
+  for (genvar u = 0; u < UNITS; u++) begin : g_split
+    eq_ifft_split u_split (
       .clk(clk),
-      .a_re(a_re[i]),
-      .a_im(a_im[i]),
-      .b_re(b_re[i]),
-      .b_im(b_im[i]),
-      .g_re(g_re[i]),
-      .g_im(g_im[i]),
-      .lo_re(lo_re[i]),
-      .lo_im(lo_im[i]),
-      .hi_re(hi_re[i]),
-      .hi_im(hi_im[i])
+      .a_re(a_re[u]),
+      .a_im(a_im[u]),
+      .b_re(b_re[u]),
+      .b_im(b_im[u]),
+      .g_re(g_re[u]),
+      .g_im(g_im[u]),
+      .cross_re(cross_re[u]),
+      .cross_im(cross_im[u]),
+      .lo_re(lo_re[u]),
+      .lo_im(lo_im[u]),
+      .hi_re(hi_re[u]),
+      .hi_im(hi_im[u])
     );
   end
 
-  // Store V swapped; word 0 is (rnd(Y0.re + Y0.im, 1), rnd(Y0.re - Y0.im, 1))
-  assign word0_sum = 18'(ya_re[0]) + 18'(ya_im[0]) + 18'sd1;
-  assign word0_diff = 18'(ya_re[0]) - 18'(ya_im[0]) + 18'sd1;
+  // Delay the results swapped; the lane DFT reads each column from fixed delays
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < UNITS; u++) begin
+      vlo_re[u][0] <= lo_im[u];
+      vlo_im[u][0] <= lo_re[u];
+      vhi_re[u][0] <= hi_im[u];
+      vhi_im[u][0] <= hi_re[u];
+      for (int d = 1; d < 4; d++) begin
+        vlo_re[u][d] <= vlo_re[u][d-1];
+        vlo_im[u][d] <= vlo_im[u][d-1];
+      end
+      for (int d = 1; d < 6; d++) begin
+        vhi_re[u][d] <= vhi_re[u][d-1];
+        vhi_im[u][d] <= vhi_im[u][d-1];
+      end
+    end
+  end
+
+  // Form word 0, (rnd(Y0.re + Y0.im, 1), rnd(Y0.re - Y0.im, 1)), and hold it for the first read
+  assign word0_sum = 18'(y_re[0][3]) + 18'(y_im[0][3]) + 18'sd1;
+  assign word0_diff = 18'(y_re[0][3]) - 18'(y_im[0][3]) + 18'sd1;
 
   always_ff @(posedge clk) begin
-    if (line[WORD0_TAP]) begin
-      v_re[0][0] <= WV'(word0_diff >>> 1);
-      v_im[0][0] <= WV'(word0_sum >>> 1);
+    if (tap[SLOT_TAP]) begin
+      v0_re <= WV'(word0_diff >>> 1);
+      v0_im <= WV'(word0_sum >>> 1);
     end
-    for (int q = 0; q < SPLIT_SLOTS; q++) begin
-      if (result_valid && result_slot == 4'(q) && slot_kind(q) >= 0) begin
-        for (int i = 0; i < UNITS; i++) begin
-          v_re[lo_dest(q, i) / 8][lo_dest(q, i) % 8] <= lo_im[i];
-          v_im[lo_dest(q, i) / 8][lo_dest(q, i) % 8] <= lo_re[i];
-          if (hi_used(q, i)) begin
-            v_re[hi_dest(q, i) / 8][hi_dest(q, i) % 8] <= hi_im[i];
-            v_im[hi_dest(q, i) / 8][hi_dest(q, i) % 8] <= hi_re[i];
-          end
+  end
+
+  // Register the read of each column. The sums and differences of its lanes are
+  // formed a cycle ahead, from the delays one place earlier, so no select sits in
+  // front of the lane DFT. Group 0 reads columns 0 and 4, later groups their first
+  // and second column; the selects have one copy a lane.
+  always_ff @(posedge clk) begin
+    logic any;
+    logic first;
+    logic second;
+    any = 1'b0;
+    first = 1'b0;
+    second = 1'b0;
+    for (int j = 0; j < 8; j++) begin
+      any |= tap[READ_TAP-1+2*j];
+      if (j >= 2) begin
+        if (j % 2 == 0) begin
+          first |= tap[READ_TAP-2+2*j];
+        end else begin
+          second |= tap[READ_TAP-2+2*j];
         end
       end
     end
-  end
-
-  // Count lane sums one cycle early and register the enable and the slot select,
-  // one copy of the select a lane
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sum_run <= 1'b0;
-    end else if (sum_valid) begin
-      sum_run <= (sum_cur != 4'(SUM_SLOTS - 1));
-    end
-    sum_index <= sum_cur + 4'd1;
-  end
-
-  assign sum_valid = line[SUM_TAP-1] || sum_run;
-  assign sum_cur = line[SUM_TAP-1] ? 4'd0 : sum_index;
-
-  always_comb begin
-    sum_en_early = 1'b0;
-    sum_slot_early = '0;
-    for (int q = 0; q < SUM_SLOTS; q++) begin
-      if (sum_cur == 4'(q) && sum_step(q) >= 0) begin
-        sum_en_early = sum_valid;
-        sum_slot_early = $bits(sum_slot_early)'(sum_step(q) % NSLOT);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    sum_en <= (S == 1) || sum_en_early;
+    sum_en <= any;
     for (int r = 0; r < 8; r++) begin
-      sum_slot[r] <= sum_slot_early;
+      pick_zero_first[r] <= tap[READ_TAP-2];
+      pick_zero_second[r] <= tap[READ_TAP];
+      pick_first[r] <= first;
+      pick_second[r] <= second;
     end
   end
 
   always_comb begin
-    for (int r = 0; r < 8; r++) begin
-      sum_in[r*2*WV +: WV] = v_re[sum_slot[r]][r];
-      sum_in[r*2*WV+WV +: WV] = v_im[sum_slot[r]][r];
+    pick_re[0] = pick_zero_first[0] ? v0_re : vlo_re[0][3];
+    pick_im[0] = pick_zero_first[0] ? v0_im : vlo_im[0][3];
+    pick_re[1] = vlo_re[1][3];
+    pick_im[1] = vlo_im[1][3];
+    pick_re[4] = vlo_re[0][2];
+    pick_im[4] = vlo_im[0][2];
+    pick_re[5] = vlo_re[1][2];
+    pick_im[5] = vlo_im[1][2];
+    pick_re[2] = ({WV{pick_first[2]}} & vhi_re[1][0]) | ({WV{pick_second[2]}} & vhi_re[1][4])
+        | ({WV{pick_zero_first[2]}} & vlo_re[0][3]) | ({WV{pick_zero_second[2]}} & vhi_re[1][2]);
+    pick_im[2] = ({WV{pick_first[2]}} & vhi_im[1][0]) | ({WV{pick_second[2]}} & vhi_im[1][4])
+        | ({WV{pick_zero_first[2]}} & vlo_im[0][3]) | ({WV{pick_zero_second[2]}} & vhi_im[1][2]);
+    pick_re[3] = ({WV{pick_first[3]}} & vhi_re[0][0]) | ({WV{pick_second[3]}} & vhi_re[0][4])
+        | ({WV{pick_zero_first[3]}} & vhi_re[1][2]) | ({WV{pick_zero_second[3]}} & vhi_re[0][2]);
+    pick_im[3] = ({WV{pick_first[3]}} & vhi_im[0][0]) | ({WV{pick_second[3]}} & vhi_im[0][4])
+        | ({WV{pick_zero_first[3]}} & vhi_im[1][2]) | ({WV{pick_zero_second[3]}} & vhi_im[0][2]);
+    pick_re[6] = ({WV{pick_first[6]}} & vhi_re[1][1]) | ({WV{pick_second[6]}} & vhi_re[1][5])
+        | ({WV{pick_zero_first[6]}} & vhi_re[0][3]) | ({WV{pick_zero_second[6]}} & vhi_re[1][3]);
+    pick_im[6] = ({WV{pick_first[6]}} & vhi_im[1][1]) | ({WV{pick_second[6]}} & vhi_im[1][5])
+        | ({WV{pick_zero_first[6]}} & vhi_im[0][3]) | ({WV{pick_zero_second[6]}} & vhi_im[1][3]);
+    pick_re[7] = ({WV{pick_first[7]}} & vhi_re[0][1]) | ({WV{pick_second[7]}} & vhi_re[0][5])
+        | ({WV{pick_zero_first[7]}} & vhi_re[1][3]) | ({WV{pick_zero_second[7]}} & vhi_re[0][3]);
+    pick_im[7] = ({WV{pick_first[7]}} & vhi_im[0][1]) | ({WV{pick_second[7]}} & vhi_im[0][5])
+        | ({WV{pick_zero_first[7]}} & vhi_im[1][3]) | ({WV{pick_zero_second[7]}} & vhi_im[0][3]);
+  end
+
+  // Register the sums and differences of lanes m and m + 4 of the column
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      fly_add_re[m] <= (WV+1)'(pick_re[m]) + (WV+1)'(pick_re[m+4]);
+      fly_add_im[m] <= (WV+1)'(pick_im[m]) + (WV+1)'(pick_im[m+4]);
+      fly_sub_re[m] <= (WV+1)'(pick_re[m]) - (WV+1)'(pick_re[m+4]);
+      fly_sub_im[m] <= (WV+1)'(pick_im[m]) - (WV+1)'(pick_im[m+4]);
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      sum_in[(4*m)*(WV+1) +: WV+1] = fly_add_re[m];
+      sum_in[(4*m+1)*(WV+1) +: WV+1] = fly_add_im[m];
+      sum_in[(4*m+2)*(WV+1) +: WV+1] = fly_sub_re[m];
+      sum_in[(4*m+3)*(WV+1) +: WV+1] = fly_sub_im[m];
     end
   end
 
@@ -425,7 +456,7 @@ module eq_ifft (
   ) u_lane (
     .clk(clk),
     .en(sum_en),
-    .v(sum_in),
+    .pairs(sum_in),
     .z(sum_out)
   );
 
@@ -441,27 +472,18 @@ module eq_ifft (
     if (rst) begin
       twiddle_run <= 1'b0;
     end else if (twiddle_valid) begin
-      twiddle_run <= (twiddle_slot != 5'(TWIDDLE_SLOTS - 1));
+      twiddle_run <= (twiddle_item != 4'(TWIDDLE_SLOTS - 1));
     end
-    twiddle_index <= twiddle_slot + 5'd1;
+    twiddle_index <= twiddle_item + 4'd1;
   end
 
-  assign twiddle_valid = line[TWIDDLE_TAP] || twiddle_run;
-  assign twiddle_slot = line[TWIDDLE_TAP] ? 5'd0 : twiddle_index;
+  assign twiddle_valid = tap[TWIDDLE_TAP] || twiddle_run;
+  assign twiddle_item = tap[TWIDDLE_TAP] ? 4'd0 : twiddle_index;
 
-  always_comb begin
-    twiddle_active = 1'b0;
-    twiddle_item = '0;
-    for (int q = 0; q < TWIDDLE_SLOTS; q++) begin
-      if (twiddle_slot == 5'(q) && item_of_slot(q) >= 0) begin
-        twiddle_active = twiddle_valid;
-        twiddle_item = 4'(item_of_slot(q));
-      end
-    end
-  end
-
-  // Look up TW(q c) and follow the item down the twiddle and sum stages. The twiddle
-  // is held twice, one copy for each dot product, to halve the fan-out of its bits.
+  // Look up the digits of TW(q c), one copy for each dot product, and follow the
+  // item down the twiddle and sum stages.
+  // Between windows the digits are zero, so the twiddle gives zero and the even
+  // sums hold their value after the last column.
   always_ff @(posedge clk) begin
     for (int l = 0; l < PAR; l++) begin
       logic [2:0] position;
@@ -472,15 +494,15 @@ module eq_ifft (
       q = int'(Q_ORDER[position]);
       c = int'(COL_ORDER[3'(twiddle_item / 4'(S))]);
       power = 6'(q * c);
-      coef_re[l] <= TW_RE[power];
-      coef_im[l] <= TW_IM[power];
-      cross_re[l] <= TW_RE[power];
-      cross_im[l] <= TW_IM[power];
+      coef_re[l] <= twiddle_valid ? booth(TW_RE[power]) : '0;
+      coef_im[l] <= twiddle_valid ? booth(TW_IM[power]) : '0;
+      coef_cross_re[l] <= twiddle_valid ? booth(TW_RE[power]) : '0;
+      coef_cross_im[l] <= twiddle_valid ? booth(TW_IM[power]) : '0;
     end
     if (rst) begin
       active <= '{default: 1'b0};
     end else begin
-      active[0] <= twiddle_active;
+      active[0] <= twiddle_valid;
       for (int k = 1; k < 4; k++) begin
         active[k] <= active[k-1];
       end
@@ -491,86 +513,82 @@ module eq_ifft (
     end
   end
 
-  // Twiddle the lanes of Q; lane 0 at PAR 8 is q = 0 and only delayed
-  assign x_re = q_re;
-  assign x_im = q_im;
-
+  // Twiddle the lanes of Q
   for (genvar l = 0; l < PAR; l++) begin : g_twiddle
-    if (PAR == 8 && l == 0) begin : g_trivial
-      logic signed [WQ-1:0] hold_re;
-      logic signed [WQ-1:0] hold_im;
-      always_ff @(posedge clk) begin
-        hold_re <= x_re[l];
-        hold_im <= x_im[l];
-        t_re[l] <= WT'(hold_re);
-        t_im[l] <= WT'(hold_im);
-      end
-    end else begin : g_multiply
-      eq_ifft_twiddle #(
-        .WX(WQ),
-        .WY(WT)
-      ) u_cmul (
-        .clk(clk),
-        .x_re(x_re[l]),
-        .x_im(x_im[l]),
-        .w_re(coef_re[l]),
-        .w_im(coef_im[l]),
-        .cross_re(cross_re[l]),
-        .cross_im(cross_im[l]),
-        .y_re(t_re[l]),
-        .y_im(t_im[l])
-      );
-    end
+    eq_ifft_twiddle #(
+      .WX(WQ),
+      .WY(WT)
+    ) u_cmul (
+      .clk(clk),
+      .x_re(q_re[l]),
+      .x_im(q_im[l]),
+      .w_re(coef_re[l]),
+      .w_im(coef_im[l]),
+      .cross_re(coef_cross_re[l]),
+      .cross_im(coef_cross_im[l]),
+      .y_re(t_re[l]),
+      .y_im(t_im[l])
+    );
   end
 
   // Form the terms of each twiddle lane. Even s take T as it leaves the multiply.
-  // Odd s take, a cycle later, 256 T (even column) or 181 (re + im), 181 (re - im)
-  // (odd column) as a pair P, Q. At PAR = 8 the items have a gap, in which the
-  // terms are zero so the sums hold.
+  // Odd s take, two cycles later, 256 T (even column) or 181 (re + im), 181 (re - im)
+  // (odd column) as a pair P, Q; the sum and difference take a cycle of their own.
   assign even_step = 3'(item[1] / 4'(S));
   assign even_column = COL_ORDER[even_step];
-  assign term_step = 3'(item[2] / 4'(S));
+  assign pair_column = COL_ORDER[3'(item[2] / 4'(S))];
+  assign term_step = 3'(item[3] / 4'(S));
   assign term_column = COL_ORDER[term_step];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int l = 0; l < PAR; l++) begin
-      term_re[l] = (S == 1 && !active[2]) ? '0 : t_re[l];
-      term_im[l] = (S == 1 && !active[2]) ? '0 : t_im[l];
+      if (pair_column[0]) begin
+        pair_p[l] <= (WT+1)'(t_re[l]) + (WT+1)'(t_im[l]);
+        pair_q[l] <= (WT+1)'(t_re[l]) - (WT+1)'(t_im[l]);
+      end else begin
+        pair_p[l] <= (WT+1)'(t_re[l]);
+        pair_q[l] <= (WT+1)'(t_im[l]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < PAR; l++) begin
-      if (S == 1 && !active[2]) begin
-        term_p[l] <= '0;
-        term_q[l] <= '0;
-      end else if (term_column[0]) begin
-        term_p[l] <= (WW'(t_re[l]) + WW'(t_im[l])) * WW'(181);
-        term_q[l] <= (WW'(t_re[l]) - WW'(t_im[l])) * WW'(181);
+      if (term_column[0]) begin
+        term_p[l] <= scale181(pair_p[l]);
+        term_q[l] <= scale181(pair_q[l]);
       end else begin
-        term_p[l] <= WW'(t_re[l]) <<< 8;
-        term_q[l] <= WW'(t_im[l]) <<< 8;
+        term_p[l] <= WTERM'(pair_p[l]) <<< 8;
+        term_q[l] <= WTERM'(pair_q[l]) <<< 8;
       end
     end
   end
 
   // Decode the rotations of each s for the next sum cycle. A term is +-(one of two
-  // values): the sum takes the inverted value and adds the sign as carry.
+  // values): the sum takes the inverted value and adds the sign as carry. The
+  // swaps repeat, so they are decoded once: s = 2 and 6 swap alike and s = 4
+  // never does, and s = 3 and 7 swap alike.
   always_ff @(posedge clk) begin
     for (int e = 0; e < 3; e++) begin
       logic [1:0] code;
       code = 2'(((2 + 2 * e) * int'(even_column)) % 8 / 2);
-      even_swap[e] <= code[0];
+      if (e == 0) begin
+        even_swap <= code[0];
+      end
       even_neg_re[e] <= code[1];
       even_neg_im[e] <= code[0] ^ code[1];
       if (term_column[0]) begin
         code = 2'(((3 + 2 * e) * int'(term_column) - 1) % 8 / 2);
-        odd_swap[e] <= code[0];
+        if (e < 2) begin
+          odd_swap[e] <= code[0];
+        end
         odd_neg_re[e] <= code[0] ^ code[1];
         odd_neg_im[e] <= !code[1];
       end else begin
         code = 2'(((3 + 2 * e) * int'(term_column)) % 8 / 2);
-        odd_swap[e] <= code[0];
+        if (e < 2) begin
+          odd_swap[e] <= code[0];
+        end
         odd_neg_re[e] <= code[1];
         odd_neg_im[e] <= code[0] ^ code[1];
       end
@@ -581,7 +599,7 @@ module eq_ifft (
   always_ff @(posedge clk) begin
     for (int l = 0; l < PAR; l++) begin
       even_load[l] <= active[1] && (even_step == 3'd0);
-      odd_load[l] <= active[2] && (term_step == 3'd0);
+      odd_load[l] <= active[3] && (term_step == 3'd0);
     end
   end
 
@@ -589,7 +607,7 @@ module eq_ifft (
     if (rst) begin
       acc_last <= 1'b0;
     end else begin
-      acc_last <= active[2] && (item[2] == 4'(8 * S - 1));
+      acc_last <= active[3] && (item[3] == 4'(8 * S - 1));
     end
   end
 
@@ -598,15 +616,27 @@ module eq_ifft (
   // so the head always holds the q of the term that arrives.
   always_comb begin
     for (int l = 0; l < PAR; l++) begin
+      logic signed [WT-1:0] swapped_re;
+      logic signed [WT-1:0] swapped_im;
+      logic signed [WW-1:0] outer_re;
+      logic signed [WW-1:0] outer_im;
+      logic signed [WW-1:0] middle_re;
+      logic signed [WW-1:0] middle_im;
+      swapped_re = even_swap ? t_im[l] : t_re[l];
+      swapped_im = even_swap ? t_re[l] : t_im[l];
+      outer_re = WW'(odd_swap[0] ? term_q[l] : term_p[l]);
+      outer_im = WW'(odd_swap[0] ? term_p[l] : term_q[l]);
+      middle_re = WW'(odd_swap[1] ? term_q[l] : term_p[l]);
+      middle_im = WW'(odd_swap[1] ? term_p[l] : term_q[l]);
       for (int e = 0; e < 3; e++) begin
         logic signed [WE-1:0] even_x_re;
         logic signed [WE-1:0] even_x_im;
         logic signed [WW-1:0] odd_x_re;
         logic signed [WW-1:0] odd_x_im;
-        even_x_re = WE'(even_swap[e] ? term_im[l] : term_re[l]);
-        even_x_im = WE'(even_swap[e] ? term_re[l] : term_im[l]);
-        odd_x_re = odd_swap[e] ? term_q[l] : term_p[l];
-        odd_x_im = odd_swap[e] ? term_p[l] : term_q[l];
+        even_x_re = WE'((e == 1) ? t_re[l] : swapped_re);
+        even_x_im = WE'((e == 1) ? t_im[l] : swapped_im);
+        odd_x_re = (e == 1) ? middle_re : outer_re;
+        odd_x_im = (e == 1) ? middle_im : outer_im;
         even_next_re[l][e] = (even_load[l] ? WE'(2) : even_re[l][e][0]) + (even_neg_re[e] ? ~even_x_re : even_x_re) + WE'(even_neg_re[e]);
         even_next_im[l][e] = (even_load[l] ? WE'(2) : even_im[l][e][0]) + (even_neg_im[e] ? ~even_x_im : even_x_im) + WE'(even_neg_im[e]);
         odd_next_re[l][e] = (odd_load[l] ? WW'(512) : odd_re[l][e][0]) + (odd_neg_re[e] ? ~odd_x_re : odd_x_re) + WW'(odd_neg_re[e]);
@@ -633,8 +663,9 @@ module eq_ifft (
   end
 
   // Round and saturate all 96 outputs with the last column; y[2n-32] = zy[n].re is the swapped im.
-  // The even sums are complete, and of the odd sums of lane l the one of the last
-  // half is still in the adder.
+  // The even sums are complete and have turned once more with zero terms, so their
+  // halves have changed places. Of the odd sums of lane l the one of the last half
+  // is still in the adder.
   always_ff @(posedge clk) begin
     if (acc_last) begin
       for (int l = 0; l < PAR; l++) begin
@@ -648,8 +679,8 @@ module eq_ifft (
             logic signed [WW-1:0] odd_final_im;
             n_even = int'(Q_ORDER[PAR*u+l]) + 8 * (2 + 2 * e);
             n_odd = int'(Q_ORDER[PAR*u+l]) + 8 * (3 + 2 * e);
-            even_final_re = even_re[l][e][u];
-            even_final_im = even_im[l][e][u];
+            even_final_re = even_re[l][e][S-1-u];
+            even_final_im = even_im[l][e][S-1-u];
             if (u == S - 1) begin
               odd_final_re = odd_next_re[l][e];
               odd_final_im = odd_next_im[l][e];

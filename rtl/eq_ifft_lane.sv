@@ -7,7 +7,7 @@ module eq_ifft_lane #(
 ) (
   input  logic clk,
   input  logic en,
-  input  logic [8*2*WI-1:0] v,
+  input  logic [4*4*(WI+1)-1:0] pairs,
   output logic [PAR*2*WO-1:0] z
 );
 
@@ -15,10 +15,7 @@ module eq_ifft_lane #(
   localparam int WB = WI + 1;
   localparam int WE = WI + 3;
   localparam int WW = WI + 4;
-  localparam int WM = WI + 16;
 
-  logic signed [WI-1:0] v_re [8];
-  logic signed [WI-1:0] v_im [8];
   logic signed [WB-1:0] add_re [4];
   logic signed [WB-1:0] add_im [4];
   logic signed [WB-1:0] sub_re [4];
@@ -49,28 +46,67 @@ module eq_ifft_lane #(
     return WO'(biased >>> H);
   endfunction
 
-  // Round an odd output from 256 E and the product 181 W: rnd(4096 E + 2896 W, 12 + H)
-  function automatic logic signed [WO-1:0] round_odd(input logic signed [WE-1:0] even, input logic signed [WM-1:0] odd);
-    logic signed [WM-1:0] total;
-    total = (WM'(even) <<< 8) + odd + WM'(1 <<< (7 + H));
-    return WO'(total >>> (8 + H));
+  // Round an odd output, rnd(4096 E + 2896 W, 12 + H) = rnd(256 E + 181 W, 8 + H).
+  // The product enters as rows of W (181 = 128 + 32 + 16 + 4 + 1), a negated row
+  // as its inverse plus one, and carry-save adders reduce the rows before the one
+  // carry-propagate add. The sum wraps at the width that the result needs.
+  localparam int WR = WO + 8 + H;
+
+  function automatic logic [WR-1:0] tree(input logic [WR-1:0] rows [7]);
+    logic [WR-1:0] level [7];
+    logic [WR-1:0] next [7];
+    int left;
+    int groups;
+    level = rows;
+    left = 7;
+    for (int step = 0; step < 4; step++) begin
+      if (left > 2) begin
+        groups = left / 3;
+        next = '{default: '0};
+        for (int g = 0; g < 2; g++) begin
+          if (g < groups) begin
+            next[2*g] = level[3*g] ^ level[3*g+1] ^ level[3*g+2];
+            next[2*g+1] = ((level[3*g] & level[3*g+1]) | (level[3*g] & level[3*g+2])
+                | (level[3*g+1] & level[3*g+2])) << 1;
+          end
+        end
+        for (int i = 0; i < 7; i++) begin
+          if (i < left - 3 * groups) begin
+            next[2*groups+i] = level[3*groups+i];
+          end
+        end
+        level = next;
+        left = left - groups;
+      end
+    end
+    return level[0] + level[1];
   endfunction
 
-  // Unpack lanes
-  always_comb begin
-    for (int m = 0; m < 8; m++) begin
-      v_re[m] = v[m*2*WI +: WI];
-      v_im[m] = v[m*2*WI+WI +: WI];
+  function automatic logic signed [WO-1:0] round_odd(input logic signed [WE-1:0] even, input logic signed [WW-1:0] odd,
+                                                     input logic minus);
+    logic [WR-1:0] rows [7];
+    logic [WR-1:0] total;
+    int count;
+    rows[0] = WR'(even) << 8;
+    rows[1] = WR'((1 << (7 + H)) + (minus ? 5 : 0));
+    count = 2;
+    for (int k = 0; k < 8; k++) begin
+      if (k == 0 || k == 2 || k == 4 || k == 5 || k == 7) begin
+        rows[count] = minus ? ~(WR'(odd) << k) : WR'(odd) << k;
+        count++;
+      end
     end
-  end
+    total = tree(rows);
+    return WO'(total >> (8 + H));
+  endfunction
 
-  // Form lane pairs m and m + 4
+  // Unpack the sums and differences of lanes m and m + 4, which the caller registers
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      add_re[m] = WB'(v_re[m]) + WB'(v_re[m+4]);
-      add_im[m] = WB'(v_im[m]) + WB'(v_im[m+4]);
-      sub_re[m] = WB'(v_re[m]) - WB'(v_re[m+4]);
-      sub_im[m] = WB'(v_im[m]) - WB'(v_im[m+4]);
+      add_re[m] = pairs[(4*m)*WB +: WB];
+      add_im[m] = pairs[(4*m+1)*WB +: WB];
+      sub_re[m] = pairs[(4*m+2)*WB +: WB];
+      sub_im[m] = pairs[(4*m+3)*WB +: WB];
     end
   end
 
@@ -155,18 +191,14 @@ module eq_ifft_lane #(
   // Finish the even outputs and round the odd ones, PAR outputs a cycle
   always_ff @(posedge clk) begin
     for (int h = 0; h < HALVES; h++) begin
-      logic signed [WM-1:0] odd_re;
-      logic signed [WM-1:0] odd_im;
-      odd_re = WM'(d_re[h]) * WM'(181);
-      odd_im = WM'(d_im[h]) * WM'(181);
       z_re[4*h] <= round_even((WE+1)'(a_re[h]) + (WE+1)'(b_re[h]));
       z_im[4*h] <= round_even((WE+1)'(a_im[h]) + (WE+1)'(b_im[h]));
       z_re[4*h+1] <= round_even((WE+1)'(a_re[h]) - (WE+1)'(b_re[h]));
       z_im[4*h+1] <= round_even((WE+1)'(a_im[h]) - (WE+1)'(b_im[h]));
-      z_re[4*h+2] <= round_odd(c_re[h], odd_re);
-      z_im[4*h+2] <= round_odd(c_im[h], odd_im);
-      z_re[4*h+3] <= round_odd(c_re[h], -odd_re);
-      z_im[4*h+3] <= round_odd(c_im[h], -odd_im);
+      z_re[4*h+2] <= round_odd(c_re[h], d_re[h], 1'b0);
+      z_im[4*h+2] <= round_odd(c_im[h], d_im[h], 1'b0);
+      z_re[4*h+3] <= round_odd(c_re[h], d_re[h], 1'b1);
+      z_im[4*h+3] <= round_odd(c_im[h], d_im[h], 1'b1);
     end
   end
 

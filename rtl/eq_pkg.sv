@@ -25,7 +25,7 @@ package eq_pkg;
   localparam int D_BINMUL = 3;
 
   // pipeline depth of the inverse transform, from Y step 0 to y[0..95]
-  localparam int D_IFFT = (PAR == 8) ? 18 : 27;
+  localparam int D_IFFT = (PAR == 8) ? 18 : 32;
 
   // pipeline depth of the MLSE, from y[0..95] to the first east beat
   localparam int D_MLSE = (PAR == 8) ? 24 : 44;
@@ -36,7 +36,7 @@ package eq_pkg;
 
   // Padding that keeps the write phases of the coefficient store, so the
   // depths above and these pads add up to whole periods
-  localparam int PAD_Y = (PAR == 8) ? 0 : 16;
+  localparam int PAD_Y = (PAR == 8) ? 0 : 11;
   localparam int PAD_E = (PAR == 8) ? 0 : 4;
 
   localparam int T_Y = T_CA_READ + D_BINMUL + PAD_Y;

@@ -9,11 +9,11 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.a
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import eq_model  # noqa: E402
+import eq_slice_model  # noqa: E402
 
 T_KEEP = 8
 T_BUSY = {8: 100, 4: 140}
 T_X = {8: 19, 4: 20}
-T_YOUT = {8: 42, 4: 52}
 
 # The error transform (WI 8) sees the error input, which is zero outside positions 36 to 123
 ERROR_WIDTH = 8
@@ -199,6 +199,7 @@ def inverse_vectors(par, rng, corrupt):
     sub_steps = 8 // par
     period = 10 * sub_steps
     t_y = T_X[par] + 5
+    t_yout = t_y + eq_slice_model.read_package(par)["D_IFFT"]
     patterns = inverse_patterns(rng)
     kinds = [("period", True, 8)] * len(patterns)
     spacings = [("gap", "gap of two periods"), (period + 3, "period plus three"), ("period", "back to back"),
@@ -210,7 +211,7 @@ def inverse_vectors(par, rng, corrupt):
         names.append(name)
         data.append([(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(64)])
     starts = schedule(par, kinds)
-    cycles = starts[-1] + T_YOUT[par] + period + 10
+    cycles = starts[-1] + t_yout + period + 10
     stim = [0] * cycles
     expect = [0] * cycles
     for window, (start, y) in enumerate(zip(starts, data)):
@@ -227,7 +228,7 @@ def inverse_vectors(par, rng, corrupt):
         packed = 0
         for i, value in enumerate(out):
             packed |= to_bits(value, 12) << (12 * i)
-        first = start + T_YOUT[par]
+        first = start + t_yout
         for offset in range(period):
             flags = 2 if offset == 0 else 1
             head = (flags << 8) | window

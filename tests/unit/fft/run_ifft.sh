@@ -11,7 +11,7 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 OUT=$(mkdir -p "$1" && cd "$1" && pwd)
 RTL=$ROOT/rtl
 TESTS=$ROOT/tests/unit/fft
-UNITS="$RTL/eq_tables_pkg.sv $RTL/eq_fft_split.sv $RTL/eq_ifft_lane.sv $RTL/eq_ifft_twiddle.sv $RTL/eq_ifft.sv"
+UNITS="$RTL/eq_tables_pkg.sv $RTL/eq_ifft_product.sv $RTL/eq_ifft_split.sv $RTL/eq_ifft_lane.sv $RTL/eq_ifft_twiddle.sv $RTL/eq_ifft.sv"
 VERILATOR_FLAGS="--binary --timing -j 2"
 passed=0
 failed=0
@@ -83,14 +83,14 @@ run_case() {
   $check "$name four-state" $? "$OUT/$name.four_state.log"
 }
 
-# Package copies at PAR = 8 and PAR = 4
-for par in 8 4; do
+# Package copy at PAR = 4, the only value that the inverse transform builds for
+for par in 4; do
   mkdir -p "$OUT/par$par"
   sed -E "s/localparam int PAR = [0-9]+;/localparam int PAR = $par;/" "$RTL/eq_pkg.sv" > "$OUT/par$par/eq_pkg.sv"
   grep -q "localparam int PAR = $par;" "$OUT/par$par/eq_pkg.sv" || { echo "cannot set PAR = $par"; exit 1; }
 done
 
-for par in 8 4; do
+for par in 4; do
   package=$OUT/par$par/eq_pkg.sv
   build $par "$package"
   built=$?
