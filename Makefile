@@ -64,7 +64,8 @@ ci-check-floorplan-selftest:
 
 # The whole sign-off on the final layout, then the project's own checks
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-scan check-scan-selftest check-clocks \
-  check-clocks-selftest check-mux-enables check-mux-enables-selftest check-slvt check-slvt-selftest
+  check-clocks-selftest check-mux-enables check-mux-enables-selftest check-slvt check-slvt-selftest \
+  check-xcheck check-xcheck-netlist check-xcheck-selftest
 
 signoff: gds
 	signoff run $(CONFIG) -j 4 | tee build/signoff.log
@@ -80,7 +81,7 @@ signoff: gds
 # Run every step, even after a failure, so that one run shows all that fails.
 CI_STEPS := model-tests bench synth place early gds ci-layout-checks ci-check-floorplan ci-check-floorplan-selftest \
   check-scan check-scan-selftest check-clocks check-clocks-selftest check-mux-enables check-mux-enables-selftest \
-  check-slvt check-slvt-selftest
+  check-slvt check-slvt-selftest check-xcheck check-xcheck-selftest
 
 ci:
 	mkdir -p build

@@ -26,7 +26,8 @@ CHECK_ARGS := --settings flow/settings.tcl --tech-lef $(KIT_LEF)/asap7_tech_1x_2
   --lef $(KIT_LEF)/fakeregfile_32x46.lef --lef $(KIT_LEF)/fakeregfile_64x64.lef
 
 .PHONY: floorplan scan_swap place stitch cts global_route route gds check-scan check-scan-selftest check-clocks check-clocks-selftest \
-  check-mux-enables check-mux-enables-selftest check-slvt check-slvt-selftest check-floorplan check-floorplan-selftest
+  check-mux-enables check-mux-enables-selftest check-slvt check-slvt-selftest \
+  check-xcheck check-xcheck-netlist check-xcheck-selftest check-floorplan check-floorplan-selftest
 
 floorplan: $(FLOORPLAN_DIR)/eq_slice.def
 scan_swap: $(SCAN_SWAP_DIR)/eq_slice.def
@@ -192,6 +193,19 @@ check-mux-enables-selftest: $(ROUTE_DIR)/eq_slice.def flow/check_mux_enables.tcl
 	  echo "check-mux-enables-selftest: FAIL periods cut to a tenth passed"; exit 1; fi
 	grep -q "check_mux_enables: FAIL" $(CHECKS_DIR)/mux_enables_selftest.log
 	echo "check-mux-enables-selftest: PASS periods cut to a tenth failed the check"
+
+# Four-state reset: e_valid known after reset, in the RTL and in the routed netlist
+check-xcheck: tests/xcheck/run.sh tests/xcheck/tb_reset_x.sv
+	tests/xcheck/run.sh $(CHECKS_DIR)/xcheck rtl
+
+check-xcheck-netlist: $(ROUTE_DIR)/eq_slice.def $(CHECKS_DIR)/cell_models.v tests/xcheck/run.sh tests/xcheck/tb_reset_x.sv
+	tests/xcheck/run.sh $(CHECKS_DIR)/xcheck netlist $(ROUTE_DIR)/eq_slice.v $(CHECKS_DIR)/cell_models.v
+
+# The RTL with an undriven east valid, which must fail
+check-xcheck-selftest: tests/xcheck/run.sh tests/xcheck/tb_reset_x.sv
+	if tests/xcheck/run.sh $(CHECKS_DIR)/xcheck_selftest broken; then \
+	  echo "check-xcheck-selftest: FAIL an undriven e_valid passed"; exit 1; fi
+	echo "check-xcheck-selftest: PASS the undriven e_valid failed the check"
 
 # SLVT share of the final layout's instances
 check-slvt: $(FINAL_DIR)/eq_slice.gds flow/check_slvt.py
