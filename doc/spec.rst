@@ -238,7 +238,7 @@ first east beat (beat ``i`` at +i)              66            112
 error input beats ``b = 0..7``                  66 + b        112 + b
 ``p_est`` update                                69            115
 error spectrum ``Ee`` step ``j``                85 + j        136 + 2j + u
-spectrum store read address                     85 + j        136 + 2j + u
+spectrum store read address                     85 + j        137 + 2j + u
 updater samples ``step`` and freeze             85            136
 copy B read address                             88 + j        140 + 2j + u
 coefficient write, both copies                  92 + j        144 + 2j + u
@@ -309,10 +309,14 @@ previous window's bin 64 write, and holds the bin 64 gradient until then.
 Every coefficient read, of a macro word or of a bin 64 register, returns the
 value after all writes made up to and including its own cycle. The column
 writes and the bin 64 write never meet a read of the same word in one cycle,
-but a preload can (a preload of a bin at address 0 meets the multiply's read of
-column 0 at ``phi = 1``), so the store forwards the written word to such a read
-rather than rely on the macro's read-during-write behaviour. Read-back reads copy A in the ``phi = 0`` slot, where no column
-write falls, and takes bin 64 from the register after any write in that cycle.
+but a preload can. The preload at ``phi = 1`` falls among the updater's copy-B
+reads, and at ``PAR = 8`` also on the multiply's read of column 0. The store
+forwards the written word to such a read rather than rely on the macro's
+read-during-write behaviour. At ``PAR = 4`` the copy-A reads (``phi = 2`` to
+17) and read-back (``phi = 0``) never meet a preload, so the store forwards on
+copy B alone and asserts that the other reads keep clear of the preload.
+Read-back reads copy A in the ``phi = 0`` slot, where no column write falls,
+and takes bin 64 from the register after any write in that cycle.
 
 Each kept window takes the next spectrum slot, its count modulo 16. The write
 side and the updater count kept windows in the same order, and every kept
@@ -322,9 +326,9 @@ reads. Reset clears both counts.
 The macro wrappers ``eq_sram_2p_32x46`` and ``eq_sram_2p_64x64`` have the kit
 macro's pins. The project's own behavioural model writes masked bits only (no
 ORed writes), returns the addressed word one cycle after a read, and returns
-the old word when one address is read and written in the same cycle. The
-coefficient store never relies on that last case, because it forwards a word
-written in the cycle of its read. The bin 64 registers have no reset, like the
+an unknown word when one address is read and written in the same cycle, as the
+kit macro leaves that read undefined. The coefficient store never relies on
+that last case, because it forwards a word written in the cycle of its read. The bin 64 registers have no reset, like the
 macros.
 
 Clocks, modes and resets
@@ -426,7 +430,9 @@ width) scales with it; the beat-rate sums and differences and the stores do not.
 212,956 at ``PAR = 4`` (runs R1 and R2 in the runs table). Neither fits the
 sign-off machine's one-level limit of about 110,000 cells, and ``PAR = 4``
 comes nearer the planned 85,000, so the units are reworked for ``PAR = 4``
-and ``PAR = 8`` is kept only as a parameter value that still builds.
+and ``PAR = 8`` is kept only as a parameter value of the schedule. The bin
+multiply, the inverse transform and the updater are built for ``PAR = 4``
+alone, and their elaboration stops with an error at any other value.
 
 At ``PAR = 4`` a window takes 20 cycles (``P = 20``), the output latency is 112
 cycles against a bound of 160, and the update latency is 160 against 224. The

@@ -19,43 +19,45 @@ module eq_binmul
   output logic [PAR*32-1:0] y_data
 );
 
+  // |Hr Xr| + |Hi Xi| <= 2^31, plus the rounding half, needs 33 bits
   localparam int W = 33;
-  localparam int SPLIT = 3;
   localparam logic [W-1:0] HALF = W'(1) << 13;
-  localparam logic [W-1:0] ROW_TOP = W'(1) << 13;
-  localparam logic [17:0] GAIN_MAX = 18'h1ffff;
+
+  // Carry-save rows left by the tree; the third saves a full-adder level in the tree stage
+  localparam int TREE_ROWS = 3;
+
+  if (PAR != 4) begin : par_check
+    $error("eq_binmul: only PAR = 4 is supported");
+  end
+
+  // H = sat(rnd(c, 5), 18): the floor, plus the rounding bit unless the floor is already the largest gain
+  function automatic logic [17:0] gain_of(logic [22:0] coef);
+    return coef[22:5] + 18'(coef[4] && coef[22:5] != 18'h1ffff);
+  endfunction
 
   logic valid_1;
-  logic valid_3;
-  logic valid_4;
+  logic [5:3] valid_pipe;
   logic [2:0] step_1;
-  logic [2:0] step_2;
-  logic [2:0] step_3;
-  logic [2:0] step_4;
+  logic [5:2][2:0] step_pipe;
   logic sub_1;
-  logic sub_3;
-  logic sub_4;
+  logic [5:3] sub_pipe;
   logic word0_2;
   logic word0_3;
-  logic [PAR*28-1:0] x_1;
-  logic [PAR*28-1:0] x_2;
+  logic [3:1][PAR*28-1:0] x_pipe;
   logic [17:0] gain64;
-  logic round64;
 
   // Step tags
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_1 <= 1'b0;
       ca_ren <= 1'b0;
-      valid_3 <= 1'b0;
-      valid_4 <= 1'b0;
+      valid_pipe <= '0;
       y_valid <= 1'b0;
     end else begin
       valid_1 <= x_valid;
       ca_ren <= valid_1;
-      valid_3 <= ca_ren;
-      valid_4 <= valid_3;
-      y_valid <= valid_4;
+      valid_pipe <= {valid_pipe[4:3], ca_ren};
+      y_valid <= valid_pipe[5];
     end
   end
 
@@ -64,43 +66,52 @@ module eq_binmul
     sub_1 <= x_sub;
     ca_addr <= COL_ORDER[step_1];
     ca_sub <= sub_1;
-    step_2 <= step_1;
-    step_3 <= step_2;
-    step_4 <= step_3;
-    y_step <= step_4;
-    sub_3 <= ca_sub;
-    sub_4 <= sub_3;
-    y_sub <= sub_4;
+    step_pipe <= {step_pipe[4:2], step_1};
+    sub_pipe <= {sub_pipe[4:3], ca_sub};
+    y_step <= step_pipe[5];
+    y_sub <= sub_pipe[5];
     word0_3 <= word0_2;
   end
 
   assign word0_2 = ca_addr == 3'd0 && !ca_sub;
 
-  // Delay the spectrum to the coefficient read data
+  // Delay the spectrum to the registered gains
   always_ff @(posedge clk) begin
-    x_1 <= x_data;
-    x_2 <= x_1;
+    x_pipe <= {x_pipe[2:1], x_data};
   end
 
-  // Sample bin 64 with the step-0 read address, its rounding bit apart like that of every other gain
+  // Sample bin 64 with the step-0 read address
   always_ff @(posedge clk) begin
     if (ca_ren && word0_2) begin
-      gain64 <= h64a[22:5];
-      round64 <= h64a[4] && h64a[22:5] != GAIN_MAX;
+      gain64 <= gain_of(h64a[22:0]);
     end
   end
 
   // Lanes
   for (genvar l = 0; l < PAR; l++) begin : lane
     logic [45:0] coef;
+    logic [17:0] gain_re_d;
+    logic [17:0] gain_im_d;
+    logic [17:0] gain_re;
+    logic [17:0] gain_im;
     logic [13:0] x_re;
     logic [13:0] x_im_masked;
     logic [13:0] x_cross;
-    logic word0;
-    logic [17:0] gain_re;
-    logic [17:0] gain_im;
-    logic round_re;
-    logic round_im;
+    logic [6:0] re_one_d;
+    logic [6:0] re_two_d;
+    logic [6:0] re_neg_d;
+    logic [6:0] im_one_d;
+    logic [6:0] im_two_d;
+    logic [6:0] im_neg_d;
+    logic [6:0] re_one_q;
+    logic [6:0] re_two_q;
+    logic [6:0] re_neg_q;
+    logic [6:0] im_one_q;
+    logic [6:0] im_two_q;
+    logic [6:0] im_neg_q;
+    logic [6:0] cross_one_q;
+    logic [6:0] cross_two_q;
+    logic [6:0] cross_neg_q;
     logic [1:0][17:0] mult;
     logic [1:0][6:0] re_one;
     logic [1:0][6:0] re_two;
@@ -108,10 +119,9 @@ module eq_binmul
     logic [1:0][6:0] im_one;
     logic [1:0][6:0] im_two;
     logic [1:0][6:0] im_neg;
-    logic [1:0][W-1:0] re_extra;
-    logic [1:0][W-1:0] im_extra;
-    logic [SPLIT-1:0][W-1:0] re_part_q;
-    logic [SPLIT-1:0][W-1:0] im_part_q;
+    logic [0:0][W-1:0] no_extra;
+    logic [TREE_ROWS-1:0][W-1:0] re_rows;
+    logic [TREE_ROWS-1:0][W-1:0] im_rows;
     logic [1:0][W-1:0] re_pair;
     logic [1:0][W-1:0] im_pair;
     logic [W-1:0] re_total;
@@ -120,135 +130,142 @@ module eq_binmul
     logic [15:0] y_im;
 
     assign coef = ca_rdata[l*46 +: 46];
+    assign gain_re_d = gain_of(coef[22:0]);
 
-    // Word 0 multiplies bin 0 by H[0].re and bin 64 by H[64].re; prepare its operands a cycle early
-    if (l == 0) begin : first
-      assign word0 = word0_3;
+    // Recode the spectrum into Booth digits as it enters the last delay register
+    eq_cmul_booth u_booth_re (
+      .x(x_re),
+      .negate(1'b0),
+      .one(re_one_d),
+      .two(re_two_d),
+      .neg(re_neg_d)
+    );
 
-      always_ff @(posedge clk) begin
-        x_re <= x_2[13:0];
-        x_im_masked <= word0_2 ? 14'd0 : x_2[27:14];
-        x_cross <= word0_2 ? x_2[27:14] : x_2[13:0];
-      end
-    end else begin : other
-      assign word0 = 1'b0;
-      assign x_cross = x_re;
+    eq_cmul_booth u_booth_im (
+      .x(x_im_masked),
+      .negate(1'b0),
+      .one(im_one_d),
+      .two(im_two_d),
+      .neg(im_neg_d)
+    );
 
-      always_ff @(posedge clk) begin
-        x_re <= x_2[l*28 +: 14];
-        x_im_masked <= x_2[l*28 + 14 +: 14];
-      end
+    always_ff @(posedge clk) begin
+      re_one_q <= re_one_d;
+      re_two_q <= re_two_d;
+      re_neg_q <= re_neg_d;
+      im_one_q <= im_one_d;
+      im_two_q <= im_two_d;
+      im_neg_q <= im_neg_d;
     end
 
-    // Split each gain into its floor and the rounding bit
-    assign gain_re = coef[22:5];
-    assign round_re = coef[4] && coef[22:5] != GAIN_MAX;
-    assign gain_im = word0 ? gain64 : coef[45:28];
-    assign round_im = word0 ? round64 : coef[27] && coef[45:28] != GAIN_MAX;
+    if (l == 0) begin : first
+      logic [6:0] cross_one_d;
+      logic [6:0] cross_two_d;
+      logic [6:0] cross_neg_d;
+
+      // Word 0 multiplies bin 0 by H[0].re and bin 64 by H[64].re
+      assign gain_im_d = word0_3 ? gain64 : gain_of(coef[45:23]);
+      assign x_re = x_pipe[3][13:0];
+      assign x_im_masked = word0_3 ? 14'd0 : x_pipe[3][27:14];
+      assign x_cross = word0_3 ? x_pipe[3][27:14] : x_pipe[3][13:0];
+
+      eq_cmul_booth u_booth_cross (
+        .x(x_cross),
+        .negate(1'b0),
+        .one(cross_one_d),
+        .two(cross_two_d),
+        .neg(cross_neg_d)
+      );
+
+      always_ff @(posedge clk) begin
+        cross_one_q <= cross_one_d;
+        cross_two_q <= cross_two_d;
+        cross_neg_q <= cross_neg_d;
+      end
+    end else begin : other
+      assign gain_im_d = gain_of(coef[45:23]);
+      assign x_re = x_pipe[3][l*28 +: 14];
+      assign x_im_masked = x_pipe[3][l*28 + 14 +: 14];
+      assign x_cross = x_re;
+      assign cross_one_q = re_one_q;
+      assign cross_two_q = re_two_q;
+      assign cross_neg_q = re_neg_q;
+    end
+
+    // Register the rounded gains of the read word
+    always_ff @(posedge clk) begin
+      gain_re <= gain_re_d;
+      gain_im <= gain_im_d;
+    end
 
     assign mult[0] = gain_re;
     assign mult[1] = gain_im;
+    assign no_extra = '0;
 
     // Real part: Hr Xr - Hi Xi
-    eq_cmul_booth u_re_0 (
-      .x(x_re),
-      .negate(1'b0),
-      .one(re_one[0]),
-      .two(re_two[0]),
-      .neg(re_neg[0])
-    );
-
-    eq_cmul_booth u_re_1 (
-      .x(x_im_masked),
-      .negate(1'b1),
-      .one(re_one[1]),
-      .two(re_two[1]),
-      .neg(re_neg[1])
-    );
-
-    // Add the rounding bits of the gains as rows of X, top bits inverted; the offsets hold the rounding half,
-    // less the weights of those two top bits, plus the one that completes the negated row
-    assign re_extra[0] = W'({!(x_re[13] && round_re), x_re[12:0] & {13{round_re}}});
-    assign re_extra[1] = W'({x_im_masked[13] && round_im, ~(x_im_masked[12:0] & {13{round_im}})});
+    assign re_one = {im_one_q, re_one_q};
+    assign re_two = {im_two_q, re_two_q};
+    assign re_neg = {~im_neg_q, re_neg_q};
 
     eq_cmul_dot #(
       .WM(18),
       .WX(14),
       .W(W),
-      .EXTRA(2),
-      .OUT(SPLIT),
-      .LATE(2),
-      .EXTRA_WIDTH(14),
+      .EXTRA(0),
+      .OUT(TREE_ROWS),
       .REGISTER(1'b1),
-      .OFFSET(HALF - 2 * ROW_TOP + W'(1))
+      .OFFSET(HALF)
     ) u_re (
       .clk(clk),
       .m(mult),
       .one(re_one),
       .two(re_two),
       .neg(re_neg),
-      .extra(re_extra),
-      .reduced(re_part_q)
+      .extra(no_extra),
+      .reduced(re_rows)
     );
 
     // Imaginary part: Hr Xi + Hi Xr
-    eq_cmul_booth u_im_0 (
-      .x(x_im_masked),
-      .negate(1'b0),
-      .one(im_one[0]),
-      .two(im_two[0]),
-      .neg(im_neg[0])
-    );
-
-    eq_cmul_booth u_im_1 (
-      .x(x_cross),
-      .negate(1'b0),
-      .one(im_one[1]),
-      .two(im_two[1]),
-      .neg(im_neg[1])
-    );
-
-    assign im_extra[0] = W'({!(x_im_masked[13] && round_re), x_im_masked[12:0] & {13{round_re}}});
-    assign im_extra[1] = W'({!(x_cross[13] && round_im), x_cross[12:0] & {13{round_im}}});
+    assign im_one = {cross_one_q, im_one_q};
+    assign im_two = {cross_two_q, im_two_q};
+    assign im_neg = {cross_neg_q, im_neg_q};
 
     eq_cmul_dot #(
       .WM(18),
       .WX(14),
       .W(W),
-      .EXTRA(2),
-      .OUT(SPLIT),
-      .LATE(2),
-      .EXTRA_WIDTH(14),
+      .EXTRA(0),
+      .OUT(TREE_ROWS),
       .REGISTER(1'b1),
-      .OFFSET(HALF - 2 * ROW_TOP)
+      .OFFSET(HALF)
     ) u_im (
       .clk(clk),
       .m(mult),
       .one(im_one),
       .two(im_two),
       .neg(im_neg),
-      .extra(im_extra),
-      .reduced(im_part_q)
+      .extra(no_extra),
+      .reduced(im_rows)
     );
 
-    // Finish the sums, round and saturate
+    // Resolve, round and saturate
     eq_cmul_csa #(
-      .ROWS(SPLIT),
+      .ROWS(TREE_ROWS),
       .OUT(2),
       .W(W)
     ) u_re_final (
       .clk(clk),
-      .rows(re_part_q),
+      .rows(re_rows),
       .reduced(re_pair)
     );
 
     eq_cmul_csa #(
-      .ROWS(SPLIT),
+      .ROWS(TREE_ROWS),
       .OUT(2),
       .W(W)
     ) u_im_final (
       .clk(clk),
-      .rows(im_part_q),
+      .rows(im_rows),
       .reduced(im_pair)
     );
 

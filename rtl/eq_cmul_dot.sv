@@ -8,14 +8,15 @@ module eq_cmul_dot #(
   parameter int LATE = 0,
   parameter int EXTRA_WIDTH = W,
   parameter bit REGISTER = 1'b0,
-  parameter logic [W-1:0] OFFSET = '0
+  parameter logic [W-1:0] OFFSET = '0,
+  localparam int EXTRA_PORT = EXTRA > 0 ? EXTRA : 1
 ) (
   input  logic clk,
   input  logic [1:0][WM-1:0] m,
   input  logic [1:0][WX/2-1:0] one,
   input  logic [1:0][WX/2-1:0] two,
   input  logic [1:0][WX/2-1:0] neg,
-  input  logic [EXTRA-1:0][W-1:0] extra,
+  input  logic [EXTRA_PORT-1:0][W-1:0] extra,
   output logic [OUT-1:0][W-1:0] reduced
 );
 

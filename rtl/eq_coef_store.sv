@@ -30,6 +30,11 @@ module eq_coef_store
 
   localparam logic [4:0] ADDR_BIN64 = 5'd8;
 
+  // A preload falls at PHI_PL. At PAR = 4 the copy-A reads (phi 2 to 17) and read-back (PHI_RB) never meet it, so
+  // only copy B forwards, and the assertions below hold the rest to that.
+  localparam bit FORWARD_A = S == 1;
+  localparam bit FORWARD_RR = PHI_RB == PHI_PL;
+
   logic rr_macro;
   logic pl_bin64;
   logic pl_macro;
@@ -37,6 +42,7 @@ module eq_coef_store
   logic [4:0] w_port_addr;
   logic [45:0] single_word;
   logic [45:0] bank_rdata [16];
+  logic [45:0] a_word [PAR];
   logic [45:0] pl_data_q;
   logic [PAR-1:0] a_forward_q;
   logic [PAR-1:0] b_forward_q;
@@ -107,12 +113,19 @@ module eq_coef_store
     );
   end
 
-  // Forward a preload to a read of the same word in its cycle, since the macro returns the old word
+  // Forward a preload to a read of the same word in its cycle, since the macro returns an unknown word
   always_ff @(posedge clk) begin
     if (pl_macro) begin
       pl_data_q <= pl_data;
     end
-    rr_forward_q <= rr_macro && pl_macro && pl_bin == rr_bin;
+  end
+
+  if (FORWARD_RR) begin : forward_rr
+    always_ff @(posedge clk) begin
+      rr_forward_q <= rr_macro && pl_macro && pl_bin == rr_bin;
+    end
+  end else begin : no_forward_rr
+    assign rr_forward_q = 1'b0;
   end
 
   for (genvar l = 0; l < PAR; l++) begin : forward
@@ -123,14 +136,22 @@ module eq_coef_store
     assign b_row = 3'(l) + (b_sub && S == 2 ? 3'(PAR) : 3'd0);
 
     always_ff @(posedge clk) begin
-      a_forward_q[l] <= a_ren && pl_macro && pl_bin[2:0] == a_addr && pl_bin[5:3] == a_row;
       b_forward_q[l] <= b_ren && pl_macro && pl_bin[2:0] == b_addr && pl_bin[5:3] == b_row;
+    end
+
+    if (FORWARD_A) begin : copy_a
+      always_ff @(posedge clk) begin
+        a_forward_q[l] <= a_ren && pl_macro && pl_bin[2:0] == a_addr && pl_bin[5:3] == a_row;
+      end
+    end else begin : no_copy_a
+      assign a_forward_q[l] = 1'b0;
     end
   end
 
   // Steer banks to lanes
   if (S == 1) begin : direct
     for (genvar l = 0; l < PAR; l++) begin : lane
+      assign a_word[l] = bank_rdata[l];
       assign a_rdata[l*46 +: 46] = a_forward_q[l] ? pl_data_q : bank_rdata[l];
       assign b_rdata[l*46 +: 46] = b_forward_q[l] ? pl_data_q : bank_rdata[8 + l];
     end
@@ -138,9 +159,12 @@ module eq_coef_store
     logic a_sub_q;
     logic b_sub_q;
 
+    // Read-back takes its bank through the copy-A lanes, so it sets their sub-step as well
     always_ff @(posedge clk) begin
       if (a_ren) begin
         a_sub_q <= a_sub;
+      end else if (rr_macro) begin
+        a_sub_q <= rr_bin[5:3] >= 3'(PAR);
       end
       if (b_ren) begin
         b_sub_q <= b_sub;
@@ -148,12 +172,11 @@ module eq_coef_store
     end
 
     for (genvar l = 0; l < PAR; l++) begin : lane
-      logic [45:0] a_word;
       logic [45:0] b_word;
 
-      assign a_word = a_sub_q ? bank_rdata[PAR + l] : bank_rdata[l];
+      assign a_word[l] = a_sub_q ? bank_rdata[PAR + l] : bank_rdata[l];
       assign b_word = b_sub_q ? bank_rdata[8 + PAR + l] : bank_rdata[8 + l];
-      assign a_rdata[l*46 +: 46] = a_forward_q[l] ? pl_data_q : a_word;
+      assign a_rdata[l*46 +: 46] = a_forward_q[l] ? pl_data_q : a_word[l];
       assign b_rdata[l*46 +: 46] = b_forward_q[l] ? pl_data_q : b_word;
     end
   end
@@ -172,7 +195,7 @@ module eq_coef_store
     end else if (rr_forward_q) begin
       rr_data = pl_data_q;
     end else begin
-      rr_data = bank_rdata[{1'b0, rr_bank_q}];
+      rr_data = a_word[int'(rr_bank_q) % PAR];
     end
   end
 
@@ -207,6 +230,10 @@ module eq_coef_store
               || (b_ren && b_addr == w_addr && (S == 1 || b_sub == w_sub))
               || (rr_macro && rr_bin[2:0] == w_addr && (S == 1 || (rr_bin[5:3] >= 3'(PAR)) == w_sub)))))
     else $error("column write meets a read of the same word");
+  a_preload_apart: assert property (@(posedge clk) disable iff (rst) FORWARD_A || !(a_ren && pl_macro))
+    else $error("copy-A read and preload of a bin below 64 in one cycle");
+  rr_preload_apart: assert property (@(posedge clk) disable iff (rst) FORWARD_RR || !(rr_macro && pl_macro))
+    else $error("read-back and preload of a bin below 64 in one cycle");
   bins_in_range: assert property (@(posedge clk) disable iff (rst)
       (!pl_en || pl_bin <= 7'd64) && (!rr_en || rr_bin <= 7'd64))
     else $error("preload or read-back of a bin above 64");

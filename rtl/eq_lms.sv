@@ -28,10 +28,18 @@ module eq_lms
 );
 
   localparam int W = 31;
-  localparam int LAST = 6 + S;
-  localparam int READ = 2 + S;
-  localparam int SUBTRACT = 4 + S;
+  localparam int DIGITS = D_SR_READ + 2;
+  localparam int SUBTRACT = DIGITS + 3;
+  localparam int LAST = D_CWRITE;
   localparam int W64_DELAY = T_W64 - T_CWRITE;
+
+  if (PAR != 4) begin : par_check
+    $error("eq_lms: only PAR = 4 is supported");
+  end
+
+  if (SUBTRACT != D_CB_READ + 2 || LAST != SUBTRACT + 2) begin : schedule_check
+    $error("eq_lms: the update does not meet the copy-B read data");
+  end
 
   logic first;
   logic [3:0] window_step;
@@ -43,20 +51,14 @@ module eq_lms
   logic [LAST:1][2:0] column_pipe;
   logic [LAST:1] sub_pipe;
   logic [LAST:1] word0_pipe;
-  logic [4:1][3:0] step_pipe;
+  logic [DIGITS+1:1][3:0] step_pipe;
   logic [W64_DELAY:1] w64_pipe;
-  logic [PAR*32-1:0] e_1;
-  logic [PAR*32-1:0] e_2;
+  logic [DIGITS:1][PAR*32-1:0] e_pipe;
   logic [23:0] g64;
   logic [23:0] g64_q;
   logic [45:0] w64_word;
   logic [24:0] diff64;
   logic [22:0] new64;
-
-  // Read the stored spectrum with the error spectrum
-  assign sr_en = ee_valid;
-  assign sr_addr = COL_ORDER[ee_step];
-  assign sr_sub = ee_sub;
 
   // Sample step and freeze at the first element of a window
   assign first = ee_valid && ee_step == 3'd0 && !ee_sub;
@@ -90,22 +92,24 @@ module eq_lms
     column_pipe <= {column_pipe[LAST-1:1], COL_ORDER[ee_step]};
     sub_pipe <= {sub_pipe[LAST-1:1], ee_sub};
     word0_pipe <= {word0_pipe[LAST-1:1], ee_step == 3'd0 && !ee_sub};
-    step_pipe <= {step_pipe[3:1], element_step};
+    step_pipe <= {step_pipe[DIGITS:1], element_step};
   end
 
-  assign cb_ren = valid_pipe[READ];
-  assign cb_addr = column_pipe[READ];
-  assign cb_sub = sub_pipe[READ];
+  assign sr_en = valid_pipe[D_SR_READ];
+  assign sr_addr = column_pipe[D_SR_READ];
+  assign sr_sub = sub_pipe[D_SR_READ];
+  assign cb_ren = valid_pipe[D_CB_READ];
+  assign cb_addr = column_pipe[D_CB_READ];
+  assign cb_sub = sub_pipe[D_CB_READ];
   assign w_en = write_pipe[LAST];
   assign w_addr = column_pipe[LAST];
   assign w_sub = sub_pipe[LAST];
   assign w64_en = w64_pipe[W64_DELAY];
   assign w64_data = w64_word;
 
-  // Align the error spectrum with the recoded stored spectrum
+  // Hold the error spectrum until the stored spectrum is recoded
   always_ff @(posedge clk) begin
-    e_1 <= ee_data;
-    e_2 <= e_1;
+    e_pipe <= {e_pipe[DIGITS-1:1], ee_data};
   end
 
   // Lanes
@@ -139,6 +143,8 @@ module eq_lms
     logic [1:0][6:0] im_one;
     logic [1:0][6:0] im_two;
     logic [1:0][6:0] im_neg;
+    logic [3:0] row_step;
+    logic [3:0] shift_step;
     logic [0:0][W-1:0] half;
     logic [1:0][W-1:0] re_pair;
     logic [1:0][W-1:0] im_pair;
@@ -154,16 +160,14 @@ module eq_lms
     logic [23:0] im_limited;
     logic [23:0] re_update;
     logic [23:0] im_update;
-    logic [23:0] re_delta;
-    logic [23:0] im_delta;
     logic [45:0] coef;
     logic [24:0] re_diff;
     logic [24:0] im_diff;
     logic [22:0] re_new;
     logic [22:0] im_new;
 
-    assign e_re = e_2[l*32 +: 16];
-    assign e_im = e_2[l*32 + 16 +: 16];
+    assign e_re = e_pipe[DIGITS][l*32 +: 16];
+    assign e_im = e_pipe[DIGITS][l*32 + 16 +: 16];
     assign x_re = sr_rdata[l*28 +: 14];
     assign x_im = sr_rdata[l*28 + 14 +: 14];
 
@@ -191,8 +195,8 @@ module eq_lms
       logic [6:0] cross_two_d;
       logic [6:0] cross_neg_d;
 
-      assign x_im_masked = word0_pipe[1] ? 14'd0 : x_im;
-      assign x_cross = word0_pipe[1] ? x_im : x_re;
+      assign x_im_masked = word0_pipe[DIGITS-1] ? 14'd0 : x_im;
+      assign x_cross = word0_pipe[DIGITS-1] ? x_im : x_re;
       assign word0_write = word0_pipe[SUBTRACT];
 
       eq_cmul_booth u_booth_cross (
@@ -237,8 +241,14 @@ module eq_lms
     assign im_two = {im_two_q, cross_two_q};
     assign im_neg = {~im_neg_q, cross_neg_q};
 
+    // Copy the step for each lane, since it steers every bit of the shifts
+    always_ff @(posedge clk) begin
+      shift_step <= step_pipe[DIGITS+1];
+    end
+
     // Add half of the step's weight before the shift
-    assign half[0] = W'(2) << step_pipe[2];
+    assign row_step = step_pipe[DIGITS];
+    assign half[0] = W'(2) << row_step;
 
     eq_cmul_dot #(
       .WM(16),
@@ -306,8 +316,8 @@ module eq_lms
     end
 
     // Shift by step and saturate to 24 bits
-    assign re_scaled = re_quarter >>> step_pipe[4];
-    assign im_scaled = im_quarter >>> step_pipe[4];
+    assign re_scaled = re_quarter >>> shift_step;
+    assign im_scaled = im_quarter >>> shift_step;
 
     eq_cmul_sat #(
       .WI(29),
@@ -330,22 +340,11 @@ module eq_lms
       im_update <= im_limited;
     end
 
-    // Pad to the copy-B read data
-    if (S == 1) begin : no_pad
-      assign re_delta = re_update;
-      assign im_delta = im_update;
-    end else begin : pad
-      always_ff @(posedge clk) begin
-        re_delta <= re_update;
-        im_delta <= im_update;
-      end
-    end
-
     // Subtract the update
     always_ff @(posedge clk) begin
       coef <= cb_rdata[l*46 +: 46];
-      re_diff <= {{2{coef[22]}}, coef[22:0]} - {re_delta[23], re_delta};
-      im_diff <= {{2{coef[45]}}, coef[45:23]} - (word0_write ? 25'd0 : {im_delta[23], im_delta});
+      re_diff <= {{2{coef[22]}}, coef[22:0]} - {re_update[23], re_update};
+      im_diff <= {{2{coef[45]}}, coef[45:23]} - (word0_write ? 25'd0 : {im_update[23], im_update});
     end
 
     eq_cmul_sat #(
@@ -369,7 +368,7 @@ module eq_lms
     end
 
     if (l == 0) begin : bin64
-      assign g64 = im_delta;
+      assign g64 = im_update;
     end
   end
 

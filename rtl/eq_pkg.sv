@@ -22,7 +22,7 @@ package eq_pkg;
   localparam int T_CA_READ = T_X + 2;
 
   // pipeline depth of the multiply, from the copy-A read address to Y
-  localparam int D_BINMUL = 3;
+  localparam int D_BINMUL = (PAR == 8) ? 3 : 4;
 
   // pipeline depth of the inverse transform, from Y step 0 to y[0..95]
   localparam int D_IFFT = (PAR == 8) ? 18 : 32;
@@ -30,13 +30,14 @@ package eq_pkg;
   // pipeline depth of the MLSE, from y[0..95] to the first east beat
   localparam int D_MLSE = (PAR == 8) ? 24 : 44;
 
-  // pipeline depth of the updater, from Ee step 0 to the copy-B read and the write
+  // pipeline depth of the updater, from Ee step 0 to the spectrum read, the copy-B read and the write
+  localparam int D_SR_READ = (PAR == 8) ? 0 : 1;
   localparam int D_CB_READ = 2 + S;
   localparam int D_CWRITE = 6 + S;
 
   // Padding that keeps the write phases of the coefficient store, so the
   // depths above and these pads add up to whole periods
-  localparam int PAD_Y = (PAR == 8) ? 0 : 11;
+  localparam int PAD_Y = (PAR == 8) ? 0 : 10;
   localparam int PAD_E = (PAR == 8) ? 0 : 4;
 
   localparam int T_Y = T_CA_READ + D_BINMUL + PAD_Y;

@@ -5,6 +5,8 @@ module binmul_tb;
   localparam int MAX_WINDOWS = 64;
   localparam int MAX_CYCLES = 4096;
   localparam int FIRST_CYCLE = 6;
+  localparam int READ_DELAY = T_CA_READ - T_X;
+  localparam int Y_DELAY = READ_DELAY + D_BINMUL;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -139,7 +141,7 @@ module binmul_tb;
           event_sub[start + S * j + u] = u;
         end
       end
-      last_cycle = start + 8 * S + 8;
+      last_cycle = start + 8 * S + Y_DELAY + 3;
       start += P;
     end
     if (last_cycle >= MAX_CYCLES) begin
@@ -163,8 +165,9 @@ module binmul_tb;
     end
 
     // Sample bin 64 only in the step-0 read cycle; offer a wrong value elsewhere
-    if (next >= 2 && event_window[next-2] >= 0 && event_step[next-2] == 0 && event_sub[next-2] == 0) begin
-      h64a <= coef[event_window[next-2]][64];
+    if (next >= READ_DELAY && event_window[next-READ_DELAY] >= 0 && event_step[next-READ_DELAY] == 0
+        && event_sub[next-READ_DELAY] == 0) begin
+      h64a <= coef[event_window[next-READ_DELAY]][64];
     end else begin
       h64a <= 46'({$urandom, $urandom});
     end
@@ -185,14 +188,14 @@ module binmul_tb;
     read_seen <= 1'b0;
     read_window <= -1;
     if (!rst) begin
-      w = cycle >= 2 ? event_window[cycle-2] : -1;
+      w = cycle >= READ_DELAY ? event_window[cycle-READ_DELAY] : -1;
       if (ca_ren !== (w >= 0)) begin
         $display("binmul_tb: ERROR cycle %0d: ca_ren %b, expected %b", cycle, ca_ren, w >= 0);
         schedule_errors++;
       end else if (w >= 0) begin
-        if (ca_addr !== COL_ORDER[event_step[cycle-2]] || ca_sub !== 1'(event_sub[cycle-2])) begin
+        if (ca_addr !== COL_ORDER[event_step[cycle-READ_DELAY]] || ca_sub !== 1'(event_sub[cycle-READ_DELAY])) begin
           $display("binmul_tb: ERROR cycle %0d: read address %0d sub %0d, expected %0d sub %0d", cycle, ca_addr, ca_sub,
-                 COL_ORDER[event_step[cycle-2]], event_sub[cycle-2]);
+                 COL_ORDER[event_step[cycle-READ_DELAY]], event_sub[cycle-READ_DELAY]);
           schedule_errors++;
         end
         read_seen <= 1'b1;
@@ -201,19 +204,19 @@ module binmul_tb;
         read_sub <= ca_sub;
       end
 
-      w = cycle >= 5 ? event_window[cycle-5] : -1;
+      w = cycle >= Y_DELAY ? event_window[cycle-Y_DELAY] : -1;
       if (y_valid !== (w >= 0)) begin
         $display("binmul_tb: ERROR cycle %0d: y_valid %b, expected %b", cycle, y_valid, w >= 0);
         schedule_errors++;
       end else if (w >= 0) begin
-        if (y_step !== 3'(event_step[cycle-5]) || y_sub !== 1'(event_sub[cycle-5])) begin
+        if (y_step !== 3'(event_step[cycle-Y_DELAY]) || y_sub !== 1'(event_sub[cycle-Y_DELAY])) begin
           $display("binmul_tb: ERROR cycle %0d: y step %0d sub %0d, expected %0d sub %0d", cycle, y_step, y_sub,
-                 event_step[cycle-5], event_sub[cycle-5]);
+                 event_step[cycle-Y_DELAY], event_sub[cycle-Y_DELAY]);
           schedule_errors++;
         end
         for (int l = 0; l < PAR; l++) begin
           int bin;
-          bin = bin_of(event_step[cycle-5], event_sub[cycle-5], l);
+          bin = bin_of(event_step[cycle-Y_DELAY], event_sub[cycle-Y_DELAY], l);
           checked_words++;
           for (int h = 0; h < 2; h++) begin
             if (y_word[w][bin][h*16 +: 16] == 16'h7fff || y_word[w][bin][h*16 +: 16] == 16'h8000) begin
@@ -225,7 +228,7 @@ module binmul_tb;
             window_errors[w]++;
           end
         end
-        if (event_step[cycle-5] == 7 && event_sub[cycle-5] == S - 1) begin
+        if (event_step[cycle-Y_DELAY] == 7 && event_sub[cycle-Y_DELAY] == S - 1) begin
           checked_windows++;
           $display("binmul_tb: window %0d checked, %0d word errors", w, window_errors[w]);
         end

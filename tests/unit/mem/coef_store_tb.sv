@@ -136,6 +136,12 @@ module coef_store_tb;
       default: preload_bin = 7'($urandom_range(63));
     endcase
 
+    // Keep copy-A reads and read-back off the preload phase where the store does not forward them
+    if (choice >= 45 && choice < 65 && preload_bin != 7'd64) begin
+      read_a = read_a && S == 1;
+      read_back = read_back && PHI_RB == PHI_PL;
+    end
+
     // Keep the column write off every word being read
     do begin
       column_w = 3'($urandom);
@@ -194,6 +200,21 @@ module coef_store_tb;
       b_addr <= 3'd3;
       b_sub <= 1'b0;
       $display("coef_store_tb: column write and copy-B read of the same words in one cycle");
+    end else if (next == CONFLICT_CYCLE && conflict == "preload") begin
+      pl_en <= 1'b1;
+      pl_bin <= 7'd2;
+      pl_data <= random_word();
+      a_ren <= 1'b1;
+      a_addr <= 3'd2;
+      a_sub <= 1'b0;
+      $display("coef_store_tb: copy-A read and preload of bin 2 in one cycle");
+    end else if (next == CONFLICT_CYCLE && conflict == "readback") begin
+      pl_en <= 1'b1;
+      pl_bin <= 7'd5;
+      pl_data <= random_word();
+      rr_en <= 1'b1;
+      rr_bin <= 7'd5;
+      $display("coef_store_tb: read-back and preload of bin 5 in one cycle");
     end else if (next == CONFLICT_CYCLE && conflict == "bin") begin
       pl_en <= 1'b1;
       pl_bin <= 7'd100;

@@ -5,6 +5,7 @@ module lms_tb;
   localparam int MAX_WINDOWS = 64;
   localparam int MAX_CYCLES = 4096;
   localparam int FIRST_CYCLE = 6;
+  localparam int SPECTRUM_DELAY = D_SR_READ;
   localparam int READ_DELAY = T_CB_READ - T_EE;
   localparam int WRITE_DELAY = T_CWRITE - T_EE;
   localparam int W64_DELAY = T_W64 - T_EE;
@@ -244,12 +245,13 @@ module lms_tb;
     coef_window <= -1;
     if (!rst) begin
 
-      // Spectrum read in the cycle of the error spectrum
-      w = window_at(cycle);
+      // Spectrum read
+      w = window_at(cycle - SPECTRUM_DELAY);
       if (sr_en !== (w >= 0)) begin
         schedule_error($sformatf("sr_en %b", sr_en));
       end else if (w >= 0) begin
-        if (sr_addr !== COL_ORDER[event_step[cycle]] || sr_sub !== 1'(event_sub[cycle])) begin
+        if (sr_addr !== COL_ORDER[event_step[cycle-SPECTRUM_DELAY]]
+            || sr_sub !== 1'(event_sub[cycle-SPECTRUM_DELAY])) begin
           schedule_error($sformatf("spectrum read %0d sub %0d", sr_addr, sr_sub));
         end
         spectrum_window <= w;

@@ -25,6 +25,8 @@ CONFLICTS = [
     ("read", "copy-A read and read-back of a bin below 64 in one cycle"),
     ("write", "column write, bin 64 write and preload overlap"),
     ("column", "column write meets a read of the same word"),
+    ("preload", "copy-A read and preload of a bin below 64 in one cycle"),
+    ("readback", "read-back and preload of a bin below 64 in one cycle"),
     ("bin", "preload or read-back of a bin above 64"),
 ]
 
@@ -79,7 +81,8 @@ def main():
     parser = argparse.ArgumentParser(description="Memory, bin multiply and updater unit tests")
     parser.add_argument("--work", help="folder for vectors, builds and logs (default: a new temporary folder)")
     parser.add_argument("--sim", choices=["four-state", "verilator", "both"], default="both")
-    parser.add_argument("--par", choices=["8", "4", "both"], default="both")
+    parser.add_argument("--par", choices=["4"], default="4",
+                        help="transform parallelism; the multiply and the updater support PAR = 4 only")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--only", help="run only this testbench")
     parser.add_argument("--rtl", default=RTL, help="folder of the RTL sources (default: rtl/)")
@@ -99,7 +102,7 @@ def main():
         return 1
 
     sims = ["four-state", "verilator"] if args.sim == "both" else [args.sim]
-    pars = [8, 4] if args.par == "both" else [int(args.par)]
+    pars = [int(args.par)]
     units = [args.only] if args.only else list(UNITS)
     passed = 0
     failed = []
