@@ -34,7 +34,6 @@
     "rtl/eq_mlse_lifo.sv",
     "rtl/eq_mlse_llr.sv",
     "rtl/eq_rst_sync.sv",
-    "rtl/eq_rsum.sv",
     "rtl/eq_slice.sv",
     "rtl/eq_spec_store.sv",
     "rtl/eq_sram_2p_32x46.sv",

@@ -8,8 +8,7 @@ module eq_fft_beats #(
   input  logic in_valid,
   input  logic [2:0] in_beat,
   input  logic [16*WI-1:0] in_data,
-  input  logic [2:0] read_column,
-  input  logic read_half,
+  input  logic [2:0] next_column,
   output logic signed [WI+3:0] u_re [PAR],
   output logic signed [WI+3:0] u_im [PAR],
   output logic signed [WI+2:0] sum_re [8],
@@ -24,7 +23,6 @@ module eq_fft_beats #(
   localparam int WA = WI + 3;
   localparam int WU = WI + 4;
   localparam int WR = WA + 9;
-  localparam int S = 8 / PAR;
 
   // Beats 0 to ZERO_BEATS - 1 are zero (0 or 2), so d[a] = -s[a] there and
   // only the later d are kept
@@ -40,22 +38,27 @@ module eq_fft_beats #(
   logic signed [WP-1:0] s_next_im [8][4];
   logic signed [WP-1:0] d_next_re [8][DS];
   logic signed [WP-1:0] d_next_im [8][DS];
-  logic signed [WP-1:0] bank_s_re [8][4];
-  logic signed [WP-1:0] bank_s_im [8][4];
-  logic signed [WP-1:0] bank_d_re [8][DS];
-  logic signed [WP-1:0] bank_d_im [8][DS];
 
   logic pair;
   logic odd;
   logic [1:0] code [4];
-  logic flip [4];
-  logic swap [4];
+  logic re_neg [4];
+  logic im_neg [4];
   logic e_flip;
+  logic lane_odd [PAR];
+  logic lane_swap [PAR][2];
+  logic lane_re_neg [PAR][4];
+  logic lane_im_neg [PAR][4];
+  logic lane_e_flip [PAR];
   logic odd_held;
   logic signed [WA-1:0] x_re [PAR];
   logic signed [WA-1:0] x_im [PAR];
   logic signed [WA-1:0] e_re [PAR];
   logic signed [WA-1:0] e_im [PAR];
+
+  if (PAR != 4) begin : g_par_check
+    $error("eq_fft_beats supports PAR = 4 only");
+  end
 
   // Select and sign one adder input; the sign is added back as a carry
   function automatic logic signed [WA-1:0] term(input logic signed [WP-1:0] value, input logic negate);
@@ -101,63 +104,89 @@ module eq_fft_beats #(
 
   // Skip the zero beats. The error transform reads -s[0] and -s[1] for odd
   // columns until the next window's beat 1, so s must not shift before beat 2.
+  // In every cycle without a shift, swap lanes 2 l and 2 l + 1. The drain
+  // starts with the odd lanes m in the cycle after beat 7 and alternates, so
+  // lane 2 l + 1 always holds the lane that output lane l reads.
   always_ff @(posedge clk) begin
     if (in_valid && int'(in_beat) >= ZERO_BEATS) begin
       s_re <= s_next_re;
       s_im <= s_next_im;
+    end else begin
+      for (int m = 0; m < 8; m++) begin
+        s_re[m] <= s_re[m^1];
+        s_im[m] <= s_im[m^1];
+      end
     end
     if (in_valid && pair) begin
       d_re <= d_next_re;
       d_im <= d_next_im;
-    end
-  end
-
-  // Keep a copy for the drain at PAR 8, where the next window's beats arrive before it ends
-  if (S == 1) begin : g_copy
-    always_ff @(posedge clk) begin
-      if (in_valid && in_beat == 3'd7) begin
-        bank_s_re <= s_next_re;
-        bank_s_im <= s_next_im;
-        bank_d_re <= d_next_re;
-        bank_d_im <= d_next_im;
-      end
-    end
-  end else begin : g_live
-    assign bank_s_re = s_re;
-    assign bank_s_im = s_im;
-    assign bank_d_re = d_re;
-    assign bank_d_im = d_im;
-  end
-
-  // Sum column 0 of every lane for the column step that skips the twiddle (PAR 4)
-  if (S == 2) begin : g_sum
-    always_ff @(posedge clk) begin
+    end else begin
       for (int m = 0; m < 8; m++) begin
-        if (in_valid) begin
-          sum_re[m] <= ((in_beat == 3'd0) ? WA'(0) : sum_re[m]) + WA'(z_re[m]);
-          sum_im[m] <= ((in_beat == 3'd0) ? WA'(0) : sum_im[m]) + WA'(z_im[m]);
-        end
+        d_re[m] <= d_re[m^1];
+        d_im[m] <= d_im[m^1];
       end
     end
-  end else begin : g_no_sum
-    assign sum_re = '{default: '0};
-    assign sum_im = '{default: '0};
   end
 
-  // Decode the column. Even column c rotates s[a] by W8^(a c); odd column c
-  // sums E from d[0] and d[2] rotated by W8^(2c), and W from d[1] and d[3]
-  // rotated by W8^(a c - 1). Code k is a rotation by W8^(2k).
+  // Sum column 0 of every lane for the column step that skips the twiddle.
+  // Swap lanes 2 l and 2 l + 1 between beats like s, so that lane 2 l holds
+  // the odd lane two cycles after beat 7 and the even lane after that.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 8; m++) begin
+      if (in_valid) begin
+        sum_re[m] <= ((in_beat == 3'd0) ? WA'(0) : sum_re[m]) + WA'(z_re[m]);
+        sum_im[m] <= ((in_beat == 3'd0) ? WA'(0) : sum_im[m]) + WA'(z_im[m]);
+      end else begin
+        sum_re[m] <= sum_re[m^1];
+        sum_im[m] <= sum_im[m^1];
+      end
+    end
+  end
+
+  // Decode the next column. Even column c rotates s[a] by W8^(a c); odd
+  // column c sums E from d[0] and d[2] rotated by W8^(2c), and W from d[1]
+  // and d[3] rotated by W8^(a c - 1). Code k is a rotation by W8^(2k). The
+  // odd column takes re and im of d[1] and d[3] in the four terms of W, with
+  // signs re + im, im - re, -re - im, re - im for codes 0 to 3.
   always_comb begin
-    odd = read_column[0];
+    odd = next_column[0];
     for (int a = 0; a < 4; a++) begin
       int power;
-      power = odd ? ((a * int'(read_column) - 1) / 2) : (a * int'(read_column) / 2);
+      power = odd ? ((a * int'(next_column) - 1) / 2) : (a * int'(next_column) / 2);
       code[a] = 2'(power);
     end
-    e_flip = read_column[1];
+    e_flip = next_column[1];
     for (int a = 0; a < 4; a++) begin
-      swap[a] = code[a][0];
-      flip[a] = code[a][1];
+      re_neg[a] = code[a][1];
+      im_neg[a] = code[a][0] ^ code[a][1];
+    end
+    if (odd) begin
+      for (int p = 0; p < 2; p++) begin
+        re_neg[2*p] = code[2*p+1][0] ^ code[2*p+1][1] ^ (2 * p + 1 < ZERO_BEATS);
+        re_neg[2*p+1] = code[2*p+1][1] ^ (2 * p + 1 < ZERO_BEATS);
+        im_neg[2*p] = !code[2*p+1][1] ^ (2 * p + 1 < ZERO_BEATS);
+        im_neg[2*p+1] = code[2*p+1][0] ^ code[2*p+1][1] ^ (2 * p + 1 < ZERO_BEATS);
+      end
+    end
+  end
+
+  // Register the read controls of each lane, to keep their fan-out small
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < PAR; l++) begin
+      lane_odd[l] <= odd;
+      lane_e_flip[l] <= e_flip;
+      for (int a = 0; a < 4; a++) begin
+        lane_re_neg[l][a] <= re_neg[a];
+        lane_im_neg[l][a] <= im_neg[a];
+      end
+    end
+  end
+
+  // Swap re and im only in terms 1 and 3; codes 0 and 2 of even columns never swap
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < PAR; l++) begin
+      lane_swap[l][0] <= code[1][0];
+      lane_swap[l][1] <= code[3][0];
     end
   end
 
@@ -167,57 +196,52 @@ module eq_fft_beats #(
       int m;
       logic signed [WA-1:0] re_in [4];
       logic signed [WA-1:0] im_in [4];
-      logic re_neg [4];
-      logic im_neg [4];
       logic signed [WP-1:0] diff_re [4];
       logic signed [WP-1:0] diff_im [4];
       logic diff_flip [4];
-      m = l * S + int'(read_half);
+      m = 2 * l + 1;
 
       // Read d[a], or -s[a] for a zero beat
       for (int a = 0; a < 4; a++) begin
         if (a < ZERO_BEATS) begin
-          diff_re[a] = bank_s_re[m][a];
-          diff_im[a] = bank_s_im[m][a];
+          diff_re[a] = s_re[m][a];
+          diff_im[a] = s_im[m][a];
         end else begin
-          diff_re[a] = bank_d_re[m][a-ZERO_BEATS];
-          diff_im[a] = bank_d_im[m][a-ZERO_BEATS];
+          diff_re[a] = d_re[m][a-ZERO_BEATS];
+          diff_im[a] = d_im[m][a-ZERO_BEATS];
         end
         diff_flip[a] = (a < ZERO_BEATS);
       end
 
-      if (odd) begin
-        // W terms of d[1] and d[3]: re + im, im - re, -re - im, re - im for codes 0 to 3
+      if (lane_odd[l]) begin
         for (int p = 0; p < 2; p++) begin
           int a;
           a = 2 * p + 1;
-          re_neg[2*p] = code[a][0] ^ code[a][1] ^ diff_flip[a];
-          re_neg[2*p+1] = code[a][1] ^ diff_flip[a];
-          im_neg[2*p] = !code[a][1] ^ diff_flip[a];
-          im_neg[2*p+1] = code[a][0] ^ code[a][1] ^ diff_flip[a];
-          re_in[2*p] = term(diff_re[a], re_neg[2*p]);
-          re_in[2*p+1] = term(diff_im[a], re_neg[2*p+1]);
-          im_in[2*p] = term(diff_re[a], im_neg[2*p]);
-          im_in[2*p+1] = term(diff_im[a], im_neg[2*p+1]);
+          re_in[2*p] = term(diff_re[a], lane_re_neg[l][2*p]);
+          re_in[2*p+1] = term(diff_im[a], lane_re_neg[l][2*p+1]);
+          im_in[2*p] = term(diff_re[a], lane_im_neg[l][2*p]);
+          im_in[2*p+1] = term(diff_im[a], lane_im_neg[l][2*p+1]);
         end
       end else begin
         // Rotations of s[a]: (re, im), (im, -re), (-re, -im), (-im, re)
         for (int a = 0; a < 4; a++) begin
-          re_neg[a] = flip[a];
-          im_neg[a] = swap[a] ^ flip[a];
-          re_in[a] = term(swap[a] ? bank_s_im[m][a] : bank_s_re[m][a], re_neg[a]);
-          im_in[a] = term(swap[a] ? bank_s_re[m][a] : bank_s_im[m][a], im_neg[a]);
+          logic swap;
+          swap = (a % 2 == 1) && lane_swap[l][a/2];
+          re_in[a] = term(swap ? s_im[m][a] : s_re[m][a], lane_re_neg[l][a]);
+          im_in[a] = term(swap ? s_re[m][a] : s_im[m][a], lane_im_neg[l][a]);
         end
       end
 
-      x_re[l] <= re_in[0] + re_in[1] + re_in[2] + re_in[3]
-               + WA'(re_neg[0]) + WA'(re_neg[1]) + WA'(re_neg[2]) + WA'(re_neg[3]);
-      x_im[l] <= im_in[0] + im_in[1] + im_in[2] + im_in[3]
-               + WA'(im_neg[0]) + WA'(im_neg[1]) + WA'(im_neg[2]) + WA'(im_neg[3]);
-      e_re[l] <= term(diff_re[0], diff_flip[0]) + WA'(diff_flip[0]) + term(diff_im[2], e_flip) + WA'(e_flip);
-      e_im[l] <= term(diff_im[0], diff_flip[0]) + WA'(diff_flip[0]) + term(diff_re[2], !e_flip) + WA'(!e_flip);
+      x_re[l] <= re_in[0] + re_in[1] + re_in[2] + re_in[3] + WA'(lane_re_neg[l][0])
+               + WA'(lane_re_neg[l][1]) + WA'(lane_re_neg[l][2]) + WA'(lane_re_neg[l][3]);
+      x_im[l] <= im_in[0] + im_in[1] + im_in[2] + im_in[3] + WA'(lane_im_neg[l][0])
+               + WA'(lane_im_neg[l][1]) + WA'(lane_im_neg[l][2]) + WA'(lane_im_neg[l][3]);
+      e_re[l] <= term(diff_re[0], diff_flip[0]) + WA'(diff_flip[0])
+               + term(diff_im[2], lane_e_flip[l]) + WA'(lane_e_flip[l]);
+      e_im[l] <= term(diff_im[0], diff_flip[0]) + WA'(diff_flip[0])
+               + term(diff_re[2], !lane_e_flip[l]) + WA'(!lane_e_flip[l]);
     end
-    odd_held <= odd;
+    odd_held <= lane_odd[0];
   end
 
   // Round odd columns and pass even ones

@@ -16,6 +16,8 @@ module eq_fft_colsum #(
   localparam int WE = WI + 2;
   localparam int WW = WI + 3;
   localparam int WM = WW + 10;
+  // 181 W needs 8 bits more than W, since 181 < 2^8
+  localparam int WT = WW + 8;
 
   logic signed [WI-1:0] v_re [4];
   logic signed [WI-1:0] v_im [4];
@@ -31,6 +33,8 @@ module eq_fft_colsum #(
   logic signed [WE-1:0] od_im [2];
   logic signed [WW-1:0] w_re [2];
   logic signed [WW-1:0] w_im [2];
+  logic signed [WT-1:0] w181_re [2];
+  logic signed [WT-1:0] w181_im [2];
   logic load;
   logic signed [WO-1:0] z_re [8];
   logic signed [WO-1:0] z_im [8];
@@ -73,24 +77,35 @@ module eq_fft_colsum #(
     y_im[3] = WE'(dif_im[0]) + WE'(dif_re[1]);
   end
 
-  // Hold the even half; keep Od[0], Od[2] and W of Od[1] and -j Od[3] from the odd half,
-  // W straight from the differences
+  // Keep Od[0] and Od[2] of the odd half, which comes first
   always_ff @(posedge clk) begin
-    if (en && !odd) begin
-      ev_re <= y_re;
-      ev_im <= y_im;
-    end
     if (en && odd) begin
       od_re[0] <= y_re[0];
       od_im[0] <= y_im[0];
       od_re[1] <= y_re[2];
       od_im[1] <= y_im[2];
-      w_re[0] <= WW'(dif_re[0]) + WW'(dif_im[0]) + WW'(dif_im[1]) - WW'(dif_re[1]);
-      w_im[0] <= WW'(dif_im[0]) - WW'(dif_re[0]) - WW'(dif_re[1]) - WW'(dif_im[1]);
-      w_re[1] <= WW'(dif_im[0]) - WW'(dif_re[0]) + WW'(dif_re[1]) + WW'(dif_im[1]);
-      w_im[1] <= WW'(dif_im[1]) - WW'(dif_re[0]) - WW'(dif_im[0]) - WW'(dif_re[1]);
     end
-    load <= en && odd;
+    load <= en && !odd;
+  end
+
+  // Form W of Od[1] and -j Od[3] straight from the differences. W is read
+  // only in the next cycle and the even half only in the one after, so these
+  // registers load in every cycle and need no enable.
+  always_ff @(posedge clk) begin
+    w_re[0] <= WW'(dif_re[0]) + WW'(dif_im[0]) + WW'(dif_im[1]) - WW'(dif_re[1]);
+    w_im[0] <= WW'(dif_im[0]) - WW'(dif_re[0]) - WW'(dif_re[1]) - WW'(dif_im[1]);
+    w_re[1] <= WW'(dif_im[0]) - WW'(dif_re[0]) + WW'(dif_re[1]) + WW'(dif_im[1]);
+    w_im[1] <= WW'(dif_im[1]) - WW'(dif_re[0]) - WW'(dif_im[0]) - WW'(dif_re[1]);
+  end
+
+  // Hold the even half, and scale W by 181 in the same cycle
+  always_ff @(posedge clk) begin
+    ev_re <= y_re;
+    ev_im <= y_im;
+    for (int l = 0; l < 2; l++) begin
+      w181_re[l] <= WT'(times181(w_re[l]));
+      w181_im[l] <= WT'(times181(w_im[l]));
+    end
   end
 
   // Combine: Z[r] = Ev[r mod 4] + W8^r Od[r mod 4], the odd r rounded once
@@ -104,14 +119,14 @@ module eq_fft_colsum #(
       z_im[2] <= WO'(ev_im[2]) - WO'(od_re[1]);
       z_re[6] <= WO'(ev_re[2]) - WO'(od_im[1]);
       z_im[6] <= WO'(ev_im[2]) + WO'(od_re[1]);
-      z_re[1] <= round_odd(ev_re[1], times181(w_re[0]));
-      z_im[1] <= round_odd(ev_im[1], times181(w_im[0]));
-      z_re[5] <= round_odd(ev_re[1], -times181(w_re[0]));
-      z_im[5] <= round_odd(ev_im[1], -times181(w_im[0]));
-      z_re[3] <= round_odd(ev_re[3], times181(w_re[1]));
-      z_im[3] <= round_odd(ev_im[3], times181(w_im[1]));
-      z_re[7] <= round_odd(ev_re[3], -times181(w_re[1]));
-      z_im[7] <= round_odd(ev_im[3], -times181(w_im[1]));
+      z_re[1] <= round_odd(ev_re[1], WM'(w181_re[0]));
+      z_im[1] <= round_odd(ev_im[1], WM'(w181_im[0]));
+      z_re[5] <= round_odd(ev_re[1], -WM'(w181_re[0]));
+      z_im[5] <= round_odd(ev_im[1], -WM'(w181_im[0]));
+      z_re[3] <= round_odd(ev_re[3], WM'(w181_re[1]));
+      z_im[3] <= round_odd(ev_im[3], WM'(w181_im[1]));
+      z_re[7] <= round_odd(ev_re[3], -WM'(w181_re[1]));
+      z_im[7] <= round_odd(ev_im[3], -WM'(w181_im[1]));
     end
   end
 

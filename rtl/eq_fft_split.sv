@@ -1,7 +1,9 @@
 // Real split of one bin pair
 module eq_fft_split #(
   parameter int WA = 13,
-  parameter int WX = 14
+  parameter int WX = 14,
+  // Width of the split constant: 14, or 13 where it is never +4096
+  parameter int WG = 14
 ) (
   input  logic clk,
   input  logic signed [WA-1:0] a_re,
@@ -17,7 +19,8 @@ module eq_fft_split #(
 );
 
   localparam int WF = WA + 1;
-  localparam int WP = WF + 9;
+  localparam int WGH = WG - 7;
+  localparam int WP = WF + WGH + 2;
   localparam int WS = WF + 17;
 
   logic signed [WF-1:0] plus_re;
@@ -32,8 +35,8 @@ module eq_fft_split #(
   logic signed [WP-1:0] re_lo;
   logic signed [WP-1:0] im_hi;
   logic signed [WP-1:0] im_lo;
-  logic signed [6:0] gh_re;
-  logic signed [6:0] gh_im;
+  logic signed [WGH-1:0] gh_re;
+  logic signed [WGH-1:0] gh_im;
   logic signed [7:0] gl_re;
   logic signed [7:0] gl_im;
   logic signed [WS-1:0] p_re;
@@ -52,8 +55,8 @@ module eq_fft_split #(
   end
 
   // Multiply G by the split constant in two halves
-  assign gh_re = g_held_re[13:7];
-  assign gh_im = g_held_im[13:7];
+  assign gh_re = g_held_re[WG-1:7];
+  assign gh_im = g_held_im[WG-1:7];
   assign gl_re = {1'b0, g_held_re[6:0]};
   assign gl_im = {1'b0, g_held_im[6:0]};
 

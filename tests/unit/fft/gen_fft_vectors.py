@@ -12,8 +12,6 @@ import eq_model  # noqa: E402
 import eq_slice_model  # noqa: E402
 
 T_KEEP = 8
-T_BUSY = {8: 100, 4: 140}
-T_X = {8: 19, 4: 20}
 
 # The error transform (WI 8) sees the error input, which is zero outside positions 36 to 123
 ERROR_WIDTH = 8
@@ -40,7 +38,7 @@ def schedule(par, kinds):
             elif spacing == "after_drop":
                 time = previous + T_KEEP + 1
             elif spacing == "idle":
-                time = max(previous, last_kept or 0) + T_BUSY[par] + 7
+                time = max(previous, last_kept or 0) + eq_slice_model.read_package(par)["T_BUSY"] + 7
             else:
                 time = previous + spacing
         starts.append(time)
@@ -76,6 +74,9 @@ def forward_patterns(wi, rng):
 
 
 def forward_vectors(par, wi, rng, corrupt):
+    package = eq_slice_model.read_package(par)
+    t_keep = package["T_KEEP"]
+    t_x = package["T_X"]
     sub_steps = 8 // par
     wo = wi + 8
     patterns = forward_patterns(wi, rng)
@@ -109,7 +110,7 @@ def forward_vectors(par, wi, rng, corrupt):
     if wi == ERROR_WIDTH:
         data = [[v if i in ERROR_SUPPORT else 0 for i, v in enumerate(x)] for x in data]
     starts = schedule(par, kinds)
-    cycles = starts[-1] + T_X[par] + 8 * sub_steps + 20
+    cycles = starts[-1] + t_x + 8 * sub_steps + 20
     stim = [0] * cycles
     expect = [0] * cycles
     kept_count = 0
@@ -120,7 +121,7 @@ def forward_vectors(par, wi, rng, corrupt):
                 word |= to_bits(x[16 * b + s], wi) << (wi * s)
             stim[start + b] = (1 << (3 + 2 + 16 * wi)) | (b << (2 + 16 * wi)) | word
         decision = (1 << (1 + 16 * wi)) if kept else (1 << (16 * wi))
-        stim[start + T_KEEP] |= decision
+        stim[start + t_keep] |= decision
         if not kept:
             continue
         kept_count += 1
@@ -132,7 +133,7 @@ def forward_vectors(par, wi, rng, corrupt):
                 for lane in range(par):
                     re, im = column[u * par + lane]
                     word |= (to_bits(re, wo) | (to_bits(im, wo) << wo)) << (2 * wo * lane)
-                cycle = start + T_X[par] + sub_steps * j + u
+                cycle = start + t_x + sub_steps * j + u
                 assert expect[cycle] == 0
                 head = (1 << 12) | (window << 4) | (j << 1) | u
                 expect[cycle] = (head << (par * 2 * wo)) | word
@@ -198,7 +199,7 @@ def bound_patterns():
 def inverse_vectors(par, rng, corrupt):
     sub_steps = 8 // par
     period = 10 * sub_steps
-    t_y = T_X[par] + 5
+    t_y = eq_slice_model.read_package(par)["T_X"] + 5
     t_yout = t_y + eq_slice_model.read_package(par)["D_IFFT"]
     patterns = inverse_patterns(rng)
     kinds = [("period", True, 8)] * len(patterns)

@@ -11,7 +11,7 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 OUT=$(mkdir -p "$1" && cd "$1" && pwd)
 RTL=$ROOT/rtl
 TESTS=$ROOT/tests/unit/fft
-UNITS=$(ls "$RTL"/eq_rsum.sv "$RTL"/eq_fft*.sv)
+UNITS=$(ls "$RTL"/eq_fft*.sv)
 UNITS=$(echo $UNITS)
 VERILATOR_FLAGS="--binary --timing -j 2 -Wno-ZERODLY"
 passed=0
@@ -94,14 +94,14 @@ run_case() {
   $check "$name four-state" $? "$OUT/$name.four_state.log"
 }
 
-# Package copies at PAR = 8 and PAR = 4
-for par in 8 4; do
+# The forward transform is built for PAR = 4 only, so test a package copy at that value
+for par in 4; do
   mkdir -p "$OUT/par$par"
   sed -E "s/localparam int PAR = [0-9]+;/localparam int PAR = $par;/" "$RTL/eq_pkg.sv" > "$OUT/par$par/eq_pkg.sv"
   grep -q "localparam int PAR = $par;" "$OUT/par$par/eq_pkg.sv" || { echo "cannot set PAR = $par"; exit 1; }
 done
 
-for par in 8 4; do
+for par in 4; do
   package=$OUT/par$par/eq_pkg.sv
   built_6=1
   built_8=1

@@ -36,6 +36,8 @@ module tb_eq_fft;
   int window_errors [MAX_WINDOWS];
   int window_steps [MAX_WINDOWS];
   int idle_errors;
+  int drain_errors;
+  bit drain_due [MAX_CYCLES];
   int passed;
   int failed;
 
@@ -103,6 +105,19 @@ module tb_eq_fft;
       window_steps[w] = 0;
     end
     idle_errors = 0;
+    drain_errors = 0;
+
+    // Mark the cycles in which the beat transform drains a kept window: the 13 after its decision
+    for (int c = 0; c < MAX_CYCLES; c++) begin
+      drain_due[c] = 1'b0;
+    end
+    for (int c = 0; c < cycles; c++) begin
+      if (stim[c][16*WI+1]) begin
+        for (int k = 1; k <= 13 && c + k < MAX_CYCLES; k++) begin
+          drain_due[c+k] = 1'b1;
+        end
+      end
+    end
     in_valid = 1'b0;
     in_beat = 3'd0;
     in_data = '0;
@@ -121,6 +136,12 @@ module tb_eq_fft;
       in_data = stim[cycle][16*WI-1:0];
       #4;
       check_cycle(cycle);
+      if (dut.drain_run !== drain_due[cycle]) begin
+        drain_errors++;
+        if (drain_errors <= 2) begin
+          $display("tb_eq_fft: cycle %0d: drain %b, expected %b", cycle, dut.drain_run, drain_due[cycle]);
+        end
+      end
       @(posedge clk);
       #1;
     end
@@ -143,9 +164,16 @@ module tb_eq_fft;
       failed++;
       $display("tb_eq_fft: %0d outputs outside the due cycles: FAILED", idle_errors);
     end
-    if (passed + failed != kept + 1) begin
+    if (drain_errors == 0) begin
+      passed++;
+      $display("tb_eq_fft: drain only for kept windows: passed");
+    end else begin
       failed++;
-      $display("tb_eq_fft: %0d kept windows in the vectors but %0d checked", kept, passed + failed - 1);
+      $display("tb_eq_fft: %0d cycles with a wrong drain: FAILED", drain_errors);
+    end
+    if (passed + failed != kept + 2) begin
+      failed++;
+      $display("tb_eq_fft: %0d kept windows in the vectors but %0d checked", kept, passed + failed - 2);
     end
     $display("tb_eq_fft: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
