@@ -288,14 +288,52 @@ runs as they now stand.
 Checks on the layout
 --------------------
 
-These checks belong to the routed design and are not built yet:
+The project's own checks run on the routed layout after the sign-off command
+(``make signoff``), and in CI. Each has a self-test that feeds it a bad input
+and must see it fail.
 
-* The mux gate enables: setup and hold of each gate's enable against its own
-  source clock, at the slow and the fast corner, with no constant on the gate
-  enables (the mode constraints hold the unused gates closed, so no mode times
-  them).
-* The mux check on the final netlist with its extracted delays, insertion
-  delay and skew from each source port, and the scan shift through every chain.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - target
+     - what it checks
+     - bad input of its self-test
+   * - ``check-scan``
+     - Shifts a random pattern through all 16 chains of the routed netlist at
+       ``scan_clk`` (delay-free cell models from the kit's Liberty, four-state
+       simulator). Each chain must return every bit after its stitched length,
+       inverted once a stage.
+     - chain 0 claimed one flop longer
+   * - ``check-clocks``
+     - Insertion delay of the core clock from ``clk_a``, ``clk_b`` and
+       ``scan_clk`` through the mux to the core registers, at most 380 ps, and
+       skew among them, at most 60 ps, at the slow corner with extracted
+       parasitics, each in its own mode.
+     - one tree buffer swapped for BUFx2 RVT
+   * - ``check-mux-enables``
+     - Setup and hold of each mux gate's enable against its own source clock,
+       at the slow and the fast corner, with no case analysis on the gates.
+     - source periods cut to a tenth
+   * - ``check-slvt``
+     - SLVT share of the final layout's instances, at most 32%, fill, decap and
+       tap cells left out.
+     - every LVT cell made SLVT
+   * - ``check-xcheck``, ``check-xcheck-netlist``
+     - Four-state reset from an unknown start at both rates: ``e_valid`` must be
+       known in every ``clk_a`` cycle during and after reset, in the RTL and in
+       the routed netlist.
+     - RTL with an undriven ``e_valid``
+   * - ``check-floorplan``
+     - Utilization counted as the plan says, macro edges, orientation and
+       channels, keep-outs, pin sides and routing layers, on the placed design.
+     - seven broken copies of the placed DEF
+
+The routed netlist fails ``check-xcheck-netlist``: ``e_valid`` is unknown for
+one ``clk_a`` cycle at ``rate_sel = 1`` and two at ``rate_sel = 0`` right after
+``rst_n`` rises, although the RTL stays known. The cause is not found yet, so
+the check is a listed miss. The mux check on the final netlist with its
+extracted delays is not built yet.
 
 Known limits
 ------------
