@@ -8,9 +8,12 @@ read_db $::env(IN_DIR)/eq_slice.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
-# Keep the clock gates and the mux's OR as instantiated, in SLVT
+# Keep the clock gates and the mux's OR as instantiated, in SLVT. The units'
+# coarse gates may be copied by the tree builder, so that each copy sits near
+# its registers: that takes about 50 ps off the insertion delay.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_dont_touch [get_cells u_clk_mux.u_clk_or]
+unset_dont_touch [get_cells {u_cg_*}]
 
 # Estimate clock wires on M5, where the tree is routed
 set_wire_rc -clock -layer $clock_bottom_layer
@@ -21,7 +24,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 set_dont_use {SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
 
 # Build the tree in SLVT buffers
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -clone_clock_gates
 
 # Take the clock mux's flip-flops off the core tree. They are clocked by their
 # source ahead of the mux and must not be balanced with the core registers, so
@@ -119,6 +123,7 @@ report_worst_slack -min -digits 1
 # Repair setup, then hold at the fast corner, then legalize
 repair_timing -setup -setup_margin 0 -max_passes 100
 repair_timing -hold -hold_margin $hold_margin
+repair_design
 detailed_placement
 check_placement -verbose
 global_connect

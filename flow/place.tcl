@@ -41,7 +41,8 @@ puts [format "place: cells %.1f um2 on %.1f um2 of rows (%.1f%%), target density
 
 global_placement -timing_driven -density $density
 
-# Repair slew, load and fanout, then legalize
+# Buffer the ports, then repair slew, load and fanout, then legalize
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -33,6 +33,7 @@ set top_layer M7
 set scan_chains 16
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_port_buffer BUFx4_ASAP7_75t_L
 
 # Clock tree: SLVT buffers, wires on M5 to M7
 set clock_bottom_layer M5
@@ -40,8 +41,8 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_max_skew 40
 
-# Hold margin at the fast corner, in ps
-set hold_margin 5
+# Hold margin at the fast corner, in ps; sign-off's extracted wires read up to 7 ps worse into the macros
+set hold_margin 15
 
 # Share of each routing layer's tracks held back in global routing
 set routing_adjustment 0.25

@@ -59,6 +59,9 @@ proc output_net {block iterm name} {
   return $net
 }
 
+set dbu [$block getDbUnitsPerMicron]
+set port_buffer_master [$db findMaster $scan_port_buffer]
+
 # Link each chain from its scan_in port through SI and QN to its scan_out port.
 # SDFHx1 has only QN, so every stage inverts the shifted bit.
 set lengths {}
@@ -103,7 +106,15 @@ for {set c 0} {$c < $scan_chains} {incr c} {
       odb::dbNet_destroy $old
     }
   }
-  $out_port connect $previous
+  # Drive the port through a buffer of its own beside the pin
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buf_$c]
+  set port_net [odb::dbNet_create $block "scan_out_$c"]
+  set pin_box [$out_port getBBox]
+  $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] + $dbu}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $out_port connect $port_net
   lappend lengths [llength $chain]
 }
 # Record the chains for the scan shift simulation
