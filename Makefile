@@ -45,6 +45,9 @@ early:
 # Layout flow
 -include flow/flow.mk
 
+# Equivalence of the layout netlist with the RTL
+include tools/equiv.mk
+
 # Macros, supplies and routing of the final layout
 FINAL_DEF := build/final/eq_slice.def
 
@@ -65,7 +68,7 @@ ci-check-floorplan-selftest:
 # The whole sign-off on the final layout, then the project's own checks
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-scan check-scan-selftest check-clocks \
   check-clocks-selftest check-mux-enables check-mux-enables-selftest check-slvt check-slvt-selftest \
-  check-xcheck check-xcheck-netlist check-xcheck-selftest
+  check-xcheck check-xcheck-netlist check-xcheck-selftest equiv equiv-selftest
 
 signoff: gds
 	signoff run $(CONFIG) -j 4 | tee build/signoff.log
@@ -81,7 +84,7 @@ signoff: gds
 # Run every step, even after a failure, so that one run shows all that fails.
 CI_STEPS := model-tests bench synth place early gds ci-layout-checks ci-check-floorplan ci-check-floorplan-selftest \
   check-scan check-scan-selftest check-clocks check-clocks-selftest check-mux-enables check-mux-enables-selftest \
-  check-slvt check-slvt-selftest check-xcheck check-xcheck-selftest
+  check-slvt check-slvt-selftest check-xcheck check-xcheck-selftest equiv equiv-selftest
 
 ci:
 	mkdir -p build

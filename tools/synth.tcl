@@ -41,7 +41,8 @@ set clock_cells [get_cells -hierarchical -filter "ref_name =~ ICG* || ref_name =
 puts "synth: [llength $clock_cells] clock path cells kept"
 set_dont_touch $clock_cells
 
-synthesize
+# Build, and keep the inner stages as hints for the equivalence check
+synthesize -stages $out_dir/stages
 report_results
 
 # Write the netlist and reports
