@@ -82,7 +82,7 @@ read-back response, a stream one cycle late, a missing or late window across
 a switch, and an east port that is not cleared in reset each end the run with
 ``BENCH FAIL``; so do a missing case file and an expired watchdog.
 
-All ten runs together take about 29 s in the sign-off bench check on the RTL
+All ten runs together take about 30 s in the sign-off bench check on the RTL
 at ``PAR = 4``, building included.
 
 Figures
@@ -180,11 +180,15 @@ with the model, cycle by cycle, except ``switch``.
      - latency
    * - passthru
      - Unity coefficients at delay 0 and delay 16, override 0; DC at four
-       levels, two Nyquist patterns, two impulses and a ramp. With ``p = 0``
-       each decision shows the sign and ``|y| / 8`` of its output, so the
-       decisions show ``y``. The generator also checks ``y`` against 
-       ``4 x[i + 32 - d]``: DC and Nyquist are exact, the others within the specified 3
-       LSB (1 LSB seen).
+       levels, two Nyquist patterns, two impulses, a ramp and 24 full-scale
+       square waves, three at one bin of each row of the spectrum. With
+       ``p = 0`` each decision shows the sign and ``|y| / 8`` of its output,
+       so the decisions show ``y``. The generator also checks ``y`` against
+       ``4 x[i + 32 - d]``: DC and Nyquist are exact, the others within the
+       specified 3 LSB (1 LSB seen). It stops with an error unless every
+       Booth digit of the spectrum takes each value that it can reach in
+       every lane of the multiply, in I and in Q, against a nonzero real and
+       imaginary gain.
      - latency
    * - adapt
      - 120 windows of a channel with one precursor and one postcursor, step 0.
@@ -220,9 +224,10 @@ Mutants
 
 ``make bench`` also runs the sign-off mutant check, which draws 30 mutants
 over all modules and 20 in control logic and needs 26 and 14 of them caught.
-On the RTL of commit 9fdd184 it passes with 30 of 30 and 19 of 20 caught
-(three more mutants of the first draw are proved equivalent). One survivor is
-left open.
+On the RTL of commit 6ae83fc it passes with 29 of 30 and 19 of 20 caught
+(three more mutants of the first draw are proved equivalent). Two survivors
+are left open, one in the Booth digits of the multiply and one in the forward
+transform.
 
 A wrong upper clamp in the updater's final limit of lane 2 (``!value[WI-1]``
 stuck at 1, which writes 0 instead of +max) survived while the saturation run
@@ -247,14 +252,39 @@ tone at any bin other than 0 and 64, with the error at its limit in every
 position, gives at most about two thirds of it, so no run can catch a fault
 there. This is a bound from a search over tones, not a proof.
 
-The open survivor is ``drain_run`` stuck at 1 in ``drain_run || in_keep`` in
-the forward transform of the samples. At ``PAR = 4`` the drain passes the beat
-sums of a kept window to the column DFT for 14 cycles from offset 8. With the
-fault it also runs after a dropped window. Nothing is emitted for that window,
-because the split and the output start only for a kept window, so the fault
-can only change the valid flags of the twiddle stage, the column sums and the
-two registers that hold the last columns. No run shows a difference at the
-ports, and the following argument says that none can on this RTL:
+The multiply recodes the 14-bit spectrum into seven radix-4 Booth digits. A
+spectrum part sets the top digit (digit 6) only above 2047 or below -2048, and
+the runs reached it only in word 0 of lane 0, through the DC and Nyquist
+inputs. The ``+2`` and ``-2`` of digit 5 need a part between 1536 and 2560 in
+magnitude, which the I part of lanes 1 to 3 never had. On copies of the RTL
+with the one or sign select of digit 6 stuck in any lane, in I, in Q or in the
+gain-crossed term alone, or with the two select of digit 5 stuck at 0 in the I
+part of lanes 1 to 3, every run passed. The passthru run now sends full-scale
+square waves at bins 1, 11, 21, 31, 33, 43, 53 and 63, one in each row, so
+every lane of the multiply sees two of them. The fundamental lies on each axis
+and on a diagonal. An axis gives a part of about 2560 and a diagonal about
+1810 in both parts. On each of those copies the passthru run fails, and a
+sweep over the one, two and sign selects of every digit in every lane found no
+other stuck select that the runs miss, apart from the two select of digit 6.
+
+The open survivor in the multiply is ``bits[12]`` stuck at 1 in ``~bits[2*k]``
+of ``u_booth_im`` in lane 2. It clears the term of the two select of digit 6
+that is set only for a part at or below -6145. The forward spectrum of six-bit
+samples never exceeds 128 x 32 = 4096 in magnitude, so no input at the ports
+sets the two select of digit 6 in any lane and no run can catch a fault that
+only changes it. The unit test of the multiply drives the whole 14-bit range
+and catches it. A copy of the RTL with the same fault passes every run, as
+expected.
+
+The open survivor in the forward transform is ``drain_run`` stuck at 1 in
+``drain_run || in_keep`` in the transform of the samples. At ``PAR = 4`` the
+drain passes the beat sums of a kept window to the column DFT for 14 cycles
+from offset 8. With the fault it also runs after a dropped window. Nothing is
+emitted for that window, because the split and the output start only for a
+kept window, so the fault can only change the valid flags of the twiddle
+stage, the column sums and the two registers that hold the last columns. No
+run shows a difference at the ports, and the following argument says that none
+can on this RTL:
 
 * A dropped window has a drain only if beats 0 to 7 are valid and so is the
   beat at offset 8 (a long window). A short or broken window never delivers

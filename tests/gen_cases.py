@@ -11,7 +11,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from eq_model import apply_gradient, binmul, corr, fft_fwd, gradient, ifft, mlse, rnd, sat  # noqa: E402
+from eq_model import apply_gradient, binmul, coef_gain, corr, fft_fwd, gradient, ifft, mlse, rnd, sat  # noqa: E402
 from eq_slice_model import READBACK_DELAY, EqSliceModel  # noqa: E402
 
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -775,7 +775,53 @@ def case_saturate(par, directory):
     case.write(directory)
 
 
-# Unity coefficients with DC, Nyquist and impulse inputs
+# Full-scale square waves, one bin of each row, that drive the high Booth
+# digits of the spectrum in every lane of the multiply. The phases put the
+# fundamental on +I, -Q and +I+Q in row r and on -I, +Q and -I-Q in row r + 4.
+# On an axis it sets the top digit (|X| above 2048); on a diagonal it sets
+# digit 5 to +2 or -2 (|X| between 1536 and 2560) in both parts.
+SQUARE_BINS = [1, 11, 21, 31, 33, 43, 53, 63]
+SQUARE_PHASES = [(0.0, -math.pi / 2, math.pi / 4), (math.pi, math.pi / 2, -3 * math.pi / 4)]
+
+# Radix-4 digits of the 14-bit spectrum. The spectrum of six-bit samples keeps
+# |X| <= 4096, so the top digit never reaches 2 (that needs 6144), and the
+# lowest digit has no +2.
+BOOTH_DIGITS = 7
+BOOTH_VALUES = [(-2, -1, 1) if d == 0 else (-1, 1) if d == BOOTH_DIGITS - 1 else (-2, -1, 1, 2)
+                for d in range(BOOTH_DIGITS)]
+
+
+def square_wave(k, phase):
+    return [31 if math.cos(2 * math.pi * k * n / 128 + phase) >= 0 else -32 for n in range(128)]
+
+
+def square_windows():
+    return [square_wave(k, phase) for k in SQUARE_BINS for phase in SQUARE_PHASES[k // 32]]
+
+
+def booth_digits(value):
+    bits = (value & 0x3FFF) << 1
+    return [(bits >> 2 * d & 1) + (bits >> 2 * d + 1 & 1) - 2 * (bits >> 2 * d + 2 & 1) for d in range(BOOTH_DIGITS)]
+
+
+# Record the Booth digits that meet a nonzero gain in the multiply, as (lane,
+# spectrum part, gain part, digit, value). Bins 0 and 64 share word 0 of lane
+# 0, which the DC and Nyquist inputs cover, and are left out.
+def booth_paths(spectrum, coef):
+    paths = set()
+    for k in range(1, 64):
+        gain = coef_gain(coef[k])
+        for part in (0, 1):
+            for digit, value in enumerate(booth_digits(spectrum[k][part])):
+                if value == 0:
+                    continue
+                for gain_part in (0, 1):
+                    if gain[gain_part]:
+                        paths.add((k // 8 % 4, part, gain_part, digit, value))
+    return paths
+
+
+# Unity coefficients with DC, Nyquist, impulse and square-wave inputs
 def case_passthru(par, directory):
     case = Case("passthru", par, 107)
     case.reset_and_wait()
@@ -784,6 +830,8 @@ def case_passthru(par, directory):
               [-32 if n % 2 == 0 else 31 for n in range(128)],
               [0] * 60 + [31] + [0] * 67, [0] * 100 + [-8] + [0] * 27,
               [(5 * n) % 23 - 11 for n in range(128)]]
+    inputs += square_windows()
+    paths = set()
     for delay in (0, 16):
         coef = unity_delay(delay)
         case.preload_all(coef)
@@ -800,7 +848,9 @@ def case_passthru(par, directory):
         off = 0
         beats = 0
         for index, (x, entry) in enumerate(zip(inputs, got)):
-            y = ifft(binmul(fft_fwd(x), coef))
+            spectrum = fft_fwd(x)
+            paths |= booth_paths(spectrum, coef)
+            y = ifft(binmul(spectrum, coef))
             deviation = [abs(y[n] - 4 * x[n + 32 - delay]) for n in range(96)]
             if index < 6 and max(deviation):
                 raise SystemExit(f"gen: passthru: DC or Nyquist input {index} is not passed exactly")
@@ -812,6 +862,16 @@ def case_passthru(par, directory):
         case.notes.append(f"delay {delay}: {off} of {96 * len(inputs)} outputs differ from 4 x[i + 32 - d], "
                           f"by {worst} LSB at most, "
                           f"{beats} of {8 * len(inputs)} beats differ from decisions on 4 x")
+
+    # Every digit of every lane must take each value it can reach, in I and Q, against both gain parts
+    missing = [f"lane {lane} {'IQ'[part]} x H{'ri'[gain_part]} digit {digit} = {value:+d}"
+               for lane in range(4) for part in (0, 1) for gain_part in (0, 1)
+               for digit in range(BOOTH_DIGITS) for value in BOOTH_VALUES[digit]
+               if (lane, part, gain_part, digit, value) not in paths]
+    if missing:
+        raise SystemExit(f"gen: passthru: Booth digits of the spectrum not reached: {', '.join(missing)}")
+    case.notes.append(f"every Booth digit of the spectrum takes each reachable value in I and Q of all four "
+                      f"multiply lanes, against both gain parts; square waves at bins {SQUARE_BINS}")
     case.write(directory)
 
 
