@@ -14,6 +14,7 @@ source $platform/setRC.tcl
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_dont_touch [get_cells u_clk_mux.u_clk_or]
 unset_dont_touch [get_cells {u_cg_*}]
+set_dont_use {ICG*_ASAP7_75t_L ICG*_ASAP7_75t_R}
 
 # Estimate clock wires on M5, where the tree is routed
 set_wire_rc -clock -layer $clock_bottom_layer

@@ -34,11 +34,14 @@ if [ ${#lengths[@]} -ne 16 ]; then
   exit 1
 fi
 
+# Models of the clock gates that the netlist uses
+python3 "$ROOT/tests/icg_models.py" "$NETLIST" "$OUT/icg_models.v" || exit 1
+
 # Simulate the netlist with the cell and macro models
 echo "scan: simulating $NETLIST"
 "$ROOT/tools/simulate.sh" tb_scan_shift 1 1ps/1ps \
   "$ROOT/tests/scan/tb_scan_shift.sv" "$NETLIST" "$MODELS" \
-  "$ROOT"/tb/macros/*.sv "$ROOT"/tb/cells/ICG*.sv \
+  "$ROOT"/tb/macros/*.sv "$OUT/icg_models.v" \
   "${lengths[@]}" +seed=1 > "$OUT/scan.log" 2>&1
 code=$?
 grep "^scan:\|^SCAN" "$OUT/scan.log"

@@ -38,7 +38,8 @@ elif [ "$KIND" = netlist ] && [ $# -eq 4 ]; then
       exit 1
     fi
   done
-  SOURCES=("$3" "$4" tb/cells/ICG*.sv)
+  python3 tests/icg_models.py "$3" "$OUT/icg_models.v" || exit 1
+  SOURCES=("$3" "$4" "$OUT/icg_models.v")
 else
   echo "xcheck: FAIL unknown kind $KIND" >&2
   exit 2
