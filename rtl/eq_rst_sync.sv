@@ -22,15 +22,22 @@ module eq_rst_sync (
     if (!rst_n) begin
       rst_async_n <= 1'b0;
       stage2 <= 1'b0;
-      count <= 5'd0;
       rst <= 1'b1;
     end else begin
       rst_async_n <= 1'b1;
       stage2 <= rst_async_n;
-      if (stage2 && !counted) begin
-        count <= count + 5'd1;
-      end
-      rst <= !counted;
+      rst <= !(stage2 && counted);
+    end
+  end
+
+  // Count on the core clock once the second stage is high. The count has no
+  // asynchronous clear, so that rst_n reaches no flop but the synchronizer
+  // stages and rst; it is cleared in the two cycles in which stage2 is still low.
+  always_ff @(posedge clk_core) begin
+    if (!stage2) begin
+      count <= 5'd0;
+    end else if (!counted) begin
+      count <= count + 5'd1;
     end
   end
 
