@@ -105,3 +105,27 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - not routed
      - 31,907
      - :doc:`r6_reworked_units`
+   * - R8
+     - 6ae83fc
+     - 4
+     - routed, GDS
+     - 155,878 synthesized
+     - -33.8 placed; met after the tree (estimate)
+     - -1.30e3 placed
+     - -3.4 (global routes)
+     - none
+     - 0
+     - 32,271
+     - :doc:`r9_first_route`
+   * - R9
+     - 9e7a7c0
+     - 4
+     - routed, GDS, whole sign-off (S1)
+     - 149,351 synthesized
+     - -21.3 placed; sign-off setup met
+     - -1.19e3 placed
+     - sign-off hold met
+     - none
+     - 0
+     - 31,466
+     - :doc:`r9_first_route`
