@@ -30,9 +30,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_32x46 fakeregfile_64x64} -grid_over_boundary \
   -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offset 1.5
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen

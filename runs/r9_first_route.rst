@@ -66,7 +66,10 @@ clean, and LVS (traced, no device deck) and equivalence passing::
 
 Fixes after S1, not yet confirmed by a whole run: the reset count lost its
 asynchronous clear, the transforms' merged registers are listed as retimed,
-and the macro grid has M6 straps and M6 to M7 vias of its own. The own
+and the reset crossing turned out to be the reset scheme itself (run S2,
+``--only ir,crossings`` at 789a2a8). M6 straps with M6 to M7 vias in the
+macro grid raised the drop to 40.5% on VDD and 40.7% on VSS in S2, so they
+were taken out again. The own
 equivalence check ends with no answer on the routed netlist once clock gates
 are copied (326 registers without partner); it is a listed miss and out of
 CI. The four-state reset simulation of the routed netlist shows ``e_valid``
