@@ -232,7 +232,7 @@ window kept or dropped                          8             8
 forward spectrum ``X`` step ``j``               19 + j        20 + 2j + u
 spectrum store write                            19 + j        20 + 2j + u
 copy A read address                             21 + j        22 + 2j + u
-product ``Y`` step ``j``                        24 + j        41 + 2j + u
+product ``Y`` step ``j``                        24 + j        36 + 2j + u
 ``y[0..95]`` valid, MLSE start, ``p`` sampled   42            68
 first east beat (beat ``i`` at +i)              66            112
 error input beats ``b = 0..7``                  66 + b        112 + b
@@ -251,10 +251,10 @@ to the last coefficient write, is 100 (160) against 112 (224).
 
 At ``PAR = 4`` the schedule holds 16 spare cycles between the multiply and the
 inverse transform and 4 between the error beats and the error transform. The
-spare cycles are reserved for pipeline stages of the multiply, the inverse
-transform, the MLSE and the updater, and a delay line fills whatever is not
-used. The coefficient writes stay at ``phi = 4..19`` because the spares add up
-to whole periods.
+multiply takes one of them and the inverse transform five for pipeline stages,
+and delay lines fill the rest (10 cycles after the multiply, 4 before the
+error transform). The coefficient writes stay at ``phi = 4..19`` because the
+spares add up to whole periods.
 
 The phase ``phi`` counts core cycles modulo ``P``. At ``PAR = 8`` the copy-A read
 port serves the multiply at ``phi = 1..8`` and read-back at ``phi = 0``; the

@@ -10,21 +10,22 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set clock_name $::env(CLOCK)
 
-# Optionally slow one leaf buffer of the tree, to see the check fail
+# Optionally slow the first buffer of the core tree, behind the mux's OR, to
+# see the check fail
 if {[info exists ::env(BREAK_TREE)] && $::env(BREAK_TREE)} {
   set block [ord::get_db_block]
   set weak [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-  foreach inst [$block getInsts] {
-    if {[string match clkbuf* [$inst getName]] || [string match CTS* [$inst getName]]} {
-      set leaf $inst
+  set core_net [[[$block findInst u_clk_mux.u_clk_or] findITerm Y] getNet]
+  foreach iterm [$core_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set root [$iterm getInst]
     }
   }
-  if {![info exists leaf]} {
-    error "check_clocks: no tree buffer to slow"
+  if {![info exists root]} {
+    error "check_clocks: no tree buffer behind the mux"
   }
-  $leaf swapMaster $weak
-  set load [[$leaf findITerm Y] getNet]
-  puts "check_clocks: slowed tree buffer [$leaf getName] to BUFx2_ASAP7_75t_R"
+  $root swapMaster $weak
+  puts "check_clocks: slowed tree buffer [$root getName] to BUFx2_ASAP7_75t_R"
 }
 
 # Parasitics of the routed wires

@@ -12,10 +12,10 @@ from eq_slice_model import EqSliceModel, read_package
 SPEC_TABLE = {
     8: {"T_KEEP": 8, "T_X": 19, "T_CA_READ": 21, "T_Y": 24, "T_YOUT": 42, "T_EAST": 66, "T_PUPD": 69,
         "T_EE": 85, "T_CB_READ": 88, "T_CWRITE": 92, "T_W64": 100, "T_BUSY": 100, "P": 10},
-    4: {"T_KEEP": 8, "T_X": 20, "T_CA_READ": 22, "T_Y": 25, "T_YOUT": 52, "T_EAST": 96, "T_PUPD": 99,
-        "T_EE": 116, "T_CB_READ": 120, "T_CWRITE": 124, "T_W64": 140, "T_BUSY": 140, "P": 20},
+    4: {"T_KEEP": 8, "T_X": 20, "T_CA_READ": 22, "T_Y": 36, "T_YOUT": 68, "T_EAST": 112, "T_PUPD": 115,
+        "T_EE": 136, "T_CB_READ": 140, "T_CWRITE": 144, "T_W64": 160, "T_BUSY": 160, "P": 20},
 }
-LOOP_WINDOWS = {8: 8, 4: 6}
+LOOP_WINDOWS = {8: 8, 4: 7}
 FILTER_DELAY = 16
 WINDOW_ADVANCE = 88
 STREAM_BASE = 64
