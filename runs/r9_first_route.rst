@@ -64,6 +64,12 @@ clean, and LVS (traced, no device deck) and equivalence passing::
     FAIL  rtl          5 of 6 items passed
             fail registers: 671 of 27377 registers' next states differ from the RTL
 
+S1 ends ``SIGNOFF FAIL`` with 23 checks passed, drc, mutants, gatesim,
+coverage and sdc among them, worst setup +16.1 ps and hold +0.5 ps. Besides
+the three above, clocks fails on 60.5 ps of slew at five mux flops at the
+typical corner, constrained on the scan ports without port delays in the
+functional modes, and record because no row is recorded yet.
+
 Fixes after S1, not yet confirmed by a whole run: the reset count lost its
 asynchronous clear, the transforms' merged registers are listed as retimed,
 and the reset crossing turned out to be the reset scheme itself (run S2,
