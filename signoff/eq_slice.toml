@@ -38,6 +38,17 @@ name = ["e_*", "scan_out*"]
 modes = ["scan_shift"]
 output_pct = [0.0, 45.0]
 
+# Scan ports in the rate modes: the SDCs give them the data ports' budgets
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func_50g", "func_25g"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func_50g", "func_25g"]
+output_pct = [0.0, 45.0]
+
 # Macros with the project's own models
 [[macro]]
 name = "fakeregfile_32x46"
