@@ -192,12 +192,12 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
    * - R15
      - b859c56
      - 4
-     - routed, GDS; S10
+     - routed, GDS; S10, S11
      - 149,265 synthesized
-     - +11.1 placed; sign-off met (S10)
+     - +11.1 placed; sign-off +18.6 (S11)
      - 0 placed
-     - sign-off met (S10)
+     - sign-off +4.9 (FF, S11)
      - none
      - 0
      - 31,662
-     - :doc:`r10_reset_timing_freeze`
+     - :doc:`r10_reset_timing_freeze`, :doc:`s11_whole_signoff`

@@ -57,8 +57,8 @@ placed, ``func_25g``           met        met        +90.7 ps   +90.7 ps   +97.1
 after the tree (flow)          met        -43.2 ps   -80.6 ps   -21.6 ps   -74.3 ps   met
 global routes (flow estimate)  met        -20.5 ps   -79.2 ps   -12.3 ps   -76.7 ps   met
 router violations              0          0          0          0          0          0
-sign-off setup, worst          n/a        +8.7 ps    -70.4 ps   +8.1 ps    -66.7 ps   met (S10) 
-sign-off hold, worst           n/a        +7.3 ps    +8.4 ps    +6.9 ps    -1.5 ps    met (S10) 
+sign-off setup, worst          n/a        +8.7 ps    -70.4 ps   +8.1 ps    -66.7 ps   +18.6 ps  
+sign-off hold, worst           n/a        +7.3 ps    +8.4 ps    +6.9 ps    -1.5 ps    +4.9 ps   
 clock insertion, SS (a/b/scan) n/a        n/a        n/a        337.5/     n/a        343.0/
                                                                 344.7/                348.8/
                                                                 340.5 ps              346.4 ps
@@ -103,6 +103,13 @@ S10   whole run, R15                                stopped with the session aft
                                                     constrained, exceptions, gatesim,
                                                     mutants, goals and record had not
                                                     finished
+S11   whole run, R15 (``s11_whole_signoff``)        ran to its end in 2 h 14 min: 27
+                                                    checks pass; sdc failed on the scan
+                                                    ports' missing rate-mode entries in
+                                                    the configuration and record on its
+                                                    stale pending row (both fixed in
+                                                    69aad13); setup +18.6 ps, hold
+                                                    +4.9 ps
 ===== ============================================= ======================================
 
 The clock mux check on the routed mux and tree found the tree's falling edges
