@@ -192,11 +192,11 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
    * - R15
      - b859c56
      - 4
-     - routed, GDS; S10, S11
+     - routed, GDS; S10 to S13 (SIGNOFF PASS in S12)
      - 149,265 synthesized
-     - +11.1 placed; sign-off +18.6 (S11)
+     - +11.1 placed; sign-off +18.6 (S11, S12)
      - 0 placed
-     - sign-off +4.9 (FF, S11)
+     - sign-off +4.9 (FF, S11, S12)
      - none
      - 0
      - 31,662

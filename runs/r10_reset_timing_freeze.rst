@@ -110,6 +110,8 @@ S11   whole run, R15 (``s11_whole_signoff``)        ran to its end in 2 h 14 min
                                                     stale pending row (both fixed in
                                                     69aad13); setup +18.6 ps, hold
                                                     +4.9 ps
+S12   whole run, R15, configuration of 69aad13      SIGNOFF PASS, 28 checks, 7,057 s
+S13   ``--only sdc``, R15, beside S12               31 of 31 items pass
 ===== ============================================= ======================================
 
 The clock mux check on the routed mux and tree found the tree's falling edges

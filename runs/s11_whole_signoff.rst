@@ -1,5 +1,5 @@
-S11: the whole sign-off run on the frozen layout
-================================================
+S11 and S12: the whole sign-off run on the frozen layout
+========================================================
 
 S11 is ``signoff run signoff/eq_slice.toml -j 2 --record`` (sign-off 1.6d) on
 R15, the layout that ``make gds`` builds at b859c56 with eight threads, as CI
@@ -33,8 +33,45 @@ The two failures
   the row``. The row had stood for the missing record; S11 wrote 21 figures to
   ``runs/signoff.csv``, and 69aad13 removes the row.
 
-Excerpt of the command's output
--------------------------------
+S12 and S13: the run again with the configuration of 69aad13
+-------------------------------------------------------------
+
+S12 is the same command on the same R15 layout after 69aad13, started at once
+and run to its end in 7,057 s. Beside it ran S13, ``signoff run
+signoff/eq_slice.toml -j 1 --only sdc --out build/signoff/sdc_only``, to see
+the fix early: ``PASS sdc 31 of 31 items passed, 5252 s``. The machine had at
+most 29.9 GB in use during S12 (sampled once a minute).
+
+S12 ends in::
+
+  PASS  gatesim      20 of 20 items passed, 5090 s
+  PASS  exceptions   3 of 3 items passed, 5993 s
+  PASS  constrained  26 of 26 items passed, 5994 s
+  PASS  clocks       15 of 15 items passed, 5994 s
+  PASS  sdc          31 of 31 items passed, 5994 s
+  PASS  drc          3 of 3 items passed, 6762 s
+  PASS  mutants      2 of 2 items passed, 7057 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       21 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS eq_slice: 28 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults, record
+
+Every other check passed as in S11, with the same item counts. The worst
+slack of each mode and corner, read from S12's reports in the same way, is the
+table below, figure for figure, and ``runs/signoff.csv`` did not change.
+Items of S12's report: mutants 29 of 30 caught (two more proved equivalent)
+and 20 of 20 in control logic; clock pin slew at most 38.0 ps, read at the
+typical corner, against 60 ps; port register skew at most 4.7 ps; the DRC
+deck ran 258 rules with 0 markers judged. The same notes as S11's leave the
+same things unjudged (listed at the end).
+
+The project's own clock mux check on the routed netlist still fails, so the
+requirements' exit criteria are not all met by S12 alone.
+
+Excerpt of S11's output
+-----------------------
 
 Times are the seconds since the run began at which each check ended::
 
@@ -69,8 +106,8 @@ Times are the seconds since the run began at which each check ended::
   FAIL  record       0 of 1 items passed, 0 s
 
 Worst slack of each mode and corner, the lowest slack line in the command's
-``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` (read after the run, before
-the folder was emptied by S12):
+``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``, read after S11 and again
+after S12 with the same result:
 
 ========== ====== ========== ==========
 mode       corner setup (ps) hold (ps)
@@ -92,11 +129,11 @@ in a core of 47,436 um2, 869,466 um of wire, 387.8 mW (an estimate: the macros
 have only typical views and ``power.macro_mw``), 174,513 timed endpoints, 24
 exceptions covering 5,844 endpoints, setup +18.6 ps and hold +4.9 ps.
 
-What the notes of the run leave unjudged
-----------------------------------------
+What the notes of the runs leave unjudged
+-----------------------------------------
 
-These are the command's own notes; each is a limit of what S11 shows, not a
-pass:
+These are the command's own notes, the same in S11 and S12; each is a limit
+of what the runs show, not a pass:
 
 * drc ran its deck on 103 of the die's 512 windows, drawn by its seed, and
   55,248 markers in 16 rules that stock blocks also break were not judged.
