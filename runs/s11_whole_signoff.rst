@@ -70,6 +70,15 @@ same things unjudged (listed at the end).
 The project's own clock mux check on the routed netlist still fails, so the
 requirements' exit criteria are not all met by S12 alone.
 
+CI10: the CI run on a clean clone
+---------------------------------
+
+CI10 is ``.ci/run`` on a clean clone of 5f0c65b, with ``CI=true`` and an empty
+``HOME``, run after S12. Its final DEF and routed netlist are identical, byte
+for byte, to R15's (same MD5 sums), so its layout checks judge the layout of
+S12: ``24 passed, 0 failed`` in about 31 minutes, with the sign-off slack of
+``ci-layout-checks`` at setup +18.6 ps (func_50g, SS).
+
 Excerpt of S11's output
 -----------------------
 
