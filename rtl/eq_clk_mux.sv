@@ -42,11 +42,21 @@ module eq_clk_mux (
     );
   end
 
-  // Keep the clock OR as a kit cell
-  OR3x2_ASAP7_75t_SL u_clk_or (
+  // Combine the gated clocks in a NOR3 and an inverter, kept as kit cells.
+  // Both stages pass rising and falling edges within a few ps of each other;
+  // an OR3 lets the falling edge through about 15 ps late at the slow corner
+  // and shortens the low phase of the core clock by that much.
+  logic clk_core_n;
+
+  NOR3x2_ASAP7_75t_SL u_clk_nor (
     .A(gated_clk[0]),
     .B(gated_clk[1]),
     .C(gated_clk[2]),
+    .Y(clk_core_n)
+  );
+
+  INVx8_ASAP7_75t_SL u_clk_out (
+    .A(clk_core_n),
     .Y(clk_core)
   );
 
