@@ -1,7 +1,7 @@
 # Equivalence of the layout netlist with the RTL
 
-ROUTE_DIR ?= build/route
-EQUIV_NETLIST ?= $(ROUTE_DIR)/eq_slice.v
+LAYOUT_DIR ?= build/fill
+EQUIV_NETLIST ?= $(LAYOUT_DIR)/eq_slice.v
 EQUIV_DIR := build/equiv
 EQUIV_REF_DIR := $(EQUIV_DIR)/reference
 EQUIV_STAGES := $(SYNTH_DIR)/stages
@@ -23,8 +23,8 @@ EQUIV_RUN = EQUIV_LIBS="$(EQUIV_LIBS)" EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_THRE
 
 .PHONY: equiv equiv-selftest
 
-# Detailed routing writes the netlist beside its DEF
-$(ROUTE_DIR)/eq_slice.v: $(ROUTE_DIR)/eq_slice.def ;
+# The final layout stage writes the netlist beside its DEF
+$(LAYOUT_DIR)/eq_slice.v: $(LAYOUT_DIR)/eq_slice.def ;
 
 # Reference from the RTL, macros as black boxes and without the scan outputs
 $(EQUIV_REF_DIR)/eq_slice_ref.v: design.json $(RTL_FILES) tools/equiv.mk
