@@ -73,3 +73,9 @@ max = 896
 figure = "output_latency_spread_cycles"
 value = "bench_max_output_latency_cycles - bench_min_output_latency_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: the frozen netlist's cells, scan twins, taps and macros at 63% starting
+# utilization give a 2:1 core of 309.312 x 153.36 um in a die of 313.632 x 157.68 um
+[[goal]]
+figure = "die_area_um2"
+max = 49454
