@@ -8,13 +8,26 @@ read_db $::env(IN_DIR)/eq_slice.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
-# Keep the clock gates and the mux's OR as instantiated, in SLVT. The units'
-# coarse gates may be copied by the tree builder, so that each copy sits near
-# its registers: that takes about 50 ps off the insertion delay.
+# Keep the clock gates and the mux's output stage as instantiated, in SLVT. The
+# units' coarse gates may be copied by the tree builder, so that each copy sits
+# near its registers: that takes about 50 ps off the insertion delay.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-set_dont_touch [get_cells u_clk_mux.u_clk_or]
+set_dont_touch [get_cells {u_clk_mux.u_clk_nor u_clk_mux.u_clk_out}]
 unset_dont_touch [get_cells {u_cg_*}]
 set_dont_use {ICG*_ASAP7_75t_L ICG*_ASAP7_75t_R}
+
+# Place the three source gates beside the mux output stage, where the placer
+# put the stage near the middle of the core registers. Each source then runs
+# from its port buffer to its gate over the same distance, and the three source
+# paths match.
+set block [ord::get_db_block]
+set mux_stage [$block findInst u_clk_mux.u_clk_nor]
+foreach inst [$block getInsts] {
+  if {[string match "u_clk_mux.g_source*.u_owner.u_gate.u_icg" [$inst getName]]} {
+    $inst setLocation {*}[$mux_stage getLocation]
+  }
+}
+detailed_placement
 
 # Estimate clock wires on M5, where the tree is routed
 set_wire_rc -clock -layer $clock_bottom_layer
@@ -85,6 +98,53 @@ foreach port {clk_a clk_b scan_clk} {
   incr moved [llength $pins]
 }
 
+# Leave each source one buffer ahead of its clock gate, and place it and the
+# source's buffer to the mux flip-flops beside the port. The tree builder may
+# have given a source that also clocked many mux flip-flops a deeper tree, and
+# a buffer far from its port leaves the outside driver a long wire. Each source
+# then runs from its port buffer to its gate over the same distance, and the
+# three source paths match.
+set core_top [[$block getCoreArea] yMax]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+foreach {source port} {0 clk_a 1 clk_b 2 scan_clk} {
+  set gate NULL
+  foreach inst [$block getInsts] {
+    if {[string match "u_clk_mux.g_source*$source*.u_owner.u_gate.u_icg" [$inst getName]]} {
+      set gate $inst
+    }
+  }
+  if {$gate eq "NULL"} {
+    error "cts: no clock gate of source $source"
+  }
+  set gate_pin [$gate findITerm CLK]
+  set net [$gate_pin getNet]
+  set buffers {}
+  while {[llength [$net getBTerms]] == 0} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      error "cts: [$inst getName] drives the clock gate of source $source"
+    }
+    lappend buffers $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  if {[llength $buffers] == 0} {
+    error "cts: source $source reaches its clock gate through no buffer"
+  }
+  set port_buffer [lindex $buffers end]
+  if {[llength $buffers] > 1} {
+    $gate setDoNotTouch 0
+    $gate_pin disconnect
+    $gate_pin connect [[$port_buffer findITerm Y] getNet]
+    $gate setDoNotTouch 1
+  }
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  $port_buffer setLocation $x [expr {$core_top - 2 * $row_height}]
+  [$block findInst ${port}_mux_buf] setLocation $x [expr {$core_top - 4 * $row_height}]
+  puts "cts: source $source reaches its clock gate through [$port_buffer getName] beside $port, [llength $buffers] buffers before"
+}
+
 # Remove tree buffers left without loads
 set removed 0
 set again 1
@@ -113,7 +173,102 @@ puts "cts: tree built"
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Mean arrival of the rising edge at the core registers, midway between early and late
+proc mean_core_arrival {} {
+  estimate_parasitics -placement
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock] || [string match u_clk_mux.* [get_full_name $pin]]} {
+      continue
+    }
+    set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Add one inverter pair of the root delay right behind the mux output
+proc add_root_pair {index masters} {
+  global root_delay_prefix clock_root_net
+  set block [ord::get_db_block]
+  set mux_out [$block findInst u_clk_mux.u_clk_out]
+  set mux_net [[$mux_out findITerm Y] getNet]
+  set location [$mux_out getLocation]
+  set first [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $masters 0]] ${root_delay_prefix}_${index}_a]
+  set second [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $masters 1]] ${root_delay_prefix}_${index}_b]
+  set middle [odb::dbNet_create $block ${clock_root_net}_${index}_a]
+  set output [odb::dbNet_create $block ${clock_root_net}_${index}_b]
+  foreach inst [list $first $second] {
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+  }
+  foreach net [list $middle $output] {
+    $net setSigType CLOCK
+  }
+  foreach iterm [$mux_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$first findITerm A] connect $mux_net
+  [$first findITerm Y] connect $middle
+  [$second findITerm A] connect $middle
+  [$second findITerm Y] connect $output
+  return [list $first $second]
+}
+
+# Build the root delay below the mux from inverter pairs, in which a large
+# inverter drives a small one, so that the pair lets a rising edge through
+# about 1 ps later than a falling one at the slow corner and takes back a
+# little of what the tree's buffers do the other way. Add pairs until the
+# mean arrival is within half a pair of the target, then choose the last pair
+# for the closest mean. The placement estimate reads the tree earlier than the
+# routed wires do, so the target is lowered by the offset measured between them.
+set target [expr {$root_delay_target - $root_delay_estimate_offset}]
+set mean [mean_core_arrival]
+puts [format "cts: mean core arrival %.1f ps without root delay, estimate target %.1f ps" $mean $target]
+set pairs {}
+while {1} {
+  lappend pairs [add_root_pair [expr {[llength $pairs] + 1}] $root_delay_pair]
+  set previous $mean
+  set mean [mean_core_arrival]
+  set pair_delay [expr {$mean - $previous}]
+  puts [format "cts: pair %d of %s adds %.1f ps, mean core arrival %.1f ps" [llength $pairs] \
+    [join $root_delay_pair " and "] $pair_delay $mean]
+  if {$target - $mean < $pair_delay / 2} {
+    break
+  }
+  if {$pair_delay <= 0 || [llength $pairs] >= 40} {
+    error "cts: the root delay does not reach the target"
+  }
+}
+
+# Choose the last pair for the closest mean
+set best_error 1e30
+foreach masters $root_delay_trim_pairs {
+  foreach inst [lindex $pairs end] master $masters {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  set mean [mean_core_arrival]
+  puts [format "cts: last pair of %s gives a mean core arrival of %.1f ps" [join $masters " and "] $mean]
+  if {abs($mean - $target) < $best_error} {
+    set best_error [expr {abs($mean - $target)}]
+    set best_masters $masters
+  }
+}
+foreach inst [lindex $pairs end] master $best_masters {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+set mean [mean_core_arrival]
+puts [format "cts: root delay of %d inverter pairs, the last of %s: mean core arrival %.1f ps, %+.1f ps from the target" \
+  [llength $pairs] [join $best_masters " and "] $mean [expr {$mean - $target}]]
+set_dont_touch [get_cells ${root_delay_prefix}_*]
+set_dont_touch [get_nets ${clock_root_net}_*]
+detailed_placement
+
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 puts "cts: before repair"

@@ -42,28 +42,19 @@ foreach inst $flops {
 puts [format "floorplan: %d cells, %.1f um2; %d flops to swap, +%.1f um2; %d macros, %.1f um2" \
   [expr {[llength [$block getInsts]] - $macro_count}] $cell_area [llength $flops] $swap_area $macro_count $macro_area]
 
-# Estimate the taps from a first core size, then size the core again
+# Estimate the taps in the fixed core
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_L]
 set tap_area_each [area_um2 $tap_master]
 set row_height 0.27
 set tap_distance 14
-set tap_area 0.0
-for {set pass 0} {$pass < 2} {incr pass} {
-  set core_area [expr {($cell_area + $swap_area + $tap_area + $macro_area) / $utilization}]
-  set width [expr {sqrt($core_area * $aspect_ratio)}]
-  set rows [expr {int($width / $aspect_ratio / $row_height)}]
-  set taps_per_row [expr {ceil($width / (2 * $tap_distance)) + 2}]
-  set tap_area [expr {$rows * $taps_per_row * $tap_area_each}]
-}
+set rows [expr {int($core_height / $row_height)}]
+set taps_per_row [expr {ceil($core_width / (2 * $tap_distance)) + 2}]
+set tap_area [expr {$rows * $taps_per_row * $tap_area_each}]
 
-# Size the core on the row and track grids
-set grid_y [expr {8 * $row_height}]
-set grid_x 0.432
-set core_height [expr {$grid_y * round(sqrt($core_area / $aspect_ratio) / $grid_y)}]
-set core_width [expr {$grid_x * round($core_area / $core_height / $grid_x)}]
-puts [format "floorplan: taps about %.1f um2; core %.1f um2 at %.0f%%, drawn %.3f x %.3f um (%.1f%%)" \
-  $tap_area $core_area [expr {100 * $utilization}] $core_width $core_height \
-  [expr {100 * ($cell_area + $swap_area + $tap_area + $macro_area) / ($core_width * $core_height)}]]
+# Report the starting utilization of the fixed outline
+set needed [expr {$cell_area + $swap_area + $tap_area + $macro_area}]
+puts [format "floorplan: taps about %.1f um2; core %.3f x %.3f um, fixed at RTL freeze: %.1f%% starting utilization (plan %.0f%%)" \
+  $tap_area $core_width $core_height [expr {100 * $needed / ($core_width * $core_height)}] [expr {100 * $utilization}]]
 
 # Draw the die, rows and tracks
 set die_width [expr {$core_width + 2 * $core_margin}]

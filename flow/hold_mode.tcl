@@ -10,9 +10,10 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
-# Keep the clock gates and the mux's OR as instantiated, in SLVT
+# Keep the clock gates and the mux's output stage as instantiated, in SLVT
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-set_dont_touch [get_cells u_clk_mux.u_clk_or]
+set_dont_touch [get_cells {u_clk_mux.u_clk_nor u_clk_mux.u_clk_out}]
+set_dont_touch [get_cells ${root_delay_prefix}_*]
 set_wire_rc -clock -layer $clock_bottom_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}

@@ -1,8 +1,11 @@
 # Floorplan settings
 
-# Core size
+# Core size, fixed at RTL freeze: the frozen netlist's cells, scan twins, taps
+# and macros at 63% starting utilization in a 2:1 core. A later netlist keeps
+# this outline and only reports the utilization that it gives.
+set core_width 309.312
+set core_height 153.36
 set utilization 0.63
-set aspect_ratio 2.0
 set utilization_margin 0.05
 
 # Die margin of 8 rows, the least common multiple of the row height and the M4 pitch
@@ -45,15 +48,43 @@ set clock_max_skew 40
 # Hold margin at the fast corner, in ps; sign-off's extracted wires read up to 7 ps worse into the macros
 set hold_margin 15
 
+# Targets of the repair on the routed wires, in ps. Its extraction read setup
+# up to 6.7 ps worse than sign-off's on R15, and the setup target keeps what
+# sign-off gave there.
+set eco_hold_margin $hold_margin
+set eco_setup_margin 15
+
 # Share of each routing layer's tracks held back in global routing
 set routing_adjustment 0.25
 
 # Fill cells of every flavour, decaps first
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# Root delay below the clock mux, in inverter pairs. The routed mean is aimed
+# 4 ps under the target, because sign-off's mean arrival read 7.8 ps later than
+# the routed extraction on R15. On the first three layouts with a root delay,
+# of 11, 2 and 4 pairs, the routed wires read the mean 48.9, 42.1 and 47.0 ps
+# later than the placement estimate at clock tree synthesis, most of it in the
+# tree below the root delay.
+set root_delay_prefix u_clk_root
+set clock_root_net clk_root
+set root_delay_pair {INVx8_ASAP7_75t_SL INVx3_ASAP7_75t_SL}
+set root_delay_trim_pairs {
+  {INVx6_ASAP7_75t_SL INVx6_ASAP7_75t_SL}
+  {INVx8_ASAP7_75t_SL INVx4_ASAP7_75t_SL}
+  {INVx8_ASAP7_75t_SL INVx3_ASAP7_75t_SL}
+  {INVx6_ASAP7_75t_SL INVx2_ASAP7_75t_SL}
+  {INVx8_ASAP7_75t_SL INVx2_ASAP7_75t_SL}
+  {INVx3_ASAP7_75t_SL INVx1_ASAP7_75t_SL}
+}
+set root_delay_target 376
+set root_delay_estimate_offset 47
+
 # Buffer of each source's clock to the mux's own flip-flops
 set mux_clock_buffer BUFx12_ASAP7_75t_SL
 
-# Clock tree targets at the slow corner on the routed layout, in ps
-set clock_insertion_limit 380
+# Clock tree targets at the slow corner on the routed layout, in ps: the mean
+# arrival at the core registers, midway between early and late, and its band
+set clock_insertion_target 380
+set clock_insertion_tolerance 10
 set clock_skew_limit 60
