@@ -71,8 +71,8 @@ ci-check-floorplan-selftest:
 # The whole sign-off on the final layout, then the project's own checks
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-scan check-scan-selftest check-clocks \
   check-clocks-selftest check-mux-enables check-mux-enables-selftest check-mux check-mux-selftest check-mux-netlist \
-  check-mux-netlist-selftest check-slvt check-slvt-selftest check-xcheck check-xcheck-netlist check-xcheck-selftest \
-  equiv equiv-selftest
+  check-mux-netlist-selftest check-mux-output-selftest check-eco-selftest check-slvt check-slvt-selftest check-xcheck \
+  check-xcheck-netlist check-xcheck-selftest equiv equiv-selftest
 
 signoff: gds
 	signoff run $(CONFIG) -j 4 | tee build/signoff.log
@@ -87,11 +87,12 @@ signoff: gds
 # Continuous integration
 # Run every step, even after a failure, so that one run shows all that fails.
 # The mux check on the routed netlist is left out, because it fails the phase
-# limit at the core register pins (a listed miss); its self-test runs.
+# limit at the mux output and at the core register pins (a listed miss); its
+# self-tests run.
 CI_STEPS := model-tests bench synth place early gds ci-layout-checks ci-check-floorplan ci-check-floorplan-selftest \
   check-scan check-scan-selftest check-clocks check-clocks-selftest check-mux-enables check-mux-enables-selftest \
-  check-mux check-mux-selftest check-mux-netlist-selftest check-slvt check-slvt-selftest check-xcheck \
-  check-xcheck-netlist check-xcheck-selftest equiv
+  check-mux check-mux-selftest check-mux-netlist-selftest check-mux-output-selftest check-eco-selftest check-slvt \
+  check-slvt-selftest check-xcheck check-xcheck-netlist check-xcheck-selftest equiv
 
 ci:
 	mkdir -p build

@@ -1,4 +1,4 @@
-# Detailed routing and fill
+# Detailed routing
 
 set flow $::env(FLOW_DIR)
 source $flow/read_design.tcl
@@ -16,14 +16,8 @@ set out $::env(OUT_DIR)
 detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -verbose 1
 
-# Fill every gap in the rows
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# Save the routed design
+# Save the routed design, without fill, for the ECO stage
 write_db $out/eq_slice.odb
 write_def $out/eq_slice.def
-# Netlist for simulation, without the cells that have no function
-write_verilog -remove_cells [concat $fill_cells {TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL}] $out/eq_slice.v
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL} $out/eq_slice.v
 puts "detailed_route: wrote $out/eq_slice.def"

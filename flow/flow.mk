@@ -115,13 +115,19 @@ $(ROUTE_DIR)/eq_slice.def: $(GRT_DIR)/eq_slice.def flow/detailed_route.tcl
 	rm -f $@
 	$(TWO_CORNERS) $(LAYOUT_ENV) IN_DIR=$(GRT_DIR) OUT_DIR=$(@D) SDC=$(LAYOUT_SDC) $(PNR_RUN) flow/detailed_route.tcl 2>&1 | tee $(@D)/route.log
 
-# GDS of the routed design with the kit's cell layouts
+# Repair on the routed wires in every mode and corner, and fill
+include flow/eco.mk
+
+# The final database, which the layout checks read
+LAYOUT_DIR := $(FILL_DIR)
+
+# GDS of the final design with the kit's cell layouts
 gds: $(FINAL_DIR)/eq_slice.gds $(FINAL_DIR)/eq_slice.png
 
-$(FINAL_DIR)/eq_slice.gds: $(ROUTE_DIR)/eq_slice.def flow/gds.py
+$(FINAL_DIR)/eq_slice.gds: $(FILL_DIR)/eq_slice.def flow/gds.py
 	mkdir -p $(@D)
 	rm -f $@
-	cp $(ROUTE_DIR)/eq_slice.def $(FINAL_DIR)/eq_slice.def
+	cp $(FILL_DIR)/eq_slice.def $(FINAL_DIR)/eq_slice.def
 	python3 flow/gds.py $(FINAL_DIR)/eq_slice.def --top eq_slice --out $@ \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
 	  $(foreach flavor,L R SL,--lef $(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef \
@@ -131,7 +137,7 @@ $(FINAL_DIR)/eq_slice.gds: $(ROUTE_DIR)/eq_slice.def flow/gds.py
 	test -s $@
 
 # Picture of the routed layout
-$(FINAL_DIR)/eq_slice.png: $(ROUTE_DIR)/eq_slice.def flow/picture.tcl flow/read_design.tcl
+$(FINAL_DIR)/eq_slice.png: $(FILL_DIR)/eq_slice.def flow/picture.tcl flow/read_design.tcl
 	mkdir -p $(@D)
 	rm -f $@
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) DEF=$< PNG=$(abspath $@) \
@@ -149,45 +155,56 @@ $(CHECKS_DIR)/cell_models.v: tools/tools.mk
 	$(call cell_models,$@,$(MODEL_LIBS))
 
 # Scan shift through every chain of the routed netlist
-check-scan: $(ROUTE_DIR)/eq_slice.def $(CHECKS_DIR)/cell_models.v tests/scan/run.sh tests/scan/tb_scan_shift.sv
-	tests/scan/run.sh $(CHECKS_DIR)/scan $(ROUTE_DIR)/eq_slice.v $(STITCH_DIR)/chains.txt $(CHECKS_DIR)/cell_models.v
+check-scan: $(LAYOUT_DIR)/eq_slice.def $(CHECKS_DIR)/cell_models.v tests/scan/run.sh tests/scan/tb_scan_shift.sv
+	tests/scan/run.sh $(CHECKS_DIR)/scan $(LAYOUT_DIR)/eq_slice.v $(STITCH_DIR)/chains.txt $(CHECKS_DIR)/cell_models.v
 
 # The same with chain 0 claimed one flop longer than stitched, which must fail
-check-scan-selftest: $(ROUTE_DIR)/eq_slice.def $(CHECKS_DIR)/cell_models.v tests/scan/run.sh tests/scan/tb_scan_shift.sv
+check-scan-selftest: $(LAYOUT_DIR)/eq_slice.def $(CHECKS_DIR)/cell_models.v tests/scan/run.sh tests/scan/tb_scan_shift.sv
 	mkdir -p $(CHECKS_DIR)/scan_selftest
 	awk '$$2 == 0 { $$4 = $$4 + 1 } { print }' $(STITCH_DIR)/chains.txt > $(CHECKS_DIR)/scan_selftest/chains.txt
-	if tests/scan/run.sh $(CHECKS_DIR)/scan_selftest $(ROUTE_DIR)/eq_slice.v $(CHECKS_DIR)/scan_selftest/chains.txt \
+	if tests/scan/run.sh $(CHECKS_DIR)/scan_selftest $(LAYOUT_DIR)/eq_slice.v $(CHECKS_DIR)/scan_selftest/chains.txt \
 	  $(CHECKS_DIR)/cell_models.v; then echo "check-scan-selftest: FAIL a wrong chain length passed"; exit 1; fi
 	echo "check-scan-selftest: PASS the wrong chain length failed the check"
 
-# Clock insertion delay and skew at the slow corner in each mode
-CLOCK_CHECK = $(LAYOUT_ENV) IN_DIR=$(ROUTE_DIR) $(PNR_RUN) flow/check_clocks.tcl
+# Clock insertion delay and skew at the slow corner in each mode, and at the fast corner for information
+CLOCK_CHECK = $(LAYOUT_ENV) IN_DIR=$(LAYOUT_DIR) $(PNR_RUN) flow/check_clocks.tcl
+CLOCK_MODES := func_50g:clk_a func_25g:clk_b scan_shift:scan_clk
 
-check-clocks: $(ROUTE_DIR)/eq_slice.def flow/check_clocks.tcl
+check-clocks: $(LAYOUT_DIR)/eq_slice.def flow/check_clocks.tcl
 	mkdir -p $(CHECKS_DIR)
-	SDC=constraints/func_50g.sdc CLOCK=clk_a $(CLOCK_CHECK) 2>&1 | tee $(CHECKS_DIR)/clocks_func_50g.log | grep check_clocks
-	SDC=constraints/func_25g.sdc CLOCK=clk_b $(CLOCK_CHECK) 2>&1 | tee $(CHECKS_DIR)/clocks_func_25g.log | grep check_clocks
-	SDC=constraints/scan_shift.sdc CLOCK=scan_clk $(CLOCK_CHECK) 2>&1 | tee $(CHECKS_DIR)/clocks_scan_shift.log | grep check_clocks
+	failed=0; \
+	for entry in $(CLOCK_MODES); do \
+	  mode=$${entry%%:*}; clock=$${entry##*:}; \
+	  CORNERS=fast SDC=constraints/$$mode.sdc CLOCK=$$clock $(CLOCK_CHECK) > $(CHECKS_DIR)/clocks_$${mode}_fast.log 2>&1 || failed=1; \
+	  grep check_clocks $(CHECKS_DIR)/clocks_$${mode}_fast.log || failed=1; \
+	  CORNERS=slow SDC=constraints/$$mode.sdc CLOCK=$$clock $(CLOCK_CHECK) > $(CHECKS_DIR)/clocks_$$mode.log 2>&1 || failed=1; \
+	  grep check_clocks $(CHECKS_DIR)/clocks_$$mode.log || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
 
-# The same with one leaf buffer of the tree slowed, which must fail
-check-clocks-selftest: $(ROUTE_DIR)/eq_slice.def flow/check_clocks.tcl
+# The same with the first tree buffer slowed, and with one root delay pair taken out, each of which must fail
+check-clocks-selftest: $(LAYOUT_DIR)/eq_slice.def flow/check_clocks.tcl
 	mkdir -p $(CHECKS_DIR)
-	if BREAK_TREE=1 SDC=constraints/func_50g.sdc CLOCK=clk_a $(CLOCK_CHECK) > $(CHECKS_DIR)/clocks_selftest.log 2>&1; then \
+	if BREAK_TREE=1 SDC=constraints/func_50g.sdc CLOCK=clk_a $(CLOCK_CHECK) > $(CHECKS_DIR)/clocks_selftest_slow_buffer.log 2>&1; then \
 	  echo "check-clocks-selftest: FAIL a slowed tree buffer passed"; exit 1; fi
-	grep "check_clocks" $(CHECKS_DIR)/clocks_selftest.log
-	grep -q "check_clocks: FAIL" $(CHECKS_DIR)/clocks_selftest.log
-	echo "check-clocks-selftest: PASS the slowed tree buffer failed the check"
+	grep "check_clocks" $(CHECKS_DIR)/clocks_selftest_slow_buffer.log
+	grep -q "check_clocks: FAIL" $(CHECKS_DIR)/clocks_selftest_slow_buffer.log
+	if SHORT_TREE=1 SDC=constraints/func_50g.sdc CLOCK=clk_a $(CLOCK_CHECK) > $(CHECKS_DIR)/clocks_selftest_short_tree.log 2>&1; then \
+	  echo "check-clocks-selftest: FAIL a tree without one root delay pair passed"; exit 1; fi
+	grep "check_clocks" $(CHECKS_DIR)/clocks_selftest_short_tree.log
+	grep -q "check_clocks: FAIL mean insertion" $(CHECKS_DIR)/clocks_selftest_short_tree.log
+	echo "check-clocks-selftest: PASS the slowed tree buffer and the short tree failed the check"
 
 # Setup and hold of the clock mux's gate enables at both corners
-MUX_CHECK = $(LAYOUT_ENV) IN_DIR=$(ROUTE_DIR) $(PNR_RUN) flow/check_mux_enables.tcl
+MUX_CHECK = $(LAYOUT_ENV) IN_DIR=$(LAYOUT_DIR) $(PNR_RUN) flow/check_mux_enables.tcl
 
-check-mux-enables: $(ROUTE_DIR)/eq_slice.def flow/check_mux_enables.tcl
+check-mux-enables: $(LAYOUT_DIR)/eq_slice.def flow/check_mux_enables.tcl
 	mkdir -p $(CHECKS_DIR)
 	CORNERS=slow $(MUX_CHECK) 2>&1 | tee $(CHECKS_DIR)/mux_enables_slow.log | grep check_mux_enables
 	CORNERS=fast $(MUX_CHECK) 2>&1 | tee $(CHECKS_DIR)/mux_enables_fast.log | grep check_mux_enables
 
 # The same with the source periods cut to a tenth, which must fail
-check-mux-enables-selftest: $(ROUTE_DIR)/eq_slice.def flow/check_mux_enables.tcl
+check-mux-enables-selftest: $(LAYOUT_DIR)/eq_slice.def flow/check_mux_enables.tcl
 	mkdir -p $(CHECKS_DIR)
 	if PERIOD_SCALE=0.1 CORNERS=slow $(MUX_CHECK) > $(CHECKS_DIR)/mux_enables_selftest.log 2>&1; then \
 	  echo "check-mux-enables-selftest: FAIL periods cut to a tenth passed"; exit 1; fi
@@ -198,8 +215,8 @@ check-mux-enables-selftest: $(ROUTE_DIR)/eq_slice.def flow/check_mux_enables.tcl
 check-xcheck: tests/xcheck/run.sh tests/xcheck/tb_reset_x.sv
 	tests/xcheck/run.sh $(CHECKS_DIR)/xcheck rtl
 
-check-xcheck-netlist: $(ROUTE_DIR)/eq_slice.def $(CHECKS_DIR)/cell_models.v tests/xcheck/run.sh tests/xcheck/tb_reset_x.sv
-	tests/xcheck/run.sh $(CHECKS_DIR)/xcheck netlist $(ROUTE_DIR)/eq_slice.v $(CHECKS_DIR)/cell_models.v
+check-xcheck-netlist: $(LAYOUT_DIR)/eq_slice.def $(CHECKS_DIR)/cell_models.v tests/xcheck/run.sh tests/xcheck/tb_reset_x.sv
+	tests/xcheck/run.sh $(CHECKS_DIR)/xcheck netlist $(LAYOUT_DIR)/eq_slice.v $(CHECKS_DIR)/cell_models.v
 
 # The RTL with an undriven east valid, which must fail
 check-xcheck-selftest: tests/xcheck/run.sh tests/xcheck/tb_reset_x.sv

@@ -1,6 +1,6 @@
 # Static IR drop estimate
 
-IR_DEF ?= build/route/eq_slice.def
+IR_DEF ?= build/fill/eq_slice.def
 MACRO_MW ?= 9.66
 IR_THREADS ?= 4
 INSTANCE_POWER ?=

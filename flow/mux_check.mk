@@ -3,10 +3,11 @@
 MUX_CHECK_DIR := $(CHECKS_DIR)/mux
 MUX_BENCH := tests/mux/run.sh tests/mux/tb_mux_check.sv tests/mux/tb_mux_source.sv tools/mux_sim.sh
 MUX_RTL := rtl/eq_clk_mux.sv rtl/eq_clk_owner.sv rtl/eq_clk_gate.sv rtl/eq_sync.sv tests/mux/mux_rtl_dut.sv
-MUX_CUT := tests/mux/cut_netlist.py tests/mux/cut_sdf.py
+MUX_CUT := tests/mux/cut_netlist.py tests/mux/cut_sdf.py tests/mux/summary.py
+MUX_SEEDS := 1 2 3
 MUX_LEFS := $(foreach flavor,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 
-.PHONY: check-mux check-mux-selftest check-mux-netlist check-mux-netlist-selftest
+.PHONY: check-mux check-mux-selftest check-mux-netlist check-mux-netlist-selftest check-mux-output-selftest
 
 # Select changes at random phase among the three sources, on the RTL
 check-mux: $(MUX_BENCH) $(MUX_RTL)
@@ -16,33 +17,46 @@ check-mux: $(MUX_BENCH) $(MUX_RTL)
 check-mux-selftest: $(MUX_BENCH) $(MUX_RTL)
 	if tests/mux/run.sh $(MUX_CHECK_DIR)/rtl_selftest rtl-broken; then \
 	  echo "check-mux-selftest: FAIL a clock gate without its latch passed"; exit 1; fi
-	grep -q "^MUX FAIL" $(MUX_CHECK_DIR)/rtl_selftest/mux_rtl-broken.log
-	grep -q "partial core pulses" $(MUX_CHECK_DIR)/rtl_selftest/mux_rtl-broken.log
+	grep -q "^MUX FAIL" $(MUX_CHECK_DIR)/rtl_selftest/mux_rtl-broken_seed1.log
+	grep -q "partial core pulses" $(MUX_CHECK_DIR)/rtl_selftest/mux_rtl-broken_seed1.log
 	echo "check-mux-selftest: PASS the clock gate without its latch failed the check"
 
 # Delays of the routed layout with extracted wires, one corner a run
-$(MUX_CHECK_DIR)/eq_slice_%.sdf: $(ROUTE_DIR)/eq_slice.def flow/write_sdf.tcl flow/read_design.tcl
+$(MUX_CHECK_DIR)/eq_slice_%.sdf: $(LAYOUT_DIR)/eq_slice.def flow/write_sdf.tcl flow/read_design.tcl
 	mkdir -p $(@D)
 	rm -f $@
-	CORNERS=$* SDF=$@ $(LAYOUT_ENV) IN_DIR=$(ROUTE_DIR) $(PNR_RUN) flow/write_sdf.tcl 2>&1 | tee $(@D)/write_sdf_$*.log | grep write_sdf
+	CORNERS=$* SDF=$@ $(LAYOUT_ENV) IN_DIR=$(LAYOUT_DIR) $(PNR_RUN) flow/write_sdf.tcl 2>&1 | tee $(@D)/write_sdf_$*.log | grep write_sdf
 	test -s $@
 
-# The same stimulus and monitor on the routed mux and tree at both corners
-MUX_NETLIST_RUN = tests/mux/run.sh $(MUX_CHECK_DIR)/$(1) $(2) $(3) $(ROUTE_DIR)/eq_slice.v \
+# The same stimulus and monitor on the routed mux and tree: folder, kind, corner, seed
+MUX_NETLIST_RUN = tests/mux/run.sh --seed $(4) $(MUX_CHECK_DIR)/$(1) $(2) $(3) $(LAYOUT_DIR)/eq_slice.v \
   $(MUX_CHECK_DIR)/eq_slice_$(3).sdf $(CHECKS_DIR)/cell_models.v $(MUX_LEFS)
 
+# Every seed at both corners, then the shortest phases of all runs
 check-mux-netlist: $(MUX_CHECK_DIR)/eq_slice_slow.sdf $(MUX_CHECK_DIR)/eq_slice_fast.sdf $(CHECKS_DIR)/cell_models.v \
   $(MUX_BENCH) $(MUX_CUT)
-	failed=0; \
+	failed=0; runs=(); \
 	for corner in slow fast; do \
-	  $(call MUX_NETLIST_RUN,netlist_$$corner,netlist,$$corner) || failed=1; \
+	  for seed in $(MUX_SEEDS); do \
+	    folder=netlist_$${corner}_seed$$seed; \
+	    $(call MUX_NETLIST_RUN,$$folder,netlist,$$corner,$$seed) || failed=1; \
+	    runs+=(--run $$corner $$seed $(MUX_CHECK_DIR)/$$folder/mux_netlist_$${corner}_seed$$seed.log); \
+	  done; \
 	done; \
+	python3 tests/mux/summary.py "$${runs[@]}" || failed=1; \
 	[ $$failed -eq 0 ]
 
 # The clk_b gate's enable made 30 ns late, which must fail
 check-mux-netlist-selftest: $(MUX_CHECK_DIR)/eq_slice_slow.sdf $(CHECKS_DIR)/cell_models.v $(MUX_BENCH) $(MUX_CUT)
-	if $(call MUX_NETLIST_RUN,netlist_selftest,netlist-broken,slow); then \
+	if $(call MUX_NETLIST_RUN,netlist_selftest,netlist-broken,slow,1); then \
 	  echo "check-mux-netlist-selftest: FAIL a late gate enable passed"; exit 1; fi
-	grep -q "^MUX FAIL" $(MUX_CHECK_DIR)/netlist_selftest/mux_netlist-broken_slow.log
-	grep -q "partial core pulses" $(MUX_CHECK_DIR)/netlist_selftest/mux_netlist-broken_slow.log
+	grep -q "^MUX FAIL" $(MUX_CHECK_DIR)/netlist_selftest/mux_netlist-broken_slow_seed1.log
+	grep -q "partial core pulses" $(MUX_CHECK_DIR)/netlist_selftest/mux_netlist-broken_slow_seed1.log
 	echo "check-mux-netlist-selftest: PASS the late gate enable failed the check"
+
+# The routed cut rewritten with a NOR3 and INVx8 output behind a root inverter
+# pair, which must be found, and two broken copies, which must be refused
+check-mux-output-selftest: $(MUX_CHECK_DIR)/eq_slice_slow.sdf $(CHECKS_DIR)/cell_models.v $(MUX_BENCH) $(MUX_CUT) \
+  tests/mux/nor_output.py tests/mux/output_selftest.sh
+	tests/mux/output_selftest.sh $(MUX_CHECK_DIR)/output_selftest $(LAYOUT_DIR)/eq_slice.v \
+	  $(MUX_CHECK_DIR)/eq_slice_slow.sdf $(CHECKS_DIR)/cell_models.v $(MUX_LEFS)

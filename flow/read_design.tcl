@@ -10,10 +10,10 @@ foreach flavor {L R SL} {
 read_lef $platform/lef/fakeregfile_32x46.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 
-# Corner views, the slow corner alone unless the stage asks for the fast one too.
-# The macros have only a typical view, which serves both corners.
+# Corner views, the slow corner alone unless the stage asks for others too.
+# The macros have only a typical view, which serves every corner.
 set corner_names [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
-set corner_suffix {slow SS fast FF}
+set corner_suffix {slow SS typical TT fast FF}
 if {[llength $corner_names] > 1} {
   define_corners {*}$corner_names
 }

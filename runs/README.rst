@@ -201,3 +201,15 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - 0
      - 31,662
      - :doc:`r10_reset_timing_freeze`, :doc:`s11_whole_signoff`
+   * - E1
+     - b859c56 (R15's routed database)
+     - 4
+     - repair on the routed wires, fill
+     - 149,265 synthesized; 22 hold buffers added
+     - +13.1 (stage's extraction)
+     - 0
+     - +5.8 to +10.2 (FF, stage's extraction)
+     - none
+     - 0 (41 nets routed again)
+     - not recorded
+     - :doc:`e1_eco_stage`
