@@ -5,8 +5,9 @@ import sys
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|fakeregfile)")
 TREE_CELL = re.compile(r"^(BUF|HB|INV)")
+INVERTING = re.compile(r"^(INV|NAND|NOR)")
+NON_INVERTING = re.compile(r"^(BUF|HB|ICG|AND|OR)")
 MUX_PREFIX = "u_clk_mux."
-CORE_OR = "u_clk_mux.u_clk_or"
 MUX_PORTS = ["clk_a", "clk_b", "scan_clk", "rate_sel", "test_mode", "rst_n"]
 REGISTER_PINS = {"CLK", "D", "SI", "SE"}
 CONE_LIMIT = 3000
@@ -67,7 +68,7 @@ def read_netlist(path):
                 fail(f"unparsed assignment: {statement}")
             assigned |= {strip_name(match.group(1)), strip_name(match.group(2))}
             continue
-        match = re.match(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", statement, re.S)
+        match = re.match(r"(\w+)\s+(\\\S+|[\w$]+)\s*\((.*)\)$", statement, re.S)
         if not match:
             fail(f"unparsed statement: {statement[:120]}")
         pins = {}
@@ -113,8 +114,6 @@ def main():
 
     # Take the mux's own cells
     mux = sorted(name for name in instances if name.startswith(MUX_PREFIX))
-    if CORE_OR not in instances:
-        fail(f"no {CORE_OR}")
     for source in range(3):
         gate = f"u_clk_mux.g_source[{source}].u_owner.u_gate.u_icg"
         if gate not in instances:
@@ -156,37 +155,74 @@ def main():
         fail(f"the mux is reached from other ports: {' '.join(extra)}")
     print(f"cut_netlist: {len(cone)} cells between the ports and the mux flip-flops")
 
-    # Follow the core tree through buffers and inverters to plain registers
+    # Find the mux output: the one mux cell that the core registers' clocks
+    # reach through buffers and inverters outside the mux
+    roots = find_mux_outputs(instances, directions, drivers, loads)
+    if len(roots) != 1:
+        found = ", ".join(f"{name} ({instances[name][0]})" for name in sorted(roots)) or "none"
+        fail(f"{len(roots)} cells of the mux drive the core tree, exactly one wanted: {found}")
+    mux_output = roots.pop()
+    output_cell, output_pins = instances[mux_output]
+    output_pin = next(pin for pin in output_pins if directions[output_cell][pin] == "OUTPUT")
+
+    # Take the mux output's polarity from each source's path to it
+    output_paths = []
+    for source, port in enumerate(MUX_PORTS[:3]):
+        gate = f"u_clk_mux.g_source[{source}].u_owner.u_gate.u_icg"
+        hops = clock_path(instances, directions, drivers, ports, mux_output, output_pin, port, gate)
+        if hops is None or gate not in [hop[0] for hop in hops]:
+            fail(f"no path from {port} through {gate} to the mux output {mux_output}")
+        inversions = 0
+        for name, _, _ in hops:
+            cell = instances[name][0]
+            if INVERTING.match(cell):
+                inversions += 1
+            elif not NON_INVERTING.match(cell):
+                fail(f"{name} ({cell}) on the path from {port} to the mux output has no known polarity")
+        if inversions % 2:
+            fail(f"the mux output {mux_output}/{output_pin} is inverted from {port}, which the check does not handle")
+        output_paths.append((source, port, hops))
+    print(f"cut_netlist: mux output {mux_output}/{output_pin} ({output_cell}), at the sources' polarity")
+
+    # Follow the core tree through buffers and inverters to plain registers,
+    # counting inversions so that only registers at the sources' polarity are taken
     tree_parent = {}
     candidates = []
-    frontier = [(CORE_OR, 0)]
+    inverted = []
+    frontier = [(mux_output, 0, 0)]
     while frontier:
-        name, depth = frontier.pop(0)
+        name, depth, inversions = frontier.pop(0)
         cell, pins = instances[name]
         output = next(net for pin, net in pins.items() if directions[cell][pin] == "OUTPUT")
         for load, pin in sorted(loads.get(output, [])):
             load_cell, load_pins = instances[load]
-            if TREE_CELL.match(load_cell):
+            if TREE_CELL.match(load_cell) and not load.startswith(MUX_PREFIX):
                 if load not in tree_parent:
                     tree_parent[load] = name
-                    frontier.append((load, depth + 1))
+                    frontier.append((load, depth + 1, inversions + bool(INVERTING.match(load_cell))))
             elif SEQUENTIAL.match(load_cell) and pin == "CLK" and not load.startswith(MUX_PREFIX) \
                     and {name for name in load_pins if directions[load_cell][name] != "OUTPUT"} <= REGISTER_PINS:
+                if inversions % 2:
+                    inverted.append(load)
+                    continue
                 tree_parent[load] = name
                 candidates.append((depth, load))
+    if inverted:
+        print(f"cut_netlist: core registers at the inverted polarity left out: {len(inverted)}, first {min(inverted)}")
     if len(candidates) < args.registers:
-        fail(f"only {len(candidates)} core registers hang on buffers of the core tree, {args.registers} wanted")
+        fail(f"only {len(candidates)} core registers hang on buffers and inverters of the core tree at the "
+              f"sources' polarity, {args.registers} wanted")
     candidates.sort(key=lambda item: (-item[0], item[1]))
     step = (len(candidates) - 1) / max(args.registers - 1, 1)
     registers = [candidates[round(index * step)][1] for index in range(args.registers)]
     tree = set()
     for register in registers:
         name = tree_parent[register]
-        while name != CORE_OR:
+        while name != mux_output:
             tree.add(name)
             name = tree_parent[name]
     kept |= tree | set(registers)
-    print(f"cut_netlist: {len(candidates)} core registers behind buffers alone, kept {len(registers)} "
+    print(f"cut_netlist: {len(candidates)} core registers behind buffers and inverters alone, kept {len(registers)} "
           f"and {len(tree)} tree cells to them")
     for register in registers:
         print(f"cut_netlist:   {register} ({instances[register][0]})")
@@ -225,26 +261,54 @@ def main():
         for name in sorted(kept):
             out.write(f"{name} {instances[name][0]}\n")
 
-    # Write each source's clock path to each kept register, as pin hops
+    # Write each source's clock path to each kept register and to the mux
+    # output, as pin hops. The mux output takes the index after the registers.
     with open(args.paths, "w") as out:
-        for source, port in enumerate(MUX_PORTS[:3]):
+        for source, port, output_hops in output_paths:
             gate = f"u_clk_mux.g_source[{source}].u_owner.u_gate.u_icg"
             for pin, register in enumerate(registers):
                 hops = clock_path(instances, directions, drivers, ports, register, "CLK", port, gate)
                 if hops is None or gate not in [hop[0] for hop in hops]:
                     fail(f"no path from {port} through {gate} to {register}")
                 hops.append((register, "CLK", "-"))
-                out.write(f"path {pin} {source} {port} " + " ".join(f"{name}/{pin_in}/{pin_out}"
-                                                                 for name, pin_in, pin_out in hops) + "\n")
+                out.write(path_line(pin, source, port, hops))
+            out.write(path_line(len(registers), source, port, output_hops))
 
     # Write the adapter that the bench instantiates
     probes = "\n".join(f"  assign core_clk[{index}] = u_slice.{escape(register)}.CLK;"
                        for index, register in enumerate(registers))
     with open(args.adapter, "w") as out:
-        out.write(ADAPTER.format(count=len(registers), probes=probes))
+        out.write(ADAPTER.format(count=len(registers), probes=probes,
+                                 output=f"u_slice.{escape(mux_output)}.{output_pin}"))
     print(f"cut_netlist: kept {len(kept)} cells: {len(mux)} mux, {len(cone)} input logic, "
           f"{len(tree)} tree, {len(registers)} registers")
     return 0
+
+
+def find_mux_outputs(instances, directions, drivers, loads):
+    """Mux cells that drive a core register's clock through buffers and inverters alone."""
+    roots = set()
+    seen = set()
+    for net, net_loads in loads.items():
+        if not any(pin == "CLK" and SEQUENTIAL.match(instances[name][0]) and not name.startswith(MUX_PREFIX)
+                   for name, pin in net_loads):
+            continue
+        while net in drivers and net not in seen:
+            seen.add(net)
+            driver = drivers[net][0]
+            cell, pins = instances[driver]
+            if driver.startswith(MUX_PREFIX):
+                roots.add(driver)
+                break
+            if not TREE_CELL.match(cell):
+                break
+            net = next(net for pin, net in pins.items() if directions[cell][pin] != "OUTPUT")
+    return roots
+
+
+def path_line(pin, source, port, hops):
+    return f"path {pin} {source} {port} " + " ".join(f"{name}/{pin_in}/{pin_out}"
+                                                     for name, pin_in, pin_out in hops) + "\n"
 
 
 def clock_path(instances, directions, drivers, ports, name, pin, port, gate):
@@ -283,7 +347,8 @@ module mux_dut #(
   input  logic rate_sel,
   input  logic test_mode,
   input  logic rst_n,
-  output logic [PINS-1:0] core_clk
+  output logic [PINS-1:0] core_clk,
+  output logic mux_clk
 );
 
   string sdf;
@@ -297,7 +362,8 @@ module mux_dut #(
     .rst_n(rst_n)
   );
 
-  // Clock at the kept core registers' pins, after the wire delay
+  // Clock at the mux output pin and at the kept core registers' pins, after the wire delay
+  assign mux_clk = {output};
 {probes}
 
   initial begin

@@ -3,6 +3,8 @@ import argparse
 import re
 import sys
 
+from cut_netlist import INVERTING
+
 ICG_MODEL = """module {name} (CLK, ENA, SE, GCLK);
   input CLK;
   input ENA;
@@ -137,8 +139,9 @@ def main():
     rows = sum(len(rows) for rows in delays.values())
     print(f"cut_sdf: {len(delays)} cells, {rows} cell delays, {len(wires)} wire delays into {args.out}")
 
-    # Add up the delays of each source's clock path to each kept register, for
-    # the rising and the falling edge at the port, to compare with the simulation
+    # Add up the delays of each source's clock path to each kept register and
+    # to the mux output, for the rising and the falling edge at the port, to
+    # compare with the simulation
     wire_delays = {(split_pin(source), split_pin(load)): values for source, load, values in wires}
     cell_delays = {(name, source, load): values for name in delays for source, load, values in delays[name]}
     expected = []
@@ -161,7 +164,7 @@ def main():
                         break
                     if (name, pin_in, pin_out) not in cell_delays:
                         fail(f"no delay from {pin_in} to {pin_out} of {name}")
-                    if kept[name].startswith("INV"):
+                    if INVERTING.match(kept[name]):
                         rising = not rising
                     total += pick(cell_delays[(name, pin_in, pin_out)], rising)
                     previous = (name, pin_out)

@@ -8,7 +8,8 @@ module mux_dut #(
   input  logic rate_sel,
   input  logic test_mode,
   input  logic rst_n,
-  output logic [PINS-1:0] core_clk
+  output logic [PINS-1:0] core_clk,
+  output logic mux_clk
 );
 
   logic clk_core;
@@ -24,5 +25,6 @@ module mux_dut #(
   );
 
   assign core_clk = {PINS{clk_core}};
+  assign mux_clk = clk_core;
 
 endmodule

@@ -3,11 +3,19 @@
 set -u
 
 usage() {
-  echo "usage: $0 OUTPUT_DIR rtl|rtl-broken" >&2
-  echo "       $0 OUTPUT_DIR netlist|netlist-broken CORNER NETLIST SDF CELL_MODELS LEF..." >&2
+  echo "usage: $0 [--seed N] OUTPUT_DIR rtl|rtl-broken" >&2
+  echo "       $0 [--seed N] OUTPUT_DIR netlist|netlist-broken CORNER NETLIST SDF CELL_MODELS LEF..." >&2
   exit 2
 }
 
+SEED=1
+if [ "${1:-}" = --seed ]; then
+  if [ $# -lt 2 ] || ! [[ $2 =~ ^[0-9]+$ ]]; then
+    usage
+  fi
+  SEED=$2
+  shift 2
+fi
 if [ $# -lt 2 ]; then
   usage
 fi
@@ -18,7 +26,7 @@ KIND=$2
 RTL=$ROOT/rtl
 TESTS=$ROOT/tests/mux
 BENCH=("$TESTS/tb_mux_source.sv" "$TESTS/tb_mux_check.sv")
-SEED=1
+begin=$(date +%s)
 
 case $KIND in
   rtl|rtl-broken)
@@ -37,7 +45,7 @@ case $KIND in
     SOURCES=("$RTL/eq_sync.sv" "$GATE" "$RTL/eq_clk_owner.sv" "$RTL/eq_clk_mux.sv" "$ROOT"/tb/cells/*.sv
       "$TESTS/mux_rtl_dut.sv")
     PLUSARGS=(-G PINS=1)
-    LABEL=$KIND
+    LABEL="$KIND, seed $SEED"
     ;;
   netlist|netlist-broken)
     if [ $# -lt 7 ]; then
@@ -54,7 +62,7 @@ case $KIND in
         exit 1
       fi
     done
-    LABEL="$KIND at the $CORNER corner"
+    LABEL="$KIND at the $CORNER corner, seed $SEED"
 
     # Cut the mux, its input logic and the tree to three core registers
     echo "mux: cutting the clock mux out of $NETLIST"
@@ -95,7 +103,7 @@ case $KIND in
 esac
 
 # Simulate
-log=$OUT/mux_${KIND}${CORNER:+_$CORNER}.log
+log=$OUT/mux_${KIND}${CORNER:+_$CORNER}_seed$SEED.log
 echo "mux: simulating the $LABEL"
 start=$(date +%s)
 "$ROOT/tools/mux_sim.sh" tb_mux_check $SEED "${BENCH[@]}" "${SOURCES[@]}" "${PLUSARGS[@]}" +seed=$SEED > "$log" 2>&1
@@ -103,7 +111,7 @@ code=$?
 grep "^clock mux:\|^MUX" "$log"
 echo "mux: simulation took $(( $(date +%s) - start )) s"
 if [ $code -ne 0 ] || ! grep -q "^MUX PASS" "$log"; then
-  echo "mux: FAIL $LABEL (exit $code), log in $log"
+  echo "mux: FAIL $LABEL (exit $code) after $(( $(date +%s) - begin )) s, log in $log"
   exit 1
 fi
-echo "mux: PASS $LABEL"
+echo "mux: PASS $LABEL after $(( $(date +%s) - begin )) s"

@@ -11,6 +11,8 @@ module tb_mux_check #(
   localparam int NEW_CYCLES = 12;
   localparam int ACQUIRE_EDGE = 7;
   localparam int NEVER = -1000;
+  localparam int PROBES = PINS + 1;
+  localparam int MUX_OUTPUT = PINS;
   localparam string NAME [3] = '{"clk_a", "clk_b", "scan_clk"};
 
   logic [2:0] run = 3'b000;
@@ -21,6 +23,8 @@ module tb_mux_check #(
   logic clk_b;
   logic scan_clk;
   logic [PINS-1:0] core_clk;
+  logic mux_clk;
+  logic [PROBES-1:0] probe_clk;
 
   // Options
   int switch_trials = 240;
@@ -45,26 +49,27 @@ module tb_mux_check #(
   int returns = 0;
   realtime latest_in_reset = -1.0;
 
-  // Core pin monitor state, one row a core register pin
-  realtime rise_latency [PINS][3];
-  realtime fall_latency [PINS][3];
-  realtime core_rise_time [PINS];
-  realtime core_fall_time [PINS];
-  realtime source_rise_time [PINS];
-  bit rise_candidate [PINS][3];
-  int candidate_index [PINS][3];
-  realtime candidate_time [PINS][3];
+  // Monitor state, one row a core register pin and the last for the mux output
+  realtime rise_latency [PROBES][3];
+  realtime fall_latency [PROBES][3];
+  realtime core_rise_time [PROBES];
+  realtime core_fall_time [PROBES];
+  realtime source_rise_time [PROBES];
+  bit rise_candidate [PROBES][3];
+  int candidate_index [PROBES][3];
+  realtime candidate_time [PROBES][3];
   int reassigned_edges = 0;
-  realtime source_fall_time [PINS];
-  int core_source [PINS];
-  int core_count [PINS][3];
-  int core_index [PINS][3];
-  realtime shortest_high [PINS];
-  realtime shortest_low [PINS];
-  realtime worst_error [PINS];
+  realtime source_fall_time [PROBES];
+  int core_source [PROBES];
+  int core_count [PROBES][3];
+  int core_index [PROBES][3];
+  realtime shortest_high [PROBES];
+  realtime shortest_low [PROBES];
+  realtime worst_error [PROBES];
   realtime shortest_source_phase = 1.0e9;
   int short_phases = 0;
   int short_pin_phases = 0;
+  int short_output_phases = 0;
   int partial_pulses = 0;
   int stray_edges = 0;
   int unknown_edges = 0;
@@ -82,8 +87,11 @@ module tb_mux_check #(
     .rate_sel(rate_sel),
     .test_mode(test_mode),
     .rst_n(rst_n),
-    .core_clk(core_clk)
+    .core_clk(core_clk),
+    .mux_clk(mux_clk)
   );
+
+  assign probe_clk = {mux_clk, core_clk};
 
   function automatic int rises(int source);
     case (source)
@@ -111,6 +119,21 @@ module tb_mux_check #(
 
   function automatic realtime magnitude(realtime value);
     return (value < 0.0) ? -value : value;
+  endfunction
+
+  function automatic string place(int pin);
+    return (pin == MUX_OUTPUT) ? "mux output" : $sformatf("core pin %0d", pin);
+  endfunction
+
+  // Count a high or low phase shorter than the limit where it was seen
+  function automatic void count_phase(int pin, realtime phase);
+    if (phase < MIN_PHASE - TOLERANCE) begin
+      if (pin == MUX_OUTPUT) begin
+        short_output_phases++;
+      end else begin
+        short_pin_phases++;
+      end
+    end
   endfunction
 
   // Find the source whose edge, after its learned latency, lands nearest this core edge
@@ -144,8 +167,8 @@ module tb_mux_check #(
     return found;
   endfunction
 
-  // Watch every kept core register pin
-  for (genvar pin = 0; pin < PINS; pin++) begin : g_pin
+  // Watch every kept core register pin and the mux output
+  for (genvar pin = 0; pin < PROBES; pin++) begin : g_pin
     initial begin
       for (int source = 0; source < 3; source++) begin
         rise_latency[pin][source] = -1.0;
@@ -163,35 +186,35 @@ module tb_mux_check #(
       worst_error[pin] = 0.0;
     end
 
-    always @(core_clk[pin]) begin
-      if (watching && $isunknown(core_clk[pin])) begin
+    always @(probe_clk[pin]) begin
+      if (watching && $isunknown(probe_clk[pin])) begin
         unknown_edges++;
-        $error("core pin %0d unknown at %0.2f ps", pin, $realtime);
+        $error("%s unknown at %0.2f ps", place(pin), $realtime);
       end
     end
 
     // Attribute each rising edge to one source edge at its learned latency
-    always @(posedge core_clk[pin]) begin
+    always @(posedge probe_clk[pin]) begin
       int source;
       realtime error;
       realtime low;
-      if (watching && !$isunknown(core_clk[pin])) begin
+      if (watching && !$isunknown(probe_clk[pin])) begin
         if ((learn_source >= 0) && (rise_latency[pin][learn_source] < 0.0)) begin
           rise_latency[pin][learn_source] = $realtime - last_rise(learn_source);
-          $display("clock mux: pin %0d learned %s rise latency %0.2f ps", pin, NAME[learn_source],
+          $display("clock mux: %s learned %s rise latency %0.2f ps", place(pin), NAME[learn_source],
                    rise_latency[pin][learn_source]);
         end
         source = match_edge(pin, error);
         if (source < 0) begin
           stray_edges++;
-          $error("core pin %0d rose at %0.2f ps at no source edge", pin, $realtime);
+          $error("%s rose at %0.2f ps at no source edge", place(pin), $realtime);
         end else begin
           if (error > worst_error[pin]) begin
             worst_error[pin] = error;
           end
           if (!rst_n && (last_rise(source) > reset_fall + reset_grace)) begin
             reset_edges++;
-            $error("core pin %0d rose at %0.2f ps from a %s edge during reset", pin, $realtime, NAME[source]);
+            $error("%s rose at %0.2f ps from a %s edge during reset", place(pin), $realtime, NAME[source]);
           end
           if (!rst_n && (last_rise(source) >= reset_fall) && (last_rise(source) - reset_fall > latest_in_reset)) begin
             latest_in_reset = last_rise(source) - reset_fall;
@@ -206,7 +229,7 @@ module tb_mux_check #(
             shortest_source_phase = (low < shortest_source_phase) ? low : shortest_source_phase;
             if (low < MIN_PHASE - TOLERANCE) begin
               short_phases++;
-              $error("core pin %0d low for %0.2f ps at the sources at %0.2f ps", pin, low, $realtime);
+              $error("%s low for %0.2f ps at the sources at %0.2f ps", place(pin), low, $realtime);
             end
           end
           source_rise_time[pin] = last_rise(source);
@@ -216,30 +239,26 @@ module tb_mux_check #(
         if (core_fall_time[pin] >= 0.0) begin
           low = $realtime - core_fall_time[pin];
           shortest_low[pin] = (low < shortest_low[pin]) ? low : shortest_low[pin];
-          if (low < MIN_PHASE - TOLERANCE) begin
-            short_pin_phases++;
-          end
+          count_phase(pin, low);
         end
       end
       core_rise_time[pin] = $realtime;
     end
 
     // Check the high phase is one whole pulse of the source that rose
-    always @(negedge core_clk[pin]) begin
+    always @(negedge probe_clk[pin]) begin
       int source;
       realtime error;
       realtime high;
-      if (watching && !$isunknown(core_clk[pin]) && (core_rise_time[pin] >= 0.0) && (core_source[pin] >= 0)) begin
+      if (watching && !$isunknown(probe_clk[pin]) && (core_rise_time[pin] >= 0.0) && (core_source[pin] >= 0)) begin
         if ((learn_source >= 0) && (fall_latency[pin][learn_source] < 0.0) && (core_source[pin] == learn_source)) begin
           fall_latency[pin][learn_source] = $realtime - last_fall(learn_source);
-          $display("clock mux: pin %0d learned %s fall latency %0.2f ps", pin, NAME[learn_source],
+          $display("clock mux: %s learned %s fall latency %0.2f ps", place(pin), NAME[learn_source],
                    fall_latency[pin][learn_source]);
         end
         high = $realtime - core_rise_time[pin];
         shortest_high[pin] = (high < shortest_high[pin]) ? high : shortest_high[pin];
-        if (high < MIN_PHASE - TOLERANCE) begin
-          short_pin_phases++;
-        end
+        count_phase(pin, high);
         source = core_source[pin];
         error = magnitude($realtime - last_fall(source) - fall_latency[pin][source]);
 
@@ -262,7 +281,7 @@ module tb_mux_check #(
         end
         if ((error > MATCH) || (magnitude(last_fall(source) - source_rise_time[pin] - HALF[source]) > MATCH)) begin
           partial_pulses++;
-          $error("core pin %0d high for %0.2f ps from %s, not one whole pulse", pin, high, NAME[source]);
+          $error("%s high for %0.2f ps from %s, not one whole pulse", place(pin), high, NAME[source]);
           source_fall_time[pin] = $realtime - fall_latency[pin][source];
           high = source_fall_time[pin] - source_rise_time[pin];
           shortest_source_phase = (high < shortest_source_phase) ? high : shortest_source_phase;
@@ -278,6 +297,25 @@ module tb_mux_check #(
       core_fall_time[pin] = $realtime;
     end
   end
+
+  // Shortest high or low phase over a range of monitored places, and which it was
+  function automatic string shortest_phase(int first, int last);
+    realtime shortest;
+    string kind;
+    shortest = 1.0e9;
+    kind = "none";
+    for (int pin = first; pin < last; pin++) begin
+      if (shortest_high[pin] < shortest) begin
+        shortest = shortest_high[pin];
+        kind = "high";
+      end
+      if (shortest_low[pin] < shortest) begin
+        shortest = shortest_low[pin];
+        kind = "low";
+      end
+    end
+    return $sformatf("%0.2f ps (%s)", shortest, kind);
+  endfunction
 
   task automatic check(input bit ok, input string what);
     if (ok) begin
@@ -477,7 +515,6 @@ module tb_mux_check #(
   // cleared every gate enable on the routed netlist too.
   initial begin
     int seed;
-    realtime shortest;
     realtime error;
     #1;
     rst_n = 1'b0;
@@ -494,7 +531,7 @@ module tb_mux_check #(
     #999;
     run = 3'b111;
     watching = 1'b1;
-    $display("clock mux: %0d core pins, reset acquisition of each source", PINS);
+    $display("clock mux: seed %0d, %0d core pins and the mux output, reset acquisition of each source", seed, PINS);
     for (int i = 0; i < 6; i++) begin
       reset_to(i % 3, i);
     end
@@ -515,28 +552,27 @@ module tb_mux_check #(
     end
 
     // Figures
-    shortest = 1.0e9;
     error = 0.0;
-    for (int pin = 0; pin < PINS; pin++) begin
-      $display("clock mux: pin %0d latency, rise/fall: clk_a %0.2f/%0.2f, clk_b %0.2f/%0.2f, scan_clk %0.2f/%0.2f ps",
-               pin, rise_latency[pin][0], fall_latency[pin][0], rise_latency[pin][1], fall_latency[pin][1],
+    for (int pin = 0; pin < PROBES; pin++) begin
+      $display("clock mux: %s latency, rise/fall: clk_a %0.2f/%0.2f, clk_b %0.2f/%0.2f, scan_clk %0.2f/%0.2f ps",
+               place(pin), rise_latency[pin][0], fall_latency[pin][0], rise_latency[pin][1], fall_latency[pin][1],
                rise_latency[pin][2], fall_latency[pin][2]);
-      $display("clock mux: pin %0d shortest high %0.2f ps, shortest low %0.2f ps, edges %0d/%0d/%0d",
-               pin, shortest_high[pin], shortest_low[pin], core_count[pin][0], core_count[pin][1], core_count[pin][2]);
-      shortest = (shortest_high[pin] < shortest) ? shortest_high[pin] : shortest;
-      shortest = (shortest_low[pin] < shortest) ? shortest_low[pin] : shortest;
+      $display("clock mux: %s shortest high %0.2f ps, shortest low %0.2f ps, edges %0d/%0d/%0d",
+               place(pin), shortest_high[pin], shortest_low[pin], core_count[pin][0], core_count[pin][1],
+               core_count[pin][2]);
       error = (worst_error[pin] > error) ? worst_error[pin] : error;
       for (int source = 0; source < 3; source++) begin
         check((rise_latency[pin][source] >= 0.0) && (fall_latency[pin][source] >= 0.0),
-              $sformatf("pin %0d: no latency learned for %s", pin, NAME[source]));
+              $sformatf("%s: no latency learned for %s", place(pin), NAME[source]));
         check(core_count[pin][source] == core_count[0][source],
-              $sformatf("pin %0d: %0d %s edges against %0d at pin 0", pin, core_count[pin][source], NAME[source],
-                        core_count[0][source]));
+              $sformatf("%s: %0d %s edges against %0d at core pin 0", place(pin), core_count[pin][source],
+                        NAME[source], core_count[0][source]));
       end
     end
+
     // Compare the learned latencies with the SDF's sums along each path
     if (expect_latencies) begin
-      for (int pin = 0; pin < PINS; pin++) begin
+      for (int pin = 0; pin < PROBES; pin++) begin
         for (int source = 0; source < 3; source++) begin
           real rise_sum;
           real fall_sum;
@@ -545,26 +581,28 @@ module tb_mux_check #(
                   $value$plusargs($sformatf("fall_latency_%0d_%0d=%%f", pin, source), fall_sum);
           check(found && (magnitude(rise_latency[pin][source] - rise_sum) <= TOLERANCE) &&
                 (magnitude(fall_latency[pin][source] - fall_sum) <= TOLERANCE),
-                $sformatf("pin %0d: %s latency %0.2f/%0.2f ps against %0.2f/%0.2f ps in the SDF", pin, NAME[source],
-                          rise_latency[pin][source], fall_latency[pin][source], rise_sum, fall_sum));
+                $sformatf("%s: %s latency %0.2f/%0.2f ps against %0.2f/%0.2f ps in the SDF", place(pin),
+                          NAME[source], rise_latency[pin][source], fall_latency[pin][source], rise_sum, fall_sum));
           if (found) begin
             latency_matches++;
           end
         end
       end
       $display("clock mux: %0d of %0d learned latencies checked against the SDF's path sums", latency_matches,
-               3 * PINS);
+               3 * PROBES);
     end
     check(short_phases == 0, $sformatf("%0d core phases shorter than %0.1f ps at the sources", short_phases,
                                        MIN_PHASE));
+    check(short_output_phases == 0, $sformatf("%0d core phases shorter than %0.1f ps at the mux output",
+                                              short_output_phases, MIN_PHASE));
     check(short_pin_phases == 0, $sformatf("%0d core phases shorter than %0.1f ps at the register pins",
                                            short_pin_phases, MIN_PHASE));
     check(partial_pulses == 0, $sformatf("%0d partial core pulses", partial_pulses));
     check(stray_edges == 0, $sformatf("%0d core edges at no source edge and latency", stray_edges));
     check(unknown_edges == 0, $sformatf("%0d unknown values at the core pins", unknown_edges));
     check(reset_edges == 0, $sformatf("%0d core edges during reset", reset_edges));
-    $display("clock mux: shortest core phase %0.2f ps at the register pins, %0.2f ps at the sources (limit %0.1f)",
-             shortest, shortest_source_phase, MIN_PHASE);
+    $display("clock mux: shortest phase at the mux output %s, at the register pins %s, at the sources %0.2f ps (limit %0.1f)",
+             shortest_phase(MUX_OUTPUT, MUX_OUTPUT + 1), shortest_phase(0, PINS), shortest_source_phase, MIN_PHASE);
     $display("clock mux: latency returned after %0d of %0d changes, every core edge within %0.2f ps of its source's latency",
              returns, switch_trials + double_trials, error);
     $display("clock mux: old source drove the core up to its edge %0d after a change (limit %0d)", worst_old, OLD_CYCLES);
