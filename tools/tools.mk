@@ -13,6 +13,7 @@ PNR = laypnr
 PNR_THREADS = 8
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 REPAIR_HOOK = tools/repair_hook.tcl
+ECO_HOOK = tools/eco_hook.tcl
 
 # Simulation
 SIM = poppy
