@@ -11,7 +11,9 @@ set_propagated_clock [all_clocks]
 set clock_name $::env(CLOCK)
 set corner [lindex $corner_names 0]
 
-# Optionally slow the first buffer of the core tree, to see the high side fail
+# Optionally slow the first buffer of the core tree, to see the high side fail.
+# The repair on the routed wires leaves the tree's cells dont_touch, which is
+# lifted on the cells changed here.
 set block [ord::get_db_block]
 if {[info exists ::env(BREAK_TREE)] && $::env(BREAK_TREE)} {
   set weak [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -34,6 +36,7 @@ if {[info exists ::env(BREAK_TREE)] && $::env(BREAK_TREE)} {
     }
     set net $next
   }
+  $root setDoNotTouch 0
   $root swapMaster $weak
   puts "check_clocks: slowed tree buffer [$root getName] to BUFx2_ASAP7_75t_R"
 }
@@ -50,8 +53,11 @@ if {[info exists ::env(SHORT_TREE)] && $::env(SHORT_TREE)} {
   set before [$block findInst [string map {_b _a} [lindex $pairs 0]]]
   set input_net [[$before findITerm A] getNet]
   set output_net [[$last findITerm Y] getNet]
+  $input_net setDoNotTouch 0
+  $output_net setDoNotTouch 0
   foreach iterm [$output_net getITerms] {
     if {[$iterm isInputSignal]} {
+      [$iterm getInst] setDoNotTouch 0
       $iterm disconnect
       $iterm connect $input_net
     }
