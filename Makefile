@@ -14,7 +14,7 @@ SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/eq_slice.v
 PLACED_DEF := build/place/eq_slice.def
 
-.PHONY: synth model-tests bench early ci signoff ci-layout-checks ci-check-floorplan ci-check-floorplan-selftest
+.PHONY: synth model-tests bench early ci signoff ci-layout-checks ci-check-floorplan ci-check-floorplan-selftest handoff
 
 # Synthesis
 synth: $(NETLIST)
@@ -46,6 +46,7 @@ early:
 -include flow/flow.mk
 include flow/mux_check.mk
 include flow/ir.mk
+include flow/handoff.mk
 
 # Equivalence of the layout netlist with the RTL
 include tools/equiv.mk
@@ -72,7 +73,7 @@ ci-check-floorplan-selftest:
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-scan check-scan-selftest check-clocks \
   check-clocks-selftest check-mux-enables check-mux-enables-selftest check-mux check-mux-selftest check-mux-netlist \
   check-mux-netlist-selftest check-mux-output-selftest check-eco-selftest check-slvt check-slvt-selftest check-xcheck \
-  check-xcheck-netlist check-xcheck-selftest equiv equiv-selftest
+  check-xcheck-netlist check-xcheck-selftest equiv equiv-selftest handoff handoff-selftest
 
 signoff: gds
 	signoff run $(CONFIG) -j 4 | tee build/signoff.log
@@ -92,7 +93,7 @@ signoff: gds
 CI_STEPS := model-tests bench synth place early gds ci-layout-checks ci-check-floorplan ci-check-floorplan-selftest \
   check-scan check-scan-selftest check-clocks check-clocks-selftest check-mux-enables check-mux-enables-selftest \
   check-mux check-mux-selftest check-mux-netlist-selftest check-mux-output-selftest check-eco-selftest check-slvt \
-  check-slvt-selftest check-xcheck check-xcheck-netlist check-xcheck-selftest equiv
+  check-slvt-selftest check-xcheck check-xcheck-netlist check-xcheck-selftest equiv handoff handoff-selftest
 
 ci:
 	mkdir -p build
