@@ -12,22 +12,38 @@ class ParseError(Exception):
 
 def read_settings(path):
     settings = {}
+    pending = ""
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.strip()
-            if not line or line.startswith("#"):
+            if not pending and (not line or line.startswith("#")):
                 continue
-            match = re.fullmatch(r"set\s+(\w+)\s+(\{[^{}]*\}|\S+)", line)
+
+            # Join a brace list that runs over several lines
+            pending = f"{pending} {line}".strip()
+            if pending.count("{") > pending.count("}"):
+                continue
+            line, pending = pending, ""
+            match = re.fullmatch(r"set\s+(\w+)\s+(\{(?:[^{}]|\{[^{}]*\})*\}|\S+)", line)
             if not match:
                 raise ParseError(f"{path}:{number}: cannot read '{line}'")
             name, value = match.groups()
             if value.startswith("{"):
-                settings[name] = value[1:-1].split()
+                inner = value[1:-1]
+                groups = re.findall(r"\{([^{}]*)\}", inner)
+                if groups:
+                    if re.sub(r"\{[^{}]*\}", "", inner).strip():
+                        raise ParseError(f"{path}:{number}: cannot read '{line}'")
+                    settings[name] = [group.split() for group in groups]
+                else:
+                    settings[name] = inner.split()
             else:
                 try:
                     settings[name] = float(value)
                 except ValueError:
                     settings[name] = value
+    if pending:
+        raise ParseError(f"{path}: unclosed brace list at the end: '{pending}'")
     return settings
 
 
