@@ -1,6 +1,7 @@
 # Clock mux check
 
 MUX_CHECK_DIR := $(CHECKS_DIR)/mux
+MUX_SDF_DIR := $(MUX_CHECK_DIR)
 MUX_BENCH := tests/mux/run.sh tests/mux/tb_mux_check.sv tests/mux/tb_mux_source.sv tools/mux_sim.sh
 MUX_RTL := rtl/eq_clk_mux.sv rtl/eq_clk_owner.sv rtl/eq_clk_gate.sv rtl/eq_sync.sv tests/mux/mux_rtl_dut.sv
 MUX_CUT := tests/mux/cut_netlist.py tests/mux/cut_sdf.py tests/mux/summary.py
@@ -30,10 +31,10 @@ $(MUX_CHECK_DIR)/eq_slice_%.sdf: $(LAYOUT_DIR)/eq_slice.def flow/write_sdf.tcl f
 
 # The same stimulus and monitor on the routed mux and tree: folder, kind, corner, seed
 MUX_NETLIST_RUN = tests/mux/run.sh --seed $(4) $(MUX_CHECK_DIR)/$(1) $(2) $(3) $(LAYOUT_DIR)/eq_slice.v \
-  $(MUX_CHECK_DIR)/eq_slice_$(3).sdf $(CHECKS_DIR)/cell_models.v $(MUX_LEFS)
+  $(MUX_SDF_DIR)/eq_slice_$(3).sdf $(CHECKS_DIR)/cell_models.v $(MUX_LEFS)
 
 # Every seed at both corners, then the shortest phases of all runs
-check-mux-netlist: $(MUX_CHECK_DIR)/eq_slice_slow.sdf $(MUX_CHECK_DIR)/eq_slice_fast.sdf $(CHECKS_DIR)/cell_models.v \
+check-mux-netlist: $(MUX_SDF_DIR)/eq_slice_slow.sdf $(MUX_SDF_DIR)/eq_slice_fast.sdf $(CHECKS_DIR)/cell_models.v \
   $(MUX_BENCH) $(MUX_CUT)
 	failed=0; runs=(); \
 	for corner in slow fast; do \
@@ -47,16 +48,17 @@ check-mux-netlist: $(MUX_CHECK_DIR)/eq_slice_slow.sdf $(MUX_CHECK_DIR)/eq_slice_
 	[ $$failed -eq 0 ]
 
 # The clk_b gate's enable made 30 ns late, which must fail
-check-mux-netlist-selftest: $(MUX_CHECK_DIR)/eq_slice_slow.sdf $(CHECKS_DIR)/cell_models.v $(MUX_BENCH) $(MUX_CUT)
+check-mux-netlist-selftest: $(MUX_SDF_DIR)/eq_slice_slow.sdf $(CHECKS_DIR)/cell_models.v $(MUX_BENCH) $(MUX_CUT)
 	if $(call MUX_NETLIST_RUN,netlist_selftest,netlist-broken,slow,1); then \
 	  echo "check-mux-netlist-selftest: FAIL a late gate enable passed"; exit 1; fi
 	grep -q "^MUX FAIL" $(MUX_CHECK_DIR)/netlist_selftest/mux_netlist-broken_slow_seed1.log
 	grep -q "partial core pulses" $(MUX_CHECK_DIR)/netlist_selftest/mux_netlist-broken_slow_seed1.log
 	echo "check-mux-netlist-selftest: PASS the late gate enable failed the check"
 
-# The routed cut rewritten with a NOR3 and INVx8 output behind a root inverter
-# pair, which must be found, and two broken copies, which must be refused
-check-mux-output-selftest: $(MUX_CHECK_DIR)/eq_slice_slow.sdf $(CHECKS_DIR)/cell_models.v $(MUX_BENCH) $(MUX_CUT) \
+# A register on an inverted root branch below the routed NOR3 and INVx8
+# output, which must be left out, and two broken copies of the cut, which must
+# be refused. The OR3 output of an older layout is rewritten into both first.
+check-mux-output-selftest: $(MUX_SDF_DIR)/eq_slice_slow.sdf $(CHECKS_DIR)/cell_models.v $(MUX_BENCH) $(MUX_CUT) \
   tests/mux/nor_output.py tests/mux/output_selftest.sh
 	tests/mux/output_selftest.sh $(MUX_CHECK_DIR)/output_selftest $(LAYOUT_DIR)/eq_slice.v \
-	  $(MUX_CHECK_DIR)/eq_slice_slow.sdf $(CHECKS_DIR)/cell_models.v $(MUX_LEFS)
+	  $(MUX_SDF_DIR)/eq_slice_slow.sdf $(CHECKS_DIR)/cell_models.v $(MUX_LEFS)

@@ -22,7 +22,7 @@ miss() {
   failed=1
 }
 
-# Cut the routed mux with its OR3 output
+# Cut the routed mux, with an OR3 or a NOR3 and INVx8 output
 echo "mux output: cutting the routed mux out of $NETLIST"
 lefs=()
 for lef in "${LEFS[@]}"; do
@@ -39,24 +39,30 @@ python3 "$TESTS/cut_sdf.py" "$SDF" --cells "$OUT/routed/cells.txt" --models "$MO
 # Rewrite the cut and run the whole check on it: variant, log
 run_variant() {
   mkdir -p "$OUT/$1"
+  rm -f "$2"
   python3 "$TESTS/nor_output.py" "$OUT/routed/mux_netlist.v" "$OUT/routed/mux.sdf" --variant "$1" \
     --out-netlist "$OUT/$1/eq_slice.v" --out-sdf "$OUT/$1/eq_slice.sdf" || return 2
   "$TESTS/run.sh" --seed 1 "$OUT/$1/check" netlist slow "$OUT/$1/eq_slice.v" "$OUT/$1/eq_slice.sdf" "$MODELS" \
     "${LEFS[@]}" > "$2" 2>&1
 }
 
-# NOR3 and INVx8 output: the INVx8 is the output, the root pair is passed
+# NOR3 and INVx8 output: the INVx8 is the output, the root delay is passed
 # and the register on the inverted branch is left out
 echo "mux output: NOR3 and INVx8 output"
 log=$OUT/nor-output/run.log
 run_variant nor-output "$log"
-[ $? -eq 2 ] && miss "could not rewrite the cut"
-grep "^cut_netlist: mux output\|inverted polarity\|shortest phase at\|learned latencies" "$log"
+[ $? -eq 2 ] && miss "could not rewrite the cut for nor-output"
+grep "^cut_netlist: mux output\|inverted polarity\|shortest phase at\|learned latencies" "$log" 2>/dev/null
 grep -q "^cut_netlist: mux output u_clk_mux.u_clk_out/Y (INVx8_ASAP7_75t_SL), at the sources' polarity" "$log" ||
   miss "the INVx8 was not taken as the mux output"
 grep -q "^cut_netlist: core registers at the inverted polarity left out: 1, first u_root_check.inverted_flop$" \
   "$log" || miss "the register on the inverted branch was not left out"
-for cell in u_clk_root_0_a u_clk_root_0_b u_clk_mux.u_clk_nor u_clk_mux.u_clk_out; do
+
+# Check every root inverter of the rewritten netlist, a pair at least
+mapfile -t roots < <(awk '$2 ~ /^u_clk_root_[0-9]+_[ab]$/ { print $2 }' "$OUT/nor-output/eq_slice.v" 2>/dev/null)
+[ ${#roots[@]} -ge 2 ] || miss "no root inverter pair in the rewritten netlist"
+echo "mux output: ${#roots[@]} root inverters in the rewritten netlist"
+for cell in "${roots[@]}" u_clk_mux.u_clk_nor u_clk_mux.u_clk_out; do
   grep -q "^$cell " "$OUT/nor-output/check/cells.txt" 2>/dev/null || miss "$cell is not in the cut"
 done
 grep -q "^u_root_check.inverted_flop " "$OUT/nor-output/check/cells.txt" 2>/dev/null &&
@@ -74,9 +80,12 @@ echo "mux output: a second mux cell on the tree"
 log=$OUT/two-outputs/run.log
 run_variant two-outputs "$log"
 code=$?
-grep "^cut_netlist: FAIL" "$log"
+[ $code -eq 2 ] && miss "could not rewrite the cut for two-outputs"
+grep "^cut_netlist: FAIL" "$log" 2>/dev/null
+drivers="u_clk_mux.u_clk_nor (NOR3x2_ASAP7_75t_SL), u_clk_mux.u_clk_out (INVx8_ASAP7_75t_SL)"
 if [ $code -eq 0 ] ||
-  ! grep -q "^cut_netlist: FAIL 2 cells of the mux drive the core tree, exactly one wanted" "$log"; then
+  ! grep -q "^cut_netlist: FAIL 2 cells of the mux drive the core tree, exactly one wanted: $drivers$" "$log" \
+    2>/dev/null; then
   miss "two mux cells on the tree were not refused"
 fi
 
@@ -85,9 +94,10 @@ echo "mux output: NOR3 output"
 log=$OUT/inverted-output/run.log
 run_variant inverted-output "$log"
 code=$?
-grep "^cut_netlist: FAIL" "$log"
+[ $code -eq 2 ] && miss "could not rewrite the cut for inverted-output"
+grep "^cut_netlist: FAIL" "$log" 2>/dev/null
 if [ $code -eq 0 ] ||
-  ! grep -q "^cut_netlist: FAIL the mux output u_clk_mux.u_clk_nor/Y is inverted from clk_a" "$log"; then
+  ! grep -q "^cut_netlist: FAIL the mux output u_clk_mux.u_clk_nor/Y is inverted from clk_a" "$log" 2>/dev/null; then
   miss "the inverted mux output was not refused"
 fi
 
