@@ -3,10 +3,15 @@ Design review
 
 The plan was reviewed twice before the RTL was written, by readers who had
 only the requirements and the plan and who worked concrete cases through it.
-Each row gives the failing case, its severity, the fix, and the test or run
-that covers it. The runs named here are the testbench runs of the
-verification plan and the flow runs of the runs table. A row whose test is
-not yet in place says so.
+Each row gives the failing case, its severity, the fix, and the test that
+covers it with the last run of that test and its result. The tests are the
+testbench runs and layout checks of the verification plan. The runs are those
+of the runs table: R15 is the frozen layout, S12 the whole sign-off run on it,
+and CI10 the clean-clone CI run that rebuilt R15 byte for byte. S12 runs every
+bench run on the RTL and, at gate level, on the synthesized and the routed
+netlist (10 of 10 and 20 of 20 pass). A figure followed by (R16) is R15's and
+is replaced by that of the layout R16, which is being built with the clock
+changes of row B1.
 
 First round
 -----------
@@ -28,8 +33,10 @@ First round
      - No gating on idle beats. A unit's gate opens from a travelling window
        token, two cycles before its first scheduled cycle until two after
        its last.
-     - Bench ``workload`` measures both latencies with the gates in;
-       ``framing`` sends sparse windows.
+     - Bench ``workload`` measures both latencies with the gates in, and
+       ``framing`` sends sparse windows. Both pass in S12, which measures
+       112 cycles to the first east beat and 160 to the last coefficient
+       write, with one output latency in every run.
    * - O2
      - Freeze by clock gating leaves windows in the LMS path; after 16
        periods their spectrum slots hold other windows, and a preload made
@@ -39,6 +46,7 @@ First round
        updater keeps running, and each window's spectrum slot follows it.
      - Bench ``freeze``: freeze at every phase, preloads of bins in flight,
        release after more than 16 periods, read-back against the model.
+       Passes in S12.
    * - O3
      - Word 0 carries the real bins 0 and 64. Through a complex product a DC
        input of 1 returns 2, 0, 2, 0.
@@ -46,7 +54,7 @@ First round
      - Word 0 is handled component by component in the multiply, the
        gradient and the update; bin 64 has its own coefficient word.
      - Bench ``passthru`` (DC, Nyquist and impulse with unity coefficients),
-       and model comparison on random data in every run.
+       and model comparison on random data in every run. All pass in S12.
    * - O4
      - The update has no gradient constraint, so lags 33 to 127 grow and the
        96 kept outputs are no longer a 33-tap filter.
@@ -55,7 +63,16 @@ First round
        cycle 140, past the bound of 112. The specification states the
        circular response and the model implements it.
      - Bench ``adapt`` reports the steady-state error against a constrained
-       variant computed beside the model. Listed as a known weakness.
+       variant computed beside the model. It passes in S12, and its error
+       figures are for information. Over 120 windows of a channel with one
+       precursor and one postcursor at step 0, the squared error per
+       released sample, in squared LSBs of the equalized output, is 264.07
+       over the first 5 windows and 77.42 over the last 40, and 77.46 with
+       the gradient constrained to 33 taps. The figures come from ``python3
+       tests/gen_cases.py adapt --out build/adapt``, which writes the same
+       case file that the bench plays and prints. On this short channel the
+       constraint gains nothing within 120 windows, so the run shows no
+       growth of lags 33 to 127 either way. Listed as a known weakness.
    * - O5
      - The free read cycles of copy A fall inside the updater's write sweep,
        so a read-back can read a word while it is written.
@@ -66,7 +83,7 @@ First round
      - Bench ``packets``: read-back of every bin while adapting. The
        register-file models return an unknown word for a read of the word
        written in the same cycle, so a read that the forwarding did not cover
-       would fail the bench.
+       would fail the bench. Passes in S12.
    * - L1
      - The core clock stops in reset, so a synchronously cleared ``e_valid``
        stays high and repeats one beat about 1,400 times in 1 us.
@@ -75,6 +92,9 @@ First round
        among them, are cleared asynchronously by the last stage of the core
        reset synchronizer, whose stages are cleared asynchronously.
      - Bench ``reset``: reset in each cycle of a period at both rates.
+       Passes in S12. The four-state reset check keeps ``e_valid`` known
+       through reset on the RTL and on the routed netlist, and passes on R15
+       (CI10).
    * - L2
      - See O2: freeze by gating pairs a resumed gradient with the wrong
        spectrum.
@@ -89,9 +109,14 @@ First round
        changes in mid-switch becomes another hand-over; ``rst_n`` recovers a
        stopped source.
      - Clock mux unit test (pulse widths, two changes in one switch, stopped
-       source). Mux check on the RTL and on the routed netlist with extracted
-       delays at both corners, which fails only the phase limit at the core
-       register pins (Verification plan, section "The clock mux check").
+       source): no run of it on the present mux RTL, last changed at
+       77de545, is on record. The clock mux check, which covers the same
+       cases at random phase, passes on the RTL (CI10). On the routed mux and
+       tree of R15 with extracted delays it passes every item at both
+       corners but the phase limit at the core register pins: the
+       shortest ``clk_a`` low phase there is 321.9 ps (R16) at SS and
+       337.7 ps (R16) at FF against 353.7 ps, a listed miss (verification
+       plan, section "The clock mux check").
    * - L4
      - Framing from the first valid beat keeps any offset for good after a
        reset in mid-window or a lost beat.
@@ -99,38 +124,61 @@ First round
      - A window starts only after an idle beat, has exactly eight valid
        beats, and is dropped otherwise.
      - Bench ``reset`` (release at each beat) and ``switch`` (a beat dropped
-       or repeated).
+       or repeated). Both pass in S12.
    * - L5
      - The top 18 bits of ``2^22 - 1`` round to ``2^17``, which wraps to
        ``-2^17``, and the 23-bit add wraps.
      - Serious
      - Saturating add to 23 bits and saturating rounding to 18 bits in the
        multiply and in read-back.
-     - Bench ``saturate``.
+     - Bench ``saturate``. Passes in S12.
    * - B1
      - An LVT clock path cannot reach 380 ps of insertion.
      - Serious
-     - The whole clock path is SLVT, clock wires on M5 to M7, the tree is
-       built below 380 ps and brought to it at the root.
-     - Not built yet: insertion and skew script at the first tree build.
+     - The whole clock path is SLVT, with clock wires on M5 to M7, and the
+       tree builder may copy the units' clock gates next to their registers.
+       The tree is built below the target and brought to it at the root. In
+       R16 a root delay of inverter pairs (``u_clk_root_*``) between the mux
+       output and the tree is sized at clock tree synthesis so that the mean
+       arrival at the core registers, midway between early and late, is
+       380 ps within +-10 ps at SS, the target of the requirements that the
+       neighbouring blocks on the same clock synthesizers share. The mux's
+       OR3x2 becomes a NOR3x2 and an inverter, because the OR3x2's output
+       falls about 15 ps slower than it rises at SS.
+     - ``make check-clocks`` on R15 (and in CI10 on the same layout) passes:
+       latest arrival at SS 343.0 ps (R16) from ``clk_a``, 348.8 ps (R16)
+       from ``clk_b`` and 346.4 ps (R16) from ``scan_clk``, and skew
+       19.8 ps (R16). Its self-test, one tree buffer slowed, fails as it must
+       (CI10). S12 reads the mean arrival at SS as 310.6 ps (R16),
+       316.1 ps (R16) and 313.6 ps (R16), short of the target. The check
+       bounds the latest arrival at 380 ps, which R16's tree exceeds by
+       design once its mean is 380 ps, so on R16 the check must judge the
+       mean arrival against 380 ps +- 10 ps.
    * - B2
      - ``PAR = 8`` may not fit the sign-off machine (about 110,000 cells).
      - Serious
      - Synthesize at full size first and choose ``PAR`` from the counts by
        unit.
-     - First synthesis, recorded in the runs table.
+     - First synthesis: R1 (291,780 cells at ``PAR = 8``) and R2 (212,956 at
+       ``PAR = 4``), so ``PAR = 4`` was chosen. After the reworks of R6 to R9
+       the frozen RTL gives 149,265 synthesized cells (R15), still over the
+       fit, and the whole sign-off run S12 completes on the machine with two
+       jobs in about two hours.
    * - B3
      - The south edge cannot hold sixteen spectrum macros and copy B in one
        row.
      - Serious
      - Each spectrum lane's two macros are stacked; four pair-columns stand
        in the south-west; copy B's pairs sit under the updater.
-     - Floorplan check in CI and the congestion map at global route.
+     - Floorplan check and its self-test in CI: both pass in CI10 on R15's
+       placement. Global routing of R15 has no overflow, and the router
+       leaves 0 violations.
    * - B4
      - The scan swap raises utilization from 63% to 66 to 70%.
      - Moderate
      - The core is sized as an area from the swapped cell area.
-     - Utilization check on the placed design in CI.
+     - Utilization check on the placed design in CI: passes in CI10, with
+       R15 placed at 64.2% by the plan's count (63% +- 5).
 
 Second round
 ------------
@@ -153,7 +201,8 @@ Second round
      - While a kept window is within 100 cycles (140 at ``PAR = 4``) of its
        start, a new window is taken only at a whole number of periods after
        the last; with nothing in flight the phase follows the new window.
-     - Bench ``framing``: starts at a wrong phase while busy.
+     - Bench ``framing``: starts at a wrong phase while busy. Passes in
+       S12.
    * - R2
      - Case analysis on the mux gate enables leaves their setup and hold
        untimed in every mode, so an enable that changes at the gate's
@@ -161,8 +210,11 @@ Second round
      - Serious
      - Each gate enable comes straight from a flip-flop of the gate's own
        source domain, clocked ahead of the mux and outside the core tree.
-     - Not built yet: a timing check without constants on the gate enables,
-       at both corners, on the final layout.
+     - ``make check-mux-enables`` times each gate enable against its own
+       source clock with no case analysis, at SS and FF, on the routed layout
+       with extracted wires. It passes in CI10 on R15's layout, and its
+       self-test, with the source periods cut to a tenth, fails as it must
+       (CI10).
    * - R3
      - With the bin 64 read in one free cycle, read-back of one bank 0
        coefficient always meets the updater's write.
@@ -173,7 +225,7 @@ Second round
      - Bench ``packets``: read-back of every bin while adapting. The
        register-file models return an unknown word for a read of the word
        written in the same cycle, so a read that the forwarding did not cover
-       would fail the bench.
+       would fail the bench. Passes in S12.
 
 Changes to the plan
 -------------------
@@ -192,6 +244,7 @@ Changes to the plan
        ``k mod 8``. Banking by ``k div 8`` lets one column step read one word
        from each bank, with no transpose buffer and no added latency.
      - Every bench run compares with the model, which uses the same order.
+       All ten pass in S12.
 
 Review of the revised plan
 --------------------------
@@ -215,7 +268,8 @@ change itself was found correct.
        update was lost.
      - Serious
      - The register is sampled at ``T_W64 - 1``, after that write.
-     - Model check of the loop delays; bench ``workload`` and ``freeze``.
+     - Model check of the loop delays, which passes with the model tests in
+       CI10. Bench ``workload`` and ``freeze``, which pass in S12.
    * - M2
      - A preload at ``phi = 1`` can write the word that the multiply (column
        0) or the updater (column 7, or column 0 at ``PAR = 4``) reads in the
@@ -224,14 +278,16 @@ change itself was found correct.
      - Every coefficient read sees the writes of its own cycle: the store
        forwards a word written in the cycle of its read, on both copies and
        into both bin 64 registers.
-     - Bench ``packets`` (preloads while adapting).
+     - Bench ``packets`` (preloads while adapting). Passes in S12.
    * - V1
      - In scan shift with no window in flight every coarse clock gate is
        closed, so the chains through the datapath get no clock.
      - Serious
      - The test enable of every coarse gate is ``scan_en``; the mux and
        reset synchronizer flip-flops stay out of the chains.
-     - Not built yet: the scan shift simulation through every chain.
+     - ``make check-scan`` shifts a random pattern through all 16 chains of
+       the routed netlist. It passes on R15 and in CI10, and its self-test,
+       chain 0 claimed one flop longer, fails as it must (CI10).
    * - V2
      - A beat lost at a clock switch can shift the window phase, and the
        busy rule then ignores the intact windows that follow for up to 110
@@ -239,37 +295,38 @@ change itself was found correct.
      - Moderate
      - Kept as the price of R1, and stated in the interface document with
        its bound.
-     - Bench ``switch`` and ``framing``.
+     - Bench ``switch`` and ``framing``. Both pass in S12.
    * - V3
      - With the override on, the estimator integrates the override's error
        and reaches its limit (127) in about 18 windows.
      - Moderate
      - The estimate holds while the override is on.
-     - Model check of the override; bench ``packets``.
+     - Model check of the override, which passes with the model tests in
+       CI10. Bench ``packets``, which passes in S12.
    * - V4
      - The interface gave the copy-B read-to-write distance as five cycles
        at ``PAR = 4``; it is four at both values.
      - Moderate
      - Corrected.
-     - Bench ``freeze``.
+     - Bench ``freeze``. Passes in S12.
    * - V5
      - The requirements give 18-bit I and Q; the plan stores 23 bits.
      - Moderate
      - Recorded: the multiply and read-back use 18 bits; five guard bits
        let small updates accumulate and fill the 46-bit macro word.
-     - Bench ``saturate``.
+     - Bench ``saturate``. Passes in S12.
    * - V6
      - With a freeze beat at ``c`` and a preload right after it, an update
        that sampled freeze before ``c`` can still overwrite the preload.
      - Minor
      - The interface states the wait after a freeze.
-     - Bench ``freeze``.
+     - Bench ``freeze``. Passes in S12.
    * - V7
      - ``e_data`` kept its last decisions through a reset.
      - Minor
      - All of ``e_data`` is gated with ``e_valid`` by the asynchronous reset
        stage.
-     - Bench ``reset``.
+     - Bench ``reset``. Passes in S12.
    * - V8
      - The two select inputs are synchronized apart, so a simultaneous change
        can pass the grant to an unintended, stopped source and hang the mux
@@ -281,10 +338,15 @@ change itself was found correct.
      - Clock mux unit test: single and double changes, both selects changing
        together. In zero-delay simulation both synchronizers see a change in
        the same edge, so this test passes with and without the filter; it
-       shows only that the filter costs no hand-over.
+       shows only that the filter costs no hand-over. No run of it on the
+       present mux RTL is on record. The clock mux check on R15's routed mux
+       with extracted delays, where the synchronizers can see a change at
+       different edges, passes its double-change item at both corners (90
+       double changes a run).
    * - V9
      - Reset exit, the cycle of a window's start and the phase after reset
        were open to two readings.
      - Minor
      - Stated in the specification and the interface document.
-     - Bench ``reset`` (an access in the first cycle after reset).
+     - Bench ``reset`` (an access in the first cycle after reset). Passes in
+       S12.

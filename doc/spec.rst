@@ -288,16 +288,16 @@ start that falls at offsets 1 to 8 of an accepted candidate.
 Coefficient and spectrum stores
 -------------------------------
 
-=========== ========================= ==================================================== ====================
-store       macros                    organisation                                         word
-=========== ========================= ==================================================== ====================
-coefficient 16 x ``fakeregfile_32x46`` copy A (banks 0 to 7) and copy B (banks 8 to 15).   I in [22:0],
-                                      Bin ``k < 64`` in bank ``k div 8`` at address        Q in [45:23]
-                                      ``k mod 8``; bin 64 in bank 0 at address 8.
-spectrum    16 x ``fakeregfile_64x64`` two macros a lane; slot ``s`` in macro ``s div 8``     X I [15:0],
-                                      of lane ``r``, at address ``8 (s mod 8) + (k mod 8)``  X Q [31:16],
-                                                                                           [63:32] zero
-=========== ========================= ==================================================== ====================
+=========== ========================== ===================================================== ============
+store       macros                     organisation                                          word
+=========== ========================== ===================================================== ============
+coefficient 16 x ``fakeregfile_32x46`` copy A (banks 0 to 7) and copy B (banks 8 to 15).     I in [22:0],
+                                       Bin ``k < 64`` in bank ``k div 8`` at address         Q in [45:23]
+                                       ``k mod 8``; bin 64 in bank 0 at address 8.
+spectrum    16 x ``fakeregfile_64x64`` two macros a lane; slot ``s`` in macro ``s div 8``    X I [15:0],
+                                       of lane ``r``, at address ``8 (s mod 8) + (k mod 8)`` X Q [31:16],
+                                                                                             [63:32] zero
+=========== ========================== ===================================================== ============
 
 Bin 64 of each copy also has a register copy, loaded on every write, which the
 multiply and the updater use, so the macro word of bin 64 serves only
@@ -334,20 +334,20 @@ macros.
 Clocks, modes and resets
 ------------------------
 
-============ =========== ========== =========================== ===================
-clock        port        period     setup uncertainty (3%)      hold uncertainty
-============ =========== ========== =========================== ===================
-``clk_a``    ``clk_a``   707.31 ps  21.2 ps                     8 ps
-``clk_b``    ``clk_b``   1365.33 ps 41.0 ps                     8 ps
-``scan_clk`` ``scan_clk`` 5000 ps   150 ps                      8 ps
-============ =========== ========== =========================== ===================
+============ ============ ========== =========================== ===================
+clock        port         period     setup uncertainty (3%)      hold uncertainty
+============ ============ ========== =========================== ===================
+``clk_a``    ``clk_a``    707.31 ps  21.2 ps                     8 ps
+``clk_b``    ``clk_b``    1365.33 ps 41.0 ps                     8 ps
+``scan_clk`` ``scan_clk`` 5000 ps    150 ps                      8 ps
+============ ============ ========== =========================== ===================
 
 The core clock is the output of ``eq_clk_mux``. ``test_mode`` high selects
 ``scan_clk``; otherwise ``rate_sel`` high selects ``clk_a`` and low ``clk_b``.
 Both are asynchronous.
 
 The mux has one integrated clock gate a source, and the three gated clocks are
-ORed. Exactly one source domain owns the output at a time. The owner watches
+combined by a NOR3 and an inverter. Exactly one source domain owns the output at a time. The owner watches
 the synchronized target; when it differs, the owner closes its gate, waits two
 of its own cycles and until the target has held for three cycles, and raises a
 grant to the target's domain. The two selects are synchronized apart, so a
@@ -371,6 +371,29 @@ untimed in every mode, so a timing check of its own covers them on the final
 layout: at the slow and the fast corner, with no constant on any gate enable,
 it checks setup and hold of each enable at its gate against the gate's own
 source clock, and fails on any violation.
+
+One tree below the mux clocks every core register and macro. The mean arrival
+of the rising edge at the core registers, taken midway between the early and
+the late arrival as the port budgets take it, must be 380 ps from each source
+port at the slow corner, within 10 ps either way, so that it matches the
+neighbouring blocks on the same synthesizers. Skew at the core registers must
+stay within 60 ps. The tree is built shorter than that, and a root delay of
+inverter pairs between the mux output and the first buffer of the tree brings
+the mean to the target. Clock tree synthesis sizes the root delay on the
+placed tree, and the clock check on the routed layout fails on either side of
+the band.
+
+Each source has a duty cycle of exactly 50% at its port, and the mux check
+allows no phase shorter than half a ``clk_a`` period. Every cell on the clock
+path passes a falling edge with a slightly different delay from a rising one:
+at the slow corner an SLVT buffer passes the falling edge 2 to 3 ps later, an
+inverter 2.5 to 3 ps earlier, and an OR3 about 15 ps later. The clock path is
+built to keep the sum small. The mux output stage is a NOR3 and an inverter,
+whose differences nearly cancel, and each root delay pair is a large inverter
+driving a small one, which passes the rising edge about 1 ps later. Note that
+a limit of exactly half a period from a source of 50% duty leaves no room for
+any rise and fall difference at all, so the residue that remains at the mux
+output and at the registers is listed with its figure.
 
 ``rate_sel`` and ``test_mode`` must be stable from 16 cycles of the selected
 source before ``rst_n`` rises until the slice is ready. After reset the
@@ -429,21 +452,126 @@ gated flip-flops shift in scan mode whatever the tokens hold.
 Sizing
 ------
 
-The transform parallelism ``PAR`` is a parameter of ``eq_pkg``. The
-spectral-rate logic (twiddles, splits, multiplies, updater, the MLSE's group
-width) scales with it; the beat-rate sums and differences and the stores do not.
-``PAR`` is 4. The first synthesis gave 291,780 cells at ``PAR = 8`` and
-212,956 at ``PAR = 4`` (runs R1 and R2 in the runs table). Neither fits the
-sign-off machine's one-level limit of about 110,000 cells, and ``PAR = 4``
-comes nearer the planned 85,000, so the units are reworked for ``PAR = 4``
-and ``PAR = 8`` is kept only as a parameter value of the schedule. The bin
-multiply, the inverse transform and the updater are built for ``PAR = 4``
-alone, and their elaboration stops with an error at any other value.
-
+The transform parallelism ``PAR`` is a parameter of ``eq_pkg``, and it is 4.
 At ``PAR = 4`` a window takes 20 cycles (``P = 20``), the output latency is 112
-cycles against a bound of 160, and the update latency is 160 against 224. The
-core outline follows the synthesized area at 63%, as the floorplan document
-describes, and is fixed at RTL freeze.
+cycles against a bound of 160, and the update latency is 160 against 224.
+The spectral-rate logic (twiddles, splits, multiplies, updater, the MLSE's
+group width) scales with ``PAR``. The beat-rate sums and differences and the
+stores do not.
+
+Parallelism
+~~~~~~~~~~~
+
+The first synthesis gave 291,780 cells at ``PAR = 8`` and 212,956 at
+``PAR = 4`` (runs R1 and R2 in the runs table). ``PAR = 4`` came nearer the
+planned size, so the units were reworked for ``PAR = 4`` alone, and ``PAR = 8``
+is kept only as a parameter value of the schedule package.
+
+Five units elaborate only at ``PAR = 4``. The bin multiply (``eq_binmul``),
+the inverse transform (``eq_ifft``), the updater (``eq_lms``) and the forward
+transform (``eq_fft`` with its beat stage ``eq_fft_beats``, used by both
+``u_fft_in`` and ``u_fft_err``) each stop elaboration with an error at any
+other value. The MLSE, the stores, the delay lines and the control follow
+``PAR`` through the schedule package. A derivative at another parallelism
+therefore needs these five units reworked, not only the package changed.
+
+Size
+~~~~
+
+The requirements' 85,000 instances are an estimate. At ``PAR = 4`` the slice
+measures about 149,000 synthesized cells: 149,265 in the flow's count of
+R15's synthesis, 149,233 in the sign-off command's count. The count comes from
+the storage and the multipliers that the arithmetic and the schedule need at
+this parallelism. The reworks of runs R6 to R9 took 30% off R2's count, and
+each unit's rework found its storage and multipliers structural at
+``PAR = 4``.
+
+The storage is 28,296 registers. The only flip-flop of the kit with a scan
+twin has just an inverted output, and R2's netlist had an inverter on every
+flip-flop's output, so a register costs about two cells and the registers
+alone come to more than a third of the count. The 32 macros hold the
+coefficients and the stored spectra.
+
+The split of R15's synthesized cells by unit is not on record. The table
+gives the last split on record, R9's synthesis (149,351 cells), and the
+registers of each unit in R15, counted by instance name in R15's routed
+netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 9 9 37 32
+
+   * - Unit
+     - Cells, R9
+     - Registers, R15
+     - Storage
+     - Multipliers
+   * - ``u_ifft``
+     - 45,699
+     - 7,916
+     - The product bins of a window until their partner bins meet in the
+       split, the columns of the lane sum, accumulators for ``s = 2..7`` of
+       all 48 complex outputs, and the 96 rounded outputs
+     - Two split units, each a complex product by ``GI``; four twiddle lanes,
+       each a complex product by ``TWC``; the fixed rows of 181 in the odd
+       sums
+   * - ``u_fft_err``
+     - 25,990
+     - 3,735
+     - The sums and differences of beats ``a`` and ``a + 4`` in every lane,
+       the column sums and the columns that the real split pairs, for 8-bit
+       samples
+     - Four twiddle multipliers (complex, by a 14-bit twiddle); two split
+       units, each a complex product by ``GF``
+   * - ``u_mlse``
+     - 22,464
+     - 6,408
+     - The 96 equalized outputs of each window in flight (1,152 bits a
+       window, with a new window every 20 cycles and 44 cycles spent in the
+       MLSE), the metrics of the first half of each pass, held until the
+       other pass meets them, and the 88 errors of the window
+     - Ten products ``p y`` a cycle (8 by 12 bits), five positions in each
+       of the forward and the backward engine
+   * - ``u_fft_in``
+     - 21,999
+     - 3,439
+     - As ``u_fft_err``, for 6-bit samples
+     - As ``u_fft_err``
+   * - ``u_lms``
+     - 14,343
+     - 2,390
+     - The pipeline from the error spectrum and the spectrum read to the
+       coefficient write, four lanes wide, and the bin 64 gradient
+     - Four complex products ``Ee conj(X)``, 16 by 14 bits
+   * - ``u_binmul``
+     - 11,732
+     - 1,457
+     - The spectrum and the copy-A words in its four-cycle pipeline, with
+       the registered Booth digits
+     - Four complex products ``X H``, 14 by 18 bits
+   * - ``u_pad_y``, ``u_pad_err``, ``u_pad_keep``
+     - 3,596
+     - 1,862
+     - Delay lines of 10 cycles of the 132-bit product stream and 4 cycles of
+       the 131-bit error beats, with their valid bits
+     - None
+   * - the rest
+     - 3,528
+     - 1,089
+     - Ingress, configuration, the stores' forwarding and bin 64 registers,
+       the correlator, egress, the window tokens, the clock mux and the reset
+       synchronizer
+     - None
+
+The slice is over the sign-off machine's stated fit of about 110,000 cells in
+one level, and under the ceiling of 170,000 in the specification's limits.
+The whole sign-off run completes on that machine with two jobs in about two
+hours (S12).
+
+The core outline was sized from the synthesized area at 63%, as the floorplan
+document describes, and is now fixed at the size that rule gave for R15: a
+die of 313.632 x 157.68 um with a core of 309.312 x 153.36 um. A later
+netlist changes the utilization, not the outline.
 
 RTL freeze
 ----------

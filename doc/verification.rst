@@ -365,18 +365,23 @@ and must see it fail.
        channels, keep-outs, pin sides and routing layers, on the placed design.
      - seven broken copies of the placed DEF
 
-The routed netlist fails ``check-xcheck-netlist``: ``e_valid`` is unknown for
-one ``clk_a`` cycle at ``rate_sel = 1`` and two at ``rate_sel = 0`` right after
-``rst_n`` rises, although the RTL stays known. The cause is not found yet, so
-the check is a listed miss.
+The routed netlist of R9 failed ``check-xcheck-netlist``: ``e_valid`` was
+unknown for one ``clk_a`` cycle at ``rate_sel = 1`` and two at
+``rate_sel = 0`` right after ``rst_n`` rose, although the RTL stayed known.
+Since the reset scheme of R11, in which ``rst_n`` reaches only the two stages
+of the core reset synchronizer, the check passes on the routed netlist (R11,
+R15) and runs in CI (CI10).
 
 The clock mux check
 ~~~~~~~~~~~~~~~~~~~
 
-``make check-mux`` runs the mux RTL and ``make check-mux-netlist`` the routed
-netlist with its extracted delays, at the slow and the fast corner. Both use
-one testbench (``tests/mux/tb_mux_check.sv``), which drives only the mux's
-ports and watches only the core clock. A run with seed 1 has 6 reset
+``make check-mux`` runs the mux RTL with seed 1. ``make check-mux-netlist``
+runs the routed netlist with its extracted delays at the slow and the fast
+corner, once for each seed of ``MUX_SEEDS`` (1, 2 and 3 unless you set it),
+keeps each run's log in its own folder and prints a table of the shortest
+phases of every run. It fails when any run fails. Both use one testbench
+(``tests/mux/tb_mux_check.sv``), which drives only the mux's ports and watches
+the core clock at the mux output and at the core registers. A run has 6 reset
 acquisitions, 240 single select changes (half of them with the old source
 stopped after its 8th edge), 90 double changes within one hand-over and 45
 sources stopped too early and recovered by a reset, all at random phases.
@@ -385,19 +390,28 @@ For the netlist, ``tests/mux/cut_netlist.py`` takes out of
 ``build/route/eq_slice.v`` every cell named ``u_clk_mux.*``, all the logic
 between those cells and the ports ``clk_a``, ``clk_b``, ``scan_clk``,
 ``rate_sel``, ``test_mode`` and ``rst_n`` (clock input buffers, hold buffers,
-the selects' input buffers), and the core tree's buffers down to three core
-registers that hang on buffers alone. It fails when that logic reaches a
-register outside the mux, a port other than these six or a net without a
-driver, and prints how many cells it kept (333 on the present layout).
-``flow/write_sdf.tcl`` writes the delays of the whole routed database with
-extracted wires, with all three source clocks and no case analysis, and
-``tests/mux/cut_sdf.py`` keeps the rows of the kept cells. You read the clock
-at each kept register's ``CLK`` pin, after its wire delay.
+the selects' input buffers), and the core tree's buffers and inverters down to
+three core registers that hang on such cells alone. It fails when that logic
+reaches a register outside the mux, a port other than these six or a net
+without a driver, and prints how many cells it kept. ``flow/write_sdf.tcl`` writes the delays of the whole routed database
+with extracted wires, with all three source clocks and no case analysis, and
+``tests/mux/cut_sdf.py`` keeps the rows of the kept cells.
 
-The testbench learns the rise and fall latency of each source at each pin from
-the first pulse after a reset into that source, and compares it with the sum
-of the SDF's delays along that path, which shows that every delay on the clock
-paths was annotated. It then checks:
+The mux output is found by structure, as the one ``u_clk_mux.*`` cell that the
+core registers' clocks reach through buffers and inverters outside the mux
+(the inverter ``u_clk_mux.u_clk_out`` behind the NOR3). The cut fails unless
+there is exactly one such cell and every source reaches it at the source's own
+polarity. The walk down the tree counts inverters, and a register whose clock
+is inverted from the sources is left out. You read the clock at the output pin
+of the mux output cell, before its wire delay, and at each kept register's
+``CLK`` pin, after its wire delay.
+
+The testbench learns the rise and fall latency of each source at the mux output
+and at each register pin from the first pulse after a reset into that source,
+and compares it with the sum of the SDF's delays along that path, which shows
+that every delay on the clock paths was annotated. It then checks the items
+below. The latency, edge, pulse and phase items are checked at the mux output and
+at every register pin, and the hand-over items at the first register pin.
 
 ============================== ===================================================
 item                           pass condition
@@ -408,6 +422,7 @@ source of each core edge       every rising edge lies within 0.2 ps of one
 whole pulses                   every high phase is one whole pulse of its source
 phases at the sources          every high and low phase, with each core edge moved
                                back by its latency, at least 353.7 ps
+phases at the mux output       every high and low phase at least 353.7 ps
 phases at the register pins    every high and low phase at least 353.7 ps
 latency return                 after every change the new source reaches the core,
                                at its own latency
@@ -426,26 +441,44 @@ rises within 300 ps of a source edge, which is the synchronizer's window that
 the specification allows. The RTL run has neither this window nor the 300 ps
 after ``rst_n`` falls.
 
-=================================== ========== ============== ==============
-figure, seed 1                      RTL        routed, SS     routed, FF
-=================================== ========== ============== ==============
-cells simulated                     mux RTL    333            333
-``clk_a`` rise, fall latency, pin 0 0, 0 ps    309.9, 349.6   199.0, 214.3
-shortest phase at the sources       353.70 ps  353.70 ps      353.70 ps
-shortest phase at the register pins 353.70 ps  313.98 ps      338.33 ps
-changes with the latency returned   330 of 330 330 of 330     330 of 330
-latest old edge, latest new edge    3, 5       3, 5           3, 5
-result                              pass       fail           fail
-=================================== ========== ============== ==============
+Each column names the run that gave it. The RTL column and the R11 columns
+come from the check's first run, on the routed layout of R11 (922168c). The
+RTL check passes again in CI10. The R15 columns are the current figures, as
+the listed miss records them. A figure that R15's record does not give is
+marked as not recorded.
+
+=================================== ========== ========== ========== ============ ============
+figure, seed 1                      RTL        R11, SS    R11, FF    R15, SS      R15, FF
+=================================== ========== ========== ========== ============ ============
+cells simulated                     mux RTL    333        333        not recorded not recorded
+``clk_a`` rise, fall latency, pin 0 0, 0 ps    309.9,     199.0,     not recorded not recorded
+                                               349.6 ps   214.3 ps
+shortest phase at the sources       353.70 ps  353.70 ps  353.70 ps  353.7 ps     353.7 ps
+shortest phase at the register pins 353.70 ps  313.98 ps  338.33 ps  321.9 ps     337.7 ps
+changes with the latency returned   330 of 330 330 of 330 330 of 330 every change every change
+latest old edge, latest new edge    3, 5       3, 5       3, 5       not recorded not recorded
+result                              pass       fail       fail       fail         fail
+=================================== ========== ========== ========== ============ ============
+
+No run record holds R11's 313.98 ps. The listed miss written with it gave
+322.0 ps at the slow corner for the same layout, so take the R11 columns as
+the history of the check, and R15's 321.9 ps as the figure that stands.
 
 The routed netlist fails the phase limit at the register pins at both corners
-and passes every other item, also with seeds 2 to 8. The cause is not the mux.
-The tree delays the falling edge more than the rising one, by 35 to 40 ps at
-the slow corner (16 ps of it in the mux's OR cell), so every ``clk_a`` low
-phase at the core registers is about 314 ps, with or without a select change.
-Switching adds no short phase, as the phases at the sources show. The item is
-a listed miss until the tree's rise and fall delays are balanced or the
-specification states the limit at the sources.
+and passes every other item, on R11 also with seeds 2 to 8. The cause is not
+the mux. On R15 the tree delays the falling edge more than the rising one, by
+about 32 ps at the slow corner on the paths from ``clk_a``. The mux's OR3x2
+gives 17.3 ps of it and each of the seven buffers on the path 1.9 to 3.3 ps,
+so every ``clk_a`` low phase at the core registers is about 322 ps, with or
+without a select change. Switching adds no short phase, as the phases at the
+sources show. The item is a listed miss until the tree's rise and fall delays
+are balanced or the specification states the limit at the sources.
+
+The layout R16, now being built, replaces the OR3x2 by a NOR3x2 followed by an
+inverter, because the OR3x2's output falls about 15 ps slower than it rises at
+the slow corner. A figure followed by (R16) is R15's and is replaced by R16's:
+on R16 the shortest phase at the register pins is 321.9 ps (R16) at the slow
+corner and 337.7 ps (R16) at the fast corner.
 
 Setup and hold are not checked in this simulation, because the synchronizers'
 first stages sample asynchronous inputs on purpose. ``check-mux-enables``
@@ -459,6 +492,15 @@ Each target has a self-test, which must fail with partial pulses:
 * ``check-mux-netlist-selftest`` sets the clock-to-output delay of the
   ``clk_b`` gate's enable flop to 30 ns in the slow corner's SDF, so that its
   gate is still open when the next source opens its own.
+
+``make check-mux-output-selftest`` tests the search for the mux output on the
+routed cut, rewritten by ``tests/mux/nor_output.py`` with a NOR3x2 and an
+INVx8 in place of the OR3, one root pair of inverters before the tree, and a
+register hung between the two inverters. The INVx8 must be taken as the mux
+output, the register must be left out and all 12 latencies must match the
+SDF. The run itself fails the phase limit at the register pins, as the routed
+netlist does. Two more copies must be refused by the cut: one with a register
+on the NOR3's output too, and one without the INVx8.
 
 Known limits
 ------------
