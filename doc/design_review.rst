@@ -6,12 +6,13 @@ only the requirements and the plan and who worked concrete cases through it.
 Each row gives the failing case, its severity, the fix, and the test that
 covers it with the last run of that test and its result. The tests are the
 testbench runs and layout checks of the verification plan. The runs are those
-of the runs table: R15 is the frozen layout, S12 the whole sign-off run on it,
-and CI10 the clean-clone CI run that rebuilt R15 byte for byte. S12 runs every
+of the runs table: R16 is the present layout, with the clock changes of row
+B1, and R15 the layout before it. S12 is the whole sign-off run on R15, and
+CI10 the clean-clone CI run that rebuilt R15 byte for byte. S12 runs every
 bench run on the RTL and, at gate level, on the synthesized and the routed
-netlist (10 of 10 and 20 of 20 pass). A figure followed by (R16) is R15's and
-is replaced by that of the layout R16, which is being built with the clock
-changes of row B1.
+netlist (10 of 10 and 20 of 20 pass). The whole sign-off run S14 on R16 is
+still running, so a result credited to S12 holds for R15, and a figure
+followed by (S14) is S12's and will be replaced by that of S14.
 
 First round
 -----------
@@ -93,8 +94,8 @@ First round
        reset synchronizer, whose stages are cleared asynchronously.
      - Bench ``reset``: reset in each cycle of a period at both rates.
        Passes in S12. The four-state reset check keeps ``e_valid`` known
-       through reset on the RTL and on the routed netlist, and passes on R15
-       (CI10).
+       through reset on the RTL and on the routed netlist, and passes on R16
+       and on R15 (CI10).
    * - L2
      - See O2: freeze by gating pairs a resumed gradient with the wrong
        spectrum.
@@ -110,13 +111,13 @@ First round
        stopped source.
      - Clock mux unit test (pulse widths, two changes in one switch, stopped
        source): no run of it on the present mux RTL, last changed at
-       77de545, is on record. The clock mux check, which covers the same
-       cases at random phase, passes on the RTL (CI10). On the routed mux and
-       tree of R15 with extracted delays it passes every item at both
-       corners but the phase limit at the core register pins: the
-       shortest ``clk_a`` low phase there is 321.9 ps (R16) at SS and
-       337.7 ps (R16) at FF against 353.7 ps, a listed miss (verification
-       plan, section "The clock mux check").
+       7bd0e54, is on record. The clock mux check, which covers the same
+       cases at random phase, passes on R15's RTL (CI10). On the routed mux
+       and tree of R16 with extracted delays it passes every item at both
+       corners but the phase limit: the shortest ``clk_a`` low phase is
+       351.09 ps at the mux output and 345.75 ps at the core register pins
+       at SS, and 352.90 and 348.07 ps at FF, against 353.7 ps, a listed
+       miss (verification plan, section "The clock mux check").
    * - L4
      - Framing from the first valid beat keeps any offset for good after a
        reset in mid-window or a lost beat.
@@ -137,23 +138,21 @@ First round
      - Serious
      - The whole clock path is SLVT, with clock wires on M5 to M7, and the
        tree builder may copy the units' clock gates next to their registers.
-       The tree is built below the target and brought to it at the root. In
-       R16 a root delay of inverter pairs (``u_clk_root_*``) between the mux
+       The tree is built below the target and brought to it at the root: a
+       root delay of inverter pairs (``u_clk_root_*``) between the mux
        output and the tree is sized at clock tree synthesis so that the mean
        arrival at the core registers, midway between early and late, is
        380 ps within +-10 ps at SS, the target of the requirements that the
-       neighbouring blocks on the same clock synthesizers share. The mux's
-       OR3x2 becomes a NOR3x2 and an inverter, because the OR3x2's output
-       falls about 15 ps slower than it rises at SS.
-     - ``make check-clocks`` on R15 (and in CI10 on the same layout) passes:
-       latest arrival at SS 343.0 ps (R16) from ``clk_a``, 348.8 ps (R16)
-       from ``clk_b`` and 346.4 ps (R16) from ``scan_clk``, and skew
-       19.8 ps (R16). Its self-test, one tree buffer slowed, fails as it must
-       (CI10). S12 reads the mean arrival at SS as 310.6 ps (R16),
-       316.1 ps (R16) and 313.6 ps (R16), short of the target. The check
-       bounds the latest arrival at 380 ps, which R16's tree exceeds by
-       design once its mean is 380 ps, so on R16 the check must judge the
-       mean arrival against 380 ps +- 10 ps.
+       neighbouring blocks on the same clock synthesizers share. R16 has
+       five pairs. The mux's output stage is a NOR3x2 and an inverter in
+       place of an OR3x2, whose output falls about 15 ps slower than it
+       rises at SS.
+     - ``make check-clocks`` on R16 passes: mean arrival at SS 377.7 ps from
+       ``clk_a``, 378.6 ps from ``clk_b`` and 379.4 ps from ``scan_clk``,
+       and skew 15.4 ps. Its self-test fails both cases, the first tree
+       buffer slowed (mean 424.6 ps, skew 90.6 ps) and one root delay pair
+       taken out (mean 346.9 ps). Sign-off reads the mean arrival at SS as
+       310.6 ps (S14), 316.1 ps (S14) and 313.6 ps (S14).
    * - B2
      - ``PAR = 8`` may not fit the sign-off machine (about 110,000 cells).
      - Serious
@@ -161,24 +160,25 @@ First round
        unit.
      - First synthesis: R1 (291,780 cells at ``PAR = 8``) and R2 (212,956 at
        ``PAR = 4``), so ``PAR = 4`` was chosen. After the reworks of R6 to R9
-       the frozen RTL gives 149,265 synthesized cells (R15), still over the
-       fit, and the whole sign-off run S12 completes on the machine with two
-       jobs in about two hours.
+       and the clock mux change, R16's synthesis gives 147,791 cells, still
+       over the fit, and the whole sign-off run S12 completes on the machine
+       with two jobs in about two hours.
    * - B3
      - The south edge cannot hold sixteen spectrum macros and copy B in one
        row.
      - Serious
      - Each spectrum lane's two macros are stacked; four pair-columns stand
        in the south-west; copy B's pairs sit under the updater.
-     - Floorplan check and its self-test in CI: both pass in CI10 on R15's
-       placement. Global routing of R15 has no overflow, and the router
-       leaves 0 violations.
+     - Floorplan check and its self-test in CI: the check passes on R16's
+       placement (9 of 9), and both pass in CI10 on R15's. Global routing of
+       R15 has no overflow, and the router leaves 0 violations.
    * - B4
      - The scan swap raises utilization from 63% to 66 to 70%.
      - Moderate
      - The core is sized as an area from the swapped cell area.
-     - Utilization check on the placed design in CI: passes in CI10, with
-       R15 placed at 64.2% by the plan's count (63% +- 5).
+     - Utilization check on the placed design in CI: passes on R16, placed
+       at 64.0% by the plan's count (63% +- 5), and in CI10 on R15 at
+       64.2%.
 
 Second round
 ------------
@@ -212,9 +212,10 @@ Second round
        source domain, clocked ahead of the mux and outside the core tree.
      - ``make check-mux-enables`` times each gate enable against its own
        source clock with no case analysis, at SS and FF, on the routed layout
-       with extracted wires. It passes in CI10 on R15's layout, and its
-       self-test, with the source periods cut to a tenth, fails as it must
-       (CI10).
+       with extracted wires. It passes on R16 at both corners, with setup
+       slack of at least 495.6 ps and hold slack of at least 42.2 ps, and in
+       CI10 on R15's layout. Its self-test, with the source periods cut to a
+       tenth, fails as it must (CI10).
    * - R3
      - With the bin 64 read in one free cycle, read-back of one bank 0
        coefficient always meets the updater's write.
@@ -286,8 +287,8 @@ change itself was found correct.
      - The test enable of every coarse gate is ``scan_en``; the mux and
        reset synchronizer flip-flops stay out of the chains.
      - ``make check-scan`` shifts a random pattern through all 16 chains of
-       the routed netlist. It passes on R15 and in CI10, and its self-test,
-       chain 0 claimed one flop longer, fails as it must (CI10).
+       the routed netlist. It passes on R16, on R15 and in CI10, and its
+       self-test, chain 0 claimed one flop longer, fails as it must (CI10).
    * - V2
      - A beat lost at a clock switch can shift the window phase, and the
        busy rule then ignores the intact windows that follow for up to 110
@@ -339,7 +340,7 @@ change itself was found correct.
        together. In zero-delay simulation both synchronizers see a change in
        the same edge, so this test passes with and without the filter; it
        shows only that the filter costs no hand-over. No run of it on the
-       present mux RTL is on record. The clock mux check on R15's routed mux
+       present mux RTL is on record. The clock mux check on R16's routed mux
        with extracted delays, where the synchronizers can see a change at
        different edges, passes its double-change item at both corners (90
        double changes a run).

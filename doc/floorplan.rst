@@ -3,9 +3,9 @@ Lomera-EQ slice floorplan
 
 This document gives the floorplan of ``eq_slice``: how the core is sized, where
 the 32 macros and the ports sit and why, the keep-outs, the power grid and the
-placement settings. The layout scripts compute every size from the netlist and
-print it, so the figures below follow the RTL. The floorplan check holds a
-placed layout to these rules.
+placement settings. The outline was sized once, from the netlist at RTL
+freeze, and the layout scripts derive the macro, channel and pin positions
+from it. The floorplan check holds a placed layout to these rules.
 
 Core size
 ---------
@@ -19,8 +19,8 @@ utilization:
 * *scan twins* adds, for each flop that the scan swap replaces, the difference
   between SDFHx1 (0.3645 um2) and DFFHQNx1 (0.2916 um2). The floorplan step
   selects these flops by the same rule as the swap itself.
-* *taps* is estimated from a first core size: a tap every 28 um in each row and
-  two end caps a row, each 0.02916 um2.
+* *taps* is estimated in the core: a tap every 28 um in each row and two end
+  caps a row, each 0.02916 um2.
 * *macros* is 16 x 6.08 x 16.8 um plus 16 x 8.36 x 28.0 um, 5380 um2.
 
 The height is rounded to a multiple of 2.16 um and the width to a multiple of
@@ -31,6 +31,14 @@ macro that is flush with the north or south edge has its pins on M4 tracks.
 The die margin is 2.16 um on every side for the same reason: the core origin
 then lies on the row, site and M4 grids. The margin holds only the pins and
 the ends of the straps; there is no ring.
+
+At RTL freeze this rule gave a core of 309.312 x 153.36 um (47,436.1 um2) and
+a die of 313.632 x 157.68 um (49,453.5 um2). The outline is fixed at that
+size whatever a later netlist does, so the top can reserve the area, and the
+specification's limits hold the die to at most 49,454 um2 (``die_area_um2``).
+The floorplan step prints the starting utilization that the fixed outline
+gives with the netlist at hand: 62.7% with R16's netlist, which the floorplan
+check read as 64.0% once R16 was placed.
 
 The utilization after placement is higher than the plan, because placement
 adds buffers and the scan swap adds one tie cell for each SI pin. The check
@@ -126,37 +134,49 @@ layer direction  width   pitch   share of the layer's tracks
 ===== ========== ======= ======= ======================================
 M1    rails      0.018   0.54    under the cells' own rails
 M2    rails      0.018   0.54    under the cells' own rails
-M5    vertical   0.12    10.8    6.5 of 225 tracks, 3%
+M5    vertical   0.12    5.4     6.5 of 112.5 tracks, 6%
 M6    horizontal 0.288   8.64    10.5 of 135 tracks, 8%
-M7    vertical   0.544   17.28   18 of 270 tracks, 7%
+M7    vertical   0.544   5.76    18.5 of 90 tracks, 21%
 ===== ========== ======= ======= ======================================
 
-Each pitch is a whole number of tracks, and 8.64 um is also 32 rows. The
-patterns are centred on the core, so no strap lies on a core edge. M6 to M7
-vias use a cut pitch of 0.078 um, which keeps the V6 cuts 0.046 um apart; the
-via arrays drawn by default stand 0.034 um apart, closer than the rule deck
-allows.
+Widths and pitches are in um, and each pitch holds one VDD and one VSS strap.
+The M6 and M7 pitches are whole numbers of tracks, and 8.64 um is also 32
+rows. The M5 pitch is 112.5 tracks, so the M5 straps snap to the nearest
+track and their steps alternate between 5.376 and 5.424 um. The M7 pitch is
+below the width of either macro, so every macro has a VDD and a VSS strap on
+M7 above it and its current need not run sideways along M6 to the next pin.
+The patterns are centred on the core, so no strap lies on a core edge. M6 to
+M7 vias use a cut pitch of 0.078 um, which keeps the V6 cuts 0.046 um apart;
+the via arrays drawn by default stand 0.034 um apart, closer than the rule
+deck allows.
 
-Over each macro a macro grid adds VDD and VSS straps on M5 every 2.4 um from
-1.5 um, joined to the macro's M4 supply pins and to the M6 straps that cross
-it. The straps keep 1.4 um from both vertical edges, so they stay clear of
-the pin edge in either orientation.
+Over each macro a macro grid adds M5 straps 0.6 um wide at a pitch of 2.4 um,
+the first 1.2 um from the macro's west edge, joined to the macro's M4 supply
+pins and to the M6 straps that cross it. That gives two straps of each net
+over a ``fakeregfile_32x46`` and up to three over a ``fakeregfile_64x64``. On
+a mirrored macro the last strap can lie over the pin edge, which does no harm
+because the pins are reached on M4. The macro grid leaves M6 and M7 to the
+core grid, because a macro grid on those layers would cut the core straps
+over the macro and leave its M6 straps reaching M7 only where a strap
+happens to cross.
 
-Until the power check gives a figure, size the grid for 0.3 A: the 64 mW of the
-32 macros from the limits plus an allowance of 150 mW for the logic, about
-10 uA per um2 of rows. A strap or rail of resistance *r* per um, fed at both
+The grid was sized for 0.3 A before the power check gave a figure: the 64 mW
+of the 32 macros from the limits plus an allowance of 150 mW for the logic,
+about 10 uA per um2 of rows. A strap or rail of resistance *r* per um, fed at both
 ends over a length *L* and loaded with *i* per um, drops ``i r L^2 / 8``:
 
 ================= ============ ========= ========= ========
 stage             r (ohm/um)   i (uA/um) L (um)    drop
 ================= ============ ========= ========= ========
-M1 and M2 rails   28           5.4       10.8      2.2 mV
-M5 straps         3.9          108       8.64      3.9 mV
-M6 straps         1.3          86        17.28     4.2 mV
+M1 and M2 rails   28           5.4       5.4       0.6 mV
+M5 straps         3.9          54        8.64      2.0 mV
+M6 straps         1.3          86        5.76      0.5 mV
 ================= ============ ========= ========= ========
 
-The M7 straps are fed along their length as block pins. The sum, about
-10 mV or 1.5% of 0.7 V before the vias, leaves half of the 3% limit.
+The M7 straps are fed along their length as block pins. The sum is about
+3 mV, or 0.4% of 0.7 V, for an even load and before the vias. The drop that
+the sign-off command finds is several times larger, with its worst points at
+macros (integration guide, section "IR drop").
 
 Placement
 ---------

@@ -9,10 +9,10 @@ gives what you need to place, power, clock and time the block in a chip
 without reading its RTL. What the ports carry is in the interface document,
 and the arithmetic and schedule are in the specification.
 
-The figures come from the routed layout R15 and from the whole sign-off run
-S12 on it, unless a row names another run. The layout R16 is being built with
-two changes to the clock path (section "Clocks"). A figure followed by (R16)
-is that of R15 and is replaced by R16's once R16 is signed off.
+The figures come from the routed layout R16 and from the whole sign-off run
+S14 on it, unless a row names another run. S14 is still running, so a figure
+followed by (S14) is still that of R15 in the sign-off run S12, and a result
+credited to S12 holds for R15 until S14 repeats it.
 
 Outline and layers
 ------------------
@@ -29,7 +29,7 @@ routing layers                   M1 and M2 rails, signals on M2 to M7, clock
 layers above M7                  none used
 macros                           16 ``fakeregfile_32x46`` and 16
                                  ``fakeregfile_64x64``, inside the core
-synthesized cells                149,265 (R16)
+synthesized cells                147,791 in R16's synthesis
 ================================ ===========================================
 
 The die outline is fixed at these dimensions. A later netlist changes the
@@ -52,87 +52,92 @@ edges, and from its west edge for the north and south edges.
 Each edge takes a fixed group of ports on a fixed layer and within a fixed
 span:
 
-====== ===== ====================================== ==================== ==================
-edge   layer ports                                  span allowed (um)    pins in R15 (um)
-====== ===== ====================================== ==================== ==================
-north  M5    ``clk_a``, ``clk_b``, ``scan_clk``,    151.816 to 161.816,  153.708 to 158.508
-             ``rate_sel``, ``test_mode``            the channel in the
-                                                    middle of copy A
-south  M5    ``rst_n``, ``scan_en``, ``scan_in``,   239.186 to 311.472,  239.244 to 311.436
-             ``scan_out``                           east of copy B
-west   M4    ``w_data``, ``w_valid``, ``w_pkt``     68.240 to 155.520,   86.220 to 128.460
-                                                    above the spectrum
-                                                    store
-east   M4    ``e_data``, ``e_valid``                78.840 to 155.520,   85.164 to 90.252
-                                                    the north half
-====== ===== ====================================== ==================== ==================
+====== ===== ====================================== ==========================
+edge   layer ports                                  span allowed (um)
+====== ===== ====================================== ==========================
+north  M5    ``clk_a``, ``clk_b``, ``scan_clk``,    151.816 to 161.816, the
+             ``rate_sel``, ``test_mode``            channel in the middle of
+                                                    copy A
+south  M5    ``rst_n``, ``scan_en``, ``scan_in``,   239.186 to 311.472, east
+             ``scan_out``                           of copy B
+west   M4    ``w_data``, ``w_valid``, ``w_pkt``     68.240 to 155.520, above
+                                                    the spectrum store
+east   M4    ``e_data``, ``e_valid``                78.840 to 155.520, the
+                                                    north half
+====== ===== ====================================== ==========================
 
 The pin step of the floorplan selects each edge's ports by name pattern and
 confines them to that edge, layer and span. Within the span the pin placer
-orders the pins for the shortest wires, so the positions below, read from
-R15's final DEF, can move within their span with a later netlist. Compare them
-with the DEF of R16 before you route to them.
+orders the pins for the shortest wires, so a later netlist can move them
+within their span (R16 moved all but ``rst_n`` and ``scan_en`` from where R15
+had them). Take the positions from the final DEF of the layout that you
+integrate. The tables below are printed by ``doc/pin_tables.py`` from the
+final DEF of R16.
 
-============== ===== ====== ===== ================
-port           dir   edge   layer position (um)
-============== ===== ====== ===== ================
-``clk_a``      in    north  M5    158.508
-``clk_b``      in    north  M5    153.708
-``scan_clk``   in    north  M5    156.972
-``rate_sel``   in    north  M5    155.724
-``test_mode``  in    north  M5    155.628
-``rst_n``      in    south  M5    239.244
-``scan_en``    in    south  M5    239.340
-``w_valid``    in    west   M4    86.220
-``w_pkt``      in    west   M4    88.716
-``e_valid``    out   east   M4    86.508
-============== ===== ====== ===== ================
+================== === ===== ===== ==================
+port               dir edge  layer position (um)
+================== === ===== ===== ==================
+``clk_a``          in  north M5    153.228
+``test_mode``      in  north M5    155.052
+``rate_sel``       in  north M5    155.340
+``scan_clk``       in  north M5    155.820
+``clk_b``          in  north M5    158.124
+``rst_n``          in  south M5    239.244
+``scan_en``        in  south M5    239.340
+``scan_out[15:0]`` out south M5    239.436 to 240.876
+``scan_in[15:0]``  in  south M5    308.268 to 311.436
+``w_valid``        in  west  M4    90.156
+``w_pkt``          in  west  M4    92.076
+``w_data[95:0]``   in  west  M4    92.364 to 122.028
+``e_data[43:0]``   out east  M4    78.924 to 89.100
+``e_valid``        out east  M4    87.852
+================== === ===== ===== ==================
 
 The buses are not in bit order along their edges. Each table gives the
 position of bit ``row + column``.
 
 ``w_data[95:0]``, west edge, M4, y in um:
 
-====== ======= ======= ======= ======= ======= ======= ======= =======
-bits   +0      +1      +2      +3      +4      +5      +6      +7
-====== ======= ======= ======= ======= ======= ======= ======= =======
-0       88.044  88.428  89.100  89.964  90.060  95.916  92.364  94.380
-8       95.340  96.396  97.260  99.660  88.236  88.908  89.580  91.212
-16      90.924  95.244  93.420  94.668  93.324  96.108  96.012 100.428
-24     117.996 118.956 119.244 120.204 121.740 124.716 121.548 122.412
-32     122.508 123.468 124.140 127.308 118.668 119.436 119.916 120.972
-40     121.644 125.676 122.892 123.564 123.660 124.908 125.580 128.460
-48     109.548 110.892 112.716 115.692 118.188 117.708 110.508 111.372
-56     113.004 114.636 118.572 116.076 110.220 111.564 113.484 115.884
-64     119.148 118.092 110.988 111.852 113.772 114.924 118.284 116.268
-72     111.084 111.948 109.644 108.684 109.740 107.628 103.500 103.980
-80     104.652 105.036 106.188 106.380 112.812 113.868 109.932 108.972
-88     111.276 106.860 104.172 105.324 100.908 101.292 101.580 102.828
-====== ======= ======= ======= ======= ======= ======= ======= =======
+==== ======= ======= ======= ======= ======= ======= ======= =======
+bits +0      +1      +2      +3      +4      +5      +6      +7
+==== ======= ======= ======= ======= ======= ======= ======= =======
+0     92.364  92.940  94.668  95.052  95.436  99.084  93.228  94.764
+8     97.452  98.892 100.428 103.692  94.092  94.860  95.532  96.396
+16    97.260  99.660  95.628  96.300  96.492  98.604  99.372 103.308
+24   107.052 108.492 111.084 112.620 116.364 119.052 106.764 107.436
+32   110.028 109.836 115.980 110.892 108.108 109.068 111.756 115.020
+40   117.132 121.644 107.340 109.452 110.604 114.732 115.404 122.028
+48   107.244 108.204 109.644 114.156 116.556 113.196 110.124 110.988
+56   111.948 116.268 119.724 116.940 108.588 109.164 110.412 114.636
+64   117.324 116.076 110.316 111.468 112.428 116.172 118.188 119.628
+72   111.564 107.916 107.148 105.516 105.996 104.268 100.236 100.140
+80    99.276  99.468 101.004 100.620 112.044 108.780 108.684 106.284
+88   107.532 103.596 101.676 102.348  96.108  94.956  98.508  98.700
+==== ======= ======= ======= ======= ======= ======= ======= =======
 
 ``e_data[43:0]``, east edge, M4, y in um:
 
-====== ======= ======= ======= ======= ======= ======= ======= =======
-bits   +0      +1      +2      +3      +4      +5      +6      +7
-====== ======= ======= ======= ======= ======= ======= ======= =======
-0       89.196  87.372  89.676  90.252  87.660  86.124  88.428  88.524
-8       88.140  86.412  88.236  87.180  87.564  87.468  87.852  90.060
-16      86.604  87.084  89.100  89.292  86.796  88.716  89.772  87.756
-24      88.332  89.004  89.868  90.156  88.620  86.988  89.580  89.388
-32      88.812  88.044  89.484  89.964  85.452  85.260  85.356  87.276
-40      85.644  85.164  85.548  85.836
-====== ======= ======= ======= ======= ======= ======= ======= =======
+==== ======= ======= ======= ======= ======= ======= ======= =======
+bits +0      +1      +2      +3      +4      +5      +6      +7
+==== ======= ======= ======= ======= ======= ======= ======= =======
+0     81.420  88.524  88.236  86.316  79.980  80.268  83.436  84.012
+8     80.076  80.556  87.948  84.684  79.788  88.716  88.140  87.660
+16    81.324  88.812  87.180  88.908  79.212  89.004  88.044  88.332
+24    80.460  88.428  86.220  87.564  80.844  89.100  87.084  85.068
+32    81.132  87.756  86.988  88.620  79.308  78.924  79.020  79.596
+40    79.404  79.116  79.500  79.692
+==== ======= ======= ======= ======= ======= ======= ======= =======
 
 ``scan_in[15:0]`` and ``scan_out[15:0]``, south edge, M5, x in um:
 
-========= ======= ======= ======= ======= ======= ======= ======= =======
-bits      +0      +1      +2      +3      +4      +5      +6      +7
-========= ======= ======= ======= ======= ======= ======= ======= =======
-in 0      239.436 240.108 240.204 240.300 240.396 240.492 240.588 308.268
-in 8      311.340 311.436 239.532 239.628 239.724 239.820 239.916 240.012
-out 0     247.788 248.652 248.556 248.748 248.940 249.036 249.132 249.228
-out 8     249.324 249.420 247.884 248.172 248.076 247.980 248.268 248.364
-========= ======= ======= ======= ======= ======= ======= ======= =======
+===== ======= ======= ======= ======= ======= ======= ======= =======
+bits  +0      +1      +2      +3      +4      +5      +6      +7
+===== ======= ======= ======= ======= ======= ======= ======= =======
+in 0  308.268 308.940 309.036 309.132 309.228 309.324 309.420 309.516
+in 8  311.340 311.436 308.364 308.460 308.556 308.652 308.748 308.844
+out 0 239.436 240.108 240.204 240.300 240.396 240.492 240.588 240.684
+out 8 240.780 240.876 239.532 239.628 239.724 239.820 239.916 240.012
+===== ======= ======= ======= ======= ======= ======= ======= =======
 
 Power
 -----
@@ -161,19 +166,19 @@ below was solved with all of them held at the supply.
 IR drop
 ~~~~~~~
 
-S12's static analysis, at the power of the workload run below and with ideal
-supplies at all 53 pins of each net, gives:
+The sign-off command's static analysis, at the power of the workload run
+below and with ideal supplies at all 53 pins of each net, gives:
 
 ====== ============================= ========================================
 net    drop                          worst point
 ====== ============================= ========================================
-VDD    17.7 mV (R16), 2.54% (R16)     copy A bank 3 macro, (148.764, 147.264)
-VSS    18.5 mV (R16), 2.65% (R16)     copy A bank 7 macro, (193.044, 146.496)
+VDD    17.7 mV (S14), 2.54% (S14)    copy A bank 3 macro, (148.764, 147.264)
+VSS    18.5 mV (S14), 2.65% (S14)    copy A bank 7 macro, (193.044, 146.496)
 ====== ============================= ========================================
 
 The percentages are of 0.7 V, and the limit is 3% a rail for the block alone.
 The drop of the top's own grid comes on top of these figures. Each macro
-counts 9.66 mW (R16) on average in this analysis, the power that its typical
+counts 9.66 mW (S14) on average in this analysis, the power that its typical
 Liberty gives at the workload activity plus the 2 mW for each macro that the
 specification's limits add. Since the macros have no other power view, both
 the drop and the power are estimates.
@@ -188,18 +193,19 @@ without cell delays) at the typical corner:
 ================ ============================= ================================
 mode             power                         source
 ================ ============================= ================================
-``func_50g``     387.8 mW (R16) at TT          S12, workload activity
+``func_50g``     387.8 mW (S14) at TT          sign-off, workload activity
 ``func_25g``     not computed                  no run
 ``scan_shift``   not computed                  no run
 reset, idle      not computed                  no run
 ================ ============================= ================================
 
-The 387.8 mW (R16) splits into 309.2 mW (R16) in the macros, 37.5 mW (R16) in
-flip-flops, 30.7 mW (R16) in logic and 10.3 mW (R16) in the clock network.
-Leakage is 4.65 mW (R16). Glitch power is left out, because the activity comes
+The 387.8 mW (S14) splits into 309.2 mW (S14) in the macros, 37.5 mW (S14) in
+flip-flops, 30.7 mW (S14) in logic and 10.3 mW (S14) in the clock network.
+Leakage is 4.65 mW (S14). Glitch power is left out, because the activity comes
 from a run without delays, and there is no figure at the slow or the fast
-corner. R16 adds the root delay's inverters to the clock network. A power
-budget for another mode needs a run of its own.
+corner. R16's clock network holds the ten inverters of the root delay, which
+R15's figures do not include. A power budget for another mode needs a run of
+its own.
 
 Clocks
 ------
@@ -222,6 +228,47 @@ buffers inside the slice, one to the mux's clock gate for that source and one
 to that source's mux flip-flops. The mux is described in the specification,
 section "Clocks, modes and resets".
 
+Clock path
+~~~~~~~~~~
+
+From each port to the core registers the clock passes these stages, all of
+them SLVT cells with their wires on M5 to M7:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Stage
+     - Cells
+     - Placement
+   * - Port buffer
+     - One BUFx12 a source (``clkbuf_0_clk_a``, ``clkbuf_0_clk_b``,
+       ``clkbuf_0_scan_clk``)
+     - Beside its port on the north edge, next to the source's buffer to the
+       mux flip-flops
+   * - Clock gate
+     - One ICGx2 a source
+     - Beside each other near the middle of the core registers, at about
+       (207, 83) um
+   * - Mux output stage
+     - NOR3x2 ``u_clk_mux.u_clk_nor``, then INVx8 ``u_clk_mux.u_clk_out``
+     - Beside the gates
+   * - Root delay
+     - Five inverter pairs, from ``u_clk_root_5_a`` and ``_5_b`` at the
+       output stage to ``u_clk_root_1_a`` and ``_1_b``, which drive the
+       tree. Each pair is an INVx8 and an INVx3, except pair 5 (INVx8 and
+       INVx2).
+     - Beside the output stage
+   * - Tree
+     - BUFx4 to BUFx12, with the units' clock gates and the copies that the
+       tree builder makes of them
+     - Over the core
+
+The three source paths are matched by placement. Each port buffer stands at
+its port and each gate beside the output stage, so every source crosses the
+same distance from its port buffer to its gate, and the three mean arrivals
+below differ by less than 2 ps.
+
 Insertion delay
 ~~~~~~~~~~~~~~~
 
@@ -229,31 +276,30 @@ Match your clock arrival to the slice's mean clock arrival at its core
 registers, counted midway between the early and the late arrival as the port
 budgets count it. At the slow corner the requirements set it to 380 ps within
 +-10 ps for every source, the same target as the neighbouring blocks on the
-same clock synthesizers.
-
-R16 makes two changes to the clock path:
-
-* The mux's output cell is a NOR3x2 followed by an inverter instead of an
-  OR3x2. The OR3x2's output falls about 15 ps slower than it rises at the
-  slow corner, which shortened the low phase of the core clock.
-* A root delay of inverter pairs (instances ``u_clk_root_*``) stands between
-  the mux output and the clock tree. Clock tree synthesis sizes it so that the
-  mean arrival at the core registers is 380 ps at the slow corner.
+same clock synthesizers. Clock tree synthesis sizes the root delay so that the
+routed mean lands about 4 ps below 380 ps, because on R15 the sign-off command
+read the mean 7.8 ps later than the project's own extraction of the routed
+wires.
 
 ================================ ============ ============ ============
 mean arrival (ps)                ``clk_a``    ``clk_b``    ``scan_clk``
 ================================ ============ ============ ============
 SS, target                       380 +- 10    380 +- 10    380 +- 10
-SS                               310.6 (R16)  316.1 (R16)  313.6 (R16)
-TT                               232.8 (R16)  239.3 (R16)  237.3 (R16)
-FF                               190.3 (R16)  197.8 (R16)  196.5 (R16)
+SS, clock check                  377.7        378.6        379.4
+FF, clock check                  235.1        235.5        236.2
+SS, sign-off                     310.6 (S14)  316.1 (S14)  313.6 (S14)
+TT, sign-off                     232.8 (S14)  239.3 (S14)  237.3 (S14)
+FF, sign-off                     190.3 (S14)  197.8 (S14)  196.5 (S14)
 ================================ ============ ============ ============
 
-The arrival counts from the source port to the core registers. Each
-source's arrival is read in the mode that selects it (``func_50g``,
-``func_25g``, ``scan_shift``). The figures at TT and FF follow from the tree
-that meets the slow target, so balance the top at those corners with R16's
-figures, not with a scaled copy of the target.
+The clock check is ``make check-clocks`` on R16, over the 28,215 core
+registers with its own extraction of the routed wires. It judges the slow
+corner and prints the fast one for information. The arrival counts from
+the source port to the core registers. Each source's arrival is read in the
+mode that selects it (``func_50g``, ``func_25g``, ``scan_shift``). The figures
+at TT and FF follow from the tree that meets the slow target, so balance the
+top at those corners with the slice's figures, not with a scaled copy of the
+target.
 
 Skew
 ~~~~
@@ -264,24 +310,26 @@ Skew
 
    * - Figure
      - Value
-   * - Core skew at SS with extracted wires, latest minus earliest arrival
-       (limit 60 ps)
-     - 19.8 ps (R16)
+   * - Core skew at SS with extracted wires, latest minus earliest late
+       arrival, from each source (limit 60 ps)
+     - 15.4 ps
    * - Latest arrival at a core register at SS, from ``clk_a``
-     - 343.0 ps (R16)
+     - 420.1 ps
    * - The same from ``clk_b``
-     - 348.8 ps (R16)
+     - 419.8 ps
    * - The same from ``scan_clk``
-     - 346.4 ps (R16)
+     - 420.4 ps
    * - Port register furthest from the mean, every corner (limit 5% of the
        period)
-     - 4.7 ps (R16)
+     - 4.7 ps (S14)
    * - Clock pin slew at TT (limit 60 ps)
-     - 38.0 ps (R16)
+     - 38.0 ps (S14)
 
-The port registers are the 175 registers on paths to and from the ports. They
-sit within a few ps of the mean arrival, so your budget at the port is the
-budget against the mean.
+The first four rows come from the clock check on R16. The latest arrival lies
+above the 380 ps band, because the mean also counts the early arrival. The
+port registers are the 175 registers on paths to and from the ports. They sit
+within a few ps of the mean arrival, so your budget at the port is the budget
+against the mean.
 
 Port timing
 -----------
@@ -404,9 +452,10 @@ Start-up and reset
 While ``rst_n`` is low, ``e_valid`` and all of ``e_data`` are 0. Each mode
 bounds the clear by one period of its own clock less the output delay. In
 ``func_50g`` the port reaches 0 within 389.0 ps of ``rst_n`` falling at its
-pin, and S12 meets that bound with 49.5 ps (R16) to spare at the slow corner.
-A reset during traffic loses the windows in flight and can leave an update
-partly written, so preload the coefficients again after such a reset.
+pin, and the sign-off run meets that bound with 49.5 ps (S14) to spare at the
+slow corner. A reset during traffic loses the windows in flight and can leave
+an update partly written, so preload the coefficients again after such a
+reset.
 
 Rate change
 ~~~~~~~~~~~
@@ -450,7 +499,7 @@ chains                      length      bit at ``scan_out``
 1, 3, 5, 7, 9, 11, 13, 15   1,761       inverted
 =========================== =========== ==================
 
-A full load takes 1,761 ``scan_clk`` cycles. The lengths are from R15's
+A full load takes 1,761 ``scan_clk`` cycles. The lengths are from R16's
 stitching, which splits the scan flip-flops evenly over the 16 chains, so they
 change only if the number of scan flip-flops does. The 28,168 scan
 flip-flops are every register of the slice except 128 with an asynchronous
@@ -460,17 +509,17 @@ test access.
 
 No mode constrains capture, or ``scan_en`` switching between shift and
 capture. The shift itself was simulated through all 16 chains of the routed
-netlist without delays (``make check-scan``, R15 and CI10), and timed in
+netlist without delays (``make check-scan``, R16), and timed in
 ``scan_shift`` by S12.
 
 Timing exceptions
 -----------------
 
 Each mode's constraints (``constraints/func_50g.sdc``, ``func_25g.sdc`` and
-``scan_shift.sdc``) hold the same eight exceptions, 24 in all, which S12
-counts as covering 5,844 endpoints. None is a multicycle path, and no false
-path lies inside one clock: each starts at an unclocked port or crosses
-between the mux's source domains.
+``scan_shift.sdc``) hold the same eight exceptions, 24 in all, which the
+sign-off run counts as covering 5,844 (S14) endpoints. None is a multicycle
+path, and no false path lies inside one clock: each starts at an unclocked
+port or crosses between the mux's source domains.
 
 .. list-table::
    :header-rows: 1
@@ -486,11 +535,11 @@ between the mux's source domains.
      - No proof. The clock mux check asserts on the RTL and on the routed
        mux and tree, at both corners, that every core edge comes from one
        source, that every phase is a whole pulse of it, and that an
-       unselected source never drives the core. These items pass on the RTL
-       (CI10) and on R15, where the check fails only its phase limit. The
+       unselected source never drives the core. These items pass on R15's RTL
+       (CI10) and on R16, where the check fails only its phase limit. The
        gate enables, which the constant leaves untimed, are timed against
        their own source clocks without it by ``make check-mux-enables``,
-       which passes at both corners in CI10 on R15's layout.
+       which passes at both corners on R16.
    * - Case analysis on ``scan_en``: 0 in the rate modes, 1 in scan shift
      - It defines the mode.
      - The bench holds ``scan_en`` at 0 in every run, the equivalence checks
@@ -510,17 +559,17 @@ between the mux's source domains.
    * - ``set_max_delay`` of one mode period from ``rst_n`` to ``e_valid`` and
        ``e_data``, with clear arcs timed
      - Bounds the east port's clear while the clock is stopped.
-     - Timed, not relaxed. S12 meets it in every mode and corner (worst
-       +49.5 ps (R16), ``func_50g`` at SS). The bench checks that the port
-       is 0 1 ps after ``rst_n`` falls, and the four-state reset check of
-       the routed netlist passes (R15, CI10).
+     - Timed, not relaxed. The sign-off run meets it in every mode and corner
+       (worst +49.5 ps (S14), ``func_50g`` at SS). The bench checks that the
+       port is 0 1 ps after ``rst_n`` falls, and the four-state reset check
+       passes on R16's routed netlist.
    * - ``set_false_path -setup`` from ``rst_n`` to every register data pin
      - The core clock is stopped while ``rst_n`` is low and restarts only
        several source cycles after it rises.
      - The clock mux check asserts that no source edge later than 300 ps
        after ``rst_n`` falls reaches the core, and that the selected source
        reaches the core at its 7th edge after the release (6th to 8th within
-       300 ps of a source edge). These items pass on R15 at both corners.
+       300 ps of a source edge). These items pass on R16 at both corners.
        No check covers a core edge inside those 300 ps that samples a
        register whose data ``rst_n`` is changing. What such an edge can
        write is an update in flight, which the rule to preload again after a
@@ -531,54 +580,152 @@ between the mux's source domains.
        two-flop synchronizers, and the two ends have no common clock.
      - S12's crossings check finds 12 such crossings, each into a
        synchronizer (structure only). The clock mux check passes all its
-       hand-over and double-change items on the RTL (CI10) and on R15. No
+       hand-over and double-change items on R15's RTL (CI10) and on R16. No
        formal proof.
 
 Eight register inputs, the clears of the clock mux's reset synchronizers, are
 timed in no mode, by exceptions or case analysis (S12's note).
 
+Hand-off views
+--------------
+
+``make handoff`` copies or writes the views below into ``build/handoff/``
+from the final layout of ``make gds``, then reads each one back and compares
+it with that layout. It stops if the final layout is missing, and writes the
+views again whenever the final database, DEF or GDS changes.
+``make handoff-selftest`` gives the checks eight broken views, each of which
+must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 23 20 40
+
+   * - View
+     - File
+     - Written by
+     - Checked by
+   * - Layout database
+     - ``eq_slice.odb``
+     - copy of the final database
+     - Same bytes as the final database. Read back, with every instance and
+       port of the final DEF.
+   * - DEF
+     - ``eq_slice.def``
+     - copy of the final DEF
+     - Same bytes as the final DEF.
+   * - GDS
+     - ``eq_slice.gds``
+     - copy of the merged GDS
+     - Same bytes as the final GDS. Read back, with the one top cell
+       ``eq_slice`` on the die and as many cell instances as the DEF has
+       components.
+   * - Abstract
+     - ``eq_slice.lef``
+     - ``flow/handoff_physical.tcl``
+     - Read back with the kit's technology LEF: the die's size, every pin
+       with its shapes as in the DEF, VDD and VSS on the M7 straps alone,
+       M1 to M7 obstructed over the die, nothing above M7.
+   * - Netlists
+     - ``eq_slice.v`` with every cell, ``eq_slice_sim.v`` without fill,
+       decap and tap cells
+     - ``flow/handoff_physical.tcl``
+     - Linked with the kit's cells, every instance and port as in the DEF.
+       ``eq_slice_sim.v`` has the same bytes as the last layout stage's
+       netlist, which the equivalence check proves equal to the RTL.
+   * - Parasitics
+     - ``eq_slice_ss.spef``, ``eq_slice_tt.spef``, ``eq_slice_ff.spef``
+     - ``flow/handoff_spef.tcl``, one corner a session
+     - Read onto the database, every driver that has loads annotated.
+   * - Constraints
+     - ``eq_slice_func_50g.sdc``, ``eq_slice_func_25g.sdc``,
+       ``eq_slice_scan_shift.sdc``
+     - ``flow/handoff_sdc.tcl``, with the port budgets resolved on the routed
+       block
+     - Read alone at SS: worst slacks and the setup and hold slack of every
+       port within 0.1 ps of the source constraints, and no call left to the
+       sign-off command's ``at_mean_arrival`` or ``mean_clock_arrival``.
+   * - Timing models
+     - ``eq_slice_MODE_CORNER.lib``, each mode at ``ss``, ``tt`` and ``ff``
+     - ``flow/handoff_liberty.tcl``, from the mode constraints without port
+       drivers
+     - All nine read back, each with every pin of the DEF, arcs of every data
+       port against its mode's clock, and clock to output falling from SS to
+       TT to FF. Each mode's SS model is timed in a test bench against flat
+       timing: the slack of every port with a clocked delay must read at most
+       3 ps above its flat slack, and below it by no more than the largest
+       early to late spread of the clock at the reference registers.
+
+If you time the slice flat, read the written constraints. The source
+constraints in ``constraints/`` take their budgets from ``at_mean_arrival`` of
+the sign-off command's ``/opt/signoff/sdc.tcl``, which the written ones do not
+need. No record gives the result of ``make handoff`` on R16, and the behaviour
+below was seen on R15:
+
+* The timing models leave out path exceptions that have ``-through`` or
+  ``-to``. The false path from ``rst_n`` to the register data pins is one of
+  them, so every model keeps setup arcs from ``rst_n`` that flat timing
+  drops.
+* The models' check arcs (setup, hold, pulse width, minimum period) hold the
+  derates of the mode constraints, and their delay arcs (clock to output,
+  combinational, clock tree) hold none. The test bench of the models sets the
+  derates again, as your top does with its own.
+* The abstract obstructs every layer from M1 to M7 over the whole die, so the
+  top can route over the slice on M8 and M9 only.
+* Only the SS models are compared with flat timing. The TT and FF models are
+  checked for their pins, their arcs and the order of their delays alone.
+* One extraction rules file serves every corner. The three SPEF files hold the
+  same nets and differ only in the last digit of a few couplings and in the
+  node numbers of a few nets.
+* The register-file cells in the GDS are empty, because the macros have no
+  layout.
+
 Listed misses and limits
 ------------------------
 
-These hold for R15 and S12. One check is a listed miss, two more items are
-open, and the rest are limits of what the views and the runs show.
+These hold for R16. One check is a listed miss, two more items are open, and
+the rest are limits of what the views and the runs show.
 
 The listed miss:
 
-* The clock mux check on the routed netlist fails its phase limit. A falling
-  edge reaches the core registers about 32 ps (R16) after a rising one on the
-  paths from ``clk_a``, so a ``clk_a`` low phase there is 321.9 ps (R16) at
-  the slow corner and 337.7 ps (R16) at the fast corner, against 353.7 ps. On
-  R15 the OR3x2 gives 17.3 ps of it and each of the seven buffers on the
-  path 1.9 to 3.3 ps. With each edge moved back by its path delay every phase
-  is 353.7 ps, and the latency returns after every change. R16's NOR3x2 and
-  inverter address this item.
+* The clock mux check on the routed netlist fails its phase limit. On the
+  paths from ``clk_a`` at the slow corner a falling edge reaches the mux
+  output 2.6 ps after a rising one and the core registers about 8 ps after,
+  so the shortest ``clk_a`` low phase is 351.09 ps at the mux output and
+  345.75 ps at the core register pins, and 352.90 and 348.07 ps at the fast
+  corner, against 353.7 ps. With each edge moved back by its path delay
+  every phase is 353.7 ps, and the latency returns after every change. The
+  limit is exactly half a period of a source with 50% duty, so any
+  difference between the rise and fall delays of the clock path misses it.
+  R15, with an OR3x2 as the mux output, gave 321.9 ps at the register pins
+  at the slow corner.
 
 Open items:
 
-* The slice has 149,265 (R16) synthesized cells against the plan's 85,000
-  and the machine's stated fit of about 110,000 in one level. The whole
+* R16's synthesis gives 147,791 cells against the plan's 85,000 and the
+  machine's stated fit of about 110,000 in one level. The whole
   sign-off run needs about two hours at two jobs and up to 30 GB on the
-  machine.
+  machine (S12).
 * Setup after the clock tree rests on the timing repair converging, which
-  stalled twice (R12, R14). The sign-off margins are thin: setup
-  +18.6 ps (R16) at SS and hold +4.9 ps (R16) at FF.
+  stalled twice (R12, R14). R16 adds a repair on the routed wires, which
+  took ``func_50g`` by its own extraction from +9.0 to +14.8 ps of setup at
+  SS and from +4.6 to +15.0 ps of hold at FF. The sign-off margins are thin:
+  setup +18.6 ps (S14) at SS and hold +4.9 ps (S14) at FF.
 
 Limits of the views and the runs:
 
 * The macros have typical-only Liberty. The constraints derate them by 10%
   at every corner, and every path to or from a macro, the power and the IR
   drop are estimates.
-* The macros are black boxes in the GDS, with no layout. DRC and LVS take them
-  as their LEF pins.
+* The macros have no layout, so DRC and LVS take them as their LEF pins.
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins and extracted no device. The kit has no antenna rules.
-* S12's DRC deck ran on 103 of the die's 512 windows, drawn by its seed, and
-  55,248 markers in 16 rules that stock blocks also break were not judged.
-* One set of RC rules serves the slow and the fast corner.
-* S12's RTL-to-netlist comparison rests 1,513 of its 92,130 compare points
-  (in the MLSE) on 20,000 random cycles. The project's own equivalence check
-  proves the routed netlist equal to the RTL, with ``scan_en`` at 0.
+* S12's DRC deck ran on 103 (S14) of the die's 512 windows, drawn by its
+  seed, and 55,248 (S14) markers in 16 (S14) rules that stock blocks also
+  break were not judged.
+* S12's RTL-to-netlist comparison rests 1,513 (S14) of its 92,130 (S14)
+  compare points (in the MLSE) on 20,000 random cycles. The project's own
+  equivalence check proves the routed netlist equal to the RTL, with
+  ``scan_en`` at 0.
 * Equivalence says nothing about scan mode, and the 16 ``scan_out`` ports are
   not compared. The scan shift simulation covers the chains without delays.
 * The crossings check did not search ``scan_shift`` and checks structure
@@ -593,9 +740,3 @@ Limits of the views and the runs:
   reach (verification plan, section "Mutants").
 * The adapted response has no gradient constraint, so lags beyond the 33-tap
   span are not held at zero (design review, finding O4).
-* The flow builds no abstract (LEF) view and no timing model of the slice.
-  The views are the final DEF and GDS, the routed netlist and the three
-  mode constraints, so the top either reads the slice flat or makes its own
-  views from these. The constraints take their budgets from
-  ``at_mean_arrival`` of the sign-off command's ``/opt/signoff/sdc.tcl``,
-  which your flow must provide when it reads them.

@@ -336,11 +336,14 @@ and must see it fail.
        inverted once a stage.
      - chain 0 claimed one flop longer
    * - ``check-clocks``
-     - Insertion delay of the core clock from ``clk_a``, ``clk_b`` and
-       ``scan_clk`` through the mux to the core registers, at most 380 ps, and
-       skew among them, at most 60 ps, at the slow corner with extracted
-       parasitics, each in its own mode.
-     - one tree buffer swapped for BUFx2 RVT
+     - Clock arrival at the core registers from ``clk_a``, ``clk_b`` and
+       ``scan_clk``, each in its own mode, with extracted parasitics
+       (``flow/check_clocks.tcl``). At the slow corner the mean arrival,
+       taken midway between early and late over the core registers, must lie
+       within 380 +- 10 ps, and the skew, latest minus earliest late arrival,
+       must stay within 60 ps. The fast corner is printed for information.
+     - the first tree buffer swapped for BUFx2 RVT (mean and skew too high),
+       and one root delay pair taken out (mean too low)
    * - ``check-mux-enables``
      - Setup and hold of each mux gate's enable against its own source clock,
        at the slow and the fast corner, with no case analysis on the gates.
@@ -350,7 +353,8 @@ and must see it fail.
        ``scan_clk``, two changes in one hand-over, and old sources that stop,
        watched at the core clock. On the RTL, and on the routed mux and clock
        tree with extracted delays at the slow and the fast corner.
-     - RTL gate without its latch; routed ``clk_b`` gate enable 30 ns late
+     - RTL gate without its latch; routed ``clk_b`` gate enable 30 ns late;
+       three variants of the mux output (section "The clock mux check")
    * - ``check-slvt``
      - SLVT share of the final layout's instances, at most 32%, fill, decap and
        tap cells left out.
@@ -364,13 +368,25 @@ and must see it fail.
      - Utilization counted as the plan says, macro edges, orientation and
        channels, keep-outs, pin sides and routing layers, on the placed design.
      - seven broken copies of the placed DEF
+   * - ``check-eco-selftest``
+     - The repair on the routed wires (``flow/eco.mk``) stops when a cell that
+       it must keep, such as a clock tree buffer, changes master, place or
+       orientation, or when the router leaves a violation.
+     - a tree buffer resized in the main mode's session
+   * - ``handoff``
+     - Every hand-off view read back and compared with the final layout
+       (integration guide, section "Hand-off views").
+     - eight broken views (``handoff-selftest``): a GDS without one cell, half
+       a database, a LEF without ``w_valid``, a netlist without one instance,
+       a SPEF without one net, an input delay 10 ps late, a timing model with
+       its tables scaled by 1.1, and the slow model named as the fast one
 
 The routed netlist of R9 failed ``check-xcheck-netlist``: ``e_valid`` was
 unknown for one ``clk_a`` cycle at ``rate_sel = 1`` and two at
 ``rate_sel = 0`` right after ``rst_n`` rose, although the RTL stayed known.
 Since the reset scheme of R11, in which ``rst_n`` reaches only the two stages
 of the core reset synchronizer, the check passes on the routed netlist (R11,
-R15) and runs in CI (CI10).
+R15, R16) and runs in CI (CI10).
 
 The clock mux check
 ~~~~~~~~~~~~~~~~~~~
@@ -442,43 +458,53 @@ the specification allows. The RTL run has neither this window nor the 300 ps
 after ``rst_n`` falls.
 
 Each column names the run that gave it. The RTL column and the R11 columns
-come from the check's first run, on the routed layout of R11 (922168c). The
-RTL check passes again in CI10. The R15 columns are the current figures, as
-the listed miss records them. A figure that R15's record does not give is
-marked as not recorded.
+come from the check's first run, on the routed layout of R11 (922168c), and
+the RTL check passes again in CI10 on R15's RTL. The R15 and R16 columns come
+from the record of R16, which ran the present check on both layouts with
+seeds 1 to 3, each giving the same figures, except R15's latency return,
+which comes from R15's own record. The mux output was first watched for R16,
+and a figure that no record gives is marked as not recorded.
 
-=================================== ========== ========== ========== ============ ============
-figure, seed 1                      RTL        R11, SS    R11, FF    R15, SS      R15, FF
-=================================== ========== ========== ========== ============ ============
-cells simulated                     mux RTL    333        333        not recorded not recorded
-``clk_a`` rise, fall latency, pin 0 0, 0 ps    309.9,     199.0,     not recorded not recorded
-                                               349.6 ps   214.3 ps
-shortest phase at the sources       353.70 ps  353.70 ps  353.70 ps  353.7 ps     353.7 ps
-shortest phase at the register pins 353.70 ps  313.98 ps  338.33 ps  321.9 ps     337.7 ps
-changes with the latency returned   330 of 330 330 of 330 330 of 330 every change every change
-latest old edge, latest new edge    3, 5       3, 5       3, 5       not recorded not recorded
-result                              pass       fail       fail       fail         fail
-=================================== ========== ========== ========== ============ ============
+=================================== ========== ========== ========== ============ ============ ========== ==========
+figure, seed 1                      RTL        R11, SS    R11, FF    R15, SS      R15, FF      R16, SS    R16, FF
+=================================== ========== ========== ========== ============ ============ ========== ==========
+cells simulated                     mux RTL    333        333        not recorded not recorded not        not
+                                                                                               recorded   recorded
+``clk_a`` rise, fall latency, pin 0 0, 0 ps    309.9,     199.0,     not recorded not recorded not        not
+                                               349.6 ps   214.3 ps                             recorded   recorded
+shortest phase at the sources       353.70 ps  353.70 ps  353.70 ps  353.70 ps    353.70 ps    353.70 ps  353.70 ps
+shortest phase at the mux output    not        not        not        337.57 ps    343.74 ps    351.09 ps  352.90 ps
+                                    watched    watched    watched
+shortest phase at the register pins 353.70 ps  313.98 ps  338.33 ps  321.90 ps    337.66 ps    345.75 ps  348.07 ps
+changes with the latency returned   330 of 330 330 of 330 330 of 330 every change every change 330 of 330 330 of 330
+latest old edge, latest new edge    3, 5       3, 5       3, 5       not recorded not recorded 3, 5       3, 5
+result                              pass       fail       fail       fail         fail         fail       fail
+=================================== ========== ========== ========== ============ ============ ========== ==========
 
 No run record holds R11's 313.98 ps. The listed miss written with it gave
 322.0 ps at the slow corner for the same layout, so take the R11 columns as
-the history of the check, and R15's 321.9 ps as the figure that stands.
+the history of the check, and the R16 columns as the figures that stand.
 
-The routed netlist fails the phase limit at the register pins at both corners
-and passes every other item, on R11 also with seeds 2 to 8. The cause is not
-the mux. On R15 the tree delays the falling edge more than the rising one, by
-about 32 ps at the slow corner on the paths from ``clk_a``. The mux's OR3x2
-gives 17.3 ps of it and each of the seven buffers on the path 1.9 to 3.3 ps,
-so every ``clk_a`` low phase at the core registers is about 322 ps, with or
-without a select change. Switching adds no short phase, as the phases at the
-sources show. The item is a listed miss until the tree's rise and fall delays
-are balanced or the specification states the limit at the sources.
+The routed netlist fails the phase limits at both corners and passes every
+other item, on R11 also with seeds 2 to 8. Switching is not the cause: every
+phase at the sources is 353.70 ps, so the short phases come from the clock
+path alone, which passes the falling edge of ``clk_a`` later than the rising
+one. On R15 the difference came to about 32 ps at the core registers at the
+slow corner, of which the mux's OR3x2 gave 17.3 ps and each of the seven
+buffers on the path 1.9 to 3.3 ps.
 
-The layout R16, now being built, replaces the OR3x2 by a NOR3x2 followed by an
-inverter, because the OR3x2's output falls about 15 ps slower than it rises at
-the slow corner. A figure followed by (R16) is R15's and is replaced by R16's:
-on R16 the shortest phase at the register pins is 321.9 ps (R16) at the slow
-corner and 337.7 ps (R16) at the fast corner.
+R16 replaces the OR3x2 by a NOR3x2 and an INVx8 and adds the root delay. By
+the slow SDF of R16 the falling edge reaches the mux output 2.6 ps after the
+rising one: the port buffer gives +2.4 ps, the clock gate +3.6 ps, the NOR3
+-0.3 ps and the inverter -2.8 ps. The gate's share went from -2.1 ps on R15
+to +3.6 ps, because its clock input now comes over a 75 um wire from the port
+buffer with a slower slew. Below the mux each root delay pair gives -1.1 ps
+and the pair that drives the tree -4.0 ps, which takes back about 8.7 ps of
+the tree buffers' 16 ps, so the falling edge reaches the registers about 8 ps
+late. The limit is exactly half a period of a source with 50% duty and leaves
+no room for any difference, so the item stays a listed miss until the rise
+and fall delays of the clock path are balanced or the specification states
+the limit at the sources.
 
 Setup and hold are not checked in this simulation, because the synchronizers'
 first stages sample asynchronous inputs on purpose. ``check-mux-enables``
@@ -493,14 +519,18 @@ Each target has a self-test, which must fail with partial pulses:
   ``clk_b`` gate's enable flop to 30 ns in the slow corner's SDF, so that its
   gate is still open when the next source opens its own.
 
-``make check-mux-output-selftest`` tests the search for the mux output on the
-routed cut, rewritten by ``tests/mux/nor_output.py`` with a NOR3x2 and an
-INVx8 in place of the OR3, one root pair of inverters before the tree, and a
-register hung between the two inverters. The INVx8 must be taken as the mux
-output, the register must be left out and all 12 latencies must match the
-SDF. The run itself fails the phase limit at the register pins, as the routed
-netlist does. Two more copies must be refused by the cut: one with a register
-on the NOR3's output too, and one without the INVx8.
+``make check-mux-output-selftest`` (``tests/mux/output_selftest.sh``) tests
+the search for the mux output. ``tests/mux/nor_output.py`` makes three
+variants of the routed cut, which ends in the NOR3 and the INVx8, and
+rewrites a cut that ends in an OR3 into a NOR3, an INVx8 and one root pair
+first. The first variant adds a register on the inverted branch behind the
+first root inverter. The cut must take the INVx8 as the mux output at the
+sources' polarity, keep the NOR3, the INVx8 and every root inverter, and
+leave that register out. All 12 latencies must match the SDF, and the run may
+fail the phase limits alone, as the routed netlist does. The second variant
+hangs the register on the NOR3's output, which the cut must refuse as a
+second mux cell on the tree. The third takes the INVx8 out, which the cut must
+refuse as a mux output inverted from the sources.
 
 Known limits
 ------------

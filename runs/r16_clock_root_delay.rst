@@ -119,4 +119,10 @@ difference, so the check stays a listed miss with these figures.
 The other checks on R16 pass: ``check-mux-enables`` at both corners (setup at
 least 495.6 ps, hold at least 42.2 ps), ``check-floorplan`` (9 of 9,
 utilization 64.0% placed), ``check-slvt`` (29.5%), ``check-scan``,
-``check-xcheck-netlist`` and every self-test but one (below).
+``check-xcheck`` and ``check-xcheck-netlist``, ``check-mux`` on the RTL,
+``equiv`` (the final netlist equals the RTL), ``make handoff`` (7 of 7 view
+checks, 5 min 22 s at two threads) and every self-test: clocks, mux, mux
+netlist, mux output, mux enables, scan, SLVT, xcheck, floorplan (7 of 7),
+equivalence, the repair stage (a resized tree buffer stops it) and the
+hand-off views (8 of 8 broken views fail). The clock unit tests
+(``tests/unit/ctrl/run.sh``) pass 10 of 10 on the new mux RTL.
