@@ -98,12 +98,13 @@ foreach port {clk_a clk_b scan_clk} {
   incr moved [llength $pins]
 }
 
-# Leave each source one buffer ahead of its clock gate, and place it and the
-# source's buffer to the mux flip-flops beside the port. The tree builder may
-# have given a source that also clocked many mux flip-flops a deeper tree, and
-# a buffer far from its port leaves the outside driver a long wire. Each source
-# then runs from its port buffer to its gate over the same distance, and the
-# three source paths match.
+# Leave each source one buffer ahead of its clock gate, and place it beside
+# the port. The tree builder may have given a source that also clocked many
+# mux flip-flops a deeper tree, and a buffer far from its port leaves the
+# outside driver a long wire. Each source then runs from its port buffer to
+# its gate over the same distance, and the three source paths match. The
+# buffer to the mux flip-flops stays among them, since beside the port its
+# wire to the flip-flops gave their clock pins 69 ps of slew at TT.
 set core_top [[$block getCoreArea] yMax]
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
@@ -141,7 +142,6 @@ foreach {source port} {0 clk_a 1 clk_b 2 scan_clk} {
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   $port_buffer setLocation $x [expr {$core_top - 2 * $row_height}]
-  [$block findInst ${port}_mux_buf] setLocation $x [expr {$core_top - 4 * $row_height}]
   puts "cts: source $source reaches its clock gate through [$port_buffer getName] beside $port, [llength $buffers] buffers before"
 }
 
