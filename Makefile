@@ -75,15 +75,20 @@ OWN_CHECKS := check-floorplan check-floorplan-selftest check-scan check-scan-sel
   check-mux-netlist-selftest check-mux-output-selftest check-eco-selftest check-slvt check-slvt-selftest check-xcheck \
   check-xcheck-netlist check-xcheck-selftest equiv equiv-selftest handoff handoff-selftest
 
+# A whole run at two jobs used up to 30 GB of the machine's 47 GB. The own
+# checks run after a failed sign-off command too, so that one run shows all
+# that fails.
+SIGNOFF_JOBS = 2
+
 signoff: gds
-	signoff run $(CONFIG) -j 4 | tee build/signoff.log
+	status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff.log || status=1; \
 	passed=0; failed=0; missed=""; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); missed="$$missed $$check"; fi; \
 	done; \
-	echo "signoff: own checks $$passed passed, $$failed failed:$$missed"; \
-	[ $$failed -eq 0 ]
+	echo "signoff: sign-off command exit $$status; own checks $$passed passed, $$failed failed:$$missed"; \
+	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
 
 # Continuous integration
 # Run every step, even after a failure, so that one run shows all that fails.
