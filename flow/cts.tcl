@@ -104,7 +104,8 @@ foreach port {clk_a clk_b scan_clk} {
 # outside driver a long wire. Each source then runs from its port buffer to
 # its gate over the same distance, and the three source paths match. The
 # buffer to the mux flip-flops stays among them, since beside the port its
-# wire to the flip-flops gave their clock pins 69 ps of slew at TT.
+# wire to the flip-flops gave their clock pins 69 ps of slew at TT, and it
+# hangs on the port buffer, so that no long wire loads the port itself.
 set core_top [[$block getCoreArea] yMax]
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
@@ -142,6 +143,9 @@ foreach {source port} {0 clk_a 1 clk_b 2 scan_clk} {
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   $port_buffer setLocation $x [expr {$core_top - 2 * $row_height}]
+  set mux_buffer_input [[$block findInst ${port}_mux_buf] findITerm A]
+  $mux_buffer_input disconnect
+  $mux_buffer_input connect [[$port_buffer findITerm Y] getNet]
   puts "cts: source $source reaches its clock gate through [$port_buffer getName] beside $port, [llength $buffers] buffers before"
 }
 
