@@ -6,13 +6,17 @@ only the requirements and the plan and who worked concrete cases through it.
 Each row gives the failing case, its severity, the fix, and the test that
 covers it with the last run of that test and its result. The tests are the
 testbench runs and layout checks of the verification plan. The runs are those
-of the runs table: R16 is the present layout, with the clock changes of row
-B1, and R15 the layout before it. S12 is the whole sign-off run on R15, and
-CI10 the clean-clone CI run that rebuilt R15 byte for byte. S12 runs every
-bench run on the RTL and, at gate level, on the synthesized and the routed
-netlist (10 of 10 and 20 of 20 pass). The whole sign-off run S14 on R16 is
-still running, so a result credited to S12 holds for R15, and a figure
-followed by (S14) is S12's and will be replaced by that of S14.
+of the runs table: R17 is the present layout, R16 the layout before it, which
+brought the clock changes of row B1, and R15 the one before that. R17 has
+R16's synthesized netlist and placement and changes only where the buffers to
+the clock mux's flip-flops stand and what drives them. S12 is the whole
+sign-off run on R15, and CI10 the clean-clone CI run that rebuilt R15 byte for
+byte. S14 is the whole sign-off run on R16. It ran every bench run on the RTL
+and, at gate level, on the synthesized and the routed netlist (10 of 10 and 20
+of 20 pass), and it failed one check, the clock pin slew at the mux
+flip-flops, which R17 addresses. The whole sign-off run S15 on R17 is still
+running, so a result credited to S14 holds for R16, and a figure followed by
+(S15) is S14's and will be replaced by that of S15.
 
 First round
 -----------
@@ -35,7 +39,7 @@ First round
        token, two cycles before its first scheduled cycle until two after
        its last.
      - Bench ``workload`` measures both latencies with the gates in, and
-       ``framing`` sends sparse windows. Both pass in S12, which measures
+       ``framing`` sends sparse windows. Both pass in S14, which measures
        112 cycles to the first east beat and 160 to the last coefficient
        write, with one output latency in every run.
    * - O2
@@ -47,7 +51,7 @@ First round
        updater keeps running, and each window's spectrum slot follows it.
      - Bench ``freeze``: freeze at every phase, preloads of bins in flight,
        release after more than 16 periods, read-back against the model.
-       Passes in S12.
+       Passes in S14.
    * - O3
      - Word 0 carries the real bins 0 and 64. Through a complex product a DC
        input of 1 returns 2, 0, 2, 0.
@@ -55,7 +59,7 @@ First round
      - Word 0 is handled component by component in the multiply, the
        gradient and the update; bin 64 has its own coefficient word.
      - Bench ``passthru`` (DC, Nyquist and impulse with unity coefficients),
-       and model comparison on random data in every run. All pass in S12.
+       and model comparison on random data in every run. All pass in S14.
    * - O4
      - The update has no gradient constraint, so lags 33 to 127 grow and the
        96 kept outputs are no longer a 33-tap filter.
@@ -64,7 +68,7 @@ First round
        cycle 140, past the bound of 112. The specification states the
        circular response and the model implements it.
      - Bench ``adapt`` reports the steady-state error against a constrained
-       variant computed beside the model. It passes in S12, and its error
+       variant computed beside the model. It passes in S14, and its error
        figures are for information. Over 120 windows of a channel with one
        precursor and one postcursor at step 0, the squared error per
        released sample, in squared LSBs of the equalized output, is 264.07
@@ -84,7 +88,7 @@ First round
      - Bench ``packets``: read-back of every bin while adapting. The
        register-file models return an unknown word for a read of the word
        written in the same cycle, so a read that the forwarding did not cover
-       would fail the bench. Passes in S12.
+       would fail the bench. Passes in S14.
    * - L1
      - The core clock stops in reset, so a synchronously cleared ``e_valid``
        stays high and repeats one beat about 1,400 times in 1 us.
@@ -93,8 +97,8 @@ First round
        among them, are cleared asynchronously by the last stage of the core
        reset synchronizer, whose stages are cleared asynchronously.
      - Bench ``reset``: reset in each cycle of a period at both rates.
-       Passes in S12. The four-state reset check keeps ``e_valid`` known
-       through reset on the RTL and on the routed netlist, and passes on R16
+       Passes in S14. The four-state reset check keeps ``e_valid`` known
+       through reset on the RTL and on the routed netlist, and passes on R17
        and on R15 (CI10).
    * - L2
      - See O2: freeze by gating pairs a resumed gradient with the wrong
@@ -113,10 +117,10 @@ First round
        source): no run of it on the present mux RTL, last changed at
        7bd0e54, is on record. The clock mux check, which covers the same
        cases at random phase, passes on R15's RTL (CI10). On the routed mux
-       and tree of R16 with extracted delays it passes every item at both
-       corners but the phase limit: the shortest ``clk_a`` low phase is
-       351.09 ps at the mux output and 345.75 ps at the core register pins
-       at SS, and 352.90 and 348.07 ps at FF, against 353.7 ps, a listed
+       and tree of R17 with extracted delays it passes every item at both
+       corners but the phase limit. The shortest ``clk_a`` low phase is
+       350.61 ps at the mux output and 345.29 ps at the core register pins
+       at SS, and 352.81 and 348.06 ps at FF, against 353.7 ps, a listed
        miss (verification plan, section "The clock mux check").
    * - L4
      - Framing from the first valid beat keeps any offset for good after a
@@ -125,14 +129,14 @@ First round
      - A window starts only after an idle beat, has exactly eight valid
        beats, and is dropped otherwise.
      - Bench ``reset`` (release at each beat) and ``switch`` (a beat dropped
-       or repeated). Both pass in S12.
+       or repeated). Both pass in S14.
    * - L5
      - The top 18 bits of ``2^22 - 1`` round to ``2^17``, which wraps to
        ``-2^17``, and the 23-bit add wraps.
      - Serious
      - Saturating add to 23 bits and saturating rounding to 18 bits in the
        multiply and in read-back.
-     - Bench ``saturate``. Passes in S12.
+     - Bench ``saturate``. Passes in S14.
    * - B1
      - An LVT clock path cannot reach 380 ps of insertion.
      - Serious
@@ -143,16 +147,18 @@ First round
        output and the tree is sized at clock tree synthesis so that the mean
        arrival at the core registers, midway between early and late, is
        380 ps within +-10 ps at SS, the target of the requirements that the
-       neighbouring blocks on the same clock synthesizers share. R16 has
+       neighbouring blocks on the same clock synthesizers share. R17 has
        five pairs. The mux's output stage is a NOR3x2 and an inverter in
        place of an OR3x2, whose output falls about 15 ps slower than it
-       rises at SS.
-     - ``make check-clocks`` on R16 passes: mean arrival at SS 377.7 ps from
-       ``clk_a``, 378.6 ps from ``clk_b`` and 379.4 ps from ``scan_clk``,
-       and skew 15.4 ps. Its self-test fails both cases, the first tree
-       buffer slowed (mean 424.6 ps, skew 90.6 ps) and one root delay pair
-       taken out (mean 346.9 ps). Sign-off reads the mean arrival at SS as
-       310.6 ps (S14), 316.1 ps (S14) and 313.6 ps (S14).
+       rises at SS. Each source's port buffer stands beside its port and
+       drives the long wire to its clock gate and the buffer to the mux
+       flip-flops, which stands among those flip-flops.
+     - ``make check-clocks`` on R17 passes, with mean arrival at SS 375.3 ps
+       from ``clk_a``, 376.5 ps from ``clk_b`` and 378.9 ps from
+       ``scan_clk``, and skew 16.5 ps. Its self-test fails both cases, the
+       first tree buffer slowed (mean 421.8 ps, skew 90.7 ps) and one root
+       delay pair taken out (mean 344.5 ps). Sign-off reads the mean arrival
+       at SS as 382.2 ps (S15), 381.7 ps (S15) and 380.6 ps (S15).
    * - B2
      - ``PAR = 8`` may not fit the sign-off machine (about 110,000 cells).
      - Serious
@@ -160,24 +166,24 @@ First round
        unit.
      - First synthesis: R1 (291,780 cells at ``PAR = 8``) and R2 (212,956 at
        ``PAR = 4``), so ``PAR = 4`` was chosen. After the reworks of R6 to R9
-       and the clock mux change, R16's synthesis gives 147,791 cells, still
-       over the fit, and the whole sign-off run S12 completes on the machine
-       with two jobs in about two hours.
+       and the clock mux change, the synthesis of R16 and R17 gives 147,791
+       cells, still over the fit, and the whole sign-off run S12 completes on
+       the machine with two jobs in about two hours.
    * - B3
      - The south edge cannot hold sixteen spectrum macros and copy B in one
        row.
      - Serious
      - Each spectrum lane's two macros are stacked; four pair-columns stand
        in the south-west; copy B's pairs sit under the updater.
-     - Floorplan check and its self-test in CI: the check passes on R16's
+     - Floorplan check and its self-test in CI. The check passes on R17's
        placement (9 of 9), and both pass in CI10 on R15's. Global routing of
        R15 has no overflow, and the router leaves 0 violations.
    * - B4
      - The scan swap raises utilization from 63% to 66 to 70%.
      - Moderate
      - The core is sized as an area from the swapped cell area.
-     - Utilization check on the placed design in CI: passes on R16, placed
-       at 64.0% by the plan's count (63% +- 5), and in CI10 on R15 at
+     - Utilization check on the placed design in CI. It passes on R17,
+       placed at 64.0% by the plan's count (63% +- 5), and in CI10 on R15 at
        64.2%.
 
 Second round
@@ -202,7 +208,7 @@ Second round
        start, a new window is taken only at a whole number of periods after
        the last; with nothing in flight the phase follows the new window.
      - Bench ``framing``: starts at a wrong phase while busy. Passes in
-       S12.
+       S14.
    * - R2
      - Case analysis on the mux gate enables leaves their setup and hold
        untimed in every mode, so an enable that changes at the gate's
@@ -212,8 +218,8 @@ Second round
        source domain, clocked ahead of the mux and outside the core tree.
      - ``make check-mux-enables`` times each gate enable against its own
        source clock with no case analysis, at SS and FF, on the routed layout
-       with extracted wires. It passes on R16 at both corners, with setup
-       slack of at least 495.6 ps and hold slack of at least 42.2 ps, and in
+       with extracted wires. It passes on R17 at both corners, with setup
+       slack of at least 470.9 ps and hold slack of at least 58.7 ps, and in
        CI10 on R15's layout. Its self-test, with the source periods cut to a
        tenth, fails as it must (CI10).
    * - R3
@@ -226,7 +232,7 @@ Second round
      - Bench ``packets``: read-back of every bin while adapting. The
        register-file models return an unknown word for a read of the word
        written in the same cycle, so a read that the forwarding did not cover
-       would fail the bench. Passes in S12.
+       would fail the bench. Passes in S14.
 
 Changes to the plan
 -------------------
@@ -245,7 +251,7 @@ Changes to the plan
        ``k mod 8``. Banking by ``k div 8`` lets one column step read one word
        from each bank, with no transpose buffer and no added latency.
      - Every bench run compares with the model, which uses the same order.
-       All ten pass in S12.
+       All ten pass in S14.
 
 Review of the revised plan
 --------------------------
@@ -270,7 +276,7 @@ change itself was found correct.
      - Serious
      - The register is sampled at ``T_W64 - 1``, after that write.
      - Model check of the loop delays, which passes with the model tests in
-       CI10. Bench ``workload`` and ``freeze``, which pass in S12.
+       CI10. Bench ``workload`` and ``freeze``, which pass in S14.
    * - M2
      - A preload at ``phi = 1`` can write the word that the multiply (column
        0) or the updater (column 7, or column 0 at ``PAR = 4``) reads in the
@@ -279,7 +285,7 @@ change itself was found correct.
      - Every coefficient read sees the writes of its own cycle: the store
        forwards a word written in the cycle of its read, on both copies and
        into both bin 64 registers.
-     - Bench ``packets`` (preloads while adapting). Passes in S12.
+     - Bench ``packets`` (preloads while adapting). Passes in S14.
    * - V1
      - In scan shift with no window in flight every coarse clock gate is
        closed, so the chains through the datapath get no clock.
@@ -287,7 +293,7 @@ change itself was found correct.
      - The test enable of every coarse gate is ``scan_en``; the mux and
        reset synchronizer flip-flops stay out of the chains.
      - ``make check-scan`` shifts a random pattern through all 16 chains of
-       the routed netlist. It passes on R16, on R15 and in CI10, and its
+       the routed netlist. It passes on R17, on R15 and in CI10, and its
        self-test, chain 0 claimed one flop longer, fails as it must (CI10).
    * - V2
      - A beat lost at a clock switch can shift the window phase, and the
@@ -296,38 +302,38 @@ change itself was found correct.
      - Moderate
      - Kept as the price of R1, and stated in the interface document with
        its bound.
-     - Bench ``switch`` and ``framing``. Both pass in S12.
+     - Bench ``switch`` and ``framing``. Both pass in S14.
    * - V3
      - With the override on, the estimator integrates the override's error
        and reaches its limit (127) in about 18 windows.
      - Moderate
      - The estimate holds while the override is on.
      - Model check of the override, which passes with the model tests in
-       CI10. Bench ``packets``, which passes in S12.
+       CI10. Bench ``packets``, which passes in S14.
    * - V4
      - The interface gave the copy-B read-to-write distance as five cycles
        at ``PAR = 4``; it is four at both values.
      - Moderate
      - Corrected.
-     - Bench ``freeze``. Passes in S12.
+     - Bench ``freeze``. Passes in S14.
    * - V5
      - The requirements give 18-bit I and Q; the plan stores 23 bits.
      - Moderate
      - Recorded: the multiply and read-back use 18 bits; five guard bits
        let small updates accumulate and fill the 46-bit macro word.
-     - Bench ``saturate``. Passes in S12.
+     - Bench ``saturate``. Passes in S14.
    * - V6
      - With a freeze beat at ``c`` and a preload right after it, an update
        that sampled freeze before ``c`` can still overwrite the preload.
      - Minor
      - The interface states the wait after a freeze.
-     - Bench ``freeze``. Passes in S12.
+     - Bench ``freeze``. Passes in S14.
    * - V7
      - ``e_data`` kept its last decisions through a reset.
      - Minor
      - All of ``e_data`` is gated with ``e_valid`` by the asynchronous reset
        stage.
-     - Bench ``reset``. Passes in S12.
+     - Bench ``reset``. Passes in S14.
    * - V8
      - The two select inputs are synchronized apart, so a simultaneous change
        can pass the grant to an unintended, stopped source and hang the mux
@@ -340,7 +346,7 @@ change itself was found correct.
        together. In zero-delay simulation both synchronizers see a change in
        the same edge, so this test passes with and without the filter; it
        shows only that the filter costs no hand-over. No run of it on the
-       present mux RTL is on record. The clock mux check on R16's routed mux
+       present mux RTL is on record. The clock mux check on R17's routed mux
        with extracted delays, where the synchronizers can see a change at
        different edges, passes its double-change item at both corners (90
        double changes a run).
@@ -350,4 +356,4 @@ change itself was found correct.
      - Minor
      - Stated in the specification and the interface document.
      - Bench ``reset`` (an access in the first cycle after reset). Passes in
-       S12.
+       S14.

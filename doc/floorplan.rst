@@ -37,8 +37,8 @@ a die of 313.632 x 157.68 um (49,453.5 um2). The outline is fixed at that
 size whatever a later netlist does, so the top can reserve the area, and the
 specification's limits hold the die to at most 49,454 um2 (``die_area_um2``).
 The floorplan step prints the starting utilization that the fixed outline
-gives with the netlist at hand: 62.7% with R16's netlist, which the floorplan
-check read as 64.0% once R16 was placed.
+gives with the netlist at hand: 62.7% with the netlist of R16 and R17, which
+the floorplan check reads as 64.0% on their placement.
 
 The utilization after placement is higher than the plan, because placement
 adds buffers and the scan swap adds one tie cell for each SI pin. The check

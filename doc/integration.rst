@@ -9,10 +9,17 @@ gives what you need to place, power, clock and time the block in a chip
 without reading its RTL. What the ports carry is in the interface document,
 and the arithmetic and schedule are in the specification.
 
-The figures come from the routed layout R16 and from the whole sign-off run
-S14 on it, unless a row names another run. S14 is still running, so a figure
-followed by (S14) is still that of R15 in the sign-off run S12, and a result
-credited to S12 holds for R15 until S14 repeats it.
+The figures come from the routed layout R17 and from the whole sign-off run
+S15 on it, unless a row names another run. S15 is still running, so a figure
+followed by (S15) is still that of R16 in the whole sign-off run S14, and a
+result credited to S14 holds for R16 until S15 repeats it. R17 has the
+synthesized netlist and the placement of R16 and changes only the clock path
+at the ports (section "Clock path"). Its clock tree, repair and routing were
+run again.
+
+S14 ended in ``SIGNOFF FAIL``, because one of its 28 checks failed, the clock
+pin slew at the mux flip-flops of ``scan_clk`` (section "Skew"). The other 27
+passed, and R17 is built to remove the failure.
 
 Outline and layers
 ------------------
@@ -29,7 +36,7 @@ routing layers                   M1 and M2 rails, signals on M2 to M7, clock
 layers above M7                  none used
 macros                           16 ``fakeregfile_32x46`` and 16
                                  ``fakeregfile_64x64``, inside the core
-synthesized cells                147,791 in R16's synthesis
+synthesized cells                147,791, the synthesis of R16 and R17
 ================================ ===========================================
 
 The die outline is fixed at these dimensions. A later netlist changes the
@@ -70,9 +77,9 @@ The pin step of the floorplan selects each edge's ports by name pattern and
 confines them to that edge, layer and span. Within the span the pin placer
 orders the pins for the shortest wires, so a later netlist can move them
 within their span (R16 moved all but ``rst_n`` and ``scan_en`` from where R15
-had them). Take the positions from the final DEF of the layout that you
-integrate. The tables below are printed by ``doc/pin_tables.py`` from the
-final DEF of R16.
+had them, and R17 keeps them where R16 has them). Take the positions from the
+final DEF of the layout that you integrate. The tables below are printed by
+``doc/pin_tables.py`` from the final DEF of R17.
 
 ================== === ===== ===== ==================
 port               dir edge  layer position (um)
@@ -172,13 +179,13 @@ below and with ideal supplies at all 53 pins of each net, gives:
 ====== ============================= ========================================
 net    drop                          worst point
 ====== ============================= ========================================
-VDD    17.7 mV (S14), 2.54% (S14)    copy A bank 3 macro, (148.764, 147.264)
-VSS    18.5 mV (S14), 2.65% (S14)    copy A bank 7 macro, (193.044, 146.496)
+VDD    17.8 mV (S15), 2.54% (S15)    copy A bank 3 macro, (148.764, 147.264)
+VSS    18.5 mV (S15), 2.65% (S15)    copy A bank 7 macro, (193.044, 146.496)
 ====== ============================= ========================================
 
 The percentages are of 0.7 V, and the limit is 3% a rail for the block alone.
 The drop of the top's own grid comes on top of these figures. Each macro
-counts 9.66 mW (S14) on average in this analysis, the power that its typical
+counts 9.66 mW (S15) on average in this analysis, the power that its typical
 Liberty gives at the workload activity plus the 2 mW for each macro that the
 specification's limits add. Since the macros have no other power view, both
 the drop and the power are estimates.
@@ -193,19 +200,17 @@ without cell delays) at the typical corner:
 ================ ============================= ================================
 mode             power                         source
 ================ ============================= ================================
-``func_50g``     387.8 mW (S14) at TT          sign-off, workload activity
+``func_50g``     389.8 mW (S15) at TT          sign-off, workload activity
 ``func_25g``     not computed                  no run
 ``scan_shift``   not computed                  no run
 reset, idle      not computed                  no run
 ================ ============================= ================================
 
-The 387.8 mW (S14) splits into 309.2 mW (S14) in the macros, 37.5 mW (S14) in
-flip-flops, 30.7 mW (S14) in logic and 10.3 mW (S14) in the clock network.
-Leakage is 4.65 mW (S14). Glitch power is left out, because the activity comes
+The 389.8 mW (S15) splits into 309.2 mW (S15) in the macros, 37.3 mW (S15) in
+flip-flops, 31.3 mW (S15) in logic and 11.9 mW (S15) in the clock network.
+Leakage is 4.73 mW (S15). Glitch power is left out, because the activity comes
 from a run without delays, and there is no figure at the slow or the fast
-corner. R16's clock network holds the ten inverters of the root delay, which
-R15's figures do not include. A power budget for another mode needs a run of
-its own.
+corner. A power budget for another mode needs a run of its own.
 
 Clocks
 ------
@@ -223,10 +228,10 @@ clock        mode that uses it period       setup, hold    duty cycle
 ============ ================= ============ ============== ===========
 
 All three clocks are defined in every mode, because the mux's own flip-flops
-run on all three sources at all times. Each source port drives two BUFx12
-buffers inside the slice, one to the mux's clock gate for that source and one
-to that source's mux flip-flops. The mux is described in the specification,
-section "Clocks, modes and resets".
+run on all three sources at all times. Inside the slice each source port
+drives one BUFx12, the port buffer, which drives the mux's clock gate for that
+source and a second BUFx12 to that source's mux flip-flops. The mux is
+described in the specification, section "Clocks, modes and resets".
 
 Clock path
 ~~~~~~~~~~
@@ -244,8 +249,14 @@ them SLVT cells with their wires on M5 to M7:
    * - Port buffer
      - One BUFx12 a source (``clkbuf_0_clk_a``, ``clkbuf_0_clk_b``,
        ``clkbuf_0_scan_clk``)
-     - Beside its port on the north edge, next to the source's buffer to the
-       mux flip-flops
+     - Beside its port on the north edge. It drives the long wire to its
+       clock gate and the buffer to the mux flip-flops.
+   * - Buffer to the mux flip-flops
+     - One BUFx12 a source (``clk_a_mux_buf``, ``clk_b_mux_buf``,
+       ``scan_clk_mux_buf``), on the port buffer's output. It clocks that
+       source's mux flip-flops outside the core tree.
+     - Among the flip-flops that it drives, most of which sit 20 to 30 um
+       south of the clock ports
    * - Clock gate
      - One ICGx2 a source
      - Beside each other near the middle of the core registers, at about
@@ -267,7 +278,9 @@ them SLVT cells with their wires on M5 to M7:
 The three source paths are matched by placement. Each port buffer stands at
 its port and each gate beside the output stage, so every source crosses the
 same distance from its port buffer to its gate, and the three mean arrivals
-below differ by less than 2 ps.
+below differ by less than 4 ps. Because the buffer to the mux flip-flops hangs
+on the port buffer, the net of each clock port is one short wire to one
+BUFx12 input.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -279,20 +292,20 @@ budgets count it. At the slow corner the requirements set it to 380 ps within
 same clock synthesizers. Clock tree synthesis sizes the root delay so that the
 routed mean lands about 4 ps below 380 ps, because on R15 the sign-off command
 read the mean 7.8 ps later than the project's own extraction of the routed
-wires.
+wires. In S14 it read the mean of R16 1.2 to 4.5 ps later.
 
 ================================ ============ ============ ============
 mean arrival (ps)                ``clk_a``    ``clk_b``    ``scan_clk``
 ================================ ============ ============ ============
 SS, target                       380 +- 10    380 +- 10    380 +- 10
-SS, clock check                  377.7        378.6        379.4
-FF, clock check                  235.1        235.5        236.2
-SS, sign-off                     310.6 (S14)  316.1 (S14)  313.6 (S14)
-TT, sign-off                     232.8 (S14)  239.3 (S14)  237.3 (S14)
-FF, sign-off                     190.3 (S14)  197.8 (S14)  196.5 (S14)
+SS, clock check                  375.3        376.5        378.9
+FF, clock check                  234.1        234.8        237.4
+SS, sign-off                     382.2 (S15)  381.7 (S15)  380.6 (S15)
+TT, sign-off                     288.7 (S15)  288.0 (S15)  287.3 (S15)
+FF, sign-off                     238.7 (S15)  238.0 (S15)  237.3 (S15)
 ================================ ============ ============ ============
 
-The clock check is ``make check-clocks`` on R16, over the 28,215 core
+The clock check is ``make check-clocks`` on R17, over the 28,215 core
 registers with its own extraction of the routed wires. It judges the slow
 corner and prints the fast one for information. The arrival counts from
 the source port to the core registers. Each source's arrival is read in the
@@ -312,24 +325,32 @@ Skew
      - Value
    * - Core skew at SS with extracted wires, latest minus earliest late
        arrival, from each source (limit 60 ps)
-     - 15.4 ps
+     - 16.5 ps
    * - Latest arrival at a core register at SS, from ``clk_a``
-     - 420.1 ps
+     - 416.7 ps
    * - The same from ``clk_b``
-     - 419.8 ps
+     - 416.7 ps
    * - The same from ``scan_clk``
-     - 420.4 ps
+     - 419.2 ps
    * - Port register furthest from the mean, every corner (limit 5% of the
        period)
-     - 4.7 ps (S14)
-   * - Clock pin slew at TT (limit 60 ps)
-     - 38.0 ps (S14)
+     - 7.4 ps (S15)
+   * - Clock pin slew at TT, every register clock pin (limit 60 ps)
+     - 69.4 ps (S15)
+   * - The same by the project's own reading, ``func_50g``
+     - 51.3 ps
 
-The first four rows come from the clock check on R16. The latest arrival lies
+The first four rows come from the clock check on R17. The latest arrival lies
 above the 380 ps band, because the mean also counts the early arrival. The
 port registers are the 175 registers on paths to and from the ports. They sit
 within a few ps of the mean arrival, so your budget at the port is the budget
 against the mean.
+
+S14 failed the slew limit on R16 in every mode, with 69.4 ps at 11 clock pins
+of the mux flip-flops of ``scan_clk``. R16 placed each source's buffer to the
+mux flip-flops beside the port, far from the flip-flops that it drives. R17
+places that buffer among them, and the project's own reading of R17 gives
+51.3 ps, against 69.0 ps for R16. The sign-off figure for R17 comes from S15.
 
 Port timing
 -----------
@@ -391,7 +412,8 @@ Every input, the clocks included, is timed as driven by a
 give a transition at the pin no slower than a BUFx4 of that flavour, and the
 load on each output, your wire included, must stay at or below 3.0 fF. Put a
 buffer beside the pin when your wire is longer than that allows. Inside the
-slice, every port that switches meets a buffer before any logic (S12).
+slice, every port that switches meets a buffer before any logic (S14's
+electrical check).
 
 Asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~
@@ -452,7 +474,7 @@ Start-up and reset
 While ``rst_n`` is low, ``e_valid`` and all of ``e_data`` are 0. Each mode
 bounds the clear by one period of its own clock less the output delay. In
 ``func_50g`` the port reaches 0 within 389.0 ps of ``rst_n`` falling at its
-pin, and the sign-off run meets that bound with 49.5 ps (S14) to spare at the
+pin, and the sign-off run meets that bound with 32.4 ps (S15) to spare at the
 slow corner. A reset during traffic loses the windows in flight and can leave
 an update partly written, so preload the coefficients again after such a
 reset.
@@ -499,7 +521,7 @@ chains                      length      bit at ``scan_out``
 1, 3, 5, 7, 9, 11, 13, 15   1,761       inverted
 =========================== =========== ==================
 
-A full load takes 1,761 ``scan_clk`` cycles. The lengths are from R16's
+A full load takes 1,761 ``scan_clk`` cycles. The lengths are from R17's
 stitching, which splits the scan flip-flops evenly over the 16 chains, so they
 change only if the number of scan flip-flops does. The 28,168 scan
 flip-flops are every register of the slice except 128 with an asynchronous
@@ -509,15 +531,15 @@ test access.
 
 No mode constrains capture, or ``scan_en`` switching between shift and
 capture. The shift itself was simulated through all 16 chains of the routed
-netlist without delays (``make check-scan``, R16), and timed in
-``scan_shift`` by S12.
+netlist without delays (``make check-scan``, R17), and timed in
+``scan_shift`` by S14.
 
 Timing exceptions
 -----------------
 
 Each mode's constraints (``constraints/func_50g.sdc``, ``func_25g.sdc`` and
 ``scan_shift.sdc``) hold the same eight exceptions, 24 in all, which the
-sign-off run counts as covering 5,844 (S14) endpoints. None is a multicycle
+sign-off run counts as covering 5,856 (S15) endpoints. None is a multicycle
 path, and no false path lies inside one clock: each starts at an unclocked
 port or crosses between the mux's source domains.
 
@@ -536,10 +558,10 @@ port or crosses between the mux's source domains.
        mux and tree, at both corners, that every core edge comes from one
        source, that every phase is a whole pulse of it, and that an
        unselected source never drives the core. These items pass on R15's RTL
-       (CI10) and on R16, where the check fails only its phase limit. The
+       (CI10) and on R17, where the check fails only its phase limit. The
        gate enables, which the constant leaves untimed, are timed against
        their own source clocks without it by ``make check-mux-enables``,
-       which passes at both corners on R16.
+       which passes at both corners on R17.
    * - Case analysis on ``scan_en``: 0 in the rate modes, 1 in scan shift
      - It defines the mode.
      - The bench holds ``scan_en`` at 0 in every run, the equivalence checks
@@ -550,7 +572,7 @@ port or crosses between the mux's source domains.
      - Asynchronous inputs into synchronizers and clear pins, which have no
        clock to refer their hold to. One ``clk_a`` period is meant to let
        the three mux domains and the core see a change in the same cycle.
-     - S12's crossings check finds the selects and ``rst_n`` entering only
+     - S14's crossings check finds the selects and ``rst_n`` entering only
        through synchronizers and reset synchronizers (structure only). The
        clock mux check changes the selects at random phase and passes its
        hand-over items. No check shows that the domains see a change in the
@@ -560,16 +582,16 @@ port or crosses between the mux's source domains.
        ``e_data``, with clear arcs timed
      - Bounds the east port's clear while the clock is stopped.
      - Timed, not relaxed. The sign-off run meets it in every mode and corner
-       (worst +49.5 ps (S14), ``func_50g`` at SS). The bench checks that the
+       (worst +32.4 ps (S15), ``func_50g`` at SS). The bench checks that the
        port is 0 1 ps after ``rst_n`` falls, and the four-state reset check
-       passes on R16's routed netlist.
+       passes on R17's routed netlist.
    * - ``set_false_path -setup`` from ``rst_n`` to every register data pin
      - The core clock is stopped while ``rst_n`` is low and restarts only
        several source cycles after it rises.
      - The clock mux check asserts that no source edge later than 300 ps
        after ``rst_n`` falls reaches the core, and that the selected source
        reaches the core at its 7th edge after the release (6th to 8th within
-       300 ps of a source edge). These items pass on R16 at both corners.
+       300 ps of a source edge). These items pass on R17 at both corners.
        No check covers a core edge inside those 300 ps that samples a
        register whose data ``rst_n`` is changing. What such an edge can
        write is an update in flight, which the rule to preload again after a
@@ -578,13 +600,13 @@ port or crosses between the mux's source domains.
        synchronizers, with their hold checks dropped
      - Grants and acknowledges cross between the source domains into
        two-flop synchronizers, and the two ends have no common clock.
-     - S12's crossings check finds 12 such crossings, each into a
+     - S14's crossings check finds 12 such crossings, each into a
        synchronizer (structure only). The clock mux check passes all its
-       hand-over and double-change items on R15's RTL (CI10) and on R16. No
+       hand-over and double-change items on R15's RTL (CI10) and on R17. No
        formal proof.
 
 Eight register inputs, the clears of the clock mux's reset synchronizers, are
-timed in no mode, by exceptions or case analysis (S12's note).
+timed in no mode, by exceptions or case analysis (S14's note).
 
 Hand-off views
 --------------
@@ -658,8 +680,14 @@ must fail.
 If you time the slice flat, read the written constraints. The source
 constraints in ``constraints/`` take their budgets from ``at_mean_arrival`` of
 the sign-off command's ``/opt/signoff/sdc.tcl``, which the written ones do not
-need. No record gives the result of ``make handoff`` on R16, and the behaviour
-below was seen on R15:
+need. ``make handoff`` passes all seven checks on R16. On R17 it writes every
+view and passes six checks, but the timing models fail in every mode. The
+hold slack of ``scan_in[4]`` reads 43.84 ps in the SS model of ``func_50g``
+and 40.65 ps flat, 3.19 ps above flat timing against the 3 ps allowed, and
+3.18 ps above in ``func_25g`` and ``scan_shift``. The other 15 scan inputs
+read 0.19 to 3.19 ps above flat on hold, and the west inputs within 0.4 ps.
+This is a listed miss, and CI runs every other view check
+(``make handoff-ci``). The behaviour below was seen on R15:
 
 * The timing models leave out path exceptions that have ``-through`` or
   ``-to``. The false path from ``rst_n`` to the register data pins is one of
@@ -682,34 +710,40 @@ below was seen on R15:
 Listed misses and limits
 ------------------------
 
-These hold for R16. One check is a listed miss, two more items are open, and
-the rest are limits of what the views and the runs show.
+These hold for R17. Two checks are listed misses, three more items are open,
+and the rest are limits of what the views and the runs show.
 
-The listed miss:
+The listed misses:
 
 * The clock mux check on the routed netlist fails its phase limit. On the
   paths from ``clk_a`` at the slow corner a falling edge reaches the mux
-  output 2.6 ps after a rising one and the core registers about 8 ps after,
-  so the shortest ``clk_a`` low phase is 351.09 ps at the mux output and
-  345.75 ps at the core register pins, and 352.90 and 348.07 ps at the fast
+  output 3.1 ps after a rising one and the core registers 8.4 ps after,
+  so the shortest ``clk_a`` low phase is 350.61 ps at the mux output and
+  345.29 ps at the core register pins, and 352.81 and 348.06 ps at the fast
   corner, against 353.7 ps. With each edge moved back by its path delay
   every phase is 353.7 ps, and the latency returns after every change. The
   limit is exactly half a period of a source with 50% duty, so any
   difference between the rise and fall delays of the clock path misses it.
   R15, with an OR3x2 as the mux output, gave 321.9 ps at the register pins
   at the slow corner.
+* ``make handoff`` fails its timing model check on R17 at the hold slack of
+  ``scan_in[4]``, which the SS models read 3.18 to 3.19 ps above flat timing
+  in the three modes against 3 ps allowed (section "Hand-off views").
 
 Open items:
 
-* R16's synthesis gives 147,791 cells against the plan's 85,000 and the
-  machine's stated fit of about 110,000 in one level. The whole
+* The clock pin slew of R17 is not yet judged by the sign-off command. S14
+  read 69.4 ps at TT on R16 against 60 ps, and the project's own reading of
+  R17 gives 51.3 ps (section "Skew"). S15 decides it.
+* The synthesis of R16 and R17 gives 147,791 cells against the plan's 85,000
+  and the machine's stated fit of about 110,000 in one level. The whole
   sign-off run needs about two hours at two jobs and up to 30 GB on the
   machine (S12).
 * Setup after the clock tree rests on the timing repair converging, which
-  stalled twice (R12, R14). R16 adds a repair on the routed wires, which
-  took ``func_50g`` by its own extraction from +9.0 to +14.8 ps of setup at
-  SS and from +4.6 to +15.0 ps of hold at FF. The sign-off margins are thin:
-  setup +18.6 ps (S14) at SS and hold +4.9 ps (S14) at FF.
+  stalled twice (R12, R14). A repair on the routed wires took ``func_50g``
+  of R17 by its own extraction from +9.5 to +14.9 ps of setup at SS and from
+  +5.5 to +15.0 ps of hold at FF. Sign-off gives +18.3 ps (S15) of setup at
+  SS, which is thin, and +12.1 ps (S15) of hold at FF.
 
 Limits of the views and the runs:
 
@@ -719,13 +753,13 @@ Limits of the views and the runs:
 * The macros have no layout, so DRC and LVS take them as their LEF pins.
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins and extracted no device. The kit has no antenna rules.
-* S12's DRC deck ran on 103 (S14) of the die's 512 windows, drawn by its
-  seed, and 55,248 (S14) markers in 16 (S14) rules that stock blocks also
+* S14's DRC deck ran on 103 (S15) of the die's 512 windows, drawn by its
+  seed, and 55,338 (S15) markers in 16 (S15) rules that stock blocks also
   break were not judged.
-* S12's RTL-to-netlist comparison rests 1,513 (S14) of its 92,130 (S14)
+* S14's RTL-to-netlist comparison rests 1,486 (S15) of its 92,130 (S15)
   compare points (in the MLSE) on 20,000 random cycles. The project's own
-  equivalence check proves the routed netlist equal to the RTL, with
-  ``scan_en`` at 0.
+  equivalence check proves R17's final netlist equal to the RTL, with
+  ``scan_en`` at 0, and its self-test passes.
 * Equivalence says nothing about scan mode, and the 16 ``scan_out`` ports are
   not compared. The scan shift simulation covers the chains without delays.
 * The crossings check did not search ``scan_shift`` and checks structure

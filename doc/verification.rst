@@ -375,7 +375,9 @@ and must see it fail.
      - a tree buffer resized in the main mode's session
    * - ``handoff``
      - Every hand-off view read back and compared with the final layout
-       (integration guide, section "Hand-off views").
+       (integration guide, section "Hand-off views"). The timing model check
+       fails on R17 and is a listed miss, so CI runs ``handoff-ci``, which
+       builds every view and runs the other six view checks.
      - eight broken views (``handoff-selftest``): a GDS without one cell, half
        a database, a LEF without ``w_valid``, a netlist without one instance,
        a SPEF without one net, an input delay 10 ps late, a timing model with
@@ -386,7 +388,7 @@ unknown for one ``clk_a`` cycle at ``rate_sel = 1`` and two at
 ``rate_sel = 0`` right after ``rst_n`` rose, although the RTL stayed known.
 Since the reset scheme of R11, in which ``rst_n`` reaches only the two stages
 of the core reset synchronizer, the check passes on the routed netlist (R11,
-R15, R16) and runs in CI (CI10).
+R15, R16, R17) and runs in CI (CI10).
 
 The clock mux check
 ~~~~~~~~~~~~~~~~~~~
@@ -462,28 +464,30 @@ come from the check's first run, on the routed layout of R11 (922168c), and
 the RTL check passes again in CI10 on R15's RTL. The R15 and R16 columns come
 from the record of R16, which ran the present check on both layouts with
 seeds 1 to 3, each giving the same figures, except R15's latency return,
-which comes from R15's own record. The mux output was first watched for R16,
-and a figure that no record gives is marked as not recorded.
+which comes from R15's own record. The R17 columns come from the check on
+R17, where seeds 1 to 3 again give the same phases and hand-over figures. The
+mux output was first watched for R16, and a figure that no record gives is
+marked as not recorded.
 
-=================================== ========== ========== ========== ============ ============ ========== ==========
-figure, seed 1                      RTL        R11, SS    R11, FF    R15, SS      R15, FF      R16, SS    R16, FF
-=================================== ========== ========== ========== ============ ============ ========== ==========
-cells simulated                     mux RTL    333        333        not recorded not recorded not        not
+=================================== ========== ========== ========== ============ ============ ========== ========== ========== ==========
+figure, seed 1                      RTL        R11, SS    R11, FF    R15, SS      R15, FF      R16, SS    R16, FF    R17, SS    R17, FF
+=================================== ========== ========== ========== ============ ============ ========== ========== ========== ==========
+cells simulated                     mux RTL    333        333        not recorded not recorded not        not        340        340
                                                                                                recorded   recorded
-``clk_a`` rise, fall latency, pin 0 0, 0 ps    309.9,     199.0,     not recorded not recorded not        not
-                                               349.6 ps   214.3 ps                             recorded   recorded
-shortest phase at the sources       353.70 ps  353.70 ps  353.70 ps  353.70 ps    353.70 ps    353.70 ps  353.70 ps
-shortest phase at the mux output    not        not        not        337.57 ps    343.74 ps    351.09 ps  352.90 ps
+``clk_a`` rise, fall latency, pin 0 0, 0 ps    309.9,     199.0,     not recorded not recorded not        not        390.8,     245.4,
+                                               349.6 ps   214.3 ps                             recorded   recorded   399.2 ps   251.1 ps
+shortest phase at the sources       353.70 ps  353.70 ps  353.70 ps  353.70 ps    353.70 ps    353.70 ps  353.70 ps  353.70 ps  353.70 ps
+shortest phase at the mux output    not        not        not        337.57 ps    343.74 ps    351.09 ps  352.90 ps  350.61 ps  352.81 ps
                                     watched    watched    watched
-shortest phase at the register pins 353.70 ps  313.98 ps  338.33 ps  321.90 ps    337.66 ps    345.75 ps  348.07 ps
-changes with the latency returned   330 of 330 330 of 330 330 of 330 every change every change 330 of 330 330 of 330
-latest old edge, latest new edge    3, 5       3, 5       3, 5       not recorded not recorded 3, 5       3, 5
-result                              pass       fail       fail       fail         fail         fail       fail
-=================================== ========== ========== ========== ============ ============ ========== ==========
+shortest phase at the register pins 353.70 ps  313.98 ps  338.33 ps  321.90 ps    337.66 ps    345.75 ps  348.07 ps  345.29 ps  348.06 ps
+changes with the latency returned   330 of 330 330 of 330 330 of 330 every change every change 330 of 330 330 of 330 330 of 330 330 of 330
+latest old edge, latest new edge    3, 5       3, 5       3, 5       not recorded not recorded 3, 5       3, 5       3, 5       3, 5
+result                              pass       fail       fail       fail         fail         fail       fail       fail       fail
+=================================== ========== ========== ========== ============ ============ ========== ========== ========== ==========
 
 No run record holds R11's 313.98 ps. The listed miss written with it gave
 322.0 ps at the slow corner for the same layout, so take the R11 columns as
-the history of the check, and the R16 columns as the figures that stand.
+the history of the check, and the R17 columns as the figures that stand.
 
 The routed netlist fails the phase limits at both corners and passes every
 other item, on R11 also with seeds 2 to 8. Switching is not the cause: every
@@ -493,18 +497,19 @@ one. On R15 the difference came to about 32 ps at the core registers at the
 slow corner, of which the mux's OR3x2 gave 17.3 ps and each of the seven
 buffers on the path 1.9 to 3.3 ps.
 
-R16 replaces the OR3x2 by a NOR3x2 and an INVx8 and adds the root delay. By
-the slow SDF of R16 the falling edge reaches the mux output 2.6 ps after the
-rising one: the port buffer gives +2.4 ps, the clock gate +3.6 ps, the NOR3
--0.3 ps and the inverter -2.8 ps. The gate's share went from -2.1 ps on R15
-to +3.6 ps, because its clock input now comes over a 75 um wire from the port
-buffer with a slower slew. Below the mux each root delay pair gives -1.1 ps
-and the pair that drives the tree -4.0 ps, which takes back about 8.7 ps of
-the tree buffers' 16 ps, so the falling edge reaches the registers about 8 ps
-late. The limit is exactly half a period of a source with 50% duty and leaves
-no room for any difference, so the item stays a listed miss until the rise
-and fall delays of the clock path are balanced or the specification states
-the limit at the sources.
+R16 replaced the OR3x2 by a NOR3x2 and an INVx8 and added the root delay, and
+R17 keeps that path. By the slow SDF of R17 the falling edge reaches the mux
+output 3.1 ps after the rising one. The port buffer gives +2.6 ps, the clock
+gate +3.8 ps, the NOR3 -0.3 ps and the inverter -2.8 ps, and the wires make up
+the rest. The gate's share went from -2.1 ps on R15 to +3.8 ps, because its
+clock input comes over the long wire from the port buffer with a slower slew.
+Below the mux each root delay pair gives -1.0 ps and the pair that drives the
+tree -4.0 ps. These 8 ps offset part of what the tree buffers add, and the
+falling edge reaches the registers 8.4 ps late. On R16 the same path gave
+2.6 ps at the mux output and about 8 ps at the registers. The limit is exactly
+half a period of a source with 50% duty and leaves no room for any difference,
+so the item stays a listed miss until the rise and fall delays of the clock
+path are balanced or the specification states the limit at the sources.
 
 Setup and hold are not checked in this simulation, because the synchronizers'
 first stages sample asynchronous inputs on purpose. ``check-mux-enables``

@@ -18,7 +18,12 @@ from R15 in four ways:
 
 Synthesis of the new RTL gave 147,791 cells, 1,474 fewer than R15's netlist
 of the same units. The mux change itself adds one cell, so the rest is the
-synthesis finding another solution from a slightly different input.
+synthesis finding another solution from a slightly different input. Placed
+timing (ideal clocks) is -30.0 ps in ``func_50g`` at SS (TNS -281.1 ps),
+against +11.1 ps on R15; the worst path runs through the full adders of
+``u_fft_err``'s column sum. The repair after the clock tree closes it (0.0 ps
+at global route in the flow's estimate), and the repair stage on the routed
+wires brings it to +14.8 ps against its 15 ps target.
 
 Sizing the root delay
 ---------------------
