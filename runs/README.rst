@@ -213,3 +213,27 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - 0 (41 nets routed again)
      - not recorded
      - :doc:`e1_eco_stage`
+   * - R16
+     - 9a458c1
+     - 4
+     - GDS with the repair stage; S14 (SIGNOFF FAIL: clock pin slew)
+     - 147,791 synthesized
+     - -30.0 placed; sign-off +18.3 (S14)
+     - -281.1 placed; 0 routed
+     - sign-off +12.1 (FF, S14)
+     - none (0.4% of the die over 100% at placement)
+     - 0
+     - 31,474 (cells and macros, S14)
+     - :doc:`r16_clock_root_delay`, :doc:`s14_s15_signoff`
+   * - R17
+     - 919909d
+     - 4
+     - GDS with the repair stage; S15 (SIGNOFF PASS)
+     - 147,791 synthesized
+     - -30.0 placed; sign-off +19.2 (S15)
+     - -281.1 placed; 0 routed
+     - sign-off +12.5 (FF, S15)
+     - none
+     - 0
+     - 31,474 (cells and macros, S15)
+     - :doc:`s14_s15_signoff`
