@@ -11,12 +11,11 @@ brought the clock changes of row B1, and R15 the one before that. R17 has
 R16's synthesized netlist and placement and changes only where the buffers to
 the clock mux's flip-flops stand and what drives them. S12 is the whole
 sign-off run on R15, and CI10 the clean-clone CI run that rebuilt R15 byte for
-byte. S14 is the whole sign-off run on R16. It ran every bench run on the RTL
-and, at gate level, on the synthesized and the routed netlist (10 of 10 and 20
-of 20 pass), and it failed one check, the clock pin slew at the mux
-flip-flops, which R17 addresses. The whole sign-off run S15 on R17 is still
-running, so a result credited to S14 holds for R16, and a figure followed by
-(S15) is S14's and will be replaced by that of S15.
+byte. S14 is the whole sign-off run on R16, which failed one check, the clock
+pin slew at the mux flip-flops, and S15 the same run on R17, which ends in
+``SIGNOFF PASS`` with 28 checks. S15 ran every bench run on the RTL and, at
+gate level, on the synthesized and the routed netlist (10 of 10 and 20 of 20
+pass).
 
 First round
 -----------
@@ -39,7 +38,7 @@ First round
        token, two cycles before its first scheduled cycle until two after
        its last.
      - Bench ``workload`` measures both latencies with the gates in, and
-       ``framing`` sends sparse windows. Both pass in S14, which measures
+       ``framing`` sends sparse windows. Both pass in S15, which measures
        112 cycles to the first east beat and 160 to the last coefficient
        write, with one output latency in every run.
    * - O2
@@ -51,7 +50,7 @@ First round
        updater keeps running, and each window's spectrum slot follows it.
      - Bench ``freeze``: freeze at every phase, preloads of bins in flight,
        release after more than 16 periods, read-back against the model.
-       Passes in S14.
+       Passes in S15.
    * - O3
      - Word 0 carries the real bins 0 and 64. Through a complex product a DC
        input of 1 returns 2, 0, 2, 0.
@@ -59,7 +58,7 @@ First round
      - Word 0 is handled component by component in the multiply, the
        gradient and the update; bin 64 has its own coefficient word.
      - Bench ``passthru`` (DC, Nyquist and impulse with unity coefficients),
-       and model comparison on random data in every run. All pass in S14.
+       and model comparison on random data in every run. All pass in S15.
    * - O4
      - The update has no gradient constraint, so lags 33 to 127 grow and the
        96 kept outputs are no longer a 33-tap filter.
@@ -68,7 +67,7 @@ First round
        cycle 140, past the bound of 112. The specification states the
        circular response and the model implements it.
      - Bench ``adapt`` reports the steady-state error against a constrained
-       variant computed beside the model. It passes in S14, and its error
+       variant computed beside the model. It passes in S15, and its error
        figures are for information. Over 120 windows of a channel with one
        precursor and one postcursor at step 0, the squared error per
        released sample, in squared LSBs of the equalized output, is 264.07
@@ -88,7 +87,7 @@ First round
      - Bench ``packets``: read-back of every bin while adapting. The
        register-file models return an unknown word for a read of the word
        written in the same cycle, so a read that the forwarding did not cover
-       would fail the bench. Passes in S14.
+       would fail the bench. Passes in S15.
    * - L1
      - The core clock stops in reset, so a synchronously cleared ``e_valid``
        stays high and repeats one beat about 1,400 times in 1 us.
@@ -97,7 +96,7 @@ First round
        among them, are cleared asynchronously by the last stage of the core
        reset synchronizer, whose stages are cleared asynchronously.
      - Bench ``reset``: reset in each cycle of a period at both rates.
-       Passes in S14. The four-state reset check keeps ``e_valid`` known
+       Passes in S15. The four-state reset check keeps ``e_valid`` known
        through reset on the RTL and on the routed netlist, and passes on R17
        and on R15 (CI10).
    * - L2
@@ -129,14 +128,14 @@ First round
      - A window starts only after an idle beat, has exactly eight valid
        beats, and is dropped otherwise.
      - Bench ``reset`` (release at each beat) and ``switch`` (a beat dropped
-       or repeated). Both pass in S14.
+       or repeated). Both pass in S15.
    * - L5
      - The top 18 bits of ``2^22 - 1`` round to ``2^17``, which wraps to
        ``-2^17``, and the 23-bit add wraps.
      - Serious
      - Saturating add to 23 bits and saturating rounding to 18 bits in the
        multiply and in read-back.
-     - Bench ``saturate``. Passes in S14.
+     - Bench ``saturate``. Passes in S15.
    * - B1
      - An LVT clock path cannot reach 380 ps of insertion.
      - Serious
@@ -158,7 +157,7 @@ First round
        ``scan_clk``, and skew 16.5 ps. Its self-test fails both cases, the
        first tree buffer slowed (mean 421.8 ps, skew 90.7 ps) and one root
        delay pair taken out (mean 344.5 ps). Sign-off reads the mean arrival
-       at SS as 382.2 ps (S15), 381.7 ps (S15) and 380.6 ps (S15).
+       at SS as 380.4 ps, 380.9 ps and 382.4 ps (S15).
    * - B2
      - ``PAR = 8`` may not fit the sign-off machine (about 110,000 cells).
      - Serious
@@ -208,7 +207,7 @@ Second round
        start, a new window is taken only at a whole number of periods after
        the last; with nothing in flight the phase follows the new window.
      - Bench ``framing``: starts at a wrong phase while busy. Passes in
-       S14.
+       S15.
    * - R2
      - Case analysis on the mux gate enables leaves their setup and hold
        untimed in every mode, so an enable that changes at the gate's
@@ -232,7 +231,7 @@ Second round
      - Bench ``packets``: read-back of every bin while adapting. The
        register-file models return an unknown word for a read of the word
        written in the same cycle, so a read that the forwarding did not cover
-       would fail the bench. Passes in S14.
+       would fail the bench. Passes in S15.
 
 Changes to the plan
 -------------------
@@ -251,7 +250,7 @@ Changes to the plan
        ``k mod 8``. Banking by ``k div 8`` lets one column step read one word
        from each bank, with no transpose buffer and no added latency.
      - Every bench run compares with the model, which uses the same order.
-       All ten pass in S14.
+       All ten pass in S15.
 
 Review of the revised plan
 --------------------------
@@ -276,7 +275,7 @@ change itself was found correct.
      - Serious
      - The register is sampled at ``T_W64 - 1``, after that write.
      - Model check of the loop delays, which passes with the model tests in
-       CI10. Bench ``workload`` and ``freeze``, which pass in S14.
+       CI10. Bench ``workload`` and ``freeze``, which pass in S15.
    * - M2
      - A preload at ``phi = 1`` can write the word that the multiply (column
        0) or the updater (column 7, or column 0 at ``PAR = 4``) reads in the
@@ -285,7 +284,7 @@ change itself was found correct.
      - Every coefficient read sees the writes of its own cycle: the store
        forwards a word written in the cycle of its read, on both copies and
        into both bin 64 registers.
-     - Bench ``packets`` (preloads while adapting). Passes in S14.
+     - Bench ``packets`` (preloads while adapting). Passes in S15.
    * - V1
      - In scan shift with no window in flight every coarse clock gate is
        closed, so the chains through the datapath get no clock.
@@ -302,38 +301,38 @@ change itself was found correct.
      - Moderate
      - Kept as the price of R1, and stated in the interface document with
        its bound.
-     - Bench ``switch`` and ``framing``. Both pass in S14.
+     - Bench ``switch`` and ``framing``. Both pass in S15.
    * - V3
      - With the override on, the estimator integrates the override's error
        and reaches its limit (127) in about 18 windows.
      - Moderate
      - The estimate holds while the override is on.
      - Model check of the override, which passes with the model tests in
-       CI10. Bench ``packets``, which passes in S14.
+       CI10. Bench ``packets``, which passes in S15.
    * - V4
      - The interface gave the copy-B read-to-write distance as five cycles
        at ``PAR = 4``; it is four at both values.
      - Moderate
      - Corrected.
-     - Bench ``freeze``. Passes in S14.
+     - Bench ``freeze``. Passes in S15.
    * - V5
      - The requirements give 18-bit I and Q; the plan stores 23 bits.
      - Moderate
      - Recorded: the multiply and read-back use 18 bits; five guard bits
        let small updates accumulate and fill the 46-bit macro word.
-     - Bench ``saturate``. Passes in S14.
+     - Bench ``saturate``. Passes in S15.
    * - V6
      - With a freeze beat at ``c`` and a preload right after it, an update
        that sampled freeze before ``c`` can still overwrite the preload.
      - Minor
      - The interface states the wait after a freeze.
-     - Bench ``freeze``. Passes in S14.
+     - Bench ``freeze``. Passes in S15.
    * - V7
      - ``e_data`` kept its last decisions through a reset.
      - Minor
      - All of ``e_data`` is gated with ``e_valid`` by the asynchronous reset
        stage.
-     - Bench ``reset``. Passes in S14.
+     - Bench ``reset``. Passes in S15.
    * - V8
      - The two select inputs are synchronized apart, so a simultaneous change
        can pass the grant to an unintended, stopped source and hang the mux
@@ -356,4 +355,4 @@ change itself was found correct.
      - Minor
      - Stated in the specification and the interface document.
      - Bench ``reset`` (an access in the first cycle after reset). Passes in
-       S14.
+       S15.

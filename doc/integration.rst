@@ -10,16 +10,12 @@ without reading its RTL. What the ports carry is in the interface document,
 and the arithmetic and schedule are in the specification.
 
 The figures come from the routed layout R17 and from the whole sign-off run
-S15 on it, unless a row names another run. S15 is still running, so a figure
-followed by (S15) is still that of R16 in the whole sign-off run S14, and a
-result credited to S14 holds for R16 until S15 repeats it. R17 has the
-synthesized netlist and the placement of R16 and changes only the clock path
-at the ports (section "Clock path"). Its clock tree, repair and routing were
-run again.
-
-S14 ended in ``SIGNOFF FAIL``, because one of its 28 checks failed, the clock
-pin slew at the mux flip-flops of ``scan_clk`` (section "Skew"). The other 27
-passed, and R17 is built to remove the failure.
+S15 on it, which ends in ``SIGNOFF PASS`` with 28 checks, unless a row names
+another run. R17 has the synthesized netlist and the placement of R16 and
+changes only the clock path at the ports (section "Clock path"). Its clock
+tree, repair and routing were run again. S14, the same run on R16, failed one
+check, the clock pin slew at the mux flip-flops of ``scan_clk`` (section
+"Skew"), which R17 removes.
 
 Outline and layers
 ------------------
@@ -179,13 +175,13 @@ below and with ideal supplies at all 53 pins of each net, gives:
 ====== ============================= ========================================
 net    drop                          worst point
 ====== ============================= ========================================
-VDD    17.8 mV (S15), 2.54% (S15)    copy A bank 3 macro, (148.764, 147.264)
-VSS    18.5 mV (S15), 2.65% (S15)    copy A bank 7 macro, (193.044, 146.496)
+VDD    17.7 mV, 2.54%                copy A bank 3 macro, (148.764, 147.264)
+VSS    18.5 mV, 2.65%                copy A bank 7 macro, (193.044, 146.496)
 ====== ============================= ========================================
 
 The percentages are of 0.7 V, and the limit is 3% a rail for the block alone.
 The drop of the top's own grid comes on top of these figures. Each macro
-counts 9.66 mW (S15) on average in this analysis, the power that its typical
+counts 9.66 mW on average in this analysis, the power that its typical
 Liberty gives at the workload activity plus the 2 mW for each macro that the
 specification's limits add. Since the macros have no other power view, both
 the drop and the power are estimates.
@@ -200,15 +196,14 @@ without cell delays) at the typical corner:
 ================ ============================= ================================
 mode             power                         source
 ================ ============================= ================================
-``func_50g``     389.8 mW (S15) at TT          sign-off, workload activity
+``func_50g``     389.8 mW at TT                sign-off, workload activity
 ``func_25g``     not computed                  no run
 ``scan_shift``   not computed                  no run
 reset, idle      not computed                  no run
 ================ ============================= ================================
 
-The 389.8 mW (S15) splits into 309.2 mW (S15) in the macros, 37.3 mW (S15) in
-flip-flops, 31.3 mW (S15) in logic and 11.9 mW (S15) in the clock network.
-Leakage is 4.73 mW (S15). Glitch power is left out, because the activity comes
+The 389.8 mW splits into 309.2 mW in the macros, 37.3 mW in flip-flops,
+31.3 mW in logic and 11.9 mW in the clock network. Leakage is 4.73 mW. Glitch power is left out, because the activity comes
 from a run without delays, and there is no figure at the slow or the fast
 corner. A power budget for another mode needs a run of its own.
 
@@ -292,7 +287,7 @@ budgets count it. At the slow corner the requirements set it to 380 ps within
 same clock synthesizers. Clock tree synthesis sizes the root delay so that the
 routed mean lands about 4 ps below 380 ps, because on R15 the sign-off command
 read the mean 7.8 ps later than the project's own extraction of the routed
-wires. In S14 it read the mean of R16 1.2 to 4.5 ps later.
+wires. In S15 it read the mean of R17 3.5 to 5.1 ps later.
 
 ================================ ============ ============ ============
 mean arrival (ps)                ``clk_a``    ``clk_b``    ``scan_clk``
@@ -300,9 +295,9 @@ mean arrival (ps)                ``clk_a``    ``clk_b``    ``scan_clk``
 SS, target                       380 +- 10    380 +- 10    380 +- 10
 SS, clock check                  375.3        376.5        378.9
 FF, clock check                  234.1        234.8        237.4
-SS, sign-off                     382.2 (S15)  381.7 (S15)  380.6 (S15)
-TT, sign-off                     288.7 (S15)  288.0 (S15)  287.3 (S15)
-FF, sign-off                     238.7 (S15)  238.0 (S15)  237.3 (S15)
+SS, sign-off                     380.4        380.9        382.4
+TT, sign-off                     287.6        287.9        289.7
+FF, sign-off                     237.7        238.1        240.0
 ================================ ============ ============ ============
 
 The clock check is ``make check-clocks`` on R17, over the 28,215 core
@@ -334,9 +329,9 @@ Skew
      - 419.2 ps
    * - Port register furthest from the mean, every corner (limit 5% of the
        period)
-     - 7.4 ps (S15)
+     - 7.6 ps
    * - Clock pin slew at TT, every register clock pin (limit 60 ps)
-     - 69.4 ps (S15)
+     - 40.3 ps
    * - The same by the project's own reading, ``func_50g``
      - 51.3 ps
 
@@ -350,7 +345,8 @@ S14 failed the slew limit on R16 in every mode, with 69.4 ps at 11 clock pins
 of the mux flip-flops of ``scan_clk``. R16 placed each source's buffer to the
 mux flip-flops beside the port, far from the flip-flops that it drives. R17
 places that buffer among them, and the project's own reading of R17 gives
-51.3 ps, against 69.0 ps for R16. The sign-off figure for R17 comes from S15.
+51.3 ps, against 69.0 ps for R16. S15 reads 40.3 ps on R17 at TT, within
+the limit.
 
 Port timing
 -----------
@@ -412,7 +408,7 @@ Every input, the clocks included, is timed as driven by a
 give a transition at the pin no slower than a BUFx4 of that flavour, and the
 load on each output, your wire included, must stay at or below 3.0 fF. Put a
 buffer beside the pin when your wire is longer than that allows. Inside the
-slice, every port that switches meets a buffer before any logic (S14's
+slice, every port that switches meets a buffer before any logic (S15's
 electrical check).
 
 Asynchronous inputs
@@ -474,7 +470,7 @@ Start-up and reset
 While ``rst_n`` is low, ``e_valid`` and all of ``e_data`` are 0. Each mode
 bounds the clear by one period of its own clock less the output delay. In
 ``func_50g`` the port reaches 0 within 389.0 ps of ``rst_n`` falling at its
-pin, and the sign-off run meets that bound with 32.4 ps (S15) to spare at the
+pin, and the sign-off run meets that bound with 29.7 ps to spare at the
 slow corner. A reset during traffic loses the windows in flight and can leave
 an update partly written, so preload the coefficients again after such a
 reset.
@@ -532,14 +528,14 @@ test access.
 No mode constrains capture, or ``scan_en`` switching between shift and
 capture. The shift itself was simulated through all 16 chains of the routed
 netlist without delays (``make check-scan``, R17), and timed in
-``scan_shift`` by S14.
+``scan_shift`` by S15.
 
 Timing exceptions
 -----------------
 
 Each mode's constraints (``constraints/func_50g.sdc``, ``func_25g.sdc`` and
 ``scan_shift.sdc``) hold the same eight exceptions, 24 in all, which the
-sign-off run counts as covering 5,856 (S15) endpoints. None is a multicycle
+sign-off run counts as covering 5,856 endpoints. None is a multicycle
 path, and no false path lies inside one clock: each starts at an unclocked
 port or crosses between the mux's source domains.
 
@@ -572,7 +568,7 @@ port or crosses between the mux's source domains.
      - Asynchronous inputs into synchronizers and clear pins, which have no
        clock to refer their hold to. One ``clk_a`` period is meant to let
        the three mux domains and the core see a change in the same cycle.
-     - S14's crossings check finds the selects and ``rst_n`` entering only
+     - S15's crossings check finds the selects and ``rst_n`` entering only
        through synchronizers and reset synchronizers (structure only). The
        clock mux check changes the selects at random phase and passes its
        hand-over items. No check shows that the domains see a change in the
@@ -582,7 +578,7 @@ port or crosses between the mux's source domains.
        ``e_data``, with clear arcs timed
      - Bounds the east port's clear while the clock is stopped.
      - Timed, not relaxed. The sign-off run meets it in every mode and corner
-       (worst +32.4 ps (S15), ``func_50g`` at SS). The bench checks that the
+       (worst +29.7 ps, ``func_50g`` at SS). The bench checks that the
        port is 0 1 ps after ``rst_n`` falls, and the four-state reset check
        passes on R17's routed netlist.
    * - ``set_false_path -setup`` from ``rst_n`` to every register data pin
@@ -600,13 +596,13 @@ port or crosses between the mux's source domains.
        synchronizers, with their hold checks dropped
      - Grants and acknowledges cross between the source domains into
        two-flop synchronizers, and the two ends have no common clock.
-     - S14's crossings check finds 12 such crossings, each into a
+     - S15's crossings check finds 12 such crossings, each into a
        synchronizer (structure only). The clock mux check passes all its
        hand-over and double-change items on R15's RTL (CI10) and on R17. No
        formal proof.
 
 Eight register inputs, the clears of the clock mux's reset synchronizers, are
-timed in no mode, by exceptions or case analysis (S14's note).
+timed in no mode, by exceptions or case analysis (S15's note).
 
 Hand-off views
 --------------
@@ -732,9 +728,6 @@ The listed misses:
 
 Open items:
 
-* The clock pin slew of R17 is not yet judged by the sign-off command. S14
-  read 69.4 ps at TT on R16 against 60 ps, and the project's own reading of
-  R17 gives 51.3 ps (section "Skew"). S15 decides it.
 * The synthesis of R16 and R17 gives 147,791 cells against the plan's 85,000
   and the machine's stated fit of about 110,000 in one level. The whole
   sign-off run needs about two hours at two jobs and up to 30 GB on the
@@ -742,8 +735,8 @@ Open items:
 * Setup after the clock tree rests on the timing repair converging, which
   stalled twice (R12, R14). A repair on the routed wires took ``func_50g``
   of R17 by its own extraction from +9.5 to +14.9 ps of setup at SS and from
-  +5.5 to +15.0 ps of hold at FF. Sign-off gives +18.3 ps (S15) of setup at
-  SS, which is thin, and +12.1 ps (S15) of hold at FF.
+  +5.5 to +15.0 ps of hold at FF. Sign-off gives +19.2 ps of setup at SS,
+  which is thin, and +12.5 ps of hold at FF (S15).
 
 Limits of the views and the runs:
 
@@ -753,10 +746,10 @@ Limits of the views and the runs:
 * The macros have no layout, so DRC and LVS take them as their LEF pins.
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins and extracted no device. The kit has no antenna rules.
-* S14's DRC deck ran on 103 (S15) of the die's 512 windows, drawn by its
-  seed, and 55,338 (S15) markers in 16 (S15) rules that stock blocks also
+* S15's DRC deck ran on 103 of the die's 512 windows, drawn by its
+  seed, and 55,347 markers in 16 rules that stock blocks also
   break were not judged.
-* S14's RTL-to-netlist comparison rests 1,486 (S15) of its 92,130 (S15)
+* S15's RTL-to-netlist comparison rests 1,501 of its 92,130
   compare points (in the MLSE) on 20,000 random cycles. The project's own
   equivalence check proves R17's final netlist equal to the RTL, with
   ``scan_en`` at 0, and its self-test passes.
