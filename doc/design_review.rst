@@ -203,7 +203,7 @@ Second round
        80, and its multiply reads copy A in the cycles in which an earlier
        window's update writes the same rows.
      - Serious
-     - While a kept window is within 100 cycles (140 at ``PAR = 4``) of its
+     - While a kept window is within 100 cycles (160 at ``PAR = 4``) of its
        start, a new window is taken only at a whole number of periods after
        the last; with nothing in flight the phase follows the new window.
      - Bench ``framing``: starts at a wrong phase while busy. Passes in

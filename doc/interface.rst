@@ -47,7 +47,7 @@ distributor sends them again.
 A window is eight consecutive sample beats with an idle cycle (``w_valid``
 low) before the first and after the last. The slice takes the first beat of a
 window only after an idle cycle. While an earlier window is still in flight
-(within 100 cycles of its start at ``PAR = 8``, 140 at ``PAR = 4``), it takes a
+(within 100 cycles of its start at ``PAR = 8``, 160 at ``PAR = 4``), it takes a
 new window only at a whole number of periods after the last one; a window that
 starts at another phase is ignored. With nothing in flight a window may start
 in any cycle, and the period phase follows it. A window with fewer or more
@@ -63,7 +63,7 @@ Decision beats
 --------------
 
 The 88 released decisions of a window leave as eight east beats on
-consecutive cycles, beat ``i`` in cycle ``t + 66 + i`` (``t + 96 + i`` at
+consecutive cycles, beat ``i`` in cycle ``t + 66 + i`` (``t + 112 + i`` at
 ``PAR = 4``), with ``e_valid`` high. Beat ``i`` carries positions
 ``4 + 11 i + j`` for ``j = 0..10``, where positions count the 96 equalized
 outputs of the window (window samples 32 to 127). Decision ``j`` is in
@@ -100,7 +100,7 @@ A preload or read-back of a bin above 64 is ignored. Step, freeze and override
 take effect two cycles after the packet beat: a unit that samples them in a
 cycle ``c`` sees every packet whose beat was at ``c - 2`` or earlier. The
 updater samples step and freeze once for each window, at ``t + 85``
-(``t + 116``), and the MLSE samples the postcursor at ``t + 42`` (``t + 52``).
+(``t + 136``), and the MLSE samples the postcursor at ``t + 42`` (``t + 68``).
 
 A preload is held pending and written to both copies in the first cycle at
 least two after its beat with ``phi = 1``. A read-back is held pending and read
