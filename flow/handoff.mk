@@ -183,7 +183,7 @@ handoff-check-liberty: $(HANDOFF_LIBS) $(HANDOFF_BENCHES)
 # Each check on a broken copy of its view, which must fail
 HANDOFF_SELFTESTS := $(patsubst handoff-check-%,handoff-selftest-%,$(HANDOFF_CHECKS)) handoff-selftest-liberty-views
 
-.PHONY: handoff-views handoff-source handoff-selftest $(HANDOFF_CHECKS) $(HANDOFF_SELFTESTS)
+.PHONY: handoff-views handoff-source handoff-selftest handoff-port-probe $(HANDOFF_CHECKS) $(HANDOFF_SELFTESTS)
 
 handoff-selftest:
 	$(MAKE) --no-print-directory handoff-views
@@ -263,3 +263,20 @@ handoff-selftest-liberty-views: $(HANDOFF_LIBS)
 	  echo "$@: FAIL the slow model as the fast one passed"; exit 1; fi
 	grep -m 3 "does not fall" $(HANDOFF_SELFTEST)/liberty_views.log
 	echo "$@: PASS the slow model as the fast one failed the check"
+
+# One port's paths flat and through the model's bench, side by side (for a port that the model check names)
+PROBE_PORT ?= scan_in[4]
+PROBE_MODE ?= func_50g
+
+handoff-port-probe: $(HANDOFF_DIR)/eq_slice_$(PROBE_MODE)_ss.lib $(HANDOFF_DIR)/eq_slice_$(PROBE_MODE).sdc \
+  $(HANDOFF_WORK)/bench_$(PROBE_MODE).v $(HANDOFF_WORK)/bench_$(PROBE_MODE).sdc
+	VIEW=flat PORT='$(PROBE_PORT)' SPEF=$(HANDOFF_DIR)/eq_slice_ss.spef WRITTEN_SDC=$(HANDOFF_DIR)/eq_slice_$(PROBE_MODE).sdc \
+	  $(HANDOFF_ENV) $(PNR_RUN) flow/handoff_port_probe.tcl > $(HANDOFF_WORK)/probe_flat.txt 2>&1
+	VIEW=model PORT='$(PROBE_PORT)' LIB=$< BENCH=$(HANDOFF_WORK)/bench_$(PROBE_MODE).v \
+	  CONSTRAINTS=$(HANDOFF_WORK)/bench_$(PROBE_MODE).sdc $(HANDOFF_ENV) $(PNR_RUN) flow/handoff_port_probe.tcl \
+	  > $(HANDOFF_WORK)/probe_model.txt 2>&1
+	for view in flat model; do \
+	  grep -q "slack" $(HANDOFF_WORK)/probe_$$view.txt || { echo "handoff-port-probe: FAIL no path in probe_$$view.txt"; exit 1; }; \
+	  echo "handoff-port-probe: $$view, $(PROBE_PORT) in $(PROBE_MODE) at SS (port driver, then slacks):"; \
+	  grep -F -e '$(PROBE_PORT) (in)' -e 'slack (' $(HANDOFF_WORK)/probe_$$view.txt; \
+	done
