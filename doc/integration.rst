@@ -682,7 +682,13 @@ hold slack of ``scan_in[4]`` reads 43.84 ps in the SS model of ``func_50g``
 and 40.65 ps flat, 3.19 ps above flat timing against the 3 ps allowed, and
 3.18 ps above in ``func_25g`` and ``scan_shift``. The other 15 scan inputs
 read 0.19 to 3.19 ps above flat on hold, and the west inputs within 0.4 ps.
-This is a listed miss, and CI runs every other view check
+Run H1 (``make handoff-port-probe``) finds 2.76 of the 3.19 ps in the port
+driver: into the same 8.36 fF it takes 11.61 ps flat, where the routed wire's
+resistance shields part of the load, and 14.37 ps into the model pin's lumped
+capacitance. ``scan_in[4]`` runs 75 um along the bottom edge to its first
+cell, and no Liberty pin can show that. At the top, expect the hold of the
+scan inputs to read up to 3.2 ps better through the models than flat timing
+of the slice would. This is a listed miss, and CI runs every other view check
 (``make handoff-ci``). The behaviour below was seen on R15:
 
 * The timing models leave out path exceptions that have ``-through`` or
@@ -724,7 +730,10 @@ The listed misses:
   at the slow corner.
 * ``make handoff`` fails its timing model check on R17 at the hold slack of
   ``scan_in[4]``, which the SS models read 3.18 to 3.19 ps above flat timing
-  in the three modes against 3 ps allowed (section "Hand-off views").
+  in the three modes against 3 ps allowed (section "Hand-off views"). Most
+  of it is the port driver into a lumped pin where the routed net is a 75 um
+  RC line (run H1); a buffer beside each scan input pin should end it, but
+  needs a new layout and was not tried.
 
 Open items:
 

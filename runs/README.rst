@@ -237,3 +237,15 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - 0
      - 31,474 (cells and macros, S15)
      - :doc:`s14_s15_signoff`
+   * - H1
+     - 919909d (R17's views)
+     - 4
+     - the hand-off timing model of ``func_50g`` at SS against flat timing, one port (``make handoff-port-probe``)
+     - 147,791 synthesized
+     - n/a
+     - n/a
+     - ``scan_in[4]``: 40.65 flat, 43.84 in the model; the port driver 2.76 ps slower into the lumped pin
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`h1_timing_model_probe`
