@@ -249,3 +249,15 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - n/a
      - n/a
      - :doc:`h1_timing_model_probe`
+   * - V1
+     - 8859c21 (release 1.0)
+     - 4
+     - ``make signoff`` from a clean clone: layout, sign-off (SIGNOFF PASS, 29 passed), own checks (21 of 23: the two listed misses)
+     - 147,791 synthesized
+     - sign-off +19.2
+     - 0 routed
+     - sign-off +12.5 (FF)
+     - none
+     - 0
+     - 31,474 (cells and macros)
+     - :doc:`v1_release`
