@@ -15,7 +15,9 @@ another run. R17 has the synthesized netlist and the placement of R16 and
 changes only the clock path at the ports (section "Clock path"). Its clock
 tree, repair and routing were run again. S14, the same run on R16, failed one
 check, the clock pin slew at the mux flip-flops of ``scan_clk`` (section
-"Skew"), which R17 removes.
+"Skew"), which R17 removes. These notes describe release 1.0, commit 8859c21:
+its clean-clone ``make signoff`` (run V1) rebuilt R17 byte for byte and gave
+S15's figures again.
 
 Outline and layers
 ------------------
