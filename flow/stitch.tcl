@@ -106,7 +106,20 @@ for {set c 0} {$c < $scan_chains} {incr c} {
     set in_net [odb::dbNet_create $block "scan_in\[$c\]"]
     $in_port connect $in_net
   }
-  set previous [repeat_net $block $port_buffer_master $in_net [corner $in_port] [corner [lindex $chain 0 2]] \
+  # Take the port through a buffer of its own beside the pin, kept there, so
+  # that the port net stays a few microns long: a timing model of the block
+  # gives each input one lumped capacitance, which reads a long RC net's
+  # driver too slow and the port's hold too well.
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_in_buf_$c]
+  set pin_box [$in_port getBBox]
+  $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] + $dbu}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $in_net
+  set buffered_net [odb::dbNet_create $block "scan_in_$c"]
+  [$buffer findITerm Y] connect $buffered_net
+  $buffer setDoNotTouch 1
+  $in_net setDoNotTouch 1
+  set previous [repeat_net $block $port_buffer_master $buffered_net [corner $in_port] [corner [lindex $chain 0 2]] \
     scan_in_repeater_$c]
   set index 0
   foreach entry $chain {
