@@ -14,7 +14,7 @@ SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/eq_slice.v
 PLACED_DEF := build/place/eq_slice.def
 
-.PHONY: synth model-tests bench early ci signoff ci-layout-checks ci-check-floorplan ci-check-floorplan-selftest handoff handoff-ci
+.PHONY: synth model-tests bench early ci signoff ci-layout-checks ci-check-floorplan ci-check-floorplan-selftest handoff
 
 # Synthesis
 synth: $(NETLIST)
@@ -94,12 +94,11 @@ signoff: gds
 # Run every step, even after a failure, so that one run shows all that fails.
 # The mux check on the routed netlist is left out, because it fails the phase
 # limit at the mux output and at the core register pins (a listed miss); its
-# self-tests run. So is the hand-off timing models' check against flat timing
-# (a listed miss); the views and every other view check run.
+# self-tests run. Every hand-off view is built and checked.
 CI_STEPS := model-tests bench synth place early gds ci-layout-checks ci-check-floorplan ci-check-floorplan-selftest \
   check-scan check-scan-selftest check-clocks check-clocks-selftest check-mux-enables check-mux-enables-selftest \
   check-mux check-mux-selftest check-mux-netlist-selftest check-mux-output-selftest check-eco-selftest check-slvt \
-  check-slvt-selftest check-xcheck check-xcheck-netlist check-xcheck-selftest equiv handoff-ci handoff-selftest
+  check-slvt-selftest check-xcheck check-xcheck-netlist check-xcheck-selftest equiv handoff handoff-selftest
 
 ci:
 	mkdir -p build

@@ -21,13 +21,10 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,eq_slice.gds eq_slice.odb eq_slice.
 HANDOFF_CHECKS := handoff-check-gds handoff-check-database handoff-check-lef handoff-check-netlist handoff-check-spef \
   handoff-check-sdc handoff-check-liberty
 
-# Every view, then every check; CI leaves out the model check, a listed miss
-HANDOFF_CI_CHECKS := $(filter-out handoff-check-liberty,$(HANDOFF_CHECKS))
-
+# Every view, then every check
 handoff: CHECKS = $(HANDOFF_CHECKS)
-handoff-ci: CHECKS = $(HANDOFF_CI_CHECKS)
 
-handoff handoff-ci:
+handoff:
 	$(MAKE) --no-print-directory handoff-views
 	passed=0; failed=0; missed=""; \
 	for check in $(CHECKS); do \
