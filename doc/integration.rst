@@ -17,7 +17,11 @@ tree, repair and routing were run again. S14, the same run on R16, failed one
 check, the clock pin slew at the mux flip-flops of ``scan_clk`` (section
 "Skew"), which R17 removes. These notes describe release 1.0, commit 8859c21:
 its clean-clone ``make signoff`` (run V1) rebuilt R17 byte for byte and gave
-S15's figures again.
+S15's figures again. After the release the repository builds R18, which adds
+a buffer beside each scan input pin and nothing else; its whole sign-off run
+S16 passes, and the README (section "After release 1.0") lists the figures
+that moved. Pins, outline, supplies, budgets, sequences and exceptions are
+the same on R18.
 
 Outline and layers
 ------------------
@@ -690,8 +694,11 @@ resistance shields part of the load, and 14.37 ps into the model pin's lumped
 capacitance. ``scan_in[4]`` runs 75 um along the bottom edge to its first
 cell, and no Liberty pin can show that. At the top, expect the hold of the
 scan inputs to read up to 3.2 ps better through the models than flat timing
-of the slice would. This is a listed miss, and CI runs every other view check
-(``make handoff-ci``). The behaviour below was seen on R15:
+of the slice would. This was a listed miss of release 1.0. R18 buffers each
+scan input beside its pin: the port driver then sees 0.72 fF and takes
+1.32 ps in both sessions, the 16 scan inputs read within 0.12 ps of flat
+timing, and all seven checks pass on R18, which CI runs (``make handoff``).
+The behaviour below was seen on R15:
 
 * The timing models leave out path exceptions that have ``-through`` or
   ``-to``. The false path from ``rst_n`` to the register data pins is one of
@@ -714,8 +721,9 @@ of the slice would. This is a listed miss, and CI runs every other view check
 Listed misses and limits
 ------------------------
 
-These hold for R17. Two checks are listed misses, three more items are open,
-and the rest are limits of what the views and the runs show.
+These hold for R17, release 1.0. Two checks are listed misses (one on
+R18), three more items are open, and the rest are limits of what the views
+and the runs show.
 
 The listed misses:
 
@@ -734,8 +742,8 @@ The listed misses:
   ``scan_in[4]``, which the SS models read 3.18 to 3.19 ps above flat timing
   in the three modes against 3 ps allowed (section "Hand-off views"). Most
   of it is the port driver into a lumped pin where the routed net is a 75 um
-  RC line (run H1); a buffer beside each scan input pin should end it, but
-  needs a new layout and was not tried.
+  RC line (run H1). R18, after the release, buffers each scan input beside
+  its pin, and its models pass the check (S16 signs R18 off).
 
 Open items:
 

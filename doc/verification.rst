@@ -376,8 +376,8 @@ and must see it fail.
    * - ``handoff``
      - Every hand-off view read back and compared with the final layout
        (integration guide, section "Hand-off views"). The timing model check
-       fails on R17 and is a listed miss, so CI runs ``handoff-ci``, which
-       builds every view and runs the other six view checks.
+       failed on R17 (release 1.0) at one scan input and passes on R18, which
+       buffers each scan input beside its pin; CI runs all seven checks.
      - eight broken views (``handoff-selftest``): a GDS without one cell, half
        a database, a LEF without ``w_valid``, a netlist without one instance,
        a SPEF without one net, an input delay 10 ps late, a timing model with

@@ -261,3 +261,15 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - 0
      - 31,474 (cells and macros)
      - :doc:`v1_release`
+   * - R18
+     - cee080f
+     - 4
+     - GDS with a buffer beside each scan input pin; S16 (SIGNOFF PASS)
+     - 147,791 synthesized
+     - -30.0 placed; sign-off +18.1 (S16)
+     - -281.1 placed; 0 routed
+     - sign-off +12.0 (FF, S16)
+     - none
+     - 0
+     - 31,457 (cells and macros, S16)
+     - :doc:`r18_s16_scan_input_buffers`
