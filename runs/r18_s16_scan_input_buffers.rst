@@ -102,6 +102,10 @@ markers in 16 rules that stock blocks also break were not judged (S15:
 cycles (S15: 1,501); the same mutant survives (the Booth digit); paths into
 the macros, power and IR drop rest on their typical-only views.
 
+CI13 is ``.ci/run`` on a clean clone of 3c81acd (R18's flow, with CI running
+every hand-off view check) with ``CI=true`` and an empty ``HOME``. It passed
+28 of 28 steps in 35 min 3 s, and its final DEF was byte-identical to R18's.
+
 R18 is not a release. Release 1.0 stays commit 8859c21 with R17
 (``runs/v1_release.rst``); a release of R18 asks for its own ``make
 signoff`` from a clean clone, which has not been run.
