@@ -73,7 +73,8 @@ ci-check-floorplan-selftest:
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-scan check-scan-selftest check-clocks \
   check-clocks-selftest check-mux-enables check-mux-enables-selftest check-mux check-mux-selftest check-mux-netlist \
   check-mux-netlist-selftest check-mux-output-selftest check-eco-selftest check-slvt check-slvt-selftest check-xcheck \
-  check-xcheck-netlist check-xcheck-selftest equiv equiv-selftest handoff handoff-selftest
+  check-xcheck-netlist check-xcheck-selftest equiv equiv-selftest handoff handoff-selftest clock-stages \
+  clock-stages-selftest
 
 # A whole run at two jobs used up to 30 GB of the machine's 47 GB. The own
 # checks run after a failed sign-off command too, so that one run shows all
@@ -98,7 +99,8 @@ signoff: gds
 CI_STEPS := model-tests bench synth place early gds ci-layout-checks ci-check-floorplan ci-check-floorplan-selftest \
   check-scan check-scan-selftest check-clocks check-clocks-selftest check-mux-enables check-mux-enables-selftest \
   check-mux check-mux-selftest check-mux-netlist-selftest check-mux-output-selftest check-eco-selftest check-slvt \
-  check-slvt-selftest check-xcheck check-xcheck-netlist check-xcheck-selftest equiv handoff handoff-selftest
+  check-slvt-selftest check-xcheck check-xcheck-netlist check-xcheck-selftest equiv handoff handoff-selftest \
+  clock-stages clock-stages-selftest
 
 ci:
 	mkdir -p build

@@ -8,7 +8,8 @@ MUX_CUT := tests/mux/cut_netlist.py tests/mux/cut_sdf.py tests/mux/summary.py
 MUX_SEEDS := 1 2 3
 MUX_LEFS := $(foreach flavor,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 
-.PHONY: check-mux check-mux-selftest check-mux-netlist check-mux-netlist-selftest check-mux-output-selftest
+.PHONY: check-mux check-mux-selftest check-mux-netlist check-mux-netlist-selftest check-mux-output-selftest \
+  clock-stages clock-stages-selftest
 
 # Select changes at random phase among the three sources, on the RTL
 check-mux: $(MUX_BENCH) $(MUX_RTL)
@@ -62,3 +63,19 @@ check-mux-output-selftest: $(MUX_SDF_DIR)/eq_slice_slow.sdf $(CHECKS_DIR)/cell_m
   tests/mux/nor_output.py tests/mux/output_selftest.sh
 	tests/mux/output_selftest.sh $(MUX_CHECK_DIR)/output_selftest $(LAYOUT_DIR)/eq_slice.v \
 	  $(MUX_SDF_DIR)/eq_slice_slow.sdf $(CHECKS_DIR)/cell_models.v $(MUX_LEFS)
+
+# Rise and fall delay of each stage of the clock paths, from the SDF at both
+# corners, with the distortion at the mux output and the register pins. A
+# report, not a check: it fails only where it can't read a path.
+clock-stages: $(MUX_SDF_DIR)/eq_slice_slow.sdf $(MUX_SDF_DIR)/eq_slice_fast.sdf flow/clock_stages.py
+	for corner in slow fast; do \
+	  python3 flow/clock_stages.py $(MUX_SDF_DIR)/eq_slice_$$corner.sdf --corner $$corner \
+	    > $(CHECKS_DIR)/clock_stages_$$corner.rpt || exit 1; \
+	  tail -6 $(CHECKS_DIR)/clock_stages_$$corner.rpt; \
+	done
+
+# The report on a copy of the slow SDF with the output inverter's falling
+# delay 5 ps longer, which must move the distortion at the mux output by 5 ps,
+# and with a register's clock wire taken out, which must stop the report
+clock-stages-selftest: $(MUX_SDF_DIR)/eq_slice_slow.sdf flow/clock_stages.py flow/clock_stages_selftest.py
+	python3 flow/clock_stages_selftest.py $(MUX_SDF_DIR)/eq_slice_slow.sdf $(CHECKS_DIR)/clock_stages_selftest
