@@ -25,10 +25,10 @@ if {[info exists ::env(BREAK_TREE)] && $::env(BREAK_TREE)} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        set root $inst
-      } elseif {[string match ${root_delay_prefix}_* [$inst getName]]} {
+      if {[string match ${root_delay_prefix}_* [$inst getName]]} {
         set next [[$inst findITerm Y] getNet]
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        set root $inst
       }
     }
     if {![info exists root] && $next eq ""} {
@@ -41,18 +41,15 @@ if {[info exists ::env(BREAK_TREE)] && $::env(BREAK_TREE)} {
   puts "check_clocks: slowed tree buffer [$root getName] to BUFx2_ASAP7_75t_R"
 }
 
-# Optionally take the pair next to the tree out of the root delay, to see the low side fail
+# Optionally take the first buffer of the root delay's inverted string out of
+# the tree, to see the low side fail
 if {[info exists ::env(SHORT_TREE)] && $::env(SHORT_TREE)} {
-  set pairs [lsort -dictionary [lmap inst [$block getInsts] {
-    expr {[string match ${root_delay_prefix}*_b [$inst getName]] ? [$inst getName] : [continue]}
-  }]]
-  if {[llength $pairs] == 0} {
-    error "check_clocks: no root delay pair to take out"
+  set cut [$block findInst ${root_delay_prefix}_chain_1]
+  if {$cut eq "NULL"} {
+    error "check_clocks: no root delay buffer to take out"
   }
-  set last [$block findInst [lindex $pairs 0]]
-  set before [$block findInst [string map {_b _a} [lindex $pairs 0]]]
-  set input_net [[$before findITerm A] getNet]
-  set output_net [[$last findITerm Y] getNet]
+  set input_net [[$cut findITerm A] getNet]
+  set output_net [[$cut findITerm Y] getNet]
   $input_net setDoNotTouch 0
   $output_net setDoNotTouch 0
   foreach iterm [$output_net getITerms] {
@@ -62,7 +59,7 @@ if {[info exists ::env(SHORT_TREE)] && $::env(SHORT_TREE)} {
       $iterm connect $input_net
     }
   }
-  puts "check_clocks: took root delay pair [$before getName] and [$last getName] out of the tree"
+  puts "check_clocks: took root delay buffer [$cut getName] out of the tree"
 }
 
 # Parasitics of the routed wires

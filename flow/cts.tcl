@@ -13,6 +13,7 @@ source $platform/setRC.tcl
 # near its registers: that takes about 50 ps off the insertion delay.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_dont_touch [get_cells {u_clk_mux.u_clk_nor u_clk_mux.u_clk_out}]
+set_dont_touch [get_nets -of_objects [get_pins u_clk_mux.u_clk_nor/Y]]
 unset_dont_touch [get_cells {u_cg_*}]
 set_dont_use {ICG*_ASAP7_75t_L ICG*_ASAP7_75t_R}
 
@@ -39,7 +40,7 @@ set_dont_use {SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R DFF*_ASAP7_75t
 
 # Build the tree in SLVT buffers
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -clone_clock_gates
+  -max_slew $clock_max_slew -clone_clock_gates
 
 # Take the clock mux's flip-flops off the core tree. They are clocked by their
 # source ahead of the mux and must not be balanced with the core registers, so
@@ -143,6 +144,19 @@ foreach {source port} {0 clk_a 1 clk_b 2 scan_clk} {
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   $port_buffer setLocation $x [expr {$core_top - 2 * $row_height}]
+  $port_buffer swapMaster [$db findMaster $source_port_buffer]
+  # A buffer beside the gate, driven over the long wire by the port buffer
+  set gate_buffer [odb::dbInst_create $block [$db findMaster $gate_clock_buffer] ${port}_gate_buf]
+  set gate_net [odb::dbNet_create $block ${port}_gate]
+  $gate_net setSigType CLOCK
+  $gate_buffer setLocation {*}[$gate getLocation]
+  $gate_buffer setPlacementStatus PLACED
+  $gate setDoNotTouch 0
+  $gate_pin disconnect
+  [$gate_buffer findITerm A] connect [[$port_buffer findITerm Y] getNet]
+  [$gate_buffer findITerm Y] connect $gate_net
+  $gate_pin connect $gate_net
+  $gate setDoNotTouch 1
   set mux_buffer_input [[$block findInst ${port}_mux_buf] findITerm A]
   $mux_buffer_input disconnect
   $mux_buffer_input connect [[$port_buffer findITerm Y] getNet]
@@ -170,6 +184,44 @@ while {$again} {
   }
 }
 puts "cts: $moved mux flip-flops moved to their source buffers, $removed unused tree buffers removed"
+set_dont_touch [get_cells {*_gate_buf}]
+
+# Make each padding buffer of the tree, one that drives a single tree buffer
+# or clock gate, an inverter pair. The tree balances its branches with such
+# buffers, and lightly loaded, each passes a falling edge about 1.4 ps later
+# than a rising one at the slow corner; in a pair of like inverters with like
+# loads the two edges' differences cancel.
+set padded 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match clkbuf_* [$inst getName]] || [lsearch -exact $clock_padding_buffers $master] < 0} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || [llength [$output getBTerms]] != 0 ||
+      ![regexp {^(BUF|ICG)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set name [$inst getName]
+  set location [$inst getLocation]
+  odb::dbInst_destroy $inst
+  set first [odb::dbInst_create $block [$db findMaster $clock_padding_inverter] ${name}_inv_a]
+  set second [odb::dbInst_create $block [$db findMaster $clock_padding_inverter] ${name}_inv_b]
+  set middle [odb::dbNet_create $block ${name}_inv]
+  $middle setSigType CLOCK
+  foreach cell [list $first $second] {
+    $cell setLocation {*}$location
+    $cell setPlacementStatus PLACED
+  }
+  [$first findITerm A] connect $input
+  [$first findITerm Y] connect $middle
+  [$second findITerm A] connect $middle
+  [$second findITerm Y] connect $output
+  incr padded
+}
+puts "cts: $padded padding buffers of the tree made inverter pairs of $clock_padding_inverter"
 detailed_placement
 puts "cts: tree built"
 
@@ -193,64 +245,99 @@ proc mean_core_arrival {} {
   return [expr {$sum / $count}]
 }
 
-# Add one inverter pair of the root delay right behind the mux output
-proc add_root_pair {index masters} {
-  global root_delay_prefix clock_root_net
+# Insert a string of cells right behind the mux output, each driving the
+# next, the last taking over the mux output's loads
+proc add_root_cells {names masters} {
+  global clock_root_net
   set block [ord::get_db_block]
   set mux_out [$block findInst u_clk_mux.u_clk_out]
   set mux_net [[$mux_out findITerm Y] getNet]
   set location [$mux_out getLocation]
-  set first [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $masters 0]] ${root_delay_prefix}_${index}_a]
-  set second [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $masters 1]] ${root_delay_prefix}_${index}_b]
-  set middle [odb::dbNet_create $block ${clock_root_net}_${index}_a]
-  set output [odb::dbNet_create $block ${clock_root_net}_${index}_b]
-  foreach inst [list $first $second] {
+  set loads [lmap iterm [$mux_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set insts {}
+  set net $mux_net
+  foreach name $names master $masters {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${clock_root_net}_[string map [list ${::root_delay_prefix}_ ""] $name]]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    set net $output
+    lappend insts $inst
   }
-  foreach net [list $middle $output] {
-    $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
   }
-  foreach iterm [$mux_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $output
-    }
-  }
-  [$first findITerm A] connect $mux_net
-  [$first findITerm Y] connect $middle
-  [$second findITerm A] connect $middle
-  [$second findITerm Y] connect $output
-  return [list $first $second]
+  return $insts
 }
 
-# Build the root delay below the mux from inverter pairs, in which a large
-# inverter drives a small one, so that the pair lets a rising edge through
-# about 1 ps later than a falling one at the slow corner and takes back a
-# little of what the tree's buffers do the other way. Add pairs until the
-# mean arrival is within half a pair of the target, then choose the last pair
-# for the closest mean. The placement estimate reads the tree earlier than the
-# routed wires do, so the target is lowered by the offset measured between them.
+# Add one inverter pair of the root delay right behind the mux output
+proc add_root_pair {index masters} {
+  global root_delay_prefix
+  return [add_root_cells [list ${root_delay_prefix}_${index}_a ${root_delay_prefix}_${index}_b] $masters]
+}
+
+# Build the root delay below the mux: the inverted string first, then pairs
+# of like inverters until the mean arrival is within half a pair of the
+# target, and the last pair chosen for the closest mean. The placement
+# estimate reads the tree earlier than the routed wires do, so the target is
+# lowered by the offset measured between them.
 set target [expr {$root_delay_target - $root_delay_estimate_offset}]
 set mean [mean_core_arrival]
 puts [format "cts: mean core arrival %.1f ps without root delay, estimate target %.1f ps" $mean $target]
+
+# Right above the tree, an inverter, a string of buffers on the inverted
+# clock and an inverter. On the inverted clock a buffer passes the port's
+# falling edge as a rising one, so its own rise and fall difference counts
+# against the tree buffers', at every corner alike.
+set names [list ${root_delay_prefix}_chain_in]
+for {set index 1} {$index <= [llength $root_delay_chain]} {incr index} {
+  lappend names ${root_delay_prefix}_chain_$index
+}
+lappend names ${root_delay_prefix}_chain_out
+set masters [list $root_delay_chain_inverter {*}$root_delay_chain $root_delay_chain_inverter]
+set chain [add_root_cells $names $masters]
+
+# Place every other cell of the string a stretch east of the mux output, so
+# that each buffer of the string drives a wire, as the tree's buffers do, and
+# its edges come as slow as theirs
+set step [expr {round($root_delay_chain_stretch * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set index 0
+foreach inst $chain {
+  if {$index % 2} {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $step}] $y
+  }
+  incr index
+}
+set previous $mean
+set mean [mean_core_arrival]
+puts [format "cts: inverted string of %s adds %.1f ps, mean core arrival %.1f ps" [join $masters " "] \
+  [expr {$mean - $previous}] $mean]
+# Then inverter pairs, while the mean lies more than half a pair under the
+# target
 set pairs {}
-while {1} {
+set pair_delay $root_delay_pair_estimate
+while {$target - $mean >= $pair_delay / 2} {
   lappend pairs [add_root_pair [expr {[llength $pairs] + 1}] $root_delay_pair]
   set previous $mean
   set mean [mean_core_arrival]
   set pair_delay [expr {$mean - $previous}]
   puts [format "cts: pair %d of %s adds %.1f ps, mean core arrival %.1f ps" [llength $pairs] \
     [join $root_delay_pair " and "] $pair_delay $mean]
-  if {$target - $mean < $pair_delay / 2} {
-    break
-  }
   if {$pair_delay <= 0 || [llength $pairs] >= 40} {
     error "cts: the root delay does not reach the target"
   }
 }
 
 # Choose the last pair for the closest mean
+if {[llength $pairs] == 0} {
+  set root_delay_trim_pairs {}
+  set best_masters {}
+}
 set best_error 1e30
 foreach masters $root_delay_trim_pairs {
   foreach inst [lindex $pairs end] master $masters {

@@ -182,7 +182,7 @@ check-clocks: $(LAYOUT_DIR)/eq_slice.def flow/check_clocks.tcl
 	done; \
 	[ $$failed -eq 0 ]
 
-# The same with the first tree buffer slowed, and with one root delay pair taken out, each of which must fail
+# The same with the first tree buffer slowed, and with one buffer of the root delay taken out, each of which must fail
 check-clocks-selftest: $(LAYOUT_DIR)/eq_slice.def flow/check_clocks.tcl
 	mkdir -p $(CHECKS_DIR)
 	if BREAK_TREE=1 SDC=constraints/func_50g.sdc CLOCK=clk_a $(CLOCK_CHECK) > $(CHECKS_DIR)/clocks_selftest_slow_buffer.log 2>&1; then \
@@ -190,7 +190,7 @@ check-clocks-selftest: $(LAYOUT_DIR)/eq_slice.def flow/check_clocks.tcl
 	grep "check_clocks" $(CHECKS_DIR)/clocks_selftest_slow_buffer.log
 	grep -q "check_clocks: FAIL" $(CHECKS_DIR)/clocks_selftest_slow_buffer.log
 	if SHORT_TREE=1 SDC=constraints/func_50g.sdc CLOCK=clk_a $(CLOCK_CHECK) > $(CHECKS_DIR)/clocks_selftest_short_tree.log 2>&1; then \
-	  echo "check-clocks-selftest: FAIL a tree without one root delay pair passed"; exit 1; fi
+	  echo "check-clocks-selftest: FAIL a tree without one root delay buffer passed"; exit 1; fi
 	grep "check_clocks" $(CHECKS_DIR)/clocks_selftest_short_tree.log
 	grep -q "check_clocks: FAIL mean insertion" $(CHECKS_DIR)/clocks_selftest_short_tree.log
 	echo "check-clocks-selftest: PASS the slowed tree buffer and the short tree failed the check"

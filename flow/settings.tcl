@@ -39,10 +39,35 @@ set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_port_buffer BUFx4_ASAP7_75t_L
 set scan_repeater_spacing 50.0
 
-# Clock tree: SLVT buffers, wires on M5 to M7
+# Clock tree: SLVT buffers, wires on M5 to M7. The clock's rising and
+# falling edges should reach every register together, at both corners, so
+# the tree takes the buffers whose two inner stages are matched (the kit's
+# "f" buffers): by the Liberty, in a chain at a fanout of four, BUFx4f, BUFx6f
+# and BUFx12f pass a falling edge 0.4 to 0.7 ps later than a rising one at the
+# slow corner and 0.1 to 0.3 ps later at the fast corner, against 2.0 to
+# 2.6 ps and 0.1 to 0.3 ps for BUFx4, BUFx8 and BUFx12. The slew aim of 20 ps
+# keeps the tree's edges sharp, which shortens the falling edge's lag at the
+# fast corner (4.2 ps at the registers on average, against 5.7 ps at the
+# library's aim, by the routed SDF of two trial layouts).
 set clock_bottom_layer M5
-set clock_root_buffer BUFx12_ASAP7_75t_SL
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_slew 20
+
+# Each source runs from a buffer beside its port over the long wire to a
+# buffer beside its clock gate, so that the gate's clock input gets a sharp
+# edge. With these two cells the falling edge reaches the mux output within
+# 0.2 ps of the rising one at both corners; with a BUFx12 beside the port and
+# no buffer at the gate, the gate alone let it through 3.6 ps late at SS.
+set source_port_buffer BUFx6f_ASAP7_75t_SL
+set gate_clock_buffer BUFx3_ASAP7_75t_SL
+
+# The tree's padding buffers, each driving one tree buffer or clock gate,
+# become pairs of like inverters: lightly loaded, a padding buffer lets the
+# falling edge through 1.2 to 1.5 ps late at SS.
+set clock_padding_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set clock_padding_inverter INVx4_ASAP7_75t_SL
+
 set clock_max_skew 40
 
 # Hold margin at the fast corner, in ps; sign-off's extracted wires read up to 7 ps worse into the macros
@@ -60,25 +85,32 @@ set routing_adjustment 0.25
 # Fill cells of every flavour, decaps first
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# Root delay below the clock mux, in inverter pairs. The routed mean is aimed
-# 4 ps under the target, because sign-off's mean arrival read 7.8 ps later than
-# the routed extraction on R15. On the first three layouts with a root delay,
-# of 11, 2 and 4 pairs, the routed wires read the mean 48.9, 42.1 and 47.0 ps
-# later than the placement estimate at clock tree synthesis, most of it in the
-# tree below the root delay.
+# Root delay below the clock mux: right above the tree an inverter, a string
+# of buffers on the inverted clock and an inverter, then pairs of like
+# inverters up to the insertion target. On the inverted clock each buffer
+# takes back about 1.1 ps of the tree's falling-edge lag at SS and 0.4 ps at
+# FF, and with every other cell of the string a stretch away, each drives a
+# wire as the tree's buffers do. The routed mean is aimed 4 ps under the
+# target, because sign-off's mean arrival read 7.8 ps later than the routed
+# extraction on R15. The routed wires read the mean 42 to 49 ps later than the
+# placement estimate at clock tree synthesis on the layouts with the earlier
+# tree, and 42.7 ps later on the first trial layout with this one.
 set root_delay_prefix u_clk_root
 set clock_root_net clk_root
-set root_delay_pair {INVx8_ASAP7_75t_SL INVx3_ASAP7_75t_SL}
+set root_delay_pair {INVx6_ASAP7_75t_SL INVx6_ASAP7_75t_SL}
 set root_delay_trim_pairs {
+  {INVx4_ASAP7_75t_SL INVx4_ASAP7_75t_SL}
   {INVx6_ASAP7_75t_SL INVx6_ASAP7_75t_SL}
-  {INVx8_ASAP7_75t_SL INVx4_ASAP7_75t_SL}
-  {INVx8_ASAP7_75t_SL INVx3_ASAP7_75t_SL}
-  {INVx6_ASAP7_75t_SL INVx2_ASAP7_75t_SL}
-  {INVx8_ASAP7_75t_SL INVx2_ASAP7_75t_SL}
-  {INVx3_ASAP7_75t_SL INVx1_ASAP7_75t_SL}
+  {INVx8_ASAP7_75t_SL INVx8_ASAP7_75t_SL}
+  {INVx3_ASAP7_75t_SL INVx3_ASAP7_75t_SL}
+  {INVx2_ASAP7_75t_SL INVx2_ASAP7_75t_SL}
 }
+set root_delay_pair_estimate 12.8
+set root_delay_chain_inverter INVx6_ASAP7_75t_SL
+set root_delay_chain {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set root_delay_chain_stretch 30.0
 set root_delay_target 376
-set root_delay_estimate_offset 47
+set root_delay_estimate_offset 43
 
 # Buffer of each source's clock to the mux's own flip-flops
 set mux_clock_buffer BUFx12_ASAP7_75t_SL
