@@ -76,10 +76,10 @@ OWN_CHECKS := check-floorplan check-floorplan-selftest check-scan check-scan-sel
   check-xcheck-netlist check-xcheck-selftest equiv equiv-selftest handoff handoff-selftest clock-stages \
   clock-stages-selftest
 
-# A whole run at two jobs used up to 30 GB of the machine's 47 GB. The own
-# checks run after a failed sign-off command too, so that one run shows all
-# that fails.
-SIGNOFF_JOBS = 2
+# A whole run at three jobs peaked at about 26.6 GB of the machine's 47 GB
+# (S16) and took 79 minutes; at two it used up to 30 GB. The own checks run
+# after a failed sign-off command too, so that one run shows all that fails.
+SIGNOFF_JOBS = 3
 
 signoff: gds
 	status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff.log || status=1; \

@@ -187,6 +187,8 @@ def main():
     parser.add_argument("sdf")
     parser.add_argument("--corner", required=True, help="name of the SDF's corner, for the report")
     parser.add_argument("--limit", type=float, help="fail where a distortion's size exceeds this, in ps")
+    parser.add_argument("--register", action="append", default=[],
+                        help="also print the first port's stages to this register (repeatable)")
     args = parser.parse_args()
 
     wires, cells, arcs = read_sdf(args.sdf)
@@ -231,6 +233,12 @@ def main():
                        stage_rows(nodes, cells, worst[1], output))
             print_rows(f"{port}: mux output to the register with the median distortion, {median[1][0]}",
                        stage_rows(nodes, cells, median[1], output))
+            for register in args.register:
+                if (register, "CLK") not in nodes:
+                    fail(f"{port} does not reach {register}/CLK")
+                print_rows(f"{port}: mux output to the register {register}, distortion "
+                           f"{distortion(nodes, (register, 'CLK'))[0]:+.2f} ps",
+                           stage_rows(nodes, cells, (register, "CLK"), output))
     print("\nDistortion (fall less rise arrival) at the mux output and at the core register clock pins")
     print(f"  {'source':<9} {'mux out':>8} {'pins':>6} {'min':>8} {'mean':>8} {'max':>8}"
           f"   {'free pins':>9} {'min':>8} {'max':>8}   {'gated':>6} {'min':>8} {'max':>8}")

@@ -9,7 +9,7 @@ MUX_SEEDS := 1 2 3
 MUX_LEFS := $(foreach flavor,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 
 .PHONY: check-mux check-mux-selftest check-mux-netlist check-mux-netlist-selftest check-mux-output-selftest \
-  clock-stages clock-stages-selftest
+  clock-stages clock-stages-selftest clock-liberty-edges clock-whatif
 
 # Select changes at random phase among the three sources, on the RTL
 check-mux: $(MUX_BENCH) $(MUX_RTL)
@@ -79,3 +79,19 @@ clock-stages: $(MUX_SDF_DIR)/eq_slice_slow.sdf $(MUX_SDF_DIR)/eq_slice_fast.sdf 
 # and with a register's clock wire taken out, which must stop the report
 clock-stages-selftest: $(MUX_SDF_DIR)/eq_slice_slow.sdf flow/clock_stages.py flow/clock_stages_selftest.py
 	python3 flow/clock_stages_selftest.py $(MUX_SDF_DIR)/eq_slice_slow.sdf $(CHECKS_DIR)/clock_stages_selftest
+
+# The kit's SLVT buffers in chains, from the Liberty at SS and FF
+LIBERTY_EDGES_LIBS := SS=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+  FF=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz
+
+clock-liberty-edges: flow/liberty_edges.py
+	mkdir -p $(CHECKS_DIR)
+	python3 flow/liberty_edges.py $(LIBERTY_EDGES_LIBS) > $(CHECKS_DIR)/liberty_edges.rpt
+	grep -E "BUFx(4|8|12|4f|6f|12f)_ASAP7_75t_SL +4 " $(CHECKS_DIR)/liberty_edges.rpt
+
+# Cells of the clock path swapped on the routed database, at one corner
+# (CORNERS), from a file of variants (VARIANTS); see flow/clock_whatif.tcl
+clock-whatif: $(LAYOUT_DIR)/eq_slice.def flow/clock_whatif.tcl
+	test -n "$(VARIANTS)"
+	CORNERS=$(or $(CORNERS),slow) VARIANTS=$(VARIANTS) $(LAYOUT_ENV) IN_DIR=$(LAYOUT_DIR) $(PNR_RUN) \
+	  flow/clock_whatif.tcl 2>&1 | tee $(CHECKS_DIR)/clock_whatif.log | grep clock_whatif
