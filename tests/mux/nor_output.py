@@ -11,7 +11,10 @@ FLOP_CELL = "SDFHx1_ASAP7_75t_L"
 NOR = "u_clk_mux.u_clk_nor"
 OUTPUT = "u_clk_mux.u_clk_out"
 INVERTED_FLOP = "u_root_check.inverted_flop"
-FIRST_ROOT = re.compile(r"u_clk_root_\d+_a")
+# The root delay's first cell behind the mux output, an inverter: the first
+# of an inverter pair, or the inverter that starts the string on the inverted
+# clock
+FIRST_ROOT = re.compile(r"u_clk_root_(\d+_a|chain_in)")
 INSTANCE = re.compile(r"^  (\w+) (\\\S+ |[\w$]+) \((.*)\);\n", re.M)
 
 # Rise and fall delays (ps) of the cells that replace an OR3 output, from the
@@ -185,7 +188,8 @@ def change_nor_output(args, instances, netlist_text, sdf_text):
     roots = sorted(name for name, (_, pins, _) in instances.items()
                    if FIRST_ROOT.fullmatch(name) and pins.get("A") == mux_net)
     if len(roots) != 1:
-        fail(f"{len(roots)} root inverters u_clk_root_<n>_a on the mux output {mux_net}, one wanted")
+        fail(f"{len(roots)} root inverters u_clk_root_<n>_a or u_clk_root_chain_in on the mux output {mux_net}, "
+             "one wanted")
     root = roots[0]
     root_net = instances[root][1]["Y"]
     print(f"nor_output: {VARIANTS[args.variant]}, on the routed {NOR} and {OUTPUT}, first root inverter {root}")

@@ -58,10 +58,12 @@ grep -q "^cut_netlist: mux output u_clk_mux.u_clk_out/Y (INVx8_ASAP7_75t_SL), at
 grep -q "^cut_netlist: core registers at the inverted polarity left out: 1, first u_root_check.inverted_flop$" \
   "$log" || miss "the register on the inverted branch was not left out"
 
-# Check every root inverter of the rewritten netlist, a pair at least
-mapfile -t roots < <(awk '$2 ~ /^u_clk_root_[0-9]+_[ab]$/ { print $2 }' "$OUT/nor-output/eq_slice.v" 2>/dev/null)
-[ ${#roots[@]} -ge 2 ] || miss "no root inverter pair in the rewritten netlist"
-echo "mux output: ${#roots[@]} root inverters in the rewritten netlist"
+# Check every root delay cell of the rewritten netlist, two at least: the
+# inverter pairs and the string on the inverted clock
+mapfile -t roots < <(awk '$2 ~ /^u_clk_root_([0-9]+_[ab]|chain_(in|out|[0-9]+))$/ { print $2 }' \
+  "$OUT/nor-output/eq_slice.v" 2>/dev/null)
+[ ${#roots[@]} -ge 2 ] || miss "no root delay in the rewritten netlist"
+echo "mux output: ${#roots[@]} root delay cells in the rewritten netlist"
 for cell in "${roots[@]}" u_clk_mux.u_clk_nor u_clk_mux.u_clk_out; do
   grep -q "^$cell " "$OUT/nor-output/check/cells.txt" 2>/dev/null || miss "$cell is not in the cut"
 done
