@@ -42,13 +42,13 @@ set scan_repeater_spacing 50.0
 # Clock tree: SLVT buffers, wires on M5 to M7. The clock's rising and
 # falling edges should reach every register together, at both corners, so
 # the tree takes the buffers whose two inner stages are matched (the kit's
-# "f" buffers): by the Liberty, in a chain at a fanout of four, BUFx4f, BUFx6f
-# and BUFx12f pass a falling edge 0.4 to 0.7 ps later than a rising one at the
-# slow corner and 0.1 to 0.3 ps later at the fast corner, against 2.0 to
-# 2.6 ps and 0.1 to 0.3 ps for BUFx4, BUFx8 and BUFx12. The slew aim of 20 ps
-# keeps the tree's edges sharp, which shortens the falling edge's lag at the
-# fast corner (4.2 ps at the registers on average, against 5.7 ps at the
-# library's aim, by the routed SDF of two trial layouts).
+# "f" buffers). By the Liberty (make clock-liberty-edges), in a chain at a
+# fanout of four, BUFx4f, BUFx6f and BUFx12f pass a falling edge 0.40 to
+# 0.70 ps later than a rising one at the slow corner and 0.14 to 0.28 ps
+# later at the fast corner, against 2.35 to 2.56 ps and 0.13 to 0.34 ps for
+# BUFx4, BUFx8 and BUFx12. The slew aim of 20 ps keeps the tree's edges
+# sharp, which shortened the falling edge's mean lag at the registers at the
+# fast corner from 5.7 to 4.2 ps (trial layouts R19a and R19b, routed SDF).
 set clock_bottom_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
