@@ -6,16 +6,14 @@ only the requirements and the plan and who worked concrete cases through it.
 Each row gives the failing case, its severity, the fix, and the test that
 covers it with the last run of that test and its result. The tests are the
 testbench runs and layout checks of the verification plan. The runs are those
-of the runs table: R17 is the present layout, R16 the layout before it, which
-brought the clock changes of row B1, and R15 the one before that. R17 has
-R16's synthesized netlist and placement and changes only where the buffers to
-the clock mux's flip-flops stand and what drives them. S12 is the whole
-sign-off run on R15, and CI10 the clean-clone CI run that rebuilt R15 byte for
-byte. S14 is the whole sign-off run on R16, which failed one check, the clock
-pin slew at the mux flip-flops, and S15 the same run on R17, which ends in
-``SIGNOFF PASS`` with 28 checks. S15 ran every bench run on the RTL and, at
-gate level, on the synthesized and the routed netlist (10 of 10 and 20 of 20
-pass).
+of the runs table: R19 is the present layout, the layout of release 1.1,
+which keeps the synthesized netlist, placement and scan stitching of R18 and
+R17 and changes the clock path below the ports (row B1). R17 was the layout
+of release 1.0, R16 brought the first clock changes of row B1, and R15 came
+before it. S17 is the whole sign-off run on R19, which ends in ``SIGNOFF
+PASS`` with 28 checks, and S15 the same run on R17. S17 ran every
+bench run on the RTL and, at gate level, on the synthesized and the routed
+netlist (10 of 10 and 20 of 20 pass).
 
 First round
 -----------
@@ -38,7 +36,7 @@ First round
        token, two cycles before its first scheduled cycle until two after
        its last.
      - Bench ``workload`` measures both latencies with the gates in, and
-       ``framing`` sends sparse windows. Both pass in S15, which measures
+       ``framing`` sends sparse windows. Both pass in S17, which measures
        112 cycles to the first east beat and 160 to the last coefficient
        write, with one output latency in every run.
    * - O2
@@ -50,7 +48,7 @@ First round
        updater keeps running, and each window's spectrum slot follows it.
      - Bench ``freeze``: freeze at every phase, preloads of bins in flight,
        release after more than 16 periods, read-back against the model.
-       Passes in S15.
+       Passes in S17.
    * - O3
      - Word 0 carries the real bins 0 and 64. Through a complex product a DC
        input of 1 returns 2, 0, 2, 0.
@@ -58,7 +56,7 @@ First round
      - Word 0 is handled component by component in the multiply, the
        gradient and the update; bin 64 has its own coefficient word.
      - Bench ``passthru`` (DC, Nyquist and impulse with unity coefficients),
-       and model comparison on random data in every run. All pass in S15.
+       and model comparison on random data in every run. All pass in S17.
    * - O4
      - The update has no gradient constraint, so lags 33 to 127 grow and the
        96 kept outputs are no longer a 33-tap filter.
@@ -67,7 +65,7 @@ First round
        cycle 140, past the bound of 112. The specification states the
        circular response and the model implements it.
      - Bench ``adapt`` reports the steady-state error against a constrained
-       variant computed beside the model. It passes in S15, and its error
+       variant computed beside the model. It passes in S17, and its error
        figures are for information. Over 120 windows of a channel with one
        precursor and one postcursor at step 0, the squared error per
        released sample, in squared LSBs of the equalized output, is 264.07
@@ -87,7 +85,7 @@ First round
      - Bench ``packets``: read-back of every bin while adapting. The
        register-file models return an unknown word for a read of the word
        written in the same cycle, so a read that the forwarding did not cover
-       would fail the bench. Passes in S15.
+       would fail the bench. Passes in S17.
    * - L1
      - The core clock stops in reset, so a synchronously cleared ``e_valid``
        stays high and repeats one beat about 1,400 times in 1 us.
@@ -96,9 +94,9 @@ First round
        among them, are cleared asynchronously by the last stage of the core
        reset synchronizer, whose stages are cleared asynchronously.
      - Bench ``reset``: reset in each cycle of a period at both rates.
-       Passes in S15. The four-state reset check keeps ``e_valid`` known
-       through reset on the RTL and on the routed netlist, and passes on R17
-       and on R15 (CI10).
+       Passes in S17. The four-state reset check keeps ``e_valid`` known
+       through reset on the RTL and on the routed netlist, and passes on R19,
+       R17 and on R15 (CI10).
    * - L2
      - See O2: freeze by gating pairs a resumed gradient with the wrong
        spectrum.
@@ -115,12 +113,13 @@ First round
      - Clock mux unit test (pulse widths, two changes in one switch, stopped
        source): no run of it on the present mux RTL, last changed at
        7bd0e54, is on record. The clock mux check, which covers the same
-       cases at random phase, passes on R15's RTL (CI10). On the routed mux
-       and tree of R17 with extracted delays it passes every item at both
-       corners but the phase limit. The shortest ``clk_a`` low phase is
-       350.61 ps at the mux output and 345.29 ps at the core register pins
-       at SS, and 352.81 and 348.06 ps at FF, against 353.7 ps, a listed
-       miss (verification plan, section "The clock mux check").
+       cases at random phase, passes on R15's RTL (CI10) and on R19's. On
+       the routed mux and tree of R19 with extracted delays it passes every
+       item at both corners but the phase limit. The shortest ``clk_a``
+       phase is 353.59 ps at the mux output and 350.49 ps at the core
+       register pins at SS, and 353.61 and 350.33 ps at FF, against
+       353.7 ps (353.65 ps with its tolerance), a listed miss (verification
+       plan, section "The clock mux check").
    * - L4
      - Framing from the first valid beat keeps any offset for good after a
        reset in mid-window or a lost beat.
@@ -128,36 +127,38 @@ First round
      - A window starts only after an idle beat, has exactly eight valid
        beats, and is dropped otherwise.
      - Bench ``reset`` (release at each beat) and ``switch`` (a beat dropped
-       or repeated). Both pass in S15.
+       or repeated). Both pass in S17.
    * - L5
      - The top 18 bits of ``2^22 - 1`` round to ``2^17``, which wraps to
        ``-2^17``, and the 23-bit add wraps.
      - Serious
      - Saturating add to 23 bits and saturating rounding to 18 bits in the
        multiply and in read-back.
-     - Bench ``saturate``. Passes in S15.
+     - Bench ``saturate``. Passes in S17.
    * - B1
      - An LVT clock path cannot reach 380 ps of insertion.
      - Serious
      - The whole clock path is SLVT, with clock wires on M5 to M7, and the
        tree builder may copy the units' clock gates next to their registers.
        The tree is built below the target and brought to it at the root: a
-       root delay of inverter pairs (``u_clk_root_*``) between the mux
-       output and the tree is sized at clock tree synthesis so that the mean
-       arrival at the core registers, midway between early and late, is
-       380 ps within +-10 ps at SS, the target of the requirements that the
-       neighbouring blocks on the same clock synthesizers share. R17 has
-       five pairs. The mux's output stage is a NOR3x2 and an inverter in
-       place of an OR3x2, whose output falls about 15 ps slower than it
-       rises at SS. Each source's port buffer stands beside its port and
-       drives the long wire to its clock gate and the buffer to the mux
-       flip-flops, which stands among those flip-flops.
-     - ``make check-clocks`` on R17 passes, with mean arrival at SS 375.3 ps
-       from ``clk_a``, 376.5 ps from ``clk_b`` and 378.9 ps from
-       ``scan_clk``, and skew 16.5 ps. Its self-test fails both cases, the
-       first tree buffer slowed (mean 421.8 ps, skew 90.7 ps) and one root
-       delay pair taken out (mean 344.5 ps). Sign-off reads the mean arrival
-       at SS as 380.4 ps, 380.9 ps and 382.4 ps (S15).
+       root delay (``u_clk_root_*``) between the mux output and the tree is
+       sized at clock tree synthesis so that the mean arrival at the core
+       registers, midway between early and late, is 380 ps within +-10 ps at
+       SS, the target of the requirements that the neighbouring blocks on
+       the same clock synthesizers share. On R19 the root delay is an
+       inverter, three BUFx12f on the inverted clock and an inverter, and
+       the tree is built from matched-stage buffers, so that rising and
+       falling edges arrive together; the mux's output stage is a NOR3x2 and
+       an inverter. Each source's port buffer stands beside its port and
+       drives the long wire to a buffer beside its clock gate and the buffer
+       to the mux flip-flops, which stands among those flip-flops.
+     - ``make check-clocks`` on R19 passes, with mean arrival at SS 385.5 ps
+       from ``clk_a``, 387.0 ps from ``clk_b`` and 388.7 ps from
+       ``scan_clk``, and skew 22.3 ps. Its self-test fails both cases, the
+       first tree buffer slowed (mean 440.4 ps) and the first buffer of the
+       root delay's string taken out (mean 366.2 ps). Sign-off reads the
+       mean arrival at SS as 390.8 ps, 391.7 ps and 393.3 ps (S17), above
+       the band by its reading, 4.6 to 5.3 ps later than the own check.
    * - B2
      - ``PAR = 8`` may not fit the sign-off machine (about 110,000 cells).
      - Serious
@@ -165,7 +166,7 @@ First round
        unit.
      - First synthesis: R1 (291,780 cells at ``PAR = 8``) and R2 (212,956 at
        ``PAR = 4``), so ``PAR = 4`` was chosen. After the reworks of R6 to R9
-       and the clock mux change, the synthesis of R16 and R17 gives 147,791
+       and the clock mux change, the synthesis of R16 to R19 gives 147,791
        cells, still over the fit, and the whole sign-off run S12 completes on
        the machine with two jobs in about two hours.
    * - B3
@@ -174,14 +175,14 @@ First round
      - Serious
      - Each spectrum lane's two macros are stacked; four pair-columns stand
        in the south-west; copy B's pairs sit under the updater.
-     - Floorplan check and its self-test in CI. The check passes on R17's
-       placement (9 of 9), and both pass in CI10 on R15's. Global routing of
+     - Floorplan check and its self-test in CI. The check passes on R19's
+       placement, which is R17's (9 of 9), and both pass in CI10 on R15's. Global routing of
        R15 has no overflow, and the router leaves 0 violations.
    * - B4
      - The scan swap raises utilization from 63% to 66 to 70%.
      - Moderate
      - The core is sized as an area from the swapped cell area.
-     - Utilization check on the placed design in CI. It passes on R17,
+     - Utilization check on the placed design in CI. It passes on R19 as on R17,
        placed at 64.0% by the plan's count (63% +- 5), and in CI10 on R15 at
        64.2%.
 
@@ -207,7 +208,7 @@ Second round
        start, a new window is taken only at a whole number of periods after
        the last; with nothing in flight the phase follows the new window.
      - Bench ``framing``: starts at a wrong phase while busy. Passes in
-       S15.
+       S17.
    * - R2
      - Case analysis on the mux gate enables leaves their setup and hold
        untimed in every mode, so an enable that changes at the gate's
@@ -217,8 +218,8 @@ Second round
        source domain, clocked ahead of the mux and outside the core tree.
      - ``make check-mux-enables`` times each gate enable against its own
        source clock with no case analysis, at SS and FF, on the routed layout
-       with extracted wires. It passes on R17 at both corners, with setup
-       slack of at least 470.9 ps and hold slack of at least 58.7 ps, and in
+       with extracted wires. It passes on R19 at both corners, with setup
+       slack of at least 497.6 ps and hold slack of at least 43.0 ps, and in
        CI10 on R15's layout. Its self-test, with the source periods cut to a
        tenth, fails as it must (CI10).
    * - R3
@@ -231,7 +232,7 @@ Second round
      - Bench ``packets``: read-back of every bin while adapting. The
        register-file models return an unknown word for a read of the word
        written in the same cycle, so a read that the forwarding did not cover
-       would fail the bench. Passes in S15.
+       would fail the bench. Passes in S17.
 
 Changes to the plan
 -------------------
@@ -250,7 +251,7 @@ Changes to the plan
        ``k mod 8``. Banking by ``k div 8`` lets one column step read one word
        from each bank, with no transpose buffer and no added latency.
      - Every bench run compares with the model, which uses the same order.
-       All ten pass in S15.
+       All ten pass in S17.
 
 Review of the revised plan
 --------------------------
@@ -275,7 +276,7 @@ change itself was found correct.
      - Serious
      - The register is sampled at ``T_W64 - 1``, after that write.
      - Model check of the loop delays, which passes with the model tests in
-       CI10. Bench ``workload`` and ``freeze``, which pass in S15.
+       CI10. Bench ``workload`` and ``freeze``, which pass in S17.
    * - M2
      - A preload at ``phi = 1`` can write the word that the multiply (column
        0) or the updater (column 7, or column 0 at ``PAR = 4``) reads in the
@@ -284,7 +285,7 @@ change itself was found correct.
      - Every coefficient read sees the writes of its own cycle: the store
        forwards a word written in the cycle of its read, on both copies and
        into both bin 64 registers.
-     - Bench ``packets`` (preloads while adapting). Passes in S15.
+     - Bench ``packets`` (preloads while adapting). Passes in S17.
    * - V1
      - In scan shift with no window in flight every coarse clock gate is
        closed, so the chains through the datapath get no clock.
@@ -292,7 +293,7 @@ change itself was found correct.
      - The test enable of every coarse gate is ``scan_en``; the mux and
        reset synchronizer flip-flops stay out of the chains.
      - ``make check-scan`` shifts a random pattern through all 16 chains of
-       the routed netlist. It passes on R17, on R15 and in CI10, and its
+       the routed netlist. It passes on R19, R17, R15 and in CI10, and its
        self-test, chain 0 claimed one flop longer, fails as it must (CI10).
    * - V2
      - A beat lost at a clock switch can shift the window phase, and the
@@ -301,38 +302,38 @@ change itself was found correct.
      - Moderate
      - Kept as the price of R1, and stated in the interface document with
        its bound.
-     - Bench ``switch`` and ``framing``. Both pass in S15.
+     - Bench ``switch`` and ``framing``. Both pass in S17.
    * - V3
      - With the override on, the estimator integrates the override's error
        and reaches its limit (127) in about 18 windows.
      - Moderate
      - The estimate holds while the override is on.
      - Model check of the override, which passes with the model tests in
-       CI10. Bench ``packets``, which passes in S15.
+       CI10. Bench ``packets``, which passes in S17.
    * - V4
      - The interface gave the copy-B read-to-write distance as five cycles
        at ``PAR = 4``; it is four at both values.
      - Moderate
      - Corrected.
-     - Bench ``freeze``. Passes in S15.
+     - Bench ``freeze``. Passes in S17.
    * - V5
      - The requirements give 18-bit I and Q; the plan stores 23 bits.
      - Moderate
      - Recorded: the multiply and read-back use 18 bits; five guard bits
        let small updates accumulate and fill the 46-bit macro word.
-     - Bench ``saturate``. Passes in S15.
+     - Bench ``saturate``. Passes in S17.
    * - V6
      - With a freeze beat at ``c`` and a preload right after it, an update
        that sampled freeze before ``c`` can still overwrite the preload.
      - Minor
      - The interface states the wait after a freeze.
-     - Bench ``freeze``. Passes in S15.
+     - Bench ``freeze``. Passes in S17.
    * - V7
      - ``e_data`` kept its last decisions through a reset.
      - Minor
      - All of ``e_data`` is gated with ``e_valid`` by the asynchronous reset
        stage.
-     - Bench ``reset``. Passes in S15.
+     - Bench ``reset``. Passes in S17.
    * - V8
      - The two select inputs are synchronized apart, so a simultaneous change
        can pass the grant to an unintended, stopped source and hang the mux
@@ -345,7 +346,7 @@ change itself was found correct.
        together. In zero-delay simulation both synchronizers see a change in
        the same edge, so this test passes with and without the filter; it
        shows only that the filter costs no hand-over. No run of it on the
-       present mux RTL is on record. The clock mux check on R17's routed mux
+       present mux RTL is on record. The clock mux check on R19's routed mux
        with extracted delays, where the synchronizers can see a change at
        different edges, passes its double-change item at both corners (90
        double changes a run).
@@ -355,4 +356,4 @@ change itself was found correct.
      - Minor
      - Stated in the specification and the interface document.
      - Bench ``reset`` (an access in the first cycle after reset). Passes in
-       S15.
+       S17.

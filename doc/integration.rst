@@ -9,19 +9,15 @@ gives what you need to place, power, clock and time the block in a chip
 without reading its RTL. What the ports carry is in the interface document,
 and the arithmetic and schedule are in the specification.
 
-The figures come from the routed layout R17 and from the whole sign-off run
-S15 on it, which ends in ``SIGNOFF PASS`` with 28 checks, unless a row names
-another run. R17 has the synthesized netlist and the placement of R16 and
-changes only the clock path at the ports (section "Clock path"). Its clock
-tree, repair and routing were run again. S14, the same run on R16, failed one
-check, the clock pin slew at the mux flip-flops of ``scan_clk`` (section
-"Skew"), which R17 removes. These notes describe release 1.0, commit 8859c21:
-its clean-clone ``make signoff`` (run V1) rebuilt R17 byte for byte and gave
-S15's figures again. After the release the repository builds R18, which adds
-a buffer beside each scan input pin and nothing else; its whole sign-off run
-S16 passes, and the README (section "After release 1.0") lists the figures
-that moved. Pins, outline, supplies, budgets, sequences and exceptions are
-the same on R18.
+The figures come from the routed layout R19 and from the whole sign-off run
+S17 on it, which ends in ``SIGNOFF PASS`` with 28 checks, unless a row names
+another run. These notes describe release 1.1 (README, section "Release
+1.1"). R19 has the synthesized netlist, placement and scan stitching of R18
+and R17 and changes the clock path below the ports (section "Clock path"):
+its clock tree, repair and routing were run again. Pins, outline, supplies,
+budgets, sequences and exceptions are the same as in release 1.0 (R17),
+whose figures stay in its own record; a figure that names R17 or S15 below
+was not measured again on R19, or is the same on it as the row says.
 
 Outline and layers
 ------------------
@@ -38,7 +34,7 @@ routing layers                   M1 and M2 rails, signals on M2 to M7, clock
 layers above M7                  none used
 macros                           16 ``fakeregfile_32x46`` and 16
                                  ``fakeregfile_64x64``, inside the core
-synthesized cells                147,791, the synthesis of R16 and R17
+synthesized cells                147,791, the synthesis of R16 to R19
 ================================ ===========================================
 
 The die outline is fixed at these dimensions. A later netlist changes the
@@ -230,8 +226,8 @@ clock        mode that uses it period       setup, hold    duty cycle
 
 All three clocks are defined in every mode, because the mux's own flip-flops
 run on all three sources at all times. Inside the slice each source port
-drives one BUFx12, the port buffer, which drives the mux's clock gate for that
-source and a second BUFx12 to that source's mux flip-flops. The mux is
+drives one BUFx6f, the port buffer, which drives a BUFx3 beside the mux's clock
+gate for that source and a BUFx12 to that source's mux flip-flops. The mux is
 described in the specification, section "Clocks, modes and resets".
 
 Clock path
@@ -248,40 +244,53 @@ them SLVT cells with their wires on M5 to M7:
      - Cells
      - Placement
    * - Port buffer
-     - One BUFx12 a source (``clkbuf_0_clk_a``, ``clkbuf_0_clk_b``,
+     - One BUFx6f a source (``clkbuf_0_clk_a``, ``clkbuf_0_clk_b``,
        ``clkbuf_0_scan_clk``)
      - Beside its port on the north edge. It drives the long wire to its
-       clock gate and the buffer to the mux flip-flops.
+       gate buffer and the buffer to the mux flip-flops.
    * - Buffer to the mux flip-flops
      - One BUFx12 a source (``clk_a_mux_buf``, ``clk_b_mux_buf``,
        ``scan_clk_mux_buf``), on the port buffer's output. It clocks that
        source's mux flip-flops outside the core tree.
      - Among the flip-flops that it drives, most of which sit 20 to 30 um
        south of the clock ports
+   * - Gate buffer
+     - One BUFx3 a source (``clk_a_gate_buf``, ``clk_b_gate_buf``,
+       ``scan_clk_gate_buf``), dont_touch, which gives the gate a sharp edge
+     - Beside its clock gate
    * - Clock gate
      - One ICGx2 a source
      - Beside each other near the middle of the core registers, at about
        (207, 83) um
    * - Mux output stage
-     - NOR3x2 ``u_clk_mux.u_clk_nor``, then INVx8 ``u_clk_mux.u_clk_out``
+     - NOR3x2 ``u_clk_mux.u_clk_nor``, then INVx8 ``u_clk_mux.u_clk_out``;
+       the net between them is dont_touch
      - Beside the gates
    * - Root delay
-     - Five inverter pairs, from ``u_clk_root_5_a`` and ``_5_b`` at the
-       output stage to ``u_clk_root_1_a`` and ``_1_b``, which drive the
-       tree. Each pair is an INVx8 and an INVx3, except pair 5 (INVx8 and
-       INVx2).
-     - Beside the output stage
+     - An INVx6 (``u_clk_root_chain_in``), three BUFx12f on the inverted
+       clock (``u_clk_root_chain_1`` to ``_3``) and an INVx6
+       (``u_clk_root_chain_out``), which drives the tree; pairs of like
+       inverters (``u_clk_root_<n>_a`` and ``_b``) would come between the
+       output stage and the string where the target needs them, and R19
+       has none
+     - Beside the output stage, with every other cell of the string 30 um
+       east of it
    * - Tree
-     - BUFx4 to BUFx12, with the units' clock gates and the copies that the
-       tree builder makes of them
+     - BUFx4f, BUFx6f and BUFx12f, with the units' clock gates and the copies
+       that the tree builder makes of them; its padding buffers are pairs of
+       INVx4 (``clkbuf_*_inv_a`` and ``_b``)
      - Over the core
 
 The three source paths are matched by placement. Each port buffer stands at
-its port and each gate beside the output stage, so every source crosses the
-same distance from its port buffer to its gate, and the three mean arrivals
-below differ by less than 4 ps. Because the buffer to the mux flip-flops hangs
-on the port buffer, the net of each clock port is one short wire to one
-BUFx12 input.
+its port and each gate buffer and gate beside the output stage, so every
+source crosses the same distance from its port buffer to its gate buffer, and
+the three mean arrivals below differ by less than 4 ps. Because the buffer to
+the mux flip-flops hangs on the port buffer, the net of each clock port is one
+short wire to one BUFx6f input.
+
+Every path from a port to a core register passes an even number of
+inverters: the mux output stage, the root delay's string and each padding
+pair invert twice, and the tree's buffers and gates not at all.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -293,20 +302,23 @@ budgets count it. At the slow corner the requirements set it to 380 ps within
 same clock synthesizers. Clock tree synthesis sizes the root delay so that the
 routed mean lands about 4 ps below 380 ps, because on R15 the sign-off command
 read the mean 7.8 ps later than the project's own extraction of the routed
-wires. In S15 it read the mean of R17 3.5 to 5.1 ps later.
+wires. On R19 the root delay's string alone overshot that aim, and the own
+check reads the mean 5.5 to 8.7 ps above 380 ps; the sign-off command reads
+it 4.6 to 5.3 ps later still, over the band's top by its reading (S17).
+Balance your side with the figure of the reading that your own flow matches.
 
 ================================ ============ ============ ============
 mean arrival (ps)                ``clk_a``    ``clk_b``    ``scan_clk``
 ================================ ============ ============ ============
 SS, target                       380 +- 10    380 +- 10    380 +- 10
-SS, clock check                  375.3        376.5        378.9
-FF, clock check                  234.1        234.8        237.4
-SS, sign-off                     380.4        380.9        382.4
-TT, sign-off                     287.6        287.9        289.7
-FF, sign-off                     237.7        238.1        240.0
+SS, clock check                  385.5        387.0        388.7
+FF, clock check                  248.2        249.5        250.9
+SS, sign-off                     390.8        391.7        393.3
+TT, sign-off                     300.6        301.5        302.9
+FF, sign-off                     252.4        253.3        254.7
 ================================ ============ ============ ============
 
-The clock check is ``make check-clocks`` on R17, over the 28,215 core
+The clock check is ``make check-clocks`` on R19, over the 28,215 core
 registers with its own extraction of the routed wires. It judges the slow
 corner and prints the fast one for information. The arrival counts from
 the source port to the core registers. Each source's arrival is read in the
@@ -326,22 +338,21 @@ Skew
      - Value
    * - Core skew at SS with extracted wires, latest minus earliest late
        arrival, from each source (limit 60 ps)
-     - 16.5 ps
+     - 22.3 ps
    * - Latest arrival at a core register at SS, from ``clk_a``
-     - 416.7 ps
+     - 426.8 ps
    * - The same from ``clk_b``
-     - 416.7 ps
+     - 427.2 ps
    * - The same from ``scan_clk``
-     - 419.2 ps
+     - 428.9 ps
    * - Port register furthest from the mean, every corner (limit 5% of the
        period)
-     - 7.6 ps
+     - 11.0 ps
    * - Clock pin slew at TT, every register clock pin (limit 60 ps)
-     - 40.3 ps
-   * - The same by the project's own reading, ``func_50g``
-     - 51.3 ps
+     - 42.3 ps
 
-The first four rows come from the clock check on R17. The latest arrival lies
+The first four rows come from the clock check on R19, the last two from
+S17. The latest arrival lies
 above the 380 ps band, because the mean also counts the early arrival. The
 port registers are the 175 registers on paths to and from the ports. They sit
 within a few ps of the mean arrival, so your budget at the port is the budget
@@ -353,6 +364,34 @@ mux flip-flops beside the port, far from the flip-flops that it drives. R17
 places that buffer among them, and the project's own reading of R17 gives
 51.3 ps, against 69.0 ps for R16. S15 reads 40.3 ps on R17 at TT, within
 the limit.
+
+Duty cycle
+~~~~~~~~~~
+
+Each source has exactly 50% duty at its port. The slice's clock path passes
+a falling edge with a slightly different delay from a rising one, so the
+core clock's phases differ from half a period by that difference. By R19's
+routed SDF (``make clock-stages``, maximum delays), the falling edge arrives
+this much later than the rising one (a negative figure: earlier):
+
+============ =============== ============================= =============== =============================
+source       mux output, SS  core register pins, SS:       mux output, FF  core register pins, FF:
+                             least / mean / largest                        least / mean / largest
+============ =============== ============================= =============== =============================
+``clk_a``    +0.11 ps        -1.25 / +1.40 / +4.30 ps      -0.09 ps        +1.13 / +2.78 / +3.76 ps
+``clk_b``    +0.03 ps        -1.33 / +1.32 / +4.22 ps      -0.85 ps        +0.37 / +2.02 / +3.00 ps
+``scan_clk`` -0.60 ps        -1.96 / +0.69 / +3.59 ps      -1.71 ps        -0.49 / +1.16 / +2.14 ps
+============ =============== ============================= =============== =============================
+
+A register of yours that takes the slice's core clock, or a path between
+your registers and the slice's that uses both edges, should expect the low
+phase at the slice's registers up to 4.3 ps (SS) and 3.8 ps (FF) shorter
+than half the source period, and the high phase up to 2.0 ps (SS) and
+0.5 ps (FF) shorter. Every path of the slice uses the rising edge only. The
+mux check's simulation on R19 reads the shortest phase as 353.59 ps (SS)
+and 353.61 ps (FF) at the mux output and 350.49 and 350.33 ps at its three
+registers, against half a ``clk_a`` period, 353.65 ps: a listed miss
+(section "Listed misses and limits").
 
 Port timing
 -----------
@@ -560,10 +599,10 @@ port or crosses between the mux's source domains.
        mux and tree, at both corners, that every core edge comes from one
        source, that every phase is a whole pulse of it, and that an
        unselected source never drives the core. These items pass on R15's RTL
-       (CI10) and on R17, where the check fails only its phase limit. The
+       (CI10) and on R19, where the check fails only its phase limit. The
        gate enables, which the constant leaves untimed, are timed against
        their own source clocks without it by ``make check-mux-enables``,
-       which passes at both corners on R17.
+       which passes at both corners on R19.
    * - Case analysis on ``scan_en``: 0 in the rate modes, 1 in scan shift
      - It defines the mode.
      - The bench holds ``scan_en`` at 0 in every run, the equivalence checks
@@ -586,14 +625,14 @@ port or crosses between the mux's source domains.
      - Timed, not relaxed. The sign-off run meets it in every mode and corner
        (worst +29.7 ps, ``func_50g`` at SS). The bench checks that the
        port is 0 1 ps after ``rst_n`` falls, and the four-state reset check
-       passes on R17's routed netlist.
+       passes on R19's routed netlist.
    * - ``set_false_path -setup`` from ``rst_n`` to every register data pin
      - The core clock is stopped while ``rst_n`` is low and restarts only
        several source cycles after it rises.
      - The clock mux check asserts that no source edge later than 300 ps
        after ``rst_n`` falls reaches the core, and that the selected source
        reaches the core at its 7th edge after the release (6th to 8th within
-       300 ps of a source edge). These items pass on R17 at both corners.
+       300 ps of a source edge). These items pass on R19 at both corners.
        No check covers a core edge inside those 300 ps that samples a
        register whose data ``rst_n`` is changing. What such an edge can
        write is an update in flight, which the rule to preload again after a
@@ -604,7 +643,7 @@ port or crosses between the mux's source domains.
        two-flop synchronizers, and the two ends have no common clock.
      - S15's crossings check finds 12 such crossings, each into a
        synchronizer (structure only). The clock mux check passes all its
-       hand-over and double-change items on R15's RTL (CI10) and on R17. No
+       hand-over and double-change items on R15's RTL (CI10) and on R19. No
        formal proof.
 
 Eight register inputs, the clears of the clock mux's reset synchronizers, are
@@ -697,7 +736,7 @@ scan inputs to read up to 3.2 ps better through the models than flat timing
 of the slice would. This was a listed miss of release 1.0. R18 buffers each
 scan input beside its pin: the port driver then sees 0.72 fF and takes
 1.32 ps in both sessions, the 16 scan inputs read within 0.12 ps of flat
-timing, and all seven checks pass on R18, which CI runs (``make handoff``).
+timing, and all seven checks pass on R18 and R19, which CI runs (``make handoff``).
 The behaviour below was seen on R15:
 
 * The timing models leave out path exceptions that have ``-through`` or
@@ -721,41 +760,38 @@ The behaviour below was seen on R15:
 Listed misses and limits
 ------------------------
 
-These hold for R17, release 1.0. Two checks are listed misses (one on
-R18), three more items are open, and the rest are limits of what the views
-and the runs show.
+These hold for R19, release 1.1. One check is a listed miss, three more
+items are open, and the rest are limits of what the views and the runs
+show.
 
-The listed misses:
+The listed miss:
 
-* The clock mux check on the routed netlist fails its phase limit. On the
-  paths from ``clk_a`` at the slow corner a falling edge reaches the mux
-  output 3.1 ps after a rising one and the core registers 8.4 ps after,
-  so the shortest ``clk_a`` low phase is 350.61 ps at the mux output and
-  345.29 ps at the core register pins, and 352.81 and 348.06 ps at the fast
-  corner, against 353.7 ps. With each edge moved back by its path delay
-  every phase is 353.7 ps, and the latency returns after every change. The
-  limit is exactly half a period of a source with 50% duty, so any
-  difference between the rise and fall delays of the clock path misses it.
-  R15, with an OR3x2 as the mux output, gave 321.9 ps at the register pins
-  at the slow corner.
-* ``make handoff`` fails its timing model check on R17 at the hold slack of
-  ``scan_in[4]``, which the SS models read 3.18 to 3.19 ps above flat timing
-  in the three modes against 3 ps allowed (section "Hand-off views"). Most
-  of it is the port driver into a lumped pin where the routed net is a 75 um
-  RC line (run H1). R18, after the release, buffers each scan input beside
-  its pin, and its models pass the check (S16 signs R18 off).
+* The clock mux check on the routed netlist fails its phase limit. By R19's
+  SDF a falling edge of ``clk_a`` reaches the mux output 0.11 ps after a
+  rising one at SS and 0.09 ps before it at FF, and the core registers
+  -1.25 to +4.30 ps (SS) and +1.13 to +3.76 ps (FF) after it, so the check's
+  shortest phase is 353.59 ps (SS) and 353.61 ps (FF) at the mux output and
+  350.49 and 350.33 ps at its registers, against 353.65 ps. With each edge
+  moved back by its path delay every phase is 353.7 ps, and the latency
+  returns after every change. The limit is exactly half a period of a
+  source with 50% duty, so any difference between the rise and fall delays
+  of the clock path misses it (section "Duty cycle"). Release 1.0 (R17)
+  gave 350.61 and 345.29 ps at SS. Release 1.0's second miss, the timing
+  model check at ``scan_in[4]``, was closed by R18 and passes on R19.
 
 Open items:
 
-* The synthesis of R16 and R17 gives 147,791 cells against the plan's 85,000
+* The synthesis of R16 to R19 gives 147,791 cells against the plan's 85,000
   and the machine's stated fit of about 110,000 in one level. The whole
-  sign-off run needs about two hours at two jobs and up to 30 GB on the
-  machine (S12).
+  sign-off run took 1 h 25 min at three jobs (S17).
+* The mean clock arrival lies at the top of the band: 385.5 to 388.7 ps by
+  the project's clock check, 390.8 to 393.3 ps by the sign-off command (section
+  "Insertion delay").
 * Setup after the clock tree rests on the timing repair converging, which
   stalled twice (R12, R14). A repair on the routed wires took ``func_50g``
-  of R17 by its own extraction from +9.5 to +14.9 ps of setup at SS and from
-  +5.5 to +15.0 ps of hold at FF. Sign-off gives +19.2 ps of setup at SS,
-  which is thin, and +12.5 ps of hold at FF (S15).
+  of R19 by its own extraction from +10.0 to +11.6 ps of setup at SS and
+  from +6.4 to +15.0 ps of hold at FF. Sign-off gives +16.1 ps of setup at
+  SS, which is thin, and +12.7 ps of hold at FF (S17).
 
 Limits of the views and the runs:
 
@@ -765,12 +801,12 @@ Limits of the views and the runs:
 * The macros have no layout, so DRC and LVS take them as their LEF pins.
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins and extracted no device. The kit has no antenna rules.
-* S15's DRC deck ran on 103 of the die's 512 windows, drawn by its
-  seed, and 55,347 markers in 16 rules that stock blocks also
+* S17's DRC deck ran on 103 of the die's 512 windows, drawn by its
+  seed, and 55,741 markers in 16 rules that stock blocks also
   break were not judged.
-* S15's RTL-to-netlist comparison rests 1,501 of its 92,130
+* S17's RTL-to-netlist comparison rests 1,507 of its 92,130
   compare points (in the MLSE) on 20,000 random cycles. The project's own
-  equivalence check proves R17's final netlist equal to the RTL, with
+  equivalence check proves R19's final netlist equal to the RTL, with
   ``scan_en`` at 0, and its self-test passes.
 * Equivalence says nothing about scan mode, and the 16 ``scan_out`` ports are
   not compared. The scan shift simulation covers the chains without delays.

@@ -377,23 +377,29 @@ of the rising edge at the core registers, taken midway between the early and
 the late arrival as the port budgets take it, must be 380 ps from each source
 port at the slow corner, within 10 ps either way, so that it matches the
 neighbouring blocks on the same synthesizers. Skew at the core registers must
-stay within 60 ps. The tree is built shorter than that, and a root delay of
-inverter pairs between the mux output and the first buffer of the tree brings
-the mean to the target. Clock tree synthesis sizes the root delay on the
-placed tree, and the clock check on the routed layout fails on either side of
-the band.
+stay within 60 ps. The tree is built shorter than that, and a root delay
+between the mux output and the first buffer of the tree brings the mean to
+the target: an inverter, a string of buffers on the inverted clock and an
+inverter, then pairs of like inverters as needed. Clock tree synthesis sizes
+the root delay on the placed tree, and the clock check on the routed layout
+fails on either side of the band.
 
 Each source has a duty cycle of exactly 50% at its port, and the mux check
 allows no phase shorter than half a ``clk_a`` period. Every cell on the clock
-path passes a falling edge with a slightly different delay from a rising one:
-at the slow corner an SLVT buffer passes the falling edge 2 to 3 ps later, an
-inverter 2.5 to 3 ps earlier, and an OR3 about 15 ps later. The clock path is
-built to keep the sum small. The mux output stage is a NOR3 and an inverter,
-whose differences nearly cancel, and each root delay pair is a large inverter
-driving a small one, which passes the rising edge about 1 ps later. Note that
-a limit of exactly half a period from a source of 50% duty leaves no room for
-any rise and fall difference at all, so the residue that remains at the mux
-output and at the registers is listed with its figure.
+path passes a falling edge with a slightly different delay from a rising
+one, and the difference grows with a slow input edge and a light load: at
+the slow corner a BUFx12 passes the falling edge 2 to 3 ps later, a
+matched-stage BUFx12f 0.4 to 1.2 ps later, an inverter 2 to 3 ps earlier,
+and an OR3 about 15 ps later. The clock path is built to keep the sum small
+at both corners: each source runs from a buffer at its port to a buffer at
+its clock gate, so that the gate sees a sharp edge; the mux output stage is
+a NOR3 and an inverter, whose differences nearly cancel; the tree is built
+from matched-stage buffers, its padding buffers are pairs of like inverters,
+and the root delay's buffers run on the inverted clock, where their
+differences count against the tree's. A limit of exactly half a period from
+a source of 50% duty leaves no room for any rise and fall difference at all,
+so the residue that remains at the mux output and at the registers is listed
+with its figure.
 
 ``rate_sel`` and ``test_mode`` must be stable from 16 cycles of the selected
 source before ``rst_n`` rises until the slice is ready. After reset the

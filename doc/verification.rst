@@ -343,7 +343,8 @@ and must see it fail.
        within 380 +- 10 ps, and the skew, latest minus earliest late arrival,
        must stay within 60 ps. The fast corner is printed for information.
      - the first tree buffer swapped for BUFx2 RVT (mean and skew too high),
-       and one root delay pair taken out (mean too low)
+       and the first buffer of the root delay's inverted string taken out
+       (mean too low)
    * - ``check-mux-enables``
      - Setup and hold of each mux gate's enable against its own source clock,
        at the slow and the fast corner, with no case analysis on the gates.
@@ -376,19 +377,30 @@ and must see it fail.
    * - ``handoff``
      - Every hand-off view read back and compared with the final layout
        (integration guide, section "Hand-off views"). The timing model check
-       failed on R17 (release 1.0) at one scan input and passes on R18, which
-       buffers each scan input beside its pin; CI runs all seven checks.
+       failed on R17 (release 1.0) at one scan input and passes on R18 and
+       R19, which buffer each scan input beside its pin; CI runs all seven
+       checks.
      - eight broken views (``handoff-selftest``): a GDS without one cell, half
        a database, a LEF without ``w_valid``, a netlist without one instance,
        a SPEF without one net, an input delay 10 ps late, a timing model with
        its tables scaled by 1.1, and the slow model named as the fast one
+   * - ``clock-stages``
+     - A report rather than a check: the rise and fall delay of each stage
+       of the clock paths from the routed SDF at SS and FF
+       (``flow/clock_stages.py``), with the distortion (falling less rising
+       arrival) at the mux output and at all core register clock pins from
+       each source. It fails only where it cannot follow a path: a delay it
+       cannot read, a cell of unknown polarity, a core register reached at
+       the inverted polarity or not reached at all.
+     - the output inverter's falling delay 5 ps longer (must move the mux
+       output by 5 ps), and one register's clock wire taken out (must fail)
 
 The routed netlist of R9 failed ``check-xcheck-netlist``: ``e_valid`` was
 unknown for one ``clk_a`` cycle at ``rate_sel = 1`` and two at
 ``rate_sel = 0`` right after ``rst_n`` rose, although the RTL stayed known.
 Since the reset scheme of R11, in which ``rst_n`` reaches only the two stages
 of the core reset synchronizer, the check passes on the routed netlist (R11,
-R15, R16, R17) and runs in CI (CI10).
+R15, R16, R17, R19) and runs in CI (CI10 and later).
 
 The clock mux check
 ~~~~~~~~~~~~~~~~~~~
@@ -465,29 +477,31 @@ the RTL check passes again in CI10 on R15's RTL. The R15 and R16 columns come
 from the record of R16, which ran the present check on both layouts with
 seeds 1 to 3, each giving the same figures, except R15's latency return,
 which comes from R15's own record. The R17 columns come from the check on
-R17, where seeds 1 to 3 again give the same phases and hand-over figures. The
-mux output was first watched for R16, and a figure that no record gives is
-marked as not recorded.
+R17, where seeds 1 to 3 again give the same phases and hand-over figures, and
+the R19 columns from the check on R19, the layout of release 1.1, again the
+same for seeds 1 to 3; at FF its shortest phase at the mux output is a high
+one. The mux output was first watched for R16, and a figure that no record
+gives is marked as not recorded.
 
-=================================== ========== ========== ========== ============ ============ ========== ========== ========== ==========
-figure, seed 1                      RTL        R11, SS    R11, FF    R15, SS      R15, FF      R16, SS    R16, FF    R17, SS    R17, FF
-=================================== ========== ========== ========== ============ ============ ========== ========== ========== ==========
-cells simulated                     mux RTL    333        333        not recorded not recorded not        not        340        340
+=================================== ========== ========== ========== ============ ============ ========== ========== ========== ========== ========== ==========
+figure, seed 1                      RTL        R11, SS    R11, FF    R15, SS      R15, FF      R16, SS    R16, FF    R17, SS    R17, FF    R19, SS    R19, FF
+=================================== ========== ========== ========== ============ ============ ========== ========== ========== ========== ========== ==========
+cells simulated                     mux RTL    333        333        not recorded not recorded not        not        340        340        356        356
                                                                                                recorded   recorded
-``clk_a`` rise, fall latency, pin 0 0, 0 ps    309.9,     199.0,     not recorded not recorded not        not        390.8,     245.4,
-                                               349.6 ps   214.3 ps                             recorded   recorded   399.2 ps   251.1 ps
-shortest phase at the sources       353.70 ps  353.70 ps  353.70 ps  353.70 ps    353.70 ps    353.70 ps  353.70 ps  353.70 ps  353.70 ps
-shortest phase at the mux output    not        not        not        337.57 ps    343.74 ps    351.09 ps  352.90 ps  350.61 ps  352.81 ps
+``clk_a`` rise, fall latency, pin 0 0, 0 ps    309.9,     199.0,     not recorded not recorded not        not        390.8,     245.4,     401.7,     255.3,
+                                               349.6 ps   214.3 ps                             recorded   recorded   399.2 ps   251.1 ps   404.9 ps   257.7 ps
+shortest phase at the sources       353.70 ps  353.70 ps  353.70 ps  353.70 ps    353.70 ps    353.70 ps  353.70 ps  353.70 ps  353.70 ps  353.70 ps  353.70 ps
+shortest phase at the mux output    not        not        not        337.57 ps    343.74 ps    351.09 ps  352.90 ps  350.61 ps  352.81 ps  353.59 ps  353.61 ps
                                     watched    watched    watched
-shortest phase at the register pins 353.70 ps  313.98 ps  338.33 ps  321.90 ps    337.66 ps    345.75 ps  348.07 ps  345.29 ps  348.06 ps
-changes with the latency returned   330 of 330 330 of 330 330 of 330 every change every change 330 of 330 330 of 330 330 of 330 330 of 330
-latest old edge, latest new edge    3, 5       3, 5       3, 5       not recorded not recorded 3, 5       3, 5       3, 5       3, 5
-result                              pass       fail       fail       fail         fail         fail       fail       fail       fail
-=================================== ========== ========== ========== ============ ============ ========== ========== ========== ==========
+shortest phase at the register pins 353.70 ps  313.98 ps  338.33 ps  321.90 ps    337.66 ps    345.75 ps  348.07 ps  345.29 ps  348.06 ps  350.49 ps  350.33 ps
+changes with the latency returned   330 of 330 330 of 330 330 of 330 every change every change 330 of 330 330 of 330 330 of 330 330 of 330 330 of 330 330 of 330
+latest old edge, latest new edge    3, 5       3, 5       3, 5       not recorded not recorded 3, 5       3, 5       3, 5       3, 5       3, 5       3, 5
+result                              pass       fail       fail       fail         fail         fail       fail       fail       fail       fail       fail
+=================================== ========== ========== ========== ============ ============ ========== ========== ========== ========== ========== ==========
 
 No run record holds R11's 313.98 ps. The listed miss written with it gave
 322.0 ps at the slow corner for the same layout, so take the R11 columns as
-the history of the check, and the R17 columns as the figures that stand.
+the history of the check, and the R19 columns as the figures that stand.
 
 The routed netlist fails the phase limits at both corners and passes every
 other item, on R11 also with seeds 2 to 8. Switching is not the cause: every
@@ -507,9 +521,20 @@ Below the mux each root delay pair gives -1.0 ps and the pair that drives the
 tree -4.0 ps. These 8 ps offset part of what the tree buffers add, and the
 falling edge reaches the registers 8.4 ps late. On R16 the same path gave
 2.6 ps at the mux output and about 8 ps at the registers. The limit is exactly
-half a period of a source with 50% duty and leaves no room for any difference,
-so the item stays a listed miss until the rise and fall delays of the clock
-path are balanced or the specification states the limit at the sources.
+half a period of a source with 50% duty and leaves no room for any difference.
+
+R19 is the third design of the path, made from each stage's rise and fall
+delay (``make clock-stages``; record ``runs/r19_clock_edges.rst``): a
+buffer at each port and one at each gate, a tree of matched-stage buffers
+whose padding buffers are inverter pairs, and a root delay whose buffers run
+on the inverted clock. By its SDF the falling edge of ``clk_a`` reaches the
+mux output 0.11 ps after the rising one at SS and 0.09 ps before it at FF,
+and the core registers -1.25 to +4.30 ps (SS) and +1.13 to +3.76 ps (FF)
+after it. The check reads 353.59 and 353.61 ps at the mux output, 0.06 and
+0.04 ps under what it accepts, and 350.49 and 350.33 ps at its registers.
+The item stays a listed miss: the limit leaves 0.005 ps, under the SDF's
+0.01 ps step, and the stages' differences vary from branch to branch and
+between the corners, which the run record gives with each stage's figures.
 
 Setup and hold are not checked in this simulation, because the synchronizers'
 first stages sample asynchronous inputs on purpose. ``check-mux-enables``

@@ -273,3 +273,39 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - 0
      - 31,457 (cells and macros, S16)
      - :doc:`r18_s16_scan_input_buffers`
+   * - R19a to R19g
+     - 3c587b6's files, in steps (scratch checkout)
+     - 4
+     - trial layouts of the clock path's third design, each to the final database, read with ``make clock-stages``
+     - 147,791 synthesized
+     - repair stage +11.6 (R19g)
+     - n/a
+     - n/a
+     - none
+     - 0
+     - n/a
+     - :doc:`r19_clock_edges`
+   * - R19
+     - 3c587b6
+     - 4
+     - GDS with the third design of the clock path; S17 (SIGNOFF PASS, 28 passed); own checks 24 of 25 (the listed miss)
+     - 147,791 synthesized
+     - -30.0 placed; sign-off +16.1 (S17)
+     - -281.1 placed; 0 routed
+     - sign-off +12.7 (FF, S17)
+     - none
+     - 0
+     - 31,683 (cells and macros, S17)
+     - :doc:`r19_clock_edges`
+   * - CI14
+     - 5c0efbb
+     - 4
+     - ``.ci/run`` on a clean clone, ``CI=true``, empty ``HOME``: 30 of 30 steps in 2,218 s; final DEF byte-identical to R19
+     - 147,791 synthesized
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - n/a
+     - :doc:`r19_clock_edges`
