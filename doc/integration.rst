@@ -11,8 +11,9 @@ and the arithmetic and schedule are in the specification.
 
 The figures come from the routed layout R19 and from the whole sign-off run
 S17 on it, which ends in ``SIGNOFF PASS`` with 28 checks, unless a row names
-another run. These notes describe release 1.1 (README, section "Release
-1.1"). R19 has the synthesized netlist, placement and scan stitching of R18
+another run. These notes describe release 1.1, commit 7587076, whose
+clean-clone ``make signoff`` (run V2) rebuilt R19 byte for byte and gave
+S17's figures again (README, section "Release 1.1"). R19 has the synthesized netlist, placement and scan stitching of R18
 and R17 and changes the clock path below the ports (section "Clock path"):
 its clock tree, repair and routing were run again. Pins, outline, supplies,
 budgets, sequences and exceptions are the same as in release 1.0 (R17),

@@ -309,3 +309,15 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - 0
      - n/a
      - :doc:`r19_clock_edges`
+   * - V2
+     - 7587076 (release 1.1)
+     - 4
+     - ``make signoff`` from a clean clone: layout (byte-identical to R19), sign-off (SIGNOFF PASS, 29 passed), own checks (24 of 25: the listed miss)
+     - 147,791 synthesized
+     - sign-off +16.1
+     - 0 routed
+     - sign-off +12.7 (FF)
+     - none
+     - 0
+     - 31,683 (cells and macros)
+     - :doc:`v2_release`

@@ -6,7 +6,7 @@ the clock path for the mux check's phase limit (after the OR3 output of R15
 and the NOR3, inverter and inverter-pair root delay of R16 to R18), designed
 from the rise and fall delay of each stage. Synthesis, floorplan, placement
 and scan stitching are R18's; the clock tree and every stage after it
-changed. ``make gds`` rebuilt the whole layout from the netlist, and its
+changed. ``make gds`` rebuilt everything from synthesis on, and its
 final DEF and database are byte-identical to the last trial layout, R19g,
 built from the same files in a scratch checkout.
 
@@ -104,13 +104,13 @@ Two probes chose the cells. ``make clock-whatif`` (``flow/clock_whatif.tcl``)
 times ``clk_a`` on a routed database with extracted wires at one corner,
 swaps cells of the clock path from a list and reads the distortion again;
 on R19a and R19b it compared port buffers, gate buffers, output inverters
-and root pair kinds. Its figures come from the timer and read up to 1 ps
-above the SDF's at SS. What it showed: any pair of inverters in the root
+and root pair kinds, from lists of swaps that are not in the repository.
+Its figures come from the timer and read up to 1 ps above the SDF's at SS. What it showed: any pair of inverters in the root
 delay moves the SS distortion about six times as far as the FF one, so
 inverter pairs cannot cancel a lag at both corners; a BUFx6f at the port and
-a BUFx3 at the gate gave the smallest lag at both corners of the buffer
-pairs tried; and a pair of inverters across the 75 um wire would lead the
-falling edge by 1 to 5 ps at the mux output. A tree of inverters alone (a
+a BUFx3 at the gate gave the smallest sum of the two corners' lags of the
+buffer pairs tried; and a pair of inverters across the 75 um wire would
+lead the falling edge by 1 to 5 ps at the mux output. A tree of inverters alone (a
 placement-estimate trial, not routed) came 14 to 30 levels deep, with a mean
 arrival of 365 ps at SS before any root delay, which the routed wires would
 put about 40 ps over the 380 ps target, and a spread of -8.7 to -1.5 ps at
