@@ -13,7 +13,7 @@ The figures come from the routed layout R19 and from the whole sign-off run
 S17 on it, which ends in ``SIGNOFF PASS`` with 28 checks, unless a row names
 another run. These notes describe release 1.1, commit 7587076, whose
 clean-clone ``make signoff`` (run V2) rebuilt R19 byte for byte and gave
-S17's figures again (README, section "Release 1.1"). R19 has the synthesized netlist, placement and scan stitching of R18
+S17's figures again (record of release 1.1 in ``runs/``). R19 has the synthesized netlist, placement and scan stitching of R18
 and R17 and changes the clock path below the ports (section "Clock path"):
 its clock tree, repair and routing were run again. Pins, outline, supplies,
 budgets, sequences and exceptions are the same as in release 1.0 (R17),
@@ -757,6 +757,37 @@ The behaviour below was seen on R15:
   node numbers of a few nets.
 * The register-file cells in the GDS are empty, because the macros have no
   layout.
+
+Views by file
+~~~~~~~~~~~~~
+
+``make handoff`` writes these views of the final database into
+``build/handoff/``. The notes above give their limits.
+
+=============================== ============================== ==================================== ==========================================
+file                            view                           written by                           checked by
+=============================== ============================== ==================================== ==========================================
+``eq_slice.gds``                merged layout                  ``make gds`` (copy)                  one top cell, the die's extent, every cell
+``eq_slice.odb``,               final database and DEF         the fill stage (copies)              identical to the flow's, read back whole
+``eq_slice.def``
+``eq_slice.lef``                abstract: size, pins, M7       ``write_abstract_lef``               read with the kit's technology LEF; size,
+                                supply straps, obstructions                                         pins, layers against the DEF
+``eq_slice.v``,                 final netlist, and one         ``write_verilog``                    linked with the kit's cells, instance
+``eq_slice_sim.v``              without physical cells                                              counts against the DEF
+``eq_slice_ss.spef``, ``_tt``,  parasitics at SS, TT and FF    ``extract_parasitics``,              every driven net annotated
+``_ff``                                                        ``write_spef``
+``eq_slice_MODE.sdc``           each mode's constraints with   ``write_sdc``                        same worst and port slacks as the source
+                                every value resolved                                                constraints, within 0.1 ps
+``eq_slice_MODE_CORNER.lib``    timing model of each mode at   ``write_timing_model``, one session  port arcs of every data port; port slacks
+                                SS, TT and FF                  each                                 at SS against flat timing
+=============================== ============================== ==================================== ==========================================
+
+On R17 (release 1.0) the timing model check fails: the SS models read the
+hold slack of ``scan_in[4]`` 3.18 to 3.19 ps above flat timing against the
+3.00 ps it allows (run H1 in ``runs/`` finds the cause in the port's 75 um
+wire to its first cell). On R18 all seven checks pass, and CI runs ``make
+handoff``. ``make handoff-selftest`` breaks each view once, and each check
+must fail (8 of 8 did on R16, R17 and R18).
 
 Listed misses and limits
 ------------------------

@@ -574,3 +574,72 @@ Known limits
   saturates, nor a 1-LSB error that does not cross a multiple of 8.
 * No run uses ``test_mode`` with ``scan_en`` high; scan shift is not part of
   this bench.
+
+What is closed and what is open
+-------------------------------
+
+Closed: the specification, the interface document, the integration notes,
+the design review's table, the bit-exact reference model (``model/``), the
+RTL of every unit at full size, the testbench with ten runs that all pass at
+``PAR = 4``, the unit tests, the constraints of the three modes, and the flow
+from synthesis through scan stitching, clock tree with its root delay,
+routing, the repair stage on the routed wires, fill and GDS, with the
+project's own checks on the layout (section "Checks on the layout") and the
+hand-off views. The RTL was frozen at 059db50; 7bd0e54 changed the clock
+mux's output cell for the failing mux check, and nothing else.
+
+Open, each with its row in ``signoff/pending`` where a check fails:
+
+* The clock mux check on the routed netlist (``make check-mux-netlist``) fails
+  its phase limit of exactly half a ``clk_a`` period, with the third design
+  of the clock path (R19, whose run record gives each stage's figures):
+  353.59 ps at the mux output and 350.49 ps at the core register pins at
+  SS, 353.61 and 350.33 ps at FF (seeds 1 to 3), against 353.65 ps with the
+  check's tolerance; R17 gave 350.61 and 345.29 ps at SS. By R19's SDF the falling
+  edge of ``clk_a`` reaches the mux output 0.11 ps after the rising one at
+  SS and 0.09 ps before it at FF, and the core registers -1.25 to +4.30 ps
+  (SS) and +1.13 to +3.76 ps (FF) after it. What limits it: the limit
+  leaves 0.005 ps, under the SDF's 0.01 ps step; each stage's rise and fall
+  difference follows its input edge and load, which differ from branch to
+  branch, so a spread of 5.6 ps (SS) and 2.6 ps (FF) remains over the
+  28,215 register pins; and the corners move differently (an inverter pair
+  moves SS about six times as far as FF), within an insertion budget that
+  the tree mostly takes. Every other item of the check passes. It runs in
+  ``make signoff``; its self-tests run in CI.
+* The slice has 147,791 synthesized cells against the plan's 85,000 and the
+  machine's stated fit of about 110,000 in one level. The specification says
+  by unit where the cells go (section "Size").
+* Insertion delay sits at the top of the band: the own check reads the mean
+  at SS as 385.5 / 387.0 / 388.7 ps from ``clk_a`` / ``clk_b`` /
+  ``scan_clk`` (within 380 +- 10 ps, the check that the clock target has),
+  and the sign-off command 390.8 / 391.7 / 393.3 ps (S17), 4.6 to 5.3 ps
+  later and over the band's top by its reading. The root delay's string
+  alone took the placement estimate 8.9 ps over its target, so no inverter
+  pair was added and none could be taken away; a shorter string, aimed at
+  the 376 ps that the flow targets, would bring both readings back. Balance
+  a neighbour to the figures in the integration notes (section "Insertion
+  delay"), which give both.
+* Margins are thin: setup +16.1 ps at SS and hold +12.7 ps at FF (S17),
+  against +18.1 and +12.0 ps on R18 (S16). Setup lost 2.0 ps: the repair
+  stage on the routed wires ended with two endpoints under its 15 ps setup
+  target on R19 (+11.6 ps by its own extraction, +12.9 ps on R18), after
+  the new tree had moved the clock arrivals that the data paths see. The
+  tree's 2,075 buffers and its padding pairs also raise clock power from
+  11.9 to 16.0 mW (393.6 mW in all, S17).
+* What S17 leaves unjudged, by its own notes: its DRC deck ran on 103 of
+  the die's 512 windows (drawn by its seed), and 55,741 markers in 16 rules
+  that stock blocks also break were not judged; 1,507 of the 92,130 compare
+  points of its RTL-to-netlist check rest on 20,000 random cycles (the
+  project's own equivalence check proves them); one mutant survives (the
+  Booth digit of section "Mutants", which no port input can reach); power
+  and IR drop rest on the macros' typical-only views.
+
+Worst slack of each mode and corner in S17, in ps (setup / hold):
+
+============== ================ ================ ================
+mode           SS               TT               FF
+============== ================ ================ ================
+``func_50g``   +16.1 / +32.6    +134.1 / +19.8   +193.9 / +12.7
+``func_25g``   +128.5 / +32.6   +305.9 / +19.8   +403.3 / +12.7
+``scan_shift`` +128.5 / +32.6   +305.9 / +19.8   +403.3 / +12.7
+============== ================ ================ ================

@@ -1,10 +1,11 @@
 Runs
 ====
 
-One row for each run that decided something. Figures are at the SS corner in
-``func_50g`` unless the row says otherwise. Placed timing is before the clock
-tree (ideal clocks) with scan flops, clock gates, OCV derates and uncertainty
-in. Figures that rest on the typical-only macro Liberty are estimates.
+One row for each run that decided something, and one for each release's
+record. Figures are at the SS corner in ``func_50g`` unless the row says
+otherwise. Placed timing is before the clock tree (ideal clocks) with scan
+flops, clock gates, OCV derates and uncertainty in. Figures that rest on the
+typical-only macro Liberty are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - n/a
      - n/a
      - 45,986
-     - :doc:`r1_first_synthesis`
+     - `r1_first_synthesis <r1_first_synthesis.rst>`__
    * - R2
      - 4a072bd, PAR 4
      - 4
@@ -44,7 +45,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - n/a
      - n/a
      - 34,532
-     - :doc:`r1_first_synthesis`
+     - `r1_first_synthesis <r1_first_synthesis.rst>`__
    * - R3
      - b2bbe5e
      - 8
@@ -56,7 +57,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - not routed
      - not routed
      - 53,024
-     - :doc:`r3_first_placement`
+     - `r3_first_placement <r3_first_placement.rst>`__
    * - R4
      - aebd2bd
      - 4
@@ -68,7 +69,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - not routed
      - not routed
      - 39,690
-     - :doc:`r4_par4_placement`
+     - `r4_par4_placement <r4_par4_placement.rst>`__
    * - R5
      - 1505c1f
      - 4
@@ -80,7 +81,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - not routed
      - not routed
      - 40,173
-     - :doc:`r4_par4_placement`
+     - `r4_par4_placement <r4_par4_placement.rst>`__
    * - R6
      - b440408
      - 4
@@ -92,7 +93,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - not routed
      - not routed
      - 35,160
-     - :doc:`r6_reworked_units`
+     - `r6_reworked_units <r6_reworked_units.rst>`__
    * - R7
      - d78069c
      - 4
@@ -104,7 +105,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - not routed
      - not routed
      - 31,907
-     - :doc:`r6_reworked_units`
+     - `r6_reworked_units <r6_reworked_units.rst>`__
    * - R8
      - 6ae83fc
      - 4
@@ -116,7 +117,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - none
      - 0
      - 32,271
-     - :doc:`r9_first_route`
+     - `r9_first_route <r9_first_route.rst>`__
    * - R9
      - 9e7a7c0
      - 4
@@ -128,7 +129,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - none
      - 0
      - 31,466
-     - :doc:`r9_first_route`
+     - `r9_first_route <r9_first_route.rst>`__
    * - R10
      - 175e07c
      - 4
@@ -140,7 +141,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - none
      - 0
      - 31,516
-     - :doc:`r10_reset_timing_freeze`
+     - `r10_reset_timing_freeze <r10_reset_timing_freeze.rst>`__
    * - R11
      - 922168c
      - 4
@@ -152,7 +153,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - none
      - 0
      - not recorded
-     - :doc:`r10_reset_timing_freeze`
+     - `r10_reset_timing_freeze <r10_reset_timing_freeze.rst>`__
    * - R12
      - 059db50
      - 4
@@ -164,7 +165,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - none
      - 0
      - 31,662
-     - :doc:`r10_reset_timing_freeze`
+     - `r10_reset_timing_freeze <r10_reset_timing_freeze.rst>`__
    * - R13
      - 9f51ade
      - 4
@@ -176,7 +177,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - none
      - 0
      - 31,662
-     - :doc:`r10_reset_timing_freeze`
+     - `r10_reset_timing_freeze <r10_reset_timing_freeze.rst>`__
    * - R14
      - 859618d
      - 4
@@ -188,7 +189,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - none
      - 0
      - 31,662
-     - :doc:`r10_reset_timing_freeze`
+     - `r10_reset_timing_freeze <r10_reset_timing_freeze.rst>`__
    * - R15
      - b859c56
      - 4
@@ -200,7 +201,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - none
      - 0
      - 31,662
-     - :doc:`r10_reset_timing_freeze`, :doc:`s11_whole_signoff`
+     - `r10_reset_timing_freeze <r10_reset_timing_freeze.rst>`__, `s11_whole_signoff <s11_whole_signoff.rst>`__
    * - E1
      - b859c56 (R15's routed database)
      - 4
@@ -212,7 +213,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - none
      - 0 (41 nets routed again)
      - not recorded
-     - :doc:`e1_eco_stage`
+     - `e1_eco_stage <e1_eco_stage.rst>`__
    * - R16
      - 9a458c1
      - 4
@@ -224,7 +225,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - none (0.4% of the die over 100% at placement)
      - 0
      - 31,474 (cells and macros, S14)
-     - :doc:`r16_clock_root_delay`, :doc:`s14_s15_signoff`
+     - `r16_clock_root_delay <r16_clock_root_delay.rst>`__, `s14_s15_signoff <s14_s15_signoff.rst>`__
    * - R17
      - 919909d
      - 4
@@ -236,7 +237,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - none
      - 0
      - 31,474 (cells and macros, S15)
-     - :doc:`s14_s15_signoff`
+     - `s14_s15_signoff <s14_s15_signoff.rst>`__
    * - H1
      - 919909d (R17's views)
      - 4
@@ -248,7 +249,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - n/a
      - n/a
      - n/a
-     - :doc:`h1_timing_model_probe`
+     - `h1_timing_model_probe <h1_timing_model_probe.rst>`__
    * - V1
      - 8859c21 (release 1.0)
      - 4
@@ -260,7 +261,19 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - none
      - 0
      - 31,474 (cells and macros)
-     - :doc:`v1_release`
+     - `v1_release <v1_release.rst>`__
+   * - Release 1.0
+     - 8859c21
+     - 4
+     - release record: final database R17, sign-off S15 and V1, the two listed misses
+     - 147,791 synthesized
+     - sign-off +19.2 (S15)
+     - 0 routed
+     - sign-off +12.5 (FF, S15)
+     - none
+     - 0
+     - 31,474 (cells and macros)
+     - `release_1_0 <release_1_0.rst>`__
    * - R18
      - cee080f
      - 4
@@ -272,7 +285,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - none
      - 0
      - 31,457 (cells and macros, S16)
-     - :doc:`r18_s16_scan_input_buffers`
+     - `r18_s16_scan_input_buffers <r18_s16_scan_input_buffers.rst>`__
    * - R19a to R19g
      - 3c587b6's files, in steps (scratch checkout)
      - 4
@@ -284,7 +297,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - none
      - 0
      - n/a
-     - :doc:`r19_clock_edges`
+     - `r19_clock_edges <r19_clock_edges.rst>`__
    * - R19
      - 3c587b6
      - 4
@@ -296,7 +309,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - none
      - 0
      - 31,683 (cells and macros, S17)
-     - :doc:`r19_clock_edges`
+     - `r19_clock_edges <r19_clock_edges.rst>`__
    * - CI14
      - 5c0efbb
      - 4
@@ -308,7 +321,7 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - none
      - 0
      - n/a
-     - :doc:`r19_clock_edges`
+     - `r19_clock_edges <r19_clock_edges.rst>`__
    * - V2
      - 7587076 (release 1.1)
      - 4
@@ -320,4 +333,16 @@ in. Figures that rest on the typical-only macro Liberty are estimates.
      - none
      - 0
      - 31,683 (cells and macros)
-     - :doc:`v2_release`
+     - `v2_release <v2_release.rst>`__
+   * - Release 1.1
+     - 7587076
+     - 4
+     - release record: final database R19, sign-off S17 and V2, the listed miss
+     - 147,791 synthesized
+     - sign-off +16.1 (S17)
+     - 0 routed
+     - sign-off +12.7 (FF, S17)
+     - none
+     - 0
+     - 31,683 (cells and macros)
+     - `release_1_1 <release_1_1.rst>`__

@@ -2,7 +2,7 @@ V1: release 1.0, ``make signoff`` from a clean clone
 ====================================================
 
 Release 1.0 is commit 8859c21. A landing carries no git tag, so this record
-and the README's section "Release 1.0" name the commit.
+and the record of release 1.0 name the commit.
 
 The run
 -------
@@ -71,8 +71,8 @@ What release 1.0 hands over
   the layout byte for byte).
 * Its sign-off runs: S15 (``signoff run -j 3 --record``, 28 passed) and V1
   (29 passed).
-* The hand-off views of ``make handoff`` and their checks (README, section
-  "Hand-off views"), the integration notes and the constraints.
+* The hand-off views of ``make handoff`` and their checks (integration notes,
+  "Views by file"), the integration notes and the constraints.
 
 Open in release 1.0
 -------------------

@@ -2,7 +2,7 @@ V2: release 1.1, ``make signoff`` from a clean clone
 ====================================================
 
 Release 1.1 is commit 7587076. A landing carries no git tag, so this record
-and the README's section "Release 1.1" name the commit.
+and the record of release 1.1 name the commit.
 
 The run
 -------
@@ -66,8 +66,8 @@ What release 1.1 hands over
   to 7587076 change comments, checks and documents, and V2 rebuilt the
   layout byte for byte).
 * Its sign-off runs: S17 (``signoff run -j 3 --record``, 28 passed) and V2.
-* The hand-off views of ``make handoff`` and their checks (README, section
-  "Hand-off views"; 7 of 7 pass), the integration notes, with the clock's
+* The hand-off views of ``make handoff`` and their checks (integration notes,
+  "Views by file"; 7 of 7 pass), the integration notes, with the clock's
   duty cycle at the mux output and the registers, and the constraints.
 
 Open in release 1.1
