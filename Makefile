@@ -47,6 +47,7 @@ early:
 include flow/mux_check.mk
 include flow/ir.mk
 include flow/handoff.mk
+include flow/spares_check.mk
 
 # Equivalence of the layout netlist with the RTL
 include tools/equiv.mk
@@ -74,7 +75,7 @@ OWN_CHECKS := check-floorplan check-floorplan-selftest check-scan check-scan-sel
   check-clocks-selftest check-mux-enables check-mux-enables-selftest check-mux check-mux-selftest check-mux-netlist \
   check-mux-netlist-selftest check-mux-output-selftest check-eco-selftest check-slvt check-slvt-selftest check-xcheck \
   check-xcheck-netlist check-xcheck-selftest equiv equiv-selftest handoff handoff-selftest clock-stages \
-  clock-stages-selftest
+  clock-stages-selftest check-spares check-spares-selftest
 
 # A whole run at three jobs peaked at about 26.6 GB of the machine's 47 GB
 # (S16) and took 79 minutes; at two it used up to 30 GB. The own checks run
@@ -100,7 +101,7 @@ CI_STEPS := model-tests bench synth place early gds ci-layout-checks ci-check-fl
   check-scan check-scan-selftest check-clocks check-clocks-selftest check-mux-enables check-mux-enables-selftest \
   check-mux check-mux-selftest check-mux-netlist-selftest check-mux-output-selftest check-eco-selftest check-slvt \
   check-slvt-selftest check-xcheck check-xcheck-netlist check-xcheck-selftest equiv handoff handoff-selftest \
-  clock-stages clock-stages-selftest
+  clock-stages clock-stages-selftest check-spares-fixture check-spares check-spares-selftest
 
 ci:
 	mkdir -p build

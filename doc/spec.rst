@@ -579,6 +579,71 @@ document describes, and is now fixed at the size that rule gave for R15: a
 die of 313.632 x 157.68 um with a core of 309.312 x 153.36 um. A later
 netlist changes the utilization, not the outline.
 
+Spare cells
+-----------
+
+The layout carries groups of spare cells, so that a later functional fix of
+a released slice can be made by changing metal and vias only, with every cell
+of the base layers in place. A fix of this design would most likely touch the
+configuration handler (a field decode or a read-back word), the LMS and MLSE
+control (a strobe, a counter, the freeze condition), the egress framing (the
+valid and data alignment), or one bit of a datapath (a sign, a rounding bit,
+an inverted select). Such fixes need a few simple gates, a two-input mux and
+one or two register bits, next to the logic they change. Every group holds the
+same mix, all in LVT: the registers' flops are LVT, and LVT spares keep the
+SLVT share where it is.
+
+======================== ========= ==============================================
+cell                     per group use
+======================== ========= ==============================================
+``INVx2``                4         inversion, a mux select, a local buffer
+``BUFx2``                2         a repeated or delayed signal
+``NAND2x1``, ``NOR2x1``  3 each    gating a strobe or an enable, a decode term
+``AOI21x1``, ``OAI21x1`` 1 each    a missing term of a next-state or enable
+``AOI22x1``, ``OAI22x1`` 1 each    the same with two terms
+``XOR2x1``, ``XNOR2x1``  1 each    a single-bit datapath fix, a parity or sign
+``AO22x1``               2         a two-input mux with an ``INVx2`` on the select
+``SDFHx1``               2         a new state or pipeline bit, as the registers use
+``TIELOx1``              2         ties the group's inputs low
+======================== ========= ==============================================
+
+The kit has no mux cell, so an ``AO22x1`` and one of the group's inverters
+make the two-input mux. A group is 22 spares and 2 tie cells, 10.6 um of row
+in two rows side by side, and 2.86 um2 of cell area.
+
+The spare stage places the groups after global placement, when the units'
+registers have their places. It finds each unit's registers by their
+instance names and divides the core into 10 by 5 tiles of about 31 um. A tile
+gets one group at the centroid of its registers, and a tile with at least 8
+control registers (all of ``u_cfg`` and ``u_egress``, and the strobes,
+counters and pipeline valid bits of ``u_lms`` and ``u_mlse``) gets one group
+in each quarter that holds any, at those registers' centroid. Groups are then
+added at the register farthest from any group until every core register lies
+within 35 um of a group's anchor. A 35 um wire on M2 adds about 5 ps of wire
+delay and 6.5 fF of load at SS (Elmore, with the kit's 46 ohm and 0.185 fF a
+micron), well under a gate's delay, so that a spare used from the far edge of
+its reach still fits a repaired path. A group stays off the macros and their
+halos, the macro channels, 10 um around the clock mux's gates and output
+stage, and 3 um from the core's edge.
+
+Every spare and tie cell is fixed and kept from repair, resizing and removal.
+Gate inputs are tied low through the group's two tie cells, and gate outputs
+are left open. A spare flop's data input is tied low, its clock is on the core
+clock tree, which the tree builder balances with the registers, and its scan
+enable, scan input and output are part of the scan chains, stitched by
+location with the registers, so the 16 chains stay balanced. The flops get
+their dont_touch only after the clock tree is built, since the tree builder
+stops on a dont_touch sink. To use a spare flop, cut its data input from the
+tie and connect the new logic. It stays on the ungated core clock and in its
+chain. ``make check-spares`` reports the spares by kind and unit, the largest
+distance from a core register to a group, and fails on a spare that is
+missing, moved off its group or connected.
+
+On R20 the stage placed 64 groups, 30 of them over control registers: 1,408
+spares (128 flops) and 128 tie cells, 183 um2 of cell area (0.7% of the
+placed cell area). The largest distance from a core register to a group is
+33.4 um. The starting utilization is 62.3%.
+
 RTL freeze
 ----------
 

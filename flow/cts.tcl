@@ -48,6 +48,18 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 # and the tree branches that led to them are removed.
 set db [ord::get_db]
 set block [ord::get_db_block]
+
+# Keep the spare flops from repair from here on. They stay free until the
+# tree is built, since the tree builder stops on a dont_touch sink.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "cts: $spare_flops spare flops on the tree, kept as built"
+
 set buffer_master [$db findMaster $mux_clock_buffer]
 
 proc source_port {net} {
@@ -169,7 +181,7 @@ set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]

@@ -41,6 +41,9 @@ puts [format "place: cells %.1f um2 on %.1f um2 of rows (%.1f%%), target density
 
 global_placement -timing_driven -density $density
 
+# Spare cell groups, fixed before legalization
+source $flow/spares.tcl
+
 # Buffer the ports, then repair slew, load and fanout, then legalize
 buffer_ports
 estimate_parasitics -placement

@@ -32,6 +32,29 @@ set pins_south {rst_n scan_en scan_in* scan_out*}
 set bottom_layer M2
 set top_layer M7
 
+# Spare cells, LVT, in groups placed after global placement (specification,
+# section "Spare cells"). Every core register lies within reach of a group:
+# 25 um of M2 adds about 2.7 ps of wire delay and 4.6 fF at SS. Tiles with
+# control registers get a group a quarter tile.
+set spare_group_cells {INVx2_ASAP7_75t_L 4 BUFx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 3
+  AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1
+  XNOR2x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 2 SDFHx1_ASAP7_75t_L 2}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_ties_per_group 2
+set spare_register_distance 35.0
+set spare_group_radius 8.0
+set spare_tile_pitch 31.0
+set spare_tile_minimum 40
+set spare_control_minimum 8
+set spare_control_units {u_cfg u_egress}
+set spare_control_registers {u_lms.valid_pipe* u_lms.step_pipe* u_lms.sub_pipe* u_lms.write_pipe* u_lms.word0_pipe*
+  u_lms.column_pipe* u_lms.window_* u_mlse.p_count* u_mlse.p_now* u_mlse.p_pos* u_mlse.first_record*
+  u_mlse.load_* u_mlse.dec_valid* u_mlse.mult_odd* u_mlse.pend_neg* u_mlse.keep_* u_mlse.booth_*
+  u_mlse.up_last_neg* u_mlse.age_q*}
+set spare_mux_clearance 10.0
+set spare_edge_clearance 3.0
+set spare_group_limit 120
+
 # Scan chains and the scan enable tree
 set scan_chains 16
 set scan_enable_fanout 24
