@@ -106,7 +106,9 @@ if {$setup_under + $hold_under + $limits_broken == 0} {
     source $::env(ECO_HOOK)
   }
 
-  # Repair limits, setup and hold by sizing and buffers, each only where it fails
+  # Repair limits, setup and hold by sizing and buffers, each only where it
+  # fails. Hold buffers keep the setup target: on R19 one put 33 ps into the
+  # path that then set the worst setup slack.
   global_route -start_incremental
   if {$limits_broken} {
     repair_design
@@ -116,7 +118,7 @@ if {$setup_under + $hold_under + $limits_broken == 0} {
       -skip_last_gasp {*}$eco_setup_options
   }
   if {$hold_under} {
-    repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$eco_hold_options
   }
 
   # Find the new, resized and removed cells
