@@ -19,10 +19,10 @@ eco: $(ECO_DIR)/eq_slice.def
 fill: $(FILL_DIR)/eq_slice.def
 
 # Repair in the main mode, then in scan shift and the 25G mode, each session on the database of the one before
-$(ECO_DIR)/func_50g/eq_slice.def: $(ROUTE_DIR)/eq_slice.def constraints/func_50g.sdc $(ECO_SCRIPTS)
+$(ECO_DIR)/func_50g/eq_slice.def: $(TRIM_DIR)/eq_slice.def constraints/func_50g.sdc $(ECO_SCRIPTS)
 	mkdir -p $(@D)
 	rm -f $@
-	$(ECO_ENV) IN_DIR=$(ROUTE_DIR) OUT_DIR=$(@D) MODE=func_50g SDC=constraints/func_50g.sdc \
+	$(ECO_ENV) IN_DIR=$(TRIM_DIR) OUT_DIR=$(@D) MODE=func_50g SDC=constraints/func_50g.sdc \
 	  $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 
 $(ECO_DIR)/scan_shift/eq_slice.def: $(ECO_DIR)/func_50g/eq_slice.def constraints/scan_shift.sdc $(ECO_SCRIPTS)
@@ -40,10 +40,10 @@ $(ECO_DIR)/func_25g/eq_slice.def: $(ECO_DIR)/scan_shift/eq_slice.def constraints
 # Timing of each mode before the repair and after the last session
 ECO_TIMING = $(ECO_ENV) MODE=$* SDC=constraints/$*.sdc REPORT=$@ $(PNR_RUN) flow/eco_timing.tcl
 
-$(ECO_DIR)/timing/before_%.rpt: $(ROUTE_DIR)/eq_slice.def constraints/%.sdc $(ECO_TIMING_SCRIPTS)
+$(ECO_DIR)/timing/before_%.rpt: $(TRIM_DIR)/eq_slice.def constraints/%.sdc $(ECO_TIMING_SCRIPTS)
 	mkdir -p $(@D)
 	rm -f $@
-	IN_DIR=$(ROUTE_DIR) LABEL=before $(ECO_TIMING) 2>&1 | tee $(@D)/before_$*.log | grep '^eco:'
+	IN_DIR=$(TRIM_DIR) LABEL=before $(ECO_TIMING) 2>&1 | tee $(@D)/before_$*.log | grep '^eco:'
 	test -s $@
 
 $(ECO_DIR)/timing/after_%.rpt: $(ECO_DIR)/func_25g/eq_slice.def constraints/%.sdc $(ECO_TIMING_SCRIPTS)
@@ -73,9 +73,9 @@ $(FILL_DIR)/eq_slice.def: $(ECO_DIR)/eq_slice.def flow/fill.tcl flow/read_design
 	$(LAYOUT_ENV) IN_DIR=$(ECO_DIR) OUT_DIR=$(@D) $(PNR_RUN) flow/fill.tcl 2>&1 | tee $(@D)/fill.log
 
 # The main mode's session with one tree buffer resized after the repair, which must fail
-check-eco-selftest: $(ROUTE_DIR)/eq_slice.def $(ECO_SCRIPTS)
+check-eco-selftest: $(TRIM_DIR)/eq_slice.def $(ECO_SCRIPTS)
 	mkdir -p $(ECO_DIR)/selftest
-	if BREAK_TREE=1 $(ECO_ENV) IN_DIR=$(ROUTE_DIR) OUT_DIR=$(ECO_DIR)/selftest MODE=func_50g \
+	if BREAK_TREE=1 $(ECO_ENV) IN_DIR=$(TRIM_DIR) OUT_DIR=$(ECO_DIR)/selftest MODE=func_50g \
 	  SDC=constraints/func_50g.sdc $(PNR_RUN) flow/eco.tcl > $(ECO_DIR)/selftest/eco.log 2>&1; then \
 	  echo "check-eco-selftest: FAIL a resized tree buffer passed"; exit 1; fi
 	grep "eco: FAIL" $(ECO_DIR)/selftest/eco.log
@@ -88,7 +88,7 @@ check-eco-corners: $(foreach mode,$(ECO_MODES),$(ECO_DIR)/timing/before_$(mode).
 	mkdir -p $(ECO_DIR)/corners
 	for mode in $(ECO_MODES); do \
 	  for corner in slow typical fast; do \
-	    $(ECO_ENV) CORNERS=$$corner IN_DIR=$(ROUTE_DIR) MODE=$$mode LABEL=alone SDC=constraints/$$mode.sdc \
+	    $(ECO_ENV) CORNERS=$$corner IN_DIR=$(TRIM_DIR) MODE=$$mode LABEL=alone SDC=constraints/$$mode.sdc \
 	      REPORT=$(ECO_DIR)/corners/$${mode}_$$corner.rpt $(PNR_RUN) flow/eco_timing.tcl \
 	      > $(ECO_DIR)/corners/$${mode}_$$corner.log 2>&1 || exit 1; \
 	  done; \

@@ -25,7 +25,7 @@ CHECK_ARGS := --settings flow/settings.tcl --tech-lef $(KIT_LEF)/asap7_tech_1x_2
   $(foreach flavor,L R SL,--lef $(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
   --lef $(KIT_LEF)/fakeregfile_32x46.lef --lef $(KIT_LEF)/fakeregfile_64x64.lef
 
-.PHONY: floorplan scan_swap place stitch cts global_route route gds check-scan check-scan-selftest check-clocks check-clocks-selftest \
+.PHONY: floorplan scan_swap place stitch cts global_route route clock_trim gds check-scan check-scan-selftest check-clocks check-clocks-selftest \
   check-mux-enables check-mux-enables-selftest check-slvt check-slvt-selftest \
   check-xcheck check-xcheck-netlist check-xcheck-selftest check-floorplan check-floorplan-selftest
 
@@ -47,7 +47,7 @@ $(SCAN_SWAP_DIR)/eq_slice.def: $(FLOORPLAN_DIR)/eq_slice.def flow/scan_swap.tcl 
 	$(LAYOUT_ENV) IN_DIR=$(FLOORPLAN_DIR) OUT_DIR=$(@D) $(PNR_RUN) flow/scan_swap.tcl 2>&1 | tee $(@D)/scan_swap.log
 
 # Placement
-$(PLACE_DIR)/eq_slice.def: $(SCAN_SWAP_DIR)/eq_slice.def $(LAYOUT_SDC) flow/place.tcl flow/read_design.tcl flow/settings.tcl
+$(PLACE_DIR)/eq_slice.def: $(SCAN_SWAP_DIR)/eq_slice.def $(LAYOUT_SDC) flow/place.tcl flow/spares.tcl flow/read_design.tcl flow/settings.tcl
 	mkdir -p $(@D)
 	rm -f $@
 	$(LAYOUT_ENV) IN_DIR=$(SCAN_SWAP_DIR) OUT_DIR=$(@D) SDC=$(LAYOUT_SDC) $(PNR_RUN) flow/place.tcl 2>&1 | tee $(@D)/place.log
@@ -114,6 +114,39 @@ $(ROUTE_DIR)/eq_slice.def: $(GRT_DIR)/eq_slice.def flow/detailed_route.tcl
 	mkdir -p $(@D)
 	rm -f $@
 	$(TWO_CORNERS) $(LAYOUT_ENV) IN_DIR=$(GRT_DIR) OUT_DIR=$(@D) SDC=$(LAYOUT_SDC) $(PNR_RUN) flow/detailed_route.tcl 2>&1 | tee $(@D)/route.log
+
+# Root delay trim on the routed database: measured as sign-off reads the
+# clock arrival, then applied
+TRIM_DIR := build/clock_trim
+TRIM_MEASURE = $(OPENROAD) -threads $(PNR_THREADS) -no_init -no_splash -exit flow/clock_trim_measure.tcl
+clock_trim: $(TRIM_DIR)/eq_slice.def
+
+$(TRIM_DIR)/eq_slice.def: $(ROUTE_DIR)/eq_slice.def constraints/func_50g.sdc constraints/func_25g.sdc \
+  constraints/scan_shift.sdc flow/clock_trim_measure.tcl flow/clock_trim.tcl flow/read_design.tcl flow/settings.tcl
+	mkdir -p $(@D)
+	rm -f $@ $(@D)/trim.txt $(@D)/source_*.txt
+	$(LAYOUT_ENV) READ_ONLY=1 IN_DIR=$(ROUTE_DIR) OUT_DIR=$(@D) SDC=constraints/scan_shift.sdc CLOCK=scan_clk \
+	  $(TRIM_MEASURE) 2>&1 | tee $(@D)/measure_scan_clk.log
+	$(LAYOUT_ENV) READ_ONLY=1 SPEF_IN=$(@D)/trim.spef IN_DIR=$(ROUTE_DIR) OUT_DIR=$(@D) SDC=constraints/func_25g.sdc \
+	  CLOCK=clk_b $(TRIM_MEASURE) 2>&1 | tee $(@D)/measure_clk_b.log
+	$(LAYOUT_ENV) SPEF_IN=$(@D)/trim.spef IN_DIR=$(ROUTE_DIR) OUT_DIR=$(@D) SDC=constraints/func_50g.sdc CLOCK=clk_a \
+	  $(TRIM_MEASURE) 2>&1 | tee $(@D)/measure.log
+	rm -f $(@D)/trim.spef
+	$(LAYOUT_ENV) IN_DIR=$(ROUTE_DIR) OUT_DIR=$(@D) $(PNR_RUN) flow/clock_trim.tcl 2>&1 | tee $(@D)/trim.log
+
+# Mean clock arrival of the final layout in each mode, read as the trim reads it
+.PHONY: clock-reading
+clock-reading: $(FINAL_DIR)/eq_slice.gds flow/clock_trim_measure.tcl
+	mkdir -p $(CHECKS_DIR)/clock_reading
+	rm -f $(CHECKS_DIR)/clock_reading/trim.spef
+	for entry in $(CLOCK_MODES); do \
+	  mode=$${entry%%:*}; clock=$${entry##*:}; spef=""; \
+	  if [ -s $(CHECKS_DIR)/clock_reading/trim.spef ]; then spef=$(CHECKS_DIR)/clock_reading/trim.spef; fi; \
+	  $(LAYOUT_ENV) READ_ONLY=1 SPEF_IN=$$spef IN_DIR=$(FINAL_DIR) OUT_DIR=$(CHECKS_DIR)/clock_reading \
+	    SDC=constraints/$$mode.sdc CLOCK=$$clock $(TRIM_MEASURE) > $(CHECKS_DIR)/clock_reading/$$mode.log 2>&1 || exit 1; \
+	  grep "^clock_reading:" $(CHECKS_DIR)/clock_reading/$$mode.log || exit 1; \
+	done
+	rm -f $(CHECKS_DIR)/clock_reading/trim.spef
 
 # Repair on the routed wires in every mode and corner, and fill
 include flow/eco.mk

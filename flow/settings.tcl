@@ -111,13 +111,11 @@ set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DEC
 # Root delay below the clock mux: right above the tree an inverter, a string
 # of buffers on the inverted clock and an inverter, then pairs of like
 # inverters up to the insertion target. On the inverted clock each buffer
-# takes back about 1.1 ps of the tree's falling-edge lag at SS and 0.4 ps at
-# FF, and with every other cell of the string a stretch away, each drives a
-# wire as the tree's buffers do. The routed mean is aimed 4 ps under the
-# target, because sign-off's mean arrival read 7.8 ps later than the routed
-# extraction on R15. The routed wires read the mean 42 to 49 ps later than the
-# placement estimate at clock tree synthesis on the layouts with the earlier
-# tree, and 42.7 ps later on the first trial layout with this one.
+# takes back part of the tree's falling-edge lag: by the Liberty, in a chain
+# at the slow corner, 1.65 ps for an LVT BUFx12f and 1.11 ps for an SLVT one,
+# so the string's two LVT buffers take back what R19's three SLVT ones did.
+# With every other cell of the string a stretch away, each drives a wire as
+# the tree's buffers do.
 set root_delay_prefix u_clk_root
 set clock_root_net clk_root
 set root_delay_pair {INVx6_ASAP7_75t_SL INVx6_ASAP7_75t_SL}
@@ -130,10 +128,24 @@ set root_delay_trim_pairs {
 }
 set root_delay_pair_estimate 12.8
 set root_delay_chain_inverter INVx6_ASAP7_75t_SL
-set root_delay_chain {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set root_delay_chain {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set root_delay_chain_stretch 30.0
-set root_delay_target 376
-set root_delay_estimate_offset 43
+
+# The tree is built on the placement estimate, which read the mean arrival
+# 48.9 ps earlier than the sign-off command did on R19. After routing, the
+# trim stage reads the arrival as the sign-off command does and sets the
+# threshold voltage of each root delay cell (the string's buffers one by
+# one, its end inverters as a pair) for the mean nearest the aim. From LVT,
+# an SLVT buffer takes about 3.5 ps off and an RVT one adds about 6.5 ps at
+# SS, so the trim reaches either side of the estimate's aim. The sources
+# reach the mux output a few ps apart, so the trim aims the mean over the
+# three sources at the target.
+set root_delay_target 379
+set root_delay_estimate_offset 49
+set root_delay_trim_aim 380.0
+set root_delay_trim_tolerance 1.0
+set root_delay_trim_flavours {SL L R}
+set root_delay_trim_sources {clk_a clk_b scan_clk}
 
 # Buffer of each source's clock to the mux's own flip-flops
 set mux_clock_buffer BUFx12_ASAP7_75t_SL
