@@ -49,6 +49,25 @@ for {set c 0} {$c < $scan_chains} {incr c} {
   lappend chains [concat $west $east]
 }
 
+# Move each chain's spare flops to its end, north to south, so that no
+# register's scan input comes from a spare: a spare then reaches only other
+# spares and the scan output, and the register pairs of the equivalence
+# check stay one to one.
+set ordered {}
+foreach chain $chains {
+  set registers {}
+  set spares {}
+  foreach entry $chain {
+    if {[string match spare_g* [[lindex $entry 2] getName]]} {
+      lappend spares $entry
+    } else {
+      lappend registers $entry
+    }
+  }
+  lappend ordered [concat $registers [lsort -integer -decreasing -index 1 $spares]]
+}
+set chains $ordered
+
 # Return the net on an output pin, made if the pin has none
 proc output_net {block iterm name} {
   set net [$iterm getNet]
