@@ -97,10 +97,11 @@ set clock_max_skew 40
 set hold_margin 15
 
 # Targets of the repair on the routed wires, in ps. Its extraction read setup
-# up to 6.7 ps worse than sign-off's on R15, and the setup target keeps what
-# sign-off gave there.
+# up to 6.7 ps worse than sign-off's on R15; on R21 a 15 ps target left the
+# path from rst_n through the reset synchronizer's clear to e_data at
+# +16.5 ps by sign-off's reading, so the setup target is 20 ps.
 set eco_hold_margin $hold_margin
-set eco_setup_margin 15
+set eco_setup_margin 20
 
 # Share of each routing layer's tracks held back in global routing
 set routing_adjustment 0.25
