@@ -119,6 +119,9 @@ foreach clock $root_delay_trim_sources {
   puts [format "clock_trim: %s reaches the mux output %+.2f ps after %s" $clock $offset($clock) $::env(CLOCK)]
 }
 set mean_offset [expr {$offset_sum / $sources}]
+if {[info exists ::env(TRIM_AIM)] && $::env(TRIM_AIM) ne ""} {
+  set root_delay_trim_aim $::env(TRIM_AIM)
+}
 set aim [expr {$root_delay_trim_aim - $mean_offset}]
 puts [format "clock_trim: %s mean arrival %.2f ps as built, aim %.2f ps for a mean of %.2f ps over the sources" \
   $::env(CLOCK) $base $aim $root_delay_trim_aim]

@@ -134,6 +134,20 @@ $(TRIM_DIR)/eq_slice.def: $(ROUTE_DIR)/eq_slice.def constraints/func_50g.sdc con
 	rm -f $(@D)/trim.spef
 	$(LAYOUT_ENV) IN_DIR=$(ROUTE_DIR) OUT_DIR=$(@D) $(PNR_RUN) flow/clock_trim.tcl 2>&1 | tee $(@D)/trim.log
 
+# The trim on the routed layout aimed 40 ps over the target, beyond its
+# reach, which must fail
+.PHONY: clock-trim-selftest
+clock-trim-selftest: $(TRIM_DIR)/eq_slice.def
+	mkdir -p $(CHECKS_DIR)/trim_selftest
+	cp $(TRIM_DIR)/source_*.txt $(CHECKS_DIR)/trim_selftest/
+	if $(LAYOUT_ENV) TRIM_AIM=420 IN_DIR=$(ROUTE_DIR) OUT_DIR=$(CHECKS_DIR)/trim_selftest SDC=constraints/func_50g.sdc \
+	  CLOCK=clk_a $(TRIM_MEASURE) > $(CHECKS_DIR)/trim_selftest/measure.log 2>&1; then \
+	  echo "clock-trim-selftest: FAIL an aim out of reach passed"; exit 1; fi
+	grep "^clock_trim:" $(CHECKS_DIR)/trim_selftest/measure.log
+	grep -q "^clock_trim: FAIL" $(CHECKS_DIR)/trim_selftest/measure.log
+	rm -f $(CHECKS_DIR)/trim_selftest/trim.spef
+	echo "clock-trim-selftest: PASS the aim out of reach failed the trim"
+
 # Mean clock arrival of the final layout in each mode, read as the trim reads it
 .PHONY: clock-reading
 clock-reading: $(FINAL_DIR)/eq_slice.gds flow/clock_trim_measure.tcl
