@@ -99,8 +99,10 @@ set hold_margin 15
 # Targets of the repair on the routed wires, in ps. Its extraction read setup
 # up to 6.7 ps worse than sign-off's on R15; on R21 a 15 ps target left the
 # path from rst_n through the reset synchronizer's clear to e_data at
-# +16.5 ps by sign-off's reading, so the setup target is 20 ps.
-set eco_hold_margin $hold_margin
+# +16.5 ps by sign-off's reading, so the setup target is 20 ps. Sign-off
+# read hold up to 3.4 ps worse than its 15 ps target (R21b, w_pkt into the
+# ingress register at FF), so the hold target is 18 ps.
+set eco_hold_margin 18
 set eco_setup_margin 20
 
 # Share of each routing layer's tracks held back in global routing
