@@ -101,7 +101,7 @@ CI_STEPS := model-tests bench synth place early gds ci-layout-checks ci-check-fl
   check-scan check-scan-selftest check-clocks check-clocks-selftest check-mux-enables check-mux-enables-selftest \
   check-mux check-mux-selftest check-mux-netlist-selftest check-mux-output-selftest check-eco-selftest check-slvt \
   check-slvt-selftest check-xcheck check-xcheck-netlist check-xcheck-selftest equiv handoff handoff-selftest \
-  clock-stages clock-stages-selftest check-spares-fixture check-spares check-spares-selftest
+  clock-stages clock-stages-selftest check-spares-fixture check-spares check-spares-selftest clock-trim-selftest
 
 ci:
 	mkdir -p build

@@ -80,11 +80,24 @@ command                         what it does
                                 the three-corner tables, within 2.0 ps
 ``make clock-liberty-edges``    the rise and fall lag of the kit's SLVT
                                 buffers, read from their Liberty at SS and FF
+``make clock_trim``             the root delay trim on the routed layout, the
+                                stage between routing and the repair
+``make clock-reading``          each source's mean clock arrival on the final
+                                layout, read as the sign-off command reads it
+``make clock-trim-selftest``    the trim aimed 40 ps over the target, which
+                                must fail
+``make check-spares``           the spare cell report on the final layout
+``make check-spares-selftest``  three broken copies of the final layout, each
+                                of which must fail the spare report
+``make check-spares-fixture``   the spare report on the small layout of
+                                ``tests/spares`` and eleven broken copies
 =============================== ==============================================
 
 ``make ci`` is the test command. CI runs it on a clean clone. It runs every
 step even after a failure and then prints the steps that failed. It leaves out
 ``check-mux-netlist``, the listed miss, whose self-tests it runs, and
-``equiv-selftest``. ``make signoff`` runs every own check after the sign-off
+``equiv-selftest``, and runs ``clock-trim-selftest`` and
+``check-spares-fixture``, which ``make signoff`` leaves out. ``make signoff``
+runs every own check after the sign-off
 command, these two included, and exits with status 2 while the command or any
 check fails.
