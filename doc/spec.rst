@@ -630,8 +630,11 @@ Every spare and tie cell is fixed and kept from repair, resizing and removal.
 Gate inputs are tied low through the group's two tie cells, and gate outputs
 are left open. A spare flop's data input is tied low, its clock is on the core
 clock tree, which the tree builder balances with the registers, and its scan
-enable, scan input and output are part of the scan chains, stitched by
-location with the registers, so the 16 chains stay balanced. The flops get
+enable, scan input and output are part of the scan chains. The chains are
+cut by location as before, spares included, so the 16 chains stay balanced,
+and each chain takes its spare flops at its end, north to south, so that no
+register's scan input comes from a spare and the equivalence check pairs
+the registers one to one. The flops get
 their dont_touch only after the clock tree is built, since the tree builder
 stops on a dont_touch sink. To use a spare flop, cut its data input from the
 tie and connect the new logic. It stays on the ungated core clock and in its
@@ -639,10 +642,13 @@ chain. ``make check-spares`` reports the spares by kind and unit, the largest
 distance from a core register to a group, and fails on a spare that is
 missing, moved off its group or connected.
 
-On R20 the stage placed 64 groups, 30 of them over control registers: 1,408
-spares (128 flops) and 128 tie cells, 183 um2 of cell area (0.7% of the
-placed cell area). The largest distance from a core register to a group is
-33.4 um. The starting utilization is 62.3%.
+On R21, the layout of release 1.2, the stage placed 64 groups, 30 of them
+over control registers: 1,408 spares (128 flops) and 128 tie cells, 183 um2
+of cell area, 0.86% of the layout's 177,598 standard cells and 0.68% of
+their area. The largest distance from a core register to a group's anchor
+is 33.6 um (``make check-spares``), for a register in the channel between
+two of the spectrum store's macro pairs. The starting utilization is
+62.3%.
 
 RTL freeze
 ----------
