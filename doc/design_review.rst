@@ -13,7 +13,9 @@ of release 1.0, R16 brought the first clock changes of row B1, and R15 came
 before it. S17 is the whole sign-off run on R19, which ends in ``SIGNOFF
 PASS`` with 28 checks, and S15 the same run on R17. S17 ran every
 bench run on the RTL and, at gate level, on the synthesized and the routed
-netlist (10 of 10 and 20 of 20 pass).
+netlist (10 of 10 and 20 of 20 pass). R21 is the layout of release 1.2, with spare
+cells and the root delay trimmed to the sign-off reading, and S19 its whole
+sign-off run (section "Review of release 1.1").
 
 First round
 -----------
@@ -357,3 +359,53 @@ change itself was found correct.
      - Stated in the specification and the interface document.
      - Bench ``reset`` (an access in the first cycle after reset). Passes in
        S17.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 (R19, S17) was read against the requirements and the README
+with no flow run. Each row gives what that reading found, the fix in
+release 1.2, and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The sign-off command read the mean clock arrival at SS as 390.8,
+       391.7 and 393.3 ps (S17), over the band that the neighbouring blocks
+       match, while the flow aimed at its own reading through an offset that
+       a change of tree moves.
+     - Serious
+     - A trim stage after routing reads the arrival as the sign-off command
+       does and sets the threshold voltage of each root delay cell so that
+       the mean over the three sources is 380 ps. The integration notes
+       (section "Insertion delay") give both readings and why they differ.
+     - ``make clock_trim`` on R20: 377.85 ps from ``clk_a``, the three
+       sources expected at 377.6 to 384.0 ps. S18 reads 379.2, 377.8 and 384.0 ps from ``clk_a``, ``clk_b`` and ``scan_clk``.
+   * - G2
+     - Setup fell from +18.1 ps (S16) to +16.1 ps (S17): a hold buffer of
+       the repair on the routed wires sat in the worst path.
+     - Moderate
+     - Hold repair on the routed wires keeps the setup target.
+     - S18: setup +22.0 ps at SS, hold +14.7 ps at FF. The worst setup path and what to try next on it are in the run record of R20 and R21.
+   * - G3
+     - No spare cells, so a fix of a released slice needs new base layers.
+     - Moderate
+     - 64 groups of 22 LVT spares and 2 ties, placed by unit, every core
+       register within 35 um of a group; spare flops on the clock tree and
+       in the scan chains (specification, section "Spare cells").
+     - ``make check-spares`` on R20 passes (farthest register 33.73 um) and
+       its self-test fails all three broken copies; ``make check-scan``
+       shifts every chain with the spares in; S19's ``equiv``, ``rtl``, ``gatesim`` (20 of 20) and ``lvs`` pass with the spares in.
+   * - G4
+     - The README had grown to 20,000 characters.
+     - Minor
+     - A short README with the targets table and a line a release; each
+       release's record in ``runs/``.
+     - The README of release 1.2 (about 7,000 characters).

@@ -296,37 +296,75 @@ pair invert twice, and the tree's buffers and gates not at all.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-Match your clock arrival to the slice's mean clock arrival at its core
+Match your clock arrival to the slice's mean clock arrival at its
 registers, counted midway between the early and the late arrival as the port
 budgets count it. At the slow corner the requirements set it to 380 ps within
 +-10 ps for every source, the same target as the neighbouring blocks on the
-same clock synthesizers. Clock tree synthesis sizes the root delay so that the
-routed mean lands about 4 ps below 380 ps, because on R15 the sign-off command
-read the mean 7.8 ps later than the project's own extraction of the routed
-wires. On R19 the root delay's string alone overshot that aim, and the own
-check reads the mean 5.5 to 8.7 ps above 380 ps; the sign-off command reads
-it 4.6 to 5.3 ps later still, over the band's top by its reading (S17).
-Balance your side with the figure of the reading that your own flow matches.
+same clock synthesizers. The neighbours are signed off by the same sign-off
+command, so the slice aims at that command's reading: after routing, a trim
+stage reads the mean as the sign-off command does and sets the threshold
+voltage of each root delay cell so that the mean over the three sources is
+380 ps. Balance your side with the sign-off figures of the table.
 
 ================================ ============ ============ ============
 mean arrival (ps)                ``clk_a``    ``clk_b``    ``scan_clk``
 ================================ ============ ============ ============
 SS, target                       380 +- 10    380 +- 10    380 +- 10
-SS, clock check                  385.5        387.0        388.7
-FF, clock check                  248.2        249.5        250.9
-SS, sign-off                     390.8        391.7        393.3
-TT, sign-off                     300.6        301.5        302.9
-FF, sign-off                     252.4        253.3        254.7
+SS, sign-off                     379.2        377.8        384.0
+TT, sign-off                     290.8        289.7        295.2
+FF, sign-off                     243.5        242.6        247.7
+SS, trim's reading               379.2        377.8        384.0
+SS, clock check                  372.4        372.5        378.6
+FF, clock check                  238.1        238.1        243.2
 ================================ ============ ============ ============
 
-The clock check is ``make check-clocks`` on R19, over the 28,215 core
-registers with its own extraction of the routed wires. It judges the slow
-corner and prints the fast one for information. The arrival counts from
-the source port to the core registers. Each source's arrival is read in the
-mode that selects it (``func_50g``, ``func_25g``, ``scan_shift``). The figures
-at TT and FF follow from the tree that meets the slow target, so balance the
-top at those corners with the slice's figures, not with a scaled copy of the
-target.
+The sign-off figures are S19's, on R21. The trim's reading is ``make
+clock-reading`` on R21, with ``scan_clk`` taken as ``clk_a``'s mean plus its
+later arrival at the mux output (section "Why the readings differ"), and
+the clock check is ``make check-clocks`` on R21.
+Each source's arrival is read in the mode that selects it (``func_50g``,
+``func_25g``, ``scan_shift``), from the source port.
+
+Why the readings differ
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Both readings take each register midway between its early and late arrival,
+so they average alike. They differ in three ways:
+
+* Extraction. The sign-off command extracts the DEF with its own open tool
+  and the kit's via resistances (17.2 ohm a cut on V1 to V3, 11.8 on V4 and
+  V5, 8.2 on V6 and V7). Every clock pin is reached from the tree's wires on
+  M5 to M7 through a stack of cuts, so the via resistance delays the clock
+  more than most data. The clock check uses the router's own extraction,
+  which leaves it out. On R19 the sign-off command read ``clk_a`` at
+  390.75 ps; the same tool on the same DEF, with the via resistances, read
+  390.75 ps, without them 379.1 ps; the router's extraction read 385.2 ps.
+  The router's timer also read 0.7 ps earlier than the open tool on the
+  sign-off command's own parasitics.
+* Sinks. The sign-off command averages over every clock sink of the source,
+  including the 27 flip-flops of the clock mux that the source clocks ahead
+  of the mux (about 63 ps at SS), which pull its mean down by 0.3 ps. The
+  clock check counts the 28,343 core registers, the spare flops among them.
+* Clock gates in ``scan_shift``. The test enables of the coarse clock gates
+  are held at 1 in scan shift. The open tool's timer then passes no edge
+  through a gate, so a session of it reads only the ungated registers there,
+  while the sign-off command times all of them. The trim therefore takes
+  ``scan_clk`` from its arrival at the mux output, below which all sources
+  share the root delay and the tree.
+
+On R21 the sign-off reading is 5.3 to 6.8 ps later than the clock check. The
+trim replaces the offset that clock tree synthesis aimed with on R19 and
+before (the difference between the placement estimate and the routed
+reading, which a change of tree moves): clock tree synthesis now lands
+within the trim's reach, and the trim reads the routed layout itself. On
+R21 the tree came out 0.4 ps over the aim as built, and the trim kept every
+cell; on R20, with the spare flops in mid-chain, it came out 2.9 ps under
+and the trim swapped three cells.
+
+The sources reach the mux output a few ps apart: on R21 ``clk_b`` -2.65 ps
+and ``scan_clk`` +3.48 ps after ``clk_a`` (R19: +0.9 and +2.5 ps).
+``scan_clk`` passes the NOR3's third input, about 2.5 ps slower than the
+first, and the longest wire from its port.
 
 Skew
 ~~~~
@@ -339,21 +377,21 @@ Skew
      - Value
    * - Core skew at SS with extracted wires, latest minus earliest late
        arrival, from each source (limit 60 ps)
-     - 22.3 ps
+     - 17.9 ps
    * - Latest arrival at a core register at SS, from ``clk_a``
-     - 426.8 ps
+     - 411.9 ps
    * - The same from ``clk_b``
-     - 427.2 ps
+     - 410.8 ps
    * - The same from ``scan_clk``
-     - 428.9 ps
+     - 417.1 ps
    * - Port register furthest from the mean, every corner (limit 5% of the
        period)
-     - 11.0 ps
+     - 8.7 ps
    * - Clock pin slew at TT, every register clock pin (limit 60 ps)
-     - 42.3 ps
+     - 39.6 ps
 
-The first four rows come from the clock check on R19, the last two from
-S17. The latest arrival lies
+The first four rows come from the clock check on R21, the last two from
+S19. The latest arrival lies
 above the 380 ps band, because the mean also counts the early arrival. The
 port registers are the 175 registers on paths to and from the ports. They sit
 within a few ps of the mean arrival, so your budget at the port is the budget
@@ -371,7 +409,7 @@ Duty cycle
 
 Each source has exactly 50% duty at its port. The slice's clock path passes
 a falling edge with a slightly different delay from a rising one, so the
-core clock's phases differ from half a period by that difference. By R19's
+core clock's phases differ from half a period by that difference. By R21's
 routed SDF (``make clock-stages``, maximum delays), the falling edge arrives
 this much later than the rising one (a negative figure: earlier):
 
@@ -379,18 +417,18 @@ this much later than the rising one (a negative figure: earlier):
 source       mux output, SS  core register pins, SS:       mux output, FF  core register pins, FF:
                              least / mean / largest                        least / mean / largest
 ============ =============== ============================= =============== =============================
-``clk_a``    +0.11 ps        -1.25 / +1.40 / +4.30 ps      -0.09 ps        +1.13 / +2.78 / +3.76 ps
-``clk_b``    +0.03 ps        -1.33 / +1.32 / +4.22 ps      -0.85 ps        +0.37 / +2.02 / +3.00 ps
-``scan_clk`` -0.60 ps        -1.96 / +0.69 / +3.59 ps      -1.71 ps        -0.49 / +1.16 / +2.14 ps
+``clk_a``    -0.19 ps        +0.36 / +2.20 / +4.34 ps      -0.16 ps        +2.56 / +3.82 / +5.41 ps
+``clk_b``    -0.45 ps        +0.10 / +1.94 / +4.08 ps      -1.13 ps        +1.59 / +2.85 / +4.44 ps
+``scan_clk`` -0.82 ps        -0.27 / +1.57 / +3.71 ps      -1.42 ps        +1.30 / +2.56 / +4.15 ps
 ============ =============== ============================= =============== =============================
 
 A register of yours that takes the slice's core clock, or a path between
 your registers and the slice's that uses both edges, should expect the low
-phase at the slice's registers up to 4.3 ps (SS) and 3.8 ps (FF) shorter
-than half the source period, and the high phase up to 2.0 ps (SS) and
-0.5 ps (FF) shorter. Every path of the slice uses the rising edge only. The
-mux check's simulation on R19 reads the shortest phase as 353.59 ps (SS)
-and 353.61 ps (FF) at the mux output and 350.49 and 350.33 ps at its three
+phase at the slice's registers up to 4.3 ps (SS) and 5.4 ps (FF) shorter
+than half the source period, and the high phase up to 0.3 ps (SS)
+shorter, never shorter at FF. Every path of the slice uses the rising edge
+only. The mux check's simulation on R21 reads the shortest phase as 353.51 ps (SS)
+and 353.54 ps (FF) at the mux output and 349.45 and 349.18 ps at its three
 registers, against half a ``clk_a`` period, 353.65 ps: a listed miss
 (section "Listed misses and limits").
 

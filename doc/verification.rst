@@ -384,6 +384,23 @@ and must see it fail.
        a database, a LEF without ``w_valid``, a netlist without one instance,
        a SPEF without one net, an input delay 10 ps late, a timing model with
        its tables scaled by 1.1, and the slow model named as the fast one
+   * - ``check-spares``
+     - The spare groups of the final layout against the plan that the spare
+       stage wrote (``flow/check_spares.py``): every spare and tie present,
+       fixed, in place and within its group; gate inputs only on their
+       group's ties and gate outputs open; each spare flop's data on a tie,
+       clock on a clock net, scan enable on the enable tree and output only
+       into the scan chain; every core register within 35 um of a group.
+       It reports the count by kind and unit, the area and the share.
+     - a spare flop removed, a spare gate moved 20 um, a spare gate's output
+       put on a functional net (``check-spares-selftest``); eleven broken
+       copies of the small layout of ``tests/spares`` (``check-spares-fixture``)
+   * - ``clock-reading``, ``clock_trim``
+     - A report and a flow stage rather than checks: the mean clock arrival
+       read as the sign-off command reads it (``flow/clock_trim_measure.tcl``),
+       on the final layout and, for the trim, on the routed one. The trim
+       fails when no choice of cells brings the mean within 1 ps of its aim.
+     - the trim aimed 40 ps over the target (``clock-trim-selftest``)
    * - ``clock-stages``
      - A report rather than a check: the rise and fall delay of each stage
        of the clock paths from the routed SDF at SS and FF
@@ -582,64 +599,49 @@ Closed: the specification, the interface document, the integration notes,
 the design review's table, the bit-exact reference model (``model/``), the
 RTL of every unit at full size, the testbench with ten runs that all pass at
 ``PAR = 4``, the unit tests, the constraints of the three modes, and the flow
-from synthesis through scan stitching, clock tree with its root delay,
-routing, the repair stage on the routed wires, fill and GDS, with the
-project's own checks on the layout (section "Checks on the layout") and the
-hand-off views. The RTL was frozen at 059db50; 7bd0e54 changed the clock
-mux's output cell for the failing mux check, and nothing else.
+from synthesis through the spare cells, scan stitching, clock tree with its
+root delay, routing, the root delay trim, the repair stage on the routed
+wires, fill and GDS, with the project's own checks on the layout (section
+"Checks on the layout") and the hand-off views. The RTL was frozen at
+059db50; 7bd0e54 changed the clock mux's output cell for the failing mux
+check, and nothing else. This section describes release 1.2 (R21, S19).
 
 Open, each with its row in ``signoff/pending`` where a check fails:
 
 * The clock mux check on the routed netlist (``make check-mux-netlist``) fails
-  its phase limit of exactly half a ``clk_a`` period, with the third design
-  of the clock path (R19, whose run record gives each stage's figures):
-  353.59 ps at the mux output and 350.49 ps at the core register pins at
-  SS, 353.61 and 350.33 ps at FF (seeds 1 to 3), against 353.65 ps with the
-  check's tolerance; R17 gave 350.61 and 345.29 ps at SS. By R19's SDF the falling
-  edge of ``clk_a`` reaches the mux output 0.11 ps after the rising one at
-  SS and 0.09 ps before it at FF, and the core registers -1.25 to +4.30 ps
-  (SS) and +1.13 to +3.76 ps (FF) after it. What limits it: the limit
-  leaves 0.005 ps, under the SDF's 0.01 ps step; each stage's rise and fall
-  difference follows its input edge and load, which differ from branch to
-  branch, so a spread of 5.6 ps (SS) and 2.6 ps (FF) remains over the
-  28,215 register pins; and the corners move differently (an inverter pair
-  moves SS about six times as far as FF), within an insertion budget that
-  the tree mostly takes. Every other item of the check passes. It runs in
-  ``make signoff``; its self-tests run in CI.
+  its phase limit of exactly half a ``clk_a`` period: on R21 353.51 ps at the
+  mux output and 349.45 ps at the core register pins at SS, 353.54 and
+  349.18 ps at FF (seeds 1 to 3), against 353.65 ps with the check's
+  tolerance (R19: 353.59, 350.49, 353.61 and 350.33 ps). By R21's SDF the
+  falling edge of ``clk_a`` reaches the mux output 0.19 ps before the rising one at SS and
+  0.16 ps before it at FF, and the core registers +0.36 to +4.34 ps (SS) and +2.56 to +5.41 ps (FF)
+  after it. What limits it: the limit leaves 0.005 ps, under the SDF's
+  0.01 ps step; each stage's rise and fall difference follows its input edge
+  and load, which differ from branch to branch; and the corners move
+  differently. Every other item of the check passes. It runs in ``make
+  signoff``; its self-tests run in CI.
+* At FF the distortion at the core registers lies 1.5 to 1.8 ps above
+  R19's, from the tree that the new placement gave (run record of R20 and
+  R21, section "Clock figures").
 * The slice has 147,791 synthesized cells against the plan's 85,000 and the
-  machine's stated fit of about 110,000 in one level. The specification says
-  by unit where the cells go (section "Size").
-* Insertion delay sits at the top of the band: the own check reads the mean
-  at SS as 385.5 / 387.0 / 388.7 ps from ``clk_a`` / ``clk_b`` /
-  ``scan_clk`` (within 380 +- 10 ps, the check that the clock target has),
-  and the sign-off command 390.8 / 391.7 / 393.3 ps (S17), 4.6 to 5.3 ps
-  later and over the band's top by its reading. The root delay's string
-  alone took the placement estimate 8.9 ps over its target, so no inverter
-  pair was added and none could be taken away; a shorter string, aimed at
-  the 376 ps that the flow targets, would bring both readings back. Balance
-  a neighbour to the figures in the integration notes (section "Insertion
-  delay"), which give both.
-* Margins are thin: setup +16.1 ps at SS and hold +12.7 ps at FF (S17),
-  against +18.1 and +12.0 ps on R18 (S16). Setup lost 2.0 ps: the repair
-  stage on the routed wires ended with two endpoints under its 15 ps setup
-  target on R19 (+11.6 ps by its own extraction, +12.9 ps on R18), after
-  the new tree had moved the clock arrivals that the data paths see. The
-  tree's 2,075 buffers and its padding pairs also raise clock power from
-  11.9 to 16.0 mW (393.6 mW in all, S17).
-* What S17 leaves unjudged, by its own notes: its DRC deck ran on 103 of
-  the die's 512 windows (drawn by its seed), and 55,741 markers in 16 rules
-  that stock blocks also break were not judged; 1,507 of the 92,130 compare
+  machine's stated fit of about 110,000 in one level, and the layout 177,598
+  standard cells, 8,225 of them hold cells of the repair's 18 ps hold target.
+  The specification says by unit where the cells go (section "Size").
+* What S19 leaves unjudged, by its own notes: its DRC deck ran on 103 of the
+  die's 512 windows (drawn by its seed), and 56,210 markers in 16 rules that
+  stock blocks also break were not judged; 1,497 of the 92,130 compare
   points of its RTL-to-netlist check rest on 20,000 random cycles (the
   project's own equivalence check proves them); one mutant survives (the
   Booth digit of section "Mutants", which no port input can reach); power
-  and IR drop rest on the macros' typical-only views.
+  (395.3 mW, clock 16.6 mW) and IR drop rest on the macros' typical-only
+  views.
 
-Worst slack of each mode and corner in S17, in ps (setup / hold):
+Worst slack of each mode and corner in S19, in ps (setup / hold):
 
 ============== ================ ================ ================
 mode           SS               TT               FF
 ============== ================ ================ ================
-``func_50g``   +16.1 / +32.6    +134.1 / +19.8   +193.9 / +12.7
-``func_25g``   +128.5 / +32.6   +305.9 / +19.8   +403.3 / +12.7
-``scan_shift`` +128.5 / +32.6   +305.9 / +19.8   +403.3 / +12.7
+``func_50g``   +22.0 / +35.2    +125.8 / +24.0   +185.8 / +14.7
+``func_25g``   +99.9 / +35.2    +286.9 / +24.0   +389.6 / +14.8
+``scan_shift`` +99.9 / +35.2    +286.9 / +24.0   +389.6 / +14.8
 ============== ================ ================ ================

@@ -346,3 +346,87 @@ typical-only macro Liberty are estimates.
      - 0
      - 31,683 (cells and macros)
      - `release_1_1 <release_1_1.rst>`__
+   * - R20a
+     - f2e35f7 (trim aimed at clk_a)
+     - 4
+     - GDS with spare cells; sign-off clock checks alone: 379.99 / 379.76 / 386.12 ps
+     - 147,791 synthesized
+     - sign-off +18.9
+     - 0 routed
+     - sign-off +13.1 (FF)
+     - none
+     - 0
+     - n/a
+     - `r21_spares_trim <r21_spares_trim.rst>`__
+   * - R20
+     - f2e35f7
+     - 4
+     - GDS, trim aimed at the mean of the sources; of 20 own checks run, the equivalence check gave no answer (spares in mid-chain) and the listed miss failed
+     - 147,791 synthesized
+     - ECO +15.1
+     - 0 routed
+     - ECO +15.0 (FF)
+     - none
+     - 0
+     - n/a
+     - `r21_spares_trim <r21_spares_trim.rst>`__
+   * - S18
+     - f2e35f7
+     - 4
+     - ``signoff run -j 3 --record`` on R20, stopped after 37 minutes: ``equiv`` ERROR, 77 spare flops undecided; 16 checks passed before
+     - 147,791 synthesized
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - n/a
+     - `r21_spares_trim <r21_spares_trim.rst>`__
+   * - R21a
+     - afa4963
+     - 4
+     - GDS with spares at the chain ends; both equivalence checks pass; sign-off slack alone: setup +16.5
+     - 147,791 synthesized
+     - sign-off +16.5
+     - 0 routed
+     - n/a
+     - none
+     - 0
+     - n/a
+     - `r21_spares_trim <r21_spares_trim.rst>`__
+   * - R21b
+     - 1f95cbb
+     - 4
+     - GDS, repair setup target 20 ps; sign-off slack alone
+     - 147,791 synthesized
+     - sign-off +22.0
+     - 0 routed
+     - sign-off +11.6 (FF)
+     - none
+     - 0
+     - n/a
+     - `r21_spares_trim <r21_spares_trim.rst>`__
+   * - R21
+     - a7581ad
+     - 4
+     - GDS, repair hold target 18 ps; own checks 26 of 27 (the listed miss); S19 SIGNOFF PASS, 28 passed
+     - 147,791 synthesized; 177,598 standard cells
+     - sign-off +22.0 (S19)
+     - 0 routed
+     - sign-off +14.7 (FF, S19)
+     - none
+     - 0
+     - 32,417 (cells and macros, S19)
+     - `r21_spares_trim <r21_spares_trim.rst>`__
+   * - S19
+     - a7581ad
+     - 4
+     - ``signoff run -j 3 --record`` on R21: SIGNOFF PASS, 28 passed
+     - 147,791 synthesized
+     - +22.0
+     - 0 routed
+     - +14.7 (FF)
+     - none
+     - 0
+     - 32,417 (cells and macros, S19)
+     - `r21_spares_trim <r21_spares_trim.rst>`__
