@@ -430,3 +430,27 @@ typical-only macro Liberty are estimates.
      - 0
      - 32,417 (cells and macros, S19)
      - `r21_spares_trim <r21_spares_trim.rst>`__
+   * - CI15
+     - ab22cf5
+     - 4
+     - ``.ci/run`` on a clean clone, ``CI=true``, empty ``HOME``: 34 of 34 steps in 3,577 s; final DEF and database byte-identical to R21
+     - 147,791 synthesized
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - n/a
+     - `release_1_2 <release_1_2.rst>`__
+   * - Release 1.2
+     - ef302cc
+     - 4
+     - release record: final database R21, sign-off S19, CI15; the clean-clone ``make signoff`` (V3) still to run; the listed miss
+     - 147,791 synthesized
+     - sign-off +22.0 (S19)
+     - 0 routed
+     - sign-off +14.7 (FF, S19)
+     - none
+     - 0
+     - 32,417 (cells and macros, S19)
+     - `release_1_2 <release_1_2.rst>`__
