@@ -9,16 +9,17 @@ gives what you need to place, power, clock and time the block in a chip
 without reading its RTL. What the ports carry is in the interface document,
 and the arithmetic and schedule are in the specification.
 
-The figures come from the routed layout R19 and from the whole sign-off run
-S17 on it, which ends in ``SIGNOFF PASS`` with 28 checks, unless a row names
-another run. These notes describe release 1.1, commit 7587076, whose
-clean-clone ``make signoff`` (run V2) rebuilt R19 byte for byte and gave
-S17's figures again (record of release 1.1 in ``runs/``). R19 has the synthesized netlist, placement and scan stitching of R18
-and R17 and changes the clock path below the ports (section "Clock path"):
-its clock tree, repair and routing were run again. Pins, outline, supplies,
-budgets, sequences and exceptions are the same as in release 1.0 (R17),
-whose figures stay in its own record; a figure that names R17 or S15 below
-was not measured again on R19, or is the same on it as the row says.
+These notes describe release 1.2, commit ef302cc: the routed layout R21
+and the whole sign-off run S19 on it, which ends in ``SIGNOFF PASS`` with 28
+checks. R21 keeps R19's synthesized netlist, floorplan and pins, and adds
+spare cells (specification, section "Spare cells"), which moved every cell
+of the placement; its clock tree, root delay trim, repair and routing are
+new. Pins, outline, supplies, budgets, sequences and exceptions are the same
+as in releases 1.0 and 1.1. The sections on the insertion delay, skew and
+duty cycle and the listed misses give R21's and S19's figures; a figure
+below that names R19 or S17 (release 1.1) or R17 or S15 (release 1.0) was
+not measured again on R21, and the records of those releases in ``runs/``
+keep their figures.
 
 Outline and layers
 ------------------
@@ -35,7 +36,7 @@ routing layers                   M1 and M2 rails, signals on M2 to M7, clock
 layers above M7                  none used
 macros                           16 ``fakeregfile_32x46`` and 16
                                  ``fakeregfile_64x64``, inside the core
-synthesized cells                147,791, the synthesis of R16 to R19
+synthesized cells                147,791, the synthesis of R16 to R21
 ================================ ===========================================
 
 The die outline is fixed at these dimensions. A later netlist changes the
@@ -268,12 +269,14 @@ them SLVT cells with their wires on M5 to M7:
        the net between them is dont_touch
      - Beside the gates
    * - Root delay
-     - An INVx6 (``u_clk_root_chain_in``), three BUFx12f on the inverted
-       clock (``u_clk_root_chain_1`` to ``_3``) and an INVx6
+     - An INVx6 (``u_clk_root_chain_in``), two BUFx12f on the inverted
+       clock (``u_clk_root_chain_1`` and ``_2``) and an INVx6
        (``u_clk_root_chain_out``), which drives the tree; pairs of like
        inverters (``u_clk_root_<n>_a`` and ``_b``) would come between the
-       output stage and the string where the target needs them, and R19
-       has none
+       output stage and the string where the target needs them, and R21
+       has none. The trim after routing sets each cell's threshold voltage
+       (section "Insertion delay"); on R21 the buffers are LVT and the
+       inverters SLVT
      - Beside the output stage, with every other cell of the string 30 um
        east of it
    * - Tree
@@ -285,7 +288,7 @@ them SLVT cells with their wires on M5 to M7:
 The three source paths are matched by placement. Each port buffer stands at
 its port and each gate buffer and gate beside the output stage, so every
 source crosses the same distance from its port buffer to its gate buffer, and
-the three mean arrivals below differ by less than 4 ps. Because the buffer to
+the three mean arrivals below differ by less than 7 ps. Because the buffer to
 the mux flip-flops hangs on the port buffer, the net of each clock port is one
 short wire to one BUFx6f input.
 
@@ -638,10 +641,10 @@ port or crosses between the mux's source domains.
        mux and tree, at both corners, that every core edge comes from one
        source, that every phase is a whole pulse of it, and that an
        unselected source never drives the core. These items pass on R15's RTL
-       (CI10) and on R19, where the check fails only its phase limit. The
+       (CI10) and on R19 and R21, where the check fails only its phase limit. The
        gate enables, which the constant leaves untimed, are timed against
        their own source clocks without it by ``make check-mux-enables``,
-       which passes at both corners on R19.
+       which passes at both corners on R19 and R21.
    * - Case analysis on ``scan_en``: 0 in the rate modes, 1 in scan shift
      - It defines the mode.
      - The bench holds ``scan_en`` at 0 in every run, the equivalence checks
@@ -664,14 +667,14 @@ port or crosses between the mux's source domains.
      - Timed, not relaxed. The sign-off run meets it in every mode and corner
        (worst +29.7 ps, ``func_50g`` at SS). The bench checks that the
        port is 0 1 ps after ``rst_n`` falls, and the four-state reset check
-       passes on R19's routed netlist.
+       passes on R19's and R21's routed netlists.
    * - ``set_false_path -setup`` from ``rst_n`` to every register data pin
      - The core clock is stopped while ``rst_n`` is low and restarts only
        several source cycles after it rises.
      - The clock mux check asserts that no source edge later than 300 ps
        after ``rst_n`` falls reaches the core, and that the selected source
        reaches the core at its 7th edge after the release (6th to 8th within
-       300 ps of a source edge). These items pass on R19 at both corners.
+       300 ps of a source edge). These items pass on R19 and R21 at both corners.
        No check covers a core edge inside those 300 ps that samples a
        register whose data ``rst_n`` is changing. What such an edge can
        write is an update in flight, which the rule to preload again after a
@@ -775,7 +778,7 @@ scan inputs to read up to 3.2 ps better through the models than flat timing
 of the slice would. This was a listed miss of release 1.0. R18 buffers each
 scan input beside its pin: the port driver then sees 0.72 fF and takes
 1.32 ps in both sessions, the 16 scan inputs read within 0.12 ps of flat
-timing, and all seven checks pass on R18 and R19, which CI runs (``make handoff``).
+timing, and all seven checks pass on R18, R19 and R21, which CI runs (``make handoff``).
 The behaviour below was seen on R15:
 
 * The timing models leave out path exceptions that have ``-through`` or
@@ -830,38 +833,36 @@ must fail (8 of 8 did on R16, R17 and R18).
 Listed misses and limits
 ------------------------
 
-These hold for R19, release 1.1. One check is a listed miss, three more
+These hold for R21, release 1.2. One check is a listed miss, three more
 items are open, and the rest are limits of what the views and the runs
 show.
 
 The listed miss:
 
-* The clock mux check on the routed netlist fails its phase limit. By R19's
-  SDF a falling edge of ``clk_a`` reaches the mux output 0.11 ps after a
-  rising one at SS and 0.09 ps before it at FF, and the core registers
-  -1.25 to +4.30 ps (SS) and +1.13 to +3.76 ps (FF) after it, so the check's
-  shortest phase is 353.59 ps (SS) and 353.61 ps (FF) at the mux output and
-  350.49 and 350.33 ps at its registers, against 353.65 ps. With each edge
+* The clock mux check on the routed netlist fails its phase limit. By R21's
+  SDF a falling edge of ``clk_a`` reaches the mux output 0.19 ps before a
+  rising one at SS and 0.16 ps before it at FF, and the core registers
+  +0.36 to +4.34 ps (SS) and +2.56 to +5.41 ps (FF) after it, so the check's
+  shortest phase is 353.51 ps (SS) and 353.54 ps (FF) at the mux output and
+  349.45 and 349.18 ps at its registers, against 353.65 ps. With each edge
   moved back by its path delay every phase is 353.7 ps, and the latency
   returns after every change. The limit is exactly half a period of a
   source with 50% duty, so any difference between the rise and fall delays
-  of the clock path misses it (section "Duty cycle"). Release 1.0 (R17)
-  gave 350.61 and 345.29 ps at SS. Release 1.0's second miss, the timing
-  model check at ``scan_in[4]``, was closed by R18 and passes on R19.
+  of the clock path misses it (section "Duty cycle"). Release 1.1 (R19)
+  gave 353.59 and 350.49 ps at SS.
 
 Open items:
 
-* The synthesis of R16 to R19 gives 147,791 cells against the plan's 85,000
-  and the machine's stated fit of about 110,000 in one level. The whole
-  sign-off run took 1 h 25 min at three jobs (S17).
-* The mean clock arrival lies at the top of the band: 385.5 to 388.7 ps by
-  the project's clock check, 390.8 to 393.3 ps by the sign-off command (section
-  "Insertion delay").
-* Setup after the clock tree rests on the timing repair converging, which
-  stalled twice (R12, R14). A repair on the routed wires took ``func_50g``
-  of R19 by its own extraction from +10.0 to +11.6 ps of setup at SS and
-  from +6.4 to +15.0 ps of hold at FF. Sign-off gives +16.1 ps of setup at
-  SS, which is thin, and +12.7 ps of hold at FF (S17).
+* The synthesis gives 147,791 cells against the plan's 85,000 and the
+  machine's stated fit of about 110,000 in one level; the layout holds
+  177,598 standard cells. The whole sign-off run took 1 h 33 min at three
+  jobs (S19).
+* At FF the distortion at the core registers lies 1.5 to 1.8 ps above
+  R19's, from the tree that the new placement gave (section "Duty cycle").
+* The repair on the routed wires aims hold at 18 ps, because sign-off read a
+  port path 3.4 ps worse than the repair's own extraction; it added 8,225
+  hold cells. Sign-off gives +22.0 ps of setup at SS and +14.7 ps of hold at
+  FF (S19).
 
 Limits of the views and the runs:
 
@@ -871,12 +872,12 @@ Limits of the views and the runs:
 * The macros have no layout, so DRC and LVS take them as their LEF pins.
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins and extracted no device. The kit has no antenna rules.
-* S17's DRC deck ran on 103 of the die's 512 windows, drawn by its
-  seed, and 55,741 markers in 16 rules that stock blocks also
+* S19's DRC deck ran on 103 of the die's 512 windows, drawn by its
+  seed, and 56,210 markers in 16 rules that stock blocks also
   break were not judged.
-* S17's RTL-to-netlist comparison rests 1,507 of its 92,130
+* S19's RTL-to-netlist comparison rests 1,497 of its 92,130
   compare points (in the MLSE) on 20,000 random cycles. The project's own
-  equivalence check proves R19's final netlist equal to the RTL, with
+  equivalence check proves R21's final netlist equal to the RTL, with
   ``scan_en`` at 0, and its self-test passes.
 * Equivalence says nothing about scan mode, and the 16 ``scan_out`` ports are
   not compared. The scan shift simulation covers the chains without delays.
