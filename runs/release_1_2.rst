@@ -24,10 +24,13 @@ names the commit.
   empty ``HOME``: 34 of 34 steps in 3,577 s (beside S19 and V3 on the same
   machine), its final DEF and database byte-identical to R21's. The commits
   after ab22cf5 change documents only.
-* Clean-clone rebuild: V3, ``make signoff`` from a clean clone of ef302cc, was started
-  and had not finished when this record was written; it is the one item of
-  the release's record still open. CI15 shows that a clean clone rebuilds
-  R21 byte for byte.
+* Clean-clone rebuild: V3, ``make signoff`` from a clean clone of ef302cc
+  beside the working copy, with ``build/`` and ``HOME`` empty. It rebuilt
+  R21 byte for byte (final DEF md5 45ba5e36..., database 0e5a2451...), and
+  its sign-off command had passed 24 checks with none failed when the
+  session's stop ended it, 78 minutes into the command (the timing audit,
+  the record and the own checks had not run). The whole V3 is the one item
+  of the release's record still open.
 * Listed misses: ``check-mux-netlist`` (``signoff/pending``). Open: the
   distortion at the core registers at FF, 1.5 to 1.8 ps above R19's; the
   8,225 hold cells of the repair's 18 ps hold target; the cell count against
