@@ -27,7 +27,7 @@ names the commit.
 * Clean-clone rebuild: V3, ``make signoff`` from a clean clone of ef302cc
   beside the working copy, with ``build/`` and ``HOME`` empty. It rebuilt
   R21 byte for byte (final DEF md5 45ba5e36..., database 0e5a2451...), and
-  its sign-off command had passed 24 checks with none failed when the
+  its sign-off command had passed 23 checks with none failed when the
   session's stop ended it, 78 minutes into the command (the timing audit,
   the record and the own checks had not run). The whole V3 is the one item
   of the release's record still open.
