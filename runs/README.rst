@@ -445,7 +445,7 @@ typical-only macro Liberty are estimates.
    * - Release 1.2
      - ef302cc
      - 4
-     - release record: final database R21, sign-off S19, CI15; the clean-clone ``make signoff`` (V3) rebuilt R21 byte for byte and was stopped during its sign-off command; the listed miss
+     - release record: final database R21, sign-off S19, CI15; the clean-clone ``make signoff`` (V3) rebuilt R21 byte for byte and was ended during its sign-off command; the listed miss
      - 147,791 synthesized
      - sign-off +22.0 (S19)
      - 0 routed

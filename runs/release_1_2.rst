@@ -27,9 +27,9 @@ names the commit.
 * Clean-clone rebuild: V3, ``make signoff`` from a clean clone of ef302cc
   beside the working copy, with ``build/`` and ``HOME`` empty. It rebuilt
   R21 byte for byte (final DEF md5 45ba5e36..., database 0e5a2451...), and
-  its sign-off command had passed 23 checks with none failed when the
-  session's stop ended it, 78 minutes into the command (the timing audit,
-  the record and the own checks had not run). The whole V3 is the one item
+  its sign-off command had passed 23 checks with none failed when it was
+  ended, 78 minutes into the command, so that this stop could land within
+  its time (the timing audit, the record and the own checks had not run). The whole V3 is the one item
   of the release's record still open.
 * Listed misses: ``check-mux-netlist`` (``signoff/pending``). Open: the
   distortion at the core registers at FF, 1.5 to 1.8 ps above R19's; the
