@@ -387,21 +387,21 @@ release 1.2, and the run that shows it.
        the mean over the three sources is 380 ps. The integration notes
        (section "Insertion delay") give both readings and why they differ.
      - ``make clock_trim`` on R20: 377.85 ps from ``clk_a``, the three
-       sources expected at 377.6 to 384.0 ps. S18 reads 379.2, 377.8 and 384.0 ps from ``clk_a``, ``clk_b`` and ``scan_clk``.
+       sources expected at 377.6 to 384.0 ps. S19 and V3 read 379.2, 377.8 and 384.0 ps from ``clk_a``, ``clk_b`` and ``scan_clk``.
    * - G2
      - Setup fell from +18.1 ps (S16) to +16.1 ps (S17): a hold buffer of
        the repair on the routed wires sat in the worst path.
      - Moderate
      - Hold repair on the routed wires keeps the setup target.
-     - S18: setup +22.0 ps at SS, hold +14.7 ps at FF. The worst setup path and what to try next on it are in the run record of R20 and R21.
+     - S19 and V3: setup +22.0 ps at SS, hold +14.7 ps at FF. The worst setup path and what to try next on it are in the run record of R20 and R21.
    * - G3
      - No spare cells, so a fix of a released slice needs new base layers.
      - Moderate
      - 64 groups of 22 LVT spares and 2 ties, placed by unit, every core
        register within 35 um of a group; spare flops on the clock tree and
        in the scan chains (specification, section "Spare cells").
-     - ``make check-spares`` on R20 passes (farthest register 33.73 um) and
-       its self-test fails all three broken copies; ``make check-scan``
+     - ``make check-spares`` on R21 passes (farthest register 33.57 um, the
+       same in V3) and its self-test fails all three broken copies; ``make check-scan``
        shifts every chain with the spares in; S19's ``equiv``, ``rtl``, ``gatesim`` (20 of 20) and ``lvs`` pass with the spares in.
    * - G4
      - The README had grown to 20,000 characters.

@@ -442,10 +442,22 @@ typical-only macro Liberty are estimates.
      - 0
      - n/a
      - `release_1_2 <release_1_2.rst>`__
+   * - V3
+     - ef302cc (release 1.2)
+     - 4
+     - ``make signoff`` from a clean clone: layout (byte-identical to R21), sign-off (SIGNOFF PASS, 29 passed), own checks (26 of 27: the listed miss)
+     - 147,791 synthesized
+     - sign-off +22.0
+     - 0 routed
+     - sign-off +14.7 (FF)
+     - none
+     - 0
+     - 32,417 (cells and macros)
+     - `v3_release <v3_release.rst>`__
    * - Release 1.2
      - ef302cc
      - 4
-     - release record: final database R21, sign-off S19, CI15; the clean-clone ``make signoff`` (V3) rebuilt R21 byte for byte and was ended during its sign-off command; the listed miss
+     - release record: final database R21, sign-off S19 and V3, CI15; the listed miss
      - 147,791 synthesized
      - sign-off +22.0 (S19)
      - 0 routed

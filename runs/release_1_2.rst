@@ -25,12 +25,15 @@ names the commit.
   machine), its final DEF and database byte-identical to R21's. The commits
   after ab22cf5 change documents only.
 * Clean-clone rebuild: V3, ``make signoff`` from a clean clone of ef302cc
-  beside the working copy, with ``build/`` and ``HOME`` empty. It rebuilt
-  R21 byte for byte (final DEF md5 45ba5e36..., database 0e5a2451...), and
-  its sign-off command had passed 23 checks with none failed when it was
-  ended, 78 minutes into the command, so that this stop could land within
-  its time (the timing audit, the record and the own checks had not run). The whole V3 is the one item
-  of the release's record still open.
+  beside the working copy, with ``build/`` and ``HOME`` empty, 2 h 15 min
+  32 s (``runs/v3_release.rst``). It rebuilt R21 byte for byte (final DEF
+  md5 45ba5e36..., database 0e5a2451...); its sign-off command read
+  ``SIGNOFF PASS eq_slice: 29 passed``, 125 of 126 figures equal to S19's
+  (the RTL simulation's run time differs) and the record compare with
+  ``runs/signoff.csv`` passed; own checks 26 of 27, the one failing being the
+  listed miss, each figure equal to R21's. An earlier attempt, ended 78
+  minutes into its sign-off command so that a stop could land in time, is
+  not counted.
 * Listed misses: ``check-mux-netlist`` (``signoff/pending``). Open: the
   distortion at the core registers at FF, 1.5 to 1.8 ps above R19's; the
   8,225 hold cells of the repair's 18 ps hold target; the cell count against
