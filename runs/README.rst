@@ -454,6 +454,18 @@ typical-only macro Liberty are estimates.
      - 0
      - 32,417 (cells and macros)
      - `v3_release <v3_release.rst>`__
+   * - CI16
+     - d339fca
+     - 4
+     - ``.ci/run`` on a clean clone, ``CI=true``, empty ``HOME``, no ``build/`` folder: 34 of 34 steps in 4,499 s; final DEF and database byte-identical to R21
+     - 147,791 synthesized
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - n/a
+     - `release_1_2 <release_1_2.rst>`__
    * - Release 1.2
      - ef302cc
      - 4

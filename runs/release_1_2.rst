@@ -24,6 +24,11 @@ names the commit.
   empty ``HOME``: 34 of 34 steps in 3,577 s (beside S19 and V3 on the same
   machine), its final DEF and database byte-identical to R21's. The commits
   after ab22cf5 change documents only.
+* CI on the recorded release: CI16, ``.ci/run`` on a clean clone of d339fca
+  (ef302cc with this record completed; documents only) with ``CI=true``, an
+  empty ``HOME`` and no ``build/`` folder: 34 of 34 steps in 4,499 s, its
+  final DEF (md5 45ba5e36...) and database (0e5a2451...) byte-identical to
+  R21's.
 * Clean-clone rebuild: V3, ``make signoff`` from a clean clone of ef302cc
   beside the working copy, with ``build/`` and ``HOME`` empty, 2 h 15 min
   32 s (``runs/v3_release.rst``). It rebuilt R21 byte for byte (final DEF
