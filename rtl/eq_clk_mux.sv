@@ -15,6 +15,12 @@ module eq_clk_mux (
   logic [1:0] ack [3];
   logic [1:0] req_in [3];
   logic [1:0] ack_in [3];
+  logic [2:0] owned;
+  logic [1:0] owned_in [3];
+  logic [2:0] released;
+  logic [1:0] released_in [3];
+  logic [1:0] hold [3];
+  logic [1:0] hold_in [3];
 
   assign source_clk = {scan_clk, clk_b, clk_a};
 
@@ -23,6 +29,9 @@ module eq_clk_mux (
     for (genvar k = 0; k < 2; k++) begin : g_peer
       assign req_in[(i + 1 + k) % 3][1 - k] = req[i][k];
       assign ack_in[(i + 1 + k) % 3][1 - k] = ack[i][k];
+      assign owned_in[i][k] = owned[(i + 1 + k) % 3];
+      assign released_in[i][k] = released[(i + 1 + k) % 3];
+      assign hold_in[(i + 1 + k) % 3][1 - k] = hold[i][k];
     end
   end
 
@@ -36,8 +45,14 @@ module eq_clk_mux (
       .test_mode(test_mode),
       .req_in(req_in[i]),
       .ack_in(ack_in[i]),
+      .owned_in(owned_in[i]),
+      .released_in(released_in[i]),
+      .hold_in(hold_in[i]),
       .req_out(req[i]),
       .ack_out(ack[i]),
+      .owned(owned[i]),
+      .released(released[i]),
+      .hold_out(hold[i]),
       .gclk(gated_clk[i])
     );
   end

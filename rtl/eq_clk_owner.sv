@@ -8,14 +8,23 @@ module eq_clk_owner #(
   input  logic test_mode,
   input  logic [1:0] req_in,
   input  logic [1:0] ack_in,
+  input  logic [1:0] owned_in,
+  input  logic [1:0] released_in,
+  input  logic [1:0] hold_in,
   output logic [1:0] req_out,
   output logic [1:0] ack_out,
+  output logic owned,
+  output logic released,
+  output logic [1:0] hold_out,
   output logic gclk
 );
 
   // Peer k is source (SOURCE + 1 + k) mod 3
   localparam logic [1:0] PEER0 = (SOURCE == 2'd2) ? 2'd0 : SOURCE + 2'd1;
   localparam logic [1:0] PEER1 = (PEER0 == 2'd2) ? 2'd0 : PEER0 + 2'd1;
+
+  // Peers with a shorter period than this source (clk_a, clk_b, scan_clk in that order)
+  localparam logic [1:0] FASTER = (SOURCE == 2'd0) ? 2'b00 : ((SOURCE == 2'd1) ? 2'b10 : 2'b11);
 
   typedef enum logic [1:0] {
     START,
@@ -29,19 +38,27 @@ module eq_clk_owner #(
   logic test_mode_sync;
   logic [1:0] req_sync;
   logic [1:0] ack_sync;
+  logic [1:0] owned_sync;
   logic [1:0] target;
+  logic [1:0] target_peer;
   logic selected;
   logic [1:0] take;
   logic acked;
   logic hand_over;
+  logic holding;
+  logic pass_on;
+  logic withdraw;
   state_t state;
   logic [1:0] count;
   logic gate_en;
   logic [1:0] target_last;
   logic [1:0] steady;
   logic target_stable;
+  logic [1:0] hold_clear_n;
+  logic gate_run;
+  logic gate_clk;
 
-  // Synchronize reset, select, grants and acknowledges
+  // Synchronize reset, select, grants, acknowledges and the peers' ownership
   eq_sync u_rst_sync (
     .clk(clk),
     .rst_n(rst_n),
@@ -77,11 +94,19 @@ module eq_clk_owner #(
       .d(ack_in[k]),
       .q(ack_sync[k])
     );
+
+    eq_sync u_owned_sync (
+      .clk(clk),
+      .rst_n(rst_sync_n),
+      .d(owned_in[k]),
+      .q(owned_sync[k])
+    );
   end
 
   // Decode target source
   assign target = test_mode_sync ? 2'd2 : (rate_sel_sync ? 2'd0 : 2'd1);
   assign selected = (target == SOURCE);
+  assign target_peer = {target == PEER1, target == PEER0};
 
   // Count the cycles that the target has held
   // The two selects are synchronized apart, so a change of both can show a
@@ -107,8 +132,24 @@ module eq_clk_owner #(
   assign acked = |(ack_sync & req_out);
   assign hand_over = (state == IDLE) && ((req_out == 2'b00) || acked);
   assign take = req_sync & ~ack_out;
+  assign holding = (state == OWN) || (state == CLOSE);
+
+  // A source that takes a grant after it was deselected never opens its gate,
+  // so it passes the grant on in the same cycle. It may stop 8 of its cycles
+  // after the change that deselected it, and the grant can reach it late.
+  assign pass_on = hand_over && (|take) && !selected && target_stable;
+
+  // Take back a grant that a faster source has not acknowledged once the
+  // target has moved on. A slower owner sees a change up to two of its cycles
+  // late, so its grant can go to a source that is already deselected and
+  // stops before the grant arrives.
+  assign withdraw = (state == IDLE) && (|(req_out & FASTER)) && !acked && target_stable &&
+                    ((req_out & target_peer) == 2'b00);
 
   // Own, close, wait two cycles, grant
+  // After reset the selected domain owns without a grant, unless a peer has
+  // owned since the reset: a source that was stopped when rst_n rose leaves
+  // reset only at its first edges.
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       state <= START;
@@ -119,12 +160,20 @@ module eq_clk_owner #(
         START: begin
           count <= count + 2'd1;
           if (count == 2'd2) begin
-            state <= selected ? OWN : IDLE;
+            state <= (selected && (owned_sync == 2'b00)) ? OWN : IDLE;
           end
         end
         IDLE: begin
           if (hand_over && (|take)) begin
-            state <= OWN;
+            if (selected) begin
+              state <= OWN;
+            end else if (!target_stable) begin
+              state <= CLOSE;
+              count <= 2'd1;
+            end
+          end else if (withdraw) begin
+            state <= CLOSE;
+            count <= 2'd0;
           end
         end
         OWN: begin
@@ -146,21 +195,34 @@ module eq_clk_owner #(
     end
   end
 
-  // Raise a grant after the wait, drop it when acknowledged
+  // Record ownership since reset for the peers
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      owned <= 1'b0;
+    end else if (state == OWN) begin
+      owned <= 1'b1;
+    end
+  end
+
+  // Raise a grant after the wait or on passing, drop it when acknowledged or withdrawn
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       req_out <= 2'b00;
-    end else if ((state == CLOSE) && (count == 2'd1) && target_stable && !selected) begin
-      req_out <= {target == PEER1, target == PEER0};
-    end else if (acked) begin
+    end else if (pass_on || ((state == CLOSE) && (count == 2'd1) && target_stable && !selected)) begin
+      req_out <= target_peer;
+    end else if (acked || withdraw) begin
       req_out <= 2'b00;
     end
   end
 
   // Acknowledge a grant once taken, release it when it falls
+  // An owner acknowledges any grant, which can only be a second one that a
+  // withdrawal left in flight.
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       ack_out <= 2'b00;
+    end else if (holding) begin
+      ack_out <= req_sync;
     end else if (hand_over) begin
       ack_out <= req_sync & (ack_out | take);
     end else begin
@@ -168,8 +230,39 @@ module eq_clk_owner #(
     end
   end
 
+  // Hold a peer's gate clock low while the peer is in reset and this domain
+  // is not. The kit gate's latch follows its enable only while its clock is
+  // low, so a source that rests high keeps an open gate through a reset. The
+  // hold opens the latch, which takes the cleared enable, and it rises only
+  // after a domain has left reset, so a reset never cuts a core pulse short.
+  assign released = rst_sync_n;
+  assign hold_clear_n = ~released_in;
+
+  for (genvar k = 0; k < 2; k++) begin : g_hold
+    logic hold;
+
+    always_ff @(posedge clk or negedge hold_clear_n[k]) begin
+      if (!hold_clear_n[k]) begin
+        hold <= 1'b0;
+      end else begin
+        hold <= rst_sync_n;
+      end
+    end
+
+    assign hold_out[k] = hold;
+  end
+
+  // Gate the source, held low by either peer
+  assign gate_run = ~|hold_in;
+
+  AND2x2_ASAP7_75t_SL u_clear (
+    .A(clk),
+    .B(gate_run),
+    .Y(gate_clk)
+  );
+
   eq_clk_gate u_gate (
-    .clk(clk),
+    .clk(gate_clk),
     .en(gate_en),
     .test_en(1'b0),
     .gclk(gclk)
