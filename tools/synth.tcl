@@ -38,6 +38,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # Keep the clock path cells as instantiated
 set clock_cells [get_cells -hierarchical -filter "ref_name =~ ICG* || ref_name =~ NOR3x2_ASAP7_75t_SL || ref_name =~ INVx8_ASAP7_75t_SL"]
+lappend clock_cells {*}[get_cells -hierarchical -filter "ref_name =~ AND2x2_ASAP7_75t_SL" *u_clear]
 puts "synth: [llength $clock_cells] clock path cells kept"
 set_dont_touch $clock_cells
 
