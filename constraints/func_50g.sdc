@@ -79,7 +79,14 @@ set_max_delay -ignore_clock_latency 707.31 -from [get_ports rst_n] -to [get_port
 set_false_path -setup -from [get_ports rst_n] -to [all_registers -data_pins]
 
 # Clock mux hand-over
-# Grants and acknowledges pass between the source domains of the mux into two-flop synchronizers. Bound each
-# crossing to one clk_a period and drop its hold check, since the two ends have no common clock.
+# Grants, acknowledges and ownership flags pass between the source domains of the mux into two-flop
+# synchronizers. Bound each crossing to one clk_a period and drop its hold check, since the two ends have no
+# common clock.
 set_max_delay -ignore_clock_latency 707.31 -to [get_pins u_clk_mux.*.meta*/D]
 set_false_path -hold -to [get_pins u_clk_mux.*.meta*/D]
+
+# Reset hold of the mux gates
+# A peer's reset synchronizer clears each hold flip-flop at any time, with no common clock, so the clear is
+# bounded like the hand-over.
+set_max_delay -ignore_clock_latency 707.31 -to [get_pins u_clk_mux.*.g_hold*.hold*/RESETN]
+set_false_path -hold -to [get_pins u_clk_mux.*.g_hold*.hold*/RESETN]

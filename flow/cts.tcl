@@ -12,7 +12,7 @@ source $platform/setRC.tcl
 # units' coarse gates may be copied by the tree builder, so that each copy sits
 # near its registers: that takes about 50 ps off the insertion delay.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-set_dont_touch [get_cells {u_clk_mux.u_clk_nor u_clk_mux.u_clk_out}]
+set_dont_touch [get_cells {u_clk_mux.u_clk_nor u_clk_mux.u_clk_out u_clk_mux.g_source*.u_owner.u_clear}]
 set_dont_touch [get_nets -of_objects [get_pins u_clk_mux.u_clk_nor/Y]]
 unset_dont_touch [get_cells {u_cg_*}]
 set_dont_use {ICG*_ASAP7_75t_L ICG*_ASAP7_75t_R}
@@ -24,7 +24,8 @@ set_dont_use {ICG*_ASAP7_75t_L ICG*_ASAP7_75t_R}
 set block [ord::get_db_block]
 set mux_stage [$block findInst u_clk_mux.u_clk_nor]
 foreach inst [$block getInsts] {
-  if {[string match "u_clk_mux.g_source*.u_owner.u_gate.u_icg" [$inst getName]]} {
+  if {[string match "u_clk_mux.g_source*.u_owner.u_gate.u_icg" [$inst getName]] ||
+      [string match "u_clk_mux.g_source*.u_owner.u_clear" [$inst getName]]} {
     $inst setLocation {*}[$mux_stage getLocation]
   }
 }
@@ -123,16 +124,18 @@ set core_top [[$block getCoreArea] yMax]
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 foreach {source port} {0 clk_a 1 clk_b 2 scan_clk} {
+  # The source enters its gate through the AND that holds the gate's clock
+  # low in reset, so the buffers end at that AND
   set gate NULL
   foreach inst [$block getInsts] {
-    if {[string match "u_clk_mux.g_source*$source*.u_owner.u_gate.u_icg" [$inst getName]]} {
+    if {[string match "u_clk_mux.g_source*$source*.u_owner.u_clear" [$inst getName]]} {
       set gate $inst
     }
   }
   if {$gate eq "NULL"} {
-    error "cts: no clock gate of source $source"
+    error "cts: no reset hold AND ahead of the clock gate of source $source"
   }
-  set gate_pin [$gate findITerm CLK]
+  set gate_pin [$gate findITerm A]
   set net [$gate_pin getNet]
   set buffers {}
   while {[llength [$net getBTerms]] == 0} {

@@ -10,7 +10,7 @@ source $platform/setRC.tcl
 
 # Keep the clock gates and the mux's output stage as instantiated, in SLVT
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-set_dont_touch [get_cells {u_clk_mux.u_clk_nor u_clk_mux.u_clk_out}]
+set_dont_touch [get_cells {u_clk_mux.u_clk_nor u_clk_mux.u_clk_out u_clk_mux.g_source*.u_owner.u_clear}]
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
 
 # Bar the narrow cells, as synthesis does

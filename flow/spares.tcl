@@ -60,7 +60,7 @@ foreach blockage [$spare_block getBlockages] {
 set mux_reach [expr {round($spare_mux_clearance * $spare_dbu)}]
 foreach inst [$spare_block getInsts] {
   set name [$inst getName]
-  if {[string match u_clk_mux.* $name] && [regexp {^(ICG|NOR|INV|BUF)} [[$inst getMaster] getName]]} {
+  if {[string match u_clk_mux.* $name] && [regexp {^(ICG|AND|NOR|INV|BUF)} [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
     lappend keepouts [list [expr {[$box xMin] - $mux_reach}] [expr {[$box yMin] - $mux_reach}] \
       [expr {[$box xMax] + $mux_reach}] [expr {[$box yMax] + $mux_reach}]]
