@@ -87,6 +87,9 @@ set_false_path -hold -to [get_pins u_clk_mux.*.meta*/D]
 
 # Reset hold of the mux gates
 # A peer's reset synchronizer clears each hold flip-flop at any time, with no common clock, so the clear is
-# bounded like the hand-over.
+# bounded like the hand-over. The holds reach the AND ahead of a gate only while that gate's domain is in reset
+# with its enable low, so the AND's hold input passes nothing into the clock tree, and its arc is disabled. The
+# clock mux check asserts that the gate's enable and output are low whenever the hold changes.
 set_max_delay -ignore_clock_latency 707.31 -to [get_pins u_clk_mux.*.g_hold*.hold*/RESETN]
 set_false_path -hold -to [get_pins u_clk_mux.*.g_hold*.hold*/RESETN]
+set_disable_timing -from B -to Y [get_cells u_clk_mux.g_source*.u_owner.u_clear]

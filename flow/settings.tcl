@@ -115,10 +115,11 @@ set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DEC
 # of buffers on the inverted clock and an inverter, then pairs of like
 # inverters up to the insertion target. On the inverted clock each buffer
 # takes back part of the tree's falling-edge lag: by the Liberty, in a chain
-# at the slow corner, 1.65 ps for an LVT BUFx12f and 1.11 ps for an SLVT one,
-# so the string's two LVT buffers take back what R19's three SLVT ones did.
-# With every other cell of the string a stretch away, each drives a wire as
-# the tree's buffers do.
+# at the slow corner, 1.65 ps for an LVT BUFx12f and 1.11 ps for an SLVT one.
+# The string has one LVT buffer, since the AND ahead of each source gate
+# leaves no room for a second within the insertion target. With every other
+# cell of the string a stretch away, each drives a wire as the tree's
+# buffers do.
 set root_delay_prefix u_clk_root
 set clock_root_net clk_root
 set root_delay_pair {INVx6_ASAP7_75t_SL INVx6_ASAP7_75t_SL}
@@ -131,11 +132,12 @@ set root_delay_trim_pairs {
 }
 set root_delay_pair_estimate 12.8
 set root_delay_chain_inverter INVx6_ASAP7_75t_SL
-set root_delay_chain {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set root_delay_chain {BUFx12f_ASAP7_75t_L}
 set root_delay_chain_stretch 30.0
 
 # The tree is built on the placement estimate, which read the mean arrival
-# 48.9 ps earlier than the sign-off command did on R19. After routing, the
+# 48.9 ps earlier than the sign-off command did on R19, and 56.9 ps earlier
+# on R22a, the first layout with the AND ahead of each gate. After routing, the
 # trim stage reads the arrival as the sign-off command does and sets the
 # threshold voltage of each root delay cell (the string's buffers one by
 # one, its end inverters as a pair) for the mean nearest the aim. From LVT,
@@ -144,9 +146,11 @@ set root_delay_chain_stretch 30.0
 # reach the mux output a few ps apart, so the trim aims the mean over the
 # three sources at the target.
 set root_delay_target 379
-set root_delay_estimate_offset 49
+set root_delay_estimate_offset 57
 set root_delay_trim_aim 380.0
-set root_delay_trim_tolerance 1.0
+# The nearest of the trim's choices can lie half a step of 3.6 to 6.7 ps
+# from the aim, and on R22 it lay 1.0 ps below it
+set root_delay_trim_tolerance 1.5
 set root_delay_trim_flavours {SL L R}
 set root_delay_trim_sources {clk_a clk_b scan_clk}
 

@@ -75,6 +75,17 @@ scheme = "synchroniser"
 from = ["u_clk_mux.g_source*.u_owner.req_out*", "u_clk_mux.g_source*.u_owner.ack_out*"]
 reason = "grant and acknowledge flags of the mux hand-over, each held until the other domain has synchronized it"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_mux.g_source*.u_owner.owned*"]
+reason = "flag of a mux domain that has owned the core clock since reset, held until the next reset"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clk_mux.g_source*.u_owner.u_rst_sync.q*"]
+to = ["u_clk_mux.g_source*.u_owner.g_hold*.hold*"]
+reason = "a mux domain's released reset clears the peers' hold flip-flops at once; a hold flip-flop only holds that domain's gate closed, and the clock mux check asserts that the gate's enable and output are low whenever a hold changes"
+
 # Scan, stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
