@@ -54,7 +54,6 @@ module eq_clk_owner #(
   logic [1:0] target_last;
   logic [1:0] steady;
   logic target_stable;
-  logic [1:0] hold_clear_n;
   logic gate_run;
   logic gate_clk;
 
@@ -140,9 +139,10 @@ module eq_clk_owner #(
   assign pass_on = hand_over && (|take) && !selected && target_stable;
 
   // Take back a grant that a faster source has not acknowledged once the
-  // target has moved on. A slower owner sees a change up to two of its cycles
-  // late, so its grant can go to a source that is already deselected and
-  // stops before the grant arrives.
+  // target has moved on and held, and own or grant again at once. A slower
+  // owner sees a change up to two of its cycles late, so its grant can go to
+  // a source that is already deselected and stops before the grant arrives.
+  // A faster source that took the grant has acknowledged it by then.
   assign withdraw = (state == IDLE) && (|(req_out & FASTER)) && !acked && target_stable &&
                     ((req_out & target_peer) == 2'b00);
 
@@ -171,9 +171,8 @@ module eq_clk_owner #(
               state <= CLOSE;
               count <= 2'd1;
             end
-          end else if (withdraw) begin
-            state <= CLOSE;
-            count <= 2'd0;
+          end else if (withdraw && selected) begin
+            state <= OWN;
           end
         end
         OWN: begin
@@ -204,11 +203,11 @@ module eq_clk_owner #(
     end
   end
 
-  // Raise a grant after the wait or on passing, drop it when acknowledged or withdrawn
+  // Raise a grant after the wait, on passing or on withdrawing, drop it when acknowledged or withdrawn
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       req_out <= 2'b00;
-    end else if (pass_on || ((state == CLOSE) && (count == 2'd1) && target_stable && !selected)) begin
+    end else if (pass_on || (withdraw && !selected) || ((state == CLOSE) && (count == 2'd1) && target_stable && !selected)) begin
       req_out <= target_peer;
     end else if (acked || withdraw) begin
       req_out <= 2'b00;
@@ -233,23 +232,27 @@ module eq_clk_owner #(
   // Hold a peer's gate clock low while the peer is in reset and this domain
   // is not. The kit gate's latch follows its enable only while its clock is
   // low, so a source that rests high keeps an open gate through a reset. The
-  // hold opens the latch, which takes the cleared enable, and it rises only
-  // after a domain has left reset, so a reset never cuts a core pulse short.
+  // hold opens the latch, which takes the cleared enable. It rises three edges
+  // after this domain has left reset with the peer still in it, so the skew of
+  // rst_n between the domains, under one clk_a period, never lets it cut a
+  // core pulse short when rst_n falls.
   assign released = rst_sync_n;
-  assign hold_clear_n = ~released_in;
 
   for (genvar k = 0; k < 2; k++) begin : g_hold
-    logic hold;
+    logic hold_clear_n;
+    logic [2:0] hold_stage;
 
-    always_ff @(posedge clk or negedge hold_clear_n[k]) begin
-      if (!hold_clear_n[k]) begin
-        hold <= 1'b0;
+    assign hold_clear_n = rst_sync_n & ~released_in[k];
+
+    always_ff @(posedge clk or negedge hold_clear_n) begin
+      if (!hold_clear_n) begin
+        hold_stage <= 3'b000;
       end else begin
-        hold <= rst_sync_n;
+        hold_stage <= {hold_stage[1:0], 1'b1};
       end
     end
 
-    assign hold_out[k] = hold;
+    assign hold_out[k] = hold_stage[2];
   end
 
   // Gate the source, held low by either peer
