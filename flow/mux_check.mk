@@ -2,8 +2,10 @@
 
 MUX_CHECK_DIR := $(CHECKS_DIR)/mux
 MUX_SDF_DIR := $(MUX_CHECK_DIR)
-MUX_BENCH := tests/mux/run.sh tests/mux/tb_mux_check.sv tests/mux/tb_mux_source.sv tools/mux_sim.sh
-MUX_RTL := rtl/eq_clk_mux.sv rtl/eq_clk_owner.sv rtl/eq_clk_gate.sv rtl/eq_sync.sv tests/mux/mux_rtl_dut.sv
+MUX_BENCH := tests/mux/run.sh tests/mux/tb_mux_check.sv tests/mux/tb_mux_source.sv tests/mux/tb_mux_clear_check.sv \
+  tools/mux_sim.sh
+MUX_RTL := rtl/eq_clk_mux.sv rtl/eq_clk_owner.sv rtl/eq_clk_gate.sv rtl/eq_sync.sv $(wildcard tb/cells/*.sv) \
+  tests/mux/mux_rtl_dut.sv tests/mux/tb_mux_rtl_hooks.sv
 MUX_CUT := tests/mux/cut_netlist.py tests/mux/cut_sdf.py tests/mux/summary.py
 MUX_SEEDS := 1 2 3
 MUX_LEFS := $(foreach flavor,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
@@ -15,13 +17,20 @@ MUX_LEFS := $(foreach flavor,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_22012
 check-mux: $(MUX_BENCH) $(MUX_RTL)
 	tests/mux/run.sh $(MUX_CHECK_DIR)/rtl rtl
 
-# The same with a clock gate that has lost its latch, which must fail
+# The same with a clock gate that has lost its latch, and with a hold that a
+# peer's release clears only at the holder's next edge, which must both fail
 check-mux-selftest: $(MUX_BENCH) $(MUX_RTL)
 	if tests/mux/run.sh $(MUX_CHECK_DIR)/rtl_selftest rtl-broken; then \
 	  echo "check-mux-selftest: FAIL a clock gate without its latch passed"; exit 1; fi
 	grep -q "^MUX FAIL" $(MUX_CHECK_DIR)/rtl_selftest/mux_rtl-broken_seed1.log
 	grep -q "partial core pulses" $(MUX_CHECK_DIR)/rtl_selftest/mux_rtl-broken_seed1.log
 	echo "check-mux-selftest: PASS the clock gate without its latch failed the check"
+	if tests/mux/run.sh $(MUX_CHECK_DIR)/rtl_selftest rtl-late-hold; then \
+	  echo "check-mux-selftest: FAIL a late hold release passed"; exit 1; fi
+	grep -q "^MUX FAIL" $(MUX_CHECK_DIR)/rtl_selftest/mux_rtl-late-hold_seed1.log
+	grep -q ": [1-9][0-9]* changes of a gate clock input with the enable high or the gate open" \
+	  $(MUX_CHECK_DIR)/rtl_selftest/mux_rtl-late-hold_seed1.log
+	echo "check-mux-selftest: PASS the late hold release failed the watch on the gate clock inputs"
 
 # Delays of the routed layout with extracted wires, one corner a run
 $(MUX_CHECK_DIR)/eq_slice_%.sdf: $(LAYOUT_DIR)/eq_slice.def flow/write_sdf.tcl flow/read_design.tcl

@@ -115,11 +115,22 @@ def main():
     # Take the mux's own cells
     mux = sorted(name for name in instances if name.startswith(MUX_PREFIX))
     for source in range(3):
-        gate = f"u_clk_mux.g_source[{source}].u_owner.u_gate.u_icg"
+        gate = gate_name(source)
         if gate not in instances:
             fail(f"no clock gate {gate}")
     print(f"cut_netlist: {len(mux)} cells named {MUX_PREFIX}*")
     kept = set(mux)
+
+    # Each source enters its gate through an AND (clock on A), or directly
+    # in a layout before that AND
+    ands = [clear_name(source) for source in range(3) if clear_name(source) in instances]
+    if ands and len(ands) != 3:
+        fail(f"{len(ands)} of 3 sources enter their gate through an AND")
+    for source, name in enumerate(ands):
+        cell, pins = instances[name]
+        if not cell.startswith("AND2") or drivers.get(instances[gate_name(source)][1].get("CLK")) != (name, "Y"):
+            fail(f"{name} ({cell}) does not drive the clock input of {gate_name(source)}")
+    print(f"cut_netlist: {len(ands)} gate clock ANDs" + ("" if ands else ", the gates take the source clocks directly"))
 
     # Walk back from every mux input to ports, constants and mux flip-flops
     cone = set()
@@ -168,7 +179,7 @@ def main():
     # Take the mux output's polarity from each source's path to it
     output_paths = []
     for source, port in enumerate(MUX_PORTS[:3]):
-        gate = f"u_clk_mux.g_source[{source}].u_owner.u_gate.u_icg"
+        gate = gate_name(source)
         hops = clock_path(instances, directions, drivers, ports, mux_output, output_pin, port, gate)
         if hops is None or gate not in [hop[0] for hop in hops]:
             fail(f"no path from {port} through {gate} to the mux output {mux_output}")
@@ -265,7 +276,7 @@ def main():
     # output, as pin hops. The mux output takes the index after the registers.
     with open(args.paths, "w") as out:
         for source, port, output_hops in output_paths:
-            gate = f"u_clk_mux.g_source[{source}].u_owner.u_gate.u_icg"
+            gate = gate_name(source)
             for pin, register in enumerate(registers):
                 hops = clock_path(instances, directions, drivers, ports, register, "CLK", port, gate)
                 if hops is None or gate not in [hop[0] for hop in hops]:
@@ -274,15 +285,64 @@ def main():
                 out.write(path_line(pin, source, port, hops))
             out.write(path_line(len(registers), source, port, output_hops))
 
-    # Write the adapter that the bench instantiates
+    # Write the adapter that the bench instantiates, and its probes into the gates
     probes = "\n".join(f"  assign core_clk[{index}] = u_slice.{escape(register)}.CLK;"
                        for index, register in enumerate(registers))
     with open(args.adapter, "w") as out:
         out.write(ADAPTER.format(count=len(registers), probes=probes,
                                  output=f"u_slice.{escape(mux_output)}.{output_pin}"))
+        out.write(hooks(instances, directions, ands))
     print(f"cut_netlist: kept {len(kept)} cells: {len(mux)} mux, {len(cone)} input logic, "
           f"{len(tree)} tree, {len(registers)} registers")
     return 0
+
+
+def gate_name(source):
+    return f"{MUX_PREFIX}g_source[{source}].u_owner.u_gate.u_icg"
+
+
+def clear_name(source):
+    return f"{MUX_PREFIX}g_source[{source}].u_owner.u_clear"
+
+
+def hooks(instances, directions, ands):
+    """The bench's probes into the routed gates: latch states, gate outputs and the AND inputs."""
+    root = "tb_mux_check.u_dut.u_slice."
+    latches = []
+    for source in range(3):
+        icg = root + escape(gate_name(source))
+        latches.append(f"""      {source if source < 2 else "default"}: begin
+        if ({icg}.CLK === 1'b1) begin
+          force {icg}.enable_latch = latch_value[{source}];
+          release {icg}.enable_latch;
+          latches_set++;
+        end
+      end
+""")
+    gclk = ", ".join(f"{root}{escape(gate_name(source))}.GCLK" for source in (2, 1, 0))
+    checks = []
+    for source, name in enumerate(ands):
+        prefix = f"{MUX_PREFIX}g_source[{source}].u_owner.u_rst_sync.q"
+        found = sorted(other for other in instances if other.startswith(prefix)
+                       and SEQUENTIAL.match(instances[other][0]))
+        if len(found) != 1:
+            fail(f"{len(found)} reset synchronizer output flops of source {source}, one wanted")
+        cell, pins = instances[found[0]]
+        outputs = [pin for pin in pins if directions[cell][pin] == "OUTPUT"]
+        if outputs not in (["Q"], ["QN"]):
+            fail(f"{found[0]} ({cell}) has outputs {outputs}, one Q or QN wanted")
+        level = f"{root}{escape(found[0])}.{outputs[0]}"
+        icg = root + escape(gate_name(source))
+        checks.append(f"""  tb_mux_clear_check #(.SETTLE(200.0)) u_clear_{source} (
+    .clk({root}{escape(name)}.A),
+    .rst_sync_n({"!" if outputs[0] == "QN" else ""}{level}),
+    .enable({root}{escape(name)}.B),
+    .gate_en({icg}.ENA),
+    .gclk({icg}.GCLK),
+    .source(2'd{source})
+  );
+""")
+    return HOOKS.format(latches="".join(latches), gclk=gclk, checks="\n".join(checks))
 
 
 def find_mux_outputs(instances, directions, drivers, loads):
@@ -320,10 +380,15 @@ def clock_path(instances, directions, drivers, ports, name, pin, port, gate):
         return None
     driver, driver_pin = drivers[net]
     cell, pins = instances[driver]
-    if driver.startswith("u_clk_mux.g_source[") and driver != gate:
+    clear = gate.replace("u_gate.u_icg", "u_clear")
+    if driver.startswith(f"{MUX_PREFIX}g_source[") and driver not in (gate, clear):
         return None
-    inputs = ["CLK"] if cell.startswith("ICG") else \
-        sorted(other for other in pins if directions[cell][other] != "OUTPUT")
+    if cell.startswith("ICG"):
+        inputs = ["CLK"]
+    elif driver == clear:
+        inputs = ["A"]
+    else:
+        inputs = sorted(other for other in pins if directions[cell][other] != "OUTPUT")
     for input_pin in inputs:
         hops = clock_path(instances, directions, drivers, ports, driver, input_pin, port, gate)
         if hops is not None:
@@ -373,6 +438,40 @@ module mux_dut #(
     $sdf_annotate(sdf, u_slice, , , "MAXIMUM");
   end
 
+endmodule
+"""
+
+
+HOOKS = """
+// Probes into the routed gates, written by tests/mux/cut_netlist.py
+module tb_mux_hooks;
+
+  logic [2:0] latch_value;
+  logic [2:0] gclk;
+  int overlaps = 0;
+  int latches_set = 0;
+
+  assign gclk = {{{gclk}}};
+
+  // Set a gate latch as a power-up would leave it, where the latch is closed
+  task automatic set_latch(input int source, input logic value);
+    latch_value[source] = value;
+    case (source)
+{latches}    endcase
+  endtask
+
+  // Count a gate that opens while another is open
+  for (genvar source = 0; source < 3; source++) begin : g_gate
+    always @(posedge gclk[source]) begin
+      if (tb_mux_check.watching && !tb_mux_check.powering_up && ((gclk & ~(3'b001 << source)) != 3'b000)) begin
+        overlaps++;
+        $error("gate %0d opened at %0.2f ps with the gates at %b", source, $realtime, gclk);
+      end
+    end
+  end
+
+  // Watch the AND input ahead of each gate
+{checks}
 endmodule
 """
 

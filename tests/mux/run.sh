@@ -3,7 +3,7 @@
 set -u
 
 usage() {
-  echo "usage: $0 [--seed N] OUTPUT_DIR rtl|rtl-broken" >&2
+  echo "usage: $0 [--seed N] OUTPUT_DIR rtl|rtl-broken|rtl-late-hold" >&2
   echo "       $0 [--seed N] OUTPUT_DIR netlist|netlist-broken CORNER NETLIST SDF CELL_MODELS LEF..." >&2
   exit 2
 }
@@ -29,12 +29,13 @@ BENCH=("$TESTS/tb_mux_source.sv" "$TESTS/tb_mux_check.sv")
 begin=$(date +%s)
 
 case $KIND in
-  rtl|rtl-broken)
+  rtl|rtl-broken|rtl-late-hold)
     GATE=$RTL/eq_clk_gate.sv
+    OWNER=$RTL/eq_clk_owner.sv
 
     # A clock gate without its latch, which must fail
     if [ "$KIND" = rtl-broken ]; then
-      sed 's/^  ICGx2_ASAP7_75t_SL u_icg (/  assign gclk = clk \& en;\n  ICGx2_ASAP7_75t_SL u_icg_unused (/; s/\.GCLK(gclk)/.GCLK()/' \
+      sed 's/^  ICGx2_ASAP7_75t_SL u_icg (/  assign gclk = clk \& en;\n  ICGx2_ASAP7_75t_SL u_icg (/; s/\.GCLK(gclk)/.GCLK()/' \
         "$RTL/eq_clk_gate.sv" > "$OUT/eq_clk_gate.sv"
       if ! grep -q "assign gclk = clk & en;" "$OUT/eq_clk_gate.sv"; then
         echo "mux: FAIL could not take the latch out of the clock gate"
@@ -42,8 +43,20 @@ case $KIND in
       fi
       GATE=$OUT/eq_clk_gate.sv
     fi
-    SOURCES=("$RTL/eq_sync.sv" "$GATE" "$RTL/eq_clk_owner.sv" "$RTL/eq_clk_mux.sv" "$ROOT"/tb/cells/*.sv
-      "$TESTS/mux_rtl_dut.sv")
+
+    # A hold that a peer's release clears only at the holder's next edge,
+    # which must fail the watch on the AND ahead of each gate
+    if [ "$KIND" = rtl-late-hold ]; then
+      sed 's/always_ff @(posedge clk or negedge hold_clear_n) begin/always_ff @(posedge clk) begin/' \
+        "$RTL/eq_clk_owner.sv" > "$OUT/eq_clk_owner.sv"
+      if cmp -s "$RTL/eq_clk_owner.sv" "$OUT/eq_clk_owner.sv"; then
+        echo "mux: FAIL could not make the hold's clear synchronous"
+        exit 1
+      fi
+      OWNER=$OUT/eq_clk_owner.sv
+    fi
+    SOURCES=("$RTL/eq_sync.sv" "$GATE" "$OWNER" "$RTL/eq_clk_mux.sv" "$ROOT"/tb/cells/*.sv
+      "$TESTS/mux_rtl_dut.sv" "$TESTS/tb_mux_rtl_hooks.sv" "$TESTS/tb_mux_clear_check.sv")
     PLUSARGS=(-G PINS=1)
     LABEL="$KIND, seed $SEED"
     ;;
@@ -93,7 +106,7 @@ case $KIND in
       sdf=$OUT/mux_${CORNER}_broken.sdf
     fi
     pins=$(grep -c "assign core_clk" "$OUT/mux_dut.sv")
-    SOURCES=("$OUT/mux_netlist.v" "$OUT/mux_cells.v" "$OUT/mux_dut.sv")
+    SOURCES=("$OUT/mux_netlist.v" "$OUT/mux_cells.v" "$OUT/mux_dut.sv" "$TESTS/tb_mux_clear_check.sv")
     mapfile -t latencies < "$OUT/latencies_$CORNER.txt"
     PLUSARGS=(-G "PINS=$pins" "+sdf=$sdf" +reset_grace=300 +acquire_window=300 +sdf_latencies "${latencies[@]}")
     ;;
@@ -102,13 +115,18 @@ case $KIND in
     ;;
 esac
 
-# Simulate
+# Simulate, for at most MUX_TIME_LIMIT seconds
 log=$OUT/mux_${KIND}${CORNER:+_$CORNER}_seed$SEED.log
+limit=${MUX_TIME_LIMIT:-1200}
 echo "mux: simulating the $LABEL"
 start=$(date +%s)
-"$ROOT/tools/mux_sim.sh" tb_mux_check $SEED "${BENCH[@]}" "${SOURCES[@]}" "${PLUSARGS[@]}" +seed=$SEED > "$log" 2>&1
+timeout "$limit" "$ROOT/tools/mux_sim.sh" tb_mux_check $SEED "${BENCH[@]}" "${SOURCES[@]}" "${PLUSARGS[@]}" +seed=$SEED \
+  > "$log" 2>&1
 code=$?
-grep "^clock mux:\|^MUX" "$log"
+grep "^clock mux:\|^MUX" "$log" | grep -v " learned "
+if [ $code -eq 124 ]; then
+  echo "mux: the simulation ran past $limit s and was stopped"
+fi
 echo "mux: simulation took $(( $(date +%s) - start )) s"
 if [ $code -ne 0 ] || ! grep -q "^MUX PASS" "$log"; then
   echo "mux: FAIL $LABEL (exit $code) after $(( $(date +%s) - begin )) s, log in $log"

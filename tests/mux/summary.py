@@ -3,6 +3,10 @@ import argparse
 import re
 import sys
 
+ITEM = re.compile(r"^clock mux: item (.+?): (\d+) of (\d+) passed")
+ITEMS = ("power-up resets", "owners stopped high, then a reset", "sources fresh from reset",
+         "double changes with the middle source stopped")
+WATCH = re.compile(r"^clock mux: gate clock input changes: (\d+), (\d+) with the enable high or the gate open")
 SHORTEST = re.compile(r"^clock mux: shortest phase at the mux output ([\d.]+) ps \((high|low)\), "
                       r"at the register pins ([\d.]+) ps \((high|low)\), at the sources ([\d.]+) ps "
                       r"\(limit ([\d.]+)\)$")
@@ -21,8 +25,21 @@ def read_log(path):
     results = [line for line in lines if line in ("MUX PASS", "MUX FAIL")]
     if len(results) != 1:
         return None, "no result line"
+    items = {}
+    for line in lines:
+        item = ITEM.match(line)
+        if item:
+            items[item.group(1)] = (int(item.group(2)), int(item.group(3)))
+    missing = [name for name in ITEMS if name not in items]
+    if missing:
+        return None, f"no line for the item {missing[0]}"
+    watch = [WATCH.match(line) for line in lines if line.startswith("clock mux: gate clock input changes:")]
+    if len(watch) != 1:
+        return None, "no line for the gate clock inputs"
     match = figures[0]
     return {
+        "items": [items[name] for name in ITEMS],
+        "watch": (int(watch[0].group(1)), int(watch[0].group(2))) if watch[0] else None,
         "output": (float(match.group(1)), match.group(2)),
         "pins": (float(match.group(3)), match.group(4)),
         "sources": float(match.group(5)),
@@ -50,12 +67,24 @@ def main():
             failed += 1
             print(f"{corner:8}{seed:6}{'-':20}{'-':20}{'-':11}FAIL {problem}: {path}")
             continue
+        figures["path"] = path
         limits.add(figures["limit"])
         rows.append((corner, figures))
         if figures["result"] != "PASS":
             failed += 1
         print(f"{corner:8}{seed:6}{phase(figures['output']):20}{phase(figures['pins']):20}"
               f"{figures['sources']:.2f} ps  {figures['result']}")
+
+    # Directed items and the watch on the gate clock inputs of each run
+    print(f"{'corner':8}{'seed':6}{'power-up':10}{'stop high':11}{'fresh':9}{'double':11}gate clock inputs")
+    for corner, seed, path in args.run:
+        figures = next((figures for name, figures in rows if name == corner and figures["path"] == path), None)
+        if figures is None:
+            continue
+        counts = [f"{passed}/{total}" for passed, total in figures["items"]]
+        watch = figures["watch"]
+        print(f"{corner:8}{seed:6}{counts[0]:10}{counts[1]:11}{counts[2]:9}{counts[3]:11}"
+              + (f"{watch[0]} changes, {watch[1]} wrong" if watch else "not watched"))
 
     # Shortest over all seeds of each corner
     for corner in dict.fromkeys(corner for corner, _, _ in args.run):

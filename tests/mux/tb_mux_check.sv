@@ -10,12 +10,14 @@ module tb_mux_check #(
   localparam int OLD_CYCLES = 8;
   localparam int NEW_CYCLES = 12;
   localparam int ACQUIRE_EDGE = 7;
+  localparam int LATE_GRANT_CYCLES = 11;
   localparam int NEVER = -1000;
   localparam int PROBES = PINS + 1;
   localparam int MUX_OUTPUT = PINS;
   localparam string NAME [3] = '{"clk_a", "clk_b", "scan_clk"};
 
   logic [2:0] run = 3'b000;
+  logic [2:0] rest = 3'b111;
   logic rate_sel = 1'b1;
   logic test_mode = 1'b0;
   logic rst_n = 1'b1;
@@ -30,6 +32,10 @@ module tb_mux_check #(
   int switch_trials = 240;
   int double_trials = 90;
   int reset_trials = 45;
+  int power_up_trials = 12;
+  int stop_high_trials = 30;
+  int fresh_rounds = 2;
+  int chain_steps = 8;
   real reset_grace = 0.0;
   real acquire_window = 0.0;
   bit expect_latencies = 1'b0;
@@ -48,6 +54,39 @@ module tb_mux_check #(
   int latency_matches = 0;
   int returns = 0;
   realtime latest_in_reset = -1.0;
+  int resets = 0;
+  realtime release_time = -1.0;
+  int release_source = -1;
+  int release_base = 0;
+  bit powering_up = 1'b0;
+  int power_up_rises = 0;
+  int power_up_closings = 0;
+  int held_closings = 0;
+
+  // Watch on the AND ahead of each gate, counted by its checkers
+  int clear_bound = 0;
+  int clear_changes = 0;
+  int clear_errors = 0;
+  int clear_closings = 0;
+
+  // Directed items: runs and passes
+  localparam int POWER_UP = 0;
+  localparam int STOP_HIGH = 1;
+  localparam int FRESH = 2;
+  localparam int CHAIN = 3;
+  localparam string ITEM [4] = '{"power-up resets", "owners stopped high, then a reset",
+                                 "sources fresh from reset", "double changes with the middle source stopped"};
+  int item_runs [4] = '{0, 0, 0, 0};
+  int item_passes [4] = '{0, 0, 0, 0};
+  int trial_failed = 0;
+  int trial_problems = 0;
+  int fresh_backs = 0;
+  int worst_fresh = 0;
+  int worst_fresh_old = 0;
+  int worst_back = 0;
+  int worst_chain = 0;
+  int worst_chain_late = 0;
+  int chain_late = 0;
 
   // Monitor state, one row a core register pin and the last for the mux output
   realtime rise_latency [PROBES][3];
@@ -60,6 +99,7 @@ module tb_mux_check #(
   realtime candidate_time [PROBES][3];
   int reassigned_edges = 0;
   realtime source_fall_time [PROBES];
+  logic prior_level [PROBES];
   int core_source [PROBES];
   int core_count [PROBES][3];
   int core_index [PROBES][3];
@@ -76,9 +116,9 @@ module tb_mux_check #(
   int reset_edges = 0;
   int ambiguous_edges = 0;
 
-  tb_mux_source #(.HALF(HALF[0])) u_src_a (.run(run[0]), .clk(clk_a));
-  tb_mux_source #(.HALF(HALF[1])) u_src_b (.run(run[1]), .clk(clk_b));
-  tb_mux_source #(.HALF(HALF[2])) u_src_s (.run(run[2]), .clk(scan_clk));
+  tb_mux_source #(.HALF(HALF[0])) u_src_a (.run(run[0]), .rest(rest[0]), .clk(clk_a));
+  tb_mux_source #(.HALF(HALF[1])) u_src_b (.run(run[1]), .rest(rest[1]), .clk(clk_b));
+  tb_mux_source #(.HALF(HALF[2])) u_src_s (.run(run[2]), .rest(rest[2]), .clk(scan_clk));
 
   mux_dut #(.PINS(PINS)) u_dut (
     .clk_a(clk_a),
@@ -90,6 +130,8 @@ module tb_mux_check #(
     .core_clk(core_clk),
     .mux_clk(mux_clk)
   );
+
+  tb_mux_hooks u_hooks ();
 
   assign probe_clk = {mux_clk, core_clk};
 
@@ -114,6 +156,14 @@ module tb_mux_check #(
       0: return u_src_a.last_fall;
       1: return u_src_b.last_fall;
       default: return u_src_s.last_fall;
+    endcase
+  endfunction
+
+  function automatic logic level(int source);
+    case (source)
+      0: return clk_a;
+      1: return clk_b;
+      default: return scan_clk;
     endcase
   endfunction
 
@@ -167,6 +217,60 @@ module tb_mux_check #(
     return found;
   endfunction
 
+  // Owner and target of the stop-high trials, every ordered pair in a cycle
+  localparam int STOP_PAIRS [6] = '{1, 0, 2, 1, 2, 0};
+  localparam int STOP_FROM [6] = '{0, 1, 0, 2, 1, 2};
+
+  // Owner, fresh source and rate_sel under test mode of the fresh-source trials
+  localparam int FRESH_PAIRS [10][3] = '{'{0, 1, 0}, '{1, 0, 0}, '{0, 2, 0}, '{0, 2, 1}, '{1, 2, 0}, '{1, 2, 1},
+                                         '{2, 0, 0}, '{2, 0, 1}, '{2, 1, 0}, '{2, 1, 1}};
+
+  // First, middle and final source of the double changes, every triple in a
+  // cycle whose final source is the next one's first
+  localparam int CHAINS [12][3] = '{'{0, 1, 0}, '{0, 2, 0}, '{0, 2, 1}, '{1, 0, 1}, '{1, 2, 1}, '{1, 0, 2},
+                                    '{2, 0, 2}, '{2, 1, 2}, '{2, 1, 0}, '{0, 1, 2}, '{2, 0, 1}, '{1, 2, 0}};
+
+  function automatic int pair_from(int source);
+    for (int i = 0; i < 6; i++) begin
+      if (STOP_FROM[i] == source) begin
+        return i;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int chain_from(int source);
+    for (int i = 0; i < 12; i++) begin
+      if (CHAINS[i][0] == source) begin
+        return i;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A core high phase that a reset found under a source resting high may end
+  // after the release, once another domain has left reset and closed that gate,
+  // and before the selected source's acquisition edge. The source has not fallen
+  // since the rise behind the phase, so no source edge explains the fall.
+  function automatic bit held_through_reset(int pin, int source);
+    return rst_n && (reset_fall > core_rise_time[pin]) && (release_time > reset_fall) &&
+           (last_fall(source) < source_rise_time[pin]) && (release_source >= 0) &&
+           (rises(release_source) - release_base < ACQUIRE_EDGE);
+  endfunction
+
+  // The smallest learned fall latency at a pin, which places a fall with no
+  // source edge behind it as late as it can be at the sources
+  function automatic realtime shortest_fall_latency(int pin);
+    realtime shortest;
+    shortest = 0.0;
+    for (int source = 0; source < 3; source++) begin
+      if ((fall_latency[pin][source] >= 0.0) && ((shortest == 0.0) || (fall_latency[pin][source] < shortest))) begin
+        shortest = fall_latency[pin][source];
+      end
+    end
+    return shortest;
+  endfunction
+
   // Watch every kept core register pin and the mux output
   for (genvar pin = 0; pin < PROBES; pin++) begin : g_pin
     initial begin
@@ -198,8 +302,11 @@ module tb_mux_check #(
       int source;
       realtime error;
       realtime low;
-      if (watching && !$isunknown(probe_clk[pin])) begin
-        if ((learn_source >= 0) && (rise_latency[pin][learn_source] < 0.0)) begin
+      if (watching && !$isunknown(probe_clk[pin]) && powering_up) begin
+        power_up_rises += (pin == 0) ? 1 : 0;
+        core_source[pin] = -1;
+      end else if (watching && !$isunknown(probe_clk[pin])) begin
+        if ((learn_source >= 0) && (rise_latency[pin][learn_source] < 0.0) && (prior_level[pin] === 1'b0)) begin
           rise_latency[pin][learn_source] = $realtime - last_rise(learn_source);
           $display("clock mux: %s learned %s rise latency %0.2f ps", place(pin), NAME[learn_source],
                    rise_latency[pin][learn_source]);
@@ -243,6 +350,7 @@ module tb_mux_check #(
         end
       end
       core_rise_time[pin] = $realtime;
+      prior_level[pin] = probe_clk[pin];
     end
 
     // Check the high phase is one whole pulse of the source that rose
@@ -250,8 +358,18 @@ module tb_mux_check #(
       int source;
       realtime error;
       realtime high;
+
+      // End a high phase that a power-up state of a gate latch began
+      if (watching && !$isunknown(probe_clk[pin]) && (core_rise_time[pin] >= 0.0) && (core_source[pin] < 0)) begin
+        if (pin == 0) begin
+          power_up_closings++;
+        end
+        source_fall_time[pin] = $realtime - shortest_fall_latency(pin);
+      end
+
       if (watching && !$isunknown(probe_clk[pin]) && (core_rise_time[pin] >= 0.0) && (core_source[pin] >= 0)) begin
-        if ((learn_source >= 0) && (fall_latency[pin][learn_source] < 0.0) && (core_source[pin] == learn_source)) begin
+        if ((learn_source >= 0) && (fall_latency[pin][learn_source] < 0.0) && (core_source[pin] == learn_source) &&
+            (prior_level[pin] === 1'b1)) begin
           fall_latency[pin][learn_source] = $realtime - last_fall(learn_source);
           $display("clock mux: %s learned %s fall latency %0.2f ps", place(pin), NAME[learn_source],
                    fall_latency[pin][learn_source]);
@@ -279,7 +397,13 @@ module tb_mux_check #(
             end
           end
         end
-        if ((error > MATCH) || (magnitude(last_fall(source) - source_rise_time[pin] - HALF[source]) > MATCH)) begin
+        if (((error > MATCH) || (magnitude(last_fall(source) - source_rise_time[pin] - HALF[source]) > MATCH)) &&
+            held_through_reset(pin, source)) begin
+          if (pin == 0) begin
+            held_closings++;
+          end
+          source_fall_time[pin] = $realtime - shortest_fall_latency(pin);
+        end else if ((error > MATCH) || (magnitude(last_fall(source) - source_rise_time[pin] - HALF[source]) > MATCH)) begin
           partial_pulses++;
           $error("%s high for %0.2f ps from %s, not one whole pulse", place(pin), high, NAME[source]);
           source_fall_time[pin] = $realtime - fall_latency[pin][source];
@@ -295,6 +419,7 @@ module tb_mux_check #(
         end
       end
       core_fall_time[pin] = $realtime;
+      prior_level[pin] = probe_clk[pin];
     end
   end
 
@@ -343,10 +468,37 @@ module tb_mux_check #(
     endcase
   endtask
 
+  // Select a source with a given rate_sel under test mode
+  task automatic select_rate(input int source, input bit rate);
+    select_source(source);
+    if (source == 2) begin
+      rate_sel = rate;
+    end
+  endtask
+
   task automatic wait_source_edges(input int source, input int count);
     int target;
     target = rises(source) + count;
     while (rises(source) < target) begin
+      if (!run[source] && (level(source) === rest[source])) begin
+        $fatal(1, "waiting at %0.2f ps for edges of %s, which is stopped", $realtime, NAME[source]);
+      end
+      #10;
+    end
+  endtask
+
+  // Stop a source at a rest level, right after its next edge to that level
+  task automatic stop_source(input int source, input logic rest_level);
+    rest[source] = rest_level;
+    run[source] = 1'b0;
+  endtask
+
+  task automatic stop_at_random(input int source);
+    stop_source(source, 1'($urandom_range(0, 1)));
+  endtask
+
+  task automatic wait_rest(input int source);
+    while (level(source) !== rest[source]) begin
       #10;
     end
   endtask
@@ -372,40 +524,67 @@ module tb_mux_check #(
     return (source + 1 + $urandom_range(0, 1)) % 3;
   endfunction
 
+  // Count a directed trial as passed when it adds no failed check and no
+  // monitor or gate error
+  function automatic int problems();
+    return short_phases + partial_pulses + stray_edges + unknown_edges + reset_edges + u_hooks.overlaps +
+           clear_errors;
+  endfunction
+
+  task automatic begin_trial();
+    trial_failed = failed;
+    trial_problems = problems();
+  endtask
+
+  task automatic end_trial(input int item, output bit ok);
+    ok = (failed == trial_failed) && (problems() == trial_problems);
+    item_runs[item]++;
+    if (ok) begin
+      item_passes[item]++;
+    end
+  endtask
+
   // Release reset and check the selected source reaches the core at its edge 7.
   // A release within the window of a source edge can move that by one edge.
-  task automatic reset_to(input int source, input int label);
+  task automatic release_to(input int source, input string label, output int index);
     int base;
-    int index;
     int slack;
-    realtime release_time;
     realtime since_edge;
-    rst_n = 1'b0;
-    reset_fall = $realtime;
-    select_source(source);
-    #(4.0 * 2.0 * HALF[2] + 16.0 * 2.0 * HALF[source]);
     random_delay(2.0 * HALF[source]);
-    if (rise_latency[0][source] < 0.0) begin
+    if ((rise_latency[0][source] < 0.0) || (fall_latency[0][source] < 0.0)) begin
       learn_source = source;
     end
     rst_n = 1'b1;
     release_time = $realtime;
+    release_source = source;
     since_edge = release_time - last_rise(source);
     base = rises(source);
+    release_base = base;
     while (rises(source) == base) begin
       #1;
     end
     slack = ((since_edge < acquire_window) || (last_rise(source) - release_time < acquire_window)) ? 1 : 0;
     wait_core_from(source, base, 40.0 * 2.0 * HALF[source], index);
+    resets++;
     if (index != ACQUIRE_EDGE) begin
       acquire_moved++;
     end
     check((index >= ACQUIRE_EDGE - slack) && (index <= ACQUIRE_EDGE + slack),
-          $sformatf("reset %0d: %s reached the core at its edge %0d, not %0d", label, NAME[source], index,
+          $sformatf("%s: %s reached the core at its edge %0d, not %0d", label, NAME[source], index,
                     ACQUIRE_EDGE));
     wait_source_edges(source, 2);
     learn_source = -1;
     owner = source;
+  endtask
+
+  // Hold reset with the selects on a source, then release into it
+  task automatic reset_to(input int source, input string label);
+    int index;
+    rst_n = 1'b0;
+    reset_fall = $realtime;
+    select_source(source);
+    #(4.0 * 2.0 * HALF[2] + 16.0 * 2.0 * HALF[source]);
+    release_to(source, label, index);
   endtask
 
   // Switch once, stopping the old source after its eighth edge in some trials
@@ -428,7 +607,7 @@ module tb_mux_check #(
     select_source(target);
     wait_source_edges(old, OLD_CYCLES);
     if (stop) begin
-      run[old] = 1'b0;
+      stop_at_random(old);
     end
     new_base = rises(target);
     wait_core_from(target, new_base, 30.0 * 2.0 * HALF[target], index);
@@ -502,38 +681,280 @@ module tb_mux_check #(
     random_delay(2.0 * HALF[old]);
     select_source(target);
     wait_source_edges(old, $urandom_range(0, 5));
-    run[old] = 1'b0;
+    stop_at_random(old);
     wait_source_edges(target, 40);
-    reset_to(target, trial);
+    reset_to(target, $sformatf("reset %0d", trial));
     wait_source_edges(target, $urandom_range(0, 30));
     run[old] = 1'b1;
     wait_source_edges(target, 4);
   endtask
 
-  // Give the asynchronous resets a falling edge before the first source edge.
-  // The sources start 1 ns later, so that the reset has passed its buffers and
-  // cleared every gate enable on the routed netlist too.
-  initial begin
-    int seed;
-    realtime error;
-    #1;
+  // Power-up under a reset: every unselected source rests high and never
+  // toggles until the selected one has reached the core, and each gate under
+  // a high source holds a drawn latch state. After the first power-up of a run
+  // only the latches are drawn again.
+  task automatic power_up(input int trial, input int source, input bit at_start);
+    int index;
+    bit ok;
+    begin_trial();
+    if (!at_start) begin
+      rst_n = 1'b0;
+      reset_fall = $realtime;
+      select_source(source);
+      #(2.0 * 2.0 * HALF[2]);
+      for (int other = 0; other < 3; other++) begin
+        stop_source(other, (other == source) ? 1'($urandom_range(0, 1)) : 1'b1);
+      end
+      for (int other = 0; other < 3; other++) begin
+        wait_rest(other);
+      end
+      #(2.0 * 2.0 * HALF[2]);
+      powering_up = 1'b1;
+      for (int other = 0; other < 3; other++) begin
+        if (rest[other]) begin
+          u_hooks.set_latch(other, 1'($urandom_range(0, 1)));
+        end
+      end
+      #2000;
+      powering_up = 1'b0;
+    end
+    random_delay(2.0 * HALF[source]);
+    run[source] = 1'b1;
+    #(4.0 * 2.0 * HALF[source] + 16.0 * 2.0 * HALF[source]);
+    release_to(source, $sformatf("power-up reset %0d", trial), index);
+
+    // Start the others, from high
+    for (int other = 0; other < 3; other++) begin
+      if (other != source) begin
+        random_delay(2.0 * HALF[other]);
+        run[other] = 1'b1;
+      end
+    end
+    wait_source_edges(source, 4);
+    end_trial(POWER_UP, ok);
+  endtask
+
+  // The owner stops right after a rising edge with its gate open, the selects
+  // move on, and a reset with the selects stable must recover the mux
+  task automatic stop_high(input int trial, input int target);
+    int old;
+    bit ok;
+    old = owner;
+    begin_trial();
+    wait_source_edges(old, $urandom_range(1, 10));
+    stop_source(old, 1'b1);
+    wait_source_edges(target, 10);
+    random_delay(2.0 * HALF[target]);
+    select_source(target);
+    wait_source_edges(target, 40);
+    reset_to(target, $sformatf("stopped high %0d", trial));
+    wait_source_edges(target, $urandom_range(0, 10));
+    run[old] = 1'b1;
+    wait_source_edges(target, 4);
+    end_trial(STOP_HIGH, ok);
+  endtask
+
+  // A source stopped since reset is selected before its first edge or at its
+  // edge 1 to 3. The owner hands over under the rule, and a change back to
+  // the owner must succeed too. Every source that runs keeps running.
+  task automatic fresh_source(input int trial, input int old, input int fresh, input int first_edge, input bit rate);
+    int third;
+    bit third_stopped;
+    int old_base;
+    int new_base;
+    int third_count;
+    int index;
+    int back;
+    bit ok;
+    string label;
+    third = 3 - old - fresh;
+    label = $sformatf("fresh %0d (%s to %s at its edge %0d, rate_sel %0d)", trial, NAME[old], NAME[fresh], first_edge,
+                      rate);
+    begin_trial();
+
+    // Reset into the owner and stop the fresh source once every gate has closed
     rst_n = 1'b0;
     reset_fall = $realtime;
+    select_rate(old, rate);
+    #(2.0 * 2.0 * HALF[2]);
+    stop_at_random(fresh);
+    third_stopped = ($urandom_range(0, 1) == 1);
+    if (third_stopped) begin
+      stop_at_random(third);
+    end
+    wait_rest(fresh);
+    wait_rest(third);
+    #(4.0 * 2.0 * HALF[2] + 16.0 * 2.0 * HALF[old]);
+    release_to(old, label, index);
+    wait_source_edges(old, $urandom_range(2, 10));
+    third_count = core_count[0][third];
+
+    // Select it before its first rising edge or at one of its first three
+    if (first_edge == 0) begin
+      random_delay(2.0 * HALF[old]);
+      old_base = rises(old);
+      select_rate(fresh, rate);
+      random_delay(rest[fresh] ? HALF[fresh] : 2.0 * HALF[fresh]);
+      run[fresh] = 1'b1;
+    end else begin
+      random_delay(2.0 * HALF[old]);
+      run[fresh] = 1'b1;
+      wait_source_edges(fresh, first_edge);
+      old_base = rises(old);
+      select_rate(fresh, rate);
+    end
+    wait_source_edges(old, OLD_CYCLES);
+    new_base = rises(fresh);
+    wait_core_from(fresh, new_base, 30.0 * 2.0 * HALF[fresh], index);
+    check((index >= 0) && (index <= NEW_CYCLES),
+          $sformatf("%s: %s reached the core at its edge %0d after %s's edge %0d", label, NAME[fresh], index,
+                    NAME[old], OLD_CYCLES));
+    check(core_index[0][old] - old_base <= OLD_CYCLES,
+          $sformatf("%s: %s drove the core at its edge %0d after the change", label, NAME[old],
+                    core_index[0][old] - old_base));
+    worst_fresh = (index > worst_fresh) ? index : worst_fresh;
+    worst_fresh_old = (core_index[0][old] - old_base > worst_fresh_old) ? core_index[0][old] - old_base :
+                      worst_fresh_old;
+
+    // Change back to the owner
+    wait_source_edges(fresh, 4 + $urandom_range(0, 20));
+    random_delay(2.0 * HALF[fresh]);
+    old_base = rises(fresh);
+    select_rate(old, rate);
+    wait_source_edges(fresh, OLD_CYCLES);
+    new_base = rises(old);
+    wait_core_from(old, new_base, 30.0 * 2.0 * HALF[old], back);
+    check((back >= 0) && (back <= NEW_CYCLES),
+          $sformatf("%s: after the change back %s reached the core at its edge %0d after %s's edge %0d", label,
+                    NAME[old], back, NAME[fresh], OLD_CYCLES));
+    check(core_index[0][fresh] - old_base <= OLD_CYCLES,
+          $sformatf("%s: %s drove the core at its edge %0d after the change back", label, NAME[fresh],
+                    core_index[0][fresh] - old_base));
+    check(core_count[0][third] == third_count, $sformatf("%s: %s drove the core", label, NAME[third]));
+    if ((back >= 0) && (back <= NEW_CYCLES)) begin
+      fresh_backs++;
+    end
+    worst_back = (back > worst_back) ? back : worst_back;
+    owner = old;
+    if (third_stopped) begin
+      random_delay(2.0 * HALF[third]);
+      run[third] = 1'b1;
+    end
+    wait_source_edges(old, 4);
+    end_trial(FRESH, ok);
+
+    // Recover a hung mux for the next trial
+    if (back < 0) begin
+      reset_to(old, $sformatf("%s, recovery", label));
+    end
+  endtask
+
+  // Change to a middle source and on to a final one, a gap after the first
+  // change. The middle source stops after 8 of its cycles from the second
+  // change and the first keeps running. The final source must reach the core
+  // within 12 of its cycles after that. Where the changes leave test mode for
+  // the rate clock not named first, the owner's grant can come as late as its
+  // edge 11 after the first change, and the 12 cycles count from there when
+  // that is later.
+  task automatic chain(input int trial, input int middle, input int last, input real gap);
+    int first;
+    int third;
+    int first_base;
+    int third_count;
+    int new_base;
+    int index;
+    bit late;
+    bit ok;
+    string label;
+    first = owner;
+    third = 3 - first - middle;
+    late = (first == 2) && (last == third);
+    label = $sformatf("chain %0d (%s, %s, %s, gap %0.2f cycles)", trial, NAME[first], NAME[middle], NAME[last],
+                      gap);
+    begin_trial();
+    third_count = core_count[0][third];
+    random_delay(2.0 * HALF[first]);
+    first_base = rises(first);
+    select_source(middle);
+    #(gap * 2.0 * HALF[first]);
+    select_source(last);
+    wait_source_edges(middle, OLD_CYCLES);
+    stop_at_random(middle);
+    if (late && (rises(first) - first_base < LATE_GRANT_CYCLES)) begin
+      wait_source_edges(first, LATE_GRANT_CYCLES - (rises(first) - first_base));
+    end
+    new_base = rises(last);
+    wait_core_from(last, new_base, 60.0 * 2.0 * HALF[2], index);
+    check((index != NEVER) && (index <= NEW_CYCLES),
+          $sformatf("%s: %s reached the core at its edge %0d after %s", label, NAME[last], index,
+                    late ? "the middle edge 8 or the owner's edge 11" : "the middle edge 8"));
+    if (last == first) begin
+      check(core_count[0][third] == third_count, $sformatf("%s: %s drove the core", label, NAME[third]));
+    end
+    if (late) begin
+      chain_late++;
+      worst_chain_late = (index > worst_chain_late) ? index : worst_chain_late;
+    end else begin
+      worst_chain = (index > worst_chain) ? index : worst_chain;
+    end
+    owner = last;
+    if (index != NEVER) begin
+      wait_source_edges(last, 4 + $urandom_range(0, 10));
+    end
+    run[middle] = 1'b1;
+    wait_source_edges(last, 4);
+    end_trial(CHAIN, ok);
+
+    // Recover a hung mux for the next trial
+    if (index == NEVER) begin
+      reset_to(last, $sformatf("%s, recovery", label));
+    end
+  endtask
+
+  // Power up with every unselected source high and a drawn latch state in
+  // each gate under a high source, and give the asynchronous resets a falling
+  // edge before the first source edge. The selected source starts 1 ns later,
+  // so that the reset has passed its buffers and cleared every gate enable on
+  // the routed netlist too.
+  initial begin
+    int seed;
+    int first;
+    realtime error;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
     void'($value$plusargs("switches=%d", switch_trials));
     void'($value$plusargs("doubles=%d", double_trials));
     void'($value$plusargs("resets=%d", reset_trials));
+    void'($value$plusargs("power_ups=%d", power_up_trials));
+    void'($value$plusargs("stop_highs=%d", stop_high_trials));
+    void'($value$plusargs("fresh_rounds=%d", fresh_rounds));
+    void'($value$plusargs("chain_steps=%d", chain_steps));
     void'($value$plusargs("reset_grace=%f", reset_grace));
     void'($value$plusargs("acquire_window=%f", acquire_window));
     expect_latencies = $test$plusargs("sdf_latencies");
+    first = $urandom_range(0, 2);
+    select_source(first);
+    for (int source = 0; source < 3; source++) begin
+      rest[source] = (source == first) ? 1'($urandom_range(0, 1)) : 1'b1;
+    end
+    #0.5;
+    for (int source = 0; source < 3; source++) begin
+      if (rest[source]) begin
+        u_hooks.set_latch(source, 1'($urandom_range(0, 1)));
+      end
+    end
+    #0.5;
+    rst_n = 1'b0;
+    reset_fall = $realtime;
     #999;
-    run = 3'b111;
     watching = 1'b1;
-    $display("clock mux: seed %0d, %0d core pins and the mux output, reset acquisition of each source", seed, PINS);
+    $display("clock mux: seed %0d, %0d core pins and the mux output, power-up into %s with the others high",
+             seed, PINS, NAME[first]);
+    power_up(0, first, 1'b1);
+    $display("clock mux: reset acquisition of each source");
     for (int i = 0; i < 6; i++) begin
-      reset_to(i % 3, i);
+      reset_to(i % 3, $sformatf("reset acquisition %0d", i));
     end
     $display("clock mux: %0d single switches", switch_trials);
     for (int i = 0; i < switch_trials; i++) begin
@@ -549,6 +970,39 @@ module tb_mux_check #(
     $display("clock mux: %0d stopped sources recovered by reset", reset_trials);
     for (int i = 0; i < reset_trials; i++) begin
       stop_and_reset(i);
+    end
+
+    // Directed items
+    $display("clock mux: %0d power-up resets after the first", power_up_trials);
+    for (int i = 1; i <= power_up_trials; i++) begin
+      power_up(i, i % 3, 1'b0);
+    end
+    $display("clock mux: %0d owners stopped high, then a reset", stop_high_trials);
+    first = pair_from(owner);
+    for (int i = 0; i < stop_high_trials; i++) begin
+      stop_high(i, STOP_PAIRS[(first + i) % 6]);
+    end
+    $display("clock mux: %0d rounds of sources fresh from reset", fresh_rounds);
+    for (int round = 0; round < fresh_rounds; round++) begin
+      for (int pair = 0; pair < 10; pair++) begin
+        for (int first_edge = 0; first_edge < 4; first_edge++) begin
+          fresh_source(item_runs[FRESH], FRESH_PAIRS[pair][0], FRESH_PAIRS[pair][1], first_edge,
+                       1'(FRESH_PAIRS[pair][2]));
+        end
+      end
+      $display("  round %0d, %0d of %0d passed", round + 1, item_passes[FRESH], item_runs[FRESH]);
+    end
+    $display("clock mux: double changes at gaps up to 16 cycles, %0d steps a cycle", chain_steps);
+    for (int step = 0; step < 16 * chain_steps; step++) begin
+      int start;
+      start = chain_from(owner);
+      for (int i = 0; i < 12; i++) begin
+        chain(item_runs[CHAIN], CHAINS[(start + i) % 12][1], CHAINS[(start + i) % 12][2],
+              (real'(step) + 0.001 * real'($urandom_range(0, 999))) / real'(chain_steps));
+      end
+      if (step % 8 == 7) begin
+        $display("  %0d gaps, %0d of %0d passed", step + 1, item_passes[CHAIN], item_runs[CHAIN]);
+      end
     end
 
     // Figures
@@ -601,6 +1055,17 @@ module tb_mux_check #(
     check(stray_edges == 0, $sformatf("%0d core edges at no source edge and latency", stray_edges));
     check(unknown_edges == 0, $sformatf("%0d unknown values at the core pins", unknown_edges));
     check(reset_edges == 0, $sformatf("%0d core edges during reset", reset_edges));
+    check(u_hooks.overlaps == 0, $sformatf("%0d gates opened while another was open", u_hooks.overlaps));
+    for (int item = 0; item < 4; item++) begin
+      check((item_runs[item] > 0) && (item_passes[item] == item_runs[item]),
+            $sformatf("%s: %0d of %0d passed", ITEM[item], item_passes[item], item_runs[item]));
+    end
+
+    // Gate clock input: every change with the enable low and the gate closed
+    check(clear_bound == 3, $sformatf("gate clock input watched in %0d of 3 owners", clear_bound));
+    check((clear_bound != 3) || (clear_changes > 0), "no change of a gate clock input seen");
+    check(clear_errors == 0, $sformatf("%0d changes of a gate clock input with the enable high or the gate open",
+                                       clear_errors));
     $display("clock mux: shortest phase at the mux output %s, at the register pins %s, at the sources %0.2f ps (limit %0.1f)",
              shortest_phase(MUX_OUTPUT, MUX_OUTPUT + 1), shortest_phase(0, PINS), shortest_source_phase, MIN_PHASE);
     $display("clock mux: latency returned after %0d of %0d changes, every core edge within %0.2f ps of its source's latency",
@@ -612,11 +1077,28 @@ module tb_mux_check #(
     $display("clock mux: after a second change the first target drove the core up to its edge %0d (limit 4)",
              worst_middle);
     $display("clock mux: reset acquisition moved off edge %0d in %0d of %0d resets (window %0.1f ps)",
-             ACQUIRE_EDGE, acquire_moved, 6 + reset_trials, acquire_window);
+             ACQUIRE_EDGE, acquire_moved, resets, acquire_window);
     $display("clock mux: latest source edge through the mux after rst_n fell: %0.2f ps (grace %0.1f ps)",
              latest_in_reset, reset_grace);
     $display("clock mux: %0d core edges near two source edges, %0d of them placed by their fall", ambiguous_edges,
              reassigned_edges);
+    $display("clock mux: core high phases from a power-up state: %0d began, %0d ended, %0d gate latches drawn closed; held through a reset under a high source and ended after the release: %0d",
+             power_up_rises, power_up_closings, u_hooks.latches_set, held_closings);
+    $display("clock mux: gates opened while another was open: %0d", u_hooks.overlaps);
+    if (clear_bound == 3) begin
+      $display("clock mux: gate clock input changes: %0d, %0d with the enable high or the gate open, %0d closing a gate left open under a high source in reset",
+               clear_changes, clear_errors, clear_closings);
+    end else begin
+      $display("clock mux: gate clock input changes: not watched (%0d of 3 owners)", clear_bound);
+    end
+    $display("clock mux: item %s: %0d of %0d passed", ITEM[POWER_UP], item_passes[POWER_UP], item_runs[POWER_UP]);
+    $display("clock mux: item %s: %0d of %0d passed", ITEM[STOP_HIGH], item_passes[STOP_HIGH], item_runs[STOP_HIGH]);
+    $display("clock mux: item %s: %0d of %0d passed, %0d changes back within the rule; new source by its edge %0d after the old edge %0d, old source up to its edge %0d, back by edge %0d",
+             ITEM[FRESH], item_passes[FRESH], item_runs[FRESH], fresh_backs, worst_fresh, OLD_CYCLES,
+             worst_fresh_old, worst_back);
+    $display("clock mux: item %s: %0d of %0d passed; final source by its edge %0d after the middle edge %0d, by edge %0d in the %0d leaving test mode for the other rate clock, counted from the owner's edge %0d if later (limit %0d)",
+             ITEM[CHAIN], item_passes[CHAIN], item_runs[CHAIN], worst_chain, OLD_CYCLES, worst_chain_late, chain_late,
+             LATE_GRANT_CYCLES, NEW_CYCLES);
     $display("clock mux: %0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
       $display("MUX PASS");

@@ -3,6 +3,7 @@ module tb_mux_source #(
   parameter real HALF = 500.0
 ) (
   input  logic run,
+  input  logic rest,
   output logic clk
 );
 
@@ -10,22 +11,22 @@ module tb_mux_source #(
   realtime last_rise = -1.0;
   realtime last_fall = -1.0;
 
-  // Start at a random phase, then toggle while running
+  // Sit at the rest level from power-up and toggle while running. A stop takes
+  // effect at the next edge to the rest level, so a source resting high stops
+  // right after a rising edge. Every phase lasts a half period at least.
   initial begin
-    clk = 1'b0;
-    #(10.0 + 0.1 * real'($urandom_range(1, int'(20.0 * HALF))));
+    #0;
+    clk = rest;
     forever begin
-      if (run) begin
-        clk = 1'b1;
+      wait (run || (clk !== rest));
+      clk = !clk;
+      if (clk) begin
         rises = rises + 1;
         last_rise = $realtime;
-        #(HALF);
-        clk = 1'b0;
-        last_fall = $realtime;
-        #(HALF);
       end else begin
-        #(HALF / 4.0);
+        last_fall = $realtime;
       end
+      #(HALF);
     end
   end
 
