@@ -17,8 +17,8 @@ set_dont_touch [get_nets -of_objects [get_pins u_clk_mux.u_clk_nor/Y]]
 unset_dont_touch [get_cells {u_cg_*}]
 set_dont_use {ICG*_ASAP7_75t_L ICG*_ASAP7_75t_R}
 
-# Place the three source gates beside the mux output stage, where the placer
-# put the stage near the middle of the core registers. Each source then runs
+# Place the three source gates beside the mux output stage, which placement
+# put at the middle of the core registers. Each source then runs
 # from its port buffer to its gate over the same distance, and the three source
 # paths match.
 set block [ord::get_db_block]

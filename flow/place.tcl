@@ -41,6 +41,35 @@ puts [format "place: cells %.1f um2 on %.1f um2 of rows (%.1f%%), target density
 
 global_placement -timing_driven -density $density
 
+# Put the clock mux's output stage and source gates at the middle of the core
+# registers, where the root of the tree belongs, before the spare groups keep
+# clear of them. Left to the placer, the stage follows the mux's logic: on
+# R22c it stood 66 um from the core's left edge, and the tree came out 88 ps
+# longer than with the stage near the middle.
+set sum_x 0
+set sum_y 0
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match u_clk_mux.* [$inst getName]] || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+  incr count
+}
+set middle [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {$name in {u_clk_mux.u_clk_nor u_clk_mux.u_clk_out} ||
+      [string match u_clk_mux.g_source*.u_owner.u_gate.u_icg $name] ||
+      [string match u_clk_mux.g_source*.u_owner.u_clear $name]} {
+    $inst setLocation {*}$middle
+  }
+}
+puts [format "place: clock mux output stage at the middle of %d core registers, (%.1f, %.1f) um" $count \
+  [expr {double([lindex $middle 0]) / $dbu}] [expr {double([lindex $middle 1]) / $dbu}]]
+
 # Spare cell groups, fixed before legalization
 source $flow/spares.tcl
 
