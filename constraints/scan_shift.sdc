@@ -84,14 +84,14 @@ set_max_delay -ignore_clock_latency 707.31 -to [get_pins u_clk_mux.*.meta*/D]
 set_false_path -hold -to [get_pins u_clk_mux.*.meta*/D]
 
 # Reset hold of the mux gates
-# A peer's reset synchronizer clears each hold chain at any time, with no common clock, so the clear is bounded
-# like the hand-over. The holds reach the AND ahead of a gate only while that gate's domain is in reset with its
+# A peer's reset synchronizer clears each hold chain at any time, with no common clock, so the clear, and its
+# arcs through the cleared stages into the next stage, are bounded like the hand-over. The holds reach the AND ahead of a gate only while that gate's domain is in reset with its
 # enable low, so the AND's hold input passes nothing into the clock tree, and its arc is disabled. The clock mux
 # check asserts that the gate's enable and output are low whenever the hold changes.
 foreach {holder peer} {0 1 0 2 1 0 1 2 2 0 2 1} {
   set peer_reset [get_cells u_clk_mux.g_source*${peer}*.u_owner.u_rst_sync.q*]
-  set hold_clears [get_pins u_clk_mux.g_source*${holder}*.u_owner.g_hold*.hold*/RESETN]
-  set_max_delay -ignore_clock_latency 707.31 -from $peer_reset -to $hold_clears
-  set_false_path -hold -from $peer_reset -to $hold_clears
+  set hold_chains [get_cells u_clk_mux.g_source*${holder}*.u_owner.g_hold*.hold*]
+  set_max_delay -ignore_clock_latency 707.31 -from $peer_reset -to $hold_chains
+  set_false_path -hold -from $peer_reset -to $hold_chains
 }
 set_disable_timing -from B -to Y [get_cells u_clk_mux.g_source*.u_owner.u_clear]
