@@ -109,7 +109,8 @@ Only one packet of each of these two kinds can be pending; another of the same
 kind that arrives while one is pending is dropped, including one whose beat
 falls in the cycle in which the pending one is served. The coefficient memories are
 undefined after power-up and are not cleared by reset, and the slice comes out
-of reset frozen, so preload all 65 bins before traffic.
+of reset frozen, so preload all 65 bins before traffic. Scan shift can write
+them too, so preload all 65 bins after it.
 
 Read-back responses
 -------------------
@@ -171,4 +172,13 @@ The slice takes its first west beat at the 32nd rising edge of the selected
 source after ``rst_n`` rises. Keep ``rate_sel`` and ``test_mode`` stable from 16
 source cycles before ``rst_n`` rises until then. After a change of
 ``rate_sel`` or ``test_mode``, keep the old source running for 8 of its cycles.
-The new source drives the core within 12 of its own cycles after that.
+The new source drives the core within 12 of its own cycles after that. The old
+source is the one that the selects named just before the change, whether or
+not it drove the core yet. A source that is not selected may stop at either
+level, stay stopped from power-up and start again at any time. You can select
+it before its first edge. One case needs more of ``scan_clk``: when a second
+change leaves test mode for the rate clock that the first change did not name,
+and comes within two ``scan_clk`` cycles before the mux hands the clock on,
+keep ``scan_clk`` running for 11 of its cycles after the first change. If it
+stops sooner, the core waits for ``scan_clk`` or the first rate clock to run
+again.
