@@ -6,7 +6,7 @@ only the requirements and the plan and who worked concrete cases through it.
 Each row gives the failing case, its severity, the fix, and the test that
 covers it with the last run of that test and its result. The tests are the
 testbench runs and layout checks of the verification plan. The runs are those
-of the runs table: R19 is the present layout, the layout of release 1.1,
+of the runs table: R19 is the layout of release 1.1,
 which keeps the synthesized netlist, placement and scan stitching of R18 and
 R17 and changes the clock path below the ports (row B1). R17 was the layout
 of release 1.0, R16 brought the first clock changes of row B1, and R15 came
@@ -15,7 +15,9 @@ PASS`` with 28 checks, and S15 the same run on R17. S17 ran every
 bench run on the RTL and, at gate level, on the synthesized and the routed
 netlist (10 of 10 and 20 of 20 pass). R21 is the layout of release 1.2, with spare
 cells and the root delay trimmed to the sign-off reading, and S19 its whole
-sign-off run (section "Review of release 1.1").
+sign-off run (section "Review of release 1.1"). R22 is the present layout,
+with the clock mux repaired, and S20 its whole sign-off run (section "Review
+of release 1.2").
 
 First round
 -----------
@@ -121,7 +123,9 @@ First round
        phase is 353.59 ps at the mux output and 350.49 ps at the core
        register pins at SS, and 353.61 and 350.33 ps at FF, against
        353.7 ps (353.65 ps with its tolerance), a listed miss (verification
-       plan, section "The clock mux check").
+       plan, section "The clock mux check"). On R22 it passes every item, the
+       items of rows M1 to M3 included, but the phase limit (352.15 and
+       346.10 ps at SS, 353.67 and 349.22 ps at FF).
    * - L4
      - Framing from the first valid beat keeps any offset for good after a
        reset in mid-window or a lost beat.
@@ -351,7 +355,7 @@ change itself was found correct.
        present mux RTL is on record. The clock mux check on R19's routed mux
        with extracted delays, where the synchronizers can see a change at
        different edges, passes its double-change item at both corners (90
-       double changes a run).
+       double changes a run), and so does R22's.
    * - V9
      - Reset exit, the cycle of a window's start and the phase after reset
        were open to two readings.
@@ -409,3 +413,68 @@ release 1.2, and the run that shows it.
      - A short README with the targets table and a line a release; each
        release's record in ``runs/``.
      - The README of release 1.2 (about 7,000 characters).
+
+Review of release 1.2
+---------------------
+
+Cases run against release 1.2's clock mux (R21) in the clock mux check found
+three faults of the mux and one gap of the check. Each row gives the case,
+the fix in R22 and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - A reset leaves a gate open when its source rests high, from power-up
+       or after it stopped right after a rising edge, so the core gets no
+       clock edge after the reset.
+     - Serious
+     - Each source enters its gate through an AND, which the peer domains
+       hold low three of their edges after leaving reset while the gate's
+       own domain is still in reset. The held AND opens the gate's latch to
+       the cleared enable, and the hold never starts when ``rst_n`` falls.
+     - Clock mux check, items "power-up resets" and "owners stopped high":
+       13 of 13 and 30 of 30 in every run on the RTL (seeds 1 to 10)
+       and on R22's routed netlist (seeds 1 to 3, both corners). The
+       watch on the AND inputs finds none that changes with a gate's enable
+       high or its output open.
+   * - M2
+     - A source that was stopped when ``rst_n`` rose takes the clock
+       without a grant when it starts: it opens while the owner's gate is
+       open, or the next change back hangs.
+     - Serious
+     - A domain owns without a grant after reset only when no peer has
+       owned since the reset (a flag of each domain, synchronized into the
+       peers).
+     - Clock mux check, item "sources fresh from reset": 80 of 80 in every run on the RTL (seeds 1 to 10) and on R22's
+       routed netlist (seeds 1 to 3, both corners), with the change back
+       within the rule and no gate opened while another was open.
+   * - M3
+     - A grant from a slower owner reaches a source that the selects have
+       already left, and that source stops before it passes the grant on.
+     - Serious
+     - A source that takes a grant while deselected passes it on in the same
+       cycle. An owner takes back a grant that a faster source has not
+       acknowledged once its target has moved on and held.
+     - Clock mux check, item "double changes with the middle source
+       stopped": 1,536 of 1,536 in every run on the RTL (seeds 1 to 10)
+       and on R22's routed netlist (seeds 1 to 3, both corners). A double change that leaves test mode for the other
+       rate clock needs ``scan_clk`` for up to 11 of its cycles (interface,
+       section "Reset and clocks").
+   * - M4
+     - The clock mux check stopped and started every source low, so its
+       reset-recovery item could not fail.
+     - Moderate
+     - Sources rest high or low at random, also from power-up, and the four
+       items of M1 to M3 were added.
+     - On the RTL of release 1.2 the new items fail (power-up resets 3 to 5
+       of 13, owners stopped high 0 of 30, sources fresh from reset 12 of
+       80, double changes 1,457 to 1,470 of 1,536, seeds 1 to 3), and on
+       R21's routed netlist at both corners (3 to 4, 0, 0 and 1,458 to 1,468,
+       shortest phase 13.8 to 32.8 ps).

@@ -346,8 +346,9 @@ The core clock is the output of ``eq_clk_mux``. ``test_mode`` high selects
 ``scan_clk``; otherwise ``rate_sel`` high selects ``clk_a`` and low ``clk_b``.
 Both are asynchronous.
 
-The mux has one integrated clock gate a source, and the three gated clocks are
-combined by a NOR3 and an inverter. Exactly one source domain owns the output at a time. The owner watches
+The mux has one integrated clock gate a source, each source enters its gate
+through an AND, and the three gated clocks are combined by a NOR3 and an
+inverter. Exactly one source domain owns the output at a time. The owner watches
 the synchronized target; when it differs, the owner closes its gate, waits two
 of its own cycles and until the target has held for three cycles, and raises a
 grant to the target's domain. The two selects are synchronized apart, so a
@@ -356,12 +357,43 @@ go to a source that was only selected in passing, since that source may be
 stopped. That domain
 synchronizes the grant, takes ownership, acknowledges, and reads the target
 again: if it is still the target it opens its gate on its next cycle, and if
-not it starts a new hand-over without opening. A select that changes in
-mid-switch therefore becomes another hand-over, and no two gates are ever open
-together. After a select change the old source must keep running for 8 of its
+not it passes the grant on to the target in the same cycle, without opening. A
+select that changes in mid-switch therefore becomes another hand-over, and no
+two gates are ever open together. An owner sees a change up to two of its own
+cycles late, so a slower owner can grant to a source that the selects have
+already left. When its target has moved on and held for three
+cycles before a faster source has acknowledged the grant, the owner takes the
+grant back and owns or grants again in the same cycle. A faster source that
+took the grant has acknowledged it by then. An owner acknowledges any grant
+that reaches it.
+
+After a select change the old source must keep running for 8 of its
 own cycles; the new clock reaches the core within 12 cycles of the new source
-after that. ``rst_n`` resets every mux flip-flop asynchronously, so a mux whose
-old source stopped is recovered by a reset.
+after that. The old source is the one that the selects named just before the
+change, whether or not it drove the core yet. A source that is not selected may
+stop at either level, stay stopped from power-up and start again at any time,
+and it may be selected before its first edge. One case needs more. When a
+second change leaves a faster middle source within two cycles of a slower
+owner before that owner's grant, and the middle source stops before the grant
+reaches it, the owner's grant to the final target comes up to 11 of the
+owner's cycles after the first change. Only ``scan_clk`` is slow enough for
+this, when a double change leaves test mode for the rate clock that was not
+named first. Until ``scan_clk`` or the middle source runs again, the core
+then has no clock.
+
+``rst_n`` resets every mux flip-flop asynchronously, so a mux whose old source
+stopped is recovered by a reset. After reset the selected domain takes
+ownership without a grant, unless a peer has owned since the reset: a source
+that was stopped when ``rst_n`` rose leaves reset only at its first edges, and
+it then waits for a grant like any other. A reset clears each gate's enable at
+once, and the gate's latch takes the cleared enable at the source's next low
+phase. A source that rests high gives its latch no such phase, so every domain
+that has left reset holds the AND ahead of each gate whose domain is still in
+reset low, which opens the latch. The hold starts three edges of the holding domain
+after it has left reset, so neither a reset nor the skew of ``rst_n`` between
+the domains, which the constraints bound to one ``clk_a`` period, cuts a core
+pulse short. The core clock can therefore rest high during a reset and fall a
+few cycles after the first domain leaves it.
 
 Each gate's enable comes from a flip-flop of the gate's own source domain,
 clocked by that source ahead of the mux and not by the core tree, and the
@@ -412,6 +444,9 @@ mode           core clock    case analysis
 ``func_25g``   ``clk_b``     ``test_mode = 0``, ``rate_sel = 0``, ``scan_en = 0``
 ``scan_shift`` ``scan_clk``  ``test_mode = 1``, ``scan_en = 1``
 ============== ============= ====================================================
+
+With ``test_mode = 1`` and ``scan_en = 0`` the slice runs as in a rate mode, on
+``scan_clk``.
 
 ``rst_n`` is asynchronous and active low, with one synchronizer a clock domain.
 A reset closes every mux gate, so the core clock stops until ``rst_n`` rises.

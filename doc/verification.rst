@@ -431,7 +431,23 @@ phases of every run. It fails when any run fails. Both use one testbench
 the core clock at the mux output and at the core registers. A run has 6 reset
 acquisitions, 240 single select changes (half of them with the old source
 stopped after its 8th edge), 90 double changes within one hand-over and 45
-sources stopped too early and recovered by a reset, all at random phases.
+sources stopped too early and recovered by a reset, all at random phases. A
+stopped source rests high or low, drawn at random, and an unselected source
+rests at its drawn level from power-up until it is started. Four directed
+items follow:
+
+* 13 power-up resets, the first from the simulator's unknown start and 12
+  with each gate's latch drawn open or closed, with the unselected sources
+  resting high;
+* 30 owners that stop right after a rising edge with their gate open, each
+  followed by a select change and a reset, over all six ordered pairs;
+* 80 sources that were stopped when ``rst_n`` rose and are selected before
+  their first edge or at their first, second or third edge, over every pair
+  in both rate modes and into and out of test mode, each followed by a change
+  back;
+* 1,536 double changes over all 12 ordered triples, at gaps of 0 to 16 cycles
+  of the first source in eighths of a cycle, with the middle source stopped
+  after 8 of its cycles counted from the second change.
 
 For the netlist, ``tests/mux/cut_netlist.py`` takes out of
 ``build/route/eq_slice.v`` every cell named ``u_clk_mux.*``, all the logic
@@ -466,7 +482,10 @@ item                           pass condition
 latency                        learned latency within 0.05 ps of the SDF's sum
 source of each core edge       every rising edge lies within 0.2 ps of one
                                source's rising edge plus that source's latency
-whole pulses                   every high phase is one whole pulse of its source
+whole pulses                   every high phase is one whole pulse of its source,
+                               except one that a source resting high began before
+                               a reset or at power-up, which must end after the
+                               release and before the acquisition
 phases at the sources          every high and low phase, with each core edge moved
                                back by its latency, at least 353.7 ps
 phases at the mux output       every high and low phase at least 353.7 ps
@@ -476,6 +495,18 @@ latency return                 after every change the new source reaches the cor
 hand-over                      the old source stops by its 8th edge after the
                                change and the new one starts by its 12th edge
                                after that; the third source never drives the core
+one gate open                  no gate opens while another is open (RTL)
+gate clock inputs              the AND ahead of each gate changes only with the
+                               gate's enable and output low, except when it
+                               closes a gate left open under a source resting
+                               high in reset
+power-up, stopped high         the selected source reaches the core at its 7th
+                               edge after ``rst_n`` rises
+fresh source                   as the hand-over, then the change back also
+                               passes it
+middle source stopped          the final source reaches the core by its 12th
+                               edge after the middle source's 8th edge, or after
+                               the first source's 11th edge when that is later
 double change                  the first target drives the core for at most 4 of
                                its edges after the second change
 reset                          the selected source reaches the core at its 7th
@@ -518,7 +549,36 @@ result                              pass       fail       fail       fail       
 
 No run record holds R11's 313.98 ps. The listed miss written with it gave
 322.0 ps at the slow corner for the same layout, so take the R11 columns as
-the history of the check, and the R19 columns as the figures that stand.
+the history of the check.
+
+The repaired mux and the present check give the figures that stand. The RTL
+column is ``make check-mux`` with seeds 1 to 10, and the R22 columns are
+``make check-mux-netlist`` on R22 with seeds 1 to 3, which give the same
+phases. R21 ran the same check before the repair (seeds 1 to 3, both
+corners).
+
+=================================== ============ ============ ============ ===================
+figure                              RTL          R22, SS      R22, FF      R21, both corners
+=================================== ============ ============ ============ ===================
+shortest phase at the mux output    353.70 ps    352.15 ps    353.67 ps    13.84 to 32.83 ps
+shortest phase at the register pins 353.70 ps    346.10 ps    349.22 ps    13.96 to 28.39 ps
+power-up resets                     13 of 13     13 of 13     13 of 13     3 to 4 of 13
+owners stopped high                 30 of 30     30 of 30     30 of 30     0 of 30
+sources fresh from reset            80 of 80     80 of 80     80 of 80     0 of 80
+double changes, middle stopped      1,536 of     1,536 of     1,536 of     1,458 to 1,468 of
+                                    1,536        1,536        1,536        1,536
+gates opened together               0            0            0            not watched
+gate clock inputs changed wrongly   0            0            0            no AND
+result                              pass         fail         fail         fail
+=================================== ============ ============ ============ ===================
+
+On R22 every item but the phase limits passes. The limits fail at the
+register pins at both corners and at the mux output at SS, where R21 gave
+353.51 and 349.45 ps before the repair. The AND ahead of each gate passes
+the falling edge about 1.7 ps later than the rising one at SS, and the root
+delay lost one of the two buffers that took back part of the tree's
+falling-edge lag, to make room for the AND's delay (run record of R22,
+section "Clock figures").
 
 The routed netlist fails the phase limits at both corners and passes every
 other item, on R11 also with seeds 2 to 8. Switching is not the cause: every
