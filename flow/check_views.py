@@ -354,7 +354,7 @@ SDC_COMMANDS = {
     "create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_input_delay", "set_output_delay",
     "set_load", "set_driving_cell", "set_case_analysis", "set_timing_derate", "set_max_delay", "set_min_delay",
     "set_false_path", "set_multicycle_path", "set_clock_groups", "set_clock_latency", "set_input_transition",
-    "set_max_transition", "set_max_capacitance", "set_max_fanout", "current_design", "set",
+    "set_max_transition", "set_max_capacitance", "set_max_fanout", "set_disable_timing", "current_design", "set",
 }
 INNER_OBJECTS = re.compile(r"\[(get_pins|get_cells|get_nets|get_lib_cells|all_registers)\b")
 PORT_DELAY = re.compile(r"-clock \[get_clocks \{(\S+)\}\](.*?) -reference_pin \[get_pins \{([^}]+)\}\]")
