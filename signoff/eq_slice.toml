@@ -86,6 +86,12 @@ from = ["u_clk_mux.g_source*.u_owner.u_rst_sync.q*"]
 to = ["u_clk_mux.g_source*.u_owner.g_hold*.hold*"]
 reason = "a mux domain's released reset clears the peers' hold flip-flops at once; a hold flip-flop only holds that domain's gate closed, and the clock mux check asserts that the gate's enable and output are low whenever a hold changes"
 
+[[crossing]]
+scheme = "other"
+from = ["u_clk_mux.g_source*.u_owner.g_hold*.hold_stage*"]
+to = ["u_clk_mux.g_source*.u_owner.u_clear"]
+reason = "a peer domain's reset hold reaches the AND ahead of a mux gate only while that gate's own domain is in reset with its enable low, so the gate's output stays low whenever the hold changes; the clock mux check asserts this on the RTL and on the routed netlist at both corners"
+
 # Scan, stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
