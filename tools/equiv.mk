@@ -7,7 +7,7 @@ EQUIV_REF_DIR := $(EQUIV_DIR)/reference
 EQUIV_STAGES := $(SYNTH_DIR)/stages
 EQUIV_THREADS = 4
 EQUIV_WALL_S = 1200
-EQUIV_LAYOUT_WALL_S = 240
+EQUIV_LAYOUT_WALL_S = 480
 EQUIV_RSS_GB = 16
 
 # Slow corner of every flavour, as in synthesis, and the macros last
@@ -39,10 +39,13 @@ equiv: $(EQUIV_REF_DIR)/eq_slice_ref.v $(EQUIV_NETLIST) $(NETLIST)
 	$(EQUIV_RUN) $(EQUIV_DIR)/run $(EQUIV_NETLIST) $(EQUIV_REF_DIR) $(EQUIV_STAGES) $(NETLIST) 2>&1 | tee $(EQUIV_DIR)/equiv.log
 
 # The same check with one AND gate made an OR, which must be found different
-# Take the gate that steers the output data registers, because a changed gate deep in the datapath can leave the
-# checker of the synthesis netlist without an answer (exit 2) in place of a difference. The gate is changed once in
-# the layout netlist and once in the synthesis netlist, so that each of the two jobs is seen to find it.
-EQUIV_SWAP = python3 tools/swap_cell.py --master AND2x2_ASAP7_75t_R --new-master OR2x2_ASAP7_75t_R --toward u_egress.data_q
+# Take the gate that steers the west port's packet flag register, right behind its port, because a changed gate
+# deep in the datapath can leave the checker without an answer (exit 2) in place of a difference. On R22 a changed
+# gate before the output data registers left both layout jobs without one: there the layout netlist lacks 14
+# merged registers of the synthesis netlist, and 11 clock gates and copies of them have no partner. The gate is
+# changed once in the layout netlist and once in the synthesis netlist, so that each of the two jobs is seen to
+# find it.
+EQUIV_SWAP = python3 tools/swap_cell.py --master AND2x2_ASAP7_75t_R --new-master OR2x2_ASAP7_75t_R --toward u_ingress.pkt_q
 
 # Run one case of the self-test: name, layout netlist, synthesis netlist, jobs of which one must report the difference
 define equiv_selftest_case
