@@ -677,13 +677,11 @@ chain. ``make check-spares`` reports the spares by kind and unit, the largest
 distance from a core register to a group, and fails on a spare that is
 missing, moved off its group or connected.
 
-On R21, the layout of release 1.2, the stage placed 64 groups, 30 of them
-over control registers: 1,408 spares (128 flops) and 128 tie cells, 183 um2
-of cell area, 0.86% of the layout's 177,598 standard cells and 0.68% of
-their area. The largest distance from a core register to a group's anchor
-is 33.6 um (``make check-spares``), for a register in the channel between
-two of the spectrum store's macro pairs. The starting utilization is
-62.3%.
+On R22, the present layout, the stage placed 63 groups with 1,386 spares
+(126 of them flops) and 126 tie cells. These 1,512 cells take 180.0 um2 of
+cell area and are 0.85% of the layout's 178,713 standard cells. The core
+register farthest from a group (``u_ifft.odd_im[1][2][0][3]``) lies 29.16 um
+from it (``make check-spares`` on R22).
 
 RTL freeze
 ----------
