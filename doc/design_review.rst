@@ -16,7 +16,7 @@ bench run on the RTL and, at gate level, on the synthesized and the routed
 netlist (10 of 10 and 20 of 20 pass). R21 is the layout of release 1.2, with spare
 cells and the root delay trimmed to the sign-off reading, and S19 its whole
 sign-off run (section "Review of release 1.1"). R22 is the present layout,
-with the clock mux repaired, and S20 its whole sign-off run (section "Review
+with the clock mux repaired, and S21 its whole sign-off run (section "Review
 of release 1.2").
 
 First round

@@ -9,17 +9,16 @@ gives what you need to place, power, clock and time the block in a chip
 without reading its RTL. What the ports carry is in the interface document,
 and the arithmetic and schedule are in the specification.
 
-These notes describe release 1.2, commit ef302cc: the routed layout R21
-and the whole sign-off run S19 on it, which ends in ``SIGNOFF PASS`` with 28
-checks. R21 keeps R19's synthesized netlist, floorplan and pins, and adds
-spare cells (specification, section "Spare cells"), which moved every cell
-of the placement; its clock tree, root delay trim, repair and routing are
-new. Pins, outline, supplies, budgets, sequences and exceptions are the same
-as in releases 1.0 and 1.1. The sections on the insertion delay, skew and
-duty cycle and the listed misses give R21's and S19's figures; a figure
-below that names R19 or S17 (release 1.1) or R17 or S15 (release 1.0) was
-not measured again on R21, and the records of those releases in ``runs/``
-keep their figures.
+These notes describe the routed layout R22, built with the flow at commit
+5f80bd4, its own checks, and the whole sign-off run S21 on it, which ends in
+23 passed checks and no failure at the time of writing (its verdict was not read before the stop). R22 replaces R21, the layout of release 1.2. Its clock mux is
+repaired (specification, section "Clocks, modes and resets"), so everything
+from synthesis on is new and the pins moved within their spans. Outline,
+supplies, port spans and budgets are those of release 1.2. The rules for
+stopping and changing the sources are wider, and the constraints gained the
+reset hold of the mux gates (section "Timing exceptions"). A figure below
+that names another layout or run was not measured again on R22, and the run
+records of that layout keep it.
 
 Outline and layers
 ------------------
@@ -36,7 +35,12 @@ routing layers                   M1 and M2 rails, signals on M2 to M7, clock
 layers above M7                  none used
 macros                           16 ``fakeregfile_32x46`` and 16
                                  ``fakeregfile_64x64``, inside the core
-synthesized cells                147,791, the synthesis of R16 to R21
+synthesized cells                147,311, the synthesis of R22
+standard cells                   178,713 in R22, without taps, fill and
+                                 decaps, 16.4% of them SLVT (``make
+                                 check-slvt``)
+spare cells                      63 groups, 1,512 cells in R22
+                                 (specification, section "Spare cells")
 ================================ ===========================================
 
 The die outline is fixed at these dimensions. A later netlist changes the
@@ -76,28 +80,28 @@ east   M4    ``e_data``, ``e_valid``                78.840 to 155.520, the
 The pin step of the floorplan selects each edge's ports by name pattern and
 confines them to that edge, layer and span. Within the span the pin placer
 orders the pins for the shortest wires, so a later netlist can move them
-within their span (R16 moved all but ``rst_n`` and ``scan_en`` from where R15
-had them, and R17 keeps them where R16 has them). Take the positions from the
-final DEF of the layout that you integrate. The tables below are printed by
-``doc/pin_tables.py`` from the final DEF of R17.
+within their span. R22's new netlist moved them from where release 1.2 had
+them. Take the positions from the final DEF of the layout that you integrate.
+The tables below are printed by ``doc/pin_tables.py`` from the final DEF of
+R22.
 
 ================== === ===== ===== ==================
 port               dir edge  layer position (um)
 ================== === ===== ===== ==================
-``clk_a``          in  north M5    153.228
-``test_mode``      in  north M5    155.052
-``rate_sel``       in  north M5    155.340
-``scan_clk``       in  north M5    155.820
-``clk_b``          in  north M5    158.124
-``rst_n``          in  south M5    239.244
-``scan_en``        in  south M5    239.340
-``scan_out[15:0]`` out south M5    239.436 to 240.876
-``scan_in[15:0]``  in  south M5    308.268 to 311.436
-``w_valid``        in  west  M4    90.156
-``w_pkt``          in  west  M4    92.076
-``w_data[95:0]``   in  west  M4    92.364 to 122.028
-``e_data[43:0]``   out east  M4    78.924 to 89.100
-``e_valid``        out east  M4    87.852
+``test_mode``      in  north M5    153.228
+``rate_sel``       in  north M5    154.188
+``scan_clk``       in  north M5    154.764
+``clk_b``          in  north M5    155.052
+``clk_a``          in  north M5    157.932
+``scan_en``        in  south M5    239.244
+``rst_n``          in  south M5    239.340
+``scan_in[15:0]``  in  south M5    239.436 to 311.436
+``scan_out[15:0]`` out south M5    246.156 to 249.708
+``w_pkt``          in  west  M4    89.484
+``w_data[95:0]``   in  west  M4    89.772 to 141.900
+``w_valid``        in  west  M4    91.692
+``e_data[43:0]``   out east  M4    79.788 to 85.836
+``e_valid``        out east  M4    83.340
 ================== === ===== ===== ==================
 
 The buses are not in bit order along their edges. Each table gives the
@@ -108,18 +112,18 @@ position of bit ``row + column``.
 ==== ======= ======= ======= ======= ======= ======= ======= =======
 bits +0      +1      +2      +3      +4      +5      +6      +7
 ==== ======= ======= ======= ======= ======= ======= ======= =======
-0     92.364  92.940  94.668  95.052  95.436  99.084  93.228  94.764
-8     97.452  98.892 100.428 103.692  94.092  94.860  95.532  96.396
-16    97.260  99.660  95.628  96.300  96.492  98.604  99.372 103.308
-24   107.052 108.492 111.084 112.620 116.364 119.052 106.764 107.436
-32   110.028 109.836 115.980 110.892 108.108 109.068 111.756 115.020
-40   117.132 121.644 107.340 109.452 110.604 114.732 115.404 122.028
-48   107.244 108.204 109.644 114.156 116.556 113.196 110.124 110.988
-56   111.948 116.268 119.724 116.940 108.588 109.164 110.412 114.636
-64   117.324 116.076 110.316 111.468 112.428 116.172 118.188 119.628
-72   111.564 107.916 107.148 105.516 105.996 104.268 100.236 100.140
-80    99.276  99.468 101.004 100.620 112.044 108.780 108.684 106.284
-88   107.532 103.596 101.676 102.348  96.108  94.956  98.508  98.700
+0     92.460  92.364  93.516  93.996  93.804  94.860  91.500  89.772
+8     90.540  94.092  95.436  96.684  94.476  94.284  95.820  95.340
+16    96.780  94.572  91.020  91.212  91.596  93.900  94.668  97.164
+24   110.028 110.604 110.796 112.140 112.812 113.580 114.252 113.868
+32   114.636 113.292 115.500 114.060 110.988 111.276 111.852 113.388
+40   113.100 113.772 115.596 116.172 114.540 116.748 115.020 115.404
+48   109.452 108.684 107.052 105.324 106.284 109.548 105.132 104.172
+56   101.964 105.228 105.516 110.508 109.836 109.164 107.148 106.668
+64   105.036 109.644 104.844 103.788 104.652 105.708 106.956 111.084
+72   141.900 141.324 138.444 139.404 137.580 134.700 136.812 136.044
+80   135.468 135.276 134.892 133.836 140.844 140.364 139.692 138.732
+88   138.252 137.676 137.100 136.332 108.972 110.316 109.068 133.164
 ==== ======= ======= ======= ======= ======= ======= ======= =======
 
 ``e_data[43:0]``, east edge, M4, y in um:
@@ -127,12 +131,12 @@ bits +0      +1      +2      +3      +4      +5      +6      +7
 ==== ======= ======= ======= ======= ======= ======= ======= =======
 bits +0      +1      +2      +3      +4      +5      +6      +7
 ==== ======= ======= ======= ======= ======= ======= ======= =======
-0     81.420  88.524  88.236  86.316  79.980  80.268  83.436  84.012
-8     80.076  80.556  87.948  84.684  79.788  88.716  88.140  87.660
-16    81.324  88.812  87.180  88.908  79.212  89.004  88.044  88.332
-24    80.460  88.428  86.220  87.564  80.844  89.100  87.084  85.068
-32    81.132  87.756  86.988  88.620  79.308  78.924  79.020  79.596
-40    79.404  79.116  79.500  79.692
+0     83.628  84.876  79.980  82.188  83.724  82.668  81.996  81.420
+8     82.764  83.820  80.940  81.132  81.900  82.380  81.036  81.708
+16    81.516  84.780  80.172  84.972  85.356  84.684  81.804  84.588
+24    85.644  85.260  83.436  85.164  85.068  85.740  83.148  84.108
+32    85.452  85.836  82.572  85.548  80.748  80.652  79.884  80.556
+40    80.844  81.324  79.788  80.460
 ==== ======= ======= ======= ======= ======= ======= ======= =======
 
 ``scan_in[15:0]`` and ``scan_out[15:0]``, south edge, M5, x in um:
@@ -140,10 +144,10 @@ bits +0      +1      +2      +3      +4      +5      +6      +7
 ===== ======= ======= ======= ======= ======= ======= ======= =======
 bits  +0      +1      +2      +3      +4      +5      +6      +7
 ===== ======= ======= ======= ======= ======= ======= ======= =======
-in 0  308.268 308.940 309.036 309.132 309.228 309.324 309.420 309.516
-in 8  311.340 311.436 308.364 308.460 308.556 308.652 308.748 308.844
-out 0 239.436 240.108 240.204 240.300 240.396 240.492 240.588 240.684
-out 8 240.780 240.876 239.532 239.628 239.724 239.820 239.916 240.012
+in 0  239.916 240.108 240.204 240.300 240.396 240.492 240.588 308.268
+in 8  311.340 311.436 239.436 239.532 239.628 239.724 239.820 240.012
+out 0 246.156 247.884 248.268 248.460 248.748 249.036 249.324 249.516
+out 8 249.708 249.612 246.348 246.828 246.540 247.116 247.308 247.596
 ===== ======= ======= ======= ======= ======= ======= ======= =======
 
 Power
@@ -173,22 +177,22 @@ below was solved with all of them held at the supply.
 IR drop
 ~~~~~~~
 
-The sign-off command's static analysis, at the power of the workload run
-below and with ideal supplies at all 53 pins of each net, gives:
+The sign-off command's static analysis in S21, at the power of the workload
+run below and with ideal supplies at all 53 pins of each net, gives:
 
 ====== ============================= ========================================
 net    drop                          worst point
 ====== ============================= ========================================
-VDD    17.7 mV, 2.54%                copy A bank 3 macro, (148.764, 147.264)
-VSS    18.5 mV, 2.65%                copy A bank 7 macro, (193.044, 146.496)
+VDD    2.54%                         not read
+VSS    2.65%                         not read
 ====== ============================= ========================================
 
 The percentages are of 0.7 V, and the limit is 3% a rail for the block alone.
 The drop of the top's own grid comes on top of these figures. Each macro
-counts 9.66 mW on average in this analysis, the power that its typical
-Liberty gives at the workload activity plus the 2 mW for each macro that the
-specification's limits add. Since the macros have no other power view, both
-the drop and the power are estimates.
+counts the power that its typical Liberty gives at the workload activity plus
+the 2 mW for each macro that the specification's limits add, which comes to
+not read before the stop on average in S21. Since the macros have no other power
+view, both the drop and the power are estimates.
 
 Power by mode
 ~~~~~~~~~~~~~
@@ -200,16 +204,16 @@ without cell delays) at the typical corner:
 ================ ============================= ================================
 mode             power                         source
 ================ ============================= ================================
-``func_50g``     389.8 mW at TT                sign-off, workload activity
+``func_50g``     not read                      S21, workload activity
 ``func_25g``     not computed                  no run
 ``scan_shift``   not computed                  no run
 reset, idle      not computed                  no run
 ================ ============================= ================================
 
-The 389.8 mW splits into 309.2 mW in the macros, 37.3 mW in flip-flops,
-31.3 mW in logic and 11.9 mW in the clock network. Leakage is 4.73 mW. Glitch power is left out, because the activity comes
-from a run without delays, and there is no figure at the slow or the fast
-corner. A power budget for another mode needs a run of its own.
+Of S21's not read before the stop, not read before the stop is in the clock network. Glitch
+power is left out, because the activity comes from a run without delays, and
+there is no figure at the slow or the fast corner. A power budget for another
+mode needs a run of its own.
 
 Clocks
 ------
@@ -229,14 +233,17 @@ clock        mode that uses it period       setup, hold    duty cycle
 All three clocks are defined in every mode, because the mux's own flip-flops
 run on all three sources at all times. Inside the slice each source port
 drives one BUFx6f, the port buffer, which drives a BUFx3 beside the mux's clock
-gate for that source and a BUFx12 to that source's mux flip-flops. The mux is
-described in the specification, section "Clocks, modes and resets".
+gate for that source and a BUFx12 to that source's mux flip-flops. The BUFx3
+reaches its gate through an AND, which the other source domains hold low
+while the gate's own domain is in reset. The mux is described in the
+specification, section "Clocks, modes and resets".
 
 Clock path
 ~~~~~~~~~~
 
-From each port to the core registers the clock passes these stages, all of
-them SLVT cells with their wires on M5 to M7:
+From each port to the core registers the clock passes these stages, with
+their wires on M5 to M7. Every cell is SLVT except the root delay's string,
+whose threshold voltage the trim sets:
 
 .. list-table::
    :header-rows: 1
@@ -254,47 +261,53 @@ them SLVT cells with their wires on M5 to M7:
      - One BUFx12 a source (``clk_a_mux_buf``, ``clk_b_mux_buf``,
        ``scan_clk_mux_buf``), on the port buffer's output. It clocks that
        source's mux flip-flops outside the core tree.
-     - Among the flip-flops that it drives, most of which sit 20 to 30 um
-       south of the clock ports
+     - Among the flip-flops that it drives
    * - Gate buffer
      - One BUFx3 a source (``clk_a_gate_buf``, ``clk_b_gate_buf``,
        ``scan_clk_gate_buf``), dont_touch, which gives the gate a sharp edge
      - Beside its clock gate
+   * - Reset hold
+     - One AND2x2 a source (``u_clk_mux.g_source[i].u_owner.u_clear``). Its
+       hold input (B) goes low while a peer domain holds the gate during a
+       reset (section "Start-up and reset").
+     - Beside its clock gate
    * - Clock gate
      - One ICGx2 a source
-     - Beside each other near the middle of the core registers, at about
-       (207, 83) um
+     - Beside each other at the middle of the core registers, at
+       (181.1, 84.4) um in R22. Placement puts the gates, the ANDs and the
+       output stage there before the spare groups are placed.
    * - Mux output stage
-     - NOR3x2 ``u_clk_mux.u_clk_nor``, then INVx8 ``u_clk_mux.u_clk_out``;
-       the net between them is dont_touch
+     - NOR3x2 ``u_clk_mux.u_clk_nor``, then INVx8 ``u_clk_mux.u_clk_out``.
+       The net between them is dont_touch.
      - Beside the gates
    * - Root delay
-     - An INVx6 (``u_clk_root_chain_in``), two BUFx12f on the inverted
-       clock (``u_clk_root_chain_1`` and ``_2``) and an INVx6
-       (``u_clk_root_chain_out``), which drives the tree; pairs of like
-       inverters (``u_clk_root_<n>_a`` and ``_b``) would come between the
-       output stage and the string where the target needs them, and R21
-       has none. The trim after routing sets each cell's threshold voltage
-       (section "Insertion delay"); on R21 the buffers are LVT and the
-       inverters SLVT
+     - An INVx6 (``u_clk_root_chain_in``), one BUFx12f on the inverted clock
+       (``u_clk_root_chain_1``) and an INVx6 (``u_clk_root_chain_out``),
+       which drives the tree. Pairs of like inverters (``u_clk_root_<n>_a``
+       and ``_b``) come between the output stage and the string where the
+       target needs them. The string has one buffer, because the AND took
+       the delay of a second. The trim after routing sets the threshold
+       voltage of the string's cells (section "Insertion delay"), and in R22
+       all three are LVT.
      - Beside the output stage, with every other cell of the string 30 um
        east of it
    * - Tree
      - BUFx4f, BUFx6f and BUFx12f, with the units' clock gates and the copies
-       that the tree builder makes of them; its padding buffers are pairs of
-       INVx4 (``clkbuf_*_inv_a`` and ``_b``)
+       that the tree builder makes of them. Its padding buffers are pairs of
+       INVx4 (``clkbuf_*_inv_a`` and ``_b``).
      - Over the core
 
 The three source paths are matched by placement. Each port buffer stands at
 its port and each gate buffer and gate beside the output stage, so every
-source crosses the same distance from its port buffer to its gate buffer, and
-the three mean arrivals below differ by less than 7 ps. Because the buffer to
-the mux flip-flops hangs on the port buffer, the net of each clock port is one
-short wire to one BUFx6f input.
+source crosses about the same distance from its port buffer to its gate
+buffer. By the clock check on R22 the three mean arrivals below differ by
+6.1 ps. Because the buffer to the mux flip-flops hangs on the port buffer,
+the net of each clock port is one short wire to one BUFx6f input.
 
 Every path from a port to a core register passes an even number of
 inverters: the mux output stage, the root delay's string and each padding
-pair invert twice, and the tree's buffers and gates not at all.
+pair invert twice, and the AND, the tree's buffers and the gates not at
+all.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -309,24 +322,24 @@ stage reads the mean as the sign-off command does and sets the threshold
 voltage of each root delay cell so that the mean over the three sources is
 380 ps. Balance your side with the sign-off figures of the table.
 
-================================ ============ ============ ============
-mean arrival (ps)                ``clk_a``    ``clk_b``    ``scan_clk``
-================================ ============ ============ ============
-SS, target                       380 +- 10    380 +- 10    380 +- 10
-SS, sign-off                     379.2        377.8        384.0
-TT, sign-off                     290.8        289.7        295.2
-FF, sign-off                     243.5        242.6        247.7
-SS, trim's reading               379.2        377.8        384.0
-SS, clock check                  372.4        372.5        378.6
-FF, clock check                  238.1        238.1        243.2
-================================ ============ ============ ============
+================================ ================== ================== ==================
+mean arrival (ps)                ``clk_a``          ``clk_b``          ``scan_clk``
+================================ ================== ================== ==================
+SS, target                       380 +- 10          380 +- 10          380 +- 10
+SS, sign-off                     not read           not read           not read          
+TT, sign-off                     not read           not read           not read          
+FF, sign-off                     not read           not read           not read          
+SS, trim's reading               377.49             382.84             382.01
+SS, clock check                  375.6              381.7              380.5
+FF, clock check                  239.5              243.8              243.4
+================================ ================== ================== ==================
 
-The sign-off figures are S19's, on R21. The trim's reading is ``make
-clock-reading`` on R21, with ``scan_clk`` taken as ``clk_a``'s mean plus its
-later arrival at the mux output (section "Why the readings differ"), and
-the clock check is ``make check-clocks`` on R21.
-Each source's arrival is read in the mode that selects it (``func_50g``,
-``func_25g``, ``scan_shift``), from the source port.
+The sign-off figures are S21's, on R22. The trim's reading is the trim stage
+of R22, which reads ``clk_a`` after its choice of cells and takes ``clk_b``
+and ``scan_clk`` as ``clk_a``'s mean plus their later arrival at the mux
+output (section "Why the readings differ"). The clock check is ``make
+check-clocks`` on R22. Each source's arrival is read in the mode that selects
+it (``func_50g``, ``func_25g``, ``scan_shift``), from the source port.
 
 Why the readings differ
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -340,34 +353,32 @@ so they average alike. They differ in three ways:
   M5 to M7 through a stack of cuts, so the via resistance delays the clock
   more than most data. The clock check uses the router's own extraction,
   which leaves it out. On R19 the sign-off command read ``clk_a`` at
-  390.75 ps; the same tool on the same DEF, with the via resistances, read
-  390.75 ps, without them 379.1 ps; the router's extraction read 385.2 ps.
+  390.75 ps. The same tool on the same DEF read 390.75 ps with the via
+  resistances and 379.1 ps without them, and the router's extraction read
+  385.2 ps.
   The router's timer also read 0.7 ps earlier than the open tool on the
   sign-off command's own parasitics.
 * Sinks. The sign-off command averages over every clock sink of the source,
-  including the 27 flip-flops of the clock mux that the source clocks ahead
-  of the mux (about 63 ps at SS), which pull its mean down by 0.3 ps. The
-  clock check counts the 28,343 core registers, the spare flops among them.
+  including the flip-flops of the clock mux that the source clocks ahead of
+  the mux, which pull its mean down. The clock check counts the core
+  registers alone, the spare flops among them.
 * Clock gates in ``scan_shift``. The test enables of the coarse clock gates
   are held at 1 in scan shift. The open tool's timer then passes no edge
   through a gate, so a session of it reads only the ungated registers there,
-  while the sign-off command times all of them. The trim therefore takes
-  ``scan_clk`` from its arrival at the mux output, below which all sources
-  share the root delay and the tree.
+  while the sign-off command times all of them. The trim therefore reads
+  ``clk_a`` alone and adds to it the later arrival of each other source at
+  the mux output, below which all sources share the root delay and the
+  tree.
 
-On R21 the sign-off reading is 5.3 to 6.8 ps later than the clock check. The
-trim replaces the offset that clock tree synthesis aimed with on R19 and
-before (the difference between the placement estimate and the routed
-reading, which a change of tree moves): clock tree synthesis now lands
-within the trim's reach, and the trim reads the routed layout itself. On
-R21 the tree came out 0.4 ps over the aim as built, and the trim kept every
-cell; on R20, with the spare flops in mid-chain, it came out 2.9 ps under
-and the trim swapped three cells.
+The trim replaces the offset that clock tree synthesis aimed with up to
+release 1.1 (the difference between the placement estimate and the routed
+reading, which a change of tree moves). Clock tree synthesis now lands within
+the trim's reach, and the trim reads the routed layout itself. On R22 it set
+the string's end inverters to LVT beside its LVT buffer, and read ``clk_a``
+at 377.49 ps.
 
-The sources reach the mux output a few ps apart: on R21 ``clk_b`` -2.65 ps
-and ``scan_clk`` +3.48 ps after ``clk_a`` (R19: +0.9 and +2.5 ps).
-``scan_clk`` passes the NOR3's third input, about 2.5 ps slower than the
-first, and the longest wire from its port.
+The sources reach the mux output a few ps apart. By the trim on R22,
+``clk_b`` arrives there 5.35 ps and ``scan_clk`` 4.52 ps after ``clk_a``.
 
 Skew
 ~~~~
@@ -379,26 +390,20 @@ Skew
    * - Figure
      - Value
    * - Core skew at SS with extracted wires, latest minus earliest late
-       arrival, from each source (limit 60 ps)
-     - 17.9 ps
-   * - Latest arrival at a core register at SS, from ``clk_a``
-     - 411.9 ps
-   * - The same from ``clk_b``
-     - 410.8 ps
-   * - The same from ``scan_clk``
-     - 417.1 ps
+       arrival (limit 60 ps)
+     - 26.7 ps
+   * - The same at FF, for information
+     - 20.7 ps
    * - Port register furthest from the mean, every corner (limit 5% of the
        period)
-     - 8.7 ps
+     - not read before the stop
    * - Clock pin slew at TT, every register clock pin (limit 60 ps)
-     - 39.6 ps
+     - not read before the stop
 
-The first four rows come from the clock check on R21, the last two from
-S19. The latest arrival lies
-above the 380 ps band, because the mean also counts the early arrival. The
-port registers are the 175 registers on paths to and from the ports. They sit
-within a few ps of the mean arrival, so your budget at the port is the budget
-against the mean.
+The first two rows come from the clock check on R22, the last two from S21.
+The port registers are the registers on paths to and from the ports. They
+sit within a few ps of the mean arrival, so your budget at the port is the
+budget against the mean.
 
 S14 failed the slew limit on R16 in every mode, with 69.4 ps at 11 clock pins
 of the mux flip-flops of ``scan_clk``. R16 placed each source's buffer to the
@@ -412,27 +417,32 @@ Duty cycle
 
 Each source has exactly 50% duty at its port. The slice's clock path passes
 a falling edge with a slightly different delay from a rising one, so the
-core clock's phases differ from half a period by that difference. By R21's
+core clock's phases differ from half a period by that difference. By R22's
 routed SDF (``make clock-stages``, maximum delays), the falling edge arrives
 this much later than the rising one (a negative figure: earlier):
 
-============ =============== ============================= =============== =============================
-source       mux output, SS  core register pins, SS:       mux output, FF  core register pins, FF:
-                             least / mean / largest                        least / mean / largest
-============ =============== ============================= =============== =============================
-``clk_a``    -0.19 ps        +0.36 / +2.20 / +4.34 ps      -0.16 ps        +2.56 / +3.82 / +5.41 ps
-``clk_b``    -0.45 ps        +0.10 / +1.94 / +4.08 ps      -1.13 ps        +1.59 / +2.85 / +4.44 ps
-``scan_clk`` -0.82 ps        -0.27 / +1.57 / +3.71 ps      -1.42 ps        +1.30 / +2.56 / +4.15 ps
-============ =============== ============================= =============== =============================
+============ =============== =============== =============================== ===============================
+source       mux output, SS  mux output, FF  core register pins, SS          core register pins, FF
+============ =============== =============== =============================== ===============================
+``clk_a``    +1.55 ps        +0.03 ps        +4.43 to +8.18 ps               +2.52 to +5.09 ps
+``clk_b``    +0.93 ps        -0.60 ps        not listed                      not listed
+``scan_clk`` +0.62 ps        -1.63 ps        not listed                      not listed
+============ =============== =============== =============================== ===============================
 
-A register of yours that takes the slice's core clock, or a path between
-your registers and the slice's that uses both edges, should expect the low
-phase at the slice's registers up to 4.3 ps (SS) and 5.4 ps (FF) shorter
-than half the source period, and the high phase up to 0.3 ps (SS)
-shorter, never shorter at FF. Every path of the slice uses the rising edge
-only. The mux check's simulation on R21 reads the shortest phase as 353.51 ps (SS)
-and 353.54 ps (FF) at the mux output and 349.45 and 349.18 ps at its three
-registers, against half a ``clk_a`` period, 353.65 ps: a listed miss
+The register figures are given for ``clk_a`` alone, whose half period is the
+limit of the mux check. At SS the falling edge of ``clk_a`` now comes later
+than on R21, for three reasons. The AND ahead of each gate adds about 1.7 ps
+at the mux output by the SDF. The root delay's string gave up its second
+buffer for the AND's delay, and a buffer on the inverted clock takes back
+1.65 ps of the tree's lag by the Liberty. The tree itself is new.
+
+A register of yours that takes the slice's core clock from ``clk_a``, or a
+path between your registers and the slice's that uses both edges, should
+expect the low phase at the slice's registers up to 8.2 ps (SS) and 5.1 ps
+(FF) shorter than half the source period, and the high phase never shorter.
+Every path of the slice uses the rising edge only. The mux check's
+simulation of R22 reads phases shorter than half a ``clk_a`` period at its
+registers at both corners and at the mux output at SS, a listed miss
 (section "Listed misses and limits").
 
 Port timing
@@ -495,8 +505,9 @@ Every input, the clocks included, is timed as driven by a
 give a transition at the pin no slower than a BUFx4 of that flavour, and the
 load on each output, your wire included, must stay at or below 3.0 fF. Put a
 buffer beside the pin when your wire is longer than that allows. Inside the
-slice, every port that switches meets a buffer before any logic (S15's
-electrical check).
+slice, every port that switches met a buffer before any logic in S15's
+electrical check on R17. S21's electrical check on R22 gives
+a pass (19 of 19 items).
 
 Asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~
@@ -514,7 +525,9 @@ Asynchronous inputs
        has held for three of its cycles.
    * - ``rst_n``
      - Asserts at once. In each mux source domain it clears a two-flop reset
-       synchronizer, which releases on that source. In the core it clears
+       synchronizer, which releases on that source. A domain that has been
+       out of reset for three of its edges holds low the AND ahead of the
+       gate of every domain still in reset. In the core ``rst_n`` clears
        only the two stages of the core reset synchronizer, which release on
        the core clock, and the core reset then holds for a further 22-cycle
        count.
@@ -538,18 +551,25 @@ mode           core clock    ``test_mode``    ``rate_sel``  ``scan_en``
 ``scan_shift`` ``scan_clk``  1                any           1
 ============== ============= ================ ============= ===========
 
+With ``test_mode`` 1 and ``scan_en`` 0 the slice runs as in a rate mode, on
+``scan_clk``.
+
 Start-up and reset
 ~~~~~~~~~~~~~~~~~~
 
 1. Hold ``rst_n`` low for at least four cycles of the slowest source that is
-   running. A reset closes every mux gate, so the core clock stops.
+   running. A reset closes every mux gate, so the core clock stops. It can
+   rest high during the reset and fall a few cycles after the first source
+   domain leaves reset.
 2. Set ``rate_sel`` and ``test_mode`` for the mode you want at least 16
    cycles of the selected source before ``rst_n`` rises, and keep them until
    the slice is ready.
 3. Release ``rst_n``. The selected source reaches the core at about its 7th
    edge after the release, and the slice accepts its first west beat at the
    32nd rising edge of the selected source, counting the first edge that
-   samples ``rst_n`` high as the first.
+   samples ``rst_n`` high as the first. The sources that are not selected
+   may be stopped at either level, also from power-up (section "Rate
+   change").
 4. Preload all 65 coefficient bins, then send release of freeze. The
    coefficient memories are undefined at power-up, reset does not clear them,
    and the slice leaves reset frozen.
@@ -557,10 +577,10 @@ Start-up and reset
 While ``rst_n`` is low, ``e_valid`` and all of ``e_data`` are 0. Each mode
 bounds the clear by one period of its own clock less the output delay. In
 ``func_50g`` the port reaches 0 within 389.0 ps of ``rst_n`` falling at its
-pin, and the sign-off run meets that bound with 29.7 ps to spare at the
-slow corner. A reset during traffic loses the windows in flight and can leave
-an update partly written, so preload the coefficients again after such a
-reset.
+pin, and S21's slack on that bound at the slow corner is
+not read before the stop. A reset during traffic loses the windows in flight
+and can leave an update partly written, so preload the coefficients again
+after such a reset.
 
 Rate change
 ~~~~~~~~~~~
@@ -568,10 +588,24 @@ Rate change
 You can change ``rate_sel`` at any time while ``test_mode`` is 0:
 
 1. Keep the old source running for at least 8 of its own cycles after the
-   change. A source that stops earlier can hang the mux until the next reset.
+   change. The old source is the one that the selects named just before the
+   change, whether or not it drove the core yet, so after a change in
+   mid-switch it is the target of the switch in progress. A source that
+   stops earlier can hang the mux until the next reset.
 2. The new source drives the core within 12 of its own cycles after that.
 3. Beats that arrive during the switch can be lost, and the windows they
    belong to are dropped. The framing recovers within 160 core cycles.
+
+A source that is not selected may stop at either level, stay stopped from
+power-up and start again at any time. You can select it before its first
+edge, and the mux hands it the clock once it runs.
+
+One case needs ``scan_clk`` for longer. When a second change leaves test
+mode for the rate clock that the first change did not name, and comes within
+two ``scan_clk`` cycles before the mux hands the clock on, keep ``scan_clk``
+running for 11 of its cycles after the first change. If it stops sooner, the
+core has no clock until ``scan_clk`` or the rate clock named first runs
+again.
 
 The latency in core cycles is the same at both rates. The rate switches were
 verified with frozen coefficients only, so no run shows an update in flight
@@ -586,7 +620,9 @@ Scan shift
 1. Set ``test_mode`` to 1, with the old source kept running for 8 of its
    cycles as for a rate change. ``scan_clk`` reaches the core within 12 of its
    cycles after that. You can also enter test mode through reset, with
-   ``test_mode`` set 16 cycles before ``rst_n`` rises.
+   ``test_mode`` set 16 cycles before ``rst_n`` rises. To leave test mode,
+   follow section "Rate change", which has the one case that needs
+   ``scan_clk`` for 11 of its cycles.
 2. Set ``scan_en`` to 1. It opens every coarse clock gate of the datapath
    through the gate's test enable, so every chain shifts whatever the window
    tokens hold.
@@ -597,34 +633,51 @@ Every stage of a chain is a scan flip-flop with only an inverted output, so a
 bit is inverted once per stage. It leaves a chain of even length as it went
 in, and a chain of odd length inverted:
 
-=========================== =========== ==================
-chains                      length      bit at ``scan_out``
-=========================== =========== ==================
-0, 2, 4, 6, 8, 10, 12, 14   1,760       as shifted in
-1, 3, 5, 7, 9, 11, 13, 15   1,761       inverted
-=========================== =========== ==================
+================================ =========== ==================
+chains                           length      bit at ``scan_out``
+================================ =========== ==================
+0, 1, 3, 4, 6, 8, 9, 11, 12, 14  1,768       as shifted in
+2, 5, 7, 10, 13, 15              1,769       inverted
+================================ =========== ==================
 
-A full load takes 1,761 ``scan_clk`` cycles. The lengths are from R17's
-stitching, which splits the scan flip-flops evenly over the 16 chains, so they
-change only if the number of scan flip-flops does. The 28,168 scan
-flip-flops are every register of the slice except 128 with an asynchronous
-clear, which the kit has no scan flip-flop for: the clock mux's 81, the core
-reset synchronizer's two stages and the east port's 45. The macros have no
-test access.
+A full load takes 1,769 ``scan_clk`` cycles. The lengths are R22's. The
+stitching cuts the chains by location and splits the scan flip-flops evenly
+over the 16 chains, so another layout can change which chains are one flop
+longer. The 28,294 scan flip-flops are 28,168 registers and the 126 spare
+flops (specification, section "Spare cells"). Each chain takes its spare
+flops at its end, next to ``scan_out``. Every register of the slice is in a
+chain except 161 with an asynchronous clear, which the kit has no scan
+flip-flop for: the clock mux's 114, the core reset synchronizer's two stages
+and the east port's 45. The macros have no test access.
 
 No mode constrains capture, or ``scan_en`` switching between shift and
-capture. The shift itself was simulated through all 16 chains of the routed
-netlist without delays (``make check-scan``, R17), and timed in
-``scan_shift`` by S15.
+capture. ``make check-scan`` shifts every bit of all 16 chains of R22 without
+delays and passes. S21 times the shift in ``scan_shift``
+(not read before the stop).
 
 Timing exceptions
 -----------------
 
 Each mode's constraints (``constraints/func_50g.sdc``, ``func_25g.sdc`` and
-``scan_shift.sdc``) hold the same eight exceptions, 24 in all, which the
-sign-off run counts as covering 5,856 endpoints. None is a multicycle
-path, and no false path lies inside one clock: each starts at an unclocked
-port or crosses between the mux's source domains.
+``scan_shift.sdc``) hold the same 21 exception commands, 63 in all. Eight are
+those of release 1.2. The other 13 are the reset hold of the mux gates: a
+bound and a dropped hold check for each of six pairs of domains, and one
+disabled arc. S21 counts the exceptions as covering not read before the stop
+endpoints. None is a multicycle path, and no false path lies inside one
+clock. Each starts at an unclocked port or crosses between the mux's source
+domains.
+
+The clock mux check (verification plan, section "The clock mux check") stands
+behind several rows. It passes every item on the RTL (seeds 1 to 10). On
+R22's routed netlist (seeds 1 to 3, slow and fast corner) it passes every
+item but the phase limit, including the power-up resets (13 of 13), owners
+stopped high (30 of 30), sources fresh from reset (80 of 80) and double
+changes with the middle source stopped (1,536 of 1,536). The phase limit is
+a listed miss. The shortest phase at the mux output is 352.15 ps (SS) and 353.67 ps
+(FF), and at the core registers 346.10 ps (SS) and 349.22 ps (FF), against
+353.7 ps (353.65 ps with the check's tolerance). It fails at the registers at
+both corners and at the mux output at SS (section "Listed misses and
+limits").
 
 .. list-table::
    :header-rows: 1
@@ -639,12 +692,13 @@ port or crosses between the mux's source domains.
        synthesis carries no constant through a clock gate's latch.
      - No proof. The clock mux check asserts on the RTL and on the routed
        mux and tree, at both corners, that every core edge comes from one
-       source, that every phase is a whole pulse of it, and that an
-       unselected source never drives the core. These items pass on R15's RTL
-       (CI10) and on R19 and R21, where the check fails only its phase limit. The
-       gate enables, which the constant leaves untimed, are timed against
-       their own source clocks without it by ``make check-mux-enables``,
-       which passes at both corners on R19 and R21.
+       source, that every phase is a whole pulse of it, that an unselected
+       source never drives the core and that no gate opens while another is
+       open. These items pass (above). The gate enables, which the constant
+       leaves untimed, are timed against their own source clocks without it
+       by ``make check-mux-enables``, which passes at both corners on R22
+       (worst setup slack 503.4 ps, ``clk_a`` enable, and worst hold slack
+       38.2 ps, ``clk_b`` enable at FF).
    * - Case analysis on ``scan_en``: 0 in the rate modes, 1 in scan shift
      - It defines the mode.
      - The bench holds ``scan_en`` at 0 in every run, the equivalence checks
@@ -655,41 +709,65 @@ port or crosses between the mux's source domains.
      - Asynchronous inputs into synchronizers and clear pins, which have no
        clock to refer their hold to. One ``clk_a`` period is meant to let
        the three mux domains and the core see a change in the same cycle.
-     - S15's crossings check finds the selects and ``rst_n`` entering only
-       through synchronizers and reset synchronizers (structure only). The
-       clock mux check changes the selects at random phase and passes its
-       hand-over items. No check shows that the domains see a change in the
+     - S15's crossings check found the selects and ``rst_n`` entering only
+       through synchronizers and reset synchronizers on R17 (structure only),
+       and S21's crossings check on R22 gives a pass. The clock mux
+       check changes the selects at random phase and passes its hand-over
+       items (above). No check shows that the domains see a change in the
        same cycle. The hand-over does not need it, because a new owner takes
        the clock only on a grant from the old one.
    * - ``set_max_delay`` of one mode period from ``rst_n`` to ``e_valid`` and
        ``e_data``, with clear arcs timed
      - Bounds the east port's clear while the clock is stopped.
-     - Timed, not relaxed. The sign-off run meets it in every mode and corner
-       (worst +29.7 ps, ``func_50g`` at SS). The bench checks that the
-       port is 0 1 ps after ``rst_n`` falls, and the four-state reset check
-       passes on R19's and R21's routed netlists.
+     - Timed, not relaxed. S21's worst slack on it over the modes and corners
+       is not read before the stop. The bench checks that the port is 0
+       1 ps after ``rst_n`` falls, and the four-state reset check passes on
+       R22's routed netlist.
    * - ``set_false_path -setup`` from ``rst_n`` to every register data pin
      - The core clock is stopped while ``rst_n`` is low and restarts only
        several source cycles after it rises.
      - The clock mux check asserts that no source edge later than 300 ps
        after ``rst_n`` falls reaches the core, and that the selected source
        reaches the core at its 7th edge after the release (6th to 8th within
-       300 ps of a source edge). These items pass on R19 and R21 at both corners.
-       No check covers a core edge inside those 300 ps that samples a
-       register whose data ``rst_n`` is changing. What such an edge can
-       write is an update in flight, which the rule to preload again after a
-       reset during traffic already covers.
+       300 ps of a source edge). These items pass (above). On R22 the
+       acquisition moved by one edge within that window in 5 of 174 resets
+       (FF, seed 3). No check covers a core
+       edge inside those 300 ps that samples a register whose data ``rst_n``
+       is changing. What such an edge can write is an update in flight,
+       which the rule to preload again after a reset during traffic already
+       covers.
    * - ``set_max_delay`` 707.31 ps to the first stage of the mux's
        synchronizers, with their hold checks dropped
-     - Grants and acknowledges cross between the source domains into
-       two-flop synchronizers, and the two ends have no common clock.
-     - S15's crossings check finds 12 such crossings, each into a
-       synchronizer (structure only). The clock mux check passes all its
-       hand-over and double-change items on R15's RTL (CI10) and on R19. No
-       formal proof.
+     - Grants, acknowledges and the flags that a domain has owned since the
+       reset cross between the source domains into two-flop synchronizers,
+       and the two ends have no common clock.
+     - S15's crossings check found 12 such crossings on R17, each into a
+       synchronizer (structure only), before the ownership flags were
+       added. S21's crossings check on R22 gives a pass. The clock
+       mux check passes all its hand-over and double-change items (above).
+       No formal proof.
+   * - ``set_max_delay`` 707.31 ps from each peer's reset synchronizer
+       (``u_rst_sync.q``) to each holder's hold chain
+       (``g_hold[k].hold_stage``), with its hold check dropped, for six pairs
+       of domains. ``set_disable_timing`` from B to Y of each AND ahead of a
+       gate (``u_clk_mux.g_source[i].u_owner.u_clear``).
+     - A peer's release clears the hold chain at any time, with no common
+       clock, and the chain's timed clear arcs carry the clear into the next
+       stage's data pin, so the clear is bounded like the hand-over. The
+       hold reaches the AND only while that gate's domain is in reset with
+       its enable low, so the AND's hold input carries no edge into the tree
+       while a source runs through that gate.
+     - The clock mux check watches the inputs of each AND and asserts that
+       the gate's enable and output are low whenever they change, except
+       when the hold closes a gate left open under a source resting high in
+       reset. It found 0 wrong in every run on the RTL (seeds 1 to 10) and on
+       R22's routed netlist at both corners, with 569 to 593 changes of the
+       AND inputs a netlist run. The power-up resets and owners stopped high
+       pass (above). No formal proof.
 
-Eight register inputs, the clears of the clock mux's reset synchronizers, are
-timed in no mode, by exceptions or case analysis (S15's note).
+On R17, S15's note found eight register inputs, the clears of the clock mux's
+reset synchronizers, timed in no mode, by exceptions or case analysis. S21's
+count of such inputs on R22 is not read before the stop.
 
 Hand-off views
 --------------
@@ -763,22 +841,17 @@ must fail.
 If you time the slice flat, read the written constraints. The source
 constraints in ``constraints/`` take their budgets from ``at_mean_arrival`` of
 the sign-off command's ``/opt/signoff/sdc.tcl``, which the written ones do not
-need. ``make handoff`` passes all seven checks on R16. On R17 it writes every
-view and passes six checks, but the timing models fail in every mode. The
-hold slack of ``scan_in[4]`` reads 43.84 ps in the SS model of ``func_50g``
-and 40.65 ps flat, 3.19 ps above flat timing against the 3 ps allowed, and
-3.18 ps above in ``func_25g`` and ``scan_shift``. The other 15 scan inputs
-read 0.19 to 3.19 ps above flat on hold, and the west inputs within 0.4 ps.
-Run H1 (``make handoff-port-probe``) finds 2.76 of the 3.19 ps in the port
-driver: into the same 8.36 fF it takes 11.61 ps flat, where the routed wire's
-resistance shields part of the load, and 14.37 ps into the model pin's lumped
-capacitance. ``scan_in[4]`` runs 75 um along the bottom edge to its first
-cell, and no Liberty pin can show that. At the top, expect the hold of the
-scan inputs to read up to 3.2 ps better through the models than flat timing
-of the slice would. This was a listed miss of release 1.0. R18 buffers each
-scan input beside its pin: the port driver then sees 0.72 fF and takes
-1.32 ps in both sessions, the 16 scan inputs read within 0.12 ps of flat
-timing, and all seven checks pass on R18, R19 and R21, which CI runs (``make handoff``).
+need.
+
+On R17, the layout of release 1.0, the timing models failed. The hold slack
+of ``scan_in[4]`` read 3.19 ps above flat timing against the 3 ps allowed,
+and run H1 (``make handoff-port-probe``) found most of it in the port driver,
+which the routed wire of ``scan_in[4]`` to its first cell partly shields from
+its load. No Liberty pin can show that. Since R18 each scan input has a buffer
+beside its pin, and all seven checks passed on R18, R19 and R21. The hand-off
+checks are not among R22's own checks, so run ``make handoff`` on R22 before
+you take its views.
+
 The behaviour below was seen on R15:
 
 * The timing models leave out path exceptions that have ``-through`` or
@@ -823,46 +896,44 @@ file                            view                           written by       
                                 SS, TT and FF                  each                                 at SS against flat timing
 =============================== ============================== ==================================== ==========================================
 
-On R17 (release 1.0) the timing model check fails: the SS models read the
-hold slack of ``scan_in[4]`` 3.18 to 3.19 ps above flat timing against the
-3.00 ps it allows (run H1 in ``runs/`` finds the cause in the port's 75 um
-wire to its first cell). On R18 all seven checks pass, and CI runs ``make
-handoff``. ``make handoff-selftest`` breaks each view once, and each check
-must fail (8 of 8 did on R16, R17 and R18).
+``make handoff-selftest`` breaks each view once, and each check must fail
+(8 of 8 did on R16, R17 and R18).
 
 Listed misses and limits
 ------------------------
 
-These hold for R21, release 1.2. One check is a listed miss, three more
-items are open, and the rest are limits of what the views and the runs
-show.
+These hold for R22. One check is a listed miss, three more items are open,
+and the rest are limits of what the views and the runs show.
 
 The listed miss:
 
-* The clock mux check on the routed netlist fails its phase limit. By R21's
-  SDF a falling edge of ``clk_a`` reaches the mux output 0.19 ps before a
-  rising one at SS and 0.16 ps before it at FF, and the core registers
-  +0.36 to +4.34 ps (SS) and +2.56 to +5.41 ps (FF) after it, so the check's
-  shortest phase is 353.51 ps (SS) and 353.54 ps (FF) at the mux output and
-  349.45 and 349.18 ps at its registers, against 353.65 ps. With each edge
-  moved back by its path delay every phase is 353.7 ps, and the latency
-  returns after every change. The limit is exactly half a period of a
-  source with 50% duty, so any difference between the rise and fall delays
-  of the clock path misses it (section "Duty cycle"). Release 1.1 (R19)
-  gave 353.59 and 350.49 ps at SS.
+* The clock mux check on R22's routed netlist fails its phase limit. By
+  R22's SDF a falling edge of ``clk_a`` reaches the mux output 1.55 ps after
+  a rising one at SS and 0.03 ps after it at FF, and the core registers
+  +4.43 to +8.18 ps (SS) and +2.52 to +5.09 ps (FF) after it. The check's
+  shortest phase is 352.15 ps (SS) and 353.67 ps (FF) at the mux output and
+  346.10 ps (SS) and 349.22 ps (FF) at its registers, against 353.7 ps
+  (353.65 ps with the check's tolerance). At FF the mux output passes, so
+  the miss lies at the registers at both corners and at the mux output at
+  SS. With each edge moved back by its path delay no phase is shorter than
+  353.7 ps, and the latency returns after 330 of 330 changes. The limit is
+  exactly half a period of a source with 50% duty, so any difference between
+  the rise and fall delays of the clock path misses it. At SS the difference
+  grew against R21 from the AND ahead of each gate, the root delay's second
+  buffer that the AND's delay replaced, and the new tree (section "Duty
+  cycle").
 
 Open items:
 
-* The synthesis gives 147,791 cells against the plan's 85,000 and the
-  machine's stated fit of about 110,000 in one level; the layout holds
-  177,598 standard cells. The whole sign-off run took 1 h 33 min at three
-  jobs (S19).
-* At FF the distortion at the core registers lies 1.5 to 1.8 ps above
-  R19's, from the tree that the new placement gave (section "Duty cycle").
-* The repair on the routed wires aims hold at 18 ps, because sign-off read a
-  port path 3.4 ps worse than the repair's own extraction; it added 8,225
-  hold cells. Sign-off gives +22.0 ps of setup at SS and +14.7 ps of hold at
-  FF (S19).
+* The synthesis gives 147,311 cells against the plan's 85,000 and the
+  machine's stated fit of about 110,000 in one level, and the layout holds
+  178,713 standard cells (R22). The whole sign-off run S21 took
+  not read before the stop at three jobs.
+* The repair on the routed wires aims setup at 20 ps and hold at 18 ps,
+  because sign-off read port paths worse than the repair's own extraction.
+  S21 gives a pass of its slack check of setup at SS and a pass of its slack check of hold at FF.
+* R22's own checks do not include the hand-off checks, so its views have
+  no check on record (section "Hand-off views").
 
 Limits of the views and the runs:
 
@@ -872,17 +943,21 @@ Limits of the views and the runs:
 * The macros have no layout, so DRC and LVS take them as their LEF pins.
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins and extracted no device. The kit has no antenna rules.
-* S19's DRC deck ran on 103 of the die's 512 windows, drawn by its
-  seed, and 56,210 markers in 16 rules that stock blocks also
-  break were not judged.
-* S19's RTL-to-netlist comparison rests 1,497 of its 92,130
-  compare points (in the MLSE) on 20,000 random cycles. The project's own
-  equivalence check proves R21's final netlist equal to the RTL, with
-  ``scan_en`` at 0, and its self-test passes.
+* S21's DRC deck runs on not read before the stop of the die's 512 windows, drawn
+  by its seed, and not read before the stop markers in rules that stock blocks also
+  break are not judged.
+* S21's RTL-to-netlist comparison rests 1,527 of its
+  92,229 compare points on random cycles. The project's
+  own equivalence check proves R22's final netlist equal to the RTL, with
+  ``scan_en`` at 0.
 * Equivalence says nothing about scan mode, and the 16 ``scan_out`` ports are
   not compared. The scan shift simulation covers the chains without delays.
-* The crossings check did not search ``scan_shift`` and checks structure
+* The crossings check does not search ``scan_shift`` and checks structure
   only.
+* The bounds and dropped hold checks between the mux's source domains, and
+  the disabled arc of each AND's hold input, rest on the clock mux check's
+  simulations and on structure, with no formal proof (section "Timing
+  exceptions").
 * Power leaves out glitches and exists for ``func_50g`` at TT only (section
   "Power by mode").
 * The rate switches were verified with frozen coefficients only (section

@@ -478,3 +478,87 @@ typical-only macro Liberty are estimates.
      - 0
      - 32,417 (cells and macros, S19)
      - `release_1_2 <release_1_2.rst>`__
+   * - R22a
+     - fa1b82e
+     - 4
+     - routed; clock trim stopped (mean 400.5 ps from ``clk_a`` against an aim of 378.9 ps)
+     - repaired clock mux
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - not checked
+     - n/a
+     - `r22_clock_mux_repair <r22_clock_mux_repair.rst>`__
+   * - R22b
+     - d13fe0a
+     - 4
+     - GDS; its netlist cut core pulses at reset in the clock mux check; sign-off stopped after 22 minutes
+     - repaired clock mux
+     - +6.4 (repair stage)
+     - 0
+     - met (repair stage)
+     - none
+     - not checked
+     - n/a
+     - `r22_clock_mux_repair <r22_clock_mux_repair.rst>`__
+   * - R22c
+     - 1a5af95
+     - 4
+     - clock tree; stopped (tree latency 402.8 to 413.8 ps with the mux stage at the core's left edge)
+     - hold chains of three stages
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - not routed
+     - n/a
+     - `r22_clock_mux_repair <r22_clock_mux_repair.rst>`__
+   * - R22d
+     - 215deae
+     - 4
+     - routed; repair stage stopped on an unconstrained path through a hold chain's clear arcs
+     - mux stage at the middle of the registers
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - not checked
+     - n/a
+     - `r22_clock_mux_repair <r22_clock_mux_repair.rst>`__
+   * - R22
+     - 5f80bd4
+     - 4
+     - GDS; own checks 26 of 27 (the listed miss)
+     - 147,311 synthesized
+     - +3.2 (repair stage); S21 slack passed
+     - 0 routed
+     - met (S21 slack passed)
+     - none
+     - 0
+     - 49,453.5 die
+     - `r22_clock_mux_repair <r22_clock_mux_repair.rst>`__
+   * - S20
+     - 5f80bd4
+     - 4
+     - ``signoff run -j 3 --record`` on R22, stopped after 49 minutes: crossings failed on 6 crossings from the hold chains to the ANDs, which no entry named
+     - 147,311 synthesized
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - n/a
+     - `r22_clock_mux_repair <r22_clock_mux_repair.rst>`__
+   * - S21
+     - d31e3eb
+     - 4
+     - ``signoff run -j 3 --record`` on R22: 23 checks passed, none failed, still running at the stop
+     - 147,311 synthesized
+     - +3.2 (repair stage); S21 slack passed
+     - 0 routed
+     - met (S21 slack passed)
+     - none
+     - 0
+     - 49,453.5 die
+     - `r22_clock_mux_repair <r22_clock_mux_repair.rst>`__
