@@ -63,7 +63,8 @@
       "+test=passthru",
       "+test=adapt",
       "+test=reset",
-      "+test=framing"
+      "+test=framing",
+      "+test=clocks"
     ]
   },
   "spec": "doc/spec.rst",

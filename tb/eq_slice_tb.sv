@@ -21,8 +21,15 @@ module eq_slice_tb;
   localparam int META_ULAT = 2;
   localparam int META_LAT = 4;
   localparam int META_INFO = 8;
+  localparam int SOURCE_START = 1;
+  localparam int SOURCE_STOP_LOW = 2;
+  localparam int SOURCE_STOP_HIGH = 3;
+  localparam int POWER_UP_LOW = 1;
+  localparam int POWER_UP_HIGH = 2;
   localparam logic [31:0] MAGIC = 32'h4551_0001;
   localparam int READBACK_DELAY = 4;
+
+  typedef logic [2:0][31:0] edge_set_t;
 
   logic clk_a;
   logic clk_b;
@@ -76,6 +83,12 @@ module eq_slice_tb;
   int unsigned edges_a;
   int unsigned edges_b;
   int unsigned edges_scan;
+  real source_period [3];
+  logic [2:0] halted;
+  logic [2:0] stopping;
+  logic [2:0] rest_level;
+  int rises_left [3];
+  realtime rise_time [3];
   int unsigned w_edge [WID_MAX];
   int unsigned e_edge [WID_MAX];
   bit answered [WID_MAX];
@@ -99,6 +112,21 @@ module eq_slice_tb;
   int ulat_value;
   int ulat_lower;
 
+  // east port watch
+  bit east_armed;
+  bit east_pending;
+  bit east_in_reset;
+  realtime east_time;
+  logic [44:0] east_seen;
+  logic [44:0] east_settled;
+  edge_set_t east_edges;
+  int run_mask;
+  int prior_mask;
+  realtime run_first;
+  realtime run_last;
+  int east_changes;
+  int handovers;
+
   // Report a failed check
   function automatic void fail(string message);
     errors++;
@@ -109,46 +137,62 @@ module eq_slice_tb;
   endfunction
 
   // Clock sources; each edge time is accumulated so the mean period is exact
-  initial begin : source_a
-    real period_ns;
+  // A source halts at the first edge time at which a pending stop is due and
+  // takes up its own period again half a period after it is started.
+  function automatic logic source_level(int dom);
+    case (dom)
+      0: return clk_a;
+      1: return clk_b;
+      default: return scan_clk;
+    endcase
+  endfunction
+
+  function automatic void set_source(int dom, logic level);
+    case (dom)
+      0: clk_a = level;
+      1: clk_b = level;
+      default: scan_clk = level;
+    endcase
+  endfunction
+
+  task automatic run_source(input int dom, input real first_ns, input real period_ns);
     real edge_time;
-    clk_a = 1'b0;
-    period_ns = 0.70731;
-    void'($value$plusargs("period_ns=%f", period_ns));
-    edge_time = 0.0;
+    edge_time = first_ns;
     forever begin
       edge_time += period_ns / 2.0;
       #(edge_time - $realtime);
-      clk_a = ~clk_a;
+      if (!halted[dom] && stopping[dom] && rises_left[dom] == 0 && source_level(dom) == rest_level[dom]) begin
+        halted[dom] = 1'b1;
+        stopping[dom] = 1'b0;
+      end
+      if (halted[dom]) begin
+        wait (!halted[dom]);
+        edge_time = $realtime;
+      end else begin
+        set_source(dom, !source_level(dom));
+        if (source_level(dom) && stopping[dom] && rises_left[dom] > 0) rises_left[dom]--;
+      end
     end
+  endtask
+
+  initial begin : source_a
+    real period_ns;
+    period_ns = 0.70731;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    run_source(0, 0.0, period_ns);
   end
 
-  initial begin : source_b
-    real edge_time;
-    clk_b = 1'b0;
-    edge_time = 0.1;
-    forever begin
-      edge_time += 1.36533 / 2.0;
-      #(edge_time - $realtime);
-      clk_b = ~clk_b;
-    end
-  end
-
-  initial begin : source_scan
-    real edge_time;
-    scan_clk = 1'b0;
-    edge_time = 0.2;
-    forever begin
-      edge_time += 2.5;
-      #(edge_time - $realtime);
-      scan_clk = ~scan_clk;
-    end
-  end
+  initial run_source(1, 0.1, 1.36533);
+  initial run_source(2, 0.2, 5.0);
 
   // Count rising edges of each source
   always @(posedge clk_a) edges_a <= edges_a + 1;
   always @(posedge clk_b) edges_b <= edges_b + 1;
   always @(posedge scan_clk) edges_scan <= edges_scan + 1;
+
+  always @(posedge clk_a) rise_time[0] = $realtime;
+  always @(posedge clk_b) rise_time[1] = $realtime;
+  always @(posedge scan_clk) rise_time[2] = $realtime;
 
   function automatic int unsigned edges(int dom);
     case (dom)
@@ -169,7 +213,10 @@ module eq_slice_tb;
   function automatic bit f_test_mode(logic [175:0] r);  return r[168]; endfunction
   function automatic bit f_valid(logic [175:0] r);      return r[167]; endfunction
   function automatic bit f_pkt(logic [175:0] r);        return r[166]; endfunction
-  function automatic int f_wid(logic [175:0] r);        return int'(r[159:144]); endfunction
+  function automatic int f_source_op(logic [175:0] r);  return int'(r[163:162]); endfunction
+  function automatic int f_source(logic [175:0] r);     return int'(r[161:160]); endfunction
+  function automatic int f_source_rises(logic [175:0] r); return int'(r[159:156]); endfunction
+  function automatic int f_wid(logic [175:0] r);        return int'(r[155:144]); endfunction
 
   function automatic int e_flags(int i);                return int'(entry[i][375:368]); endfunction
   function automatic bit e_has(int i, int flag);        return (e_flags(i) & flag) != 0; endfunction
@@ -177,12 +224,30 @@ module eq_slice_tb;
   function automatic int e_wid(int i);                  return int'(entry[i][367:352]); endfunction
   function automatic logic [43:0] e_beat(int i, int b); return entry[i][44 * b +: 44]; endfunction
 
+  function automatic string source_name(int mask);
+    string name;
+    name = "";
+    for (int d = 0; d < 3; d++) begin
+      if (((mask >> d) & 1) == 0) continue;
+      if (name != "") name = {name, "/"};
+      name = {name, d == 0 ? "clk_a" : (d == 1 ? "clk_b" : "scan_clk")};
+    end
+    return name == "" ? "no source" : name;
+  endfunction
+
+  // Wait for the falling edge of a step's domain, which must not be stopped
   task automatic wait_source(input int dom);
-    case (dom)
-      0: @(negedge clk_a);
-      1: @(negedge clk_b);
-      default: @(negedge scan_clk);
-    endcase
+    if (!halted[dom]) begin
+      case (dom)
+        0: @(negedge clk_a or posedge halted[0]);
+        1: @(negedge clk_b or posedge halted[1]);
+        default: @(negedge scan_clk or posedge halted[2]);
+      endcase
+    end
+    if (halted[dom]) begin
+      fail($sformatf("step %0d is in the domain of %s, which is stopped", step_index, source_name(1 << dom)));
+      finish_run();
+    end
   endtask
 
   // Load the case files named by +test
@@ -232,6 +297,14 @@ module eq_slice_tb;
     w_valid = f_valid(r);
     w_pkt = f_pkt(r);
     w_data = r[143:48];
+    control_source(r);
+
+    // Settle the east port before the sequence check starts or stops
+    east_flush();
+    if (f_chk(r) == CHK_SEQ && !seq_active) begin
+      seq_active = 1'b1;
+      seq_sample(east_settled, east_edges_now());
+    end
     seq_active = (f_chk(r) == CHK_SEQ);
     if (f_win0(r)) w_edge[f_wid(r)] = edges(dom) + 1;
     if (f_probe(r)) begin
@@ -240,6 +313,34 @@ module eq_slice_tb;
       probe_edge = edges(dom) + 1;
       probe_reads = 0;
     end
+  endtask
+
+  // Start or stop a source as the step asks
+  task automatic control_source(input logic [175:0] r);
+    int dom;
+    int op;
+    dom = f_source(r);
+    op = f_source_op(r);
+    if (op == 0) return;
+    if (dom > 2) begin
+      fail($sformatf("step %0d controls source %0d, which does not exist", step_index, dom));
+      return;
+    end
+    if (op == SOURCE_START) begin
+      $display("bench: step %0d: %s starts", step_index, source_name(1 << dom));
+      stopping[dom] = 1'b0;
+      halted[dom] = 1'b0;
+      return;
+    end
+    if (halted[dom]) begin
+      fail($sformatf("step %0d stops %s, which is already stopped", step_index, source_name(1 << dom)));
+      return;
+    end
+    rest_level[dom] = (op == SOURCE_STOP_HIGH);
+    rises_left[dom] = f_source_rises(r);
+    stopping[dom] = 1'b1;
+    $display("bench: step %0d: %s stops after %0d more rising edges, resting %0d", step_index,
+             source_name(1 << dom), rises_left[dom], rest_level[dom]);
   endtask
 
   // Check the outputs of a step's cycle
@@ -259,34 +360,36 @@ module eq_slice_tb;
         checks++;
         if (e_valid !== exp_valid || e_data !== exp_data)
           fail($sformatf("east %b %011h, expected %b %011h", e_valid, e_data, exp_valid, exp_data));
-        east_sample(e_valid, e_data, f_dom(r));
+        east_sample(e_valid, e_data, f_dom(r), east_edges_now());
       end
       default: ;
     endcase
   endtask
 
   // Sample east beats as a sequence while the core clock may stop
-  always @(negedge clk_a) begin
-    if (seq_active) seq_sample();
-  end
-
-  function automatic void seq_sample();
+  function automatic void seq_sample(logic [44:0] value, edge_set_t at);
     checks++;
-    if ($isunknown(e_valid) || $isunknown(e_data)) begin
-      fail($sformatf("east %b %011h has unknown bits", e_valid, e_data));
+    if ($isunknown(value)) begin
+      fail($sformatf("east %b %011h has unknown bits", value[44], value[43:0]));
       return;
     end
-    if (!e_valid && e_data != '0) fail($sformatf("e_data %011h outside a beat", e_data));
-    if ({e_valid, e_data} == seq_last) return;
-    seq_last = {e_valid, e_data};
-    east_sample(e_valid, e_data, -1);
+    if (!value[44] && value[43:0] != '0) fail($sformatf("e_data %011h outside a beat", value[43:0]));
+    if (value == seq_last) return;
+    seq_last = value;
+    east_sample(value[44], value[43:0], -1, at);
+  endfunction
+
+  function automatic edge_set_t east_edges_now();
+    edge_set_t at;
+    for (int d = 0; d < 3; d++) at[d] = edges(d);
+    return at;
   endfunction
 
   // Gather east beats into windows
-  function automatic void east_sample(logic valid, logic [43:0] data, int dom);
+  function automatic void east_sample(logic valid, logic [43:0] data, int dom, edge_set_t at);
     if (valid === 1'b1) begin
       if (group_len == 0)
-        for (int d = 0; d < 3; d++) group_edge[d] = edges(d);
+        for (int d = 0; d < 3; d++) group_edge[d] = at[d];
       if (group_len < 8) group_beat[group_len] = data;
       group_len++;
       return;
@@ -418,6 +521,96 @@ module eq_slice_tb;
     end
   end
 
+  // Watch the east port and attribute each change to the sources that rose
+  // in its time step. A change is taken as settled at the next event of a
+  // later time step, because a gate netlist can reach its value in steps.
+  always @(clk_a or clk_b or scan_clk or rst_n or e_valid or e_data) begin
+    if ($realtime > 0) east_watch();
+  end
+
+  function automatic void east_watch();
+    if (east_pending && $realtime != east_time) east_commit();
+    if (rst_n !== 1'b1) begin
+      east_armed = 1'b0;
+      run_mask = 0;
+      prior_mask = 0;
+    end else if (!east_armed) begin
+      east_armed = 1'b1;
+      run_mask = 0;
+      prior_mask = 0;
+    end
+    if ({e_valid, e_data} !== east_seen) begin
+      east_seen = {e_valid, e_data};
+      if (!east_pending) begin
+        east_pending = 1'b1;
+        east_time = $realtime;
+        east_in_reset = 1'b0;
+        east_edges = east_edges_now();
+      end
+      if (!east_armed) east_in_reset = 1'b1;
+    end
+  endfunction
+
+  function automatic void east_flush();
+    if (east_pending && $realtime != east_time) east_commit();
+  endfunction
+
+  function automatic void east_commit();
+    int mask;
+    east_pending = 1'b0;
+    if (east_seen === east_settled) return;
+    east_settled = east_seen;
+    if (!east_in_reset) begin
+      mask = 0;
+      for (int d = 0; d < 3; d++)
+        if (rise_time[d] == east_time) mask |= 1 << d;
+      attribute(east_time, mask);
+    end
+    if (seq_active) seq_sample(east_settled, east_edges);
+  endfunction
+
+  function automatic real shortest_period(int mask);
+    real period;
+    period = 0.0;
+    for (int d = 0; d < 3; d++)
+      if (((mask >> d) & 1) != 0 && (period == 0.0 || source_period[d] < period)) period = source_period[d];
+    return period;
+  endfunction
+
+  // Check that no two sources clock the core together
+  // A legal hand-over from X to Y leaves the core without a clock for more
+  // than two periods of X, because X closes, waits two of its cycles and
+  // grants, and Y synchronizes the grant before it opens. Two open gates give
+  // the core the OR of their sources in zero-delay simulation, so its edges
+  // alternate between them.
+  function automatic void attribute(realtime now, int mask);
+    real limit;
+    east_changes++;
+    if (mask == 0) begin
+      fail("east port changed with no source rising in its time step");
+      return;
+    end
+    if ((mask & run_mask) != 0) begin
+      run_mask &= mask;
+      run_last = now;
+      return;
+    end
+    if (run_mask != 0) begin
+      handovers++;
+      limit = 2.0 * shortest_period(run_mask);
+      if (now - run_last < limit)
+        fail($sformatf("east port changed on %s %0.3f ns after its last change on %s, under two periods of %s",
+                       source_name(mask), now - run_last, source_name(run_mask), source_name(run_mask)));
+      if ((mask & prior_mask) != 0 && now - run_first < limit)
+        fail($sformatf("east port changed on %s, on %s for %0.3f ns, then on %s again",
+                       source_name(prior_mask), source_name(run_mask), now - run_first, source_name(mask)));
+    end
+    prior_mask = run_mask;
+    run_mask = mask;
+    run_first = now;
+    run_last = now;
+  endfunction
+
   // Watchdog
   initial begin : watchdog
     real limit_ns;
@@ -458,8 +651,46 @@ module eq_slice_tb;
     ulat_found = 1'b0;
     loaded = 1'b0;
     for (int i = 0; i < WID_MAX; i++) answered[i] = 1'b0;
+    east_armed = 1'b0;
+    east_pending = 1'b0;
+    east_in_reset = 1'b0;
+    east_seen = '0;
+    east_settled = '0;
+    run_mask = 0;
+    prior_mask = 0;
+    east_changes = 0;
+    handovers = 0;
+    source_period[0] = 0.70731;
+    void'($value$plusargs("period_ns=%f", source_period[0]));
+    source_period[1] = 1.36533;
+    source_period[2] = 5.0;
+    for (int d = 0; d < 3; d++) begin
+      rise_time[d] = -1.0;
+      rises_left[d] = 0;
+    end
+    stopping = '0;
+    rest_level = '0;
     $timeformat(-9, 3, " ns", 0);
     load_case();
+
+    // Set the power-up levels. A resting source does not toggle until a step starts it.
+    for (int d = 0; d < 3; d++) begin
+      case ((meta[6] >> (2 * d)) & 32'd3)
+        POWER_UP_LOW: begin
+          halted[d] = 1'b1;
+          set_source(d, 1'b0);
+        end
+        POWER_UP_HIGH: begin
+          halted[d] = 1'b1;
+          set_source(d, 1'b1);
+        end
+        default: begin
+          halted[d] = 1'b0;
+          set_source(d, 1'b0);
+        end
+      endcase
+      if (halted[d]) $display("bench: %s rests %0d from power-up", source_name(1 << d), source_level(d));
+    end
     if (!loaded) begin
       finish_run();
       step_count = 0;
@@ -485,11 +716,14 @@ module eq_slice_tb;
 
   // Final checks, figures and verdict
   task automatic finish_run();
+    east_flush();
     seq_active = 1'b0;
     for (int i = entry_ptr; i < entry_count; i++)
       if (e_has(i, ENTRY_MUST) && !e_has(i, ENTRY_SPARE))
         fail($sformatf("window %0d was not answered", e_wid(i)));
     if (group_len != 0) fail($sformatf("run ended inside an east window (%0d beats)", group_len));
+    $display("bench: %0d east port changes attributed to their sources, %0d hand-overs between sources",
+             east_changes, handovers);
     $display("bench: %0d checks, %0d windows answered, %0d errors", checks, windows_answered, errors);
     $display("FIGURE parallelism %0d", PAR);
     if ((meta[5] & META_CPW) != 0) begin

@@ -22,7 +22,11 @@ MAGIC = 0x45510001
 # Clock domains and check modes, shared with the bench
 CLK_A, CLK_B, CLK_SCAN = 0, 1, 2
 PERIOD_NS = {CLK_A: 0.70731, CLK_B: 1.36533, CLK_SCAN: 5.0}
-CHK_QUIET, CHK_EXACT, CHK_SEQ = 1, 2, 3
+CHK_NONE, CHK_QUIET, CHK_EXACT, CHK_SEQ = 0, 1, 2, 3
+
+# Source control in a step, and source levels at power-up, shared with the bench
+SOURCE_START, SOURCE_STOP_LOW, SOURCE_STOP_HIGH = 1, 2, 3
+POWER_UP_LOW, POWER_UP_HIGH = 1, 2
 
 # Reset timing in source edges
 FIRST_EDGE = 32
@@ -118,17 +122,19 @@ def read_par(path=PACKAGE):
 
 class Step:
     __slots__ = ("dom", "rst_n", "rate_sel", "test_mode", "w_valid", "w_pkt", "w_data", "chk", "e_valid",
-                 "e_data", "win0", "wid", "probe", "end")
+                 "e_data", "win0", "wid", "probe", "end", "source_op", "source", "source_rises")
 
     def __init__(self, **fields):
         for name in self.__slots__:
             setattr(self, name, fields.get(name, 0))
 
     def hex(self):
+        assert self.wid < 1 << 12 and self.source_rises < 1 << 4
         ctrl = ((self.end << 15) | (self.probe << 14) | (self.win0 << 13) | (self.dom << 11) | (self.rst_n << 10)
                 | (self.rate_sel << 9) | (self.test_mode << 8) | (self.w_valid << 7) | (self.w_pkt << 6)
-                | (self.chk << 4))
-        word = (ctrl << 160) | (self.wid << 144) | (self.w_data << 48) | (self.e_valid << 44) | self.e_data
+                | (self.chk << 4) | (self.source_op << 2) | self.source)
+        word = ((ctrl << 160) | (self.source_rises << 156) | (self.wid << 144) | (self.w_data << 48)
+                | (self.e_valid << 44) | self.e_data)
         return f"{word:044x}"
 
 
@@ -163,11 +169,24 @@ class Case:
         self.group_cycle = None
         self.responses = []
         self.notes = []
+        self.power_up = {}
+        self.stopped = set()
 
     # One source edge
-    def step(self, valid=0, pkt=0, data=0, probe=0):
+    # A stop takes effect some edges later in the bench, so no further step may
+    # use the stopped domain until a step starts it again.
+    def step(self, valid=0, pkt=0, data=0, probe=0, control=None):
+        assert self.dom not in self.stopped, f"{self.name}: step {len(self.steps)} in a stopped domain"
         st = Step(dom=self.dom, rst_n=self.rst_n, rate_sel=self.rate_sel, test_mode=self.test_mode,
                   w_valid=valid, w_pkt=pkt, w_data=data, probe=probe)
+        if control is not None:
+            st.source_op, st.source, st.source_rises = control
+            if st.source_op == SOURCE_START:
+                assert st.source in self.stopped, f"{self.name}: step {len(self.steps)} starts a running source"
+                self.stopped.discard(st.source)
+            else:
+                assert st.source not in self.stopped, f"{self.name}: step {len(self.steps)} stops a stopped source"
+                self.stopped.add(st.source)
         if self.rst_n:
             self.edges += 1
             if self.edges == FIRST_EDGE:
@@ -184,8 +203,8 @@ class Case:
             st.chk = CHK_QUIET
         elif not self.active:
             st.chk = CHK_QUIET
-        elif self.mode == CHK_SEQ:
-            st.chk = CHK_SEQ
+        elif self.mode in (CHK_SEQ, CHK_NONE):
+            st.chk = self.mode
         else:
             st.chk = CHK_EXACT
             cycle = self.model.cycle
@@ -345,7 +364,8 @@ class Case:
                 for i, beat in enumerate(entry["beats"]):
                     word |= beat << (44 * i)
                 out.write(f"{word:096x}\n")
-        meta = [MAGIC, self.par, len(self.steps), len(self.entries), self.watchdog_ns(), self.flags, 0, 0]
+        power_up = sum(level << (2 * dom) for dom, level in self.power_up.items())
+        meta = [MAGIC, self.par, len(self.steps), len(self.entries), self.watchdog_ns(), self.flags, power_up, 0]
         meta += list(self.info) + [0] * (8 - len(self.info))
         with open(base + ".meta.hex", "w") as out:
             out.write(HEADER + "\n")
@@ -1166,6 +1186,208 @@ def case_framing(par, directory):
     case.write(directory)
 
 
+# Selected source of the mux for a pair of selects
+def selected_source(rate_sel, test_mode):
+    if test_mode:
+        return CLK_SCAN
+    return CLK_A if rate_sel else CLK_B
+
+
+# Back-to-back windows through clock changes, checked as a sequence of east beats
+class Traffic:
+    def __init__(self, case, pool, beats, first=0):
+        self.case = case
+        self.pool = pool
+        self.beats = beats
+        self.next = first
+        self.pos = 0
+        self.windows = []
+        self.changes = []
+
+    def step(self, control=None):
+        case = self.case
+        if self.pos < 8:
+            if self.pos == 0:
+                self.windows.append((len(case.steps), case.next_wid, self.next % len(self.pool), case.dom))
+            samples = self.pool[self.next % len(self.pool)]
+            case.step(1, 0, pack_samples(samples[16 * self.pos:16 * self.pos + 16]), control=control)
+            if self.pos == 7:
+                self.next += 1
+        else:
+            case.step(control=control)
+        self.pos = (self.pos + 1) % self.case.P
+
+    def run(self, count):
+        for _ in range(count):
+            self.step()
+
+    # Run at least a number of steps, then on to a window phase
+    def run_to(self, phase, least):
+        self.run(least)
+        while self.pos != phase:
+            self.step()
+
+    # Steps after a change of the selected source before a new window is
+    # surely kept: the old source's 8 cycles and the new one's 12, margin, and
+    # the framing's recovery
+    def settle_after(self, old, dom):
+        return math.ceil(8 * PERIOD_NS[old] / PERIOD_NS[dom]) + 12 + 4 + self.case.t_busy + self.case.P
+
+    # Change the selects in a step of the new domain, or of the old one when
+    # the new source is stopped until this step starts it
+    def change(self, dom, rate_sel, test_mode, control=None, lead=False):
+        case = self.case
+        old = selected_source(case.rate_sel, case.test_mode)
+        case.rate_sel, case.test_mode = rate_sel, test_mode
+        if not lead:
+            case.dom = dom
+        self.changes.append((len(case.steps), self.settle_after(old, dom)))
+        self.step(control)
+        case.dom = dom
+
+    # Expected windows: one cut by a change, or started before its framing
+    # recovered, is optional and may come out with mixed samples
+    def close(self):
+        case = self.case
+        case.idle(case.t_busy + 12)
+        required = 0
+        for first, wid, index, dom in self.windows:
+            cut = any(first < at < first + 9 for at, _ in self.changes)
+            settled = all(not at <= first < at + settle for at, settle in self.changes)
+            must = settled and not cut
+            steady = must and not any(first < at <= first + case.t_east + 10 for at, _ in self.changes)
+            flags = (ENTRY_MUST if must else 0) | (ENTRY_STEADY if steady else 0)
+            case.entries.append({"wid": wid, "beats": self.beats[index], "flags": flags, "dom": dom})
+            if not must:
+                case.entries.append({"wid": wid, "beats": [0] * 8, "flags": ENTRY_SPARE, "dom": dom})
+            required += must
+        case.notes.append(f"steps {self.windows[0][0]} to {len(case.steps)}: {len(self.windows)} windows, "
+                          f"{required} required, select changes at steps {[at for at, _ in self.changes]}")
+        self.windows = []
+        self.changes = []
+        return self.next
+
+
+# Clock sources that stop, rest and start. The mux hand-overs are placed so
+# that east beats change while a faulty mux would open two gates: the bench
+# attributes every east change to the source that rose in its time step.
+def case_clocks(par, directory):
+    case = Case("clocks", par, 112)
+    P = case.P
+    coef = unity_delay(16)
+    setup = [pkt_override(1, 29)]
+    taps = {0: 1.0, 1: 0.45, -1: 0.15, -2: -0.1}
+    count = 200
+    stream = channel_stream(case.rng, count + 2, taps, 1.2)
+    pool = [stream_window(stream, w) for w in range(count)]
+
+    # Expected beats of every window from a clean run with the same frozen setup
+    clean = Case("clocks-clean", par, 0)
+    clean.reset_and_wait()
+    clean.preload_all(coef)
+    clean.configure(setup)
+    clean.traffic(pool)
+    clean.drain()
+    clean.finish()
+    if len(clean.entries) != count:
+        raise SystemExit("gen: clocks: clean run lost windows")
+    beats = [entry["beats"] for entry in clean.entries]
+    for group in beats:
+        for i in range(1, 8):
+            if group[i] == group[i - 1]:
+                raise SystemExit("gen: clocks: two equal beats in a row; change the seed")
+
+    # East beats change at window phases 12..19 and 0 of a settled leg. Each
+    # phase below puts the first edges of a faulty overlap among them.
+    phase_101 = (15, 17)
+    phase_6 = (14, 16)
+    phase_96 = (13, 15)
+
+    # Power-up with clk_b and scan_clk resting high, windows on clk_a
+    case.power_up = {CLK_B: POWER_UP_HIGH, CLK_SCAN: POWER_UP_HIGH}
+    case.stopped = {CLK_B, CLK_SCAN}
+    case.reset_and_wait()
+    case.preload_all(coef)
+    case.configure(setup)
+    case.traffic(pool[:6])
+    case.drain()
+    case.notes.append(f"clk_b and scan_clk rest high from power-up: 6 windows on clk_a to step {len(case.steps)}")
+
+    # Start clk_b and scan_clk
+    case.step(control=(SOURCE_START, CLK_B, 0))
+    case.idle(3)
+    case.step(control=(SOURCE_START, CLK_SCAN, 0))
+    case.idle(60)
+
+    # Stop clk_a high while it drives the core, select clk_b, and recover the mux by a reset
+    case.mode = CHK_NONE
+    stop_high = len(case.steps)
+    case.step(control=(SOURCE_STOP_HIGH, CLK_A, 0))
+    case.dom = CLK_B
+    case.idle(8)
+    rate_change = len(case.steps)
+    case.rate_sel = 0
+    case.idle(20)
+    case.mode = CHK_EXACT
+    reset = len(case.steps)
+    case.reset_and_wait(dom=CLK_B, rate_sel=0)
+    case.configure(setup)
+    case.traffic(pool[6:12])
+    case.drain()
+    case.notes.append(f"clk_a stops high at step {stop_high}, rate_sel falls at step {rate_change}, reset at step "
+                      f"{reset}: 6 windows on clk_b to step {len(case.steps)}")
+    exact_windows = 12
+
+    # Leave test mode into func_25g, twice, with clk_a still stopped
+    case.mode = CHK_SEQ
+    case.reset_and_wait(dom=CLK_SCAN, rate_sel=0, test_mode=1)
+    case.configure(setup)
+    traffic = Traffic(case, pool, beats, exact_windows)
+    traffic.run_to(phase_101[0], case.t_east + 2 * P)
+    traffic.change(CLK_B, 0, 0)
+    traffic.run_to(0, traffic.settle_after(CLK_SCAN, CLK_B) + 4 * P)
+    traffic.change(CLK_SCAN, 0, 1)
+    traffic.run_to(phase_101[1], traffic.settle_after(CLK_B, CLK_SCAN) + case.t_east + 2 * P)
+    traffic.change(CLK_B, 0, 0)
+    traffic.run_to(0, traffic.settle_after(CLK_SCAN, CLK_B) + 4 * P)
+    first = traffic.close()
+
+    # Leave test mode into func_50g as clk_a starts. clk_a is stopped through
+    # each release, so its domain is still in reset and only scan_clk has
+    # owned since.
+    for index, phase in enumerate(phase_6):
+        case.reset_low(dom=CLK_SCAN, rate_sel=1, test_mode=1)
+        if index:
+            case.step(control=(SOURCE_STOP_LOW, CLK_A, 0))
+            case.idle(2)
+        case.release()
+        case.idle(FIRST_EDGE - 1)
+        case.configure(setup)
+        traffic = Traffic(case, pool, beats, first)
+        traffic.run_to(phase, case.t_east + 2 * P)
+        traffic.change(CLK_A, 1, 0, control=(SOURCE_START, CLK_A, 0), lead=True)
+        traffic.run_to(0, traffic.settle_after(CLK_SCAN, CLK_A) + 4 * P)
+        first = traffic.close()
+
+    # In func_25g, select clk_a while it is stopped and deselect it before
+    # the grant is taken, so that clk_b withdraws it. Then select clk_a as it
+    # starts again.
+    traffic = Traffic(case, pool, beats, first)
+    for index, phase in enumerate(phase_96):
+        traffic.change(CLK_B, 0, 0)
+        traffic.run(40)
+        traffic.step(control=(SOURCE_STOP_HIGH if index else SOURCE_STOP_LOW, CLK_A, 0))
+        traffic.run(10)
+        traffic.change(CLK_B, 1, 0)
+        traffic.run(3)
+        traffic.change(CLK_B, 0, 0)
+        traffic.run_to(phase, traffic.settle_after(CLK_A, CLK_B) + case.t_east + 2 * P)
+        traffic.change(CLK_A, 1, 0, control=(SOURCE_START, CLK_A, 0), lead=True)
+        traffic.run_to(0, traffic.settle_after(CLK_B, CLK_A) + 4 * P)
+    traffic.close()
+    case.write(directory)
+
+
 CASES = {
     "workload": case_workload,
     "rate25": case_rate25,
@@ -1177,6 +1399,7 @@ CASES = {
     "adapt": case_adapt,
     "reset": case_reset,
     "framing": case_framing,
+    "clocks": case_clocks,
 }
 
 
