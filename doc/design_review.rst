@@ -16,8 +16,9 @@ bench run on the RTL and, at gate level, on the synthesized and the routed
 netlist (10 of 10 and 20 of 20 pass). R21 is the layout of release 1.2, with spare
 cells and the root delay trimmed to the sign-off reading, and S19 its whole
 sign-off run (section "Review of release 1.1"). R22 is the present layout,
-with the clock mux repaired, and S21 its whole sign-off run (section "Review
-of release 1.2").
+with the clock mux repaired, and S23 its whole sign-off run, which ends in
+``SIGNOFF PASS`` and runs the eleven bench runs on the RTL and 22 of 22 at
+gate level (section "Review of release 1.2").
 
 First round
 -----------
@@ -418,7 +419,8 @@ Review of release 1.2
 ---------------------
 
 Cases run against release 1.2's clock mux (R21) in the clock mux check found
-three faults of the mux and one gap of the check. Each row gives the case,
+three faults of the mux and one gap of the check, and the sign-off mutant
+check on R22's RTL found a gap of the slice bench. Each row gives the case,
 the fix in R22 and the run that shows it.
 
 .. list-table::
@@ -478,3 +480,17 @@ the fix in R22 and the run that shows it.
        80, double changes 1,457 to 1,470 of 1,536, seeds 1 to 3), and on
        R21's routed netlist at both corners (3 to 4, 0, 0 and 1,458 to 1,468,
        shortest phase 13.8 to 32.8 ps).
+   * - M5
+     - The slice bench ran every source all the time and could not see two
+       gates open together, so three mutants of the mux survived the sign-off
+       mutant check in S21.
+     - Moderate
+     - The bench stops, rests and starts sources, and checks at the east
+       port that no two sources clock the core together. The run ``clocks``
+       covers M1 to M3 at the ports.
+     - S23: the bench passes 16 of 16 items and gatesim 22 of 22, and the
+       mutant check catches two of the three (verification plan, section
+       "Mutants"). The third, ``owned`` stuck at 0 in ``scan_clk``'s domain,
+       only moves a fresh source's first core edge one cycle earlier and
+       stays open. On copies of the RTL with each of the three faults written
+       by hand the run ``clocks`` fails.

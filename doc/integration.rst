@@ -10,8 +10,9 @@ without reading its RTL. What the ports carry is in the interface document,
 and the arithmetic and schedule are in the specification.
 
 These notes describe the routed layout R22, built with the flow at commit
-5f80bd4, its own checks, and the whole sign-off run S21 on it, which ends in
-23 passed checks and no failure at the time of writing (its verdict was not read before the stop). R22 replaces R21, the layout of release 1.2. Its clock mux is
+5f80bd4, its own checks, and the whole sign-off run S23 on it, which ends in
+``SIGNOFF PASS`` with 28 checks. R22 replaces R21, the layout of release 1.2.
+Its clock mux is
 repaired (specification, section "Clocks, modes and resets"), so everything
 from synthesis on is new and the pins moved within their spans. Outline,
 supplies, port spans and budgets are those of release 1.2. The rules for
@@ -177,22 +178,22 @@ below was solved with all of them held at the supply.
 IR drop
 ~~~~~~~
 
-The sign-off command's static analysis in S21, at the power of the workload
+The sign-off command's static analysis in S23, at the power of the workload
 run below and with ideal supplies at all 53 pins of each net, gives:
 
 ====== ============================= ========================================
 net    drop                          worst point
 ====== ============================= ========================================
-VDD    2.54%                         not read
-VSS    2.65%                         not read
+VDD    17.7 mV, 2.54%                copy A bank 3 macro, (148.764, 147.264)
+VSS    18.5 mV, 2.65%                copy A bank 7 macro, (193.044, 146.496)
 ====== ============================= ========================================
 
 The percentages are of 0.7 V, and the limit is 3% a rail for the block alone.
 The drop of the top's own grid comes on top of these figures. Each macro
 counts the power that its typical Liberty gives at the workload activity plus
 the 2 mW for each macro that the specification's limits add, which comes to
-not read before the stop on average in S21. Since the macros have no other power
-view, both the drop and the power are estimates.
+9.66 mW on average in S23. Since the macros have no other power view, both the
+drop and the power are estimates.
 
 Power by mode
 ~~~~~~~~~~~~~
@@ -204,13 +205,14 @@ without cell delays) at the typical corner:
 ================ ============================= ================================
 mode             power                         source
 ================ ============================= ================================
-``func_50g``     not read                      S21, workload activity
+``func_50g``     392.5 mW at TT                S23, workload activity
 ``func_25g``     not computed                  no run
 ``scan_shift``   not computed                  no run
 reset, idle      not computed                  no run
 ================ ============================= ================================
 
-Of S21's not read before the stop, not read before the stop is in the clock network. Glitch
+The 392.5 mW splits into 309.2 mW in the macros, 35.0 mW in flip-flops,
+31.6 mW in logic and 16.6 mW in the clock network. Leakage is 4.58 mW. Glitch
 power is left out, because the activity comes from a run without delays, and
 there is no figure at the slow or the fast corner. A power budget for another
 mode needs a run of its own.
@@ -326,15 +328,15 @@ voltage of each root delay cell so that the mean over the three sources is
 mean arrival (ps)                ``clk_a``          ``clk_b``          ``scan_clk``
 ================================ ================== ================== ==================
 SS, target                       380 +- 10          380 +- 10          380 +- 10
-SS, sign-off                     not read           not read           not read          
-TT, sign-off                     not read           not read           not read          
-FF, sign-off                     not read           not read           not read          
+SS, sign-off                     377.5              382.8              382.0
+TT, sign-off                     289.1              293.4              293.0
+FF, sign-off                     241.5              245.4              245.2
 SS, trim's reading               377.49             382.84             382.01
 SS, clock check                  375.6              381.7              380.5
 FF, clock check                  239.5              243.8              243.4
 ================================ ================== ================== ==================
 
-The sign-off figures are S21's, on R22. The trim's reading is the trim stage
+The sign-off figures are S23's, on R22. The trim's reading is the trim stage
 of R22, which reads ``clk_a`` after its choice of cells and takes ``clk_b``
 and ``scan_clk`` as ``clk_a``'s mean plus their later arrival at the mux
 output (section "Why the readings differ"). The clock check is ``make
@@ -396,11 +398,11 @@ Skew
      - 20.7 ps
    * - Port register furthest from the mean, every corner (limit 5% of the
        period)
-     - not read before the stop
+     - 16.7 ps
    * - Clock pin slew at TT, every register clock pin (limit 60 ps)
-     - not read before the stop
+     - 24.8 ps
 
-The first two rows come from the clock check on R22, the last two from S21.
+The first two rows come from the clock check on R22, the last two from S23.
 The port registers are the registers on paths to and from the ports. They
 sit within a few ps of the mean arrival, so your budget at the port is the
 budget against the mean.
@@ -506,8 +508,8 @@ give a transition at the pin no slower than a BUFx4 of that flavour, and the
 load on each output, your wire included, must stay at or below 3.0 fF. Put a
 buffer beside the pin when your wire is longer than that allows. Inside the
 slice, every port that switches met a buffer before any logic in S15's
-electrical check on R17. S21's electrical check on R22 gives
-a pass (19 of 19 items).
+electrical check on R17. S23's electrical check on R22 passes
+19 of 19 items.
 
 Asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~
@@ -577,8 +579,8 @@ Start-up and reset
 While ``rst_n`` is low, ``e_valid`` and all of ``e_data`` are 0. Each mode
 bounds the clear by one period of its own clock less the output delay. In
 ``func_50g`` the port reaches 0 within 389.0 ps of ``rst_n`` falling at its
-pin, and S21's slack on that bound at the slow corner is
-not read before the stop. A reset during traffic loses the windows in flight
+pin, and S23 meets that bound with 18.3 ps to spare at the slow corner. A
+reset during traffic loses the windows in flight
 and can leave an update partly written, so preload the coefficients again
 after such a reset.
 
@@ -652,8 +654,8 @@ and the east port's 45. The macros have no test access.
 
 No mode constrains capture, or ``scan_en`` switching between shift and
 capture. ``make check-scan`` shifts every bit of all 16 chains of R22 without
-delays and passes. S21 times the shift in ``scan_shift``
-(not read before the stop).
+delays and passes. S23 times the shift in ``scan_shift``, with +153.1 ps of
+setup at SS and +15.0 ps of hold at FF.
 
 Timing exceptions
 -----------------
@@ -662,8 +664,9 @@ Each mode's constraints (``constraints/func_50g.sdc``, ``func_25g.sdc`` and
 ``scan_shift.sdc``) hold the same 21 exception commands, 63 in all. Eight are
 those of release 1.2. The other 13 are the reset hold of the mux gates: a
 bound and a dropped hold check for each of six pairs of domains, and one
-disabled arc. S21 counts the exceptions as covering not read before the stop
-endpoints. None is a multicycle path, and no false path lies inside one
+disabled arc. The sign-off command counts them by source line, 33 in the
+three files (the loop over the pairs counts once), and S23 finds them covering
+6,519 endpoints. None is a multicycle path, and no false path lies inside one
 clock. Each starts at an unclocked port or crosses between the mux's source
 domains.
 
@@ -711,7 +714,7 @@ limits").
        the three mux domains and the core see a change in the same cycle.
      - S15's crossings check found the selects and ``rst_n`` entering only
        through synchronizers and reset synchronizers on R17 (structure only),
-       and S21's crossings check on R22 gives a pass. The clock mux
+       and S23's crossings check on R22 passes. The clock mux
        check changes the selects at random phase and passes its hand-over
        items (above). No check shows that the domains see a change in the
        same cycle. The hand-over does not need it, because a new owner takes
@@ -719,8 +722,8 @@ limits").
    * - ``set_max_delay`` of one mode period from ``rst_n`` to ``e_valid`` and
        ``e_data``, with clear arcs timed
      - Bounds the east port's clear while the clock is stopped.
-     - Timed, not relaxed. S21's worst slack on it over the modes and corners
-       is not read before the stop. The bench checks that the port is 0
+     - Timed, not relaxed. S23's worst slack on it over the modes and corners
+       is +18.3 ps (``func_50g``, SS). The bench checks that the port is 0
        1 ps after ``rst_n`` falls, and the four-state reset check passes on
        R22's routed netlist.
    * - ``set_false_path -setup`` from ``rst_n`` to every register data pin
@@ -743,7 +746,7 @@ limits").
        and the two ends have no common clock.
      - S15's crossings check found 12 such crossings on R17, each into a
        synchronizer (structure only), before the ownership flags were
-       added. S21's crossings check on R22 gives a pass. The clock
+       added. S23's crossings check on R22 passes. The clock
        mux check passes all its hand-over and double-change items (above).
        No formal proof.
    * - ``set_max_delay`` 707.31 ps from each peer's reset synchronizer
@@ -766,8 +769,8 @@ limits").
        pass (above). No formal proof.
 
 On R17, S15's note found eight register inputs, the clears of the clock mux's
-reset synchronizers, timed in no mode, by exceptions or case analysis. S21's
-count of such inputs on R22 is not read before the stop.
+reset synchronizers, timed in no mode, by exceptions or case analysis. S23
+finds the same eight on R22.
 
 Hand-off views
 --------------
@@ -848,9 +851,8 @@ of ``scan_in[4]`` read 3.19 ps above flat timing against the 3 ps allowed,
 and run H1 (``make handoff-port-probe``) found most of it in the port driver,
 which the routed wire of ``scan_in[4]`` to its first cell partly shields from
 its load. No Liberty pin can show that. Since R18 each scan input has a buffer
-beside its pin, and all seven checks passed on R18, R19 and R21. The hand-off
-checks are not among R22's own checks, so run ``make handoff`` on R22 before
-you take its views.
+beside its pin, and all seven checks passed on R18, R19, R21 and R22
+(``make handoff``, one of the own checks of ``make signoff``).
 
 The behaviour below was seen on R15:
 
@@ -927,13 +929,11 @@ Open items:
 
 * The synthesis gives 147,311 cells against the plan's 85,000 and the
   machine's stated fit of about 110,000 in one level, and the layout holds
-  178,713 standard cells (R22). The whole sign-off run S21 took
-  not read before the stop at three jobs.
+  178,713 standard cells (R22). The whole sign-off run S23 took
+  3 h 9 min at three jobs.
 * The repair on the routed wires aims setup at 20 ps and hold at 18 ps,
   because sign-off read port paths worse than the repair's own extraction.
-  S21 gives a pass of its slack check of setup at SS and a pass of its slack check of hold at FF.
-* R22's own checks do not include the hand-off checks, so its views have
-  no check on record (section "Hand-off views").
+  S23 gives +7.0 ps of setup at SS and +15.0 ps of hold at FF.
 
 Limits of the views and the runs:
 
@@ -943,11 +943,11 @@ Limits of the views and the runs:
 * The macros have no layout, so DRC and LVS take them as their LEF pins.
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins and extracted no device. The kit has no antenna rules.
-* S21's DRC deck runs on not read before the stop of the die's 512 windows, drawn
-  by its seed, and not read before the stop markers in rules that stock blocks also
-  break are not judged.
-* S21's RTL-to-netlist comparison rests 1,527 of its
-  92,229 compare points on random cycles. The project's
+* S23's DRC deck ran on 103 of the die's 512 windows, drawn by its seed,
+  and 57,739 markers in 17 rules that stock blocks also break were not
+  judged.
+* S23's RTL-to-netlist comparison rests 1,517 of its 92,229 compare points
+  (in the MLSE) on 20,000 random cycles. The project's
   own equivalence check proves R22's final netlist equal to the RTL, with
   ``scan_en`` at 0.
 * Equivalence says nothing about scan mode, and the 16 ``scan_out`` ports are

@@ -2,7 +2,7 @@ Verification plan
 =================
 
 The testbench ``eq_slice_tb`` drives the slice at its ports only and compares
-the east port with the bit-exact reference model. It has ten runs, each
+the east port with the bit-exact reference model. It has eleven runs, each
 selected with ``+test=NAME``. The reference model writes the stimulus and the
 expected east output of every run into case files; the bench reads them with
 ``$readmemh`` and plays them out.
@@ -46,9 +46,12 @@ How the bench checks
 Each case step is one rising edge of a source clock: the bench drives the west
 port and ``rst_n``, ``rate_sel`` and ``test_mode`` at the falling edge before
 it, and samples the east port at the falling edge after it. ``clk_a`` runs at
-``+period_ns`` (0.70731 ns), ``clk_b`` at 1.36533 ns and ``scan_clk`` at 5 ns in
-every run, with edge times accumulated so that the mean period is exact.
-``scan_en`` and ``scan_in`` stay 0.
+``+period_ns`` (0.70731 ns), ``clk_b`` at 1.36533 ns and ``scan_clk`` at 5 ns,
+with edge times accumulated so that the mean period is exact. A case can hold
+a source high or low from power-up, stop it after a given number of further
+rising edges at either level, and start it again, with its first edge half a
+period later. No step is ever in the domain of a stopped source, and the bench
+fails a run whose step waits on one. ``scan_en`` and ``scan_in`` stay 0.
 
 Every run starts with ``rst_n`` low. Model cycle 0 is the 32nd rising edge of
 the selected source after ``rst_n`` rises (interface document, section Reset
@@ -62,9 +65,10 @@ and clocks). A step is checked in one of three ways:
   the rate switches.
 * Across rate switches the core clock stops for a number of cycles that the
   interface document bounds but does not fix, so the bench compares the
-  sequence of east beats instead of their cycles. It samples the east port at
-  every falling edge of ``clk_a``, merges repeated samples, and matches each
-  group of eight beats against the expected windows in order. A window that
+  sequence of east beats instead of their cycles. It takes each change of the
+  east port once it has settled (at the first event of a later time step, since
+  a gate netlist can reach its value in steps) and matches each group of eight
+  beats against the expected windows in order. A window that
   straddles a switch may be missing, and may come out with samples that the
   switch mixed; every other window must come out, bit-exact, in order.
   ``e_data`` must be 0 whenever ``e_valid`` is low.
@@ -76,14 +80,41 @@ A reset in mid-traffic is placed in the model after the last rising edge before
 ``rst_n`` falls: the model runs that cycle completely, writes included, and is
 then reset.
 
-The bench checks itself against a stand-in for the slice that replays the
-expected stream. A flipped bit in one beat, in one idle cycle or in one
-read-back response, a stream one cycle late, a missing or late window across
-a switch, and an east port that is not cleared in reset each end the run with
-``BENCH FAIL``; so do a missing case file and an expired watchdog.
+Every run also checks that no two sources clock the core together, from the
+ports alone, so that the same check runs on the netlists. Without cell delays
+the east port changes in the time step of the core edge, so the bench assigns
+each settled change, while ``rst_n`` is high, to the sources that rose in that
+time step. It fails a run on:
 
-All ten runs together take about 30 s in the sign-off bench check on the RTL
-at ``PAR = 4``, building included.
+* a change with no source rising in its time step;
+* a change on source X after changes on Y, when X was left for Y less than two
+  periods of Y before (X, then Y, then X again);
+* the first change on a new source less than two periods of the old one after
+  the old source's last change.
+
+Two open gates give the core the OR of their sources, so its edges alternate
+between them within a period. The mux never trips the check. Every core edge
+is an edge of the owner's source. The old owner closes its gate at the edge
+where it sees the change, raises its grant two of its edges later at the
+earliest, and the new owner needs two edges to synchronize the grant, one to
+take it and one to enable its gate, so a hand-over leaves the core without an
+edge for more than two periods of the old source and four of the new one. A
+pass-on or a withdrawal only adds time. After a reset a late domain waits for a
+grant once a peer has owned. The check sees a fault only while east beats
+change, so the cases that test the mux keep windows flowing through each
+hand-over.
+
+The bench's own failures are shown on faulty designs, not on a stand-in: the
+sign-off mutant check must see its mutants fail a run (section "Mutants"), the
+faulty copies of the RTL in that section each fail a run, and the check of
+open gates fails the old ``switch`` run on a copy of the mux whose owner opens
+its gate without a grant and the ``clocks`` run on a copy without the mux's
+output inverter (a change with no source rising). A case name without case
+files ends the run with ``BENCH FAIL``.
+
+All eleven runs together simulate in under 2 s on the RTL at ``PAR = 4``
+(Verilator's own figures, ``clocks`` 0.16 s). Building the bench takes most of
+the sign-off bench check's time.
 
 Figures
 -------
@@ -121,7 +152,8 @@ Runs
 ----
 
 All runs compare every east beat and every read-back response bit-exactly
-with the model, cycle by cycle, except ``switch``.
+with the model, cycle by cycle, except ``switch`` and the hand-overs of
+``clocks``.
 
 .. list-table::
    :header-rows: 1
@@ -218,16 +250,57 @@ with the model, cycle by cycle, except ``switch``.
        a long window before a wrong-phase candidate, and a window at every start
        10 to 25 cycles after a long one.
      - latency
+   * - clocks
+     - Sources that stop, rest and start, with windows back to back through
+       each hand-over and required windows after it: ``clk_b`` and
+       ``scan_clk`` resting high from power-up with 50G traffic; ``clk_a``
+       stopping high while it drives the core, ``rate_sel`` falling and a
+       reset, then 25G traffic (these two cycle by cycle); two exits from
+       test mode into ``func_25g``; two exits from test mode into ``func_50g``
+       as a ``clk_a`` that was stopped through the reset (high, then low)
+       starts. Last, twice, ``clk_a`` stops, is selected and deselected four
+       ``clk_b`` cycles later, so that ``clk_b``'s domain takes back its grant
+       and keeps the core, and is selected again as it starts. That last part
+       goes beyond the interface's rules, which ask the old source of the
+       second change to run 8 more cycles. Each hand-over is placed so that
+       east beats change where a faulty mux would open two gates.
+     - latency
 
 Mutants
 -------
 
 ``make bench`` also runs the sign-off mutant check, which draws 30 mutants
 over all modules and 20 in control logic and needs 26 and 14 of them caught.
-On the RTL of commit 6ae83fc it passes with 29 of 30 and 19 of 20 caught
-(three more mutants of the first draw are proved equivalent). Two survivors
-are left open, one in the Booth digits of the multiply and one in the forward
-transform.
+In S23 it passes with 28 of 30 and 20 of 20 caught (three more mutants of the
+draw are proved equivalent). Two survivors are left open, one in the Booth
+digits of the multiply and one in the clock mux (below). The forward
+transform's drain, an open survivor of an earlier draw, is kept below with its
+argument.
+
+Three mutants of the clock mux survived S21, because every source ran all the
+time and the bench could not see two gates open together. The run ``clocks``
+and the check of open gates (section "How the bench checks") answer two of
+them, which S23 catches: ``withdraw`` stuck at 0 where ``clk_b``'s domain
+clears its grant (the grant stays up after a withdrawal, and ``clk_a`` takes
+it when it starts again while ``clk_b``'s gate is still open), and the
+inverted ``hand_over && (|take)`` of ``clk_b``'s domain (``clk_b`` owns
+without a grant when test mode ends, 7 ns before ``scan_clk``'s gate closes).
+Within the interface's rules ``clk_b``'s domain never withdraws a grant: a
+grant raised at most two ``clk_b`` cycles after the change that deselects
+``clk_a`` is passed on by ``clk_a`` about 4.9 ns after that change, before its
+eight cycles (5.7 ns) end. The run reaches the withdrawal only by stopping
+``clk_a`` while it is named, beyond the rules.
+
+The third survivor, ``owned`` stuck at 0 in ``scan_clk``'s domain, stays
+open. The synthesis front end writes the flag as ``owned <= owned | (state ==
+OWN)`` and the mutant clears the held term, so the flag follows ``OWN`` instead
+of staying set. A source that starts fresh from reset then sees no owner only
+once ``scan_clk`` has left ``OWN``, which closes its gate. The fresh source then
+owns at once instead of taking ``scan_clk``'s grant, and its first core edge
+comes one of its cycles earlier. No gate is open at that time, since a peer
+that owns has its own flag set, so no check of the interface's rules can see
+it; the run ``clocks`` fails on a copy of the RTL that never sets the flag.
+This is an argument, not a proof.
 
 A wrong upper clamp in the updater's final limit of lane 2 (``!value[WI-1]``
 stuck at 1, which writes 0 instead of +max) survived while the saturation run
@@ -651,57 +724,64 @@ Known limits
   saturates, nor a 1-LSB error that does not cross a multiple of 8.
 * No run uses ``test_mode`` with ``scan_en`` high; scan shift is not part of
   this bench.
+* The check of open gates sees two open gates only while the east port
+  changes, and only without cell delays. The clock mux check judges pulse
+  widths and gate overlaps with the routed delays.
 
 What is closed and what is open
 -------------------------------
 
 Closed: the specification, the interface document, the integration notes,
 the design review's table, the bit-exact reference model (``model/``), the
-RTL of every unit at full size, the testbench with ten runs that all pass at
-``PAR = 4``, the unit tests, the constraints of the three modes, and the flow
-from synthesis through the spare cells, scan stitching, clock tree with its
-root delay, routing, the root delay trim, the repair stage on the routed
+RTL of every unit at full size, the testbench with eleven runs that all pass
+at ``PAR = 4``, the unit tests, the constraints of the three modes, and the
+flow from synthesis through the spare cells, scan stitching, clock tree with
+its root delay, routing, the root delay trim, the repair stage on the routed
 wires, fill and GDS, with the project's own checks on the layout (section
 "Checks on the layout") and the hand-off views. The RTL was frozen at
 059db50; 7bd0e54 changed the clock mux's output cell for the failing mux
-check, and nothing else. This section describes release 1.2 (R21, S19).
+check, and fa1b82e and 1a5af95 repaired the clock mux (section "The clock mux
+check"). This section describes R22 and S23, the whole sign-off run on it,
+which ends in ``SIGNOFF PASS``.
 
 Open, each with its row in ``signoff/pending`` where a check fails:
 
 * The clock mux check on the routed netlist (``make check-mux-netlist``) fails
-  its phase limit of exactly half a ``clk_a`` period: on R21 353.51 ps at the
-  mux output and 349.45 ps at the core register pins at SS, 353.54 and
-  349.18 ps at FF (seeds 1 to 3), against 353.65 ps with the check's
-  tolerance (R19: 353.59, 350.49, 353.61 and 350.33 ps). By R21's SDF the
-  falling edge of ``clk_a`` reaches the mux output 0.19 ps before the rising one at SS and
-  0.16 ps before it at FF, and the core registers +0.36 to +4.34 ps (SS) and +2.56 to +5.41 ps (FF)
-  after it. What limits it: the limit leaves 0.005 ps, under the SDF's
-  0.01 ps step; each stage's rise and fall difference follows its input edge
-  and load, which differ from branch to branch; and the corners move
-  differently. Every other item of the check passes. It runs in ``make
-  signoff``; its self-tests run in CI.
-* At FF the distortion at the core registers lies 1.5 to 1.8 ps above
-  R19's, from the tree that the new placement gave (run record of R20 and
-  R21, section "Clock figures").
-* The slice has 147,791 synthesized cells against the plan's 85,000 and the
-  machine's stated fit of about 110,000 in one level, and the layout 177,598
-  standard cells, 8,225 of them hold cells of the repair's 18 ps hold target.
+  its phase limit of exactly half a ``clk_a`` period: on R22 352.15 ps at the
+  mux output and 346.10 ps at the core register pins at SS, 353.67 and
+  349.22 ps at FF (seeds 1 to 3), against 353.65 ps with the check's
+  tolerance (R21: 353.51, 349.45, 353.54 and 349.18 ps). By R22's SDF the
+  falling edge of ``clk_a`` reaches the mux output 1.55 ps after the rising
+  one at SS and 0.03 ps after it at FF, and the core registers +4.43 to
+  +8.18 ps (SS) and +2.52 to +5.09 ps (FF) after it. The AND ahead of each
+  mux gate adds about 1.7 ps of its own at SS, and the root delay string gave
+  up its second buffer for the AND's delay. Every other item of the check
+  passes. It runs in ``make signoff``; its self-tests run in CI.
+* The slice has 147,311 synthesized cells against the plan's 85,000 and the
+  machine's stated fit of about 110,000 in one level, and the layout 178,713
+  standard cells, 8,351 of them hold cells of the repair's 18 ps hold target.
   The specification says by unit where the cells go (section "Size").
-* What S19 leaves unjudged, by its own notes: its DRC deck ran on 103 of the
-  die's 512 windows (drawn by its seed), and 56,210 markers in 16 rules that
-  stock blocks also break were not judged; 1,497 of the 92,130 compare
-  points of its RTL-to-netlist check rest on 20,000 random cycles (the
-  project's own equivalence check proves them); one mutant survives (the
-  Booth digit of section "Mutants", which no port input can reach); power
-  (395.3 mW, clock 16.6 mW) and IR drop rest on the macros' typical-only
-  views.
+* One mutant of the clock mux survives (section "Mutants"), and a source
+  that stops within two of its cycles of receiving a grant that its owner
+  then takes back keeps the grant in its synchronizer and can take it when it
+  starts again. That follows from the design, and no run covers it.
+* What S23 leaves unjudged, by its own notes: its DRC deck ran on 103 of the
+  die's 512 windows (drawn by its seed), and 57,739 markers in 17 rules that
+  stock blocks also break were not judged; 1,517 of the 92,229 compare points
+  of its RTL-to-netlist check rest on 20,000 random cycles (the project's own
+  equivalence check proves them); two mutants survive; power
+  (392.5 mW, clock 16.6 mW) and IR drop rest on the macros' typical-only views.
 
-Worst slack of each mode and corner in S19, in ps (setup / hold):
+Worst slack of each mode and corner in S23, in ps (setup / hold):
 
 ============== ================ ================ ================
 mode           SS               TT               FF
 ============== ================ ================ ================
-``func_50g``   +22.0 / +35.2    +125.8 / +24.0   +185.8 / +14.7
-``func_25g``   +99.9 / +35.2    +286.9 / +24.0   +389.6 / +14.8
-``scan_shift`` +99.9 / +35.2    +286.9 / +24.0   +389.6 / +14.8
+``func_50g``   +7.0 / +35.4     +122.6 / +24.6   +181.5 / +15.0
+``func_25g``   +153.1 / +35.4   +318.8 / +24.6   +401.1 / +15.0
+``scan_shift`` +153.1 / +35.4   +318.8 / +24.6   +401.1 / +15.0
 ============== ================ ================ ================
+
+The worst setup path runs inside the MLSE, from ``u_mlse.first_record`` to
+``u_mlse.part_up[15]``, and the worst hold path from ``u_lms.w_data[161]`` to
+a coefficient macro.

@@ -531,9 +531,9 @@ typical-only macro Liberty are estimates.
      - 4
      - GDS; own checks 26 of 27 (the listed miss)
      - 147,311 synthesized
-     - +3.2 (repair stage); S21 slack passed
+     - +3.2 (repair stage); +7.0 (S23)
      - 0 routed
-     - met (S21 slack passed)
+     - +15.0 (FF, S23)
      - none
      - 0
      - 49,453.5 die
@@ -553,11 +553,35 @@ typical-only macro Liberty are estimates.
    * - S21
      - d31e3eb
      - 4
-     - ``signoff run -j 3 --record`` on R22: 23 checks passed, none failed, still running at the stop
+     - ``signoff run -j 3 --record`` on R22: 23 checks passed, none failed, still running at the stop, no verdict
      - 147,311 synthesized
-     - +3.2 (repair stage); S21 slack passed
+     - slack passed
      - 0 routed
-     - met (S21 slack passed)
+     - slack passed
+     - none
+     - 0
+     - 49,453.5 die
+     - `r22_clock_mux_repair <r22_clock_mux_repair.rst>`__
+   * - S22
+     - 7f9b7ba
+     - 4
+     - ``signoff run -j 3 --record`` on R22, stopped after 75 minutes with 19 checks passed and none failed, since the bench changed
+     - 147,311 synthesized
+     - slack passed
+     - 0 routed
+     - slack passed
+     - none
+     - 0
+     - 49,453.5 die
+     - `r22_clock_mux_repair <r22_clock_mux_repair.rst>`__
+   * - S23
+     - 23ac9ab
+     - 4
+     - ``signoff run -j 3 --record`` on R22 with the bench's run ``clocks``: SIGNOFF PASS, 28 checks passed, 3 h 9 min
+     - 147,311 synthesized
+     - +7.0
+     - 0 routed
+     - +15.0 (FF)
      - none
      - 0
      - 49,453.5 die

@@ -2,8 +2,8 @@ R22: the clock mux repair
 =========================
 
 R22 is ``make gds`` with the flow of 5f80bd4 (layout inputs; the later
-commits change documents and checks), at eight threads, and S21 is
-``signoff run signoff/eq_slice.toml -j 3 --record`` on it. The clock mux
+commits change documents, checks and the bench), at eight threads, and S23
+is ``signoff run signoff/eq_slice.toml -j 3 --record`` on it at 23ac9ab. The clock mux
 changed in three ways, and the clock mux check gained the cases that showed
 the faults. Everything from synthesis on is new, because the mux RTL changed.
 
@@ -206,7 +206,109 @@ that:
    PASS  drc          3 of 3 items passed, 7038 s
    PASS  mutants      2 of 2 items passed, 7395 s
 
-S21 had not ended when this record was written, so no verdict is recorded here.
+S21 had not printed its verdict when the session that started it ended, so
+it has none. S22, the same run on 7f9b7ba, was stopped after 75 minutes with
+19 checks passed and none failed, because the bench changed (section "Slice
+bench"). S23 is the whole run on 23ac9ab:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 75 s
+   PASS  design       14 of 14 items passed, 89 s
+   PASS  structure    6 of 6 items passed, 119 s
+   PASS  grid         7 of 7 items passed, 167 s
+   PASS  placement    4 of 4 items passed, 295 s
+   PASS  crossings    10 of 10 items passed, 476 s
+   PASS  lvs          7 of 7 items passed, 998 s
+   PASS  equiv        6 of 6 items passed, 1322 s
+   PASS  parasitics   3 of 3 items passed, 3256 s
+   PASS  electrical   19 of 19 items passed, 3257 s
+   PASS  slack        72 of 72 items passed, 3281 s
+   PASS  corners      14 of 14 items passed, 3290 s
+   PASS  power        5 of 5 items passed, 3602 s
+   PASS  coverage     3 of 3 items passed, 3681 s
+   PASS  macros       11 of 11 items passed, 3694 s
+   PASS  bench        16 of 16 items passed, 3724 s
+   PASS  routing      6 of 6 items passed, 4592 s
+   PASS  rtl          7 of 7 items passed, 4635 s
+   PASS  ir           2 of 2 items passed, 4880 s
+   PASS  gatesim      22 of 22 items passed, 5401 s
+   PASS  drc          3 of 3 items passed, 7144 s
+   PASS  mutants      2 of 2 items passed, 7440 s
+   PASS  exceptions   3 of 3 items passed, 11296 s
+   PASS  clocks       15 of 15 items passed, 11297 s
+   PASS  constrained  26 of 26 items passed, 11298 s
+   PASS  sdc          31 of 31 items passed, 11298 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS eq_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+S23 took 3 h 9 min at three jobs. The three exception audits, one a mode, took
+about 50 minutes each after the other checks had ended.
+
+Slice bench
+-----------
+
+S21's mutant check passed but left four survivors, three of them in the
+clock mux: ``owned`` stuck at 0 in ``scan_clk``'s domain (6), ``withdraw``
+stuck at 0 where ``clk_b``'s domain clears its grant (96), and the inverted
+``hand_over && (|take)`` of ``clk_b``'s domain (101). Every source ran all
+the time in the bench, and two gates open together give the core the OR of
+their sources without cell delays, which the bench could not see at the
+east port.
+
+The bench now stops, rests and starts sources from fields of its step
+records, and attributes each change of the east port to the sources that
+rose in its time step. It fails on a change with no source, on a return to a
+source less than two periods of the middle one after it was left, and on a
+first change on a new source less than two periods of the old one after its
+last (verification plan, section "How the bench checks"). The new run
+``clocks`` places each hand-over so that east beats change where a faulty
+mux would open two gates.
+
+On copies of ``rtl/eq_clk_owner.sv`` with each fault written by hand, in
+that instance only, the run ``clocks`` fails:
+
+.. code-block:: text
+
+   6:   bench: error at 6863.841 ns, step 3847: east port changed on clk_a 3.158 ns after its last change on scan_clk, under two periods of scan_clk
+   96:  bench: error at 9245.123 ns, step 5508: east port changed on clk_a 1.135 ns after its last change on clk_b, under two periods of clk_b
+   101: bench: error at 2899.752 ns, step 2453: east port changed on clk_b 3.740 ns after its last change on scan_clk, under two periods of scan_clk
+
+The old run ``switch`` fails on a copy whose owner opens its gate without a
+grant, and the run ``clocks`` on a copy of the mux without its output
+inverter ("east port changed with no source rising in its time step").
+
+================================ ==================== ====================
+figure                           S21                  S23
+================================ ==================== ====================
+bench items, RTL                 15 of 15             16 of 16
+gatesim items                    20 of 20             22 of 22
+mutants caught, all              28 of 30             28 of 30
+mutants caught, control          18 of 20             20 of 20
+survivors                        6, 18, 96, 101       6, 18
+================================ ==================== ====================
+
+Mutant 6 survives S23, although the hand-made copy fails. The mutant check
+writes the flag as ``owned <= owned | (state == OWN)`` and clears the held
+term, so the flag follows ``OWN`` instead of never rising, and in the run
+``clocks`` ``scan_clk`` still owns when ``clk_a`` decides (``clk_a``'s gate
+enable rose at 6887.5 ns with and without the mutant, read in the mutant
+check's own model). With the flag following ``OWN``, a fresh source sees no
+owner only after ``scan_clk``'s gate has closed, and its first core edge comes
+one of its cycles earlier than through the grant. The verification plan
+(section "Mutants") gives the argument that no check within the interface's
+rules sees it.
+
+``clk_b``'s withdrawal is reached only beyond the interface's rules, by
+stopping ``clk_a`` while it is named: within them, ``clk_a`` passes the grant
+on before its eight cycles after the change end.
 
 What is open
 ------------
@@ -219,8 +321,10 @@ What is open
 * A source that stops within two of its cycles of receiving a grant, which
   its owner then takes back, keeps the grant in its synchronizer and can take
   it when it starts again. Found by reasoning; no run of the check covers it.
-* Setup at SS fell to +3.2 ps by the repair stage (S21's slack check passed; its figure was not read) (R21: +22.0 ps in S19). By the repair
-  stage's extraction the worst path runs inside the MLSE, from
+* Mutant 6 of the clock mux survives (section "Slice bench"), beside the
+  Booth digit survivor of the verification plan.
+* Setup at SS fell to +3.2 ps by the repair stage and +7.0 ps in S23 (R21:
+  +22.0 ps in S19). By the repair stage's extraction the worst path runs inside the MLSE, from
   ``u_mlse.first_record`` through a carry chain of full adders to
   ``u_mlse.part_up[15]`` (+3.2 ps), with its launch clock behind a copy of
   the MLSE's clock gate at 407 ps; R22's tree has 26.7 ps of skew against
