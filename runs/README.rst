@@ -586,3 +586,15 @@ typical-only macro Liberty are estimates.
      - 0
      - 49,453.5 die
      - `r22_clock_mux_repair <r22_clock_mux_repair.rst>`__
+   * - CI17
+     - 23ac9ab
+     - 4
+     - ``.ci/run`` on a clean clone, ``CI=true``, empty ``HOME``: 34 of 34 steps in 5,836 s; final DEF byte-identical to R22
+     - 147,311 synthesized
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - n/a
+     - `r22_clock_mux_repair <r22_clock_mux_repair.rst>`__

@@ -252,6 +252,10 @@ bench"). S23 is the whole run on 23ac9ab:
 S23 took 3 h 9 min at three jobs. The three exception audits, one a mode, took
 about 50 minutes each after the other checks had ended.
 
+CI17, ``.ci/run`` on a clean clone of 23ac9ab with ``CI=true`` and an empty
+``HOME``, passed 34 of 34 steps in 5,836 s, and its final DEF is byte-identical
+to R22's.
+
 Slice bench
 -----------
 
