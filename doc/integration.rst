@@ -904,7 +904,7 @@ file                            view                           written by       
 Listed misses and limits
 ------------------------
 
-These hold for R22. One check is a listed miss, three more items are open,
+These hold for R22. One check is a listed miss, two more items are open,
 and the rest are limits of what the views and the runs show.
 
 The listed miss:
@@ -964,7 +964,8 @@ Limits of the views and the runs:
   "Rate change").
 * No mode constrains scan capture or ``scan_en`` switching, and the scan
   shift simulation runs without delays (section "Scan shift").
-* One mutant survives, a Booth digit of the multiply that no port input can
-  reach (verification plan, section "Mutants").
+* Two mutants survive: a Booth digit of the multiply that no port input can
+  reach, and ``owned`` stuck at 0 in ``scan_clk``'s domain of the clock mux
+  (verification plan, section "Mutants").
 * The adapted response has no gradient constraint, so lags beyond the 33-tap
   span are not held at zero (design review, finding O4).
