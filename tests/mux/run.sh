@@ -108,7 +108,11 @@ case $KIND in
     pins=$(grep -c "assign core_clk" "$OUT/mux_dut.sv")
     SOURCES=("$OUT/mux_netlist.v" "$OUT/mux_cells.v" "$OUT/mux_dut.sv" "$TESTS/tb_mux_clear_check.sv")
     mapfile -t latencies < "$OUT/latencies_$CORNER.txt"
-    PLUSARGS=(-G "PINS=$pins" "+sdf=$sdf" +reset_grace=300 +acquire_window=300 +sdf_latencies "${latencies[@]}")
+
+    # Sweep the stopped-first and reselect items at half the RTL's density,
+    # because they take most of the simulated time
+    PLUSARGS=(-G "PINS=$pins" "+sdf=$sdf" +reset_grace=300 +acquire_window=300 +first_stop_steps=8 +grant_fine_steps=10
+      +sdf_latencies "${latencies[@]}")
     ;;
   *)
     usage

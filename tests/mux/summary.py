@@ -5,7 +5,9 @@ import sys
 
 ITEM = re.compile(r"^clock mux: item (.+?): (\d+) of (\d+) passed")
 ITEMS = ("power-up resets", "owners stopped high, then a reset", "sources fresh from reset",
-         "double changes with the middle source stopped")
+         "double changes with the middle source stopped", "double changes with the first source stopped",
+         "rate clock stopped after leaving test mode, then selected again")
+HEADINGS = ("power-up", "stop high", "fresh", "double", "first stop", "reselect")
 WATCH = re.compile(r"^clock mux: gate clock input changes: (\d+), (\d+) with the enable high or the gate open")
 SHORTEST = re.compile(r"^clock mux: shortest phase at the mux output ([\d.]+) ps \((high|low)\), "
                       r"at the register pins ([\d.]+) ps \((high|low)\), at the sources ([\d.]+) ps "
@@ -76,14 +78,14 @@ def main():
               f"{figures['sources']:.2f} ps  {figures['result']}")
 
     # Directed items and the watch on the gate clock inputs of each run
-    print(f"{'corner':8}{'seed':6}{'power-up':10}{'stop high':11}{'fresh':9}{'double':11}gate clock inputs")
+    print(f"{'corner':8}{'seed':6}" + "".join(f"{heading:12}" for heading in HEADINGS) + "gate clock inputs")
     for corner, seed, path in args.run:
         figures = next((figures for name, figures in rows if name == corner and figures["path"] == path), None)
         if figures is None:
             continue
         counts = [f"{passed}/{total}" for passed, total in figures["items"]]
         watch = figures["watch"]
-        print(f"{corner:8}{seed:6}{counts[0]:10}{counts[1]:11}{counts[2]:9}{counts[3]:11}"
+        print(f"{corner:8}{seed:6}" + "".join(f"{count:12}" for count in counts)
               + (f"{watch[0]} changes, {watch[1]} wrong" if watch else "not watched"))
 
     # Shortest over all seeds of each corner

@@ -10,7 +10,6 @@ module tb_mux_check #(
   localparam int OLD_CYCLES = 8;
   localparam int NEW_CYCLES = 12;
   localparam int ACQUIRE_EDGE = 7;
-  localparam int LATE_GRANT_CYCLES = 11;
   localparam int NEVER = -1000;
   localparam int PROBES = PINS + 1;
   localparam int MUX_OUTPUT = PINS;
@@ -36,6 +35,8 @@ module tb_mux_check #(
   int stop_high_trials = 30;
   int fresh_rounds = 2;
   int chain_steps = 8;
+  int first_stop_steps = 16;
+  int grant_fine_steps = 20;
   real reset_grace = 0.0;
   real acquire_window = 0.0;
   bit expect_latencies = 1'b0;
@@ -74,10 +75,15 @@ module tb_mux_check #(
   localparam int STOP_HIGH = 1;
   localparam int FRESH = 2;
   localparam int CHAIN = 3;
-  localparam string ITEM [4] = '{"power-up resets", "owners stopped high, then a reset",
-                                 "sources fresh from reset", "double changes with the middle source stopped"};
-  int item_runs [4] = '{0, 0, 0, 0};
-  int item_passes [4] = '{0, 0, 0, 0};
+  localparam int FIRST_STOPPED = 4;
+  localparam int RESELECT = 5;
+  localparam int ITEMS = 6;
+  localparam string ITEM [ITEMS] = '{"power-up resets", "owners stopped high, then a reset",
+                                     "sources fresh from reset", "double changes with the middle source stopped",
+                                     "double changes with the first source stopped",
+                                     "rate clock stopped after leaving test mode, then selected again"};
+  int item_runs [ITEMS] = '{0, 0, 0, 0, 0, 0};
+  int item_passes [ITEMS] = '{0, 0, 0, 0, 0, 0};
   int trial_failed = 0;
   int trial_problems = 0;
   int fresh_backs = 0;
@@ -85,8 +91,12 @@ module tb_mux_check #(
   int worst_fresh_old = 0;
   int worst_back = 0;
   int worst_chain = 0;
-  int worst_chain_late = 0;
-  int chain_late = 0;
+  int worst_first_stopped = 0;
+  int first_stopped_hangs = 0;
+  int middle_stops = 0;
+  int worst_leave = 0;
+  int worst_reselect = 0;
+  int reselect_hangs = 0;
 
   // Monitor state, one row a core register pin and the last for the mux output
   realtime rise_latency [PROBES][3];
@@ -103,6 +113,9 @@ module tb_mux_check #(
   int core_source [PROBES];
   int core_count [PROBES][3];
   int core_index [PROBES][3];
+  int replaced_index [PROBES][3];
+  realtime behind_fall [PROBES];
+  bit deferred_low [PROBES];
   realtime shortest_high [PROBES];
   realtime shortest_low [PROBES];
   realtime worst_error [PROBES];
@@ -182,6 +195,19 @@ module tb_mux_check #(
         short_output_phases++;
       end else begin
         short_pin_phases++;
+      end
+    end
+  endfunction
+
+  // Check the low phase between the source edges behind a core fall and the next rise
+  function automatic void source_low(int pin, realtime rise);
+    realtime low;
+    if (behind_fall[pin] >= 0.0) begin
+      low = rise - behind_fall[pin];
+      shortest_source_phase = (low < shortest_source_phase) ? low : shortest_source_phase;
+      if (low < MIN_PHASE - TOLERANCE) begin
+        short_phases++;
+        $error("%s low for %0.2f ps at the sources at %0.2f ps", place(pin), low, $realtime);
       end
     end
   endfunction
@@ -279,11 +305,14 @@ module tb_mux_check #(
         fall_latency[pin][source] = -1.0;
         core_count[pin][source] = 0;
         core_index[pin][source] = 0;
+        replaced_index[pin][source] = 0;
       end
       core_rise_time[pin] = -1.0;
       core_fall_time[pin] = -1.0;
       source_rise_time[pin] = -1.0;
       source_fall_time[pin] = -1.0;
+      behind_fall[pin] = -1.0;
+      deferred_low[pin] = 1'b0;
       core_source[pin] = -1;
       shortest_high[pin] = 1.0e9;
       shortest_low[pin] = 1.0e9;
@@ -328,16 +357,17 @@ module tb_mux_check #(
           end
           core_source[pin] = source;
           core_count[pin][source]++;
+          replaced_index[pin][source] = core_index[pin][source];
           core_index[pin][source] = rises(source);
 
-          // Gap between the source edges behind the last fall and this rise
-          if (source_fall_time[pin] >= 0.0) begin
-            low = last_rise(source) - source_fall_time[pin];
-            shortest_source_phase = (low < shortest_source_phase) ? low : shortest_source_phase;
-            if (low < MIN_PHASE - TOLERANCE) begin
-              short_phases++;
-              $error("%s low for %0.2f ps at the sources at %0.2f ps", place(pin), low, $realtime);
-            end
+          // Gap between the source edges behind the last fall and this rise.
+          // A rise that two sources explain is measured at its fall, once the
+          // fall has placed it, because the wrong source's edge can be a few
+          // ps off and give a short phase that the core never saw.
+          behind_fall[pin] = source_fall_time[pin];
+          deferred_low[pin] = (rise_candidate[pin][0] + rise_candidate[pin][1] + rise_candidate[pin][2] > 1);
+          if (!deferred_low[pin]) begin
+            source_low(pin, last_rise(source));
           end
           source_rise_time[pin] = last_rise(source);
         end
@@ -388,6 +418,8 @@ module tb_mux_check #(
                 (magnitude(last_fall(other) - candidate_time[pin][other] - HALF[other]) <= MATCH)) begin
               core_count[pin][source]--;
               core_count[pin][other]++;
+              core_index[pin][source] = replaced_index[pin][source];
+              replaced_index[pin][other] = core_index[pin][other];
               core_index[pin][other] = candidate_index[pin][other];
               source_rise_time[pin] = candidate_time[pin][other];
               core_source[pin] = other;
@@ -396,6 +428,10 @@ module tb_mux_check #(
               reassigned_edges++;
             end
           end
+        end
+        if (deferred_low[pin]) begin
+          source_low(pin, source_rise_time[pin]);
+          deferred_low[pin] = 1'b0;
         end
         if (((error > MATCH) || (magnitude(last_fall(source) - source_rise_time[pin] - HALF[source]) > MATCH)) &&
             held_through_reset(pin, source)) begin
@@ -487,6 +523,13 @@ module tb_mux_check #(
     end
   endtask
 
+  // Wait until a source has made a number of rising edges since a base count
+  task automatic wait_source_count(input int source, input int base, input int count);
+    if (rises(source) - base < count) begin
+      wait_source_edges(source, count - (rises(source) - base));
+    end
+  endtask
+
   // Stop a source at a rest level, right after its next edge to that level
   task automatic stop_source(input int source, input logic rest_level);
     rest[source] = rest_level;
@@ -515,6 +558,21 @@ module tb_mux_check #(
     end
     index = (core_count[0][source] == count0) ? NEVER : core_index[0][source] - base;
   endtask
+
+  // Check that the core takes every edge of a source for a while. With
+  // delays the edge in flight at either end can be missed, so one is spared.
+  task automatic check_stays(input int source, input int count, input string label);
+    int start;
+    start = core_count[0][source];
+    wait_source_edges(source, count);
+    check(core_count[0][source] - start >= count - 1,
+          $sformatf("%s: the core took %0d of %0d %s edges", label, core_count[0][source] - start, count,
+                    NAME[source]));
+  endtask
+
+  function automatic string reached(input int index);
+    return (index == NEVER) ? "never reached the core" : $sformatf("reached the core at its edge %0d", index);
+  endfunction
 
   task automatic random_delay(input real span);
     #(0.1 * real'($urandom_range(1, int'(10.0 * span))));
@@ -577,12 +635,17 @@ module tb_mux_check #(
     owner = source;
   endtask
 
-  // Hold reset with the selects on a source, then release into it
-  task automatic reset_to(input int source, input string label);
+  // Hold reset with the selects on a source, then release into it. A rate
+  // of 0 or 1 sets rate_sel under test mode, and a negative one draws it.
+  task automatic reset_to(input int source, input string label, input int rate = -1);
     int index;
     rst_n = 1'b0;
     reset_fall = $realtime;
-    select_source(source);
+    if (rate < 0) begin
+      select_source(source);
+    end else begin
+      select_rate(source, 1'(rate));
+    end
     #(4.0 * 2.0 * HALF[2] + 16.0 * 2.0 * HALF[source]);
     release_to(source, label, index);
   endtask
@@ -852,10 +915,8 @@ module tb_mux_check #(
   // Change to a middle source and on to a final one, a gap after the first
   // change. The middle source stops after 8 of its cycles from the second
   // change and the first keeps running. The final source must reach the core
-  // within 12 of its cycles after that. Where the changes leave test mode for
-  // the rate clock not named first, the owner's grant can come as late as its
-  // edge 11 after the first change, and the 12 cycles count from there when
-  // that is later.
+  // within 12 of its cycles after the later of the middle edge 8 and the
+  // first source's edge 8 from the first change.
   task automatic chain(input int trial, input int middle, input int last, input real gap);
     int first;
     int third;
@@ -863,12 +924,10 @@ module tb_mux_check #(
     int third_count;
     int new_base;
     int index;
-    bit late;
     bit ok;
     string label;
     first = owner;
     third = 3 - first - middle;
-    late = (first == 2) && (last == third);
     label = $sformatf("chain %0d (%s, %s, %s, gap %0.2f cycles)", trial, NAME[first], NAME[middle], NAME[last],
                       gap);
     begin_trial();
@@ -880,23 +939,15 @@ module tb_mux_check #(
     select_source(last);
     wait_source_edges(middle, OLD_CYCLES);
     stop_at_random(middle);
-    if (late && (rises(first) - first_base < LATE_GRANT_CYCLES)) begin
-      wait_source_edges(first, LATE_GRANT_CYCLES - (rises(first) - first_base));
-    end
+    wait_source_count(first, first_base, OLD_CYCLES);
     new_base = rises(last);
     wait_core_from(last, new_base, 60.0 * 2.0 * HALF[2], index);
     check((index != NEVER) && (index <= NEW_CYCLES),
-          $sformatf("%s: %s reached the core at its edge %0d after %s", label, NAME[last], index,
-                    late ? "the middle edge 8 or the owner's edge 11" : "the middle edge 8"));
+          $sformatf("%s: %s %s after the middle edge 8 and the first edge 8", label, NAME[last], reached(index)));
     if (last == first) begin
       check(core_count[0][third] == third_count, $sformatf("%s: %s drove the core", label, NAME[third]));
     end
-    if (late) begin
-      chain_late++;
-      worst_chain_late = (index > worst_chain_late) ? index : worst_chain_late;
-    end else begin
-      worst_chain = (index > worst_chain) ? index : worst_chain;
-    end
+    worst_chain = (index > worst_chain) ? index : worst_chain;
     owner = last;
     if (index != NEVER) begin
       wait_source_edges(last, 4 + $urandom_range(0, 10));
@@ -908,6 +959,184 @@ module tb_mux_check #(
     // Recover a hung mux for the next trial
     if (index == NEVER) begin
       reset_to(last, $sformatf("%s, recovery", label));
+    end
+  endtask
+
+  // Change to a middle source and on to a final one, a gap after the first
+  // change. The first source stops at a drawn level right after its 8th edge
+  // from the first change unless it is the final one too, and in some trials
+  // the middle source stops in the same way after its 8th edge from the
+  // second change. The final source must reach the core within 12 of its
+  // cycles after the later of the two, before either is started again.
+  task automatic first_stopped_chain(input int trial, input int middle, input int last, input real gap,
+                                     input bit stop_middle);
+    int first;
+    int third;
+    int middle_base;
+    int third_count;
+    int new_base;
+    int index;
+    bit stop_first;
+    bit ok;
+    string label;
+    first = owner;
+    third = 3 - first - middle;
+    stop_first = (last != first);
+    label = $sformatf("first stopped %0d (%s, %s, %s, gap %0.2f cycles%s)", trial, NAME[first], NAME[middle],
+                      NAME[last], gap, stop_middle ? ", middle stopped" : "");
+    begin_trial();
+    third_count = core_count[0][third];
+    random_delay(2.0 * HALF[first]);
+    select_source(middle);
+
+    // Stop each source once it has run its 8 cycles
+    fork
+      begin
+        wait_source_edges(first, OLD_CYCLES);
+        if (stop_first) begin
+          stop_at_random(first);
+        end
+      end
+      begin
+        #(gap * 2.0 * HALF[first]);
+        middle_base = rises(middle);
+        select_source(last);
+        wait_source_edges(middle, OLD_CYCLES);
+        if (stop_middle) begin
+          stop_at_random(middle);
+        end
+      end
+    join
+    new_base = rises(last);
+    wait_core_from(last, new_base, 60.0 * 2.0 * HALF[2], index);
+    check((index != NEVER) && (index <= NEW_CYCLES),
+          $sformatf("%s: %s %s after the first edge 8 and the middle edge 8", label, NAME[last], reached(index)));
+    check(core_index[0][middle] - middle_base <= OLD_CYCLES,
+          $sformatf("%s: %s drove the core at its edge %0d after the second change", label, NAME[middle],
+                    core_index[0][middle] - middle_base));
+    if (last == first) begin
+      check(core_count[0][third] == third_count, $sformatf("%s: %s drove the core", label, NAME[third]));
+    end
+    worst_first_stopped = (index > worst_first_stopped) ? index : worst_first_stopped;
+    middle_stops += stop_middle ? 1 : 0;
+    first_stopped_hangs += (index == NEVER) ? 1 : 0;
+    owner = last;
+    if (index != NEVER) begin
+      check_stays(last, 4 + $urandom_range(0, 10), label);
+    end
+
+    // Start the stopped sources again, each at a drawn time
+    if (stop_first) begin
+      random_delay(2.0 * HALF[first]);
+      run[first] = 1'b1;
+    end
+    if (stop_middle) begin
+      random_delay(2.0 * HALF[middle]);
+      run[middle] = 1'b1;
+    end
+    if (index != NEVER) begin
+      check_stays(last, 4, label);
+    end
+    end_trial(FIRST_STOPPED, ok);
+
+    // Recover a hung mux for the next trial
+    if (index == NEVER) begin
+      reset_to(last, $sformatf("%s, recovery", label));
+    end
+  endtask
+
+  // Leave test mode for one rate clock and change rate_sel a gap later. The
+  // rate clock named first stops at a drawn level right after its 8th edge
+  // from the rate change while scan_clk keeps running. Once the core runs on
+  // the other rate clock, the stopped one is selected again and started a
+  // drawn delay later.
+  task automatic reselect(input int trial, input int middle, input real gap, input real start_delay);
+    int last;
+    int scan_base;
+    int scan_count;
+    int middle_base;
+    int last_base;
+    int start_base;
+    int edge_base;
+    int new_base;
+    int index;
+    int back;
+    realtime start_time;
+    realtime edge_time;
+    bit ok;
+    string label;
+    last = 1 - middle;
+    label = $sformatf("reselect %0d (scan_clk, %s, %s, gap %0.3f ns, %s started %0.3f ns after)", trial,
+                      NAME[middle], NAME[last], gap / 1000.0, NAME[middle], start_delay / 1000.0);
+    begin_trial();
+    back = NEVER;
+
+    // Reset into scan_clk with rate_sel naming the middle source
+    reset_to(2, $sformatf("%s, reset", label), (middle == 0) ? 1 : 0);
+    wait_source_edges(2, $urandom_range(1, 4));
+
+    // Leave test mode, then change the rate
+    random_delay(2.0 * HALF[2]);
+    scan_base = rises(2);
+    test_mode = 1'b0;
+    #(gap);
+    rate_sel = !rate_sel;
+    wait_source_edges(middle, OLD_CYCLES);
+    stop_at_random(middle);
+    wait_source_count(2, scan_base, OLD_CYCLES);
+    new_base = rises(last);
+    wait_core_from(last, new_base, 60.0 * 2.0 * HALF[2], index);
+    check((index != NEVER) && (index <= NEW_CYCLES),
+          $sformatf("%s: %s %s after the scan_clk edge 8 and the %s edge 8", label, NAME[last], reached(index),
+                    NAME[middle]));
+    check(core_index[0][2] - scan_base <= OLD_CYCLES,
+          $sformatf("%s: scan_clk drove the core at its edge %0d after test mode was left", label,
+                    core_index[0][2] - scan_base));
+    worst_leave = (index > worst_leave) ? index : worst_leave;
+
+    // Select the stopped source again and start it
+    if (index != NEVER) begin
+      check_stays(last, 4 + $urandom_range(0, 10), label);
+      scan_count = core_count[0][2];
+      random_delay(2.0 * HALF[last]);
+      last_base = rises(last);
+      rate_sel = !rate_sel;
+      fork
+        begin
+          #(start_delay);
+          start_base = rises(middle);
+          start_time = $realtime;
+          run[middle] = 1'b1;
+        end
+        begin
+          wait_source_edges(last, OLD_CYCLES);
+          edge_base = rises(middle);
+          edge_time = $realtime;
+        end
+      join
+      new_base = (start_time >= edge_time) ? start_base : edge_base;
+      wait_core_from(middle, new_base, 60.0 * 2.0 * HALF[2], back);
+      check((back != NEVER) && (back <= NEW_CYCLES),
+            $sformatf("%s: after the change back %s %s after the %s edge 8 and its start", label, NAME[middle],
+                      reached(back), NAME[last]));
+      check(core_index[0][last] - last_base <= OLD_CYCLES,
+            $sformatf("%s: %s drove the core at its edge %0d after the change back", label, NAME[last],
+                      core_index[0][last] - last_base));
+      check(core_count[0][2] == scan_count, $sformatf("%s: scan_clk drove the core after the change back", label));
+      worst_reselect = (back > worst_reselect) ? back : worst_reselect;
+      if (back != NEVER) begin
+        check_stays(middle, 4 + $urandom_range(0, 10), label);
+      end
+    end
+    reselect_hangs += ((index == NEVER) || (back == NEVER)) ? 1 : 0;
+    run[middle] = 1'b1;
+    owner = middle;
+    wait_source_edges(middle, 4);
+    end_trial(RESELECT, ok);
+
+    // Recover a hung mux for the next trial
+    if ((index == NEVER) || (back == NEVER)) begin
+      reset_to(middle, $sformatf("%s, recovery", label));
     end
   endtask
 
@@ -930,6 +1159,8 @@ module tb_mux_check #(
     void'($value$plusargs("stop_highs=%d", stop_high_trials));
     void'($value$plusargs("fresh_rounds=%d", fresh_rounds));
     void'($value$plusargs("chain_steps=%d", chain_steps));
+    void'($value$plusargs("first_stop_steps=%d", first_stop_steps));
+    void'($value$plusargs("grant_fine_steps=%d", grant_fine_steps));
     void'($value$plusargs("reset_grace=%f", reset_grace));
     void'($value$plusargs("acquire_window=%f", acquire_window));
     expect_latencies = $test$plusargs("sdf_latencies");
@@ -1004,6 +1235,42 @@ module tb_mux_check #(
         $display("  %0d gaps, %0d of %0d passed", step + 1, item_passes[CHAIN], item_runs[CHAIN]);
       end
     end
+    $display("clock mux: double changes with the first source stopped, gaps up to 16 cycles, %0d steps a cycle",
+             first_stop_steps);
+    for (int step = 0; step < 16 * first_stop_steps; step++) begin
+      int start;
+      start = chain_from(owner);
+      for (int i = 0; i < 12; i++) begin
+        first_stopped_chain(item_runs[FIRST_STOPPED], CHAINS[(start + i) % 12][1], CHAINS[(start + i) % 12][2],
+                            (real'(step) + 0.001 * real'($urandom_range(0, 999))) / real'(first_stop_steps),
+                            1'((step + i) % 2));
+      end
+      if (step % 16 == 15) begin
+        $display("  %0d gaps, %0d of %0d passed", step + 1, item_passes[FIRST_STOPPED], item_runs[FIRST_STOPPED]);
+      end
+    end
+
+    // Sweep the rate change after leaving test mode, finely from 20 to 30 ns
+    $display("clock mux: rate clock stopped after leaving test mode, gaps of 20 to 30 ns in %0d steps a ns, 0 to 80 ns in 1 ns steps",
+             grant_fine_steps);
+    for (int middle = 0; middle < 2; middle++) begin
+      for (int step = 0; step < 70 + 10 * grant_fine_steps; step++) begin
+        real gap;
+        real width;
+        width = 1000.0;
+        if (step < 20) begin
+          gap = 1000.0 * real'(step);
+        end else if (step < 20 + 10 * grant_fine_steps) begin
+          width = 1000.0 / real'(grant_fine_steps);
+          gap = 20000.0 + width * real'(step - 20);
+        end else begin
+          gap = 1000.0 * real'(step - 10 * grant_fine_steps + 10);
+        end
+        gap += width * 0.001 * real'($urandom_range(0, 999));
+        reselect(item_runs[RESELECT], middle, gap, real'($urandom_range(0, 40000)));
+      end
+      $display("  %s in the middle, %0d of %0d passed", NAME[middle], item_passes[RESELECT], item_runs[RESELECT]);
+    end
 
     // Figures
     error = 0.0;
@@ -1056,7 +1323,7 @@ module tb_mux_check #(
     check(unknown_edges == 0, $sformatf("%0d unknown values at the core pins", unknown_edges));
     check(reset_edges == 0, $sformatf("%0d core edges during reset", reset_edges));
     check(u_hooks.overlaps == 0, $sformatf("%0d gates opened while another was open", u_hooks.overlaps));
-    for (int item = 0; item < 4; item++) begin
+    for (int item = 0; item < ITEMS; item++) begin
       check((item_runs[item] > 0) && (item_passes[item] == item_runs[item]),
             $sformatf("%s: %0d of %0d passed", ITEM[item], item_passes[item], item_runs[item]));
     end
@@ -1096,9 +1363,14 @@ module tb_mux_check #(
     $display("clock mux: item %s: %0d of %0d passed, %0d changes back within the rule; new source by its edge %0d after the old edge %0d, old source up to its edge %0d, back by edge %0d",
              ITEM[FRESH], item_passes[FRESH], item_runs[FRESH], fresh_backs, worst_fresh, OLD_CYCLES,
              worst_fresh_old, worst_back);
-    $display("clock mux: item %s: %0d of %0d passed; final source by its edge %0d after the middle edge %0d, by edge %0d in the %0d leaving test mode for the other rate clock, counted from the owner's edge %0d if later (limit %0d)",
-             ITEM[CHAIN], item_passes[CHAIN], item_runs[CHAIN], worst_chain, OLD_CYCLES, worst_chain_late, chain_late,
-             LATE_GRANT_CYCLES, NEW_CYCLES);
+    $display("clock mux: item %s: %0d of %0d passed; final source by its edge %0d after the later of the middle and the first edge %0d (limit %0d)",
+             ITEM[CHAIN], item_passes[CHAIN], item_runs[CHAIN], worst_chain, OLD_CYCLES, NEW_CYCLES);
+    $display("clock mux: item %s: %0d of %0d passed, %0d with the middle source stopped too, %0d hung; final source by its edge %0d after the later of the first and the middle edge %0d (limit %0d)",
+             ITEM[FIRST_STOPPED], item_passes[FIRST_STOPPED], item_runs[FIRST_STOPPED], middle_stops,
+             first_stopped_hangs, worst_first_stopped, OLD_CYCLES, NEW_CYCLES);
+    $display("clock mux: item %s: %0d of %0d passed, %0d hung; other rate clock by its edge %0d, stopped one back by its edge %0d after the later of its start and the old edge %0d (limit %0d)",
+             ITEM[RESELECT], item_passes[RESELECT], item_runs[RESELECT], reselect_hangs, worst_leave, worst_reselect,
+             OLD_CYCLES, NEW_CYCLES);
     $display("clock mux: %0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
       $display("MUX PASS");
