@@ -52,8 +52,8 @@ module eq_clk_owner #(
   logic [1:0] count;
   logic gate_en;
   logic [1:0] target_last;
-  logic [1:0] steady;
-  logic target_stable;
+  logic target_settled;
+  logic [1:0] armed;
   logic gate_run;
   logic gate_clk;
 
@@ -79,18 +79,21 @@ module eq_clk_owner #(
     .q(test_mode_sync)
   );
 
+  // A grant or an acknowledge clears its synchronizer as it falls, so a
+  // source that stops keeps no sample of a grant that was withdrawn or of a
+  // hand-over that ended meanwhile, and takes neither when it starts again.
   for (genvar k = 0; k < 2; k++) begin : g_peer
     eq_sync u_req_sync (
       .clk(clk),
-      .rst_n(rst_sync_n),
-      .d(req_in[k]),
+      .rst_n(rst_sync_n & req_in[k]),
+      .d(1'b1),
       .q(req_sync[k])
     );
 
     eq_sync u_ack_sync (
       .clk(clk),
-      .rst_n(rst_sync_n),
-      .d(ack_in[k]),
+      .rst_n(rst_sync_n & ack_in[k]),
+      .d(1'b1),
       .q(ack_sync[k])
     );
 
@@ -107,28 +110,34 @@ module eq_clk_owner #(
   assign selected = (target == SOURCE);
   assign target_peer = {target == PEER1, target == PEER0};
 
-  // Count the cycles that the target has held
+  // Filter the target
   // The two selects are synchronized apart, so a change of both can show a
-  // third target for a cycle. The grant waits for a steady target, so it never
-  // goes to a source that was selected only in passing and may be stopped.
+  // third target for one cycle. A grant or an own waits for two equal samples,
+  // so it never goes to a source that was selected only in passing and may be
+  // stopped.
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       target_last <= 2'd0;
-      steady <= 2'd0;
     end else begin
       target_last <= target;
-      if (target != target_last) begin
-        steady <= 2'd0;
-      end else if (steady != 2'd2) begin
-        steady <= steady + 2'd1;
-      end
     end
   end
 
-  assign target_stable = (steady == 2'd2) && (target == target_last);
+  assign target_settled = (target == target_last);
+
+  // Arm each grant once its peer's acknowledge is seen low
+  // A peer that stopped before it saw the last grant fall still holds its
+  // acknowledge high, and it drops it only when it starts again.
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      armed <= 2'b00;
+    end else begin
+      armed <= req_out & (armed | ~ack_sync);
+    end
+  end
 
   // Detect grants and acknowledges
-  assign acked = |(ack_sync & req_out);
+  assign acked = |(ack_sync & req_out & armed);
   assign hand_over = (state == IDLE) && ((req_out == 2'b00) || acked);
   assign take = req_sync & ~ack_out;
   assign holding = (state == OWN) || (state == CLOSE);
@@ -136,14 +145,16 @@ module eq_clk_owner #(
   // A source that takes a grant after it was deselected never opens its gate,
   // so it passes the grant on in the same cycle. It may stop 8 of its cycles
   // after the change that deselected it, and the grant can reach it late.
-  assign pass_on = hand_over && (|take) && !selected && target_stable;
+  assign pass_on = hand_over && (|take) && !selected && target_settled;
 
   // Take back a grant that a faster source has not acknowledged once the
-  // target has moved on and held, and own or grant again at once. A slower
-  // owner sees a change up to two of its cycles late, so its grant can go to
-  // a source that is already deselected and stops before the grant arrives.
-  // A faster source that took the grant has acknowledged it by then.
-  assign withdraw = (state == IDLE) && (|(req_out & FASTER)) && !acked && target_stable &&
+  // target has moved on, and own or grant again at once. A slower owner sees
+  // a change up to two of its cycles late, so its grant can go to a source
+  // that is already deselected and stops before the grant arrives. A grant
+  // moves on at the first sample of a new target, since any third target
+  // seen in passing is faster still and is left in turn; owning again waits
+  // for two equal samples.
+  assign withdraw = (state == IDLE) && (|(req_out & FASTER)) && !acked && (target_settled || !selected) &&
                     ((req_out & target_peer) == 2'b00);
 
   // Own, close, wait two cycles, grant
@@ -167,7 +178,7 @@ module eq_clk_owner #(
           if (hand_over && (|take)) begin
             if (selected) begin
               state <= OWN;
-            end else if (!target_stable) begin
+            end else if (!target_settled) begin
               state <= CLOSE;
               count <= 2'd1;
             end
@@ -186,7 +197,7 @@ module eq_clk_owner #(
           if (count != 2'd1) begin
             count <= count + 2'd1;
           end
-          if ((count == 2'd1) && target_stable) begin
+          if ((count == 2'd1) && target_settled) begin
             state <= selected ? OWN : IDLE;
           end
         end
@@ -207,7 +218,7 @@ module eq_clk_owner #(
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       req_out <= 2'b00;
-    end else if (pass_on || (withdraw && !selected) || ((state == CLOSE) && (count == 2'd1) && target_stable && !selected)) begin
+    end else if (pass_on || (withdraw && !selected) || ((state == CLOSE) && (count == 2'd1) && target_settled && !selected)) begin
       req_out <= target_peer;
     end else if (acked || withdraw) begin
       req_out <= 2'b00;

@@ -71,9 +71,10 @@ reason = "asynchronous reset, asserted at once and released through one synchron
 
 # Clock mux hand-over between source domains
 [[crossing]]
-scheme = "synchroniser"
+scheme = "other"
 from = ["u_clk_mux.g_source*.u_owner.req_out*", "u_clk_mux.g_source*.u_owner.ack_out*"]
-reason = "grant and acknowledge flags of the mux hand-over, each held until the other domain has synchronized it"
+to = ["u_clk_mux.g_source*.u_owner.g_peer*.u_req_sync.*", "u_clk_mux.g_source*.u_owner.g_peer*.u_ack_sync.*"]
+reason = "grant and acknowledge flags of the mux hand-over, each the clear of a two-flop synchronizer in the other domain whose data is tied high, so a falling flag clears both stages at once and a rising one passes after two edges; the clock mux check runs the hand-over on the RTL and on the routed netlist at both corners"
 
 [[crossing]]
 scheme = "synchroniser"
