@@ -17,6 +17,7 @@ module eq_slice_tb;
   localparam int ENTRY_STEADY = 2;
   localparam int ENTRY_B2B = 4;
   localparam int ENTRY_SPARE = 8;
+  localparam int ENTRY_RESPONSE = 16;
   localparam int META_CPW = 1;
   localparam int META_ULAT = 2;
   localparam int META_LAT = 4;
@@ -96,6 +97,8 @@ module eq_slice_tb;
   int group_len;
   int unsigned group_edge [3];
   int entry_ptr;
+  int response_ptr;
+  int responses_matched;
   int windows_answered;
   int lat_count;
   int lat_value;
@@ -373,9 +376,10 @@ module eq_slice_tb;
       fail($sformatf("east %b %011h has unknown bits", value[44], value[43:0]));
       return;
     end
-    if (!value[44] && value[43:0] != '0) fail($sformatf("e_data %011h outside a beat", value[43:0]));
+    if (!value[44] && !value[43] && value[42:0] != '0) fail($sformatf("e_data %011h outside a beat", value[43:0]));
     if (value == seq_last) return;
     seq_last = value;
+    if (!value[44] && value[43]) match_response(value[43:0]);
     east_sample(value[44], value[43:0], -1, at);
   endfunction
 
@@ -402,6 +406,28 @@ module eq_slice_tb;
     if (valid === 1'b0 && data[43] === 1'b1 && dom >= 0) probe_response(data, dom);
   endfunction
 
+  // Match a read-back response against the expected ones in order, skipping optional ones
+  function automatic void match_response(logic [43:0] data);
+    int found;
+    found = -1;
+    for (int i = response_ptr; i < entry_count; i++) begin
+      if (!e_has(i, ENTRY_RESPONSE)) continue;
+      if (e_beat(i, 0) == data) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("read-back response %011h matches no expected response", data));
+      return;
+    end
+    for (int i = response_ptr; i < found; i++)
+      if (e_has(i, ENTRY_RESPONSE) && e_has(i, ENTRY_MUST))
+        fail($sformatf("read-back response %011h was not seen", e_beat(i, 0)));
+    response_ptr = found + 1;
+    responses_matched++;
+  endfunction
+
   function automatic bit entry_matches(int i);
     for (int b = 0; b < 8; b++)
       if (group_beat[b] !== e_beat(i, b)) return 1'b0;
@@ -416,6 +442,7 @@ module eq_slice_tb;
 
     // Take windows strictly in order where the cycle check runs
     if (in_order) begin
+      while (entry_ptr < entry_count && e_has(entry_ptr, ENTRY_RESPONSE)) entry_ptr++;
       if (entry_ptr >= entry_count) begin
         fail($sformatf("east window %011h.. with no expected window", group_beat[0]));
         return;
@@ -434,6 +461,7 @@ module eq_slice_tb;
     spare = -1;
     must_seen = 1'b0;
     for (int i = entry_ptr; i < entry_count; i++) begin
+      if (e_has(i, ENTRY_RESPONSE)) continue;
       if (e_has(i, ENTRY_SPARE)) begin
         if (spare < 0 && !must_seen) spare = i;
         continue;
@@ -456,7 +484,7 @@ module eq_slice_tb;
       return;
     end
     for (int i = entry_ptr; i < found; i++)
-      if (e_has(i, ENTRY_MUST) && !e_has(i, ENTRY_SPARE))
+      if (e_has(i, ENTRY_MUST) && !e_has(i, ENTRY_SPARE | ENTRY_RESPONSE))
         fail($sformatf("window %0d was not answered", e_wid(i)));
     entry_ptr = found + 1;
     windows_answered++;
@@ -643,6 +671,8 @@ module eq_slice_tb;
     seq_last = '0;
     group_len = 0;
     entry_ptr = 0;
+    response_ptr = 0;
+    responses_matched = 0;
     windows_answered = 0;
     lat_count = 0;
     cpw_count = 0;
@@ -719,11 +749,15 @@ module eq_slice_tb;
     east_flush();
     seq_active = 1'b0;
     for (int i = entry_ptr; i < entry_count; i++)
-      if (e_has(i, ENTRY_MUST) && !e_has(i, ENTRY_SPARE))
+      if (e_has(i, ENTRY_MUST) && !e_has(i, ENTRY_SPARE | ENTRY_RESPONSE))
         fail($sformatf("window %0d was not answered", e_wid(i)));
+    for (int i = response_ptr; i < entry_count; i++)
+      if (e_has(i, ENTRY_RESPONSE) && e_has(i, ENTRY_MUST))
+        fail($sformatf("read-back response %011h was not seen", e_beat(i, 0)));
     if (group_len != 0) fail($sformatf("run ended inside an east window (%0d beats)", group_len));
     $display("bench: %0d east port changes attributed to their sources, %0d hand-overs between sources",
              east_changes, handovers);
+    if (responses_matched > 0) $display("bench: %0d read-back responses matched in sequence", responses_matched);
     $display("bench: %0d checks, %0d windows answered, %0d errors", checks, windows_answered, errors);
     $display("FIGURE parallelism %0d", PAR);
     if ((meta[5] & META_CPW) != 0) begin

@@ -2,6 +2,7 @@
 # Bench case generator
 import argparse
 import cmath
+import copy
 import math
 import os
 import random
@@ -12,7 +13,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from eq_model import apply_gradient, binmul, coef_gain, corr, fft_fwd, gradient, ifft, mlse, rnd, sat  # noqa: E402
-from eq_slice_model import READBACK_DELAY, EqSliceModel  # noqa: E402
+from eq_slice_model import READBACK_DELAY, EqSliceModel, readback_field  # noqa: E402
 
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
 PACKAGE = os.path.join(ROOT, "rtl", "eq_pkg.sv")
@@ -34,7 +35,7 @@ RESET_MIN_NS = 4 * PERIOD_NS[CLK_SCAN]
 SELECT_SETUP_EDGES = 16
 
 # Window entry and meta flags, shared with the bench
-ENTRY_MUST, ENTRY_STEADY, ENTRY_B2B, ENTRY_SPARE = 1, 2, 4, 8
+ENTRY_MUST, ENTRY_STEADY, ENTRY_B2B, ENTRY_SPARE, ENTRY_RESPONSE = 1, 2, 4, 8, 16
 META_CPW, META_ULAT, META_LAT, META_INFO = 1, 2, 4, 8
 
 OP_STEP, OP_FREEZE, OP_OVERRIDE, OP_PRELOAD, OP_READBACK = 1, 2, 3, 4, 5
@@ -330,7 +331,7 @@ class Case:
             previous, current = self.steps[i - 1], self.steps[i]
             if previous.dom != current.dom:
                 assert previous.chk != CHK_EXACT, f"{self.name}: exact check across a clock change at step {i}"
-        by_wid = {entry["wid"]: entry for entry in self.entries}
+        by_wid = {entry["wid"]: entry for entry in self.entries if not entry["flags"] & ENTRY_RESPONSE}
         for entry in self.entries:
             if not entry["flags"] & ENTRY_STEADY:
                 continue
@@ -1186,6 +1187,126 @@ def case_framing(par, directory):
     case.write(directory)
 
 
+# Source edges as the bench makes them. Each delay is rounded to 1 ps from the
+# accumulated edge time, as the simulator does, so step times match to the ps.
+SOURCE_PHASE_NS = {CLK_A: 0.0, CLK_B: 0.1, CLK_SCAN: 0.2}
+
+
+def delay_ps(edge_ns, now_ps):
+    return math.floor(1000.0 * (edge_ns - now_ps / 1000.0) + 0.5)
+
+
+class Source:
+    def __init__(self, dom, power_up):
+        self.half = PERIOD_NS[dom] / 2.0
+        self.edge_ns = SOURCE_PHASE_NS[dom]
+        self.now_ps = 0
+        self.level = int(power_up == POWER_UP_HIGH)
+        self.halted = bool(power_up)
+        self.stopping = False
+        self.rest = 0
+        self.rises_left = 0
+        self.rises = []
+        self.falls = []
+
+    # Copy without the edge record, to look ahead
+    def copy(self):
+        twin = copy.copy(self)
+        twin.rises = []
+        twin.falls = []
+        return twin
+
+    def next_event(self):
+        if self.halted:
+            return None
+        return self.now_ps + delay_ps(self.edge_ns + self.half, self.now_ps)
+
+    def fire(self):
+        self.now_ps = self.next_event()
+        self.edge_ns += self.half
+        if self.stopping and self.rises_left == 0 and self.level == self.rest:
+            self.halted = True
+            self.stopping = False
+            return
+        self.level ^= 1
+        (self.rises if self.level else self.falls).append(self.now_ps)
+        if self.level and self.stopping and self.rises_left > 0:
+            self.rises_left -= 1
+
+    # Run every edge before a time, and say whether one falls on it
+    def advance(self, until_ps):
+        while self.next_event() is not None and self.next_event() < until_ps:
+            self.fire()
+        return self.next_event() == until_ps
+
+    def next_edge(self, after_ps, level=0):
+        edges = self.rises if level else self.falls
+        while True:
+            if self.next_event() is None:
+                return None
+            self.fire()
+            if edges and edges[-1] == self.now_ps and self.now_ps > after_ps:
+                return self.now_ps
+
+    def control(self, op, rest, rises, now_ps):
+        if op == SOURCE_START:
+            if self.halted:
+                self.halted = False
+                self.now_ps = now_ps
+                self.edge_ns = now_ps / 1000.0
+            self.stopping = False
+            return
+        self.rest = rest
+        self.rises_left = rises
+        self.stopping = True
+
+
+# A case that keeps the time of every step, for hand-overs placed in time
+class TimedCase(Case):
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.sources = None
+        self.now_ps = 0
+        self.tied = set()
+
+    def ensure_sources(self):
+        if self.sources is None:
+            self.sources = {dom: Source(dom, self.power_up.get(dom, 0)) for dom in PERIOD_NS}
+
+    def step(self, valid=0, pkt=0, data=0, probe=0, control=None):
+        self.ensure_sources()
+        if self.dom in self.tied:
+            raise SystemExit(f"gen: {self.name}: step {len(self.steps)} waits on a source with an edge in the "
+                             f"time step of the step before")
+        when = self.sources[self.dom].next_edge(self.now_ps)
+        if when is None:
+            raise SystemExit(f"gen: {self.name}: step {len(self.steps)} waits on a stopped source")
+
+        # Edges of other sources in the step's own time step come in either
+        # order, so nothing that follows may depend on them
+        self.tied = {dom for dom, source in self.sources.items() if dom != self.dom and source.advance(when)}
+        if control is not None:
+            op, dom, rises = control
+            if dom in self.tied:
+                raise SystemExit(f"gen: {self.name}: step {len(self.steps)} controls a source with an edge in "
+                                 f"its time step")
+            self.sources[dom].control(op, int(op == SOURCE_STOP_HIGH), rises, when)
+        self.now_ps = when
+        return super().step(valid, pkt, data, probe, control)
+
+    # Future edges of a source, without running it
+    def peek_edges(self, dom, after_ps, count, level=0):
+        self.ensure_sources()
+        source = self.sources[dom].copy()
+        edges = []
+        while len(edges) < count:
+            when = source.next_edge(after_ps if not edges else edges[-1], level)
+            if when is None:
+                break
+            edges.append(when)
+        return edges
+
+
 # Selected source of the mux for a pair of selects
 def selected_source(rate_sel, test_mode):
     if test_mode:
@@ -1193,9 +1314,13 @@ def selected_source(rate_sel, test_mode):
     return CLK_A if rate_sel else CLK_B
 
 
+# Read-back packets go at this offset of a window period
+READBACK_POS = 10
+
+
 # Back-to-back windows through clock changes, checked as a sequence of east beats
 class Traffic:
-    def __init__(self, case, pool, beats, first=0):
+    def __init__(self, case, pool, beats, first=0, readback=None):
         self.case = case
         self.pool = pool
         self.beats = beats
@@ -1203,6 +1328,9 @@ class Traffic:
         self.pos = 0
         self.windows = []
         self.changes = []
+        self.readback = readback
+        self.reads = []
+        self.timed = set()
 
     def step(self, control=None):
         case = self.case
@@ -1213,6 +1341,10 @@ class Traffic:
             case.step(1, 0, pack_samples(samples[16 * self.pos:16 * self.pos + 16]), control=control)
             if self.pos == 7:
                 self.next += 1
+        elif self.pos == READBACK_POS and self.readback and self.next % self.readback == 0:
+            k = (self.next * 7 + 3) % 65
+            self.reads.append((len(case.steps), k, case.dom))
+            case.step(0, 1, pkt_readback(k), control=control)
         else:
             case.step(control=control)
         self.pos = (self.pos + 1) % self.case.P
@@ -1226,6 +1358,20 @@ class Traffic:
         self.run(least)
         while self.pos != phase:
             self.step()
+
+    # Step in another domain between two traffic steps. It keeps a sample
+    # beat on the west port, so a window is not cut, and drops a packet, so
+    # none is taken twice.
+    def hold(self, dom, control=None):
+        case = self.case
+        last = case.steps[-1]
+        traffic_dom = case.dom
+        case.dom = dom
+        if last.w_valid:
+            case.step(1, 0, last.w_data, control=control)
+        else:
+            case.step(control=control)
+        case.dom = traffic_dom
 
     # Steps after a change of the selected source before a new window is
     # surely kept: the old source's 8 cycles and the new one's 12, margin, and
@@ -1245,14 +1391,52 @@ class Traffic:
         self.step(control)
         case.dom = dom
 
-    # Expected windows: one cut by a change, or started before its framing
-    # recovered, is optional and may come out with mixed samples
+    # Run on to a falling edge of a source, ready for a step there
+    def run_until(self, when, step_dom):
+        case = self.case
+        while case.peek_edges(case.dom, case.now_ps, 1)[0] < when:
+            self.step()
+        while case.peek_edges(step_dom, case.now_ps, 1)[0] < when:
+            self.hold(step_dom)
+        if case.peek_edges(step_dom, case.now_ps, 1)[0] != when:
+            raise SystemExit(f"gen: {case.name}: no step can reach {when} ps")
+
+    # Change the selects at a falling edge of a source, then move the traffic
+    # to a domain
+    def change_at(self, when, step_dom, dom, rate_sel, test_mode, control=None):
+        case = self.case
+        self.run_until(when, step_dom)
+        old = selected_source(case.rate_sel, case.test_mode)
+        case.rate_sel, case.test_mode = rate_sel, test_mode
+        self.changes.append((len(case.steps), self.settle_after(old, dom)))
+        self.timed.add(len(case.steps))
+        self.hold(step_dom, control)
+        case.dom = dom
+        return len(case.steps) - 1
+
+    def control_at(self, when, step_dom, control):
+        self.run_until(when, step_dom)
+        self.hold(step_dom, control)
+        return len(self.case.steps) - 1
+
+    # Move the traffic to a source that has just started
+    def move(self, dom, old):
+        self.changes.append((len(self.case.steps), self.settle_after(old, dom)))
+        self.case.dom = dom
+
+    # Expected windows and read-back responses. A window cut by a change, or
+    # started before its framing recovered, is optional and may come out with
+    # mixed samples. A timed change can move the traffic to a faster clock
+    # before the old one has taken the last beat, so it cuts the window of the
+    # period before it. A read-back near a change is optional and may come out
+    # twice, when the core takes its packet beat on two edges.
     def close(self):
         case = self.case
+        assert self.pos == 0 or self.pos >= 8, f"{case.name}: traffic ends inside a window"
         case.idle(case.t_busy + 12)
         required = 0
         for first, wid, index, dom in self.windows:
-            cut = any(first < at < first + 9 for at, _ in self.changes)
+            cut = any(first < at < first + (case.P + 1 if at in self.timed else 9) for at, _ in self.changes)
             settled = all(not at <= first < at + settle for at, settle in self.changes)
             must = settled and not cut
             steady = must and not any(first < at <= first + case.t_east + 10 for at, _ in self.changes)
@@ -1261,18 +1445,74 @@ class Traffic:
             if not must:
                 case.entries.append({"wid": wid, "beats": [0] * 8, "flags": ENTRY_SPARE, "dom": dom})
             required += must
-        case.notes.append(f"steps {self.windows[0][0]} to {len(case.steps)}: {len(self.windows)} windows, "
-                          f"{required} required, select changes at steps {[at for at, _ in self.changes]}")
+        required_reads = 0
+        for sent, k, dom in self.reads:
+            value = case.model.coefficients[k]
+            response = (1 << 43) | (k << 36) | (readback_field(value[0]) << 18) | readback_field(value[1])
+            settled = all(not at <= sent < at + settle for at, settle in self.changes)
+            must = settled and not any(sent <= at < sent + case.P + 12 for at, _ in self.changes)
+            entry = {"wid": 0, "beats": [response] + [0] * 7, "dom": dom}
+            case.entries.append(dict(entry, flags=ENTRY_RESPONSE | (ENTRY_MUST if must else 0)))
+            if not must:
+                case.entries.append(dict(entry, flags=ENTRY_RESPONSE))
+            required_reads += must
+        note = (f"steps {self.windows[0][0]} to {len(case.steps)}: {len(self.windows)} windows, {required} required, "
+                f"select changes at steps {[at for at, _ in self.changes]}")
+        if self.reads:
+            note += f", {len(self.reads)} read-backs, {required_reads} required"
+        case.notes.append(note)
         self.windows = []
         self.changes = []
+        self.reads = []
+        self.timed = set()
         return self.next
+
+
+# A falling edge, among the next ones, from which another falling edge lies
+# closest to a given time later, among the pairs that a test accepts
+def edge_pair(case, first_doms, second_doms, gap_ns, accept=None, horizon_ns=100.0):
+    gap = round(gap_ns * 1000)
+    best = None
+    for first_dom in first_doms:
+        for first in case.peek_edges(first_dom, case.now_ps, math.ceil(horizon_ns / PERIOD_NS[first_dom])):
+            for dom in second_doms:
+                for second in case.peek_edges(dom, first, math.ceil(gap_ns / PERIOD_NS[dom]) + 2):
+                    error = abs(second - first - gap)
+                    if best is not None and (error > best[0] or (error == best[0] and first > best[1])):
+                        continue
+                    if accept is None or accept(first, second):
+                        best = (error, first, first_dom, second, dom)
+    if best is None:
+        raise SystemExit(f"gen: {case.name}: no edge pair {gap_ns} ns apart")
+    return best[1:]
+
+
+def nearest_fall(case, dom, when):
+    count = math.ceil((when - case.now_ps) / 1000 / PERIOD_NS[dom]) + 2
+    return min(case.peek_edges(dom, case.now_ps, count), key=lambda fall: abs(fall - when))
+
+
+def ns(when):
+    return f"{when / 1000:.3f} ns"
+
+
+# Timed hand-overs of the clocks run: the time from the first select change
+# to the second (ns) and the level at which the old source rests. A left grant
+# adds the restart delay of clk_a and the time from scan_clk's grant to clk_a's
+# last rising edge (ns).
+DOUBLE_TO_SCAN = [(2.35, SOURCE_STOP_LOW), (2.55, SOURCE_STOP_HIGH)]
+LEAVE_TEST = [(15.3, SOURCE_STOP_HIGH)]
+LEFT_GRANT = [(24.6, 17.7, SOURCE_STOP_LOW, 0.7), (25.0, 40.0, SOURCE_STOP_HIGH, 1.0),
+              (24.8, 0.0, SOURCE_STOP_LOW, 0.4)]
+SELECT_STOPPED_NS = 160.0
+READBACK_EVERY = 3
 
 
 # Clock sources that stop, rest and start. The mux hand-overs are placed so
 # that east beats change while a faulty mux would open two gates: the bench
 # attributes every east change to the source that rose in its time step.
 def case_clocks(par, directory):
-    case = Case("clocks", par, 112)
+    case = TimedCase("clocks", par, 112)
     P = case.P
     coef = unity_delay(16)
     setup = [pkt_override(1, 29)]
@@ -1384,7 +1624,112 @@ def case_clocks(par, directory):
         traffic.run_to(phase, traffic.settle_after(CLK_A, CLK_B) + case.t_east + 2 * P)
         traffic.change(CLK_A, 1, 0, control=(SOURCE_START, CLK_A, 0), lead=True)
         traffic.run_to(0, traffic.settle_after(CLK_B, CLK_A) + 4 * P)
-    traffic.close()
+    first = traffic.close()
+
+    # Timed double changes, each old source stopped after its 8 cycles, with
+    # windows and read-backs on the west port throughout
+    def rise(dom, after, count):
+        return [when for when in case.sources[dom].rises if when > after][count - 1]
+
+    def settle(traffic, old, dom, windows=4):
+        traffic.run_to(0, traffic.settle_after(old, dom) + windows * P)
+
+    def to_scan(traffic):
+        if not case.test_mode:
+            traffic.change(CLK_SCAN, case.rate_sel, 1)
+            settle(traffic, CLK_A if case.rate_sel else CLK_B, CLK_SCAN)
+        if not case.rate_sel:
+            traffic.change(CLK_SCAN, 1, 1)
+            settle(traffic, CLK_SCAN, CLK_SCAN)
+
+    # From func_50g, deselect clk_a and enter test mode 3 to 4 clk_a cycles later
+    def double_to_scan(first, gap_ns, rest):
+        traffic = Traffic(case, pool, beats, first, readback=READBACK_EVERY)
+        if case.dom != CLK_A:
+            old = selected_source(case.rate_sel, case.test_mode)
+            traffic.change(CLK_A, 1, 0)
+            settle(traffic, old, CLK_A)
+        first_edge, _, second_edge, _ = edge_pair(case, [CLK_A], [CLK_SCAN], gap_ns)
+        first_step = traffic.change_at(first_edge, CLK_A, CLK_B, 0, 0, control=(rest, CLK_A, 8))
+        second_step = traffic.change_at(second_edge, CLK_SCAN, CLK_SCAN, 0, 1)
+        settle(traffic, CLK_B, CLK_SCAN, 6)
+        start_step = len(case.steps)
+        traffic.step(control=(SOURCE_START, CLK_A, 0))
+        traffic.run_to(0, 2 * P)
+        case.notes.append(f"rate_sel falls at step {first_step} ({ns(first_edge)}), test_mode rises at step "
+                          f"{second_step}, {ns(second_edge - first_edge)} later; clk_a rests "
+                          f"{int(rest == SOURCE_STOP_HIGH)} after its 8th rising edge, "
+                          f"{ns(rise(CLK_A, first_edge, 8) - first_edge)} after the first change, and starts at step "
+                          f"{start_step}")
+        return traffic.close()
+
+    # Leave test mode for clk_a, then select clk_b about 15.3 ns later
+    def leave_test_twice(first, gap_ns, rest):
+        traffic = Traffic(case, pool, beats, first, readback=READBACK_EVERY)
+        to_scan(traffic)
+        first_edge, _, second_edge, _ = edge_pair(case, [CLK_SCAN], [CLK_B], gap_ns)
+        first_step = traffic.change_at(first_edge, CLK_SCAN, CLK_A, 1, 0, control=(SOURCE_STOP_LOW, CLK_SCAN, 8))
+        second_step = traffic.change_at(second_edge, CLK_B, CLK_B, 0, 0, control=(rest, CLK_A, 8))
+        settle(traffic, CLK_A, CLK_B, 6)
+        start_step = len(case.steps)
+        traffic.step(control=(SOURCE_START, CLK_SCAN, 0))
+        traffic.step(control=(SOURCE_START, CLK_A, 0))
+        traffic.run_to(0, 2 * P)
+        case.notes.append(f"test_mode falls at step {first_step} ({ns(first_edge)}), rate_sel falls at step "
+                          f"{second_step}, {ns(second_edge - first_edge)} later; scan_clk rests 0 after its 8th "
+                          f"rising edge, {ns(rise(CLK_SCAN, first_edge, 8) - first_edge)} after the first change, "
+                          f"clk_a rests {int(rest == SOURCE_STOP_HIGH)} after its 8th, "
+                          f"{ns(rise(CLK_A, second_edge, 8) - second_edge)} after the second; both start at step "
+                          f"{start_step}")
+        return traffic.close()
+
+    # Leave test mode for clk_a and select clk_b about 25 ns later, then
+    # select clk_a again 160 ns after the first change, while it is stopped,
+    # and start it later. The first change is placed so that clk_a's last
+    # rising edge comes a given time after the 6th rising edge of scan_clk,
+    # where scan_clk's domain of the mux raises its grant to clk_a, so clk_a
+    # can stop with the grant in its synchronizer.
+    def grant_to_stop(first_edge, second_edge):
+        grant = case.peek_edges(CLK_SCAN, first_edge, 6, level=1)[-1]
+        return case.peek_edges(CLK_A, second_edge, 8, level=1)[-1] - grant
+
+    def left_grant(first, gap_ns, delay_ns, rest, stop_ns):
+        traffic = Traffic(case, pool, beats, first, readback=READBACK_EVERY)
+        to_scan(traffic)
+        stop = round(stop_ns * 1000)
+        first_edge, first_dom, second_edge, second_dom = edge_pair(
+            case, [CLK_A, CLK_B], [CLK_A, CLK_B], gap_ns,
+            lambda first_edge, second_edge: abs(grant_to_stop(first_edge, second_edge) - stop) <= 50,
+            horizon_ns=400.0)
+        first_step = traffic.change_at(first_edge, first_dom, CLK_A, 1, 0)
+        second_step = traffic.change_at(second_edge, second_dom, CLK_B, 0, 0, control=(rest, CLK_A, 8))
+        select_edge = nearest_fall(case, CLK_B, first_edge + round(SELECT_STOPPED_NS * 1000))
+        if delay_ns:
+            select_step = traffic.change_at(select_edge, CLK_B, CLK_B, 1, 0)
+            start_edge = nearest_fall(case, CLK_B, select_edge + round(delay_ns * 1000))
+            start_step = traffic.control_at(start_edge, CLK_B, (SOURCE_START, CLK_A, 0))
+        else:
+            select_step = traffic.change_at(select_edge, CLK_B, CLK_B, 1, 0, control=(SOURCE_START, CLK_A, 0))
+            start_edge, start_step = select_edge, select_step
+        traffic.move(CLK_A, CLK_B)
+        settle(traffic, CLK_B, CLK_A, 6)
+        last_rise = rise(CLK_A, second_edge, 8)
+        grant = [when for when in case.sources[CLK_SCAN].rises if when > first_edge][5]
+        case.notes.append(f"test_mode falls at step {first_step} ({ns(first_edge)}), rate_sel falls at step "
+                          f"{second_step}, {ns(second_edge - first_edge)} later; clk_a rests "
+                          f"{int(rest == SOURCE_STOP_HIGH)} after its 8th rising edge, {ns(last_rise - second_edge)} "
+                          f"after the second change and {ns(last_rise - grant)} after the 6th of scan_clk; rate_sel "
+                          f"rises at step {select_step}, {ns(select_edge - first_edge)} after the first change, and "
+                          f"clk_a starts at step {start_step}, {ns(start_edge - select_edge)} later")
+        return traffic.close()
+
+    first = double_to_scan(first, *DOUBLE_TO_SCAN[0])
+    for gap_ns, rest in LEAVE_TEST:
+        first = leave_test_twice(first, gap_ns, rest)
+    for gap_ns, rest in DOUBLE_TO_SCAN[1:]:
+        first = double_to_scan(first, gap_ns, rest)
+    for variant in LEFT_GRANT:
+        first = left_grant(first, *variant)
     case.write(directory)
 
 
