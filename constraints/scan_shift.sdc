@@ -80,12 +80,14 @@ set_false_path -setup -from [get_ports rst_n] -to [all_registers -data_pins]
 # Ownership flags pass between the source domains of the mux into two-flop synchronizers. Grants and
 # acknowledges clear the peer's two-flop synchronizer as they fall, and release it as they rise. Bound each
 # crossing, with the arcs through the cleared stages into the peer's registers, to one clk_a period and drop
-# its hold and removal checks, since the two ends have no common clock.
+# its hold and removal checks, since the two ends have no common clock. A domain's reset clears its flags, so
+# its reset synchronizer starts such paths too.
 set_max_delay -ignore_clock_latency 707.31 -to [get_pins u_clk_mux.*.meta*/D]
 set_false_path -hold -to [get_pins u_clk_mux.*.meta*/D]
 foreach {holder peer} {0 1 0 2 1 0 1 2 2 0 2 1} {
-  set flags [get_cells "u_clk_mux.g_source*${peer}*.u_owner.req_out* u_clk_mux.g_source*${peer}*.u_owner.ack_out*"]
-  set domain [get_cells u_clk_mux.g_source*${holder}*.u_owner.*]
+  set flags [get_cells "u_clk_mux.g_source*${peer}*.u_owner.req_out* u_clk_mux.g_source*${peer}*.u_owner.ack_out*
+    u_clk_mux.g_source*${peer}*.u_owner.u_rst_sync.q*"]
+  set domain [get_pins "u_clk_mux.g_source*${holder}*.u_owner.*/D u_clk_mux.g_source*${holder}*.u_owner.*/RESETN"]
   set_max_delay -ignore_clock_latency 707.31 -from $flags -to $domain
   set_false_path -hold -from $flags -to $domain
 }
