@@ -131,7 +131,11 @@ set effects {}
 foreach unit $units {
   set built [regsub {^.*_ASAP7_75t_} [[[lindex $unit 0] getMaster] getName] ""]
   set options {}
-  foreach suffix $root_delay_trim_flavours {
+  set flavours $root_delay_trim_flavours
+  if {[llength $unit] == 1} {
+    set flavours $root_delay_trim_buffer_flavours
+  }
+  foreach suffix $flavours {
     if {$suffix eq $built} {
       lappend options [list $suffix 0.0]
       continue

@@ -8,9 +8,9 @@ read_db $::env(IN_DIR)/eq_slice.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
-# Keep the clock gates and the mux's output stage as instantiated, in SLVT. The
-# units' coarse gates may be copied by the tree builder, so that each copy sits
-# near its registers: that takes about 50 ps off the insertion delay.
+# Keep the clock gates and the mux's output stage as instantiated. The units'
+# coarse gates may be copied by the tree builder, so that each copy sits near
+# its registers: that takes about 50 ps off the insertion delay.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_dont_touch [get_cells {u_clk_mux.u_clk_nor u_clk_mux.u_clk_out u_clk_mux.g_source*.u_owner.u_clear}]
 set_dont_touch [get_nets -of_objects [get_pins u_clk_mux.u_clk_nor/Y]]
@@ -123,6 +123,23 @@ foreach port {clk_a clk_b scan_clk} {
 set core_top [[$block getCoreArea] yMax]
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
+# Swap a kept cell of the mux to another master, no larger than the old one
+proc swap_kept {inst master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set old [$inst getMaster]
+  if {$master eq "NULL" || [$master getWidth] > [$old getWidth] || [$master getHeight] != [$old getHeight]} {
+    error "cts: $master_name cannot take the place of [$inst getName]"
+  }
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch $touch
+}
+
+# Set the cells of the mux's output stage
+swap_kept [$block findInst u_clk_mux.u_clk_nor] $mux_nor_cell
+swap_kept [$block findInst u_clk_mux.u_clk_out] $mux_output_cell
+
 foreach {source port} {0 clk_a 1 clk_b 2 scan_clk} {
   # The source enters its gate through the AND that holds the gate's clock
   # low in reset, so the buffers end at that AND
@@ -135,6 +152,18 @@ foreach {source port} {0 clk_a 1 clk_b 2 scan_clk} {
   if {$gate eq "NULL"} {
     error "cts: no reset hold AND ahead of the clock gate of source $source"
   }
+
+  # Set the clock gate's cell
+  set icg NULL
+  foreach inst [$block getInsts] {
+    if {[string match "u_clk_mux.g_source*$source*.u_owner.u_gate.u_icg" [$inst getName]]} {
+      set icg $inst
+    }
+  }
+  if {$icg eq "NULL"} {
+    error "cts: no clock gate of source $source"
+  }
+  swap_kept $icg $mux_gate_cell
   set gate_pin [$gate findITerm A]
   set net [$gate_pin getNet]
   set buffers {}

@@ -78,12 +78,21 @@ set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_slew 20
 
 # Each source runs from a buffer beside its port over the long wire to a
-# buffer beside its clock gate, so that the gate's clock input gets a sharp
-# edge. With these two cells the falling edge reaches the mux output within
-# 0.2 ps of the rising one at both corners; with a BUFx12 beside the port and
-# no buffer at the gate, the gate alone let it through 3.6 ps late at SS.
+# buffer beside the AND ahead of its clock gate, so that the gate's clock
+# input gets a sharp edge. The AND lets the falling edge through 1.6 ps late
+# at SS and 0.6 ps late at FF. An SLVT BUFx12f ahead of the AND, an RVT gate,
+# an LVT NOR3 and an INVx6 at the mux output take that back, as what-ifs on
+# the routed databases of R23's trial layouts showed: on R23 the falling edge
+# of clk_a reaches the mux output 0.10 ps late at SS and 0.40 ps early at FF,
+# against 1.55 ps late at SS with R22's BUFx3, SLVT gate and NOR3 and INVx8.
+# No flavour of these cells brings the FF figure nearer without moving SS
+# further off. With a BUFx12 beside the port and no buffer at the gate, the
+# gate alone let it through 3.6 ps late at SS.
 set source_port_buffer BUFx6f_ASAP7_75t_SL
-set gate_clock_buffer BUFx3_ASAP7_75t_SL
+set gate_clock_buffer BUFx12f_ASAP7_75t_SL
+set mux_gate_cell ICGx2_ASAP7_75t_R
+set mux_nor_cell NOR3x2_ASAP7_75t_L
+set mux_output_cell INVx6_ASAP7_75t_SL
 
 # The tree's padding buffers, each driving one tree buffer or clock gate,
 # become pairs of like inverters: lightly loaded, a padding buffer lets the
@@ -91,7 +100,10 @@ set gate_clock_buffer BUFx3_ASAP7_75t_SL
 set clock_padding_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set clock_padding_inverter INVx4_ASAP7_75t_SL
 
-set clock_max_skew 40
+# With 40 ps the tree builder kept back its whole margin for routing and
+# balanced the tree to 9 ps with 77 padding buffers, for a mean arrival 41 ps
+# later than with 50 ps, which left no room for the root delay's string
+set clock_max_skew 50
 
 # Hold margin at the fast corner, in ps; sign-off's extracted wires read up to 7 ps worse into the macros
 set hold_margin 15
@@ -116,10 +128,13 @@ set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DEC
 # inverters up to the insertion target. On the inverted clock each buffer
 # takes back part of the tree's falling-edge lag: by the Liberty, in a chain
 # at the slow corner, 1.65 ps for an LVT BUFx12f and 1.11 ps for an SLVT one.
-# The string has one LVT buffer, since the AND ahead of each source gate
-# leaves no room for a second within the insertion target. With every other
-# cell of the string a stretch away, each drives a wire as the tree's
-# buffers do.
+# An LVT BUFx12 between INVx8 ends takes back more than a BUFx12f between
+# INVx6 ends: by the what-if on R22's routed database, 2.7 ps more at the
+# register with the largest difference at SS and 0.7 ps at FF, for 9 ps more
+# delay. An RVT BUFx12 takes back so much that the rising edge lags at SS, so
+# the trim chooses the string's buffers among SLVT and LVT only.
+# With every other cell of the string a stretch away, each drives a wire as
+# the tree's buffers do.
 set root_delay_prefix u_clk_root
 set clock_root_net clk_root
 set root_delay_pair {INVx6_ASAP7_75t_SL INVx6_ASAP7_75t_SL}
@@ -131,8 +146,8 @@ set root_delay_trim_pairs {
   {INVx2_ASAP7_75t_SL INVx2_ASAP7_75t_SL}
 }
 set root_delay_pair_estimate 12.8
-set root_delay_chain_inverter INVx6_ASAP7_75t_SL
-set root_delay_chain {BUFx12f_ASAP7_75t_L}
+set root_delay_chain_inverter INVx8_ASAP7_75t_SL
+set root_delay_chain {BUFx12_ASAP7_75t_L}
 set root_delay_chain_stretch 30.0
 
 # The tree is built on the placement estimate, which read the mean arrival
@@ -152,6 +167,7 @@ set root_delay_trim_aim 380.0
 # from the aim, and on R22 it lay 1.0 ps below it
 set root_delay_trim_tolerance 1.5
 set root_delay_trim_flavours {SL L R}
+set root_delay_trim_buffer_flavours {SL L}
 set root_delay_trim_sources {clk_a clk_b scan_clk}
 
 # Buffer of each source's clock to the mux's own flip-flops
