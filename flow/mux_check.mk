@@ -65,7 +65,7 @@ check-mux-netlist-selftest: $(MUX_SDF_DIR)/eq_slice_slow.sdf $(CHECKS_DIR)/cell_
 	grep -q "partial core pulses" $(MUX_CHECK_DIR)/netlist_selftest/mux_netlist-broken_slow_seed1.log
 	echo "check-mux-netlist-selftest: PASS the late gate enable failed the check"
 
-# A register on an inverted root branch below the routed NOR3 and INVx8
+# A register on an inverted root branch below the routed NOR3 and inverter
 # output, which must be left out, and two broken copies of the cut, which must
 # be refused. The OR3 output of an older layout is rewritten into both first.
 check-mux-output-selftest: $(MUX_SDF_DIR)/eq_slice_slow.sdf $(CHECKS_DIR)/cell_models.v $(MUX_BENCH) $(MUX_CUT) \

@@ -27,9 +27,9 @@ FLOP_DELAY = (65.94, 65.17)
 WIRE_DELAY = (0.12, 0.12)
 
 VARIANTS = {
-    "nor-output": "NOR3 and INVx8 output, a register on an inverted root branch",
+    "nor-output": "NOR3 and inverter output, a register on an inverted root branch",
     "two-outputs": "the register on the inverted branch moved to the NOR3's output, a second mux cell on the tree",
-    "inverted-output": "the INVx8 left out, so that the mux output is the NOR3 itself",
+    "inverted-output": "the output inverter left out, so that the mux output is the NOR3 itself",
 }
 
 
@@ -73,7 +73,7 @@ def read_instances(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlist", help="cut netlist with an OR3 output, or with a NOR3 and INVx8 output")
+    parser.add_argument("netlist", help="cut netlist with an OR3 output, or with a NOR3 and inverter output")
     parser.add_argument("sdf", help="its cut SDF")
     parser.add_argument("--variant", choices=sorted(VARIANTS), required=True)
     parser.add_argument("--out-netlist", required=True)
@@ -86,7 +86,7 @@ def main():
         sdf_text = sdf.read()
     instances = read_instances(netlist_text)
 
-    # Change a routed NOR3 and INVx8 output in place, else rewrite the OR3 output
+    # Change a routed NOR3 and inverter output in place, else rewrite the OR3 output
     if NOR in instances and OUTPUT in instances:
         netlist_text, sdf_text = change_nor_output(args, instances, netlist_text, sdf_text)
     else:
@@ -177,12 +177,13 @@ def replace_or3(args, text, sdf_text):
 
 
 def change_nor_output(args, instances, netlist_text, sdf_text):
-    """The routed NOR3 and INVx8 output with a register on the root delay, on the NOR3, or without the INVx8."""
+    """The routed NOR3 and inverter output with a register on the root delay, on the NOR3, or without the inverter."""
     # Find the mux output and the first root inverter behind it
     nor_cell, nor_pins, _ = instances[NOR]
     output_cell, output_pins, output_line = instances[OUTPUT]
-    if (nor_cell, output_cell) != (NOR_CELL, OUTPUT_CELL) or output_pins.get("A") != nor_pins.get("Y"):
-        fail(f"{NOR} ({nor_cell}) does not drive {OUTPUT} ({output_cell}) as a {NOR_CELL} and an {OUTPUT_CELL}")
+    if not re.fullmatch(r"NOR3x\w+_ASAP7_75t_[A-Z]+", nor_cell) or \
+            not re.fullmatch(r"INVx\w+_ASAP7_75t_[A-Z]+", output_cell) or output_pins.get("A") != nor_pins.get("Y"):
+        fail(f"{NOR} ({nor_cell}) does not drive {OUTPUT} ({output_cell}) as a NOR3 and an inverter")
     nor_net = nor_pins["Y"]
     mux_net = output_pins["Y"]
     roots = sorted(name for name, (_, pins, _) in instances.items()
@@ -200,7 +201,7 @@ def change_nor_output(args, instances, netlist_text, sdf_text):
     if flop_delay is None:
         fail(f"no {FLOP_CELL} with a CLK to QN delay in {args.sdf}")
 
-    # Take the INVx8 out for inverted-output, with its delays and wires, and
+    # Take the inverter out for inverted-output, with its delays and wires, and
     # hang its loads on the NOR3. The SDF names hold backslashes, so they are
     # put in by a function rather than a replacement string.
     text = sdf_text
@@ -213,7 +214,7 @@ def change_nor_output(args, instances, netlist_text, sdf_text):
                               text, flags=re.M)
         if count == 0:
             fail(f"no wire from {OUTPUT}/Y in {args.sdf}")
-        block = re.compile(rf' \(CELL\n  \(CELLTYPE "{OUTPUT_CELL}"\)\n  \(INSTANCE {re.escape(sdf_name(OUTPUT))}\)\n'
+        block = re.compile(rf' \(CELL\n  \(CELLTYPE "{output_cell}"\)\n  \(INSTANCE {re.escape(sdf_name(OUTPUT))}\)\n'
                            r".*?\n \)\n", re.S)
         text, count = block.subn("", text)
         if count != 1:

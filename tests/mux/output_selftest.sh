@@ -22,7 +22,7 @@ miss() {
   failed=1
 }
 
-# Cut the routed mux, with an OR3 or a NOR3 and INVx8 output
+# Cut the routed mux, with an OR3 or a NOR3 and inverter output
 echo "mux output: cutting the routed mux out of $NETLIST"
 lefs=()
 for lef in "${LEFS[@]}"; do
@@ -46,15 +46,15 @@ run_variant() {
     "${LEFS[@]}" > "$2" 2>&1
 }
 
-# NOR3 and INVx8 output: the INVx8 is the output, the root delay is passed
+# NOR3 and inverter output: the inverter is the output, the root delay is passed
 # and the register on the inverted branch is left out
-echo "mux output: NOR3 and INVx8 output"
+echo "mux output: NOR3 and inverter output"
 log=$OUT/nor-output/run.log
 run_variant nor-output "$log"
 [ $? -eq 2 ] && miss "could not rewrite the cut for nor-output"
 grep "^cut_netlist: mux output\|inverted polarity\|shortest phase at\|learned latencies" "$log" 2>/dev/null
-grep -q "^cut_netlist: mux output u_clk_mux.u_clk_out/Y (INVx8_ASAP7_75t_SL), at the sources' polarity" "$log" ||
-  miss "the INVx8 was not taken as the mux output"
+grep -q "^cut_netlist: mux output u_clk_mux.u_clk_out/Y (INVx[0-9a-z]*_ASAP7_75t_[A-Z]*), at the sources' polarity" "$log" ||
+  miss "the output inverter was not taken as the mux output"
 grep -q "^cut_netlist: core registers at the inverted polarity left out: 1, first u_root_check.inverted_flop$" \
   "$log" || miss "the register on the inverted branch was not left out"
 
@@ -84,7 +84,7 @@ run_variant two-outputs "$log"
 code=$?
 [ $code -eq 2 ] && miss "could not rewrite the cut for two-outputs"
 grep "^cut_netlist: FAIL" "$log" 2>/dev/null
-drivers="u_clk_mux.u_clk_nor (NOR3x2_ASAP7_75t_SL), u_clk_mux.u_clk_out (INVx8_ASAP7_75t_SL)"
+drivers="u_clk_mux.u_clk_nor (NOR3x[^)]*), u_clk_mux.u_clk_out (INVx[^)]*)"
 if [ $code -eq 0 ] ||
   ! grep -q "^cut_netlist: FAIL 2 cells of the mux drive the core tree, exactly one wanted: $drivers$" "$log" \
     2>/dev/null; then
@@ -107,4 +107,4 @@ if [ $failed -ne 0 ]; then
   echo "mux output: FAIL, logs in $OUT"
   exit 1
 fi
-echo "mux output: PASS the INVx8 output found at the sources' polarity, two outputs and an inverted output refused"
+echo "mux output: PASS the inverter output found at the sources' polarity, two outputs and an inverted output refused"
