@@ -138,8 +138,13 @@ module eq_clk_owner #(
 
   // Detect grants and acknowledges
   assign acked = |(ack_sync & req_out & armed);
-  assign hand_over = (state == IDLE) && ((req_out == 2'b00) || acked);
   assign take = req_sync & ~ack_out;
+
+  // Take a grant only with no grant of its own out. An acknowledged grant
+  // falls first, for a cycle: a grant raised again to the same peer at once
+  // would never fall, and the peer, which still holds its acknowledge of the
+  // first, would take it for that one.
+  assign hand_over = (state == IDLE) && (req_out == 2'b00);
   assign holding = (state == OWN) || (state == CLOSE);
 
   // A source that takes a grant after it was deselected never opens its gate,
@@ -148,13 +153,13 @@ module eq_clk_owner #(
   assign pass_on = hand_over && (|take) && !selected && target_settled;
 
   // Take back a grant that a faster source has not acknowledged once the
-  // target has moved on, and own or grant again at once. A slower owner sees
-  // a change up to two of its cycles late, so its grant can go to a source
-  // that is already deselected and stops before the grant arrives. A grant
-  // moves on at the first sample of a new target, since any third target
-  // seen in passing is faster still and is left in turn; owning again waits
-  // for two equal samples.
-  assign withdraw = (state == IDLE) && (|(req_out & FASTER)) && !acked && (target_settled || !selected) &&
+  // target has moved on and two samples agree, and own or grant again at
+  // once. A slower owner sees a change up to two of its cycles late, so its
+  // grant can go to a source that is already deselected and stops before the
+  // grant arrives. A withdrawal at the first sample of a new target took back
+  // grants that an owner had already acknowledged while the selects changed
+  // on every sample, which left a second grant in flight.
+  assign withdraw = (state == IDLE) && (|(req_out & FASTER)) && !acked && target_settled &&
                     ((req_out & target_peer) == 2'b00);
 
   // Own, close, wait two cycles, grant
