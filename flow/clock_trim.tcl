@@ -8,6 +8,10 @@ read_db $::env(IN_DIR)/eq_slice.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# Swap the clock path cells around the mux to their chosen flavours
+source $flow/clock_edge.tcl
+puts "clock_trim: [apply_clock_edge $flow/clock_edge.txt] clock path cells around the mux swapped"
+
 # Swap each listed cell to its chosen flavour, which keeps footprint and pins
 set channel [open $::env(OUT_DIR)/trim.txt]
 set swapped 0

@@ -14,6 +14,10 @@ read_def $::env(IN_DIR)/eq_slice.def
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
+# Take the chosen flavours of the clock path cells around the mux first
+source $flow/clock_edge.tcl
+apply_clock_edge $flow/clock_edge.txt
+
 # Cut resistances from the kit's RC table, in ohms
 set channel [open $platform/setRC.tcl]
 set cuts 0

@@ -122,7 +122,8 @@ TRIM_MEASURE = $(OPENROAD) -threads $(PNR_THREADS) -no_init -no_splash -exit flo
 clock_trim: $(TRIM_DIR)/eq_slice.def
 
 $(TRIM_DIR)/eq_slice.def: $(ROUTE_DIR)/eq_slice.def constraints/func_50g.sdc constraints/func_25g.sdc \
-  constraints/scan_shift.sdc flow/clock_trim_measure.tcl flow/clock_trim.tcl flow/read_design.tcl flow/settings.tcl
+  constraints/scan_shift.sdc flow/clock_trim_measure.tcl flow/clock_trim.tcl flow/clock_edge.tcl flow/clock_edge.txt \
+  flow/read_design.tcl flow/settings.tcl
 	mkdir -p $(@D)
 	rm -f $@ $(@D)/trim.txt $(@D)/source_*.txt
 	$(LAYOUT_ENV) READ_ONLY=1 IN_DIR=$(ROUTE_DIR) OUT_DIR=$(@D) SDC=constraints/scan_shift.sdc CLOCK=scan_clk \
