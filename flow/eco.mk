@@ -37,6 +37,15 @@ $(ECO_DIR)/func_25g/eq_slice.def: $(ECO_DIR)/scan_shift/eq_slice.def constraints
 	$(ECO_ENV) IN_DIR=$(ECO_DIR)/scan_shift OUT_DIR=$(@D) MODE=func_25g SDC=constraints/func_25g.sdc \
 	  $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
 
+# The reset clear bound on the repaired design, by threshold voltage
+$(ECO_DIR)/reset_bound/eq_slice.def: $(ECO_DIR)/func_25g/eq_slice.def constraints/func_50g.sdc flow/reset_bound.tcl \
+  flow/read_design.tcl flow/settings.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	CORNERS=slow $(LAYOUT_ENV) IN_DIR=$(ECO_DIR)/func_25g OUT_DIR=$(@D) SDC=constraints/func_50g.sdc \
+	  $(PNR_RUN) flow/reset_bound.tcl 2>&1 | tee $(@D)/reset_bound.log | grep '^reset_bound:'
+	test -s $@
+
 # Timing of each mode before the repair and after the last session
 ECO_TIMING = $(ECO_ENV) MODE=$* SDC=constraints/$*.sdc REPORT=$@ $(PNR_RUN) flow/eco_timing.tcl
 
@@ -46,25 +55,26 @@ $(ECO_DIR)/timing/before_%.rpt: $(TRIM_DIR)/eq_slice.def constraints/%.sdc $(ECO
 	IN_DIR=$(TRIM_DIR) LABEL=before $(ECO_TIMING) 2>&1 | tee $(@D)/before_$*.log | grep '^eco:'
 	test -s $@
 
-$(ECO_DIR)/timing/after_%.rpt: $(ECO_DIR)/func_25g/eq_slice.def constraints/%.sdc $(ECO_TIMING_SCRIPTS)
+$(ECO_DIR)/timing/after_%.rpt: $(ECO_DIR)/reset_bound/eq_slice.def constraints/%.sdc $(ECO_TIMING_SCRIPTS)
 	mkdir -p $(@D)
 	rm -f $@
-	IN_DIR=$(ECO_DIR)/func_25g LABEL=after $(ECO_TIMING) 2>&1 | tee $(@D)/after_$*.log | grep '^eco:'
+	IN_DIR=$(ECO_DIR)/reset_bound LABEL=after $(ECO_TIMING) 2>&1 | tee $(@D)/after_$*.log | grep '^eco:'
 	test -s $@
 
 # The repaired design and the report of the stage
-$(ECO_DIR)/eq_slice.def: $(ECO_DIR)/func_25g/eq_slice.def $(foreach mode,$(ECO_MODES),$(ECO_DIR)/timing/before_$(mode).rpt \
+$(ECO_DIR)/eq_slice.def: $(ECO_DIR)/reset_bound/eq_slice.def $(foreach mode,$(ECO_MODES),$(ECO_DIR)/timing/before_$(mode).rpt \
   $(ECO_DIR)/timing/after_$(mode).rpt)
 	rm -f $@
-	cp $(ECO_DIR)/func_25g/eq_slice.odb $(ECO_DIR)/func_25g/eq_slice.v $(ECO_DIR)/
+	cp $(ECO_DIR)/reset_bound/eq_slice.odb $(ECO_DIR)/reset_bound/eq_slice.v $(ECO_DIR)/
 	{ echo "Timing repair on the routed wires"; echo; \
 	  head -n 1 $(ECO_DIR)/timing/before_func_50g.rpt; \
 	  for mode in $(ECO_MODES); do tail -n +2 $(ECO_DIR)/timing/before_$$mode.rpt; done; echo; \
-	  for mode in $(ECO_MODES); do cat $(ECO_DIR)/$$mode/changes.txt; done; echo; \
+	  for mode in $(ECO_MODES); do cat $(ECO_DIR)/$$mode/changes.txt; done; \
+	  grep '^reset_bound: [0-9]' $(ECO_DIR)/reset_bound/reset_bound.log; echo; \
 	  head -n 1 $(ECO_DIR)/timing/after_func_50g.rpt; \
 	  for mode in $(ECO_MODES); do tail -n +2 $(ECO_DIR)/timing/after_$$mode.rpt; done; } > $(ECO_DIR)/eco.rpt
 	cat $(ECO_DIR)/eco.rpt
-	cp $(ECO_DIR)/func_25g/eq_slice.def $@
+	cp $(ECO_DIR)/reset_bound/eq_slice.def $@
 
 # Fill after the repair
 $(FILL_DIR)/eq_slice.def: $(ECO_DIR)/eq_slice.def flow/fill.tcl flow/read_design.tcl flow/settings.tcl
