@@ -35,9 +35,10 @@ command                     what it does
 ``make place``              floorplan, scan swap and placement into
                             ``build/place/``, with reports and a picture
 ``make gds``                stitching, clock tree with its root delay, hold
-                            repair, routing, the repair stage on the routed
-                            wires (``build/eco/eco.rpt``), fill and the merged
-                            GDS in ``build/final/``
+                            repair, routing, the root delay trim, the repair
+                            stage on the routed wires with its step for the
+                            reset clear bound (``build/eco/eco.rpt``), fill
+                            and the merged GDS in ``build/final/``
 ``make handoff``            the hand-off views in ``build/handoff/``, each
                             read back and checked
 ``make handoff-port-probe`` one port's paths flat and through its timing
@@ -81,7 +82,10 @@ command                         what it does
 ``make clock-liberty-edges``    the rise and fall lag of the kit's SLVT
                                 buffers, read from their Liberty at SS and FF
 ``make clock_trim``             the root delay trim on the routed layout, the
-                                stage between routing and the repair
+                                stage between routing and the repair; it
+                                first sets the flavours that
+                                ``flow/clock_edge.txt`` lists for the cells
+                                on ``clk_a``'s way to the mux output
 ``make clock-reading``          each source's mean clock arrival on the final
                                 layout, read as the sign-off command reads it
 ``make clock-trim-selftest``    the trim aimed 40 ps over the target, which

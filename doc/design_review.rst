@@ -15,10 +15,12 @@ PASS`` with 28 checks, and S15 the same run on R17. S17 ran every
 bench run on the RTL and, at gate level, on the synthesized and the routed
 netlist (10 of 10 and 20 of 20 pass). R21 is the layout of release 1.2, with spare
 cells and the root delay trimmed to the sign-off reading, and S19 its whole
-sign-off run (section "Review of release 1.1"). R22 is the present layout,
-with the clock mux repaired, and S23 its whole sign-off run, which ends in
-``SIGNOFF PASS`` and runs the eleven bench runs on the RTL and 22 of 22 at
-gate level (section "Review of release 1.2").
+sign-off run (section "Review of release 1.1"). R22 has the clock mux
+repaired, and S23 its whole sign-off run, which ends in ``SIGNOFF PASS`` and
+runs the eleven bench runs on the RTL and 22 of 22 at gate level (section
+"Review of release 1.2"). R23 is the present layout, with the clock mux
+repaired a second time, and S26 its whole sign-off run (section "Review of
+R22").
 
 First round
 -----------
@@ -466,9 +468,8 @@ the fix in R22 and the run that shows it.
        acknowledged once its target has moved on and held.
      - Clock mux check, item "double changes with the middle source
        stopped": 1,536 of 1,536 in every run on the RTL (seeds 1 to 10)
-       and on R22's routed netlist (seeds 1 to 3, both corners). A double change that leaves test mode for the other
-       rate clock needs ``scan_clk`` for up to 11 of its cycles (interface,
-       section "Reset and clocks").
+       and on R22's routed netlist (seeds 1 to 3, both corners). Row M6
+       drops the longer wait for ``scan_clk`` that R22 still needed.
    * - M4
      - The clock mux check stopped and started every source low, so its
        reset-recovery item could not fail.
@@ -494,3 +495,75 @@ the fix in R22 and the run that shows it.
        only moves a fresh source's first core edge one cycle earlier and
        stays open. On copies of the RTL with each of the three faults written
        by hand the run ``clocks`` fails.
+
+Review of R22
+-------------
+
+Cases run against R22's clock mux found two more hand-overs that leave the
+core without a clock under the interface's rules, and R22's repair had made
+the listed phase miss worse. R23 is the layout with the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M6
+     - A second change reaches the owner while it waits to grant, and the
+       owner stops after its 8 cycles: the wait for a target held three
+       cycles pushed the grant to the owner's 9th to 11th edge, so it never
+       came (for example ``clk_a`` to ``clk_b`` to ``scan_clk`` with the
+       second change 2.3 ns after the first).
+     - Serious
+     - The grant, a pass-on, a withdrawal and owning again wait only for two
+       equal samples of the target. The owner grants at its 5th edge after a
+       change and redirects the grant by its 8th (specification, section
+       "Clocks, modes and resets").
+     - Clock mux check, item "double changes with the first source
+       stopped": 3,072 of 3,072 on the RTL (seeds 1 to 16) against 104 to
+       107 hangs on R22's RTL (seeds 1 to 3); slice bench run ``clocks``,
+       parts 1a and 1b.
+   * - M7
+     - A source that stopped with a withdrawn grant in its synchronizer took
+       it when it started again and passed it to the owner, which was
+       granting it the clock at the same time: each waited for the other's
+       acknowledge.
+     - Serious
+     - Grants and acknowledges clear the other domain's synchronizer as they
+       fall, stopped clock or not, a grant counts an acknowledge only after
+       seeing it low, and a domain takes a grant only while none of its own
+       is out.
+     - Clock mux check, item "rate clock stopped after leaving test mode,
+       then selected again": 540 of 540 on the RTL (seeds 1 to 16) against
+       24 to 28 hangs on R22's RTL; slice bench run ``clocks``, part 2.
+   * - M8
+     - Random double changes with every source running hang R22's mux in 6
+       of 96 seeds of the clock mux check (only seeds 1 to 3 had run): a
+       grant raised again to a peer that still held its acknowledge of the
+       last one was taken for that one, and a withdrawal took back a grant
+       that an owner had already acknowledged.
+     - Serious
+     - A domain takes a grant only while none of its own is out, so each
+       grant falls before the next, and a withdrawal waits for two equal
+       samples of the target.
+     - Clock mux check on the RTL, seeds 1 to 96: every item passes in 95;
+       seed 89 fails one reset acquisition where ``rst_n`` rises in the same
+       time step as a ``clk_a`` edge, which the RTL run gives no window.
+   * - M9
+     - R22's AND ahead of each gate made the falling edge of ``clk_a`` reach
+       the mux output 1.55 ps late at SS, and the registers up to 8.18 ps
+       late, against R21's 0.19 ps early and 4.34 ps late.
+     - Moderate
+     - The buffer at each AND, the gates, the NOR3 and the output inverter
+       were chosen by what-ifs on routed trial layouts, and the root string
+       got a stronger buffer on the inverted clock (specification, section
+       "Clocks, modes and resets").
+     - ``make clock-stages`` on R23: -0.13 / -0.50 ps at the mux output
+       (SS / FF), -2.59 to +2.08 / +1.98 to +4.38 ps at the registers. ``make
+       check-mux-netlist`` on R23: shortest phases 353.57 / 353.15 ps at SS,
+       above R21's, and 353.20 / 350.03 ps at FF, where the mux output stays
+       under R21's and R22's (a listed miss).

@@ -176,9 +176,6 @@ The new source drives the core within 12 of its own cycles after that. The old
 source is the one that the selects named just before the change, whether or
 not it drove the core yet. A source that is not selected may stop at either
 level, stay stopped from power-up and start again at any time. You can select
-it before its first edge. One case needs more of ``scan_clk``: when a second
-change leaves test mode for the rate clock that the first change did not name,
-and comes within two ``scan_clk`` cycles before the mux hands the clock on,
-keep ``scan_clk`` running for 11 of its cycles after the first change. If it
-stops sooner, the core waits for ``scan_clk`` or the first rate clock to run
-again.
+it before its first edge. After a second change in mid-switch, the source
+that was old at the first change needs only its 8 cycles from that change,
+and the one that is old at the second its 8 cycles from the second.

@@ -350,36 +350,50 @@ The mux has one integrated clock gate a source, each source enters its gate
 through an AND, and the three gated clocks are combined by a NOR3 and an
 inverter. Exactly one source domain owns the output at a time. The owner watches
 the synchronized target; when it differs, the owner closes its gate, waits two
-of its own cycles and until the target has held for three cycles, and raises a
-grant to the target's domain. The two selects are synchronized apart, so a
-change of both can show a third target for one cycle, and the grant must never
-go to a source that was only selected in passing, since that source may be
-stopped. That domain
-synchronizes the grant, takes ownership, acknowledges, and reads the target
-again: if it is still the target it opens its gate on its next cycle, and if
-not it passes the grant on to the target in the same cycle, without opening. A
-select that changes in mid-switch therefore becomes another hand-over, and no
-two gates are ever open together. An owner sees a change up to two of its own
-cycles late, so a slower owner can grant to a source that the selects have
-already left. When its target has moved on and held for three
-cycles before a faster source has acknowledged the grant, the owner takes the
-grant back and owns or grants again in the same cycle. A faster source that
-took the grant has acknowledged it by then. An owner acknowledges any grant
-that reaches it.
+of its own cycles, and raises a grant to the target's domain once two
+successive samples of the target agree. The two selects are synchronized
+apart, so a change of both can show a third target for one cycle, and the
+grant must never go to a source that was only selected in passing, since that
+source may be stopped. That domain synchronizes the grant, takes ownership,
+acknowledges, and reads the target again: if it is still the target it opens
+its gate on its next cycle, and if not it passes the grant on to the target in
+the same cycle, without opening. A select that changes in mid-switch therefore
+becomes another hand-over, and no two gates are ever open together. An owner
+sees a change up to two of its own cycles late, so a slower owner can grant to
+a source that the selects have already left, and that source may stop before
+the grant reaches it. When the target has moved on, in two equal samples,
+before a faster source has acknowledged the grant, the owner takes the grant
+back and grants again or owns in the same cycle. An owner acknowledges any
+grant that reaches it. A domain takes a grant only while none of its own is
+out, so an acknowledged grant falls for at least a cycle before the domain
+raises another, and no peer takes a grant for one that it answered before.
+
+Grants and acknowledges cross between the domains as the clear of a two-flop
+synchronizer whose data input is tied high. A falling flag clears both stages
+at once, whether or not their clock runs, and a rising one passes after two
+edges. A source that stopped with a grant half synchronized, which its owner
+then took back, or with a hand-over that ended while it was stopped, therefore
+holds no sample of it when it starts again. A peer that stopped before it saw
+a grant fall still holds its acknowledge of that grant, so a domain counts an
+acknowledge of a new grant only once it has seen it low.
 
 After a select change the old source must keep running for 8 of its
 own cycles; the new clock reaches the core within 12 cycles of the new source
 after that. The old source is the one that the selects named just before the
 change, whether or not it drove the core yet. A source that is not selected may
 stop at either level, stay stopped from power-up and start again at any time,
-and it may be selected before its first edge. One case needs more. When a
-second change leaves a faster middle source within two cycles of a slower
-owner before that owner's grant, and the middle source stops before the grant
-reaches it, the owner's grant to the final target comes up to 11 of the
-owner's cycles after the first change. Only ``scan_clk`` is slow enough for
-this, when a double change leaves test mode for the rate clock that was not
-named first. Until ``scan_clk`` or the middle source runs again, the core
-then has no clock.
+and it may be selected before its first edge. In a second change within a
+hand-over, each old source needs only its own 8 cycles: the owner sees the
+first change at its third edge, closes, and grants at its fifth, and a second
+change that comes before its fifth edge redirects the grant by its eighth. A
+faster middle source that stops with the first grant unanswered stopped at
+least 5 of its cycles after the second change, so that change came early
+enough for the owner to take the grant back, and a slower middle source runs
+long enough to pass the grant on. The argument holds for clean sampling of
+the selects. A metastable first stage adds one edge to a sample, so the
+withdrawal can come at the owner's ninth edge when ``scan_clk`` owns,
+``clk_a`` is the middle source and the second change falls within 1.5 ns
+after the owner's fourth or fifth edge.
 
 ``rst_n`` resets every mux flip-flop asynchronously, so a mux whose old source
 stopped is recovered by a reset. After reset the selected domain takes
@@ -424,14 +438,18 @@ the slow corner a BUFx12 passes the falling edge 2 to 3 ps later, a
 matched-stage BUFx12f 0.4 to 1.2 ps later, an inverter 2 to 3 ps earlier,
 and an OR3 about 15 ps later. The clock path is built to keep the sum small
 at both corners: each source runs from a buffer at its port to a buffer at
-its clock gate, so that the gate sees a sharp edge; the mux output stage is
-a NOR3 and an inverter, whose differences nearly cancel; the tree is built
-from matched-stage buffers, its padding buffers are pairs of like inverters,
-and the root delay's buffers run on the inverted clock, where their
-differences count against the tree's. A limit of exactly half a period from
-a source of 50% duty leaves no room for any rise and fall difference at all,
-so the residue that remains at the mux output and at the registers is listed
-with its figure.
+the AND ahead of its clock gate, so that the gate sees a sharp edge; the mux
+output stage is a NOR3 and an inverter, whose differences nearly cancel; the
+tree is built from matched-stage buffers, its padding buffers are pairs of
+like inverters, and the root delay's buffers run on the inverted clock, where
+their differences count against the tree's. The threshold voltage and size
+of each cell on ``clk_a``'s way to the mux output (the buffer at the AND, the
+AND, the gate, the NOR3 and the inverter) are chosen for the placement from
+what-ifs on its routed database, checked on the SDF, so that the remaining
+difference at the mux output is a fraction of a ps at either corner. A limit
+of exactly half a period from a source of 50% duty leaves no room for any
+rise and fall difference at all, so the residue that remains at the mux
+output and at the registers is listed with its figure.
 
 ``rate_sel`` and ``test_mode`` must be stable from 16 cycles of the selected
 source before ``rst_n`` rises until the slice is ready. After reset the
@@ -677,11 +695,11 @@ chain. ``make check-spares`` reports the spares by kind and unit, the largest
 distance from a core register to a group, and fails on a spare that is
 missing, moved off its group or connected.
 
-On R22, the present layout, the stage placed 63 groups with 1,386 spares
-(126 of them flops) and 126 tie cells. These 1,512 cells take 180.0 um2 of
-cell area and are 0.85% of the layout's 178,713 standard cells. The core
-register farthest from a group (``u_ifft.odd_im[1][2][0][3]``) lies 29.16 um
-from it (``make check-spares`` on R22).
+On R23, the present layout, the stage placed 64 groups with 1,408 spares
+(128 of them flops) and 128 tie cells. These 1,536 cells take 182.9 um2 of
+cell area and are 0.85% of the layout's 179,925 standard cells. The core
+register farthest from a group lies 24.93 um from it (``make check-spares``
+on R23).
 
 RTL freeze
 ----------
