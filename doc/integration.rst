@@ -9,17 +9,19 @@ gives what you need to place, power, clock and time the block in a chip
 without reading its RTL. What the ports carry is in the interface document,
 and the arithmetic and schedule are in the specification.
 
-These notes describe the routed layout R22, built with the flow at commit
-5f80bd4, its own checks, and the whole sign-off run S23 on it, which ends in
-``SIGNOFF PASS`` with 28 checks. R22 replaces R21, the layout of release 1.2.
-Its clock mux is
-repaired (specification, section "Clocks, modes and resets"), so everything
-from synthesis on is new and the pins moved within their spans. Outline,
+These notes describe the routed layout R23, built with the flow at commit
+ffc69b7, its own checks, and the whole sign-off run S26 on it, which ends in
+``SIGNOFF PASS`` with 28 checks.
+R23 replaces R22, whose clock mux was repaired a second time
+(specification, section "Clocks, modes and resets"), so everything from
+synthesis on is new and the pins moved within their spans. Outline,
 supplies, port spans and budgets are those of release 1.2. The rules for
-stopping and changing the sources are wider, and the constraints gained the
-reset hold of the mux gates (section "Timing exceptions"). A figure below
-that names another layout or run was not measured again on R22, and the run
-records of that layout keep it.
+stopping and changing the sources are those of the interface, section "Reset
+and clocks", without the longer wait for ``scan_clk`` that R22 needed, and
+the constraints bound the mux's new crossings (section "Timing exceptions").
+The clock path, the duty cycle, the scan chains and the listed misses carry
+R23's figures. A figure below that names another layout or run was not
+measured again on R23, and the run records of that layout keep it.
 
 Outline and layers
 ------------------
@@ -36,11 +38,11 @@ routing layers                   M1 and M2 rails, signals on M2 to M7, clock
 layers above M7                  none used
 macros                           16 ``fakeregfile_32x46`` and 16
                                  ``fakeregfile_64x64``, inside the core
-synthesized cells                147,311, the synthesis of R22
-standard cells                   178,713 in R22, without taps, fill and
-                                 decaps, 16.4% of them SLVT (``make
+synthesized cells                147,649, the synthesis of R23
+standard cells                   179,925 in R23, without taps, fill and
+                                 decaps, 16.7% of them SLVT (``make
                                  check-slvt``)
-spare cells                      63 groups, 1,512 cells in R22
+spare cells                      64 groups, 1,536 cells in R23
                                  (specification, section "Spare cells")
 ================================ ===========================================
 
@@ -81,28 +83,27 @@ east   M4    ``e_data``, ``e_valid``                78.840 to 155.520, the
 The pin step of the floorplan selects each edge's ports by name pattern and
 confines them to that edge, layer and span. Within the span the pin placer
 orders the pins for the shortest wires, so a later netlist can move them
-within their span. R22's new netlist moved them from where release 1.2 had
-them. Take the positions from the final DEF of the layout that you integrate.
-The tables below are printed by ``doc/pin_tables.py`` from the final DEF of
-R22.
+within their span. R23's new netlist moved them from where R22 had them.
+Take the positions from the final DEF of the layout that you integrate. The
+tables below are printed by ``doc/pin_tables.py`` from the final DEF of R23.
 
 ================== === ===== ===== ==================
 port               dir edge  layer position (um)
 ================== === ===== ===== ==================
-``test_mode``      in  north M5    153.228
-``rate_sel``       in  north M5    154.188
-``scan_clk``       in  north M5    154.764
-``clk_b``          in  north M5    155.052
-``clk_a``          in  north M5    157.932
-``scan_en``        in  south M5    239.244
-``rst_n``          in  south M5    239.340
-``scan_in[15:0]``  in  south M5    239.436 to 311.436
-``scan_out[15:0]`` out south M5    246.156 to 249.708
-``w_pkt``          in  west  M4    89.484
-``w_data[95:0]``   in  west  M4    89.772 to 141.900
-``w_valid``        in  west  M4    91.692
-``e_data[43:0]``   out east  M4    79.788 to 85.836
-``e_valid``        out east  M4    83.340
+``test_mode``      in  north M5    161.388
+``scan_clk``       in  north M5    161.484
+``rate_sel``       in  north M5    161.580
+``clk_a``          in  north M5    161.676
+``clk_b``          in  north M5    161.772
+``rst_n``          in  south M5    239.244
+``scan_en``        in  south M5    239.340
+``scan_out[15:0]`` out south M5    239.436 to 240.876
+``scan_in[15:0]``  in  south M5    308.268 to 311.436
+``w_data[95:0]``   in  west  M4    71.436 to 120.780
+``w_pkt``          in  west  M4    91.308
+``w_valid``        in  west  M4    92.076
+``e_data[43:0]``   out east  M4    78.924 to 94.092
+``e_valid``        out east  M4    91.884
 ================== === ===== ===== ==================
 
 The buses are not in bit order along their edges. Each table gives the
@@ -113,18 +114,18 @@ position of bit ``row + column``.
 ==== ======= ======= ======= ======= ======= ======= ======= =======
 bits +0      +1      +2      +3      +4      +5      +6      +7
 ==== ======= ======= ======= ======= ======= ======= ======= =======
-0     92.460  92.364  93.516  93.996  93.804  94.860  91.500  89.772
-8     90.540  94.092  95.436  96.684  94.476  94.284  95.820  95.340
-16    96.780  94.572  91.020  91.212  91.596  93.900  94.668  97.164
-24   110.028 110.604 110.796 112.140 112.812 113.580 114.252 113.868
-32   114.636 113.292 115.500 114.060 110.988 111.276 111.852 113.388
-40   113.100 113.772 115.596 116.172 114.540 116.748 115.020 115.404
-48   109.452 108.684 107.052 105.324 106.284 109.548 105.132 104.172
-56   101.964 105.228 105.516 110.508 109.836 109.164 107.148 106.668
-64   105.036 109.644 104.844 103.788 104.652 105.708 106.956 111.084
-72   141.900 141.324 138.444 139.404 137.580 134.700 136.812 136.044
-80   135.468 135.276 134.892 133.836 140.844 140.364 139.692 138.732
-88   138.252 137.676 137.100 136.332 108.972 110.316 109.068 133.164
+0    105.804 105.708 109.260 112.812 113.388 115.596 104.940 106.284
+8    108.876 114.924 116.652 118.668 107.340 107.820 110.412 113.196
+16   115.980 115.116 104.748 106.380 110.028 113.964 116.172 120.300
+24   104.844 106.188 106.476 112.716 109.644 114.636 109.452  71.436
+32   113.004 115.692 119.244 120.396 105.132 106.092 107.244 110.220
+40   117.420 113.484 110.124 111.756 114.444 118.284 119.436 120.780
+48    91.116  90.540  89.580  91.980  94.476  97.548  96.108  93.420
+56    93.612  95.628  96.300 101.580  91.884  91.500  89.964  93.036
+64    94.764  98.028  95.820  93.900  94.668  96.396  97.164 101.484
+72   103.116 105.324 104.556 106.668 105.516 105.612  99.948  98.700
+80    97.356  97.644  99.468  98.316 103.596 103.788 106.572 107.052
+88   107.532 104.652 100.524  98.796  96.204  96.012  96.492  95.916
 ==== ======= ======= ======= ======= ======= ======= ======= =======
 
 ``e_data[43:0]``, east edge, M4, y in um:
@@ -132,12 +133,12 @@ bits +0      +1      +2      +3      +4      +5      +6      +7
 ==== ======= ======= ======= ======= ======= ======= ======= =======
 bits +0      +1      +2      +3      +4      +5      +6      +7
 ==== ======= ======= ======= ======= ======= ======= ======= =======
-0     83.628  84.876  79.980  82.188  83.724  82.668  81.996  81.420
-8     82.764  83.820  80.940  81.132  81.900  82.380  81.036  81.708
-16    81.516  84.780  80.172  84.972  85.356  84.684  81.804  84.588
-24    85.644  85.260  83.436  85.164  85.068  85.740  83.148  84.108
-32    85.452  85.836  82.572  85.548  80.748  80.652  79.884  80.556
-40    80.844  81.324  79.788  80.460
+0     91.500  93.132  79.500  92.460  93.804  93.900  80.076  93.036
+8     93.996  94.092  90.348  92.652  82.188  91.404  79.212  93.420
+16    83.820  92.076  78.924  93.324  91.596  92.556  79.020  93.516
+24    92.364  93.612  80.364  93.228  91.788  92.940  80.940  92.748
+32    91.980  93.708  90.828  92.844  79.308  81.132  79.116  83.724
+40    79.596  79.980  79.404  80.556
 ==== ======= ======= ======= ======= ======= ======= ======= =======
 
 ``scan_in[15:0]`` and ``scan_out[15:0]``, south edge, M5, x in um:
@@ -145,10 +146,10 @@ bits +0      +1      +2      +3      +4      +5      +6      +7
 ===== ======= ======= ======= ======= ======= ======= ======= =======
 bits  +0      +1      +2      +3      +4      +5      +6      +7
 ===== ======= ======= ======= ======= ======= ======= ======= =======
-in 0  239.916 240.108 240.204 240.300 240.396 240.492 240.588 308.268
-in 8  311.340 311.436 239.436 239.532 239.628 239.724 239.820 240.012
-out 0 246.156 247.884 248.268 248.460 248.748 249.036 249.324 249.516
-out 8 249.708 249.612 246.348 246.828 246.540 247.116 247.308 247.596
+in 0  308.268 308.940 309.036 309.132 309.228 309.324 309.420 309.516
+in 8  311.340 311.436 308.364 308.460 308.556 308.652 308.748 308.844
+out 0 239.436 240.108 240.204 240.300 240.396 240.492 240.588 240.684
+out 8 240.780 240.876 239.532 239.628 239.724 239.820 239.916 240.012
 ===== ======= ======= ======= ======= ======= ======= ======= =======
 
 Power
@@ -178,7 +179,7 @@ below was solved with all of them held at the supply.
 IR drop
 ~~~~~~~
 
-The sign-off command's static analysis in S23, at the power of the workload
+The sign-off command's static analysis in S26, at the power of the workload
 run below and with ideal supplies at all 53 pins of each net, gives:
 
 ====== ============================= ========================================
@@ -191,9 +192,9 @@ VSS    18.5 mV, 2.65%                copy A bank 7 macro, (193.044, 146.496)
 The percentages are of 0.7 V, and the limit is 3% a rail for the block alone.
 The drop of the top's own grid comes on top of these figures. Each macro
 counts the power that its typical Liberty gives at the workload activity plus
-the 2 mW for each macro that the specification's limits add, which comes to
-9.66 mW on average in S23. Since the macros have no other power view, both the
-drop and the power are estimates.
+the 2 mW for each macro that the specification's limits add, which came to
+9.66 mW on average in S23 (S26 does not print it). Since the macros have no
+other power view, both the drop and the power are estimates.
 
 Power by mode
 ~~~~~~~~~~~~~
@@ -205,14 +206,14 @@ without cell delays) at the typical corner:
 ================ ============================= ================================
 mode             power                         source
 ================ ============================= ================================
-``func_50g``     392.5 mW at TT                S23, workload activity
+``func_50g``     391.9 mW at TT                S26, workload activity
 ``func_25g``     not computed                  no run
 ``scan_shift``   not computed                  no run
 reset, idle      not computed                  no run
 ================ ============================= ================================
 
-The 392.5 mW splits into 309.2 mW in the macros, 35.0 mW in flip-flops,
-31.6 mW in logic and 16.6 mW in the clock network. Leakage is 4.58 mW. Glitch
+The 391.9 mW splits into 309.2 mW in the macros, 34.8 mW in flip-flops,
+31.7 mW in logic and 16.1 mW in the clock network. Leakage is 4.57 mW. Glitch
 power is left out, because the activity comes from a run without delays, and
 there is no figure at the slow or the fast corner. A power budget for another
 mode needs a run of its own.
@@ -245,7 +246,11 @@ Clock path
 
 From each port to the core registers the clock passes these stages, with
 their wires on M5 to M7. Every cell is SLVT except the root delay's string,
-whose threshold voltage the trim sets:
+whose threshold voltage the trim sets, the gates, and the cells on
+``clk_a``'s way to the mux output, whose flavours are chosen for the
+placement (in R23 LVT for ``clk_a_gate_buf``, its AND, its gate and the
+output inverter, SLVT for the NOR3, RVT for the other two gates, by
+``flow/clock_edge.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +270,7 @@ whose threshold voltage the trim sets:
        source's mux flip-flops outside the core tree.
      - Among the flip-flops that it drives
    * - Gate buffer
-     - One BUFx3 a source (``clk_a_gate_buf``, ``clk_b_gate_buf``,
+     - One BUFx12f a source (``clk_a_gate_buf``, ``clk_b_gate_buf``,
        ``scan_clk_gate_buf``), dont_touch, which gives the gate a sharp edge
      - Beside its clock gate
    * - Reset hold
@@ -276,34 +281,33 @@ whose threshold voltage the trim sets:
    * - Clock gate
      - One ICGx2 a source
      - Beside each other at the middle of the core registers, at
-       (181.1, 84.4) um in R22. Placement puts the gates, the ANDs and the
+       (180.9, 88.9) um in R23. Placement puts the gates, the ANDs and the
        output stage there before the spare groups are placed.
    * - Mux output stage
-     - NOR3x2 ``u_clk_mux.u_clk_nor``, then INVx8 ``u_clk_mux.u_clk_out``.
+     - NOR3x2 ``u_clk_mux.u_clk_nor``, then INVx6 ``u_clk_mux.u_clk_out``.
        The net between them is dont_touch.
      - Beside the gates
    * - Root delay
-     - An INVx6 (``u_clk_root_chain_in``), one BUFx12f on the inverted clock
-       (``u_clk_root_chain_1``) and an INVx6 (``u_clk_root_chain_out``),
+     - An INVx8 (``u_clk_root_chain_in``), one BUFx12 on the inverted clock
+       (``u_clk_root_chain_1``) and an INVx8 (``u_clk_root_chain_out``),
        which drives the tree. Pairs of like inverters (``u_clk_root_<n>_a``
        and ``_b``) come between the output stage and the string where the
-       target needs them. The string has one buffer, because the AND took
-       the delay of a second. The trim after routing sets the threshold
-       voltage of the string's cells (section "Insertion delay"), and in R22
-       all three are LVT.
+       target needs them, and R23 needs none. The trim after routing sets the
+       threshold voltage of the string's cells (section "Insertion delay"),
+       and in R23 all three are LVT.
      - Beside the output stage, with every other cell of the string 30 um
        east of it
    * - Tree
      - BUFx4f, BUFx6f and BUFx12f, with the units' clock gates and the copies
-       that the tree builder makes of them. Its padding buffers are pairs of
-       INVx4 (``clkbuf_*_inv_a`` and ``_b``).
+       that the tree builder makes of them, built for a skew of 50 ps. Its
+       padding buffers are pairs of INVx4 (``clkbuf_*_inv_a`` and ``_b``).
      - Over the core
 
 The three source paths are matched by placement. Each port buffer stands at
 its port and each gate buffer and gate beside the output stage, so every
 source crosses about the same distance from its port buffer to its gate
-buffer. By the clock check on R22 the three mean arrivals below differ by
-6.1 ps. Because the buffer to the mux flip-flops hangs on the port buffer,
+buffer. By the clock check on R23 the three mean arrivals below differ by
+2.6 ps. Because the buffer to the mux flip-flops hangs on the port buffer,
 the net of each clock port is one short wire to one BUFx6f input.
 
 Every path from a port to a core register passes an even number of
@@ -328,19 +332,19 @@ voltage of each root delay cell so that the mean over the three sources is
 mean arrival (ps)                ``clk_a``          ``clk_b``          ``scan_clk``
 ================================ ================== ================== ==================
 SS, target                       380 +- 10          380 +- 10          380 +- 10
-SS, sign-off                     377.5              382.8              382.0
-TT, sign-off                     289.1              293.4              293.0
-FF, sign-off                     241.5              245.4              245.2
-SS, trim's reading               377.49             382.84             382.01
-SS, clock check                  375.6              381.7              380.5
-FF, clock check                  239.5              243.8              243.4
+SS, sign-off                     380.6              380.5              381.2
+TT, sign-off                     287.0              287.0              287.8
+FF, sign-off                     236.0              236.7              237.6
+SS, trim's reading               380.58             380.50             381.14
+SS, clock check                  378.6              379.6              381.2
+FF, clock check                  234.2              235.2              236.7
 ================================ ================== ================== ==================
 
-The sign-off figures are S23's, on R22. The trim's reading is the trim stage
-of R22, which reads ``clk_a`` after its choice of cells and takes ``clk_b``
+The sign-off figures are S26's, on R23. The trim's reading is the trim stage
+of R23, which reads ``clk_a`` after its choice of cells and takes ``clk_b``
 and ``scan_clk`` as ``clk_a``'s mean plus their later arrival at the mux
 output (section "Why the readings differ"). The clock check is ``make
-check-clocks`` on R22. Each source's arrival is read in the mode that selects
+check-clocks`` on R23. Each source's arrival is read in the mode that selects
 it (``func_50g``, ``func_25g``, ``scan_shift``), from the source port.
 
 Why the readings differ
@@ -375,12 +379,13 @@ so they average alike. They differ in three ways:
 The trim replaces the offset that clock tree synthesis aimed with up to
 release 1.1 (the difference between the placement estimate and the routed
 reading, which a change of tree moves). Clock tree synthesis now lands within
-the trim's reach, and the trim reads the routed layout itself. On R22 it set
+the trim's reach, and the trim reads the routed layout itself. On R23 it set
 the string's end inverters to LVT beside its LVT buffer, and read ``clk_a``
-at 377.49 ps.
+at 380.58 ps.
 
-The sources reach the mux output a few ps apart. By the trim on R22,
-``clk_b`` arrives there 5.35 ps and ``scan_clk`` 4.52 ps after ``clk_a``.
+The sources reach the mux output within a ps of each other. By the trim on
+R23, ``clk_b`` arrives there 0.09 ps before and ``scan_clk`` 0.55 ps after
+``clk_a``.
 
 Skew
 ~~~~
@@ -393,16 +398,16 @@ Skew
      - Value
    * - Core skew at SS with extracted wires, latest minus earliest late
        arrival (limit 60 ps)
-     - 26.7 ps
+     - 21.1 ps
    * - The same at FF, for information
-     - 20.7 ps
+     - 22.3 ps
    * - Port register furthest from the mean, every corner (limit 5% of the
        period)
-     - 16.7 ps
+     - 12.0 ps
    * - Clock pin slew at TT, every register clock pin (limit 60 ps)
-     - 24.8 ps
+     - 24.0 ps
 
-The first two rows come from the clock check on R22, the last two from S23.
+The first two rows come from the clock check on R23, the last two from S26.
 The port registers are the registers on paths to and from the ports. They
 sit within a few ps of the mean arrival, so your budget at the port is the
 budget against the mean.
@@ -419,33 +424,34 @@ Duty cycle
 
 Each source has exactly 50% duty at its port. The slice's clock path passes
 a falling edge with a slightly different delay from a rising one, so the
-core clock's phases differ from half a period by that difference. By R22's
+core clock's phases differ from half a period by that difference. By R23's
 routed SDF (``make clock-stages``, maximum delays), the falling edge arrives
 this much later than the rising one (a negative figure: earlier):
 
 ============ =============== =============== =============================== ===============================
 source       mux output, SS  mux output, FF  core register pins, SS          core register pins, FF
 ============ =============== =============== =============================== ===============================
-``clk_a``    +1.55 ps        +0.03 ps        +4.43 to +8.18 ps               +2.52 to +5.09 ps
-``clk_b``    +0.93 ps        -0.60 ps        not listed                      not listed
-``scan_clk`` +0.62 ps        -1.63 ps        not listed                      not listed
+``clk_a``    -0.13 ps        -0.50 ps        -2.59 to +2.08 ps               +1.98 to +4.38 ps
+``clk_b``    -1.62 ps        -1.42 ps        not listed                      not listed
+``scan_clk`` -2.17 ps        -2.18 ps        not listed                      not listed
 ============ =============== =============== =============================== ===============================
 
 The register figures are given for ``clk_a`` alone, whose half period is the
-limit of the mux check. At SS the falling edge of ``clk_a`` now comes later
-than on R21, for three reasons. The AND ahead of each gate adds about 1.7 ps
-at the mux output by the SDF. The root delay's string gave up its second
-buffer for the AND's delay, and a buffer on the inverted clock takes back
-1.65 ps of the tree's lag by the Liberty. The tree itself is new.
+limit of the mux check. The cells on ``clk_a``'s way to the mux output, from
+the buffer at its AND to the output inverter, have flavours chosen for this
+placement so that the mux output is centred at SS, and the root delay's
+string, an LVT BUFx12 on the inverted clock between INVx8 ends, takes back
+most of the tree's falling-edge lag at SS. At FF the mux output and the tree
+do not centre together.
 
 A register of yours that takes the slice's core clock from ``clk_a``, or a
 path between your registers and the slice's that uses both edges, should
-expect the low phase at the slice's registers up to 8.2 ps (SS) and 5.1 ps
-(FF) shorter than half the source period, and the high phase never shorter.
-Every path of the slice uses the rising edge only. The mux check's
-simulation of R22 reads phases shorter than half a ``clk_a`` period at its
-registers at both corners and at the mux output at SS, a listed miss
-(section "Listed misses and limits").
+expect either phase at the slice's registers up to 2.6 ps (SS) and the low
+phase up to 4.4 ps (FF) shorter than half the source period. Every path of
+the slice uses the rising edge only. The mux check's simulation of R23 reads
+phases shorter than half a ``clk_a`` period at the mux output and at its
+registers at both corners, a listed miss (section "Listed misses and
+limits").
 
 Port timing
 -----------
@@ -508,7 +514,7 @@ give a transition at the pin no slower than a BUFx4 of that flavour, and the
 load on each output, your wire included, must stay at or below 3.0 fF. Put a
 buffer beside the pin when your wire is longer than that allows. Inside the
 slice, every port that switches met a buffer before any logic in S15's
-electrical check on R17. S23's electrical check on R22 passes
+electrical check on R17. S26's electrical check on R23 passes
 19 of 19 items.
 
 Asynchronous inputs
@@ -579,7 +585,7 @@ Start-up and reset
 While ``rst_n`` is low, ``e_valid`` and all of ``e_data`` are 0. Each mode
 bounds the clear by one period of its own clock less the output delay. In
 ``func_50g`` the port reaches 0 within 389.0 ps of ``rst_n`` falling at its
-pin, and S23 meets that bound with 18.3 ps to spare at the slow corner. A
+pin, and S26 meets that bound with 13.5 ps to spare at the slow corner. A
 reset during traffic loses the windows in flight
 and can leave an update partly written, so preload the coefficients again
 after such a reset.
@@ -602,12 +608,8 @@ A source that is not selected may stop at either level, stay stopped from
 power-up and start again at any time. You can select it before its first
 edge, and the mux hands it the clock once it runs.
 
-One case needs ``scan_clk`` for longer. When a second change leaves test
-mode for the rate clock that the first change did not name, and comes within
-two ``scan_clk`` cycles before the mux hands the clock on, keep ``scan_clk``
-running for 11 of its cycles after the first change. If it stops sooner, the
-core has no clock until ``scan_clk`` or the rate clock named first runs
-again.
+A second change in mid-switch asks nothing more: each old source needs only
+its 8 cycles counted from the change that named another source.
 
 The latency in core cycles is the same at both rates. The rate switches were
 verified with frozen coefficients only, so no run shows an update in flight
@@ -623,8 +625,7 @@ Scan shift
    cycles as for a rate change. ``scan_clk`` reaches the core within 12 of its
    cycles after that. You can also enter test mode through reset, with
    ``test_mode`` set 16 cycles before ``rst_n`` rises. To leave test mode,
-   follow section "Rate change", which has the one case that needs
-   ``scan_clk`` for 11 of its cycles.
+   follow section "Rate change".
 2. Set ``scan_en`` to 1. It opens every coarse clock gate of the datapath
    through the gate's test enable, so every chain shifts whatever the window
    tokens hold.
@@ -638,14 +639,14 @@ in, and a chain of odd length inverted:
 ================================ =========== ==================
 chains                           length      bit at ``scan_out``
 ================================ =========== ==================
-0, 1, 3, 4, 6, 8, 9, 11, 12, 14  1,768       as shifted in
-2, 5, 7, 10, 13, 15              1,769       inverted
+0, 2, 4, 6, 8, 10, 12, 14        1,768       as shifted in
+1, 3, 5, 7, 9, 11, 13, 15        1,769       inverted
 ================================ =========== ==================
 
-A full load takes 1,769 ``scan_clk`` cycles. The lengths are R22's. The
+A full load takes 1,769 ``scan_clk`` cycles. The lengths are R23's. The
 stitching cuts the chains by location and splits the scan flip-flops evenly
 over the 16 chains, so another layout can change which chains are one flop
-longer. The 28,294 scan flip-flops are 28,168 registers and the 126 spare
+longer. The 28,296 scan flip-flops are 28,168 registers and the 128 spare
 flops (specification, section "Spare cells"). Each chain takes its spare
 flops at its end, next to ``scan_out``. Every register of the slice is in a
 chain except 161 with an asynchronous clear, which the kit has no scan
@@ -653,33 +654,33 @@ flip-flop for: the clock mux's 114, the core reset synchronizer's two stages
 and the east port's 45. The macros have no test access.
 
 No mode constrains capture, or ``scan_en`` switching between shift and
-capture. ``make check-scan`` shifts every bit of all 16 chains of R22 without
-delays and passes. S23 times the shift in ``scan_shift``, with +153.1 ps of
-setup at SS and +15.0 ps of hold at FF.
+capture. ``make check-scan`` shifts every bit of all 16 chains of R23 without
+delays and passes. S26 times the shift in ``scan_shift``, with +47.6 ps of
+setup at SS and +12.6 ps of hold at FF.
 
 Timing exceptions
 -----------------
 
 Each mode's constraints (``constraints/func_50g.sdc``, ``func_25g.sdc`` and
-``scan_shift.sdc``) hold the same 21 exception commands, 63 in all. Eight are
-those of release 1.2. The other 13 are the reset hold of the mux gates: a
-bound and a dropped hold check for each of six pairs of domains, and one
-disabled arc. The sign-off command counts them by source line, 33 in the
-three files (the loop over the pairs counts once), and S23 finds them covering
-6,519 endpoints. None is a multicycle path, and no false path lies inside one
+``scan_shift.sdc``) hold the same 33 exception commands, 99 in all. Eight are
+those of release 1.2. Twelve bound the mux's grant and acknowledge flags into
+the peer domains, a bound and a dropped hold check for each of six pairs of
+domains, and 13 are the reset hold of the mux gates: the same for the hold
+chains, and one disabled arc. The sign-off command counts them by source
+line, 39 in the three files (a loop over the pairs counts once), and S26
+finds them covering 7,047 endpoints. None is a multicycle path, and no false path lies inside one
 clock. Each starts at an unclocked port or crosses between the mux's source
 domains.
 
 The clock mux check (verification plan, section "The clock mux check") stands
-behind several rows. It passes every item on the RTL (seeds 1 to 10). On
-R22's routed netlist (seeds 1 to 3, slow and fast corner) it passes every
-item but the phase limit, including the power-up resets (13 of 13), owners
-stopped high (30 of 30), sources fresh from reset (80 of 80) and double
-changes with the middle source stopped (1,536 of 1,536). The phase limit is
-a listed miss. The shortest phase at the mux output is 352.15 ps (SS) and 353.67 ps
-(FF), and at the core registers 346.10 ps (SS) and 349.22 ps (FF), against
-353.7 ps (353.65 ps with the check's tolerance). It fails at the registers at
-both corners and at the mux output at SS (section "Listed misses and
+behind several rows. It passes every item on the RTL (seeds 1 to 96 but one
+reset acquisition of seed 89, where ``rst_n`` rises in the time step of a
+``clk_a`` edge). On R23's routed netlist (seeds 1 to 3, slow and fast corner)
+it passes every item but the phase limit, including the power-up resets (13
+of 13), owners stopped high (30 of 30), sources fresh from reset (80 of 80),
+double changes with the middle source stopped (1,536 of 1,536) and with the
+first source stopped (1,536 of 1,536), and the rate clock selected again
+(340 of 340). The phase limit is a listed miss (section "Listed misses and
 limits").
 
 .. list-table::
@@ -699,9 +700,9 @@ limits").
        source never drives the core and that no gate opens while another is
        open. These items pass (above). The gate enables, which the constant
        leaves untimed, are timed against their own source clocks without it
-       by ``make check-mux-enables``, which passes at both corners on R22
-       (worst setup slack 503.4 ps, ``clk_a`` enable, and worst hold slack
-       38.2 ps, ``clk_b`` enable at FF).
+       by ``make check-mux-enables``, which passes at both corners on R23
+       (worst setup slack 493.2 ps, ``clk_a`` enable, and worst hold slack
+       46.3 ps, ``scan_clk`` enable at FF).
    * - Case analysis on ``scan_en``: 0 in the rate modes, 1 in scan shift
      - It defines the mode.
      - The bench holds ``scan_en`` at 0 in every run, the equivalence checks
@@ -714,7 +715,7 @@ limits").
        the three mux domains and the core see a change in the same cycle.
      - S15's crossings check found the selects and ``rst_n`` entering only
        through synchronizers and reset synchronizers on R17 (structure only),
-       and S23's crossings check on R22 passes. The clock mux
+       and S26's crossings check on R23 passes. The clock mux
        check changes the selects at random phase and passes its hand-over
        items (above). No check shows that the domains see a change in the
        same cycle. The hand-over does not need it, because a new owner takes
@@ -722,33 +723,43 @@ limits").
    * - ``set_max_delay`` of one mode period from ``rst_n`` to ``e_valid`` and
        ``e_data``, with clear arcs timed
      - Bounds the east port's clear while the clock is stopped.
-     - Timed, not relaxed. S23's worst slack on it over the modes and corners
-       is +18.3 ps (``func_50g``, SS). The bench checks that the port is 0
-       1 ps after ``rst_n`` falls, and the four-state reset check passes on
-       R22's routed netlist.
+     - Timed, not relaxed. S26's worst slack on it over the modes and corners
+       is +13.5 ps (``func_50g``, SS), after the repair stage's step that sets
+       its cells to SLVT. The bench checks that the port is 0 1 ps after
+       ``rst_n`` falls, and the four-state reset check passes on R23's routed
+       netlist.
    * - ``set_false_path -setup`` from ``rst_n`` to every register data pin
      - The core clock is stopped while ``rst_n`` is low and restarts only
        several source cycles after it rises.
      - The clock mux check asserts that no source edge later than 300 ps
        after ``rst_n`` falls reaches the core, and that the selected source
        reaches the core at its 7th edge after the release (6th to 8th within
-       300 ps of a source edge). These items pass (above). On R22 the
-       acquisition moved by one edge within that window in 5 of 174 resets
-       (FF, seed 3). No check covers a core
+       300 ps of a source edge). These items pass (above). On R23 the
+       acquisition moved by one edge within that window in 20 to 51 of 514
+       resets a run. No check covers a core
        edge inside those 300 ps that samples a register whose data ``rst_n``
        is changing. What such an edge can write is an update in flight,
        which the rule to preload again after a reset during traffic already
        covers.
    * - ``set_max_delay`` 707.31 ps to the first stage of the mux's
        synchronizers, with their hold checks dropped
-     - Grants, acknowledges and the flags that a domain has owned since the
-       reset cross between the source domains into two-flop synchronizers,
-       and the two ends have no common clock.
-     - S15's crossings check found 12 such crossings on R17, each into a
-       synchronizer (structure only), before the ownership flags were
-       added. S23's crossings check on R22 passes. The clock
-       mux check passes all its hand-over and double-change items (above).
-       No formal proof.
+     - The flags that a domain has owned since the reset cross between the
+       source domains into two-flop synchronizers, and the two ends have no
+       common clock.
+     - S26's crossings check on R23 passes. The clock mux check passes all
+       its hand-over and double-change items (above). No formal proof.
+   * - ``set_max_delay`` 707.31 ps from each domain's grant and acknowledge
+       flags and its reset synchronizer to the ``D`` and ``RESETN`` pins of
+       each peer domain, with the hold and removal checks dropped, for six
+       pairs of domains
+     - A flag clears the peer's synchronizer as it falls and releases it as
+       it rises, with no common clock, and the timed clear arcs carry the
+       clear into the peer's registers. A domain's reset clears its flags,
+       so its reset synchronizer starts such paths too.
+     - S26's crossings check on R23 passes, with the flags' entry of scheme
+       other, taken on its reason. The clock mux check passes all its
+       hand-over and double-change items on the RTL and on R23's routed
+       netlist (above). No formal proof.
    * - ``set_max_delay`` 707.31 ps from each peer's reset synchronizer
        (``u_rst_sync.q``) to each holder's hold chain
        (``g_hold[k].hold_stage``), with its hold check dropped, for six pairs
@@ -763,14 +774,14 @@ limits").
      - The clock mux check watches the inputs of each AND and asserts that
        the gate's enable and output are low whenever they change, except
        when the hold closes a gate left open under a source resting high in
-       reset. It found 0 wrong in every run on the RTL (seeds 1 to 10) and on
-       R22's routed netlist at both corners, with 569 to 593 changes of the
-       AND inputs a netlist run. The power-up resets and owners stopped high
+       reset. It found 0 wrong in every run on the RTL (seeds 1 to 96) and on
+       R23's routed netlist at both corners, with 1,247 to 1,274 changes of
+       the AND inputs a netlist run. The power-up resets and owners stopped high
        pass (above). No formal proof.
 
 On R17, S15's note found eight register inputs, the clears of the clock mux's
-reset synchronizers, timed in no mode, by exceptions or case analysis. S23
-finds the same eight on R22.
+reset synchronizers, timed in no mode, by exceptions or case analysis. S26
+finds the same eight on R23.
 
 Hand-off views
 --------------
@@ -851,7 +862,7 @@ of ``scan_in[4]`` read 3.19 ps above flat timing against the 3 ps allowed,
 and run H1 (``make handoff-port-probe``) found most of it in the port driver,
 which the routed wire of ``scan_in[4]`` to its first cell partly shields from
 its load. No Liberty pin can show that. Since R18 each scan input has a buffer
-beside its pin, and all seven checks passed on R18, R19, R21 and R22
+beside its pin, and all seven checks passed on R18, R19, R21, R22 and R23
 (``make handoff``, one of the own checks of ``make signoff``).
 
 The behaviour below was seen on R15:
@@ -904,36 +915,35 @@ file                            view                           written by       
 Listed misses and limits
 ------------------------
 
-These hold for R22. One check is a listed miss, two more items are open,
+These hold for R23. One check is a listed miss, two more items are open,
 and the rest are limits of what the views and the runs show.
 
 The listed miss:
 
-* The clock mux check on R22's routed netlist fails its phase limit. By
-  R22's SDF a falling edge of ``clk_a`` reaches the mux output 1.55 ps after
-  a rising one at SS and 0.03 ps after it at FF, and the core registers
-  +4.43 to +8.18 ps (SS) and +2.52 to +5.09 ps (FF) after it. The check's
-  shortest phase is 352.15 ps (SS) and 353.67 ps (FF) at the mux output and
-  346.10 ps (SS) and 349.22 ps (FF) at its registers, against 353.7 ps
-  (353.65 ps with the check's tolerance). At FF the mux output passes, so
-  the miss lies at the registers at both corners and at the mux output at
-  SS. With each edge moved back by its path delay no phase is shorter than
-  353.7 ps, and the latency returns after 330 of 330 changes. The limit is
-  exactly half a period of a source with 50% duty, so any difference between
-  the rise and fall delays of the clock path misses it. At SS the difference
-  grew against R21 from the AND ahead of each gate, the root delay's second
-  buffer that the AND's delay replaced, and the new tree (section "Duty
-  cycle").
+* The clock mux check on R23's routed netlist fails its phase limit. By
+  R23's SDF a falling edge of ``clk_a`` reaches the mux output 0.13 ps before
+  a rising one at SS and 0.50 ps before it at FF, and the core registers
+  -2.59 to +2.08 ps (SS) and +1.98 to +4.38 ps (FF) from it. The check's
+  shortest phase is 353.57 ps (SS) and 353.20 ps (FF) at the mux output and
+  353.15 ps (SS) and 350.03 ps (FF) at its registers, against 353.7 ps
+  (353.65 ps with the check's tolerance). With each edge moved back by its
+  path delay no phase is shorter than 353.7 ps, and the latency returns after
+  every change. The limit is exactly half a period of a source with 50% duty,
+  so any difference between the rise and fall delays of the clock path
+  misses it (section "Duty cycle").
 
 Open items:
 
-* The synthesis gives 147,311 cells against the plan's 85,000 and the
+* The synthesis gives 147,649 cells against the plan's 85,000 and the
   machine's stated fit of about 110,000 in one level, and the layout holds
-  178,713 standard cells (R22). The whole sign-off run S23 took
-  3 h 9 min at three jobs.
+  179,925 standard cells (R23). The whole sign-off run S26 took 2 h 5 min
+  at three jobs.
 * The repair on the routed wires aims setup at 20 ps and hold at 18 ps,
   because sign-off read port paths worse than the repair's own extraction.
-  S23 gives +7.0 ps of setup at SS and +15.0 ps of hold at FF.
+  On R23 the reset clear bound needed a step of its own after the repair,
+  which sets its cells to SLVT (+15.05 ps by the repair's extraction).
+  S26 gives +13.5 ps of setup at SS (on that bound) and +10.6 ps of hold
+  at FF.
 
 Limits of the views and the runs:
 
@@ -943,12 +953,12 @@ Limits of the views and the runs:
 * The macros have no layout, so DRC and LVS take them as their LEF pins.
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins and extracted no device. The kit has no antenna rules.
-* S23's DRC deck ran on 103 of the die's 512 windows, drawn by its seed,
-  and 57,739 markers in 17 rules that stock blocks also break were not
+* S26's DRC deck ran on 103 of the die's 512 windows, drawn by its seed,
+  and 60,103 markers in 16 rules that stock blocks also break were not
   judged.
-* S23's RTL-to-netlist comparison rests 1,517 of its 92,229 compare points
+* S26's RTL-to-netlist comparison rests 1,509 of its 92,229 compare points
   (in the MLSE) on 20,000 random cycles. The project's
-  own equivalence check proves R22's final netlist equal to the RTL, with
+  own equivalence check proves R23's final netlist equal to the RTL, with
   ``scan_en`` at 0.
 * Equivalence says nothing about scan mode, and the 16 ``scan_out`` ports are
   not compared. The scan shift simulation covers the chains without delays.
@@ -964,8 +974,8 @@ Limits of the views and the runs:
   "Rate change").
 * No mode constrains scan capture or ``scan_en`` switching, and the scan
   shift simulation runs without delays (section "Scan shift").
-* Two mutants survive: a Booth digit of the multiply that no port input can
-  reach, and ``owned`` stuck at 0 in ``scan_clk``'s domain of the clock mux
-  (verification plan, section "Mutants").
+* Two mutants survive in S26: a Booth digit of the multiply that no port
+  input can reach, and ``owned`` stuck at 0 in ``scan_clk``'s domain of the
+  clock mux (verification plan, section "Mutants").
 * The adapted response has no gradient constraint, so lags beyond the 33-tap
   span are not held at zero (design review, finding O4).

@@ -71,7 +71,10 @@ and clocks). A step is checked in one of three ways:
   beats against the expected windows in order. A window that
   straddles a switch may be missing, and may come out with samples that the
   switch mixed; every other window must come out, bit-exact, in order.
-  ``e_data`` must be 0 whenever ``e_valid`` is low.
+  Read-back responses are matched in order against the expected list in the
+  same way: a required one that does not come, and one that matches no
+  expected response, fail the run. ``e_data`` must be 0 whenever ``e_valid``
+  is low.
 
 When rate, mode or reset change, no step is compared across the change of
 source clock.
@@ -113,7 +116,7 @@ output inverter (a change with no source rising). A case name without case
 files ends the run with ``BENCH FAIL``.
 
 All eleven runs together simulate in under 2 s on the RTL at ``PAR = 4``
-(Verilator's own figures, ``clocks`` 0.16 s). Building the bench takes most of
+(Verilator's own figures, ``clocks`` 0.33 s). Building the bench takes most of
 the sign-off bench check's time.
 
 Figures
@@ -260,10 +263,18 @@ with the model, cycle by cycle, except ``switch`` and the hand-overs of
        as a ``clk_a`` that was stopped through the reset (high, then low)
        starts. Last, twice, ``clk_a`` stops, is selected and deselected four
        ``clk_b`` cycles later, so that ``clk_b``'s domain takes back its grant
-       and keeps the core, and is selected again as it starts. That last part
+       and keeps the core, and is selected again as it starts. That part
        goes beyond the interface's rules, which ask the old source of the
-       second change to run 8 more cycles. Each hand-over is placed so that
-       east beats change where a faulty mux would open two gates.
+       second change to run 8 more cycles. Then, within the rules, double
+       changes whose first source stops after its 8 cycles (``clk_a`` to
+       ``clk_b`` to ``scan_clk`` 2.339 and 2.531 ns apart; ``scan_clk`` to
+       ``clk_a`` to ``clk_b`` 15.294 ns apart, with ``clk_a`` stopped after
+       its 8 from the second change), and three exits from test mode whose
+       middle ``clk_a`` stops after its 8 cycles from the second change while
+       ``scan_clk`` runs, is selected again while stopped, and starts 0,
+       17.7 and 39.6 ns later. Read-backs are sent every third window. Each
+       hand-over is placed so that east beats change where a faulty mux would
+       open two gates.
      - latency
 
 Mutants
@@ -271,7 +282,7 @@ Mutants
 
 ``make bench`` also runs the sign-off mutant check, which draws 30 mutants
 over all modules and 20 in control logic and needs 26 and 14 of them caught.
-In S23 it passes with 28 of 30 and 20 of 20 caught (three more mutants of the
+In S26 it passes with 28 of 30 and 20 of 20 caught (three more mutants of the
 draw are proved equivalent). Two survivors are left open, one in the Booth
 digits of the multiply and one in the clock mux (below). The forward
 transform's drain, an open survivor of an earlier draw, is kept below with its
@@ -506,7 +517,7 @@ acquisitions, 240 single select changes (half of them with the old source
 stopped after its 8th edge), 90 double changes within one hand-over and 45
 sources stopped too early and recovered by a reset, all at random phases. A
 stopped source rests high or low, drawn at random, and an unselected source
-rests at its drawn level from power-up until it is started. Four directed
+rests at its drawn level from power-up until it is started. Six directed
 items follow:
 
 * 13 power-up resets, the first from the simulator's unknown start and 12
@@ -520,7 +531,19 @@ items follow:
   back;
 * 1,536 double changes over all 12 ordered triples, at gaps of 0 to 16 cycles
   of the first source in eighths of a cycle, with the middle source stopped
-  after 8 of its cycles counted from the second change.
+  after 8 of its cycles counted from the second change;
+* 3,072 double changes over the same triples at gaps of 0 to 16 cycles in
+  sixteenths of a cycle, where the first source stops after 8 of its cycles
+  counted from the first change whenever the final source is another one,
+  and the middle source stops after 8 of its cycles counted from the second
+  change in every other trial;
+* 540 exits from test mode followed by a change of ``rate_sel`` 0 to 80 ns
+  later (in steps of 0.05 ns from 20 to 30 ns), in both rate modes, with the
+  middle rate clock stopped after 8 of its cycles counted from the second
+  change and ``scan_clk`` kept running. Once the core runs on the other rate
+  clock, the stopped one is selected again and started 0 to 40 ns later.
+
+The netlist runs take the last two items at half that density.
 
 For the netlist, ``tests/mux/cut_netlist.py`` takes out of
 ``build/route/eq_slice.v`` every cell named ``u_clk_mux.*``, all the logic
@@ -578,8 +601,16 @@ power-up, stopped high         the selected source reaches the core at its 7th
 fresh source                   as the hand-over, then the change back also
                                passes it
 middle source stopped          the final source reaches the core by its 12th
-                               edge after the middle source's 8th edge, or after
-                               the first source's 11th edge when that is later
+                               edge after the later of the middle source's 8th
+                               edge and the first source's 8th edge
+first source stopped           as the middle source stopped, with the stopped
+                               sources still stopped; the middle source never
+                               drives the core after its 8th edge
+rate clock selected again      the other rate clock as the middle source
+                               stopped, then the one selected again by its 12th
+                               edge after the later of its start and the running
+                               clock's 8th edge; ``scan_clk`` never drives the
+                               core after its 8th edge
 double change                  the first target drives the core for at most 4 of
                                its edges after the second change
 reset                          the selected source reaches the core at its 7th
@@ -625,33 +656,39 @@ No run record holds R11's 313.98 ps. The listed miss written with it gave
 the history of the check.
 
 The repaired mux and the present check give the figures that stand. The RTL
-column is ``make check-mux`` with seeds 1 to 10, and the R22 columns are
-``make check-mux-netlist`` on R22 with seeds 1 to 3, which give the same
-phases. R21 ran the same check before the repair (seeds 1 to 3, both
-corners).
+column is ``make check-mux`` with seeds 1 to 96, and the R23 columns are
+``make check-mux-netlist`` on R23 with seeds 1 to 3, which give the same
+phases. R22, the layout before the second repair, gave 352.15 and 346.10 ps
+at SS and 353.67 and 349.22 ps at FF, and R21 353.51, 349.45, 353.54 and
+349.18 ps.
 
-=================================== ============ ============ ============ ===================
-figure                              RTL          R22, SS      R22, FF      R21, both corners
-=================================== ============ ============ ============ ===================
-shortest phase at the mux output    353.70 ps    352.15 ps    353.67 ps    13.84 to 32.83 ps
-shortest phase at the register pins 353.70 ps    346.10 ps    349.22 ps    13.96 to 28.39 ps
-power-up resets                     13 of 13     13 of 13     13 of 13     3 to 4 of 13
-owners stopped high                 30 of 30     30 of 30     30 of 30     0 of 30
-sources fresh from reset            80 of 80     80 of 80     80 of 80     0 of 80
-double changes, middle stopped      1,536 of     1,536 of     1,536 of     1,458 to 1,468 of
-                                    1,536        1,536        1,536        1,536
-gates opened together               0            0            0            not watched
-gate clock inputs changed wrongly   0            0            0            no AND
-result                              pass         fail         fail         fail
-=================================== ============ ============ ============ ===================
+=================================== ============ ============ ============
+figure                              RTL          R23, SS      R23, FF
+=================================== ============ ============ ============
+shortest phase at the mux output    353.70 ps    353.57 ps    353.20 ps
+shortest phase at the register pins 353.70 ps    353.15 ps    350.03 ps
+power-up resets                     13 of 13     13 of 13     13 of 13
+owners stopped high                 30 of 30     30 of 30     30 of 30
+sources fresh from reset            80 of 80     80 of 80     80 of 80
+double changes, middle stopped      1,536 of     1,536 of     1,536 of
+                                    1,536        1,536        1,536
+double changes, first stopped       3,072 of     1,536 of     1,536 of
+                                    3,072        1,536        1,536
+rate clock selected again           540 of 540   340 of 340   340 of 340
+gates opened together               0            0            0
+gate clock inputs changed wrongly   0            0            0
+result                              pass         fail         fail
+=================================== ============ ============ ============
 
-On R22 every item but the phase limits passes. The limits fail at the
-register pins at both corners and at the mux output at SS, where R21 gave
-353.51 and 349.45 ps before the repair. The AND ahead of each gate passes
-the falling edge about 1.7 ps later than the rising one at SS, and the root
-delay lost one of the two buffers that took back part of the tree's
-falling-edge lag, to make room for the AND's delay (run record of R22,
-section "Clock figures").
+The RTL figures hold for every seed but 89, where one reset acquisition of
+the item "sources fresh from reset" comes at edge 6: ``rst_n`` rises in the
+same time step as a ``clk_a`` edge, and the RTL run gives the synchronizer
+no window for that. On R23 every item but the phase limits passes. At SS
+both phases are above R21's, and at FF the register pins are, while the mux
+output is 0.34 ps under R21's figure. The cells on ``clk_a``'s way to the
+mux output were chosen for this placement, and the difference between the
+corners that remains there is 0.37 ps (run record of R23, section "Layout
+trials").
 
 The routed netlist fails the phase limits at both corners and passes every
 other item, on R11 also with seeds 2 to 8. Switching is not the cause: every
@@ -701,15 +738,16 @@ Each target has a self-test, which must fail with partial pulses:
 
 ``make check-mux-output-selftest`` (``tests/mux/output_selftest.sh``) tests
 the search for the mux output. ``tests/mux/nor_output.py`` makes three
-variants of the routed cut, which ends in the NOR3 and the INVx8, and
-rewrites a cut that ends in an OR3 into a NOR3, an INVx8 and one root pair
-first. The first variant adds a register on the inverted branch behind the
-first root inverter. The cut must take the INVx8 as the mux output at the
-sources' polarity, keep the NOR3, the INVx8 and every root inverter, and
+variants of the routed cut, which ends in the NOR3 and the output inverter
+(an INVx6 in R23), and rewrites a cut that ends in an OR3 into a NOR3, an
+INVx8 and one root pair first. The first variant adds a register on the
+inverted branch behind the first root inverter. The cut must take the output
+inverter as the mux output at the sources' polarity, keep the NOR3, the
+output inverter and every root inverter, and
 leave that register out. All 12 latencies must match the SDF, and the run may
 fail the phase limits alone, as the routed netlist does. The second variant
 hangs the register on the NOR3's output, which the cut must refuse as a
-second mux cell on the tree. The third takes the INVx8 out, which the cut must
+second mux cell on the tree. The third takes the output inverter out, which the cut must
 refuse as a mux output inverted from the sources.
 
 Known limits
@@ -740,48 +778,51 @@ its root delay, routing, the root delay trim, the repair stage on the routed
 wires, fill and GDS, with the project's own checks on the layout (section
 "Checks on the layout") and the hand-off views. The RTL was frozen at
 059db50; 7bd0e54 changed the clock mux's output cell for the failing mux
-check, and fa1b82e and 1a5af95 repaired the clock mux (section "The clock mux
-check"). This section describes R22 and S23, the whole sign-off run on it,
-which ends in ``SIGNOFF PASS``.
+check, fa1b82e and 1a5af95 repaired the clock mux, and 383334a and f3df19b
+repaired it again (section "The clock mux check"). This section describes
+R23 and S26, the whole sign-off run on it, which ends in ``SIGNOFF PASS``.
 
 Open, each with its row in ``signoff/pending`` where a check fails:
 
 * The clock mux check on the routed netlist (``make check-mux-netlist``) fails
-  its phase limit of exactly half a ``clk_a`` period: on R22 352.15 ps at the
-  mux output and 346.10 ps at the core register pins at SS, 353.67 and
-  349.22 ps at FF (seeds 1 to 3), against 353.65 ps with the check's
-  tolerance (R21: 353.51, 349.45, 353.54 and 349.18 ps). By R22's SDF the
-  falling edge of ``clk_a`` reaches the mux output 1.55 ps after the rising
-  one at SS and 0.03 ps after it at FF, and the core registers +4.43 to
-  +8.18 ps (SS) and +2.52 to +5.09 ps (FF) after it. The AND ahead of each
-  mux gate adds about 1.7 ps of its own at SS, and the root delay string gave
-  up its second buffer for the AND's delay. Every other item of the check
-  passes. It runs in ``make signoff``; its self-tests run in CI.
-* The slice has 147,311 synthesized cells against the plan's 85,000 and the
-  machine's stated fit of about 110,000 in one level, and the layout 178,713
-  standard cells, 8,351 of them hold cells of the repair's 18 ps hold target.
-  The specification says by unit where the cells go (section "Size").
-* One mutant of the clock mux survives (section "Mutants"), and a source
-  that stops within two of its cycles of receiving a grant that its owner
-  then takes back keeps the grant in its synchronizer and can take it when it
-  starts again. That follows from the design, and no run covers it.
-* What S23 leaves unjudged, by its own notes: its DRC deck ran on 103 of the
-  die's 512 windows (drawn by its seed), and 57,739 markers in 17 rules that
-  stock blocks also break were not judged; 1,517 of the 92,229 compare points
+  its phase limit of exactly half a ``clk_a`` period: on R23 353.57 ps at the
+  mux output and 353.15 ps at the core register pins at SS, 353.20 and
+  350.03 ps at FF (seeds 1 to 3), against 353.65 ps with the check's
+  tolerance (R22: 352.15, 346.10, 353.67 and 349.22 ps; R21: 353.51, 349.45,
+  353.54 and 349.18 ps). By R23's SDF the falling edge of ``clk_a`` reaches
+  the mux output 0.13 ps before the rising one at SS and 0.50 ps before it at
+  FF, and the core registers -2.59 to +2.08 ps (SS) and +1.98 to +4.38 ps
+  (FF) from it. Every other item of the check passes. It runs in ``make
+  signoff``; its self-tests run in CI.
+* The slice has 147,649 synthesized cells against the plan's 85,000 and the
+  machine's stated fit of about 110,000 in one level, and the layout 179,925
+  standard cells, with 8,197 cells added by the repair on the routed wires,
+  most of them hold cells of its 18 ps hold target. The specification says
+  by unit where the cells go (section "Size").
+* Two mutants survive (section "Mutants"). The hand-over of the clock mux is argued for clean sampling of
+  the selects; a metastable first stage can move a withdrawal to the owner's
+  ninth edge in one case (specification, section "Clocks, modes and
+  resets"), and a withdrawal that crosses an acknowledge in flight leaves a
+  second grant for an owner to absorb. No run shows either.
+* What S26 leaves unjudged, by its own notes: its DRC deck ran on 103 of the
+  die's 512 windows (drawn by its seed), and 60,103 markers in 16 rules that
+  stock blocks also break were not judged; 1,509 of the 92,229 compare points
   of its RTL-to-netlist check rest on 20,000 random cycles (the project's own
   equivalence check proves them); two mutants survive; power
-  (392.5 mW, clock 16.6 mW) and IR drop rest on the macros' typical-only views.
+  (391.9 mW, clock 16.1 mW) and IR drop rest on the macros' typical-only views.
 
-Worst slack of each mode and corner in S23, in ps (setup / hold):
+Worst slack of each mode and corner in S26, in ps (setup / hold), ports
+included:
 
 ============== ================ ================ ================
 mode           SS               TT               FF
 ============== ================ ================ ================
-``func_50g``   +7.0 / +35.4     +122.6 / +24.6   +181.5 / +15.0
-``func_25g``   +153.1 / +35.4   +318.8 / +24.6   +401.1 / +15.0
-``scan_shift`` +153.1 / +35.4   +318.8 / +24.6   +401.1 / +15.0
+``func_50g``   +13.5 / +35.5    +116.6 / +24.1   +175.8 / +10.6
+``func_25g``   +47.6 / +35.5    +248.8 / +24.1   +362.5 / +13.5
+``scan_shift`` +47.6 / +35.5    +248.8 / +24.1   +362.5 / +12.6
 ============== ================ ================ ================
 
-The worst setup path runs inside the MLSE, from ``u_mlse.first_record`` to
-``u_mlse.part_up[15]``, and the worst hold path from ``u_lms.w_data[161]`` to
-a coefficient macro.
+The worst setup path is the reset clear bound from ``rst_n`` to
+``e_data[29]``, and the worst between registers runs in the inverse
+transform (+13.9 ps, into ``u_ifft.vlo_im[1][0][16]``). The worst hold path
+runs from ``w_data[23]`` into the west port's register.

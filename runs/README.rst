@@ -598,3 +598,123 @@ typical-only macro Liberty are estimates.
      - 0
      - n/a
      - `r22_clock_mux_repair <r22_clock_mux_repair.rst>`__
+   * - R23a
+     - 383334a
+     - 4
+     - routing; the trim stopped: clk_a read 401 ps against an aim of 378 ps, the tree padded to 9 ps of skew
+     - 147,680 synthesized
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - n/a
+     - `r23_clock_mux_second_repair <r23_clock_mux_second_repair.rst>`__
+   * - R23b
+     - 383334a, skew limit 50 ps
+     - 4
+     - routing; mux output +0.45 / -0.20 ps (SS / FF), registers down to -4.04 ps at SS
+     - 147,680 synthesized
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - n/a
+     - `r23_clock_mux_second_repair <r23_clock_mux_second_repair.rst>`__
+   * - R23c
+     - 383334a, RVT gates, LVT NOR3, INVx6
+     - 4
+     - repair stage stopped on the timer's warning about the exception's clock gate pin
+     - 147,680 synthesized
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - n/a
+     - `r23_clock_mux_second_repair <r23_clock_mux_second_repair.rst>`__
+   * - R23d
+     - 383334a, exception to D and RESETN
+     - 4
+     - repair stage stopped on paths from the reset synchronizers through the flags
+     - not recorded
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - n/a
+     - `r23_clock_mux_second_repair <r23_clock_mux_second_repair.rst>`__
+   * - R23e
+     - a8cfda6
+     - 4
+     - GDS; mux output +0.10 / -0.40 ps
+     - not recorded
+     - +4.2 (repair stage)
+     - 0.0
+     - +15.2 (FF, repair stage)
+     - none
+     - 0
+     - 49,453.5 die
+     - `r23_clock_mux_second_repair <r23_clock_mux_second_repair.rst>`__
+   * - S24
+     - a8cfda6
+     - 4
+     - ``signoff run -j 3 --record`` on R23e, stopped after 10 checks passed and none failed, for the fix of f3df19b
+     - not recorded
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - n/a
+     - `r23_clock_mux_second_repair <r23_clock_mux_second_repair.rst>`__
+   * - S25
+     - b266134
+     - 4
+     - ``signoff run -j 3 --record`` on a layout of f3df19b whose repair left the reset clear bound at -22.3 ps, stopped after 3 checks passed
+     - 147,649 synthesized
+     - -22.3 (repair stage)
+     - -334.9
+     - +18.0 (FF, repair stage)
+     - none
+     - 0
+     - 49,453.5 die
+     - `r23_clock_mux_second_repair <r23_clock_mux_second_repair.rst>`__
+   * - R23
+     - ffc69b7
+     - 4
+     - GDS; own checks 26 of 27 (the listed miss)
+     - 147,649 synthesized
+     - +10.1 (repair stage); +13.5 (S26)
+     - 0.0 (repair stage)
+     - +17.0 (FF, repair stage); +10.6 (FF, S26)
+     - none
+     - 0
+     - 49,453.5 die
+     - `r23_clock_mux_second_repair <r23_clock_mux_second_repair.rst>`__
+   * - S26
+     - ffc69b7
+     - 4
+     - ``signoff run -j 3 --record`` on R23: SIGNOFF PASS, 28 checks passed, 2 h 5 min
+     - 147,649 synthesized
+     - +13.5 (S26)
+     - n/a
+     - +10.6 (FF, S26)
+     - none
+     - 0
+     - 49,453.5 die
+     - `r23_clock_mux_second_repair <r23_clock_mux_second_repair.rst>`__
+   * - CI31
+     - 1cf46b0
+     - 4
+     - ``.ci/run`` on a clean clone, ``CI=true``, empty ``HOME``: 34 of 34 steps in 3,560 s; final DEF byte-identical to R23
+     - 147,649 synthesized
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - n/a
+     - `r23_clock_mux_second_repair <r23_clock_mux_second_repair.rst>`__
