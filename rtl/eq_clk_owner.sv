@@ -156,9 +156,9 @@ module eq_clk_owner #(
   // target has moved on and two samples agree, and own or grant again at
   // once. A slower owner sees a change up to two of its cycles late, so its
   // grant can go to a source that is already deselected and stops before the
-  // grant arrives. A withdrawal at the first sample of a new target took back
-  // grants that an owner had already acknowledged while the selects changed
-  // on every sample, which left a second grant in flight.
+  // grant arrives. Waiting for two equal samples keeps a slow owner whose
+  // target changes on every sample from taking back a grant that the peer
+  // has already acknowledged.
   assign withdraw = (state == IDLE) && (|(req_out & FASTER)) && !acked && target_settled &&
                     ((req_out & target_peer) == 2'b00);
 
