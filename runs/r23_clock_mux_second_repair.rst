@@ -2,9 +2,10 @@ R23: the second clock mux repair
 ================================
 
 R23 is ``make gds`` with the flow of ffc69b7 (layout inputs; the later
-commits change documents, run records and a check's script), at eight
-threads, and S26 is ``signoff run signoff/eq_slice.toml -j 3 --record`` on
-it. Everything from
+commits change documents, run records, a check's script and a comment of
+the mux RTL, with which a clean clone's ``make gds`` gives the same final
+DEF), at eight threads, and S26 is ``signoff run signoff/eq_slice.toml -j 3
+--record`` on it. Everything from
 synthesis on is new, because the mux RTL and the mode constraints changed.
 
 Faults and repairs
