@@ -162,7 +162,11 @@ module eq_clk_owner #(
   assign withdraw = (state == IDLE) && (|(req_out & FASTER)) && !acked && target_settled &&
                     ((req_out & target_peer) == 2'b00);
 
-  // Own, close, wait two cycles, grant
+  // Own, close, grant at the next edge once two samples agree
+  // The gate's last pulse ends half a cycle after the close, so the grant
+  // finds the gated clock low. An owner sees a change at its third edge and
+  // grants at its fourth, which leaves a withdrawal one edge to spare within
+  // the old source's 8 cycles when a sample resolves one edge late.
   // After reset the selected domain owns without a grant, unless a peer has
   // owned since the reset: a source that was stopped when rst_n rose leaves
   // reset only at its first edges.
@@ -185,24 +189,19 @@ module eq_clk_owner #(
               state <= OWN;
             end else if (!target_settled) begin
               state <= CLOSE;
-              count <= 2'd1;
             end
           end else if (withdraw && selected) begin
             state <= OWN;
           end
         end
         OWN: begin
-          count <= 2'd0;
           gate_en <= selected;
           if (!selected) begin
             state <= CLOSE;
           end
         end
         CLOSE: begin
-          if (count != 2'd1) begin
-            count <= count + 2'd1;
-          end
-          if ((count == 2'd1) && target_settled) begin
+          if (target_settled) begin
             state <= selected ? OWN : IDLE;
           end
         end
@@ -219,11 +218,11 @@ module eq_clk_owner #(
     end
   end
 
-  // Raise a grant after the wait, on passing or on withdrawing, drop it when acknowledged or withdrawn
+  // Raise a grant on closing, on passing or on withdrawing, drop it when acknowledged or withdrawn
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       req_out <= 2'b00;
-    end else if (pass_on || (withdraw && !selected) || ((state == CLOSE) && (count == 2'd1) && target_settled && !selected)) begin
+    end else if (pass_on || (withdraw && !selected) || ((state == CLOSE) && target_settled && !selected)) begin
       req_out <= target_peer;
     end else if (acked || withdraw) begin
       req_out <= 2'b00;
