@@ -6,8 +6,9 @@ import sys
 ITEM = re.compile(r"^clock mux: item (.+?): (\d+) of (\d+) passed")
 ITEMS = ("power-up resets", "owners stopped high, then a reset", "sources fresh from reset",
          "double changes with the middle source stopped", "double changes with the first source stopped",
-         "rate clock stopped after leaving test mode, then selected again")
-HEADINGS = ("power-up", "stop high", "fresh", "double", "first stop", "reselect")
+         "rate clock stopped after leaving test mode, then selected again",
+         "double changes with a late first sample")
+HEADINGS = ("power-up", "stop high", "fresh", "double", "first stop", "reselect", "late first")
 WATCH = re.compile(r"^clock mux: gate clock input changes: (\d+), (\d+) with the enable high or the gate open")
 SHORTEST = re.compile(r"^clock mux: shortest phase at the mux output ([\d.]+) ps \((high|low)\), "
                       r"at the register pins ([\d.]+) ps \((high|low)\), at the sources ([\d.]+) ps "

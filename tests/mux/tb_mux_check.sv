@@ -37,6 +37,9 @@ module tb_mux_check #(
   int chain_steps = 8;
   int first_stop_steps = 16;
   int grant_fine_steps = 20;
+  int late_rounds = 3;
+  int late_steps = 20;
+  int late_fine_steps = 10;
   real reset_grace = 0.0;
   real acquire_window = 0.0;
   bit expect_latencies = 1'b0;
@@ -77,13 +80,15 @@ module tb_mux_check #(
   localparam int CHAIN = 3;
   localparam int FIRST_STOPPED = 4;
   localparam int RESELECT = 5;
-  localparam int ITEMS = 6;
+  localparam int LATE_FIRST = 6;
+  localparam int ITEMS = 7;
   localparam string ITEM [ITEMS] = '{"power-up resets", "owners stopped high, then a reset",
                                      "sources fresh from reset", "double changes with the middle source stopped",
                                      "double changes with the first source stopped",
-                                     "rate clock stopped after leaving test mode, then selected again"};
-  int item_runs [ITEMS] = '{0, 0, 0, 0, 0, 0};
-  int item_passes [ITEMS] = '{0, 0, 0, 0, 0, 0};
+                                     "rate clock stopped after leaving test mode, then selected again",
+                                     "double changes with a late first sample"};
+  int item_runs [ITEMS] = '{0, 0, 0, 0, 0, 0, 0};
+  int item_passes [ITEMS] = '{0, 0, 0, 0, 0, 0, 0};
   int trial_failed = 0;
   int trial_problems = 0;
   int fresh_backs = 0;
@@ -97,6 +102,12 @@ module tb_mux_check #(
   int worst_leave = 0;
   int worst_reselect = 0;
   int reselect_hangs = 0;
+  int worst_late = 0;
+  int late_hangs = 0;
+  int late_middles = 0;
+  int late_runs [6] = '{0, 0, 0, 0, 0, 0};
+  int late_passes [6] = '{0, 0, 0, 0, 0, 0};
+  int late_triple_hangs [6] = '{0, 0, 0, 0, 0, 0};
 
   // Monitor state, one row a core register pin and the last for the mux output
   realtime rise_latency [PROBES][3];
@@ -259,6 +270,19 @@ module tb_mux_check #(
   function automatic int pair_from(int source);
     for (int i = 0; i < 6; i++) begin
       if (STOP_FROM[i] == source) begin
+        return i;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Owner, middle and final source of the late-sample trials, every triple of
+  // distinct sources in a cycle whose final source is the next one's owner
+  localparam int LATE_CHAINS [6][3] = '{'{0, 1, 2}, '{2, 0, 1}, '{1, 0, 2}, '{2, 1, 0}, '{0, 2, 1}, '{1, 2, 0}};
+
+  function automatic int late_from(int source);
+    for (int i = 0; i < 6; i++) begin
+      if (LATE_CHAINS[i][0] == source) begin
         return i;
       end
     end
@@ -1140,6 +1164,207 @@ module tb_mux_check #(
     end
   endtask
 
+  // Time of the next edge of a source at or after a given time, or NO_EDGE
+  // once it has stopped. Every source toggles a half period after its last
+  // edge while it runs.
+  localparam realtime NO_EDGE = 1.0e12;
+
+  function automatic realtime next_edge(int source, realtime from);
+    realtime toggle;
+    realtime edge_time;
+    toggle = (last_rise(source) > last_fall(source)) ? last_rise(source) : last_fall(source);
+    if ((toggle < 0.0) || (!run[source] && (level(source) === rest[source]))) begin
+      return NO_EDGE;
+    end
+    edge_time = toggle + HALF[source] * $ceil((from - toggle) / HALF[source] - 1.0e-6);
+    if (!run[source] && (edge_time > toggle + HALF[source] + 0.001)) begin
+      return NO_EDGE;
+    end
+    return edge_time;
+  endfunction
+
+  // Time from now to the next edge of any source but one
+  function automatic realtime quiet_after(int source);
+    realtime gap;
+    gap = NO_EDGE;
+    for (int other = 0; other < 3; other++) begin
+      if ((other != source) && (next_edge(other, $realtime) - $realtime < gap)) begin
+        gap = next_edge(other, $realtime) - $realtime;
+      end
+    end
+    return gap;
+  endfunction
+
+  task automatic wait_rise(input int source);
+    if (!run[source]) begin
+      $fatal(1, "waiting at %0.2f ps for a rising edge of %s, which is stopped", $realtime, NAME[source]);
+    end
+    case (source)
+      0: @(posedge clk_a);
+      1: @(posedge clk_b);
+      default: @(posedge scan_clk);
+    endcase
+  endtask
+
+  // Wait for a rising edge of a source that no other source's edge follows
+  // within 3 ps, then 2 to 20 ps more, short of that other edge. A select
+  // change placed there stands for one that the source's first synchronizer
+  // stage resolved to the old value at that edge.
+  task automatic past_edge(input int source, output realtime edge_time, output realtime delay);
+    realtime gap;
+    realtime span;
+    do begin
+      wait_rise(source);
+      gap = quiet_after(source);
+    end while (gap < 3.0);
+    edge_time = $realtime;
+    span = (gap - 1.0 < 20.0) ? gap - 1.0 : 20.0;
+    delay = 2.0 + 0.01 * real'($urandom_range(0, int'(100.0 * (span - 2.0))));
+    #(delay);
+
+    // Confirm that no other source toggled meanwhile
+    for (int other = 0; other < 3; other++) begin
+      if (other != source) begin
+        check((last_rise(other) < edge_time) && (last_fall(other) < edge_time),
+              $sformatf("%s toggled between the %s edge at %0.3f ns and %0.2f ps after it", NAME[other], NAME[source],
+                        edge_time / 1000.0, delay));
+      end
+    end
+  endtask
+
+  // Change to a middle source 2 to 20 ps after an owner edge, which counts as
+  // the owner's first of its 8 cycles, and on to the final source a position
+  // later, across the owner's edges 4 to 6. In some trials the second change
+  // is placed 2 to 20 ps after the middle source's rising edge nearest that
+  // position instead, and that edge counts as the middle source's first. The
+  // owner stops after its 8th edge and the middle source after its 8th from
+  // the second change, and the final source must reach the core within 12 of
+  // its cycles after the later of the two.
+  task automatic late_first_chain(input int trial, input int triple, input real position, input bit rest_high,
+                                  input bit middle_late, input bit rate);
+    int first;
+    int middle;
+    int last;
+    int first_base;
+    int middle_base;
+    int new_base;
+    int index;
+    realtime first_edge;
+    realtime first_delay;
+    realtime middle_edge;
+    realtime middle_delay;
+    realtime second_time;
+    realtime first_end;
+    realtime middle_end;
+    realtime later;
+    bit test_rate;
+    bit ok;
+    string label;
+    first = LATE_CHAINS[triple][0];
+    middle = LATE_CHAINS[triple][1];
+    last = LATE_CHAINS[triple][2];
+    middle_edge = -1.0;
+    middle_delay = 0.0;
+    begin_trial();
+    random_delay(2.0 * HALF[first]);
+
+    // First change, sampled late by the owner
+    past_edge(first, first_edge, first_delay);
+    first_base = rises(first) - 1;
+    test_rate = (last == 2) ? rate : rate_sel;
+    if (middle == 2) begin
+      select_rate(2, rate_sel);
+    end else begin
+      select_source(middle);
+    end
+
+    fork
+      begin
+        wait_source_count(first, first_base, OLD_CYCLES);
+        first_end = last_rise(first);
+        stop_source(first, rest_high);
+      end
+      begin
+        second_time = first_edge + position;
+
+        // Move the second change next to the middle source's nearest rising edge
+        if (middle_late) begin
+          middle_edge = last_rise(middle) + 2.0 * HALF[middle] *
+                        $floor((second_time - last_rise(middle)) / (2.0 * HALF[middle]) + 0.5);
+          if (middle_edge - HALF[middle] > $realtime) begin
+            #(middle_edge - HALF[middle] - $realtime);
+          end
+          past_edge(middle, middle_edge, middle_delay);
+          middle_base = rises(middle) - 1;
+        end else begin
+          #(second_time - $realtime);
+
+          // Step off an edge in this time step, where the sample order is a race
+          for (int source = 0; source < 3; source++) begin
+            if (next_edge(source, $realtime) - $realtime < 0.5) begin
+              #1;
+            end
+          end
+          middle_base = rises(middle);
+        end
+        second_time = $realtime;
+        if (last == 2) begin
+          select_rate(2, rate);
+        end else begin
+          select_source(last);
+        end
+        wait_source_count(middle, middle_base, OLD_CYCLES);
+        middle_end = last_rise(middle);
+        stop_at_random(middle);
+      end
+    join
+    label = $sformatf("late first sample %0d (%s, %s, %s; first change %0.2f ps after the %s edge at %0.3f ns, counted as its edge 1; second change at %0.3f ns, %0.3f %s cycles after that edge%s; %s rests %s; rate_sel %0d under test mode)",
+                      trial, NAME[first], NAME[middle], NAME[last], first_delay, NAME[first], first_edge / 1000.0,
+                      second_time / 1000.0, (second_time - first_edge) / (2.0 * HALF[first]), NAME[first],
+                      middle_late ? $sformatf(", %0.2f ps after the %s edge at %0.3f ns, counted as its edge 1",
+                                              middle_delay, NAME[middle], middle_edge / 1000.0) : "",
+                      NAME[first], rest_high ? "high" : "low", test_rate);
+
+    // Count the final source's edges from the later edge 8
+    later = (first_end > middle_end) ? first_end : middle_end;
+    new_base = rises(last) - ((last_rise(last) > later) ? 1 : 0);
+    wait_core_from(last, new_base, 60.0 * 2.0 * HALF[2], index);
+    check((index != NEVER) && (index <= NEW_CYCLES),
+          $sformatf("%s: %s %s after the later of the %s edge 8 at %0.3f ns and the %s edge 8 at %0.3f ns", label,
+                    NAME[last], reached(index), NAME[first], first_end / 1000.0, NAME[middle], middle_end / 1000.0));
+    check(core_index[0][first] - first_base <= OLD_CYCLES,
+          $sformatf("%s: %s drove the core at its edge %0d after the first change", label, NAME[first],
+                    core_index[0][first] - first_base));
+    check(core_index[0][middle] - middle_base <= OLD_CYCLES,
+          $sformatf("%s: %s drove the core at its edge %0d after the second change", label, NAME[middle],
+                    core_index[0][middle] - middle_base));
+    worst_late = (index > worst_late) ? index : worst_late;
+    late_middles += middle_late ? 1 : 0;
+    late_hangs += (index == NEVER) ? 1 : 0;
+    late_triple_hangs[triple] += (index == NEVER) ? 1 : 0;
+    owner = last;
+    if (index != NEVER) begin
+      check_stays(last, 4 + $urandom_range(0, 10), label);
+    end
+
+    // Start the stopped sources again, each at a drawn time
+    random_delay(2.0 * HALF[first]);
+    run[first] = 1'b1;
+    random_delay(2.0 * HALF[middle]);
+    run[middle] = 1'b1;
+    if (index != NEVER) begin
+      check_stays(last, 4, label);
+    end
+    end_trial(LATE_FIRST, ok);
+    late_runs[triple]++;
+    late_passes[triple] += ok ? 1 : 0;
+
+    // Recover a hung mux for the next trial
+    if (index == NEVER) begin
+      reset_to(last, $sformatf("%s, recovery", label), (last == 2) ? int'(rate) : -1);
+    end
+  endtask
+
   // Power up with every unselected source high and a drawn latch state in
   // each gate under a high source, and give the asynchronous resets a falling
   // edge before the first source edge. The selected source starts 1 ns later,
@@ -1163,6 +1388,9 @@ module tb_mux_check #(
     void'($value$plusargs("grant_fine_steps=%d", grant_fine_steps));
     void'($value$plusargs("reset_grace=%f", reset_grace));
     void'($value$plusargs("acquire_window=%f", acquire_window));
+    void'($value$plusargs("late_rounds=%d", late_rounds));
+    void'($value$plusargs("late_steps=%d", late_steps));
+    void'($value$plusargs("late_fine_steps=%d", late_fine_steps));
     expect_latencies = $test$plusargs("sdf_latencies");
     first = $urandom_range(0, 2);
     select_source(first);
@@ -1272,6 +1500,40 @@ module tb_mux_check #(
       $display("  %s in the middle, %0d of %0d passed", NAME[middle], item_passes[RESELECT], item_runs[RESELECT]);
     end
 
+    // Sweep the second change from a quarter cycle before the owner's edge 4
+    // to a quarter cycle after its edge 6, then from 0 to 1.5 ns after its
+    // edge 5. Under test mode rate_sel names the next middle source in half
+    // the steps, so that leaving test mode changes test_mode alone.
+    $display("clock mux: double changes with a late first sample, %0d rounds of %0d positions across the owner's edges 4 to 6 and %0d from 0 to 1.5 ns after its edge 5",
+             late_rounds, late_steps, late_fine_steps);
+    for (int round = 0; round < late_rounds; round++) begin
+      for (int step = 0; step < late_steps + late_fine_steps; step++) begin
+        int start;
+        start = late_from(owner);
+        for (int i = 0; i < 6; i++) begin
+          int triple;
+          int next_middle;
+          real period;
+          real spread;
+          real position;
+          triple = (start + i) % 6;
+          next_middle = LATE_CHAINS[(triple + 1) % 6][1];
+          period = 2.0 * HALF[LATE_CHAINS[triple][0]];
+          spread = 0.001 * real'($urandom_range(0, 999));
+          if (step < late_steps) begin
+            position = period * (2.75 + 2.5 * (real'(step) + spread) / real'(late_steps));
+          end else begin
+            position = 4.0 * period + 1500.0 * (real'(step - late_steps) + spread) / real'(late_fine_steps);
+          end
+          late_first_chain(item_runs[LATE_FIRST], triple, position, 1'((step + i + round) % 2),
+                           ((step + i) % 3 == 2), ((step / 2 + round) % 2 == 0) ? (next_middle == 0) :
+                           (LATE_CHAINS[triple][1] == 0));
+        end
+      end
+      $display("  round %0d, %0d of %0d passed, %0d hung", round + 1, item_passes[LATE_FIRST], item_runs[LATE_FIRST],
+               late_hangs);
+    end
+
     // Figures
     error = 0.0;
     for (int pin = 0; pin < PROBES; pin++) begin
@@ -1371,6 +1633,14 @@ module tb_mux_check #(
     $display("clock mux: item %s: %0d of %0d passed, %0d hung; other rate clock by its edge %0d, stopped one back by its edge %0d after the later of its start and the old edge %0d (limit %0d)",
              ITEM[RESELECT], item_passes[RESELECT], item_runs[RESELECT], reselect_hangs, worst_leave, worst_reselect,
              OLD_CYCLES, NEW_CYCLES);
+    $display("clock mux: item %s: %0d of %0d passed, %0d hung, %0d with the second change sampled late by the middle source; final source by its edge %0d after the later of the first and the middle edge %0d (limit %0d)",
+             ITEM[LATE_FIRST], item_passes[LATE_FIRST], item_runs[LATE_FIRST], late_hangs, late_middles, worst_late,
+             OLD_CYCLES, NEW_CYCLES);
+    for (int triple = 0; triple < 6; triple++) begin
+      $display("clock mux: late first sample, %s, %s, %s: %0d of %0d passed, %0d hung", NAME[LATE_CHAINS[triple][0]],
+               NAME[LATE_CHAINS[triple][1]], NAME[LATE_CHAINS[triple][2]], late_passes[triple], late_runs[triple],
+               late_triple_hangs[triple]);
+    end
     $display("clock mux: %0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
       $display("MUX PASS");
