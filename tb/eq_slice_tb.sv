@@ -607,10 +607,10 @@ module eq_slice_tb;
 
   // Check that no two sources clock the core together
   // A legal hand-over from X to Y leaves the core without a clock for more
-  // than two periods of X, because X closes, waits two of its cycles and
-  // grants, and Y synchronizes the grant before it opens. Two open gates give
-  // the core the OR of their sources in zero-delay simulation, so its edges
-  // alternate between them.
+  // than a period of X and two of Y, because X closes and grants at its next
+  // edge, and Y synchronizes the grant in two of its edges before it opens.
+  // Two open gates give the core the OR of their sources in zero-delay
+  // simulation, so its edges alternate between them.
   function automatic void attribute(realtime now, int mask);
     real limit;
     east_changes++;
@@ -625,10 +625,11 @@ module eq_slice_tb;
     end
     if (run_mask != 0) begin
       handovers++;
-      limit = 2.0 * shortest_period(run_mask);
+      limit = shortest_period(run_mask) + 2.0 * shortest_period(mask);
       if (now - run_last < limit)
-        fail($sformatf("east port changed on %s %0.3f ns after its last change on %s, under two periods of %s",
-                       source_name(mask), now - run_last, source_name(run_mask), source_name(run_mask)));
+        fail($sformatf("east port changed on %s %0.3f ns after its last change on %s, under a period of %s and two of %s",
+                       source_name(mask), now - run_last, source_name(run_mask), source_name(run_mask),
+                       source_name(mask)));
       if ((mask & prior_mask) != 0 && now - run_first < limit)
         fail($sformatf("east port changed on %s, on %s for %0.3f ns, then on %s again",
                        source_name(prior_mask), source_name(run_mask), now - run_first, source_name(mask)));

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Bench case generator
 import argparse
+import bisect
 import cmath
 import copy
 import math
@@ -1507,6 +1508,25 @@ LEFT_GRANT = [(24.6, 17.7, SOURCE_STOP_LOW, 0.7), (25.0, 40.0, SOURCE_STOP_HIGH,
 SELECT_STOPPED_NS = 160.0
 READBACK_EVERY = 3
 
+# Late select samples. A select that changes 2 to 20 ps after a rising edge
+# is taken one edge later, as for a change just after the edge, while the
+# user counts that edge as the first of the source's 8. Each leg gives the
+# owner, middle and final source, the target and span of the second change
+# after the owner's 5th rising edge (ns), whether the second change is late
+# in the middle's domain too, and the levels at which owner and middle rest.
+LATE_PS = (2, 20)
+LATE_GUARD_PS = 25
+LATE_DOUBLE = [
+    (CLK_A, CLK_B, CLK_SCAN, 0.07, 0.025, 0.25, False, SOURCE_STOP_LOW, SOURCE_STOP_HIGH),
+    (CLK_SCAN, CLK_A, CLK_B, 0.5, 0.35, 0.65, False, SOURCE_STOP_LOW, SOURCE_STOP_LOW),
+    (CLK_SCAN, CLK_A, CLK_B, 1.2, 1.05, 1.35, False, SOURCE_STOP_HIGH, SOURCE_STOP_HIGH),
+    (CLK_SCAN, CLK_A, CLK_B, 0.5, 0.025, 1.5, True, SOURCE_STOP_LOW, SOURCE_STOP_HIGH),
+]
+
+# The edges of all three sources line up for a late sample in two domains
+# only now and then, so a leg may wait this long on an idle port (ns)
+LATE_HORIZON_NS = 20000.0
+
 
 # Clock sources that stop, rest and start. The mux hand-overs are placed so
 # that east beats change while a faulty mux would open two gates: the bench
@@ -1723,6 +1743,163 @@ def case_clocks(par, directory):
                           f"clk_a starts at step {start_step}, {ns(start_edge - select_edge)} later")
         return traffic.close()
 
+    # Move the selects on an idle west port and wait out the switch
+    def select_idle(rate_sel, test_mode):
+        old = selected_source(case.rate_sel, case.test_mode)
+        case.rate_sel, case.test_mode = rate_sel, test_mode
+        case.dom = selected_source(rate_sel, test_mode)
+        case.idle(math.ceil(8 * PERIOD_NS[old] / PERIOD_NS[case.dom]) + 12 + 4 + case.t_busy)
+
+    # Give the core to the owner of a leg, one select at a time
+    def select_owner(owner, middle):
+        rate_sel = int(middle == CLK_A) if owner == CLK_SCAN else int(owner == CLK_A)
+        test_mode = int(owner == CLK_SCAN)
+        if case.test_mode != test_mode:
+            select_idle(case.rate_sel, test_mode)
+        if case.rate_sel != rate_sel:
+            select_idle(rate_sel, test_mode)
+
+    def selects_for(dom):
+        return (case.rate_sel, 1) if dom == CLK_SCAN else (int(dom == CLK_A), 0)
+
+    def select_change(before, after):
+        names = [f"{name} {'rises' if new else 'falls'}"
+                 for name, old, new in zip(("rate_sel", "test_mode"), before, after) if old != new]
+        return " and ".join(names)
+
+    def source_name(dom):
+        return {CLK_A: "clk_a", CLK_B: "clk_b", CLK_SCAN: "scan_clk"}[dom]
+
+    # Future edges of every source, as rises and falls
+    def edge_map(until):
+        edges = {}
+        for dom, source in case.sources.items():
+            twin = source.copy()
+            while twin.next_event() is not None and twin.next_event() <= until:
+                twin.fire()
+            edges[dom] = (twin.rises, twin.falls)
+        return edges
+
+    def within(times, low, high):
+        return times[bisect.bisect_left(times, low):bisect.bisect_right(times, high)]
+
+    def quiet(edges, low, high, allowed):
+        for dom, (rises, falls) in edges.items():
+            for when in within(rises, low, high) + within(falls, low, high):
+                if (dom, when) not in allowed:
+                    return False
+        return True
+
+    # Find falling edges of other sources 2 to 20 ps after a rising edge.
+    # No other edge may lie between them or just before the rise, so that
+    # only the named edge takes the change late.
+    def late_falls(edges, dom, rise):
+        for step_dom in PERIOD_NS:
+            if step_dom == dom:
+                continue
+            for fall in within(edges[step_dom][1], rise + LATE_PS[0], rise + LATE_PS[1]):
+                if quiet(edges, rise - LATE_GUARD_PS, fall, {(dom, rise), (step_dom, fall)}):
+                    yield fall, step_dom
+
+    # Place both changes of a leg from a rising edge of the owner, if the edges allow
+    def late_changes(edges, e1, owner, middle, target_ns, low_ns, high_ns, late_middle):
+        first = next(late_falls(edges, owner, e1), None)
+        if first is None:
+            return None
+        rises = edges[owner][0]
+        fifth = rises[bisect.bisect_left(rises, e1) + 4]
+        low, high = fifth + round(low_ns * 1000), fifth + round(high_ns * 1000)
+        options = []
+        if late_middle:
+            for rise in within(edges[middle][0], low - LATE_PS[1], high):
+                options += [(fall, dom, rise) for fall, dom in late_falls(edges, middle, rise) if low <= fall <= high]
+        else:
+            for dom in PERIOD_NS:
+                options += [(fall, dom, None) for fall in within(edges[dom][1], low, high)
+                            if quiet(edges, fall - LATE_GUARD_PS, fall, {(dom, fall)})]
+        if not options:
+            return None
+        target = fifth + round(target_ns * 1000)
+        second = min(options, key=lambda option: (abs(option[0] - target), option[0]))
+        return first, fifth, second
+
+    def late_plan(after, owner, middle, *window):
+        until = after + round(LATE_HORIZON_NS * 1000)
+        edges = edge_map(until + 100000)
+        rises = edges[owner][0]
+        for e1 in within(rises, after, until):
+            changes = late_changes(edges, e1, owner, middle, *window)
+            if changes is not None:
+                return (e1,) + changes + (edges,)
+        raise SystemExit(f"gen: {case.name}: no late-sample leg from {source_name(owner)} within "
+                         f"{LATE_HORIZON_NS:.0f} ns")
+
+    # Double change whose first select change comes 2 to 20 ps after a rising
+    # edge of the owner, counted as its first of 8. The owner stops after its
+    # 8th rising edge counting that one and the middle after its 8 from the
+    # second change. The final source must drive the core within 12 of its
+    # cycles after the later of the two stops.
+    def late_double(first, owner, middle, final, target_ns, low_ns, high_ns, late_middle, owner_rest,
+                    middle_rest):
+        select_owner(owner, middle)
+        lead_ps = round((case.t_east + 2 * P) * PERIOD_NS[owner] * 1000)
+        e1, (first_edge, first_dom), fifth, (second_edge, second_dom, middle_rise), edges = late_plan(
+            case.now_ps + lead_ps + round(PERIOD_NS[owner] * 1000), owner, middle, target_ns, low_ns, high_ns,
+            late_middle)
+
+        # Wait on an idle port, then send windows through the hand-over
+        while case.peek_edges(case.dom, case.now_ps, 1)[0] < e1 - lead_ps:
+            case.step()
+        traffic = Traffic(case, pool, beats, first, readback=READBACK_EVERY)
+        before = (case.rate_sel, case.test_mode)
+        middle_selects = selects_for(middle)
+        first_step = traffic.change_at(first_edge, first_dom, middle, *middle_selects,
+                                       control=(owner_rest, owner, 7))
+        final_selects = selects_for(final)
+        second_step = traffic.change_at(second_edge, second_dom, final, *final_selects,
+                                        control=(middle_rest, middle, 7 if late_middle else 8))
+
+        # Require windows once the final source has had 12 cycles after the
+        # later stop and the framing has recovered
+        owner_last = within(edges[owner][0], e1, math.inf)[7]
+        middle_counted = middle_rise if late_middle else second_edge + 1
+        middle_last = within(edges[middle][0], middle_counted, math.inf)[7]
+        old_last = max(owner_last, middle_last)
+        settle = math.ceil((old_last - second_edge) / (PERIOD_NS[final] * 1000)) + 12 + 4 + case.t_busy + P
+        traffic.changes[-2] = (first_step, second_step - first_step + settle)
+        traffic.changes[-1] = (second_step, settle)
+        required_step = second_step + settle
+        traffic.run_to(0, required_step - len(case.steps) + 6 * P)
+
+        # Start the stopped sources again
+        start_step = len(case.steps)
+        traffic.step(control=(SOURCE_START, owner, 0))
+        start_ps = case.now_ps
+        traffic.step(control=(SOURCE_START, middle, 0))
+        traffic.run_to(0, 2 * P)
+
+        # Check that the sources made exactly the planned rising edges
+        for dom, counted, last in ((owner, e1, owner_last), (middle, middle_counted, middle_last)):
+            made = [when for when in case.sources[dom].rises if counted <= when < start_ps]
+            if len(made) != 8 or made[-1] != last:
+                raise SystemExit(f"gen: {case.name}: {source_name(dom)} made {len(made)} rising edges from "
+                                 f"{ns(counted)}, not 8 to {ns(last)}")
+
+        note = (f"{select_change(before, middle_selects)} at step {first_step}, {first_edge - e1} ps after a "
+                f"rising edge of {source_name(owner)} ({ns(e1)}) counted as its first; "
+                f"{select_change(middle_selects, final_selects)} at step {second_step}, "
+                f"{ns(second_edge - fifth)} after its 5th")
+        if late_middle:
+            note += (f" and {second_edge - middle_rise} ps after a rising edge of {source_name(middle)} counted as "
+                     f"its first")
+        note += (f"; {source_name(owner)} rests {int(owner_rest == SOURCE_STOP_HIGH)} after its 8th rising edge, "
+                 f"{ns(owner_last - first_edge)} after the first change, {source_name(middle)} rests "
+                 f"{int(middle_rest == SOURCE_STOP_HIGH)} after its 8th, {ns(middle_last - second_edge)} after the "
+                 f"second; windows on {source_name(final)} required from step {required_step}; both start at step "
+                 f"{start_step}")
+        case.notes.append(note)
+        return traffic.close()
+
     first = double_to_scan(first, *DOUBLE_TO_SCAN[0])
     for gap_ns, rest in LEAVE_TEST:
         first = leave_test_twice(first, gap_ns, rest)
@@ -1730,6 +1907,8 @@ def case_clocks(par, directory):
         first = double_to_scan(first, gap_ns, rest)
     for variant in LEFT_GRANT:
         first = left_grant(first, *variant)
+    for leg in LATE_DOUBLE:
+        first = late_double(first, *leg)
     case.write(directory)
 
 
