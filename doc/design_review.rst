@@ -348,9 +348,9 @@ change itself was found correct.
        can pass the grant to an unintended, stopped source and hang the mux
        until reset.
      - Minor
-     - The owner raises its grant only once the synchronized target has held
-       for three of its cycles (the grant comes by the old source's sixth edge
-       after a change, within the eight that the specification asks).
+     - The owner raises its grant only once two successive samples of the
+       synchronized target agree (the grant comes at the old source's fourth
+       edge after a change, row M10).
      - Clock mux unit test: single and double changes, both selects changing
        together. In zero-delay simulation both synchronizers see a change in
        the same edge, so this test passes with and without the filter; it

@@ -529,8 +529,8 @@ Asynchronous inputs
    * - ``rate_sel``, ``test_mode``
      - A two-flop synchronizer in each of the mux's three source domains. The
        owning domain closes its gate as soon as its synchronized target
-       changes, and grants the clock to the new source only after the target
-       has held for three of its cycles.
+       changes, and grants the clock to the new source once two successive
+       samples of the target agree.
    * - ``rst_n``
      - Asserts at once. In each mux source domain it clears a two-flop reset
        synchronizer, which releases on that source. A domain that has been
