@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-from cut_netlist import INVERTING
+from cut_netlist import INVERTING, SEQUENTIAL, TREE_CELL
 
 ICG_MODEL = """module {name} (CLK, ENA, SE, GCLK);
   input CLK;
@@ -65,6 +65,7 @@ def main():
     parser.add_argument("--timed-models", required=True)
     parser.add_argument("--paths", required=True, help="clock paths from the cut")
     parser.add_argument("--latencies", required=True, help="expected latencies, as plusargs")
+    parser.add_argument("--offsets", help="sample offsets of the select synchronizers' first stages, as plusargs")
     args = parser.parse_args()
 
     kept = {}
@@ -173,6 +174,9 @@ def main():
         out.write("\n".join(expected) + "\n")
     print(f"cut_sdf: {len(expected)} path latencies into {args.latencies}")
 
+    if args.offsets:
+        write_offsets(args.offsets, kept, wire_delays, cell_delays)
+
     # Write the cell models with one path for each delay of the SDF
     with open(args.models) as models:
         text = models.read()
@@ -192,6 +196,64 @@ def main():
             out.write(match.group(0).replace("endmodule\n", f"{specify}endmodule\n"))
     print(f"cut_sdf: {len(set(kept.values()))} cell models with paths into {args.timed_models}")
     return 0
+
+
+def write_offsets(path, kept, wire_delays, cell_delays):
+    """Clock rise at each select synchronizer's first stage less the earlier of
+    the select's rise and fall at its D pin, one plusarg for each source and
+    select. The earlier arrival is taken so that a change either way placed
+    after the offset reaches the stage after the clock."""
+    drivers = {load: source for source, load in wire_delays}
+    lines = []
+    for source, clock in enumerate(("clk_a", "clk_b", "scan_clk")):
+        for select in ("rate_sel", "test_mode"):
+            # Find the first stage, the one flop of the synchronizer that the port drives
+            prefix = f"u_clk_mux.g_source[{source}].u_owner.u_{select}_sync."
+            flops = sorted(name for name in kept if name.startswith(prefix) and SEQUENTIAL.match(kept[name]))
+            if not flops:
+                fail(f"no flops named {prefix}*")
+            first = [name for name in flops
+                     if arrival(kept, drivers, wire_delays, cell_delays, (name, "D"), select, True) is not None]
+            if len(first) != 1:
+                fail(f"{len(first)} flops named {prefix}* take {select} at D, one wanted")
+            name = first[0]
+
+            clock_rise = arrival(kept, drivers, wire_delays, cell_delays, (name, "CLK"), clock, True)
+            if clock_rise is None:
+                fail(f"no path from {clock} to {name}/CLK through buffers and inverters")
+            if clock_rise[1]:
+                fail(f"{name}/CLK is inverted from {clock}, which the offsets do not handle")
+            select_rise = arrival(kept, drivers, wire_delays, cell_delays, (name, "D"), select, True)[0]
+            select_fall = arrival(kept, drivers, wire_delays, cell_delays, (name, "D"), select, False)[0]
+            offset = clock_rise[0] - min(select_rise, select_fall)
+            print(f"cut_sdf: {clock} reaches {name}/CLK after {clock_rise[0]:.2f} ps, {select} reaches its D "
+                  f"after {select_rise:.2f}/{select_fall:.2f} ps (rise/fall), offset {offset:.2f} ps")
+            lines.append(f"+sample_offset_{clock}_{select}={offset:.2f}")
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print(f"cut_sdf: {len(lines)} sample offsets into {path}")
+
+
+def arrival(kept, drivers, wire_delays, cell_delays, pin, port, rising):
+    """Delay from an edge at a port to a pin through buffers and inverters, and
+    whether the pin sees it inverted, or None where the pin is reached otherwise."""
+    total = 0.0
+    inverted = False
+    while pin in drivers:
+        driver = drivers[pin]
+        total += pick(wire_delays[(driver, pin)], rising)
+        if driver == ("", port):
+            return total, inverted
+        name, output = driver
+        arcs = [key for key in cell_delays if key[0] == name and key[2] == output]
+        if name not in kept or not TREE_CELL.match(kept[name]) or len(arcs) != 1:
+            return None
+        if INVERTING.match(kept[name]):
+            inverted = not inverted
+            rising = not rising
+        total += pick(cell_delays[arcs[0]], rising)
+        pin = (name, arcs[0][1])
+    return None
 
 
 def pick(values, rising):

@@ -58,6 +58,11 @@ case $KIND in
     SOURCES=("$RTL/eq_sync.sv" "$GATE" "$OWNER" "$RTL/eq_clk_mux.sv" "$ROOT"/tb/cells/*.sv
       "$TESTS/mux_rtl_dut.sv" "$TESTS/tb_mux_rtl_hooks.sv" "$TESTS/tb_mux_clear_check.sv")
     PLUSARGS=(-G PINS=1)
+
+    # Place each late change from the port edge, as the RTL has no delays
+    for source in clk_a clk_b scan_clk; do
+      PLUSARGS+=("+sample_offset_${source}_rate_sel=0" "+sample_offset_${source}_test_mode=0")
+    done
     LABEL="$KIND, seed $SEED"
     ;;
   netlist|netlist-broken)
@@ -90,7 +95,7 @@ case $KIND in
     echo "mux: cutting the $CORNER corner delays out of $SDF"
     python3 "$TESTS/cut_sdf.py" "$SDF" --cells "$OUT/cells.txt" --models "$MODELS" \
       --out "$OUT/mux_$CORNER.sdf" --timed-models "$OUT/mux_cells.v" --paths "$OUT/paths.txt" \
-      --latencies "$OUT/latencies_$CORNER.txt" || exit 1
+      --latencies "$OUT/latencies_$CORNER.txt" --offsets "$OUT/offsets_$CORNER.txt" || exit 1
     sdf=$OUT/mux_$CORNER.sdf
 
     # The clk_b gate's enable flop made 30 ns slow, so that its gate is still
@@ -108,11 +113,16 @@ case $KIND in
     pins=$(grep -c "assign core_clk" "$OUT/mux_dut.sv")
     SOURCES=("$OUT/mux_netlist.v" "$OUT/mux_cells.v" "$OUT/mux_dut.sv" "$TESTS/tb_mux_clear_check.sv")
     mapfile -t latencies < "$OUT/latencies_$CORNER.txt"
+    mapfile -t offsets < "$OUT/offsets_$CORNER.txt"
+    if [ ${#offsets[@]} -ne 6 ]; then
+      echo "mux: FAIL ${#offsets[@]} sample offsets in $OUT/offsets_$CORNER.txt, 6 wanted"
+      exit 1
+    fi
 
     # Sweep the stopped-first and reselect items at half the RTL's density,
     # because they take most of the simulated time
     PLUSARGS=(-G "PINS=$pins" "+sdf=$sdf" +reset_grace=300 +acquire_window=300 +first_stop_steps=8 +grant_fine_steps=10
-      +sdf_latencies "${latencies[@]}")
+      +sdf_latencies "${latencies[@]}" "${offsets[@]}")
     ;;
   *)
     usage

@@ -13,6 +13,8 @@ WATCH = re.compile(r"^clock mux: gate clock input changes: (\d+), (\d+) with the
 SHORTEST = re.compile(r"^clock mux: shortest phase at the mux output ([\d.]+) ps \((high|low)\), "
                       r"at the register pins ([\d.]+) ps \((high|low)\), at the sources ([\d.]+) ps "
                       r"\(limit ([\d.]+)\)$")
+OFFSETS = re.compile(r"^clock mux: sample offsets, rate_sel/test_mode: clk_a (-?[\d.]+/-?[\d.]+), "
+                     r"clk_b (-?[\d.]+/-?[\d.]+), scan_clk (-?[\d.]+/-?[\d.]+) ps ")
 
 
 def read_log(path):
@@ -39,10 +41,14 @@ def read_log(path):
     watch = [WATCH.match(line) for line in lines if line.startswith("clock mux: gate clock input changes:")]
     if len(watch) != 1:
         return None, "no line for the gate clock inputs"
+    offsets = [OFFSETS.match(line) for line in lines if line.startswith("clock mux: sample offsets")]
+    if len(offsets) != 1 or offsets[0] is None:
+        return None, "no line of sample offsets"
     match = figures[0]
     return {
         "items": [items[name] for name in ITEMS],
         "watch": (int(watch[0].group(1)), int(watch[0].group(2))) if watch[0] else None,
+        "offsets": offsets[0].groups(),
         "output": (float(match.group(1)), match.group(2)),
         "pins": (float(match.group(3)), match.group(4)),
         "sources": float(match.group(5)),
@@ -88,6 +94,15 @@ def main():
         watch = figures["watch"]
         print(f"{corner:8}{seed:6}" + "".join(f"{count:12}" for count in counts)
               + (f"{watch[0]} changes, {watch[1]} wrong" if watch else "not watched"))
+
+    # Sample offsets of the late changes in each run
+    print(f"{'corner':8}{'seed':6}sample offsets, rate_sel/test_mode")
+    for corner, seed, path in args.run:
+        figures = next((figures for name, figures in rows if name == corner and figures["path"] == path), None)
+        if figures is None:
+            continue
+        print(f"{corner:8}{seed:6}" + ", ".join(f"{name} {pair}" for name, pair in
+                                                zip(("clk_a", "clk_b", "scan_clk"), figures["offsets"])) + " ps")
 
     # Shortest over all seeds of each corner
     for corner in dict.fromkeys(corner for corner, _, _ in args.run):

@@ -14,6 +14,13 @@ module tb_mux_check #(
   localparam int PROBES = PINS + 1;
   localparam int MUX_OUTPUT = PINS;
   localparam string NAME [3] = '{"clk_a", "clk_b", "scan_clk"};
+  localparam string SELECT [2] = '{"rate_sel", "test_mode"};
+  localparam real LATE_SPAN = 20.0;
+
+  // Keep the latest late change and its 1 ps margin within a clk_a half
+  // period, because no longer span after another source's edge is ever free
+  // of clk_a's edges while it runs
+  localparam real OFFSET_LIMIT = HALF[0] - LATE_SPAN - 1.0;
 
   logic [2:0] run = 3'b000;
   logic [2:0] rest = 3'b111;
@@ -43,6 +50,7 @@ module tb_mux_check #(
   real reset_grace = 0.0;
   real acquire_window = 0.0;
   bit expect_latencies = 1'b0;
+  real sample_offset [3][2];
 
   int passed = 0;
   int failed = 0;
@@ -1206,20 +1214,36 @@ module tb_mux_check #(
     endcase
   endtask
 
+  // Largest sample offset of the selects that a change to these values moves
+  function automatic realtime late_offset(int source, logic to_test_mode, logic to_rate_sel);
+    realtime offset;
+    offset = 0.0;
+    if ((to_rate_sel !== rate_sel) && (sample_offset[source][0] > offset)) begin
+      offset = sample_offset[source][0];
+    end
+    if ((to_test_mode !== test_mode) && (sample_offset[source][1] > offset)) begin
+      offset = sample_offset[source][1];
+    end
+    return offset;
+  endfunction
+
   // Wait for a rising edge of a source that no other source's edge follows
-  // within 3 ps, then 2 to 20 ps more, short of that other edge. A select
-  // change placed there stands for one that the source's first synchronizer
-  // stage resolved to the old value at that edge.
-  task automatic past_edge(input int source, output realtime edge_time, output realtime delay);
+  // within the offset and 3 ps, then the offset and 2 to 20 ps more, short of
+  // that other edge. The offset is the time by which the source's clock
+  // reaches its first synchronizer stage after the select, so a select change
+  // placed there reaches that stage 2 to 20 ps after the clock and stands for
+  // one that the stage resolved to the old value at that edge.
+  task automatic past_edge(input int source, input realtime offset, output realtime edge_time,
+                           output realtime delay);
     realtime gap;
     realtime span;
     do begin
       wait_rise(source);
       gap = quiet_after(source);
-    end while (gap < 3.0);
+    end while (gap < offset + 3.0);
     edge_time = $realtime;
-    span = (gap - 1.0 < 20.0) ? gap - 1.0 : 20.0;
-    delay = 2.0 + 0.01 * real'($urandom_range(0, int'(100.0 * (span - 2.0))));
+    span = (gap - 1.0 - offset < LATE_SPAN) ? gap - 1.0 - offset : LATE_SPAN;
+    delay = offset + 2.0 + 0.01 * real'($urandom_range(0, int'(100.0 * (span - 2.0))));
     #(delay);
 
     // Confirm that no other source toggled meanwhile
@@ -1250,8 +1274,10 @@ module tb_mux_check #(
     int new_base;
     int index;
     realtime first_edge;
+    realtime first_offset;
     realtime first_delay;
     realtime middle_edge;
+    realtime middle_offset;
     realtime middle_delay;
     realtime second_time;
     realtime first_end;
@@ -1264,12 +1290,14 @@ module tb_mux_check #(
     middle = LATE_CHAINS[triple][1];
     last = LATE_CHAINS[triple][2];
     middle_edge = -1.0;
+    middle_offset = 0.0;
     middle_delay = 0.0;
     begin_trial();
     random_delay(2.0 * HALF[first]);
 
     // First change, sampled late by the owner
-    past_edge(first, first_edge, first_delay);
+    first_offset = late_offset(first, middle == 2, (middle == 2) ? rate_sel : (middle == 0));
+    past_edge(first, first_offset, first_edge, first_delay);
     first_base = rises(first) - 1;
     test_rate = (last == 2) ? rate : rate_sel;
     if (middle == 2) begin
@@ -1294,7 +1322,8 @@ module tb_mux_check #(
           if (middle_edge - HALF[middle] > $realtime) begin
             #(middle_edge - HALF[middle] - $realtime);
           end
-          past_edge(middle, middle_edge, middle_delay);
+          middle_offset = late_offset(middle, last == 2, (last == 2) ? rate : (last == 0));
+          past_edge(middle, middle_offset, middle_edge, middle_delay);
           middle_base = rises(middle) - 1;
         end else begin
           #(second_time - $realtime);
@@ -1318,11 +1347,12 @@ module tb_mux_check #(
         stop_at_random(middle);
       end
     join
-    label = $sformatf("late first sample %0d (%s, %s, %s; first change %0.2f ps after the %s edge at %0.3f ns, counted as its edge 1; second change at %0.3f ns, %0.3f %s cycles after that edge%s; %s rests %s; rate_sel %0d under test mode)",
+    label = $sformatf("late first sample %0d (%s, %s, %s; first change %0.2f ps after the %s edge at %0.3f ns, sample offset %0.2f ps, counted as its edge 1; second change at %0.3f ns, %0.3f %s cycles after that edge%s; %s rests %s; rate_sel %0d under test mode)",
                       trial, NAME[first], NAME[middle], NAME[last], first_delay, NAME[first], first_edge / 1000.0,
-                      second_time / 1000.0, (second_time - first_edge) / (2.0 * HALF[first]), NAME[first],
-                      middle_late ? $sformatf(", %0.2f ps after the %s edge at %0.3f ns, counted as its edge 1",
-                                              middle_delay, NAME[middle], middle_edge / 1000.0) : "",
+                      first_offset, second_time / 1000.0, (second_time - first_edge) / (2.0 * HALF[first]),
+                      NAME[first],
+                      middle_late ? $sformatf(", %0.2f ps after the %s edge at %0.3f ns, sample offset %0.2f ps, counted as its edge 1",
+                                              middle_delay, NAME[middle], middle_edge / 1000.0, middle_offset) : "",
                       NAME[first], rest_high ? "high" : "low", test_rate);
 
     // Count the final source's edges from the later edge 8
@@ -1392,6 +1422,31 @@ module tb_mux_check #(
     void'($value$plusargs("late_steps=%d", late_steps));
     void'($value$plusargs("late_fine_steps=%d", late_fine_steps));
     expect_latencies = $test$plusargs("sdf_latencies");
+
+    // Read the sample offsets of the late changes, and refuse a run that
+    // cannot place them
+    for (int source = 0; source < 3; source++) begin
+      for (int select = 0; select < 2; select++) begin
+        real offset;
+        if (!$value$plusargs($sformatf("sample_offset_%s_%s=%%f", NAME[source], SELECT[select]), offset)) begin
+          $display("clock mux: no +sample_offset_%s_%s", NAME[source], SELECT[select]);
+          $fatal(1, "no sample offset for %s and %s", NAME[source], SELECT[select]);
+        end
+        sample_offset[source][select] = offset;
+      end
+    end
+    $display("clock mux: sample offsets, rate_sel/test_mode: clk_a %0.2f/%0.2f, clk_b %0.2f/%0.2f, scan_clk %0.2f/%0.2f ps (usable 0 to %0.1f ps)",
+             sample_offset[0][0], sample_offset[0][1], sample_offset[1][0], sample_offset[1][1], sample_offset[2][0],
+             sample_offset[2][1], OFFSET_LIMIT);
+    for (int source = 0; source < 3; source++) begin
+      for (int select = 0; select < 2; select++) begin
+        if ((sample_offset[source][select] < 0.0) || (sample_offset[source][select] > OFFSET_LIMIT)) begin
+          $display("clock mux: the sample offset of %s and %s is outside 0 to %0.1f ps, which the late-sample item cannot use",
+                   NAME[source], SELECT[select], OFFSET_LIMIT);
+          $fatal(1, "sample offset of %s and %s outside 0 to %0.1f ps", NAME[source], SELECT[select], OFFSET_LIMIT);
+        end
+      end
+    end
     first = $urandom_range(0, 2);
     select_source(first);
     for (int source = 0; source < 3; source++) begin
