@@ -46,6 +46,15 @@ $(ECO_DIR)/reset_bound/eq_slice.def: $(ECO_DIR)/func_25g/eq_slice.def constraint
 	  $(PNR_RUN) flow/reset_bound.tcl 2>&1 | tee $(@D)/reset_bound.log | grep '^reset_bound:'
 	test -s $@
 
+# The scan enable tree's slews without its constant, by threshold voltage
+$(ECO_DIR)/scan_slew/eq_slice.def: $(ECO_DIR)/reset_bound/eq_slice.def constraints/func_50g.sdc flow/scan_enable_slew.tcl \
+  flow/read_design.tcl flow/settings.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	CORNERS=slow $(LAYOUT_ENV) IN_DIR=$(ECO_DIR)/reset_bound OUT_DIR=$(@D) SDC=constraints/func_50g.sdc \
+	  $(PNR_RUN) flow/scan_enable_slew.tcl 2>&1 | tee $(@D)/scan_enable_slew.log | grep '^scan_enable_slew:'
+	test -s $@
+
 # Timing of each mode before the repair and after the last session
 ECO_TIMING = $(ECO_ENV) MODE=$* SDC=constraints/$*.sdc REPORT=$@ $(PNR_RUN) flow/eco_timing.tcl
 
@@ -55,26 +64,27 @@ $(ECO_DIR)/timing/before_%.rpt: $(TRIM_DIR)/eq_slice.def constraints/%.sdc $(ECO
 	IN_DIR=$(TRIM_DIR) LABEL=before $(ECO_TIMING) 2>&1 | tee $(@D)/before_$*.log | grep '^eco:'
 	test -s $@
 
-$(ECO_DIR)/timing/after_%.rpt: $(ECO_DIR)/reset_bound/eq_slice.def constraints/%.sdc $(ECO_TIMING_SCRIPTS)
+$(ECO_DIR)/timing/after_%.rpt: $(ECO_DIR)/scan_slew/eq_slice.def constraints/%.sdc $(ECO_TIMING_SCRIPTS)
 	mkdir -p $(@D)
 	rm -f $@
-	IN_DIR=$(ECO_DIR)/reset_bound LABEL=after $(ECO_TIMING) 2>&1 | tee $(@D)/after_$*.log | grep '^eco:'
+	IN_DIR=$(ECO_DIR)/scan_slew LABEL=after $(ECO_TIMING) 2>&1 | tee $(@D)/after_$*.log | grep '^eco:'
 	test -s $@
 
 # The repaired design and the report of the stage
-$(ECO_DIR)/eq_slice.def: $(ECO_DIR)/reset_bound/eq_slice.def $(foreach mode,$(ECO_MODES),$(ECO_DIR)/timing/before_$(mode).rpt \
+$(ECO_DIR)/eq_slice.def: $(ECO_DIR)/scan_slew/eq_slice.def $(foreach mode,$(ECO_MODES),$(ECO_DIR)/timing/before_$(mode).rpt \
   $(ECO_DIR)/timing/after_$(mode).rpt)
 	rm -f $@
-	cp $(ECO_DIR)/reset_bound/eq_slice.odb $(ECO_DIR)/reset_bound/eq_slice.v $(ECO_DIR)/
+	cp $(ECO_DIR)/scan_slew/eq_slice.odb $(ECO_DIR)/scan_slew/eq_slice.v $(ECO_DIR)/
 	{ echo "Timing repair on the routed wires"; echo; \
 	  head -n 1 $(ECO_DIR)/timing/before_func_50g.rpt; \
 	  for mode in $(ECO_MODES); do tail -n +2 $(ECO_DIR)/timing/before_$$mode.rpt; done; echo; \
 	  for mode in $(ECO_MODES); do cat $(ECO_DIR)/$$mode/changes.txt; done; \
-	  grep '^reset_bound: [0-9]' $(ECO_DIR)/reset_bound/reset_bound.log; echo; \
+	  grep '^reset_bound: [0-9]' $(ECO_DIR)/reset_bound/reset_bound.log; \
+	  grep '^scan_enable_slew: [0-9]' $(ECO_DIR)/scan_slew/scan_enable_slew.log; echo; \
 	  head -n 1 $(ECO_DIR)/timing/after_func_50g.rpt; \
 	  for mode in $(ECO_MODES); do tail -n +2 $(ECO_DIR)/timing/after_$$mode.rpt; done; } > $(ECO_DIR)/eco.rpt
 	cat $(ECO_DIR)/eco.rpt
-	cp $(ECO_DIR)/reset_bound/eq_slice.def $@
+	cp $(ECO_DIR)/scan_slew/eq_slice.def $@
 
 # Fill after the repair
 $(FILL_DIR)/eq_slice.def: $(ECO_DIR)/eq_slice.def flow/fill.tcl flow/read_design.tcl flow/settings.tcl
