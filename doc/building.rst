@@ -36,9 +36,10 @@ command                     what it does
                             ``build/place/``, with reports and a picture
 ``make gds``                stitching, clock tree with its root delay, hold
                             repair, routing, the root delay trim, the repair
-                            stage on the routed wires with its step for the
-                            reset clear bound (``build/eco/eco.rpt``), fill
-                            and the merged GDS in ``build/final/``
+                            stage on the routed wires with its steps for the
+                            reset clear bound and the scan enable tree's
+                            slews (``build/eco/eco.rpt``), fill and the
+                            merged GDS in ``build/final/``
 ``make handoff``            the hand-off views in ``build/handoff/``, each
                             read back and checked
 ``make handoff-port-probe`` one port's paths flat and through its timing

@@ -18,9 +18,12 @@ cells and the root delay trimmed to the sign-off reading, and S19 its whole
 sign-off run (section "Review of release 1.1"). R22 has the clock mux
 repaired, and S23 its whole sign-off run, which ends in ``SIGNOFF PASS`` and
 runs the eleven bench runs on the RTL and 22 of 22 at gate level (section
-"Review of release 1.2"). R23 is the present layout, with the clock mux
-repaired a second time, and S26 its whole sign-off run (section "Review of
-R22").
+"Review of release 1.2"). R23 has the clock mux repaired a second time, and
+S26 its whole sign-off run (section "Review of R22"). R25 is the present
+layout, whose mux owner grants one edge earlier (R24) and whose scan enable
+tree has SLVT drivers where it was slow (section "Review of R23"). S27 is the
+whole sign-off run on R24, and S28 the one on R25, which the machine's memory
+limit ended after 17 checks had passed.
 
 First round
 -----------
@@ -404,7 +407,7 @@ release 1.2, and the run that shows it.
    * - G3
      - No spare cells, so a fix of a released slice needs new base layers.
      - Moderate
-     - 64 groups of 22 LVT spares and 2 ties, placed by unit, every core
+     - Groups of 22 LVT spares and 2 ties, placed by unit, every core
        register within 35 um of a group; spare flops on the clock tree and
        in the scan chains (specification, section "Spare cells").
      - ``make check-spares`` on R21 passes (farthest register 33.57 um, the
@@ -520,9 +523,8 @@ the listed phase miss worse. R23 is the layout with the fixes.
        second change 2.3 ns after the first).
      - Serious
      - The grant, a pass-on, a withdrawal and owning again wait only for two
-       equal samples of the target. The owner grants at its 5th edge after a
-       change and redirects the grant by its 8th (specification, section
-       "Clocks, modes and resets").
+       equal samples of the target (specification, section "Clocks, modes
+       and resets").
      - Clock mux check, item "double changes with the first source
        stopped": 3,072 of 3,072 on the RTL (seeds 1 to 16) against 104 to
        107 hangs on R22's RTL (seeds 1 to 3); slice bench run ``clocks``,
@@ -550,9 +552,8 @@ the listed phase miss worse. R23 is the layout with the fixes.
      - A domain takes a grant only while none of its own is out, so each
        grant falls before the next, and a withdrawal waits for two equal
        samples of the target.
-     - Clock mux check on the RTL, seeds 1 to 96: every item passes in 95;
-       seed 89 fails one reset acquisition where ``rst_n`` rises in the same
-       time step as a ``clk_a`` edge, which the RTL run gives no window.
+     - Clock mux check on the RTL, seeds 1 to 96: every item passes on the
+       present RTL (6c45745 and later).
    * - M9
      - R22's AND ahead of each gate made the falling edge of ``clk_a`` reach
        the mux output 1.55 ps late at SS, and the registers up to 8.18 ps
@@ -562,8 +563,62 @@ the listed phase miss worse. R23 is the layout with the fixes.
        were chosen by what-ifs on routed trial layouts, and the root string
        got a stronger buffer on the inverted clock (specification, section
        "Clocks, modes and resets").
-     - ``make clock-stages`` on R23: -0.13 / -0.50 ps at the mux output
-       (SS / FF), -2.59 to +2.08 / +1.98 to +4.38 ps at the registers. ``make
-       check-mux-netlist`` on R23: shortest phases 353.57 / 353.15 ps at SS,
-       above R21's, and 353.20 / 350.03 ps at FF, where the mux output stays
-       under R21's and R22's (a listed miss).
+     - Row M11.
+
+Review of R23
+-------------
+
+Cases run against R23's clock mux found a hand-over that a late select
+sample leaves without a clock, and R23's flavours had left the listed phase
+miss at FF worse than its listed figure. R24 is the layout with the fixes,
+and R25 adds a step for the slews of the scan enable tree (row M12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M10
+     - A select that a synchronizer's first stage takes one edge late moved
+       the owner's grant to its 6th edge and a withdrawal after a second
+       change to its 9th. With ``scan_clk`` owning, ``clk_a`` as the middle
+       source stopped after its 8 cycles and the second change 0 to 1.2 ns
+       after ``scan_clk``'s 5th edge, ``clk_b`` never got the clock.
+     - Serious
+     - The owner grants at the first edge after it closes, once two samples
+       of the target agree, so it grants at its 4th edge (5th with a late
+       sample) and redirects the grant by its 8th (specification, section
+       "Clocks, modes and resets").
+     - Clock mux check, item "double changes with a late first sample": 540
+       of 540 on the RTL (seeds 1 to 96) against 27 to 33 hangs on R23's RTL
+       (seeds 1 to 8), and every trial of the item on R25's routed netlist
+       at both corners; slice bench run ``clocks``, the legs with a late
+       first sample.
+   * - M11
+     - The flavours chosen for R23 centred the mux output at SS and left it
+       0.50 ps early at FF: the shortest phase at the mux output at FF was
+       353.20 ps, under R21's 353.54 ps and R22's 353.67 ps.
+     - Moderate
+     - R24 and R25 keep R23's flavours, which on their placement put the mux output
+       within 0.12 ps of centre at both corners.
+     - ``make clock-stages`` on R25: +0.12 / -0.05 ps at the mux output (SS
+       / FF), +0.02 to +3.15 / +2.21 to +4.74 ps at the registers. ``make
+       check-mux-netlist`` on R25: shortest phases 353.58 / 351.31 ps at SS
+       and 353.65 / 349.75 ps at FF, each at or above R21's, still under the
+       limit (a listed miss).
+   * - M12
+     - Every mode holds ``scan_en`` at a constant, so the repair never saw
+       the slews of its buffer tree. S27's electrical check on R24, which
+       times them without the constant, failed 12 pins of one net at SS: an
+       INVx1 of the tree drove 11 inverters at 0.3375 ns against 0.32 ns.
+     - Moderate
+     - A step after the repair takes the constant off at SS and gives each
+       driver of a pin over 288 ps its SLVT flavour, which keeps the wires
+       (5 cells on R25; worst such slew 345.25 to 283.04 ps by the router's
+       extraction).
+     - S28's electrical check on R25 passes 19 of 19 items; its worst slew
+       at SS is 0.254 ns, on a hold buffer's output.

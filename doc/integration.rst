@@ -9,19 +9,22 @@ gives what you need to place, power, clock and time the block in a chip
 without reading its RTL. What the ports carry is in the interface document,
 and the arithmetic and schedule are in the specification.
 
-These notes describe the routed layout R23, built with the flow at commit
-ffc69b7, its own checks, and the whole sign-off run S26 on it, which ends in
-``SIGNOFF PASS`` with 28 checks.
-R23 replaces R22, whose clock mux was repaired a second time
-(specification, section "Clocks, modes and resets"), so everything from
-synthesis on is new and the pins moved within their spans. Outline,
-supplies, port spans and budgets are those of release 1.2. The rules for
-stopping and changing the sources are those of the interface, section "Reset
-and clocks", without the longer wait for ``scan_clk`` that R22 needed, and
-the constraints bound the mux's new crossings (section "Timing exceptions").
-The clock path, the duty cycle, the scan chains and the listed misses carry
-R23's figures. A figure below that names another layout or run was not
-measured again on R23, and the run records of that layout keep it.
+These notes describe the routed layout R25, built with the flow at commit
+a01d471, and its own checks. The whole sign-off command has not run to its
+end on R25: S27 on R24 failed the electrical check alone, and S28 on R25
+passed its first 17 checks, electrical and slack among them, before the
+machine's memory limit ended it. A sign-off figure marked S27 is R24's.
+R25 is R24 with the slow drivers of the scan enable tree set to
+SLVT, which the electrical check of S27 on R24 asked for. R24 replaced R23,
+whose clock mux owner now grants one edge earlier, so that a select that a
+synchronizer takes one edge late still leaves the hand-over within the old
+sources' 8 cycles (specification, section "Clocks, modes and resets").
+Everything from synthesis on is new and the pins moved within their spans. Outline, supplies, port spans, budgets and the rules for
+stopping and changing the sources (interface, section "Reset and clocks")
+are unchanged. The clock path, the duty cycle, the scan chains and the
+listed misses carry R25's figures. A figure below that names another layout
+or run was not measured again on R25, and the run records of that layout
+keep it.
 
 Outline and layers
 ------------------
@@ -38,11 +41,11 @@ routing layers                   M1 and M2 rails, signals on M2 to M7, clock
 layers above M7                  none used
 macros                           16 ``fakeregfile_32x46`` and 16
                                  ``fakeregfile_64x64``, inside the core
-synthesized cells                147,649, the synthesis of R23
-standard cells                   179,925 in R23, without taps, fill and
-                                 decaps, 16.7% of them SLVT (``make
+synthesized cells                148,071, the synthesis of R25
+standard cells                   179,254 in R25, without taps, fill and
+                                 decaps, 16.1% of them SLVT (``make
                                  check-slvt``)
-spare cells                      64 groups, 1,536 cells in R23
+spare cells                      72 groups, 1,728 cells in R25
                                  (specification, section "Spare cells")
 ================================ ===========================================
 
@@ -83,27 +86,27 @@ east   M4    ``e_data``, ``e_valid``                78.840 to 155.520, the
 The pin step of the floorplan selects each edge's ports by name pattern and
 confines them to that edge, layer and span. Within the span the pin placer
 orders the pins for the shortest wires, so a later netlist can move them
-within their span. R23's new netlist moved them from where R22 had them.
+within their span. R24's new netlist moved them from where R23 had them.
 Take the positions from the final DEF of the layout that you integrate. The
-tables below are printed by ``doc/pin_tables.py`` from the final DEF of R23.
+tables below are printed by ``doc/pin_tables.py`` from the final DEF of R25.
 
 ================== === ===== ===== ==================
 port               dir edge  layer position (um)
 ================== === ===== ===== ==================
-``test_mode``      in  north M5    161.388
-``scan_clk``       in  north M5    161.484
-``rate_sel``       in  north M5    161.580
-``clk_a``          in  north M5    161.676
-``clk_b``          in  north M5    161.772
-``rst_n``          in  south M5    239.244
-``scan_en``        in  south M5    239.340
-``scan_out[15:0]`` out south M5    239.436 to 240.876
-``scan_in[15:0]``  in  south M5    308.268 to 311.436
-``w_data[95:0]``   in  west  M4    71.436 to 120.780
-``w_pkt``          in  west  M4    91.308
-``w_valid``        in  west  M4    92.076
-``e_data[43:0]``   out east  M4    78.924 to 94.092
-``e_valid``        out east  M4    91.884
+``scan_clk``       in  north M5    155.244
+``rate_sel``       in  north M5    155.340
+``clk_a``          in  north M5    155.436
+``test_mode``      in  north M5    155.628
+``clk_b``          in  north M5    158.796
+``scan_en``        in  south M5    239.244
+``rst_n``          in  south M5    239.340
+``scan_in[15:0]``  in  south M5    239.436 to 311.436
+``scan_out[15:0]`` out south M5    249.420 to 251.148
+``w_data[95:0]``   in  west  M4    82.860 to 132.588
+``w_pkt``          in  west  M4    103.020
+``w_valid``        in  west  M4    104.268
+``e_data[43:0]``   out east  M4    85.164 to 89.580
+``e_valid``        out east  M4    86.028
 ================== === ===== ===== ==================
 
 The buses are not in bit order along their edges. Each table gives the
@@ -114,18 +117,18 @@ position of bit ``row + column``.
 ==== ======= ======= ======= ======= ======= ======= ======= =======
 bits +0      +1      +2      +3      +4      +5      +6      +7
 ==== ======= ======= ======= ======= ======= ======= ======= =======
-0    105.804 105.708 109.260 112.812 113.388 115.596 104.940 106.284
-8    108.876 114.924 116.652 118.668 107.340 107.820 110.412 113.196
-16   115.980 115.116 104.748 106.380 110.028 113.964 116.172 120.300
-24   104.844 106.188 106.476 112.716 109.644 114.636 109.452  71.436
-32   113.004 115.692 119.244 120.396 105.132 106.092 107.244 110.220
-40   117.420 113.484 110.124 111.756 114.444 118.284 119.436 120.780
-48    91.116  90.540  89.580  91.980  94.476  97.548  96.108  93.420
-56    93.612  95.628  96.300 101.580  91.884  91.500  89.964  93.036
-64    94.764  98.028  95.820  93.900  94.668  96.396  97.164 101.484
-72   103.116 105.324 104.556 106.668 105.516 105.612  99.948  98.700
-80    97.356  97.644  99.468  98.316 103.596 103.788 106.572 107.052
-88   107.532 104.652 100.524  98.796  96.204  96.012  96.492  95.916
+0     91.020  90.828  91.404  90.540  92.940  94.092  87.660  85.548
+8     85.452  88.524  92.172  96.108  91.884  91.980  90.444  92.652
+16    89.196  95.436  88.140  86.316  86.796  87.756  92.556  96.204
+24   124.140 125.292 123.948 126.252 125.676 129.228 129.804  82.860
+32   132.012 130.188 131.820 127.500 124.332 125.196 125.964 127.020
+40   128.556 129.900 129.996 131.052 130.476 132.588 131.916 128.844
+48   104.364 104.460 104.652 105.996 107.820 111.276 107.628 107.724
+56   107.340 109.164 110.412 113.196 104.556 105.036 105.228 106.284
+64   110.124 110.892 107.916 108.108 107.532 108.876 111.660 113.868
+72   130.092 129.708 128.268 128.748 127.596 127.788 127.308 126.540
+80   126.060 125.772 124.236 122.220 130.956 129.612 129.516 128.364
+88   128.460 127.404 126.636 126.732 121.644 114.252 113.100 118.284
 ==== ======= ======= ======= ======= ======= ======= ======= =======
 
 ``e_data[43:0]``, east edge, M4, y in um:
@@ -133,12 +136,12 @@ bits +0      +1      +2      +3      +4      +5      +6      +7
 ==== ======= ======= ======= ======= ======= ======= ======= =======
 bits +0      +1      +2      +3      +4      +5      +6      +7
 ==== ======= ======= ======= ======= ======= ======= ======= =======
-0     91.500  93.132  79.500  92.460  93.804  93.900  80.076  93.036
-8     93.996  94.092  90.348  92.652  82.188  91.404  79.212  93.420
-16    83.820  92.076  78.924  93.324  91.596  92.556  79.020  93.516
-24    92.364  93.612  80.364  93.228  91.788  92.940  80.940  92.748
-32    91.980  93.708  90.828  92.844  79.308  81.132  79.116  83.724
-40    79.596  79.980  79.404  80.556
+0     87.660  86.988  86.124  87.276  86.604  86.412  87.084  89.580
+8     88.524  87.564  86.220  87.948  86.316  86.700  88.908  87.180
+16    85.836  88.236  88.140  88.716  88.044  88.428  87.756  89.292
+24    87.468  88.812  88.332  89.196  89.100  87.852  89.388  89.484
+32    88.620  87.372  86.508  89.004  85.356  85.452  85.644  85.932
+40    85.740  85.548  85.260  85.164
 ==== ======= ======= ======= ======= ======= ======= ======= =======
 
 ``scan_in[15:0]`` and ``scan_out[15:0]``, south edge, M5, x in um:
@@ -146,10 +149,10 @@ bits +0      +1      +2      +3      +4      +5      +6      +7
 ===== ======= ======= ======= ======= ======= ======= ======= =======
 bits  +0      +1      +2      +3      +4      +5      +6      +7
 ===== ======= ======= ======= ======= ======= ======= ======= =======
-in 0  308.268 308.940 309.036 309.132 309.228 309.324 309.420 309.516
-in 8  311.340 311.436 308.364 308.460 308.556 308.652 308.748 308.844
-out 0 239.436 240.108 240.204 240.300 240.396 240.492 240.588 240.684
-out 8 240.780 240.876 239.532 239.628 239.724 239.820 239.916 240.012
+in 0  239.436 240.108 240.204 240.300 240.396 240.492 240.588 308.268
+in 8  311.340 311.436 239.532 239.628 239.724 239.820 239.916 240.012
+out 0 249.420 250.476 250.380 250.188 250.668 250.764 250.860 250.956
+out 8 251.148 251.052 249.516 249.612 249.708 249.804 249.900 250.092
 ===== ======= ======= ======= ======= ======= ======= ======= =======
 
 Power
@@ -179,7 +182,7 @@ below was solved with all of them held at the supply.
 IR drop
 ~~~~~~~
 
-The sign-off command's static analysis in S26, at the power of the workload
+The sign-off command's static analysis in S27 (R24), at the power of the workload
 run below and with ideal supplies at all 53 pins of each net, gives:
 
 ====== ============================= ========================================
@@ -193,7 +196,7 @@ The percentages are of 0.7 V, and the limit is 3% a rail for the block alone.
 The drop of the top's own grid comes on top of these figures. Each macro
 counts the power that its typical Liberty gives at the workload activity plus
 the 2 mW for each macro that the specification's limits add, which came to
-9.66 mW on average in S23 (S26 does not print it). Since the macros have no
+9.66 mW on average in S23 (S27 does not print it). Since the macros have no
 other power view, both the drop and the power are estimates.
 
 Power by mode
@@ -206,14 +209,14 @@ without cell delays) at the typical corner:
 ================ ============================= ================================
 mode             power                         source
 ================ ============================= ================================
-``func_50g``     391.9 mW at TT                S26, workload activity
+``func_50g``     393.1 mW at TT                S27 (R24), workload activity
 ``func_25g``     not computed                  no run
 ``scan_shift``   not computed                  no run
 reset, idle      not computed                  no run
 ================ ============================= ================================
 
-The 391.9 mW splits into 309.2 mW in the macros, 34.8 mW in flip-flops,
-31.7 mW in logic and 16.1 mW in the clock network. Leakage is 4.57 mW. Glitch
+The 393.1 mW splits into 309.2 mW in the macros, 36.2 mW in flip-flops,
+31.6 mW in logic and 16.1 mW in the clock network. Leakage is 4.58 mW. Glitch
 power is left out, because the activity comes from a run without delays, and
 there is no figure at the slow or the fast corner. A power budget for another
 mode needs a run of its own.
@@ -248,9 +251,9 @@ From each port to the core registers the clock passes these stages, with
 their wires on M5 to M7. Every cell is SLVT except the root delay's string,
 whose threshold voltage the trim sets, the gates, and the cells on
 ``clk_a``'s way to the mux output, whose flavours are chosen for the
-placement (in R23 LVT for ``clk_a_gate_buf``, its AND, its gate and the
-output inverter, SLVT for the NOR3, RVT for the other two gates, by
-``flow/clock_edge.txt``):
+placement (LVT for ``clk_a_gate_buf``, its AND, its gate and the output
+inverter, SLVT for the NOR3 and RVT for the other two gates, by
+``flow/clock_edge.txt``, chosen on R23 and kept for R24 and R25):
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +284,7 @@ output inverter, SLVT for the NOR3, RVT for the other two gates, by
    * - Clock gate
      - One ICGx2 a source
      - Beside each other at the middle of the core registers, at
-       (180.9, 88.9) um in R23. Placement puts the gates, the ANDs and the
+       (181.6, 83.3) um in R25. Placement puts the gates, the ANDs and the
        output stage there before the spare groups are placed.
    * - Mux output stage
      - NOR3x2 ``u_clk_mux.u_clk_nor``, then INVx6 ``u_clk_mux.u_clk_out``.
@@ -292,9 +295,9 @@ output inverter, SLVT for the NOR3, RVT for the other two gates, by
        (``u_clk_root_chain_1``) and an INVx8 (``u_clk_root_chain_out``),
        which drives the tree. Pairs of like inverters (``u_clk_root_<n>_a``
        and ``_b``) come between the output stage and the string where the
-       target needs them, and R23 needs none. The trim after routing sets the
+       target needs them, and R25 needs none. The trim after routing sets the
        threshold voltage of the string's cells (section "Insertion delay"),
-       and in R23 all three are LVT.
+       and in R25 all three are LVT.
      - Beside the output stage, with every other cell of the string 30 um
        east of it
    * - Tree
@@ -306,8 +309,8 @@ output inverter, SLVT for the NOR3, RVT for the other two gates, by
 The three source paths are matched by placement. Each port buffer stands at
 its port and each gate buffer and gate beside the output stage, so every
 source crosses about the same distance from its port buffer to its gate
-buffer. By the clock check on R23 the three mean arrivals below differ by
-2.6 ps. Because the buffer to the mux flip-flops hangs on the port buffer,
+buffer. By the clock check on R25 the three mean arrivals below differ by
+2.7 ps. Because the buffer to the mux flip-flops hangs on the port buffer,
 the net of each clock port is one short wire to one BUFx6f input.
 
 Every path from a port to a core register passes an even number of
@@ -332,19 +335,19 @@ voltage of each root delay cell so that the mean over the three sources is
 mean arrival (ps)                ``clk_a``          ``clk_b``          ``scan_clk``
 ================================ ================== ================== ==================
 SS, target                       380 +- 10          380 +- 10          380 +- 10
-SS, sign-off                     380.6              380.5              381.2
-TT, sign-off                     287.0              287.0              287.8
-FF, sign-off                     236.0              236.7              237.6
-SS, trim's reading               380.58             380.50             381.14
-SS, clock check                  378.6              379.6              381.2
-FF, clock check                  234.2              235.2              236.7
+SS, sign-off                     380.7              378.2              380.5
+TT, sign-off                     288.4              286.5              288.8
+FF, sign-off                     237.9              236.9              239.2
+SS, trim's reading               380.66             378.25             380.45
+SS, clock check                  376.5              375.7              378.4
+FF, clock check                  234.6              234.0              236.8
 ================================ ================== ================== ==================
 
-The sign-off figures are S26's, on R23. The trim's reading is the trim stage
-of R23, which reads ``clk_a`` after its choice of cells and takes ``clk_b``
+The sign-off figures are S27's, on R24. The trim's reading is the trim stage
+of R25, which reads ``clk_a`` after its choice of cells and takes ``clk_b``
 and ``scan_clk`` as ``clk_a``'s mean plus their later arrival at the mux
 output (section "Why the readings differ"). The clock check is ``make
-check-clocks`` on R23. Each source's arrival is read in the mode that selects
+check-clocks`` on R25. Each source's arrival is read in the mode that selects
 it (``func_50g``, ``func_25g``, ``scan_shift``), from the source port.
 
 Why the readings differ
@@ -379,12 +382,12 @@ so they average alike. They differ in three ways:
 The trim replaces the offset that clock tree synthesis aimed with up to
 release 1.1 (the difference between the placement estimate and the routed
 reading, which a change of tree moves). Clock tree synthesis now lands within
-the trim's reach, and the trim reads the routed layout itself. On R23 it set
+the trim's reach, and the trim reads the routed layout itself. On R25 it set
 the string's end inverters to LVT beside its LVT buffer, and read ``clk_a``
-at 380.58 ps.
+at 380.66 ps.
 
-The sources reach the mux output within a ps of each other. By the trim on
-R23, ``clk_b`` arrives there 0.09 ps before and ``scan_clk`` 0.55 ps after
+The sources reach the mux output within a few ps of each other. By the trim
+on R25, ``clk_b`` arrives there 2.42 ps and ``scan_clk`` 0.22 ps before
 ``clk_a``.
 
 Skew
@@ -398,16 +401,16 @@ Skew
      - Value
    * - Core skew at SS with extracted wires, latest minus earliest late
        arrival (limit 60 ps)
-     - 21.1 ps
+     - 20.6 ps
    * - The same at FF, for information
-     - 22.3 ps
+     - 15.3 ps
    * - Port register furthest from the mean, every corner (limit 5% of the
        period)
-     - 12.0 ps
+     - 11.3 ps
    * - Clock pin slew at TT, every register clock pin (limit 60 ps)
-     - 24.0 ps
+     - 24.3 ps
 
-The first two rows come from the clock check on R23, the last two from S26.
+The first two rows come from the clock check on R25, the last two from S27 (R24).
 The port registers are the registers on paths to and from the ports. They
 sit within a few ps of the mean arrival, so your budget at the port is the
 budget against the mean.
@@ -424,33 +427,33 @@ Duty cycle
 
 Each source has exactly 50% duty at its port. The slice's clock path passes
 a falling edge with a slightly different delay from a rising one, so the
-core clock's phases differ from half a period by that difference. By R23's
+core clock's phases differ from half a period by that difference. By R25's
 routed SDF (``make clock-stages``, maximum delays), the falling edge arrives
 this much later than the rising one (a negative figure: earlier):
 
 ============ =============== =============== =============================== ===============================
 source       mux output, SS  mux output, FF  core register pins, SS          core register pins, FF
 ============ =============== =============== =============================== ===============================
-``clk_a``    -0.13 ps        -0.50 ps        -2.59 to +2.08 ps               +1.98 to +4.38 ps
-``clk_b``    -1.62 ps        -1.42 ps        not listed                      not listed
-``scan_clk`` -2.17 ps        -2.18 ps        not listed                      not listed
+``clk_a``    +0.12 ps        -0.05 ps        +0.02 to +3.15 ps               +2.21 to +4.74 ps
+``clk_b``    -1.47 ps        -1.31 ps        not listed                      not listed
+``scan_clk`` -1.61 ps        -1.75 ps        not listed                      not listed
 ============ =============== =============== =============================== ===============================
 
 The register figures are given for ``clk_a`` alone, whose half period is the
 limit of the mux check. The cells on ``clk_a``'s way to the mux output, from
-the buffer at its AND to the output inverter, have flavours chosen for this
-placement so that the mux output is centred at SS, and the root delay's
-string, an LVT BUFx12 on the inverted clock between INVx8 ends, takes back
-most of the tree's falling-edge lag at SS. At FF the mux output and the tree
-do not centre together.
+the buffer at its AND to the output inverter, have flavours chosen by
+what-ifs on R23's routed database, which on the placement of R24 and R25 centre the mux
+output within 0.12 ps at both corners. The root delay's string, an LVT
+BUFx12 on the inverted clock between LVT INVx8 ends, takes back most of the
+tree's falling-edge lag at SS, less of it at FF.
 
 A register of yours that takes the slice's core clock from ``clk_a``, or a
 path between your registers and the slice's that uses both edges, should
-expect either phase at the slice's registers up to 2.6 ps (SS) and the low
-phase up to 4.4 ps (FF) shorter than half the source period. Every path of
-the slice uses the rising edge only. The mux check's simulation of R23 reads
-phases shorter than half a ``clk_a`` period at the mux output and at its
-registers at both corners, a listed miss (section "Listed misses and
+expect the low phase at the slice's registers up to 3.2 ps (SS) and 4.8 ps
+(FF) shorter than half the source period. Every path of the slice uses the
+rising edge only. The mux check's simulation of R25 reads phases shorter
+than half a ``clk_a`` period at the mux output and at its registers at both
+corners, a listed miss (section "Listed misses and
 limits").
 
 Port timing
@@ -514,7 +517,7 @@ give a transition at the pin no slower than a BUFx4 of that flavour, and the
 load on each output, your wire included, must stay at or below 3.0 fF. Put a
 buffer beside the pin when your wire is longer than that allows. Inside the
 slice, every port that switches met a buffer before any logic in S15's
-electrical check on R17. S26's electrical check on R23 passes
+electrical check on R17. S28's electrical check on R25 passes
 19 of 19 items.
 
 Asynchronous inputs
@@ -585,7 +588,7 @@ Start-up and reset
 While ``rst_n`` is low, ``e_valid`` and all of ``e_data`` are 0. Each mode
 bounds the clear by one period of its own clock less the output delay. In
 ``func_50g`` the port reaches 0 within 389.0 ps of ``rst_n`` falling at its
-pin, and S26 meets that bound with 13.5 ps to spare at the slow corner. A
+pin, and S28 meets that bound with 33.6 ps to spare at the slow corner. A
 reset during traffic loses the windows in flight
 and can leave an update partly written, so preload the coefficients again
 after such a reset.
@@ -609,7 +612,8 @@ power-up and start again at any time. You can select it before its first
 edge, and the mux hands it the clock once it runs.
 
 A second change in mid-switch asks nothing more: each old source needs only
-its 8 cycles counted from the change that named another source.
+its 8 cycles counted from the change that named another source, also where a
+synchronizer takes a change one edge late.
 
 The latency in core cycles is the same at both rates. The rate switches were
 verified with frozen coefficients only, so no run shows an update in flight
@@ -639,14 +643,14 @@ in, and a chain of odd length inverted:
 ================================ =========== ==================
 chains                           length      bit at ``scan_out``
 ================================ =========== ==================
-0, 2, 4, 6, 8, 10, 12, 14        1,768       as shifted in
-1, 3, 5, 7, 9, 11, 13, 15        1,769       inverted
+0, 2, 4, 6, 8, 10, 12, 14        1,769       inverted
+1, 3, 5, 7, 9, 11, 13, 15        1,770       as shifted in
 ================================ =========== ==================
 
-A full load takes 1,769 ``scan_clk`` cycles. The lengths are R23's. The
+A full load takes 1,770 ``scan_clk`` cycles. The lengths are R25's. The
 stitching cuts the chains by location and splits the scan flip-flops evenly
 over the 16 chains, so another layout can change which chains are one flop
-longer. The 28,296 scan flip-flops are 28,168 registers and the 128 spare
+longer. The 28,312 scan flip-flops are 28,168 registers and the 144 spare
 flops (specification, section "Spare cells"). Each chain takes its spare
 flops at its end, next to ``scan_out``. Every register of the slice is in a
 chain except 161 with an asynchronous clear, which the kit has no scan
@@ -654,9 +658,9 @@ flip-flop for: the clock mux's 114, the core reset synchronizer's two stages
 and the east port's 45. The macros have no test access.
 
 No mode constrains capture, or ``scan_en`` switching between shift and
-capture. ``make check-scan`` shifts every bit of all 16 chains of R23 without
-delays and passes. S26 times the shift in ``scan_shift``, with +47.6 ps of
-setup at SS and +12.6 ps of hold at FF.
+capture. ``make check-scan`` shifts every bit of all 16 chains of R25 without
+delays and passes. S28 times the shift in ``scan_shift``, with +99.8 ps of
+setup at SS and +13.7 ps of hold at FF.
 
 Timing exceptions
 -----------------
@@ -667,20 +671,19 @@ those of release 1.2. Twelve bound the mux's grant and acknowledge flags into
 the peer domains, a bound and a dropped hold check for each of six pairs of
 domains, and 13 are the reset hold of the mux gates: the same for the hold
 chains, and one disabled arc. The sign-off command counts them by source
-line, 39 in the three files (a loop over the pairs counts once), and S26
-finds them covering 7,047 endpoints. None is a multicycle path, and no false path lies inside one
+line, 39 in the three files (a loop over the pairs counts once), and S27
+finds them covering 6,993 endpoints on R24. None is a multicycle path, and no false path lies inside one
 clock. Each starts at an unclocked port or crosses between the mux's source
 domains.
 
 The clock mux check (verification plan, section "The clock mux check") stands
-behind several rows. It passes every item on the RTL (seeds 1 to 96 but one
-reset acquisition of seed 89, where ``rst_n`` rises in the time step of a
-``clk_a`` edge). On R23's routed netlist (seeds 1 to 3, slow and fast corner)
-it passes every item but the phase limit, including the power-up resets (13
-of 13), owners stopped high (30 of 30), sources fresh from reset (80 of 80),
-double changes with the middle source stopped (1,536 of 1,536) and with the
-first source stopped (1,536 of 1,536), and the rate clock selected again
-(340 of 340). The phase limit is a listed miss (section "Listed misses and
+behind several rows. It passes every item on the RTL (seeds 1 to 96). On
+R25's routed netlist (seeds 1 to 3, slow and fast corner) it passes every
+item but the phase limit, including the power-up resets (13 of 13), owners
+stopped high (30 of 30), sources fresh from reset (80 of 80), double changes
+with the middle source stopped (1,536 of 1,536), with the first source
+stopped (1,536 of 1,536) and with a late first sample (540 of 540), and the
+rate clock selected again (340 of 340). The phase limit is a listed miss (section "Listed misses and
 limits").
 
 .. list-table::
@@ -700,9 +703,9 @@ limits").
        source never drives the core and that no gate opens while another is
        open. These items pass (above). The gate enables, which the constant
        leaves untimed, are timed against their own source clocks without it
-       by ``make check-mux-enables``, which passes at both corners on R23
-       (worst setup slack 493.2 ps, ``clk_a`` enable, and worst hold slack
-       46.3 ps, ``scan_clk`` enable at FF).
+       by ``make check-mux-enables``, which passes at both corners on R25
+       (worst setup slack 534.4 ps, ``clk_a`` enable at SS, and worst hold
+       slack 35.7 ps, ``clk_a`` enable at FF).
    * - Case analysis on ``scan_en``: 0 in the rate modes, 1 in scan shift
      - It defines the mode.
      - The bench holds ``scan_en`` at 0 in every run, the equivalence checks
@@ -715,7 +718,7 @@ limits").
        the three mux domains and the core see a change in the same cycle.
      - S15's crossings check found the selects and ``rst_n`` entering only
        through synchronizers and reset synchronizers on R17 (structure only),
-       and S26's crossings check on R23 passes. The clock mux
+       and S28's crossings check on R25 passes. The clock mux
        check changes the selects at random phase and passes its hand-over
        items (above). No check shows that the domains see a change in the
        same cycle. The hand-over does not need it, because a new owner takes
@@ -723,10 +726,10 @@ limits").
    * - ``set_max_delay`` of one mode period from ``rst_n`` to ``e_valid`` and
        ``e_data``, with clear arcs timed
      - Bounds the east port's clear while the clock is stopped.
-     - Timed, not relaxed. S26's worst slack on it over the modes and corners
-       is +13.5 ps (``func_50g``, SS), after the repair stage's step that sets
+     - Timed, not relaxed. S28's worst slack on it over the modes and corners
+       is +33.6 ps (``func_50g``, SS), after the repair stage's step that sets
        its cells to SLVT. The bench checks that the port is 0 1 ps after
-       ``rst_n`` falls, and the four-state reset check passes on R23's routed
+       ``rst_n`` falls, and the four-state reset check passes on R25's routed
        netlist.
    * - ``set_false_path -setup`` from ``rst_n`` to every register data pin
      - The core clock is stopped while ``rst_n`` is low and restarts only
@@ -734,8 +737,8 @@ limits").
      - The clock mux check asserts that no source edge later than 300 ps
        after ``rst_n`` falls reaches the core, and that the selected source
        reaches the core at its 7th edge after the release (6th to 8th within
-       300 ps of a source edge). These items pass (above). On R23 the
-       acquisition moved by one edge within that window in 20 to 51 of 514
+       300 ps of a source edge). These items pass (above). On R25 the
+       acquisition moved by one edge within that window in 0 to 4 of 514
        resets a run. No check covers a core
        edge inside those 300 ps that samples a register whose data ``rst_n``
        is changing. What such an edge can write is an update in flight,
@@ -746,7 +749,7 @@ limits").
      - The flags that a domain has owned since the reset cross between the
        source domains into two-flop synchronizers, and the two ends have no
        common clock.
-     - S26's crossings check on R23 passes. The clock mux check passes all
+     - S28's crossings check on R25 passes. The clock mux check passes all
        its hand-over and double-change items (above). No formal proof.
    * - ``set_max_delay`` 707.31 ps from each domain's grant and acknowledge
        flags and its reset synchronizer to the ``D`` and ``RESETN`` pins of
@@ -756,9 +759,9 @@ limits").
        it rises, with no common clock, and the timed clear arcs carry the
        clear into the peer's registers. A domain's reset clears its flags,
        so its reset synchronizer starts such paths too.
-     - S26's crossings check on R23 passes, with the flags' entry of scheme
+     - S28's crossings check on R25 passes, with the flags' entry of scheme
        other, taken on its reason. The clock mux check passes all its
-       hand-over and double-change items on the RTL and on R23's routed
+       hand-over and double-change items on the RTL and on R25's routed
        netlist (above). No formal proof.
    * - ``set_max_delay`` 707.31 ps from each peer's reset synchronizer
        (``u_rst_sync.q``) to each holder's hold chain
@@ -775,13 +778,13 @@ limits").
        the gate's enable and output are low whenever they change, except
        when the hold closes a gate left open under a source resting high in
        reset. It found 0 wrong in every run on the RTL (seeds 1 to 96) and on
-       R23's routed netlist at both corners, with 1,247 to 1,274 changes of
+       R25's routed netlist at both corners, with 1,252 to 1,272 changes of
        the AND inputs a netlist run. The power-up resets and owners stopped high
        pass (above). No formal proof.
 
 On R17, S15's note found eight register inputs, the clears of the clock mux's
-reset synchronizers, timed in no mode, by exceptions or case analysis. S26
-finds the same eight on R23.
+reset synchronizers, timed in no mode, by exceptions or case analysis. S27
+finds the same eight on R24.
 
 Hand-off views
 --------------
@@ -862,7 +865,7 @@ of ``scan_in[4]`` read 3.19 ps above flat timing against the 3 ps allowed,
 and run H1 (``make handoff-port-probe``) found most of it in the port driver,
 which the routed wire of ``scan_in[4]`` to its first cell partly shields from
 its load. No Liberty pin can show that. Since R18 each scan input has a buffer
-beside its pin, and all seven checks passed on R18, R19, R21, R22 and R23
+beside its pin, and all seven checks passed on R18, R19, R21, R22, R23, R24 and R25
 (``make handoff``, one of the own checks of ``make signoff``).
 
 The behaviour below was seen on R15:
@@ -915,17 +918,17 @@ file                            view                           written by       
 Listed misses and limits
 ------------------------
 
-These hold for R23. One check is a listed miss, two more items are open,
+These hold for R25. One check is a listed miss, four more items are open,
 and the rest are limits of what the views and the runs show.
 
 The listed miss:
 
-* The clock mux check on R23's routed netlist fails its phase limit. By
-  R23's SDF a falling edge of ``clk_a`` reaches the mux output 0.13 ps before
-  a rising one at SS and 0.50 ps before it at FF, and the core registers
-  -2.59 to +2.08 ps (SS) and +1.98 to +4.38 ps (FF) from it. The check's
-  shortest phase is 353.57 ps (SS) and 353.20 ps (FF) at the mux output and
-  353.15 ps (SS) and 350.03 ps (FF) at its registers, against 353.7 ps
+* The clock mux check on R25's routed netlist fails its phase limit. By
+  R25's SDF a falling edge of ``clk_a`` reaches the mux output 0.12 ps after
+  a rising one at SS and 0.05 ps before it at FF, and the core registers
+  +0.02 to +3.15 ps (SS) and +2.21 to +4.74 ps (FF) after it. The check's
+  shortest phase is 353.58 ps (SS) and 353.65 ps (FF) at the mux output and
+  351.31 ps (SS) and 349.75 ps (FF) at its registers, against 353.7 ps
   (353.65 ps with the check's tolerance). With each edge moved back by its
   path delay no phase is shorter than 353.7 ps, and the latency returns after
   every change. The limit is exactly half a period of a source with 50% duty,
@@ -934,16 +937,23 @@ The listed miss:
 
 Open items:
 
-* The synthesis gives 147,649 cells against the plan's 85,000 and the
+* The whole sign-off command has not run to its end on R25. S27 on R24
+  failed only its electrical check, on the scan enable tree, which R25's
+  step after the repair mends, and S28 on R25 passed its first 17 checks
+  before the machine's memory limit ended it.
+* The own equivalence check's self-test does not see its changed gate in
+  R25's layout netlist: the layout job answers inconclusive, because 16
+  merged registers, 8 clock gates and 144 spare flops have no partner by
+  name. The check itself proves R25's netlist equal to the RTL.
+* The synthesis gives 148,071 cells against the plan's 85,000 and the
   machine's stated fit of about 110,000 in one level, and the layout holds
-  179,925 standard cells (R23). The whole sign-off run S26 took 2 h 5 min
+  179,254 standard cells (R25). The whole sign-off run S27 took 2 h 34 min
   at three jobs.
 * The repair on the routed wires aims setup at 20 ps and hold at 18 ps,
   because sign-off read port paths worse than the repair's own extraction.
-  On R23 the reset clear bound needed a step of its own after the repair,
-  which sets its cells to SLVT (+15.05 ps by the repair's extraction).
-  S26 gives +13.5 ps of setup at SS (on that bound) and +10.6 ps of hold
-  at FF.
+  Two steps after it cover what no mode times: the reset clear bound and the
+  scan enable tree's slews, each by setting cells to SLVT. S28 gives
+  +10.5 ps of setup at SS and +13.6 ps of hold at FF.
 
 Limits of the views and the runs:
 
@@ -953,12 +963,12 @@ Limits of the views and the runs:
 * The macros have no layout, so DRC and LVS take them as their LEF pins.
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins and extracted no device. The kit has no antenna rules.
-* S26's DRC deck ran on 103 of the die's 512 windows, drawn by its seed,
-  and 60,103 markers in 16 rules that stock blocks also break were not
+* S27's DRC deck ran on 103 of the die's 512 windows of R24, drawn by its
+  seed, and 55,612 markers in 16 rules that stock blocks also break were not
   judged.
-* S26's RTL-to-netlist comparison rests 1,509 of its 92,229 compare points
+* S27's RTL-to-netlist comparison rests 1,484 of its 92,229 compare points
   (in the MLSE) on 20,000 random cycles. The project's
-  own equivalence check proves R23's final netlist equal to the RTL, with
+  own equivalence check proves R25's final netlist equal to the RTL, with
   ``scan_en`` at 0.
 * Equivalence says nothing about scan mode, and the 16 ``scan_out`` ports are
   not compared. The scan shift simulation covers the chains without delays.
@@ -974,7 +984,7 @@ Limits of the views and the runs:
   "Rate change").
 * No mode constrains scan capture or ``scan_en`` switching, and the scan
   shift simulation runs without delays (section "Scan shift").
-* Two mutants survive in S26: a Booth digit of the multiply that no port
+* Two mutants survive in S27: a Booth digit of the multiply that no port
   input can reach, and ``owned`` stuck at 0 in ``scan_clk``'s domain of the
   clock mux (verification plan, section "Mutants").
 * The adapted response has no gradient constraint, so lags beyond the 33-tap

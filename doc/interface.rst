@@ -178,4 +178,6 @@ not it drove the core yet. A source that is not selected may stop at either
 level, stay stopped from power-up and start again at any time. You can select
 it before its first edge. After a second change in mid-switch, the source
 that was old at the first change needs only its 8 cycles from that change,
-and the one that is old at the second its 8 cycles from the second.
+and the one that is old at the second its 8 cycles from the second. These
+counts hold for a change at any time against the sources' edges, also where
+a synchronizer takes it one edge late.

@@ -349,9 +349,10 @@ Both are asynchronous.
 The mux has one integrated clock gate a source, each source enters its gate
 through an AND, and the three gated clocks are combined by a NOR3 and an
 inverter. Exactly one source domain owns the output at a time. The owner watches
-the synchronized target; when it differs, the owner closes its gate, waits two
-of its own cycles, and raises a grant to the target's domain once two
-successive samples of the target agree. The two selects are synchronized
+the synchronized target; when it differs, the owner closes its gate and
+raises a grant to the target's domain at a later edge, once two successive
+samples of the target agree. The gate's last pulse ends half a cycle after
+the close, so the grant finds the gated clock low. The two selects are synchronized
 apart, so a change of both can show a third target for one cycle, and the
 grant must never go to a source that was only selected in passing, since that
 source may be stopped. That domain synchronizes the grant, takes ownership,
@@ -383,17 +384,18 @@ after that. The old source is the one that the selects named just before the
 change, whether or not it drove the core yet. A source that is not selected may
 stop at either level, stay stopped from power-up and start again at any time,
 and it may be selected before its first edge. In a second change within a
-hand-over, each old source needs only its own 8 cycles: the owner sees the
-first change at its third edge, closes, and grants at its fifth, and a second
-change that comes before its fifth edge redirects the grant by its eighth. A
-faster middle source that stops with the first grant unanswered stopped at
-least 5 of its cycles after the second change, so that change came early
-enough for the owner to take the grant back, and a slower middle source runs
-long enough to pass the grant on. The argument holds for clean sampling of
-the selects. A metastable first stage adds one edge to a sample, so the
-withdrawal can come at the owner's ninth edge when ``scan_clk`` owns,
-``clk_a`` is the middle source and the second change falls within 1.5 ns
-after the owner's fourth or fifth edge.
+hand-over, each old source needs only its own 8 cycles. The owner sees the
+first change at its third edge, closes, and grants at its fourth, and a
+second change that comes before its fourth edge redirects the grant by its
+seventh. A select that changes within the setup and hold window of a
+synchronizer's first stage can be taken one edge late, which moves each of
+these one edge on: the grant comes by the owner's fifth edge and the
+redirection by its eighth. A faster middle source takes a grant within three
+of its cycles, four with a late sample, so one that stops with the first
+grant unanswered saw the second change before the grant rose, early enough
+for the owner to take the grant back by its eighth edge. A slower middle
+source receives the grant less than three owner cycles after the second
+change, and it passes the grant on within its 8 cycles.
 
 ``rst_n`` resets every mux flip-flop asynchronously, so a mux whose old source
 stopped is recovered by a reset. After reset the selected domain takes
@@ -545,7 +547,7 @@ this parallelism. The reworks of runs R6 to R9 took 30% off R2's count, and
 each unit's rework found its storage and multipliers structural at
 ``PAR = 4``.
 
-The storage is 28,296 registers. The only flip-flop of the kit with a scan
+The storage is 28,329 registers (the synthesis of R24 and R25). The only flip-flop of the kit with a scan
 twin has just an inverted output, and R2's netlist had an inverter on every
 flip-flop's output, so a register costs about two cells and the registers
 alone come to more than a third of the count. The 32 macros hold the
@@ -695,11 +697,11 @@ chain. ``make check-spares`` reports the spares by kind and unit, the largest
 distance from a core register to a group, and fails on a spare that is
 missing, moved off its group or connected.
 
-On R23, the present layout, the stage placed 64 groups with 1,408 spares
-(128 of them flops) and 128 tie cells. These 1,536 cells take 182.9 um2 of
-cell area and are 0.85% of the layout's 179,925 standard cells. The core
-register farthest from a group lies 24.93 um from it (``make check-spares``
-on R23).
+On R25, the present layout, the stage placed 72 groups with 1,584 spares
+(144 of them flops) and 144 tie cells. These 1,728 cells take 205.8 um2 of
+cell area and are 0.96% of the layout's 179,254 standard cells. The core
+register farthest from a group lies 31.42 um from it (``make check-spares``
+on R25).
 
 RTL freeze
 ----------

@@ -90,18 +90,18 @@ each settled change, while ``rst_n`` is high, to the sources that rose in that
 time step. It fails a run on:
 
 * a change with no source rising in its time step;
-* a change on source X after changes on Y, when X was left for Y less than two
-  periods of Y before (X, then Y, then X again);
-* the first change on a new source less than two periods of the old one after
-  the old source's last change.
+* a change on source X after changes on Y, when X was left for Y less than a
+  period of Y and two of X before (X, then Y, then X again);
+* the first change on a new source less than a period of the old one and two
+  of the new one after the old source's last change.
 
 Two open gates give the core the OR of their sources, so its edges alternate
 between them within a period. The mux never trips the check. Every core edge
 is an edge of the owner's source. The old owner closes its gate at the edge
-where it sees the change, raises its grant two of its edges later at the
+where it sees the change, raises its grant at its next edge at the
 earliest, and the new owner needs two edges to synchronize the grant, one to
 take it and one to enable its gate, so a hand-over leaves the core without an
-edge for more than two periods of the old source and four of the new one. A
+edge for more than one period of the old source and four of the new one. A
 pass-on or a withdrawal only adds time. After a reset a late domain waits for a
 grant once a peer has owned. The check sees a fault only while east beats
 change, so the cases that test the mux keep windows flowing through each
@@ -272,7 +272,16 @@ with the model, cycle by cycle, except ``switch`` and the hand-overs of
        its 8 from the second change), and three exits from test mode whose
        middle ``clk_a`` stops after its 8 cycles from the second change while
        ``scan_clk`` runs, is selected again while stopped, and starts 0,
-       17.7 and 39.6 ns later. Read-backs are sent every third window. Each
+       17.7 and 39.6 ns later. Last, four double changes whose first change
+       comes 2 to 20 ps after an owner edge that counts as the first of the
+       owner's 8 cycles, as for a select that a synchronizer takes one edge
+       late: ``clk_a`` to ``clk_b`` to ``scan_clk`` with the second change
+       0.153 ns after ``clk_a``'s 5th edge, and three times ``scan_clk`` to
+       ``clk_a`` to ``clk_b`` with ``rate_sel`` falling 0.519 and 1.227 ns
+       after ``scan_clk``'s 5th edge and, in the last, 0.181 ns after it and
+       7 ps after a ``clk_a`` edge that counts as the first of ``clk_a``'s 8.
+       Each old source stops after its counted 8 rising edges. Read-backs are
+       sent every third window. Each
        hand-over is placed so that east beats change where a faulty mux would
        open two gates.
      - latency
@@ -282,7 +291,7 @@ Mutants
 
 ``make bench`` also runs the sign-off mutant check, which draws 30 mutants
 over all modules and 20 in control logic and needs 26 and 14 of them caught.
-In S26 it passes with 28 of 30 and 20 of 20 caught (three more mutants of the
+In S27 it passes with 28 of 30 and 20 of 20 caught (three more mutants of the
 draw are proved equivalent). Two survivors are left open, one in the Booth
 digits of the multiply and one in the clock mux (below). The forward
 transform's drain, an open survivor of an earlier draw, is kept below with its
@@ -517,7 +526,7 @@ acquisitions, 240 single select changes (half of them with the old source
 stopped after its 8th edge), 90 double changes within one hand-over and 45
 sources stopped too early and recovered by a reset, all at random phases. A
 stopped source rests high or low, drawn at random, and an unselected source
-rests at its drawn level from power-up until it is started. Six directed
+rests at its drawn level from power-up until it is started. Seven directed
 items follow:
 
 * 13 power-up resets, the first from the simulator's unknown start and 12
@@ -541,9 +550,27 @@ items follow:
   later (in steps of 0.05 ns from 20 to 30 ns), in both rate modes, with the
   middle rate clock stopped after 8 of its cycles counted from the second
   change and ``scan_clk`` kept running. Once the core runs on the other rate
-  clock, the stopped one is selected again and started 0 to 40 ns later.
+  clock, the stopped one is selected again and started 0 to 40 ns later;
+* 540 double changes over the six ordered triples of distinct sources, where
+  the first change comes 2 to 20 ps after an owner edge that counts as the
+  first of the owner's 8 cycles, as for a select that a first synchronizer
+  stage takes one edge late. The second change is swept from a quarter cycle
+  before the owner's 4th edge to a quarter cycle after its 6th, and from 0 to
+  1.5 ns after its 5th, and in every third trial it comes 2 to 20 ps after
+  the middle source's nearest rising edge, which then counts as the middle
+  source's first. The owner stops after its 8th edge and the middle source
+  after its 8th from the second change.
 
-The netlist runs take the last two items at half that density.
+The netlist runs take the fifth and sixth items at half that density and the
+last at the same. On the routed netlist a select reaches each
+synchronizer's first stage 12 to 18 ps before the source clock does, so the
+netlist run takes, from the cut SDF, the clock's rising delay to that flop's
+``CLK`` pin less the earlier of the select's rise and fall delays to its
+``D`` pin, and places each late change that offset plus 2 to 20 ps after the
+source's port edge, still counting the port edge as the owner's first. No
+other source's edge may lie in the span from the port edge to the change. The
+RTL run uses offsets of zero, and a run stops if an offset is missing,
+negative or above 332.7 ps. The summary prints the offsets of every run.
 
 For the netlist, ``tests/mux/cut_netlist.py`` takes out of
 ``build/route/eq_slice.v`` every cell named ``u_clk_mux.*``, all the logic
@@ -606,6 +633,7 @@ middle source stopped          the final source reaches the core by its 12th
 first source stopped           as the middle source stopped, with the stopped
                                sources still stopped; the middle source never
                                drives the core after its 8th edge
+late first sample              as the first source stopped
 rate clock selected again      the other rate clock as the middle source
                                stopped, then the one selected again by its 12th
                                edge after the later of its start and the running
@@ -656,17 +684,16 @@ No run record holds R11's 313.98 ps. The listed miss written with it gave
 the history of the check.
 
 The repaired mux and the present check give the figures that stand. The RTL
-column is ``make check-mux`` with seeds 1 to 96, and the R23 columns are
-``make check-mux-netlist`` on R23 with seeds 1 to 3, which give the same
-phases. R22, the layout before the second repair, gave 352.15 and 346.10 ps
-at SS and 353.67 and 349.22 ps at FF, and R21 353.51, 349.45, 353.54 and
-349.18 ps.
+column is ``make check-mux`` with seeds 1 to 96, and the R25 columns are
+``make check-mux-netlist`` on R25 with seeds 1 to 3, which give the same
+phases. R23 gave 353.57 and 353.15 ps at SS and 353.20 and 350.03 ps at FF,
+and R21 353.51, 349.45, 353.54 and 349.18 ps.
 
 =================================== ============ ============ ============
-figure                              RTL          R23, SS      R23, FF
+figure                              RTL          R25, SS      R25, FF
 =================================== ============ ============ ============
-shortest phase at the mux output    353.70 ps    353.57 ps    353.20 ps
-shortest phase at the register pins 353.70 ps    353.15 ps    350.03 ps
+shortest phase at the mux output    353.70 ps    353.58 ps    353.65 ps
+shortest phase at the register pins 353.70 ps    351.31 ps    349.75 ps
 power-up resets                     13 of 13     13 of 13     13 of 13
 owners stopped high                 30 of 30     30 of 30     30 of 30
 sources fresh from reset            80 of 80     80 of 80     80 of 80
@@ -675,20 +702,18 @@ double changes, middle stopped      1,536 of     1,536 of     1,536 of
 double changes, first stopped       3,072 of     1,536 of     1,536 of
                                     3,072        1,536        1,536
 rate clock selected again           540 of 540   340 of 340   340 of 340
+double changes, late first sample   540 of 540   540 of 540   540 of 540
 gates opened together               0            0            0
 gate clock inputs changed wrongly   0            0            0
 result                              pass         fail         fail
 =================================== ============ ============ ============
 
-The RTL figures hold for every seed but 89, where one reset acquisition of
-the item "sources fresh from reset" comes at edge 6: ``rst_n`` rises in the
-same time step as a ``clk_a`` edge, and the RTL run gives the synchronizer
-no window for that. On R23 every item but the phase limits passes. At SS
-both phases are above R21's, and at FF the register pins are, while the mux
-output is 0.34 ps under R21's figure. The cells on ``clk_a``'s way to the
-mux output were chosen for this placement, and the difference between the
-corners that remains there is 0.37 ps (run record of R23, section "Layout
-trials").
+The RTL run gives the synchronizer no window where ``rst_n`` rises in the
+same time step as a source edge. On R23's RTL seed 89 met that coincidence
+and failed one reset acquisition, and on the present RTL no seed of 1 to 96
+meets it. On R25 every item but the phase limits passes, and every phase is
+at or above R21's figure. The cells on ``clk_a``'s way to the mux output
+keep the flavours chosen on R23 (run record of R24 and R25).
 
 The routed netlist fails the phase limits at both corners and passes every
 other item, on R11 also with seeds 2 to 8. Switching is not the cause: every
@@ -739,7 +764,7 @@ Each target has a self-test, which must fail with partial pulses:
 ``make check-mux-output-selftest`` (``tests/mux/output_selftest.sh``) tests
 the search for the mux output. ``tests/mux/nor_output.py`` makes three
 variants of the routed cut, which ends in the NOR3 and the output inverter
-(an INVx6 in R23), and rewrites a cut that ends in an OR3 into a NOR3, an
+(an INVx6 in R25), and rewrites a cut that ends in an OR3 into a NOR3, an
 INVx8 and one root pair first. The first variant adds a register on the
 inverted branch behind the first root inverter. The cut must take the output
 inverter as the mux output at the sources' polarity, keep the NOR3, the
@@ -778,51 +803,67 @@ its root delay, routing, the root delay trim, the repair stage on the routed
 wires, fill and GDS, with the project's own checks on the layout (section
 "Checks on the layout") and the hand-off views. The RTL was frozen at
 059db50; 7bd0e54 changed the clock mux's output cell for the failing mux
-check, fa1b82e and 1a5af95 repaired the clock mux, and 383334a and f3df19b
-repaired it again (section "The clock mux check"). This section describes
-R23 and S26, the whole sign-off run on it, which ends in ``SIGNOFF PASS``.
+check, fa1b82e and 1a5af95 repaired the clock mux, 383334a and f3df19b
+repaired it again, and 6c45745 made its owner grant one edge earlier
+(section "The clock mux check"). This section describes R25, S27, the
+whole sign-off run on R24, which failed the electrical check alone, and S28
+on R25, which the machine's memory limit ended after 17 checks had passed,
+electrical and slack among them. The whole command on R25 is open.
 
 Open, each with its row in ``signoff/pending`` where a check fails:
 
 * The clock mux check on the routed netlist (``make check-mux-netlist``) fails
-  its phase limit of exactly half a ``clk_a`` period: on R23 353.57 ps at the
-  mux output and 353.15 ps at the core register pins at SS, 353.20 and
-  350.03 ps at FF (seeds 1 to 3), against 353.65 ps with the check's
-  tolerance (R22: 352.15, 346.10, 353.67 and 349.22 ps; R21: 353.51, 349.45,
-  353.54 and 349.18 ps). By R23's SDF the falling edge of ``clk_a`` reaches
-  the mux output 0.13 ps before the rising one at SS and 0.50 ps before it at
-  FF, and the core registers -2.59 to +2.08 ps (SS) and +1.98 to +4.38 ps
-  (FF) from it. Every other item of the check passes. It runs in ``make
+  its phase limit of exactly half a ``clk_a`` period: on R25 353.58 ps at the
+  mux output and 351.31 ps at the core register pins at SS, 353.65 and
+  349.75 ps at FF (seeds 1 to 3), against 353.65 ps with the check's
+  tolerance (R23: 353.57, 353.15, 353.20 and 350.03 ps; R21: 353.51, 349.45,
+  353.54 and 349.18 ps). By R25's SDF the falling edge of ``clk_a`` reaches
+  the mux output 0.12 ps after the rising one at SS and 0.05 ps before it at
+  FF, and the core registers +0.02 to +3.15 ps (SS) and +2.21 to +4.74 ps
+  (FF) after it. Every other item of the check passes. It runs in ``make
   signoff``; its self-tests run in CI.
+* The own equivalence check's self-test (``make equiv-selftest``) fails on
+  R25: with its gate changed in the layout netlist, the layout job finds the
+  register behind it different but answers inconclusive, because 16 merged
+  registers, 8 clock gates and 144 spare flops have no partner by name, and
+  the trace job finds no relation. Its case with the gate changed in the
+  synthesis netlist finds it. So on R25 the layout job is not seen to fail
+  on a bad input (run record of R24 and R25).
 * The slice has 147,649 synthesized cells against the plan's 85,000 and the
   machine's stated fit of about 110,000 in one level, and the layout 179,925
   standard cells, with 8,197 cells added by the repair on the routed wires,
   most of them hold cells of its 18 ps hold target. The specification says
   by unit where the cells go (section "Size").
-* Two mutants survive (section "Mutants"). The hand-over of the clock mux is argued for clean sampling of
-  the selects; a metastable first stage can move a withdrawal to the owner's
-  ninth edge in one case (specification, section "Clocks, modes and
-  resets"), and a withdrawal that crosses an acknowledge in flight leaves a
-  second grant for an owner to absorb. No run shows either.
-* What S26 leaves unjudged, by its own notes: its DRC deck ran on 103 of the
-  die's 512 windows (drawn by its seed), and 60,103 markers in 16 rules that
-  stock blocks also break were not judged; 1,509 of the 92,229 compare points
-  of its RTL-to-netlist check rest on 20,000 random cycles (the project's own
-  equivalence check proves them); two mutants survive; power
-  (391.9 mW, clock 16.1 mW) and IR drop rest on the macros' typical-only views.
+* Two mutants survive (section "Mutants"). A withdrawal of the clock mux that crosses an
+  acknowledge in flight leaves a second grant for an owner to absorb, and a
+  grant cleared in the instant its taker samples it can leave that domain
+  half taken; no run shows either. On the netlist the mux check keeps other
+  sources' edges clear of a late change's span at the ports alone, while one
+  select's sample offsets differ between the sources by up to 3.1 ps on R25,
+  so in a trial drawn near 2 ps another source's edge up to about 1.1 ps
+  before the owner's port edge can take the change already (by reasoning).
+* The slice bench's run ``clocks`` has 1,003 of its 1,024 entries, so a new
+  leg must fit in 21 more or the bench's limit must grow.
+* What S27 leaves unjudged on R24, by its own notes: its DRC deck ran on 103
+  of the die's 512 windows (drawn by its seed), and 55,612 markers in 16 rules
+  that stock blocks also break were not judged; 1,484 of the 92,229 compare
+  points of its RTL-to-netlist check rest on 20,000 random cycles (the
+  project's own equivalence check proves them); two mutants survive; power
+  (393.1 mW, clock 16.1 mW) and IR drop rest on the macros' typical-only views.
 
-Worst slack of each mode and corner in S26, in ps (setup / hold), ports
-included:
+Worst slack of each mode and corner in S28 on R25, in ps (setup / hold),
+ports included:
 
 ============== ================ ================ ================
 mode           SS               TT               FF
 ============== ================ ================ ================
-``func_50g``   +13.5 / +35.5    +116.6 / +24.1   +175.8 / +10.6
-``func_25g``   +47.6 / +35.5    +248.8 / +24.1   +362.5 / +13.5
-``scan_shift`` +47.6 / +35.5    +248.8 / +24.1   +362.5 / +12.6
+``func_50g``   +10.5 / +37.0    +132.2 / +22.5   +188.1 / +13.6
+``func_25g``   +99.8 / +37.0    +281.6 / +24.1   +385.2 / +13.7
+``scan_shift`` +99.8 / +37.0    +281.6 / +24.0   +385.2 / +13.7
 ============== ================ ================ ================
 
-The worst setup path is the reset clear bound from ``rst_n`` to
-``e_data[29]``, and the worst between registers runs in the inverse
-transform (+13.9 ps, into ``u_ifft.vlo_im[1][0][16]``). The worst hold path
-runs from ``w_data[23]`` into the west port's register.
+The worst setup path runs in the inverse transform, from
+``u_ifft.even_swap`` into ``u_ifft.even_im[3][2][1][20]``, and the reset
+clear bound from ``rst_n`` to the east port has +33.6 ps. The worst hold
+path runs from ``scan_in[5]`` into the update's register
+``u_lms.lane[2].u_re.u_csa.reduced[61]``.
