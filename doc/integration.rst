@@ -10,21 +10,21 @@ without reading its RTL. What the ports carry is in the interface document,
 and the arithmetic and schedule are in the specification.
 
 These notes describe the routed layout R25, built with the flow at commit
-a01d471, and its own checks. The whole sign-off command has not run to its
-end on R25: S27 on R24 failed the electrical check alone, and S28 on R25
-passed its first 17 checks, electrical and slack among them, before the
-machine's memory limit ended it. A sign-off figure marked S27 is R24's.
-R25 is R24 with the slow drivers of the scan enable tree set to
-SLVT, which the electrical check of S27 on R24 asked for. R24 replaced R23,
-whose clock mux owner now grants one edge earlier, so that a select that a
-synchronizer takes one edge late still leaves the hand-over within the old
-sources' 8 cycles (specification, section "Clocks, modes and resets").
-Everything from synthesis on is new and the pins moved within their spans. Outline, supplies, port spans, budgets and the rules for
-stopping and changing the sources (interface, section "Reset and clocks")
-are unchanged. The clock path, the duty cycle, the scan chains and the
-listed misses carry R25's figures. A figure below that names another layout
-or run was not measured again on R25, and the run records of that layout
-keep it.
+a01d471, and its own checks. The whole sign-off command has not run to its end
+on R25: S27 on R24 failed the electrical check alone, and S28 on R25 passed
+its first 17 checks, electrical and slack among them, before the machine's
+memory limit ended it. A sign-off figure marked S27 is R24's. R25 is R24 with
+the slow drivers of the scan enable tree set to SLVT, which the electrical
+check of S27 on R24 asked for. R24 replaced R23, and its clock mux owner
+grants one edge earlier than R23's, so that a select that a synchronizer takes
+one edge late still leaves the hand-over within the old sources' 8 cycles
+(specification, section "Clocks, modes and resets"). Everything from synthesis
+on is new and the pins moved within their spans. Outline, supplies, port
+spans, budgets and the rules for stopping and changing the sources (interface,
+section "Reset and clocks") are unchanged. The clock path, the duty cycle, the
+scan chains and the listed misses carry R25's figures. A figure below that
+names another layout or run was not measured again on R25, and the run records
+of that layout keep it.
 
 Outline and layers
 ------------------
