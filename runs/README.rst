@@ -718,3 +718,75 @@ typical-only macro Liberty are estimates.
      - 0
      - n/a
      - `r23_clock_mux_second_repair <r23_clock_mux_second_repair.rst>`__
+   * - R24
+     - 486bbae
+     - 4
+     - GDS; own checks 25 of 27 (the listed miss and the equivalence self-test)
+     - 148,071 synthesized
+     - +6.8 (repair stage); +10.5 (S27)
+     - 0.0 (repair stage)
+     - +18.0 (FF, repair stage); +13.6 (FF, S27)
+     - none
+     - 0
+     - 49,453.5 die
+     - `r24_late_select_sample <r24_late_select_sample.rst>`__
+   * - S27
+     - 486bbae
+     - 4
+     - ``signoff run -j 3 --record`` on R24: SIGNOFF FAIL, 27 checks passed, electrical failed (12 pins of one scan enable tree net over the slew limit at SS), 2 h 34 min
+     - 148,071 synthesized
+     - +10.5 (S27)
+     - n/a
+     - +13.6 (FF, S27)
+     - none
+     - 0
+     - 49,453.5 die
+     - `r24_late_select_sample <r24_late_select_sample.rst>`__
+   * - CI32
+     - 32ded76
+     - 4
+     - ``.ci/run`` on a clean clone, ``CI=true``, empty ``HOME``: 34 of 34 steps in 4,477 s; final DEF byte-identical to R24
+     - 148,071 synthesized
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - n/a
+     - `r24_late_select_sample <r24_late_select_sample.rst>`__
+   * - R25
+     - a01d471
+     - 4
+     - GDS, R24 with the scan enable slew step; own checks 25 of 27 (as R24)
+     - 148,071 synthesized
+     - +6.8 (repair stage); +10.5 (S28)
+     - 0.0 (repair stage)
+     - +15.2 (FF, repair stage); +13.6 (FF, S28)
+     - none
+     - 0
+     - 49,453.5 die
+     - `r24_late_select_sample <r24_late_select_sample.rst>`__
+   * - S28
+     - a01d471
+     - 4
+     - ``signoff run -j 5 --record`` on R25: ended by the machine's memory limit after 39 min, with 17 checks passed (electrical and slack among them) and none failed; not a whole run
+     - 148,071 synthesized
+     - +10.5 (S28)
+     - n/a
+     - +13.6 (FF, S28)
+     - none
+     - 0
+     - 49,453.5 die
+     - `r24_late_select_sample <r24_late_select_sample.rst>`__
+   * - CI33
+     - a01d471
+     - 4
+     - ``.ci/run`` on a clean clone, ``CI=true``, empty ``HOME``: 34 of 34 steps in 4,883 s; final DEF byte-identical to R25
+     - 148,071 synthesized
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - n/a
+     - `r24_late_select_sample <r24_late_select_sample.rst>`__
