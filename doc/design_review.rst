@@ -22,8 +22,8 @@ runs the eleven bench runs on the RTL and 22 of 22 at gate level (section
 S26 its whole sign-off run (section "Review of R22"). R25 is the present
 layout, whose mux owner grants one edge earlier (R24) and whose scan enable
 tree has SLVT drivers where it was slow (section "Review of R23"). S27 is the
-whole sign-off run on R24, and S28 the one on R25, which the machine's memory
-limit ended after 17 checks had passed.
+whole sign-off run on R24, which failed the electrical check alone, and S29
+the one on R25, which ends in ``SIGNOFF PASS`` with 28 checks passed.
 
 First round
 -----------
@@ -620,5 +620,6 @@ and R25 adds a step for the slews of the scan enable tree (row M12).
        driver of a pin over 288 ps its SLVT flavour, which keeps the wires
        (5 cells on R25; worst such slew 345.25 to 283.04 ps by the router's
        extraction).
-     - S28's electrical check on R25 passes 19 of 19 items; its worst slew
-       at SS is 0.254 ns, on a hold buffer's output.
+     - S29's electrical check on R25 passes 19 of 19 items; its worst slew
+       at SS is 0.254 ns, on a hold buffer's output. S29 ends in
+       ``SIGNOFF PASS``.

@@ -10,15 +10,15 @@ without reading its RTL. What the ports carry is in the interface document,
 and the arithmetic and schedule are in the specification.
 
 These notes describe the routed layout R25, built with the flow at commit
-a01d471, and its own checks. The whole sign-off command has not run to its end
-on R25: S27 on R24 failed the electrical check alone, and S28 on R25 passed
-its first 17 checks, electrical and slack among them, before the machine's
-memory limit ended it. A sign-off figure marked S27 is R24's. R25 is R24 with
-the slow drivers of the scan enable tree set to SLVT, which the electrical
-check of S27 on R24 asked for. R24 replaced R23, and its clock mux owner
-grants one edge earlier than R23's, so that a select that a synchronizer takes
-one edge late still leaves the hand-over within the old sources' 8 cycles
-(specification, section "Clocks, modes and resets"). Everything from synthesis
+a01d471, its own checks and the whole sign-off run S29 on R25, which passes
+(SIGNOFF PASS, 28 checks). R25 is R24 with the slow drivers of the scan
+enable tree set to SLVT, which the electrical check of S27 on R24 asked for.
+At the digits given here S29's figures equal S27's, but for hold at FF in
+``func_25g`` and ``scan_shift`` (+14.8 ps in S27, +13.7 ps in S29). R24
+replaced R23, and its clock mux owner grants one edge earlier than R23's, so
+that a select that a synchronizer takes one edge late still leaves the
+hand-over within the old sources' 8 cycles (specification, section "Clocks,
+modes and resets"). Everything from synthesis
 on is new and the pins moved within their spans. Outline, supplies, port
 spans, budgets and the rules for stopping and changing the sources (interface,
 section "Reset and clocks") are unchanged. The clock path, the duty cycle, the
@@ -182,7 +182,7 @@ below was solved with all of them held at the supply.
 IR drop
 ~~~~~~~
 
-The sign-off command's static analysis in S27 (R24), at the power of the workload
+The sign-off command's static analysis in S29 (R25), at the power of the workload
 run below and with ideal supplies at all 53 pins of each net, gives:
 
 ====== ============================= ========================================
@@ -196,7 +196,7 @@ The percentages are of 0.7 V, and the limit is 3% a rail for the block alone.
 The drop of the top's own grid comes on top of these figures. Each macro
 counts the power that its typical Liberty gives at the workload activity plus
 the 2 mW for each macro that the specification's limits add, which came to
-9.66 mW on average in S23 (S27 does not print it). Since the macros have no
+9.66 mW on average in S23 (S29 does not print it). Since the macros have no
 other power view, both the drop and the power are estimates.
 
 Power by mode
@@ -209,7 +209,7 @@ without cell delays) at the typical corner:
 ================ ============================= ================================
 mode             power                         source
 ================ ============================= ================================
-``func_50g``     393.1 mW at TT                S27 (R24), workload activity
+``func_50g``     393.1 mW at TT                S29 (R25), workload activity
 ``func_25g``     not computed                  no run
 ``scan_shift``   not computed                  no run
 reset, idle      not computed                  no run
@@ -343,7 +343,7 @@ SS, clock check                  376.5              375.7              378.4
 FF, clock check                  234.6              234.0              236.8
 ================================ ================== ================== ==================
 
-The sign-off figures are S27's, on R24. The trim's reading is the trim stage
+The sign-off figures are S29's, on R25. The trim's reading is the trim stage
 of R25, which reads ``clk_a`` after its choice of cells and takes ``clk_b``
 and ``scan_clk`` as ``clk_a``'s mean plus their later arrival at the mux
 output (section "Why the readings differ"). The clock check is ``make
@@ -410,7 +410,7 @@ Skew
    * - Clock pin slew at TT, every register clock pin (limit 60 ps)
      - 24.3 ps
 
-The first two rows come from the clock check on R25, the last two from S27 (R24).
+The first two rows come from the clock check on R25, the last two from S29 (R25).
 The port registers are the registers on paths to and from the ports. They
 sit within a few ps of the mean arrival, so your budget at the port is the
 budget against the mean.
@@ -517,8 +517,8 @@ give a transition at the pin no slower than a BUFx4 of that flavour, and the
 load on each output, your wire included, must stay at or below 3.0 fF. Put a
 buffer beside the pin when your wire is longer than that allows. Inside the
 slice, every port that switches met a buffer before any logic in S15's
-electrical check on R17. S28's electrical check on R25 passes
-19 of 19 items.
+electrical check on R17. S29's electrical check on R25 passes
+19 of 19 items, its worst slew 0.254 ns against 0.32 ns at SS.
 
 Asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~
@@ -588,7 +588,7 @@ Start-up and reset
 While ``rst_n`` is low, ``e_valid`` and all of ``e_data`` are 0. Each mode
 bounds the clear by one period of its own clock less the output delay. In
 ``func_50g`` the port reaches 0 within 389.0 ps of ``rst_n`` falling at its
-pin, and S28 meets that bound with 33.6 ps to spare at the slow corner. A
+pin, and S29 meets that bound with 33.6 ps to spare at the slow corner. A
 reset during traffic loses the windows in flight
 and can leave an update partly written, so preload the coefficients again
 after such a reset.
@@ -659,7 +659,7 @@ and the east port's 45. The macros have no test access.
 
 No mode constrains capture, or ``scan_en`` switching between shift and
 capture. ``make check-scan`` shifts every bit of all 16 chains of R25 without
-delays and passes. S28 times the shift in ``scan_shift``, with +99.8 ps of
+delays and passes. S29 times the shift in ``scan_shift``, with +99.8 ps of
 setup at SS and +13.7 ps of hold at FF.
 
 Timing exceptions
@@ -671,8 +671,8 @@ those of release 1.2. Twelve bound the mux's grant and acknowledge flags into
 the peer domains, a bound and a dropped hold check for each of six pairs of
 domains, and 13 are the reset hold of the mux gates: the same for the hold
 chains, and one disabled arc. The sign-off command counts them by source
-line, 39 in the three files (a loop over the pairs counts once), and S27
-finds them covering 6,993 endpoints on R24. None is a multicycle path, and no false path lies inside one
+line, 39 in the three files (a loop over the pairs counts once), and S29
+finds them covering 6,993 endpoints on R25. None is a multicycle path, and no false path lies inside one
 clock. Each starts at an unclocked port or crosses between the mux's source
 domains.
 
@@ -718,7 +718,7 @@ limits").
        the three mux domains and the core see a change in the same cycle.
      - S15's crossings check found the selects and ``rst_n`` entering only
        through synchronizers and reset synchronizers on R17 (structure only),
-       and S28's crossings check on R25 passes. The clock mux
+       and S29's crossings check on R25 passes. The clock mux
        check changes the selects at random phase and passes its hand-over
        items (above). No check shows that the domains see a change in the
        same cycle. The hand-over does not need it, because a new owner takes
@@ -726,7 +726,7 @@ limits").
    * - ``set_max_delay`` of one mode period from ``rst_n`` to ``e_valid`` and
        ``e_data``, with clear arcs timed
      - Bounds the east port's clear while the clock is stopped.
-     - Timed, not relaxed. S28's worst slack on it over the modes and corners
+     - Timed, not relaxed. S29's worst slack on it over the modes and corners
        is +33.6 ps (``func_50g``, SS), after the repair stage's step that sets
        its cells to SLVT. The bench checks that the port is 0 1 ps after
        ``rst_n`` falls, and the four-state reset check passes on R25's routed
@@ -749,7 +749,7 @@ limits").
      - The flags that a domain has owned since the reset cross between the
        source domains into two-flop synchronizers, and the two ends have no
        common clock.
-     - S28's crossings check on R25 passes. The clock mux check passes all
+     - S29's crossings check on R25 passes. The clock mux check passes all
        its hand-over and double-change items (above). No formal proof.
    * - ``set_max_delay`` 707.31 ps from each domain's grant and acknowledge
        flags and its reset synchronizer to the ``D`` and ``RESETN`` pins of
@@ -759,7 +759,7 @@ limits").
        it rises, with no common clock, and the timed clear arcs carry the
        clear into the peer's registers. A domain's reset clears its flags,
        so its reset synchronizer starts such paths too.
-     - S28's crossings check on R25 passes, with the flags' entry of scheme
+     - S29's crossings check on R25 passes, with the flags' entry of scheme
        other, taken on its reason. The clock mux check passes all its
        hand-over and double-change items on the RTL and on R25's routed
        netlist (above). No formal proof.
@@ -783,8 +783,8 @@ limits").
        pass (above). No formal proof.
 
 On R17, S15's note found eight register inputs, the clears of the clock mux's
-reset synchronizers, timed in no mode, by exceptions or case analysis. S27
-finds the same eight on R24.
+reset synchronizers, timed in no mode, by exceptions or case analysis. S29
+finds the same eight on R25.
 
 Hand-off views
 --------------
@@ -937,22 +937,19 @@ The listed miss:
 
 Open items:
 
-* The whole sign-off command has not run to its end on R25. S27 on R24
-  failed only its electrical check, on the scan enable tree, which R25's
-  step after the repair mends, and S28 on R25 passed its first 17 checks
-  before the machine's memory limit ended it.
 * The own equivalence check's self-test does not see its changed gate in
   R25's layout netlist: the layout job answers inconclusive, because 16
   merged registers, 8 clock gates and 144 spare flops have no partner by
   name. The check itself proves R25's netlist equal to the RTL.
 * The synthesis gives 148,071 cells against the plan's 85,000 and the
   machine's stated fit of about 110,000 in one level, and the layout holds
-  179,254 standard cells (R25). The whole sign-off run S27 took 2 h 34 min
-  at three jobs.
+  179,254 standard cells (R25). The whole sign-off run S29 took 2 h 55 min
+  at three jobs, and a run at five jobs beside other work (S28) ran out of
+  the machine's memory.
 * The repair on the routed wires aims setup at 20 ps and hold at 18 ps,
   because sign-off read port paths worse than the repair's own extraction.
   Two steps after it cover what no mode times: the reset clear bound and the
-  scan enable tree's slews, each by setting cells to SLVT. S28 gives
+  scan enable tree's slews, each by setting cells to SLVT. S29 gives
   +10.5 ps of setup at SS and +13.6 ps of hold at FF.
 
 Limits of the views and the runs:
@@ -963,10 +960,10 @@ Limits of the views and the runs:
 * The macros have no layout, so DRC and LVS take them as their LEF pins.
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins and extracted no device. The kit has no antenna rules.
-* S27's DRC deck ran on 103 of the die's 512 windows of R24, drawn by its
+* S29's DRC deck ran on 103 of the die's 512 windows of R25, drawn by its
   seed, and 55,612 markers in 16 rules that stock blocks also break were not
   judged.
-* S27's RTL-to-netlist comparison rests 1,484 of its 92,229 compare points
+* S29's RTL-to-netlist comparison rests 1,484 of its 92,229 compare points
   (in the MLSE) on 20,000 random cycles. The project's
   own equivalence check proves R25's final netlist equal to the RTL, with
   ``scan_en`` at 0.
@@ -984,7 +981,7 @@ Limits of the views and the runs:
   "Rate change").
 * No mode constrains scan capture or ``scan_en`` switching, and the scan
   shift simulation runs without delays (section "Scan shift").
-* Two mutants survive in S27: a Booth digit of the multiply that no port
+* Two mutants survive in S29: a Booth digit of the multiply that no port
   input can reach, and ``owned`` stuck at 0 in ``scan_clk``'s domain of the
   clock mux (verification plan, section "Mutants").
 * The adapted response has no gradient constraint, so lags beyond the 33-tap

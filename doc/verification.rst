@@ -291,7 +291,7 @@ Mutants
 
 ``make bench`` also runs the sign-off mutant check, which draws 30 mutants
 over all modules and 20 in control logic and needs 26 and 14 of them caught.
-In S27 it passes with 28 of 30 and 20 of 20 caught (three more mutants of the
+In S29 it passes with 28 of 30 and 20 of 20 caught (three more mutants of the
 draw are proved equivalent). Two survivors are left open, one in the Booth
 digits of the multiply and one in the clock mux (below). The forward
 transform's drain, an open survivor of an earlier draw, is kept below with its
@@ -805,10 +805,10 @@ wires, fill and GDS, with the project's own checks on the layout (section
 059db50; 7bd0e54 changed the clock mux's output cell for the failing mux
 check, fa1b82e and 1a5af95 repaired the clock mux, 383334a and f3df19b
 repaired it again, and 6c45745 made its owner grant one edge earlier
-(section "The clock mux check"). This section describes R25, S27, the
-whole sign-off run on R24, which failed the electrical check alone, and S28
-on R25, which the machine's memory limit ended after 17 checks had passed,
-electrical and slack among them. The whole command on R25 is open.
+(section "The clock mux check"). This section describes R25 and S29, the
+whole sign-off run on R25, which passes (SIGNOFF PASS, 28 checks). S27, the
+same command on R24, had failed the electrical check alone, on the scan
+enable tree that R25's step after the repair mends.
 
 Open, each with its row in ``signoff/pending`` where a check fails:
 
@@ -829,9 +829,9 @@ Open, each with its row in ``signoff/pending`` where a check fails:
   the trace job finds no relation. Its case with the gate changed in the
   synthesis netlist finds it. So on R25 the layout job is not seen to fail
   on a bad input (run record of R24 and R25).
-* The slice has 147,649 synthesized cells against the plan's 85,000 and the
-  machine's stated fit of about 110,000 in one level, and the layout 179,925
-  standard cells, with 8,197 cells added by the repair on the routed wires,
+* The slice has 148,071 synthesized cells against the plan's 85,000 and the
+  machine's stated fit of about 110,000 in one level, and the layout 179,254
+  standard cells, with 8,009 cells added by the repair on the routed wires,
   most of them hold cells of its 18 ps hold target. The specification says
   by unit where the cells go (section "Size").
 * Two mutants survive (section "Mutants"). A withdrawal of the clock mux that crosses an
@@ -844,14 +844,14 @@ Open, each with its row in ``signoff/pending`` where a check fails:
   before the owner's port edge can take the change already (by reasoning).
 * The slice bench's run ``clocks`` has 1,003 of its 1,024 entries, so a new
   leg must fit in 21 more or the bench's limit must grow.
-* What S27 leaves unjudged on R24, by its own notes: its DRC deck ran on 103
+* What S29 leaves unjudged on R25, by its own notes: its DRC deck ran on 103
   of the die's 512 windows (drawn by its seed), and 55,612 markers in 16 rules
   that stock blocks also break were not judged; 1,484 of the 92,229 compare
   points of its RTL-to-netlist check rest on 20,000 random cycles (the
   project's own equivalence check proves them); two mutants survive; power
   (393.1 mW, clock 16.1 mW) and IR drop rest on the macros' typical-only views.
 
-Worst slack of each mode and corner in S28 on R25, in ps (setup / hold),
+Worst slack of each mode and corner in S29 on R25, in ps (setup / hold),
 ports included:
 
 ============== ================ ================ ================

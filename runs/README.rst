@@ -759,9 +759,9 @@ typical-only macro Liberty are estimates.
      - 4
      - GDS, R24 with the scan enable slew step; own checks 25 of 27 (as R24)
      - 148,071 synthesized
-     - +6.8 (repair stage); +10.5 (S28)
+     - +6.8 (repair stage); +10.5 (S29)
      - 0.0 (repair stage)
-     - +15.2 (FF, repair stage); +13.6 (FF, S28)
+     - +15.2 (FF, repair stage); +13.6 (FF, S29)
      - none
      - 0
      - 49,453.5 die
@@ -789,4 +789,16 @@ typical-only macro Liberty are estimates.
      - none
      - 0
      - n/a
+     - `r24_late_select_sample <r24_late_select_sample.rst>`__
+   * - S29
+     - a01d471
+     - 4
+     - ``signoff run -j 3 --record`` on R25, alone on the machine: SIGNOFF PASS, 28 checks passed, 2 h 55 min
+     - 148,071 synthesized
+     - +10.5 (S29)
+     - n/a
+     - +13.6 (FF, S29)
+     - none
+     - 0
+     - 49,453.5 die
      - `r24_late_select_sample <r24_late_select_sample.rst>`__

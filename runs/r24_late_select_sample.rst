@@ -7,8 +7,9 @@ Everything from synthesis on is new, because the mux RTL changed. S27 failed
 the electrical check on the slews of the scan enable tree, and R25 is R24
 with a step for them after the repair (a01d471), rebuilt from that stage in
 2 min 55 s; S28 is ``signoff run signoff/eq_slice.toml -j 5 --record`` on
-R25; the machine's memory limit ended S28 before its end. The later commits
-change documents and run records only.
+R25; the machine's memory limit ended S28 before its end. S29 is the
+command at three jobs on R25, alone on the machine, and ends in ``SIGNOFF
+PASS``. The later commits change documents and run records only.
 
 Fault and repair
 ----------------
@@ -194,13 +195,41 @@ a01d471 (R25's flow), passed 34 of 34 steps in 4,883 s, partly beside S28
 and the own checks, and rebuilt R25's final DEF byte for byte (md5
 26ad5c7662c7786b3961110107f0747f).
 
+S29, ``signoff run signoff/eq_slice.toml -j 3 --record`` on R25 (final DEF
+md5 26ad5c7662c7786b3961110107f0747f), ran alone on the machine from 04:53
+and printed its verdict after 2 h 55 min:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 2438 s
+   PASS  slack        72 of 72 items passed, 2452 s
+   PASS  gatesim      22 of 22 items passed, 5023 s
+   PASS  mutants      2 of 2 items passed, 6876 s
+   PASS  clocks       15 of 15 items passed, 10484 s
+   SIGNOFF PASS eq_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its slacks are S28's (table above), and its other figures equal S27's at
+the digits that the documents give: insertion at the registers 380.7 /
+378.2 / 380.5 ps (SS), 288.4 / 286.5 / 288.8 ps (TT), 237.9 / 236.9 /
+239.2 ps (FF); port skew 11.3 ps; clock pin slew 24.3 ps (TT); IR drop
+2.54% (VDD) and 2.65% (VSS); power 393.1 mW (clock 16.06 mW, leakage
+4.58 mW, macros 309.2 mW); 39 exceptions over 6,993 endpoints; mutants 28 of
+30 and 20 of 20, with the same two survivors; coverage 99.5% of lines and
+98.5% of branches; 1,484 of 92,229 RTL compare points on random cycles;
+DRC on 103 of 512 windows with 55,612 stock markers not judged. The worst
+slew at SS is 0.254 ns on ``hold31429/Y``, where S27 read 0.3375 ns on the
+scan enable tree. Of the figures that S27 and S29 report, only the hold
+slacks at FF of ``func_25g`` and ``scan_shift`` differ in the printed
+digits (+14.8 to +13.7 ps), and the power in its fifth digit. The 21
+figures that ``--record`` wrote to ``runs/signoff.csv`` are S27's at that
+file's precision, so the file did not change.
+
 What is open
 ------------
 
-* The whole sign-off command on R25 (S28 did not end).
 * ``check-mux-netlist`` is a listed miss, at every figure as high as or
   higher than R21's.
-* ``equiv-selftest``'s layout case gives no answer on R24 (above).
+* ``equiv-selftest``'s layout case gives no answer on R24 or R25 (above).
 * By reasoning, not shown by any run: a withdrawal that crosses an
   acknowledge in flight leaves a second grant, which an owner absorbs; a
   grant cleared in the instant its taker samples it can leave that domain
