@@ -802,3 +802,15 @@ typical-only macro Liberty are estimates.
      - 0
      - 49,453.5 die
      - `r24_late_select_sample <r24_late_select_sample.rst>`__
+   * - CI34
+     - 563f40f
+     - 4
+     - ``.ci/run`` on a clean clone, ``CI=true``, empty ``HOME``: 34 of 34 steps in 5,258 s; final DEF byte-identical to R25
+     - 148,071 synthesized
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - n/a
+     - `r24_late_select_sample <r24_late_select_sample.rst>`__

@@ -224,6 +224,11 @@ digits (+14.8 to +13.7 ps), and the power in its fifth digit. The 21
 figures that ``--record`` wrote to ``runs/signoff.csv`` are S27's at that
 file's precision, so the file did not change.
 
+CI34, ``.ci/run`` on a clean clone of 563f40f (the documents of S29) with
+``CI=true`` and an empty ``HOME``, alone on the machine, passed 34 of 34
+steps in 5,258 s and rebuilt R25's final DEF byte for byte (md5
+26ad5c7662c7786b3961110107f0747f).
+
 What is open
 ------------
 
